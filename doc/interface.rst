@@ -1,0 +1,237 @@
+.. ============================================================================
+.. interface.rst  Otemanu-DET ports, registers and protocol
+.. ============================================================================
+
+=====================================
+Otemanu-DET Interface Specification
+=====================================
+
+1 Conventions
+=============
+
+All ports are synchronous to the rising edge of clk. "Cycle T" is the clock
+period that ends with edge T. A word driven in cycle T is sampled at the end of
+cycle T, and an output "in cycle T" is the value that a receiver samples at the
+end of cycle T. Every output of the top is driven by a register. Every output
+has a defined value in every cycle after reset, including cycles in which its
+valid bit is low.
+
+2 Top Ports
+===========
+
+The top's ports are listed below, grouped by interface.
+
+.. table:: Ports of otemanu_det
+
+   ==============  =====  =====  ===========================================================
+   Port            Dir    Width  Description
+   ==============  =====  =====  ===========================================================
+   clk             in     1      clock, pin at the northeast corner
+   rst_n           in     1      synchronous reset, active low (section 6)
+   eq_valid        in     1      a word is present
+   eq_cfg          in     1      the word is a configuration word
+   eq_sof          in     1      first sample word of a sector
+   eq_eof          in     1      last sample word of a sector
+   eq_data         in     28     samples or a configuration word (section 3)
+   dec_valid       out    1      a decision word is present
+   dec_main        out    2      main-track decisions, bit 0 is the older
+   dec_adj         out    2      adjacent-track decisions, bit 0 is the older
+   dec_sof         out    1      first decision word of a sector
+   dec_eof         out    1      last decision word of a sector
+   cfg_busy        out    1      an accepted configuration word is in a ring
+   err_protocol    out    1      sticky, a word was refused (section 5)
+   scan_en         in     1      scan shift enable, test enable of the clock gates
+   scan_in         in     18     scan chain inputs
+   scan_out        out    18     scan chain outputs, 0 in the RTL
+   ==============  =====  =====  ===========================================================
+
+The eq_ port is valid-only with no backpressure. When eq_valid is low the other
+eq_ inputs are ignored. When dec_valid is low, dec_main, dec_adj, dec_sof and
+dec_eof are 0.
+
+A sample word places its samples in eq_data as follows.
+
+.. table:: Sample word
+
+   ========  ========  =================================
+   Bits      Name      Meaning
+   ========  ========  =================================
+   6:0       m0        main sample y(n)
+   13:7      m1        main sample y(n+1)
+   20:14     a0        adjacent sample x(n)
+   27:21     a1        adjacent sample x(n+1)
+   ========  ========  =================================
+
+dec_main[0] is b(n) and dec_main[1] is b(n+1) of the word, and dec_adj[0] and
+dec_adj[1] are the adjacent decisions c(n) and c(n+1).
+
+3 Configuration Words
+=====================
+
+A configuration word (eq_cfg high) carries one register write.
+
+.. table:: Configuration word
+
+   ========  ========  ==========================================================
+   Bits      Field     Meaning
+   ========  ========  ==========================================================
+   27:23     tile      0 to 15 the tile at that position, 16 every tile
+   22:16     register  register address (section 4)
+   15:0      data      register value, in the low bits that the register uses
+   ========  ========  ==========================================================
+
+A word is malformed when eq_sof or eq_eof is high with eq_cfg, when the tile
+field is 17 or more, or when the register address is not in the map below.
+Unused high data bits are ignored.
+
+4 Tile Registers
+================
+
+Each tile holds the registers below. All reset to 0, except the state index,
+which resets to the tile's position.
+
+.. table:: Tile register map
+
+   ===========  ===========  ======  ===================================================
+   Address      Name         Bits    Meaning
+   ===========  ===========  ======  ===================================================
+   0x00         STATE        3:0     trellis state that the tile computes
+   0x01         G0           7:0     main target tap g0
+   0x02         G1           7:0     main target tap g1
+   0x03         I0           7:0     interference tap i0
+   0x04         I1           7:0     interference tap i1
+   0x05         ADJ_GAIN     7:0     adjacent gain h
+   0x10 + q     BIAS[q]      7:0     predictor bias of pattern q, q = 0 to 15
+   0x20 + 4q    COEF[q][1]   7:0     coefficient c1 of pattern q
+   0x21 + 4q    COEF[q][2]   7:0     coefficient c2 of pattern q
+   0x22 + 4q    COEF[q][3]   7:0     coefficient c3 of pattern q
+   0x23 + 4q    COEF[q][4]   7:0     coefficient c4 of pattern q
+   ===========  ===========  ======  ===================================================
+
+Addresses 0x06 to 0x0F and 0x60 to 0x7F are not in the map. A table write
+(BIAS or COEF) is kept only by the entries of the tile that use pattern q under
+its current state index, and a coefficient above the tile's predictor order is
+accepted and not kept (Otemanu-DET Block Specification, section 4.5). The
+detector decodes correctly only when the state index of every tile equals its
+position, which is the reset value. The ACS of state s always reads the tile at
+position s.
+
+5 Sectors and Refused Words
+===========================
+
+The port is in one of three sector states: idle, open, or discarding. It is
+idle after reset. Each word is judged in the order below, and the first rule
+that matches decides.
+
+.. table:: Word rules
+
+   ====  ==========================================================  ========================
+   Rule  Word                                                        Outcome
+   ====  ==========================================================  ========================
+   1     any word from cycle X+1 to cycle R+3 of a reset (section 6)  ignored, no error
+   2     configuration word, malformed                               refused
+   3     configuration word while open or discarding                 refused
+   4     configuration word within 32 cycles after the last word      refused
+         of an accepted sector (cycles E+1 to E+32 after eof in E)
+   5     configuration word otherwise                                accepted
+   6     sample word with eq_sof while open                          refused, stays open
+   7     sample word with eq_sof while idle or discarding, fewer      refused, discarding
+         than 64 cycles after the last accepted sector start          (idle if eq_eof)
+   8     sample word with eq_sof otherwise                           accepted, open
+                                                                     (idle if eq_eof)
+   9     sample word without eq_sof while discarding                 refused, idle if eq_eof
+   10    sample word without eq_sof while idle                       refused
+   11    sample word without eq_sof while open                       accepted, idle if eq_eof
+   ====  ==========================================================  ========================
+
+A refused word is otherwise ignored. It raises err_protocol in cycle W+2 for a
+word in cycle W, and err_protocol stays high until reset. A refused sample word
+is a bubble. A sector start that is refused takes every word of its sector with
+it, through its eq_eof. The 64-cycle rule counts cycles between the words with
+eq_sof, so a start 64 cycles after the previous accepted start is accepted.
+Rule 4 exists because the last samples of a sector are still in the
+branch-metric pipelines. A sector's first sample word may follow the last
+configuration word in the next cycle.
+
+6 Reset
+=======
+
+rst_n is sampled at every edge. Let X be the first cycle of a reset pulse (rst_n
+low) and R the first cycle after it in which rst_n is high. A pulse of one cycle is a full
+reset. The first word accepted after reset is one driven in cycle R+4. Words
+in cycles X+1 to R+3 are ignored and raise no error. The outputs in cycles
+X+1 and X+2 are those of the running pipeline. From cycle X+3 every output is 0
+until new words reach it. After reset, the configuration holds its reset values
+and the port is idle, so a sector may start in cycle R+4 without a
+configuration packet.
+
+7 Output Timing
+===============
+
+The decisions of a sample word accepted in cycle T appear in cycle T+277, with
+dec_valid high, dec_sof high on the first word of its sector and dec_eof high
+on the last. Bubbles and refused words inside the stream give cycles with
+dec_valid low at the same latency.
+
+cfg_busy is high in cycles W+2 to W+10 for a configuration word accepted in
+cycle W, and is the union of these windows for several words.
+
+8 Tile Ports
+============
+
+The tile det_tile is a hard macro. Its west and east pins match in layer, order
+and position, so each signal crosses a channel as one straight wire. Every tile
+output is driven by a register and every tile input is captured by a register.
+
+.. table:: Ports of det_tile
+
+   ===============  =====  =====  ============  ===============================================
+   Port             Dir    Width  Edge          Description
+   ===============  =====  =====  ============  ===============================================
+   smp_in_valid     in     1      west          accepted sample word present
+   smp_in_sof       in     1      west          the word starts a sector
+   smp_in_data      in     28     west          sample word
+   cfg_in_valid     in     1      west          accepted configuration word present
+   cfg_in_data      in     28     west          configuration word
+   scan_in          in     8      west          scan chain inputs
+   smp_out_valid    out    1      east          smp_in_valid, one cycle later
+   smp_out_sof      out    1      east          smp_in_sof, one cycle later
+   smp_out_data     out    28     east          smp_in_data, one cycle later
+   cfg_out_valid    out    1      east          cfg_in_valid, one cycle later
+   cfg_out_data     out    28     east          cfg_in_data, one cycle later
+   scan_out         out    8      east          scan chain outputs, 0 in the RTL
+   bm_metric        out    40     spine         branch metric of predecessor d in bits
+                                                10d+9 to 10d
+   bm_adj           out    8      spine         adjacent bits of branch d, c(n) in bit 2d and
+                                                c(n+1) in bit 2d+1
+   clk              in     1      spine         clock
+   rst_n            in     1      spine         reset from the top's tree, active low
+   scan_en          in     1      spine         scan shift enable
+   tile_index       in     4      spine         position, tied in the top
+   ===============  =====  =====  ============  ===============================================
+
+A sample word on the west pins of the tile in column c in cycle T+1+c (where T
+is its cycle at the eq_ pins) leaves on bm_metric and bm_adj in cycle T+15.
+
+9 Requests That Meet
+====================
+
+The outcome wherever two requests meet on one resource is as follows.
+
+.. table:: Outcomes
+
+   ========================================  ==================================================
+   Case                                      Outcome
+   ========================================  ==================================================
+   configuration word inside a sector        refused, the sector goes on unchanged
+   configuration word during a reset         ignored, the configuration is cleared by the reset
+   sector start during a configuration       accepted when the rules allow it, in order: the
+   packet                                    packet's later words are refused (rule 3), the
+                                             earlier words stay applied
+   reset in mid-traffic                      every word in flight is lost, outputs are 0 from
+                                             X+3, the next sector runs with reset values
+   SRAM read and write of one bank           never on one address on one edge (block
+                                             specification, section 6.1)
+   two sector ends in one bank               both kept, in the two end records
+   bank reused before its markers leave      markers travel with the decisions, none is lost
+   ========================================  ==================================================

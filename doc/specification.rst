@@ -1,0 +1,348 @@
+.. ============================================================================
+.. specification.rst  Otemanu-DET block specification
+.. ============================================================================
+
+================================
+Otemanu-DET Block Specification
+================================
+
+1 Design
+========
+
+Otemanu-DET is the sequence detector of a two-dimensional magnetic recording
+(TDMR) read channel. Every cycle it takes two main-reader and two
+adjacent-reader samples from the equalizer and decides two main-track bits and
+two adjacent-track bits. The main track is detected on a 16-state radix-4
+trellis with pattern-dependent noise prediction. The adjacent track is not part
+of the state. Each branch slices its own tentative adjacent bits after removing
+the main-track interference that the branch predicts, and the error of that
+slice is added to the branch metric, so both readers weigh every branch.
+
+The block runs at 800 MHz (1.25 ns) on ASAP7 at the SS corner (0.63 V, 100 C)
+and decides 1.6 Gb/s of main-track data. It is built as two levels.
+
+.. table:: Levels
+
+   =============  =========  ===========  ==========================================================
+   Level          Module     Instances    Contents
+   =============  =========  ===========  ==========================================================
+   Tile           det_tile   16, hard     four branch-metric units, adjacent slicers, the state's
+                                          slice of the predictor table, sample and configuration
+                                          hop registers, column alignment
+   Top            otemanu_   1            sample input and protocol check, configuration decoder,
+                  det                     reset tree, 16 add-compare-select units, best-state search,
+                                          traceback with four SRAMs, reversal buffer, output registers
+   =============  =========  ===========  ==========================================================
+
+The ports, the configuration registers and every protocol rule are given in the
+Otemanu-DET Interface Specification. This document gives the function,
+the cycle timing, the physical plan and the budgets.
+
+2 Trellis
+=========
+
+Main-track bits are b(k) in {0, 1} with the symbol a(k) = 2 b(k) - 1. A sample
+word carries the main samples y(n) and y(n+1) and the adjacent samples x(n) and
+x(n+1). The word decides b(n) and b(n+1).
+
+A state holds the last four main bits. After word n the state is
+
+   s = 8 b(n-2) + 4 b(n-1) + 2 b(n) + b(n+1)
+
+so s[1] is b(n) and s[0] is b(n+1). State s has four predecessors
+
+   p(s, d) = 4 d + (s >> 2),  d = 2 b(n-4) + b(n-3),  d in 0..3
+
+and the branch from p(s, d) to s covers the six bits b(n-4) to b(n+1). The
+predecessor index d is the main-track decision that the add-compare-select
+(ACS) of state s stores.
+
+A sample pattern is the four bits that end at a sample, q(k) = 8 b(k-3) +
+4 b(k-2) + 2 b(k-1) + b(k). For the branch (s, d) the first sample has the
+pattern q0 = 8 (d & 1) + (s >> 1) and the second sample has the pattern
+q1 = s. A tile that computes state s therefore uses three patterns of the
+predictor table: s, (s >> 1) and 8 + (s >> 1).
+
+3 Number formats
+================
+
+The following formats are fixed. All arithmetic is exact integer arithmetic
+in the stated widths. Shifts of signed values are arithmetic (floor).
+
+.. table:: Formats
+
+   ==========================================  ===============================================
+   Quantity                                    Format
+   ==========================================  ===============================================
+   Samples y, x                                7-bit two's complement, -64 to 63
+   Target taps g0, g1                          8-bit two's complement, sample units
+   Interference taps i0, i1, adjacent gain h   8-bit two's complement, sample units
+   Predictor coefficients c1 to c4             8-bit two's complement, 7 fraction bits
+   Predictor bias                              8-bit two's complement, sample units
+   Branch metric                               10-bit unsigned, saturating at 1023
+   Path metric                                 12-bit unsigned, modulo 4096
+   Decision word                               64 bits, 4 bits for each state
+   ==========================================  ===============================================
+
+4 Branch Metric
+===============
+
+4.1 Main track
+--------------
+
+For a branch with bits b(n-4) to b(n+1) the main residual of sample k is
+
+   e(k) = y(k) - (g0 a(k) + g1 a(k-1))
+
+for k = n+1, n, n-1, n-2 and n-3, where y(n-1) to y(n-4) are the main samples
+of the two previous accepted sample words. The residual of a previous sample is
+0 when that sample belongs to an earlier sector than the current word, or when
+no word has been accepted since reset (section 4.4).
+
+With the predictor order L (the tile parameter PREDICTOR_ORDER, 2 to 4, built
+at 3), the prediction of sample k under pattern q is
+
+   r(k, j) = sat9( (c_j(q) e(k-j) + 64) >> 7 ),   j = 1 .. L
+   w(k)    = e(k) - ( bias(q) + sum of r(k, j) over j )
+
+where sat9 saturates to -256 .. 255, so every product is rounded half up and
+then saturated. The first sample (k = n, pattern q0) uses j = 1 .. min(L, 3),
+because e(n-4) would need b(n-5). The second sample (k = n+1, pattern q1) uses
+j = 1 .. L.
+
+4.2 Adjacent track
+------------------
+
+The adjacent sample x(k) of k = n and k = n+1 is sliced after the main-track
+interference that the branch predicts is removed:
+
+   z(k) = x(k) - (i0 a(k) + i1 a(k-1))
+   c(k) = 1 if z(k) >= 0, else 0
+   v(k) = z(k) - h (2 c(k) - 1)
+
+The bits c(n) and c(n+1) are the branch's tentative adjacent decisions.
+
+4.3 Metric
+----------
+
+Each of the four errors w(n), w(n+1), v(n) and v(n+1) is clipped and squared:
+
+   sq(u) = ( min(|u|, 63) ^ 2 ) >> 3
+
+The branch metric is min(1023, sq(w(n)) + sq(w(n+1)) + sq(v(n)) + sq(v(n+1))).
+
+4.4 Sample history
+------------------
+
+Each tile keeps the main samples of the two previous accepted sample words with
+a flag that says whether each is in the current sector. A word that starts a
+sector clears both flags for its own metrics, so a sector never uses samples
+from before its first word. The history advances only on accepted sample words
+and is cleared by reset. Bubbles and refused words leave it unchanged.
+
+4.5 Predictor table slice
+-------------------------
+
+The tile of state index s keeps three table entries, one for each pattern that
+it uses (section 2), each with the coefficients c1 to cL and the bias. A table
+write to pattern q is stored in every entry of the tile whose pattern, taken
+from the state index held at the time of the write, equals q. Coefficients with
+j greater than L are accepted and not stored. Changing the state index does not
+move stored entries, so a tile must be given its table after its state index.
+
+5 Add-Compare-Select and Best State
+===================================
+
+The ACS of state s adds the path metric of each predecessor p(s, d) to the
+branch metric of (s, d) from the tile at position s. Two candidates d and e
+(d < e) are compared by the sign of the 13-bit value
+
+   D = signed12( (PM[p(s,d)] - PM[p(s,e)]) mod 4096 ) + BM[s,d] - BM[s,e]
+
+and d survives against e when D <= 0. The survivor is the candidate that
+survives against each of the other three, so ties go to the lowest index. The
+new path metric is (PM[p(s,d)] + BM[s,d]) mod 4096.
+
+The path metrics never need normalization. Any state reaches any other in two
+steps, so the spread of the 16 stored metrics is at most 2 x 1023 = 2046, which
+is below 2048. The candidate sums of one ACS can differ by up to 2046 + 1023 =
+3069, which is why they are compared with the 13-bit value D and never modulo
+4096.
+
+On the first word of a sector every PM[p] is taken as 0. A cycle without an
+accepted sample word holds every path metric. Reset clears the path metrics.
+
+The decision word of a step holds, for each state s, the survivor d in bits
+4s+1 and 4s, and the survivor's adjacent bits c(n) in bit 4s+2 and c(n+1) in
+bit 4s+3.
+
+The best-state search finds the state with the smallest stored path metric. A
+is smaller than B when (A - B) mod 4096 is 2048 or more. Ties go to the lowest
+state.
+
+6 Traceback
+===========
+
+6.1 Banks and periods
+---------------------
+
+A free-running 8-bit step counter advances every cycle. Its value is 0 in cycle
+R+2, where R is the first cycle after reset (section 9), and the decision word
+of a sample word driven in cycle T is written in cycle T+17, at step
+(T - R + 15) mod 256. The step of a cycle gives the bank
+(the two upper bits) and the offset (the six lower bits). Period P is the 64
+cycles of one bank, so bank P mod 4 is written in period P. Banks advance on
+cycles, not on samples, and every cycle writes one decision word. A cycle
+without an accepted sample word is a bubble. Its word is written but marked
+invalid in a 256-bit valid map held in registers.
+
+Each of the four banks is one SRAM of 64 words of 64 bits. The address of the
+step with offset k is k in the even uses of the bank (periods P with (P div 4)
+even) and 63 - k in the odd uses, so a bank is rewritten in the order in which
+the decode pointer read it. The valid map is indexed by bank and address in the
+same way.
+
+6.2 Schedule
+------------
+
+In period P, bank P is written, the merge pointer traces bank P-1, bank P-2
+waits and the decode pointer decodes bank P-3. Both pointers read the word of
+offset j of their bank in the cycle at offset 1 + (63 - j) of the period, so
+each spends 64 cycles and ends at offset 0 of the next period.
+
+.. table:: Bank roles by period
+
+   ========  ==========  ==========  ==========  ==========
+   Period    Bank P      Bank P-1    Bank P-2    Bank P-3
+   ========  ==========  ==========  ==========  ==========
+   P         written     merged      waiting     decoded
+   ========  ==========  ==========  ==========  ==========
+
+The merge pointer starts from the best state after the last step of bank P-1.
+The search takes two cycles, and the first read of the bank comes two cycles
+after its last write. The merge ends with the state at the last step of bank
+P-2. The decode pointer of period P+1 starts from that state, so every decision
+is traced through 64 to 127 steps.
+
+A pointer at state t of step j reads the decision word of step j and moves to
+step j-1 in state 4 d + (t >> 2), where d is the stored decision of state t.
+It keeps its state across a bubble step. When step j-1 is a recorded sector end
+(section 6.3) the pointer takes the recorded state instead, so a traceback
+never crosses from one sector into the previous one.
+
+The decode pointer outputs, for each step that it passes, the main bits
+t[1] (older) and t[0], the adjacent bits of state t in the decision word, the
+valid bit and the sector markers. It emits them newest first into a 64-entry
+reversal buffer, which is read before it is written at each address, with its
+address direction alternating each period, so the decisions leave in sample
+order.
+
+The SRAM wrapper's model returns X for a read and a write of one address on one
+edge. The address alternation leaves at least 60 cycles between the last read
+of a word and its next write.
+
+6.3 Sector records
+------------------
+
+Each bank holds one start record (offset) and two end records (offset and
+state). Sector starts are at least 64 cycles apart, so a bank holds at most one
+start. A bank then holds at most two ends, one of the sector that was open when
+the bank began and one of the sector that started in it. The state of an end
+record is the best state after the sector's last step. The records of a bank
+are cleared at offset 0 of its period.
+
+The decode pointer copies the records of its bank when it starts, and the
+sector markers travel with each decision through the reversal buffer, so a
+record that is rewritten when the bank is reused cannot move a marker.
+
+6.4 Latency
+-----------
+
+The latency from a sample word on eq_data to its decisions on dec_main is fixed
+at 277 cycles, against the specification's limit of 300.
+
+.. table:: Latency
+
+   ===================================================  ======
+   Part                                                 Cycles
+   ===================================================  ======
+   Input register, eight row hops, column alignment         9
+   Branch-metric unit and tile output register              6
+   Spine register and ACS (decision word on the write)      2
+   Four bank periods                                      256
+   SRAM read, decode register, reversal, output register    4
+   Total                                                  277
+   ===================================================  ======
+
+7 Configuration
+===============
+
+Configuration words share the sample port, between sectors. Each word is a
+complete register write, applied whole or refused whole. The top sends every
+accepted word into two registered rings, one for each row of tiles, which enter
+column 0 on its west edge and return from column 7 to the east end of the
+spine. A tile applies a word that names its position (its tile_index input) or
+the broadcast address. The word format, the register map and the rules for
+refused words are in the Otemanu-DET Interface Specification.
+
+Samples and configuration words move one hop per cycle on equal paths, and the
+column alignment only delays the samples, so a sample word may follow the last
+configuration word in the next cycle and still see the new values.
+
+8 Column Alignment
+==================
+
+A word that the top accepts in cycle T (at the eq_ pins) is in the input
+register in cycle T+1 and in the hop register of the tile in column c in cycle
+T+2+c. The tile in column c delays it by 7-c more cycles, so all 16 tiles start
+the same word in cycle T+9. The column is tile_index mod 8 (north row tiles 0
+to 7, south row tiles 8 to 15), taken from the tile's position input so that it
+holds from reset on.
+
+9 Reset
+=======
+
+rst_n is synchronous and active low. The top registers it twice and drives its
+own registers and the tile rst_n pins from the second register. Each tile
+registers it once more and resets its registers from there. When a reset pulse
+starts in cycle X (rst_n low), the top's registers take their reset values at the end of cycle
+X+2 and the tiles' at the end of cycle X+4. A pulse of one cycle is enough.
+
+Reset clears every valid bit, the sector state, the path metrics, the sample
+history, the valid map, the sector records, the step counter, the
+configuration (the state index takes the tile's position) and err_protocol.
+Pipeline data registers are not reset. A clock gate in front of registers with
+a reset value has the distributed reset in its enable.
+
+Let R be the first cycle in which rst_n is high again. The first word that
+the port accepts is one driven in cycle R+4, after the reset has reached
+every register. Words driven from cycle X+1 to cycle R+3 are ignored and raise
+no error. Outputs in cycles X+1 and X+2 continue as before. From cycle X+3
+every output is 0 until new words reach it.
+
+10 Clocks, Scan and Clock Gating
+================================
+
+There is one clock, clk. The modes are func (1.25 ns) and shift (scan shift at
+10 ns, with scan_en held at 1 by case analysis). In func, scan_en is held at 0.
+
+Every register is a scan register. ASAP7 scan flops have no asynchronous reset,
+which is why every reset is synchronous. The scan ports stand in the RTL with
+their outputs tied low. The chains are stitched by location after the first
+global placement. Each tile has eight chains from its west scan_in pins to its
+east scan_out pins, so the tiles of a row form eight top-level chains, and the
+top has two chains of its own.
+
+Clock gates stand behind the wrapper clock_gate (ICGx1_ASAP7_75t_R) with
+scan_en on the test enable. Configuration registers are gated by their write
+enable, pipeline and path-metric registers by the valid bit of their stage.
+SRAMs stand behind the wrapper sram_1r1w_64x64 (fakeregfile_64x64).
+
+11 Verification Plan
+====================
+
+The reference model in model/ computes every output of the block in every
+cycle from the input stimulus. The self-checking testbench drives the
+stimulus of each test case and compares every output in every cycle. Each run
+prints FIGURE latency_cycles with the largest latency that it saw, and the
+sustained workload prints FIGURE decided_bits_per_cycle over its steady window.

@@ -1,0 +1,23 @@
+# Otemanu-DET tile: the specification's limits for the hardened tile
+kind = "block"
+kit = "asap7"
+cells = 46000                  # planned 23,000 cells per tile; ceiling at twice the estimate
+
+[limits]
+ir_drop_pct = 0.5              # the tile's share of the 2% static drop per rail; the top holds 1.5%
+
+[routing]
+top_layer = "M5"               # tiles route on M1 to M5 only
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.25               # 800 MHz functional
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0               # 100 MHz scan shift
+uncertainty_ns = [0.008, 0.040]
