@@ -1,0 +1,762 @@
+# ===== generate_cases.py  Test vectors of the Otemanu-DET testbench =====
+
+import argparse
+import os
+import random
+import sys
+import time
+
+import channel
+import otemanu_model as model
+import vector_format
+from vector_format import StimulusWord
+
+
+CASE_NAMES = ("workload", "config", "sectors", "refused", "gaps", "saturation", "reset", "random")
+CASE_CYCLE_LIMIT      = 6000
+TOTAL_CYCLE_LIMIT     = 30000
+DRAIN_CYCLES          = model.DECISION_LATENCY + 8
+IGNORED               = "ignored"
+
+
+# ---------------------------------------------------------------------------
+# Stimulus builder
+# ---------------------------------------------------------------------------
+
+class CaseBuilder:
+
+    def __init__(self, name, order, seed):
+        self.name = name
+        self.order = order
+        self.random = random.Random(seed)
+        self.words = []
+        self.expected_rules = {}
+        self.transmitted = {}
+        self.release = None
+        self.resets = []
+        self.sectors = []
+        self.open_first = None
+
+    @property
+    def cycle(self):
+        return len(self.words)
+
+    def put(self, word, expect=None, bits=None):
+        cycle = self.cycle
+        self.words.append(word)
+        if expect is not None:
+            self.expected_rules[cycle] = expect
+        if bits is not None:
+            self.transmitted[cycle] = bits
+        return cycle
+
+    def idle(self, count):
+        for _ in range(count):
+            self.words.append(StimulusWord())
+
+    def reset(self, length=1, wait=True):
+        first = self.cycle
+        for _ in range(length):
+            self.words.append(StimulusWord(rst_n=0))
+        self.release = self.cycle
+        self.resets.append((first, self.release))
+        if wait:
+            self.idle(model.RESET_IGNORE_AFTER + 1)
+        return first
+
+    def packet(self, words, expect=5):
+        cycles = []
+        for word in words:
+            cycles.append(self.put(word, expect))
+        return cycles
+
+    def step_offset(self, cycle):
+        return (cycle - self.release + model.STEP_PHASE) % model.BANK_STEPS
+
+    def step(self, cycle):
+        return cycle - self.release + model.STEP_PHASE
+
+    def idle_until_offset(self, offset):
+        while self.step_offset(self.cycle) != offset:
+            self.idle(1)
+
+    def sector(self, source, length, bubbles=None, start=True, end=True, check=True):
+        bubbles = bubbles or {}
+        for index in range(length):
+            self.idle(bubbles.get(index, 0))
+            samples, main_bits, adjacent_bits = source.word()
+            sof = int(start and index == 0)
+            eof = int(end and index == length - 1)
+            rule = (8 if sof else 11) if check else None
+            cycle = self.put(channel.sample_word(samples, sof, eof), rule, (main_bits, adjacent_bits))
+            if sof:
+                self.open_first = cycle
+            if eof:
+                self.sectors.append((self.open_first, cycle))
+        return self.open_first, self.cycle - 1
+
+    def drain(self):
+        self.idle(DRAIN_CYCLES)
+
+
+# ---------------------------------------------------------------------------
+# Model run and scenario checks
+# ---------------------------------------------------------------------------
+
+class CaseResult:
+
+    def __init__(self, builder, outputs, epochs):
+        self.builder = builder
+        self.outputs = outputs
+        self.epochs = epochs
+        self.judged = {}
+        for epoch in epochs:
+            for cycle, rule, _ in epoch.judged:
+                self.judged[cycle] = rule
+
+
+def fail(case, message):
+    raise SystemExit("generate_cases: %s: %s" % (case, message))
+
+
+def require(condition, case, message):
+    if not condition:
+        fail(case, message)
+
+
+def run_case(builder):
+    simulator = model.OtemanuDetModel(builder.order)
+    outputs = simulator.run(builder.words)
+    result = CaseResult(builder, outputs, simulator.epochs)
+    check_common(result)
+    return result
+
+
+def check_common(result):
+    name = result.builder.name
+    for cycle, expect in result.builder.expected_rules.items():
+        judged = result.judged.get(cycle, IGNORED)
+        require(judged == expect, name, "word in cycle %d judged %s, scenario expects %s"
+                % (cycle, judged, expect))
+
+    for cycle, output in enumerate(result.outputs):
+        if output.valid:
+            require(cycle - output.source == model.DECISION_LATENCY, name,
+                    "latency %d in cycle %d" % (cycle - output.source, cycle))
+
+    accepted = [cycle for cycle, rule in result.judged.items() if rule in (8, 11)]
+    shown = {output.source for output in result.outputs if output.valid}
+    reset_cycles = [first for first, _ in result.builder.resets]
+    for cycle in accepted:
+        visible = cycle + model.DECISION_LATENCY < len(result.outputs)
+        cut = any(cycle <= first and cycle + model.DECISION_LATENCY > first + 2 for first in reset_cycles)
+        if visible and not cut:
+            require(cycle in shown, name, "decisions of the word in cycle %d never leave" % cycle)
+
+    require(len(result.outputs) <= CASE_CYCLE_LIMIT, name, "%d cycles" % len(result.outputs))
+
+
+def decision_errors(result):
+    main_errors = 0
+    adjacent_errors = 0
+    bits = 0
+    for output in result.outputs:
+        if not output.valid or output.source not in result.builder.transmitted:
+            continue
+        main_bits, adjacent_bits = result.builder.transmitted[output.source]
+        for index in range(2):
+            main_errors += ((output.main >> index) & 1) != main_bits[index]
+            adjacent_errors += ((output.adjacent >> index) & 1) != adjacent_bits[index]
+            bits += 1
+    return main_errors, adjacent_errors, bits
+
+
+def longest_valid_run(outputs):
+    longest = 0
+    run = 0
+    for output in outputs:
+        run = run + 1 if output.valid else 0
+        longest = max(longest, run)
+    return longest
+
+
+def all_records(result):
+    records = []
+    for epoch in result.epochs:
+        records.extend(epoch.traceback.records[step] for step in sorted(epoch.traceback.records))
+    return records
+
+
+def marker_cycles(result):
+    starts = [output.source for output in result.outputs if output.valid and output.sector_start]
+    ends = [output.source for output in result.outputs if output.valid and output.sector_end]
+    return starts, ends
+
+
+# ---------------------------------------------------------------------------
+# Case workload
+# ---------------------------------------------------------------------------
+
+def build_workload(order):
+    builder = CaseBuilder("workload", order, 1101)
+    source = channel.TwoTrackChannel(seed=2101)
+    builder.reset(2)
+    builder.packet(channel.full_packet(order))
+    for length in (900, 650, 1100, 750):
+        builder.sector(source, length)
+    builder.drain()
+    return builder
+
+
+def check_workload(result):
+    longest = longest_valid_run(result.outputs)
+    require(longest >= 3000, "workload", "longest run of dec_valid is %d cycles" % longest)
+    starts = [first for first, _ in result.builder.sectors]
+    ends = [last for _, last in result.builder.sectors]
+    require(all(start == end + 1 for start, end in zip(starts[1:], ends)), "workload",
+            "sectors are not back to back")
+    main_errors, adjacent_errors, bits = decision_errors(result)
+    require(main_errors * 100 < bits, "workload", "main bit error rate above 1%")
+    return "steady run %d cycles, main errors %d/%d, adjacent errors %d/%d" % (
+        longest, main_errors, bits, adjacent_errors, bits)
+
+
+# ---------------------------------------------------------------------------
+# Case config
+# ---------------------------------------------------------------------------
+
+def tile_taps(tile):
+    return (
+        (channel.MAIN_TARGET[0] + tile % 3 - 1, channel.MAIN_TARGET[1] + tile % 2),
+        (channel.INTERFERENCE[0] - tile % 2, channel.INTERFERENCE[1] + tile % 3 - 1),
+        channel.ADJACENT_GAIN + tile % 4 - 2,
+    )
+
+
+def tile_table(tile):
+    table = {}
+    for pattern, (bias, coefficients) in channel.predictor_table().items():
+        table[pattern] = (bias + (tile + pattern) % 3 - 1,
+                          [value + (tile * 7 + pattern * 3 + index) % 5 - 2
+                           for index, value in enumerate(coefficients)])
+    return table
+
+
+def build_config(order):
+    builder = CaseBuilder("config", order, 1202)
+    source = channel.TwoTrackChannel(seed=2202)
+    broadcast = model.BROADCAST_TILE
+    builder.reset(1)
+
+    builder.packet(channel.full_packet(order, coefficients=4))
+    builder.sector(source, 120)
+    builder.idle(model.CONFIG_QUIET)
+
+    for tile in range(model.TILES):
+        target, interference, gain = tile_taps(tile)
+        builder.packet(channel.tap_packet(tile, target, interference, gain))
+    for tile in range(model.TILES):
+        builder.packet(channel.table_packet(tile, tile_table(tile), model.slot_patterns(tile), 4))
+    builder.sector(source, 120)
+    builder.idle(model.CONFIG_QUIET)
+
+    builder.packet([
+        channel.config_word(5, model.REGISTER_STATE, 9),
+        channel.config_word(5, channel.bias_address(9), -7),
+        channel.config_word(5, channel.coefficient_address(4, 1), 90),
+    ])
+    builder.sector(source, 80)
+    builder.idle(model.CONFIG_QUIET)
+
+    restore = channel.table_packet(5, tile_table(5), model.slot_patterns(5), 4)
+    builder.packet([channel.config_word(5, model.REGISTER_STATE, 5)] + restore)
+    builder.sector(source, 80)
+    builder.idle(model.CONFIG_QUIET)
+
+    builder.packet([channel.config_word(broadcast, model.REGISTER_STATE, 3)])
+    builder.sector(source, 70)
+    builder.idle(model.CONFIG_QUIET)
+
+    builder.packet([channel.config_word(tile, model.REGISTER_STATE, tile) for tile in range(model.TILES)])
+    builder.packet(channel.table_packet(broadcast, channel.predictor_table(), coefficients=4))
+    builder.sector(source, 100)
+    builder.drain()
+    return builder
+
+
+def check_config(result):
+    written = set()
+    for cycle, word in enumerate(result.builder.words):
+        if word.valid and word.cfg and result.judged.get(cycle) == 5:
+            tile, address, _ = model.config_fields(word.data)
+            written.add((tile == model.BROADCAST_TILE, address))
+    for address in range(0x80):
+        if not model.register_in_map(address):
+            continue
+        require((True, address) in written, "config", "register 0x%02x never broadcast" % address)
+        require((False, address) in written, "config", "register 0x%02x never written by tile" % address)
+    main_errors, _, bits = decision_errors(result)
+    above = "written" if result.builder.order < 4 else "none at order 4"
+    return "%d register addresses by tile and by broadcast, coefficients above the order %s, " \
+           "main errors %d/%d with the state index sectors" % (len(written) // 2, above, main_errors, bits)
+
+
+# ---------------------------------------------------------------------------
+# Case sectors
+# ---------------------------------------------------------------------------
+
+def build_sectors(order):
+    builder = CaseBuilder("sectors", order, 1303)
+    source = channel.TwoTrackChannel(seed=2303)
+    builder.reset(1)
+    builder.packet(channel.full_packet(order))
+
+    builder.idle_until_offset(20)
+    start = builder.cycle
+    builder.sector(source, 44 + 2 * model.BANK_STEPS)
+
+    for _ in range(3):
+        start = builder.cycle
+        builder.sector(source, 64)
+
+    for length in (40, 12, 1, 50):
+        builder.idle(start + 64 - builder.cycle)
+        start = builder.cycle
+        builder.sector(source, length)
+
+    builder.idle(start + 64 - builder.cycle)
+    builder.idle_until_offset((10 - 149) % model.BANK_STEPS)
+    builder.sector(source, 150)
+    builder.idle(10)
+    start = builder.cycle
+    builder.sector(source, 6)
+
+    for gap, length in ((71, 30), (90, 1), (64, 20), (100, 45), (77, 33), (83, 70), (66, 2), (95, 9)):
+        builder.idle(start + gap - builder.cycle)
+        start = builder.cycle
+        builder.sector(source, length)
+
+    builder.drain()
+    return builder
+
+
+def check_sectors(result):
+    builder = result.builder
+    starts = [first for first, _ in builder.sectors]
+    ends = [last for _, last in builder.sectors]
+    spacings = [second - first for first, second in zip(starts, starts[1:])]
+    require(64 in spacings, "sectors", "no start at exactly 64 cycles")
+    require(any(builder.step_offset(end) == 63 for end in ends), "sectors", "no sector ends at offset 63")
+    require(any(first == last for first, last in builder.sectors), "sectors", "no single-word sector")
+
+    end_periods = [builder.step(end) // model.BANK_STEPS for end in ends]
+    require(any(end_periods.count(period) == 2 for period in end_periods), "sectors",
+            "no bank holds two sector ends")
+    start_periods = {builder.step(first) // model.BANK_STEPS for first in starts}
+    require(any(period + model.BANK_COUNT in start_periods for period in start_periods), "sectors",
+            "no bank record is reused while its markers are in flight")
+    offsets = {builder.step_offset(first) for first in starts}
+    require(len(offsets) >= 8, "sectors", "only %d distinct start offsets" % len(offsets))
+
+    marked_starts, marked_ends = marker_cycles(result)
+    require(marked_starts == starts and marked_ends == ends, "sectors", "sector markers lost or moved")
+    return "%d sectors, %d distinct start offsets, spacings %s" % (len(starts), len(offsets),
+                                                                 sorted(set(spacings))[:4])
+
+
+# ---------------------------------------------------------------------------
+# Case refused
+# ---------------------------------------------------------------------------
+
+MALFORMED_WORDS = (
+    channel.config_word(16, model.REGISTER_G0, -100, sof=1),
+    channel.config_word(16, model.REGISTER_G0, -100, eof=1),
+    channel.config_word(17, model.REGISTER_G0, -100),
+    channel.config_word(31, model.REGISTER_G0, -100),
+    channel.config_word(16, 0x06, -100),
+    channel.config_word(16, 0x0F, -100),
+    channel.config_word(16, 0x60, -100),
+    channel.config_word(16, 0x7F, -100),
+)
+
+
+def build_refused(order):
+    builder = CaseBuilder("refused", order, 1404)
+    source = channel.TwoTrackChannel(seed=2404)
+    broadcast = model.BROADCAST_TILE
+
+    for word in MALFORMED_WORDS:
+        builder.reset(1)
+        builder.put(word, 2)
+        builder.idle(4)
+
+    builder.reset(1)
+    samples, _, _ = source.word()
+    builder.put(channel.sample_word(samples), 10)
+    builder.idle(4)
+    builder.reset(1)
+    builder.put(channel.sample_word(samples, eof=1), 10)
+    builder.idle(4)
+
+    builder.reset(1)
+    builder.packet(channel.full_packet(order))
+    builder.sector(source, 50, end=False)
+    builder.put(channel.config_word(broadcast, model.REGISTER_G0, -100), 3)
+    builder.sector(source, 60, start=False)
+    builder.drain()
+
+    builder.reset(1)
+    builder.packet(channel.full_packet(order))
+    _, end = builder.sector(source, 40)
+    builder.put(channel.config_word(broadcast, model.REGISTER_G0, 90), 4)
+    builder.idle(end + 32 - builder.cycle)
+    builder.put(channel.config_word(broadcast, model.REGISTER_G1, -90), 4)
+    builder.put(channel.config_word(broadcast, model.REGISTER_I0, 5), 5)
+    builder.sector(source, 60)
+    builder.drain()
+
+    builder.reset(1)
+    builder.sector(source, 30, end=False)
+    samples, _, _ = source.word()
+    builder.put(channel.sample_word(samples, sof=1), 6)
+    builder.sector(source, 20, start=False, end=False)
+    builder.put(channel.sample_word(samples, sof=1, eof=1), 6)
+    builder.sector(source, 40, start=False)
+    builder.drain()
+
+    builder.reset(1)
+    builder.packet(channel.full_packet(order))
+    start, _ = builder.sector(source, 40)
+    builder.idle(start + 63 - builder.cycle)
+    for index in range(10):
+        samples, _, _ = source.word()
+        builder.put(channel.sample_word(samples, sof=int(index == 0), eof=int(index == 9)),
+                    7 if index == 0 else 9)
+    builder.sector(source, 30)
+    builder.idle(10)
+    samples, _, _ = source.word()
+    builder.put(channel.sample_word(samples, sof=1, eof=1), 7)
+    builder.put(channel.sample_word(samples), 10)
+    builder.drain()
+
+    builder.reset(1)
+    _, end = builder.sector(source, 40)
+    builder.idle(end + model.CONFIG_QUIET + 1 - builder.cycle)
+    packet = channel.tap_packet(broadcast)
+    builder.packet(packet[:3])
+    builder.sector(source, 1, end=False)
+    builder.packet(packet[3:], expect=3)
+    builder.sector(source, 60, start=False)
+    builder.drain()
+    return builder
+
+
+def check_refused(result):
+    rules = set(result.judged.values())
+    for rule in (2, 3, 4, 5, 6, 7, 9, 10):
+        require(rule in rules, "refused", "rule %d never applied" % rule)
+    errors = sum(1 for output in result.outputs if output.error)
+    return "rules applied %s, %d cycles with err_protocol" % (sorted(rules), errors)
+
+
+# ---------------------------------------------------------------------------
+# Case gaps
+# ---------------------------------------------------------------------------
+
+def build_gaps(order):
+    builder = CaseBuilder("gaps", order, 1505)
+    source = channel.TwoTrackChannel(seed=2505)
+    builder.reset(1)
+    builder.packet(channel.full_packet(order))
+
+    bubbles = {}
+    for index in builder.random.sample(range(5, 380), 25):
+        bubbles[index] = 1
+    bubbles[120] = 100
+    bubbles[300] = 140
+    builder.idle_until_offset(30)
+    builder.sector(source, 160, bubbles, end=False)
+    builder.idle_until_offset(58)
+    builder.idle(12)
+    builder.sector(source, 240, {index - 160: count for index, count in bubbles.items() if index >= 160},
+                   start=False)
+
+    builder.idle(20)
+    alternate = {index: 1 for index in range(1, 150)}
+    builder.sector(source, 150, alternate)
+    builder.drain()
+    return builder
+
+
+def check_gaps(result):
+    builder = result.builder
+    runs = []
+    for first, last in builder.sectors:
+        accepted = [cycle for cycle in range(first, last + 1) if result.judged.get(cycle) in (8, 11)]
+        for previous, current in zip(accepted, accepted[1:]):
+            if current - previous > 1:
+                runs.append((previous + 1, current - 1))
+    require(any(first == last for first, last in runs), "gaps", "no single bubble")
+    require(any(last - first + 1 >= model.BANK_STEPS for first, last in runs), "gaps",
+            "no bubble run covers a whole bank")
+    crossing = [run for run in runs
+                if builder.step(run[0]) // model.BANK_STEPS != builder.step(run[1]) // model.BANK_STEPS
+                and run[1] - run[0] < 30]
+    require(crossing, "gaps", "no short bubble run across a bank boundary")
+    main_errors, _, bits = decision_errors(result)
+    return "%d bubble runs inside sectors, longest %d, main errors %d/%d" % (
+        len(runs), max(last - first + 1 for first, last in runs), main_errors, bits)
+
+
+# ---------------------------------------------------------------------------
+# Case saturation
+# ---------------------------------------------------------------------------
+
+SATURATION_TARGET     = (30, 32)
+SATURATION_COUPLING   = (0, 60)
+
+
+def saturation_packet():
+    broadcast = model.BROADCAST_TILE
+    words = channel.tap_packet(broadcast, SATURATION_TARGET, SATURATION_COUPLING, 0)
+    for pattern in range(16):
+        words.append(channel.config_word(broadcast, channel.coefficient_address(pattern, 1), 127))
+        words.append(channel.config_word(broadcast, channel.coefficient_address(pattern, 2), 100))
+        words.append(channel.config_word(broadcast, channel.coefficient_address(pattern, 3), 100))
+    return words
+
+
+class ExtremeSource:
+
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+
+    def word(self):
+        samples = tuple(self.random.choice((-64, -63, 63, 62, 0)) for _ in range(4))
+        return samples, (0, 0), (0, 0)
+
+
+def build_saturation(order):
+    builder = CaseBuilder("saturation", order, 1606)
+    builder.reset(1)
+    builder.packet(saturation_packet())
+
+    clean = channel.TwoTrackChannel(seed=2606, noise_sigma=0.0, adjacent_noise_sigma=0.0,
+                                    target=SATURATION_TARGET, interference=SATURATION_COUPLING,
+                                    adjacent_gain=0, pattern_offsets=False)
+    builder.sector(clean, 60)
+    builder.idle(5)
+    builder.sector(ExtremeSource(2616), 160)
+    builder.idle(5)
+    builder.sector(clean, 60)
+    builder.drain()
+    return builder
+
+
+def check_saturation(result):
+    import ideal_acs
+
+    records = all_records(result)
+    largest_metric = max(max(max(row) for row in record.branch_metrics) for record in records)
+    require(largest_metric == model.METRIC_LIMIT, "saturation", "no branch metric of 1023")
+    ideal = ideal_acs.run(records)
+    require(ideal.largest_spread > 2048, "saturation",
+            "largest ACS candidate spread is %d" % ideal.largest_spread)
+    require(ideal.largest_spread <= 3069, "saturation", "candidate spread above 3069")
+    require(ideal.largest_path_metric >= model.PATH_MODULO, "saturation", "path metrics never wrap")
+    require(ideal.mismatches == 0, "saturation", "%d survivors differ from ideal arithmetic"
+            % ideal.mismatches)
+    return "largest metric %d, candidate spread %d, ideal path metric %d, survivors equal ideal" % (
+        largest_metric, ideal.largest_spread, ideal.largest_path_metric)
+
+
+# ---------------------------------------------------------------------------
+# Case reset
+# ---------------------------------------------------------------------------
+
+def build_reset(order):
+    builder = CaseBuilder("reset", order, 1707)
+    source = channel.TwoTrackChannel(seed=2707)
+    builder.reset(2)
+    builder.packet(channel.full_packet(order))
+
+    builder.sector(source, 448, end=False)
+    samples, _, _ = source.word()
+    builder.put(channel.sample_word(samples, sof=1), 6)
+    builder.sector(source, 1, start=False, end=False)
+    samples, _, _ = source.word()
+    first = builder.put(StimulusWord(rst_n=0, valid=1, data=channel.sample_data(samples)), 11)
+    builder.release = builder.cycle
+    builder.resets.append((first, builder.release))
+    for _ in range(3):
+        samples, _, _ = source.word()
+        builder.put(channel.sample_word(samples), IGNORED)
+    samples, _, _ = source.word()
+    builder.put(channel.sample_word(samples, sof=1), IGNORED)
+    builder.sector(source, 300)
+    builder.idle(model.CONFIG_QUIET + 1)
+
+    packet = channel.full_packet(order)
+    builder.packet(packet[:20])
+    reset_first = builder.put(StimulusWord(rst_n=0, valid=1, cfg=1, data=packet[20].data), 5)
+    for word in packet[21:25]:
+        builder.put(StimulusWord(rst_n=0, valid=1, cfg=1, data=word.data), IGNORED)
+    builder.release = builder.cycle
+    builder.resets.append((reset_first, builder.release))
+    for word in packet[25:28]:
+        builder.put(word, IGNORED)
+    builder.put(packet[28], IGNORED)
+    builder.sector(source, 300)
+    builder.idle(model.CONFIG_QUIET + 1)
+
+    builder.packet(channel.full_packet(order))
+    builder.sector(source, 280)
+    builder.idle(40)
+    builder.sector(source, 200, end=False)
+    builder.reset(3, wait=False)
+    builder.idle(model.RESET_IGNORE_AFTER + 1)
+    builder.packet(channel.full_packet(order))
+    builder.sector(source, 200)
+    builder.drain()
+    return builder
+
+
+def check_reset(result):
+    builder = result.builder
+    for first, release in builder.resets[1:]:
+        for cycle in (first + 1, first + 2):
+            require(result.outputs[cycle].valid or result.outputs[cycle].busy, "reset",
+                    "no running output in cycle %d after the reset in %d" % (cycle, first))
+        for cycle in range(first + 3, release + 6):
+            require(result.outputs[cycle].encode() == 0, "reset", "output in cycle %d is not 0" % cycle)
+    lengths = sorted({release - first for first, release in builder.resets})
+    first_words = [release + 4 for _, release in builder.resets if result.judged.get(release + 4) in (5, 8)]
+    require(len(first_words) >= 2, "reset", "no word accepted in the first cycle after reset")
+    return "reset pulse lengths %s, words accepted in the first cycle at %s" % (lengths, first_words)
+
+
+# ---------------------------------------------------------------------------
+# Case random
+# ---------------------------------------------------------------------------
+
+def random_config_word(generator):
+    tile = generator.choice(list(range(16)) + [16, 16, 16])
+    address = generator.choice([1, 2, 3, 4, 5] + list(range(0x10, 0x60)))
+    base = {1: 24, 2: 12, 3: 6, 4: 3, 5: 20}.get(address, 0)
+    value = base + generator.randint(-4, 4)
+    if address >= 0x10:
+        value = generator.randint(-40, 60)
+    return channel.config_word(tile, address, value)
+
+
+def build_random(order):
+    builder = CaseBuilder("random", order, 1808)
+    generator = builder.random
+    source = channel.TwoTrackChannel(seed=2808)
+    builder.reset(1)
+    builder.packet(channel.full_packet(order))
+
+    next_reset = 1500
+    while builder.cycle < 4800:
+        choice = generator.random()
+        if builder.cycle >= next_reset:
+            next_reset += 1500
+            choice = 0.98
+        if choice < 0.45:
+            length = generator.randint(1, 260)
+            for index in range(length):
+                roll = generator.random()
+                if roll < 0.08:
+                    builder.idle(generator.randint(1, 12))
+                elif roll < 0.10:
+                    builder.put(random_config_word(generator))
+                elif roll < 0.11:
+                    samples, _, _ = source.word()
+                    builder.put(channel.sample_word(samples, sof=1, eof=generator.randint(0, 1)))
+                builder.sector(source, 1, start=index == 0, end=index == length - 1, check=False)
+        elif choice < 0.65:
+            builder.idle(generator.randint(0, 70))
+        elif choice < 0.80:
+            for _ in range(generator.randint(1, 12)):
+                if generator.random() < 0.1:
+                    builder.put(generator.choice(MALFORMED_WORDS))
+                else:
+                    builder.put(random_config_word(generator))
+        elif choice < 0.90:
+            samples, _, _ = source.word()
+            builder.put(channel.sample_word(samples, eof=generator.randint(0, 1)))
+        elif choice < 0.95:
+            builder.put(channel.config_word(16, model.REGISTER_STATE, generator.randint(0, 15)))
+            builder.put(channel.config_word(generator.randint(0, 15), model.REGISTER_STATE,
+                                            generator.randint(0, 15)))
+            builder.packet([channel.config_word(tile, model.REGISTER_STATE, tile) for tile in range(16)],
+                           expect=None)
+        elif choice < 0.985:
+            builder.reset(generator.randint(1, 5), wait=False)
+            if generator.random() < 0.5:
+                builder.packet(channel.full_packet(order), expect=None)
+    builder.drain()
+    return builder
+
+
+def check_random(result):
+    rules = sorted(set(result.judged.values()))
+    require(len(rules) >= 9, "random", "only rules %s applied" % rules)
+    require(len(result.builder.resets) >= 3, "random", "fewer than two resets in traffic")
+    accepted = sum(1 for rule in result.judged.values() if rule in (5, 8, 11))
+    refused = sum(1 for rule in result.judged.values() if rule not in (5, 8, 11))
+    return "rules applied %s, %d accepted and %d refused words, %d resets" % (
+        rules, accepted, refused, len(result.builder.resets))
+
+
+# ---------------------------------------------------------------------------
+# Writing the cases
+# ---------------------------------------------------------------------------
+
+CASES = {
+    "workload":   (build_workload, check_workload),
+    "config":     (build_config, check_config),
+    "sectors":    (build_sectors, check_sectors),
+    "refused":    (build_refused, check_refused),
+    "gaps":       (build_gaps, check_gaps),
+    "saturation": (build_saturation, check_saturation),
+    "reset":      (build_reset, check_reset),
+    "random":     (build_random, check_random),
+}
+
+
+def generate(name, order):
+    build, check = CASES[name]
+    builder = build(order)
+    result = run_case(builder)
+    summary = check(result)
+    return builder, result, summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the stimulus and expected outputs of every case.")
+    parser.add_argument("--order", type=int, default=model.DEFAULT_ORDER, choices=model.ORDERS,
+                        help="predictor order PREDICTOR_ORDER")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"),
+                        help="folder for NAME.stim and NAME.exp")
+    parser.add_argument("cases", nargs="*", default=list(CASE_NAMES))
+    arguments = parser.parse_args()
+
+    os.makedirs(arguments.out, exist_ok=True)
+    total = 0
+    for name in arguments.cases:
+        started = time.time()
+        builder, result, summary = generate(name, arguments.order)
+        base = os.path.join(arguments.out, name)
+        vector_format.write_stimulus(base + ".stim", builder.words)
+        vector_format.write_expected(base + ".exp", result.outputs)
+        total += len(builder.words)
+        print("%-10s %5d cycles  %5.1f s  %s" % (name, len(builder.words), time.time() - started, summary))
+    if total > TOTAL_CYCLE_LIMIT and len(arguments.cases) == len(CASE_NAMES):
+        fail("all", "%d cycles in all cases" % total)
+    print("total      %5d cycles" % total)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
