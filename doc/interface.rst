@@ -202,8 +202,8 @@ output is driven by a register and every tile input is captured by a register.
    scan_out         out    8      east          scan chain outputs, 0 in the RTL
    bm_metric        out    40     spine         branch metric of predecessor d in bits
                                                 10d+9 to 10d
-   bm_adj           out    8      spine         adjacent bits of branch d, c(n) in bit 2d and
-                                                c(n+1) in bit 2d+1
+   bm_adj           out    2      spine         adjacent bits of the tile's state, c(n) in bit 0
+                                                and c(n+1) in bit 1
    clk              in     1      spine         clock
    rst_n            in     1      spine         reset from the top's tree, active low
    scan_en          in     1      spine         scan shift enable

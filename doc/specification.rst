@@ -100,7 +100,7 @@ of the two previous accepted sample words. The residual of a previous sample is
 no word has been accepted since reset (section 4.4).
 
 With the predictor order L (the tile parameter PREDICTOR_ORDER, 2 to 4, built
-at 3), the prediction of sample k under pattern q is
+at 4, section 12), the prediction of sample k under pattern q is
 
    r(k, j) = sat9( (c_j(q) e(k-j) + 64) >> 7 ),   j = 1 .. L
    w(k)    = e(k) - ( bias(q) + sum of r(k, j) over j )
@@ -120,7 +120,10 @@ interference that the branch predicts is removed:
    c(k) = 1 if z(k) >= 0, else 0
    v(k) = z(k) - h (2 c(k) - 1)
 
-The bits c(n) and c(n+1) are the branch's tentative adjacent decisions.
+The bits c(n) and c(n+1) are the branch's tentative adjacent decisions. The
+interference of a branch depends only on b(n-1) to b(n+1), which are bits of
+the state, so the four branches into a state share their adjacent decisions
+and the tile sends one pair for its state.
 
 4.3 Metric
 ----------
@@ -159,7 +162,8 @@ branch metric of (s, d) from the tile at position s. Two candidates d and e
 
    D = signed12( (PM[p(s,d)] - PM[p(s,e)]) mod 4096 ) + BM[s,d] - BM[s,e]
 
-and d survives against e when D <= 0. The survivor is the candidate that
+and d survives against e when D <= 0. The adjacent bits of the decision word
+are the tile's pair for state s. The survivor is the candidate that
 survives against each of the other three, so ties go to the lowest index. The
 new path metric is (PM[p(s,d)] + BM[s,d]) mod 4096.
 
@@ -308,7 +312,8 @@ registers it once more and resets its registers from there. When a reset pulse
 starts in cycle X (rst_n low), the top's registers take their reset values at the end of cycle
 X+2 and the tiles' at the end of cycle X+4. A pulse of one cycle is enough.
 
-Reset clears every valid bit, the sector state, the path metrics, the sample
+Reset clears every valid bit, the sector state (with the times of the last
+accepted sector start and end), the path metrics, the sample
 history, the valid map, the sector records, the step counter, the
 configuration (the state index takes the tile's position) and err_protocol.
 Pipeline data registers are not reset. A clock gate in front of registers with
