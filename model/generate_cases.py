@@ -12,9 +12,10 @@ import vector_format
 from vector_format import StimulusWord
 
 
-CASE_NAMES = ("workload", "config", "sectors", "refused", "gaps", "saturation", "reset", "random")
+CASE_NAMES = ("workload", "config", "sectors", "refused", "gaps", "saturation", "reset", "random",
+              "ties", "states")
 CASE_CYCLE_LIMIT      = 6000
-TOTAL_CYCLE_LIMIT     = 30000
+TOTAL_CYCLE_LIMIT     = 40000
 DRAIN_CYCLES          = model.DECISION_LATENCY + 8
 IGNORED               = "ignored"
 
@@ -709,6 +710,162 @@ def check_random(result):
         rules, accepted, refused, len(result.builder.resets))
 
 
+
+# ---------------------------------------------------------------------------
+# Case ties
+# ---------------------------------------------------------------------------
+
+# With every target tap at 0 and one table for all patterns, the residuals
+# and errors of every branch are equal, so every ACS and the best-state
+# search resolve by their tie rules and any one-bit change of one tile's
+# metric moves a decision.
+TIE_SETTINGS = (
+    ((0, 0), (0, 0), 0, (90, -70, 50, -40), 5),
+    ((0, 0), (0, 0), 0, (-100, 80, -60, 70), -9),
+    ((0, 0), (7, -4), 12, (60, -90, 40, -50), 3),
+)
+TIE_LEVELS            = (-7, 9, -3, 5, 1, -11, 13, -5, 3, 7, -1, -9, 11, -13, 15, 0)
+TIE_SECTORS           = 11
+TIE_METRIC_SHARE      = 0.95
+
+
+class SmallSource:
+
+    def __init__(self, seed, sigma=7.0, wide=0.12):
+        self.random = random.Random(seed)
+        self.sigma = sigma
+        self.wide = wide
+
+    def sample(self):
+        if self.random.random() < self.wide:
+            return self.random.randint(channel.SAMPLE_LOW, channel.SAMPLE_HIGH)
+        return channel.saturate_sample(self.random.gauss(0.0, self.sigma))
+
+    def word(self):
+        samples = tuple(self.sample() for _ in range(4))
+        return samples, (0, 0), (0, 0)
+
+
+def uniform_packet(target, interference, gain, coefficients, bias):
+    table = {pattern: (bias, list(coefficients)) for pattern in range(16)}
+    return (channel.tap_packet(model.BROADCAST_TILE, target, interference, gain)
+            + channel.table_packet(model.BROADCAST_TILE, table, coefficients=len(coefficients)))
+
+
+def level_packet(coefficients):
+    words = []
+    for tile in range(model.TILES):
+        table = {pattern: (TIE_LEVELS[tile], list(coefficients)) for pattern in range(16)}
+        words.extend(channel.table_packet(tile, table, model.slot_patterns(tile), coefficients=1))
+    return words
+
+
+def tie_sectors(builder, source):
+    start = builder.cycle
+    for _ in range(TIE_SECTORS):
+        builder.idle(start + model.START_SPACING - builder.cycle)
+        start = builder.cycle
+        length = builder.random.randint(12, 44)
+        bubbles = {index: 1 for index in builder.random.sample(range(1, length), 4)}
+        builder.sector(source, length, bubbles)
+    builder.idle(model.CONFIG_QUIET + 1)
+
+
+def build_ties(order):
+    builder = CaseBuilder("ties", order, 1909)
+    source = SmallSource(2909)
+    builder.reset(1)
+    for target, interference, gain, coefficients, bias in TIE_SETTINGS:
+        builder.packet(uniform_packet(target, interference, gain, coefficients[:order], bias))
+        tie_sectors(builder, source)
+
+    target, interference, gain, coefficients, bias = TIE_SETTINGS[0]
+    builder.packet(uniform_packet(target, interference, gain, coefficients[:order], bias)
+                   + level_packet(coefficients))
+    tie_sectors(builder, source)
+    builder.drain()
+    return builder
+
+
+def check_ties(result):
+    records = all_records(result)
+    metrics = [value for record in records for row in record.branch_metrics for value in row]
+    unsaturated = sum(1 for value in metrics if value < model.METRIC_LIMIT) / len(metrics)
+    require(unsaturated >= TIE_METRIC_SHARE, "ties", "only %.3f of the metrics below 1023" % unsaturated)
+    uniform_steps = [record for record in records
+                     if len({value for row in record.branch_metrics for value in row}) == 1]
+    require(len(uniform_steps) * 3 >= len(records), "ties", "too few steps with equal metrics")
+    starts = sum(1 for record in records if record.sector_start)
+    best_states = {record.best for record in records}
+    return "%d steps, %d with all metrics equal, %.3f of metrics below 1023, %d sector starts, " \
+           "best states %d" % (len(records), len(uniform_steps), unsaturated, starts, len(best_states))
+
+
+# ---------------------------------------------------------------------------
+# Case states
+# ---------------------------------------------------------------------------
+
+STATE_TARGET          = (20, 8)
+STATE_INTERFERENCE    = (5, 2)
+STATE_ADJACENT_GAIN   = 10
+STATE_MAPS = (
+    tuple(tile ^ 1 for tile in range(16)),
+    tuple(tile ^ 15 for tile in range(16)),
+    (6, 13, 0, 9, 3, 14, 11, 4, 1, 15, 7, 2, 12, 5, 10, 8),
+    tuple(range(16)),
+)
+
+
+def distinct_table(generator):
+    biases = generator.sample(range(-60, 61), 16)
+    table = {}
+    for pattern in range(16):
+        coefficients = [generator.randint(-128, 127) // (index + 1) for index in range(4)]
+        table[pattern] = (biases[pattern], coefficients)
+    return table
+
+
+def shuffled_table_packet(generator, table, order):
+    words = channel.table_packet(model.BROADCAST_TILE, table, coefficients=order)
+    generator.shuffle(words)
+    return words
+
+
+def build_states(order):
+    builder = CaseBuilder("states", order, 2010)
+    generator = builder.random
+    source = channel.TwoTrackChannel(seed=3010, noise_sigma=6.0, adjacent_noise_sigma=5.0,
+                                     target=STATE_TARGET, interference=STATE_INTERFERENCE,
+                                     adjacent_gain=STATE_ADJACENT_GAIN)
+    taps = channel.tap_packet(model.BROADCAST_TILE, STATE_TARGET, STATE_INTERFERENCE, STATE_ADJACENT_GAIN)
+    builder.reset(1)
+    builder.packet(taps + shuffled_table_packet(generator, distinct_table(generator), order))
+    builder.sector(source, 160)
+    builder.idle(model.CONFIG_QUIET + 1)
+
+    for states in STATE_MAPS:
+        tiles = list(range(model.TILES))
+        generator.shuffle(tiles)
+        words = [channel.config_word(tile, model.REGISTER_STATE, states[tile]) for tile in tiles]
+        builder.packet(words + shuffled_table_packet(generator, distinct_table(generator), order))
+        builder.sector(source, 160)
+        builder.idle(model.CONFIG_QUIET + 1)
+    builder.drain()
+    return builder
+
+
+def check_states(result):
+    written = set()
+    for cycle, word in enumerate(result.builder.words):
+        if word.valid and word.cfg and result.judged.get(cycle) == 5:
+            tile, address, value = model.config_fields(word.data)
+            if address == model.REGISTER_STATE:
+                written.add((tile, value & 0xF))
+    require(all((tile, tile ^ 1) in written for tile in range(16)), "states", "state s xor 1 missing")
+    require(all((tile, tile) in written for tile in range(16)), "states", "restore missing")
+    main_errors, _, bits = decision_errors(result)
+    return "%d state index writes, main errors %d/%d" % (len(written), main_errors, bits)
+
 # ---------------------------------------------------------------------------
 # Writing the cases
 # ---------------------------------------------------------------------------
@@ -722,6 +879,8 @@ CASES = {
     "saturation": (build_saturation, check_saturation),
     "reset":      (build_reset, check_reset),
     "random":     (build_random, check_random),
+    "ties":       (build_ties, check_ties),
+    "states":     (build_states, check_states),
 }
 
 
