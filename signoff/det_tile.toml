@@ -3,9 +3,8 @@ include = "signoff/det_tile.limits.toml"
 design = "designs/det_tile.json"
 
 [files]
-synth = "build/det_tile/synth/det_tile.v"
-def = "build/det_tile/final/det_tile.def"
-gds = "build/det_tile/final/det_tile.gds"
+synth = "build/det_tile/1_synth.v"
+def = "build/det_tile/3_4_detail_place.def"
 
 [[mode]]
 name = "func"
@@ -14,6 +13,24 @@ sdc = ["constraints/det_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/det_tile.shift.sdc"]
+
+# Every tile port is registered on both sides of the boundary, so 60% of
+# the period is left outside (Otemanu-DET Block Specification, budgets)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,70 @@
+# ==============================================================================
+# report.tcl  timing, area and checks of a placed stage
+# ==============================================================================
+
+# Timing with placement parasitics and an ideal clock
+proc report_placed_timing {report_dir} {
+    estimate_parasitics -placement
+
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+        > $report_dir/setup_paths.txt
+    report_checks -path_delay min -group_path_count 5 -digits 1 \
+        > $report_dir/hold_paths.txt
+    report_checks -path_delay max -from [all_inputs] -digits 1 \
+        > $report_dir/input_paths.txt
+    report_checks -path_delay max -to [all_outputs] -digits 1 \
+        > $report_dir/output_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > $report_dir/electrical.txt
+    check_setup -verbose > $report_dir/check_setup.txt
+    report_checks -unconstrained -path_delay max -group_path_count 5 \
+        > $report_dir/unconstrained.txt
+
+    puts [format "Setup: worst slack %.1f ps, total negative %.1f ps" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts [format "Hold: worst slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# Cells by kind and threshold flavour, and utilization of the core
+proc report_cell_summary {report_dir slvt_pattern clock_gate_pattern} {
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set cells 0
+    set slvt  0
+    set taps  0
+    set flops 0
+    set gates 0
+    set area  0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area   [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
+            incr taps
+            continue
+        }
+        incr cells
+        if {[string match $slvt_pattern [$master getName]]} { incr slvt }
+        if {[string match $clock_gate_pattern [$master getName]]} {
+            incr gates
+        } elseif {[$master isSequential]} {
+            incr flops
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set die [$block getDieArea]
+
+    set channel [open $report_dir/cells.txt w]
+    puts $channel [format "die_um            %.3f x %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+    puts $channel [format "core_um           %.3f x %.3f" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+    puts $channel [format "cells             %d" $cells]
+    puts $channel [format "registers         %d" $flops]
+    puts $channel [format "clock_gates       %d" $gates]
+    puts $channel [format "tap_cells         %d" $taps]
+    puts $channel [format "slvt_cells        %d" $slvt]
+    puts $channel [format "slvt_share_pct    %.1f" [expr {100.0 * $slvt / $cells}]]
+    puts $channel [format "cell_area_um2     %.1f" $area]
+    puts $channel [format "utilization_pct   %.1f" [expr {100.0 * $area / $core_area}]]
+    close $channel
+    puts [read [set in [open $report_dir/cells.txt]]][close $in]
+}

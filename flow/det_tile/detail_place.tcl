@@ -1,0 +1,15 @@
+# ==============================================================================
+# detail_place.tcl  det_tile legal placement
+# ==============================================================================
+
+source flow/common/stage.tcl
+source flow/common/abstract.tcl
+open_stage 3_3_resize
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 3_4_detail_place
+write_verilog $build_dir/3_4_detail_place.v
+write_block_abstract $build_dir/$design.lef
