@@ -6,12 +6,19 @@
 # Tools
 # ------------------------------------------------------------------------------
 
-THREADS      ?= 4
+THREADS       ?= 4
+CPUS          ?= 4-7
+det_tile_CPUS ?= 8-11
 
-SYNTHESIS     = gatesyn tools/synthesize.tcl
-LAYOUT        = laypnr -exit -no_init -no_splash -threads $(THREADS)
-PICTURE       = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
+# Threads are pinned to a fixed set of cores, so that runs repeat exactly.
+# The tile's stages take det_tile_CPUS, so that the tile and the top can run
+# side by side.
+PIN           = taskset -c $(CPUS)
+SYNTHESIS     = $(PIN) gatesyn tools/synthesize.tcl
+LAYOUT        = $(PIN) laypnr -exit -no_init -no_splash -threads $(THREADS)
+PICTURE       = QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init -no_splash -threads $(THREADS)
 EQUIVALENCE   = tools/equivalence.sh
+GDS_STREAM    = $(PIN) klayout -zz -r flow/common/merge_gds.py
 SIGNOFF       = signoff
 
 # ------------------------------------------------------------------------------
