@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include tools/flow.mk
+include tools/checks.mk
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
@@ -18,6 +19,7 @@ TIME          = /usr/bin/time -f '%e s %M kB'
 .PHONY: help FORCE
 help:
 	@echo "det_tile-synth det_tile-floorplan det_tile-place det_tile-report det_tile-picture"
+	@echo "det_tile-cts det_tile-route det_tile-gds det_tile-views det_tile-signoff"
 	@echo "det_tile-ci det_tile-check det_tile-equivalence det_tile-equivalence-place det_tile-early"
 	@echo "det_tile-clean tool-versions"
 
@@ -38,6 +40,9 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# $(call platform_value,VARIABLES): values of the platform's Tcl variables
+platform_value = $(shell FLOW_HOME=$(FLOW_HOME) tclsh <<< 'source flow/common/platform.tcl; puts [concat $(foreach v,$(1),$$$(v))]')
+
 # $(call run_logged,DESIGN,LOG,COMMAND)
 define run_logged
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -47,13 +52,17 @@ define run_logged
 	@echo "$(1): $(2) done in $$(cat $(BUILD)/$(1)/logs/$(2).time)"
 endef
 
-# $(call layout_stage,DESIGN,STAGE,SCRIPT,INPUT,COMMON_SCRIPTS)
+# $(call layout_stage,DESIGN,STAGE,SCRIPT,INPUT,COMMON_SCRIPTS[,SDC])
+# SDC: the first file of the list, the rest are what it sources; by default
+# the design's main one
 define layout_stage
 $(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$(4) flow/$(1)/$(3).tcl flow/$(1)/settings.tcl \
-        flow/common/stage.tcl flow/common/platform.tcl $(addprefix flow/common/,$(5)) $$($(1)_SDC) FORCE
+        flow/common/stage.tcl flow/common/platform.tcl $(addprefix flow/common/,$(5)) \
+        $(if $(6),$(6),$$($(1)_SDC)) FORCE
 	$$(content_stamp)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2)
-	$$(call run_logged,$(1),$(2),DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$($(1)_SDC) $$(LAYOUT) flow/$(1)/$(3).tcl)
+	$$(call run_logged,$(1),$(2),DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(if $(6),$(firstword $(6)),$$($(1)_SDC)) \
+	    $$(LAYOUT) flow/$(1)/$(3).tcl)
 endef
 
 # ------------------------------------------------------------------------------
@@ -64,14 +73,20 @@ TILE         := $(BUILD)/det_tile
 det_tile_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/det_tile.json"))["files"]))')
 det_tile_SDC := constraints/det_tile.func.sdc
 
+# Every tile output is made on the tile's own cores
+$(TILE)/%: CPUS = $(det_tile_CPUS)
+
 .PHONY: det_tile-synth det_tile-floorplan det_tile-place det_tile-report det_tile-picture \
         det_tile-ci det_tile-check det_tile-equivalence det_tile-equivalence-place det_tile-early \
-        det_tile-clean
+        det_tile-cts det_tile-route det_tile-gds det_tile-views det_tile-signoff det_tile-clean
 
 det_tile-synth:       $(TILE)/1_synth.v
 det_tile-floorplan:   $(TILE)/2_4_scan_swap.odb
 det_tile-place:       $(TILE)/3_4_detail_place.odb $(TILE)/reports/3_place/cells.txt $(TILE)/det_tile.png \
-                      $(TILE)/det_tile_ss.lib
+                      $(TILE)/det_tile_place_ss.lib
+det_tile-cts:         $(TILE)/4_2_clock_repair.odb
+det_tile-route:       $(TILE)/5_3_fill.spef $(TILE)/6_1_eco.spef
+det_tile-gds:         $(TILE)/final/det_tile.gds
 det_tile-report:      $(TILE)/reports/3_place/cells.txt
 det_tile-picture:     $(TILE)/det_tile.png
 
@@ -96,6 +111,101 @@ $(eval $(call layout_stage,det_tile,3_2_scan_stitch,scan_stitch,3_1_global_place
 $(eval $(call layout_stage,det_tile,3_3_resize,resize,3_2_scan_stitch.odb))
 $(eval $(call layout_stage,det_tile,3_4_detail_place,detail_place,3_3_resize.odb,abstract.tcl))
 
+# Clock tree and repair, with the scan enable free
+det_tile_FLOW_SDC := constraints/det_tile.flow.sdc
+$(eval $(call layout_stage,det_tile,4_1_clock_tree,clock_tree,3_4_detail_place.odb,clock.tcl,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
+$(eval $(call layout_stage,det_tile,4_2_clock_repair,clock_repair,4_1_clock_tree.odb,report.tcl,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
+
+# Routing
+$(eval $(call layout_stage,det_tile,5_1_global_route,global_route,4_2_clock_repair.odb,,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
+$(eval $(call layout_stage,det_tile,5_2_detail_route,detail_route,5_1_global_route.odb,,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
+$(eval $(call layout_stage,det_tile,5_3_fill,fill,5_2_detail_route.odb,,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
+
+# Extracted timing of a routed stage, and its parasitics
+# $(call route_report,STAGE)
+define route_report
+$(TILE)/stamps/report_$(1): $(TILE)/$(1).odb flow/det_tile/route_report.tcl flow/common/report.tcl \
+        flow/common/clock.tcl flow/common/stage.tcl $(det_tile_FLOW_SDC) $(det_tile_SDC) FORCE
+	$$(content_stamp)
+$(TILE)/$(1).spef: $(TILE)/stamps/report_$(1)
+	$$(call run_logged,det_tile,report_$(1),DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_FLOW_SDC) \
+	    REPORT_STAGE=$(1) $$(LAYOUT) flow/det_tile/route_report.tcl)
+endef
+$(eval $(call route_report,5_3_fill))
+$(eval $(call route_report,6_1_eco))
+
+# ECO on the routed database
+$(eval $(call layout_stage,det_tile,6_1_eco,eco,5_3_fill.spef,report.tcl,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
+
+# ------------------------------------------------------------------------------
+# det_tile hand-off views
+# ------------------------------------------------------------------------------
+
+FINAL             := $(TILE)/final
+det_tile_FINAL    := 6_1_eco
+det_tile_SHIFT_SDC := constraints/det_tile.shift.sdc
+det_tile_CORNERS  := ss tt ff
+
+# Timing model and parasitics, one session for each corner
+$(TILE)/stamps/views_%: $(TILE)/$(det_tile_FINAL).odb flow/det_tile/views.tcl flow/common/model.tcl \
+        flow/common/clock.tcl flow/common/stage.tcl flow/common/platform.tcl $(det_tile_SDC) FORCE
+	$(content_stamp)
+$(FINAL)/det_tile_%.lib: $(TILE)/stamps/views_%
+	$(call run_logged,det_tile,views_$*,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
+	    VIEW_STAGE=$(det_tile_FINAL) VIEW_CORNER=$* $(LAYOUT) flow/det_tile/views.tcl)
+
+# Abstract
+$(TILE)/stamps/views_abstract: $(TILE)/$(det_tile_FINAL).odb flow/det_tile/abstract.tcl \
+        flow/common/abstract.tcl flow/common/stage.tcl $(det_tile_SDC) FORCE
+	$(content_stamp)
+$(FINAL)/det_tile.lef: $(TILE)/stamps/views_abstract
+	$(call run_logged,det_tile,views_abstract,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
+	    VIEW_STAGE=$(det_tile_FINAL) $(LAYOUT) flow/det_tile/abstract.tcl)
+
+# GDS, cells merged by KLayout
+$(TILE)/stamps/views_gds: $(TILE)/$(det_tile_FINAL).odb flow/common/merge_gds.py flow/common/platform.tcl FORCE
+	$(content_stamp)
+$(FINAL)/det_tile.gds: $(TILE)/stamps/views_gds
+	@mkdir -p $(FINAL)
+	$(call run_logged,det_tile,views_gds,$(GDS_STREAM) \
+	    -rd def_file=$(TILE)/$(det_tile_FINAL).def -rd gds_out=$@ -rd top_name=det_tile \
+	    -rd tech_file="$(call platform_value,layer_map)" -rd lef_files="$(call platform_value,tech_lef cell_lefs)" \
+	    -rd cell_gds="$(call platform_value,cell_gds)")
+
+# Layout, netlist and constraints as they stand
+$(FINAL)/det_tile.def: $(TILE)/$(det_tile_FINAL).odb
+	@mkdir -p $(FINAL)
+	cp $(TILE)/$(det_tile_FINAL).def $@
+$(FINAL)/det_tile.v: $(TILE)/$(det_tile_FINAL).odb
+	@mkdir -p $(FINAL)
+	cp $(TILE)/$(det_tile_FINAL).v $@
+$(FINAL)/det_tile.sdc: $(det_tile_SDC)
+	@mkdir -p $(FINAL)
+	cp $< $@
+$(FINAL)/det_tile_shift.sdc: $(det_tile_SHIFT_SDC)
+	@mkdir -p $(FINAL)
+	cp $< $@
+
+# Picture of the routed tile
+$(FINAL)/det_tile.png: $(TILE)/$(det_tile_FINAL).odb flow/common/picture.tcl
+	@mkdir -p $(FINAL)
+	$(call run_logged,det_tile,picture_final,DESIGN=det_tile BUILD_DIR=$(TILE) PICTURE_STAGE=$(det_tile_FINAL) \
+	    PICTURE_FILE=$@ $(PICTURE) flow/common/picture.tcl)
+
+# The paths that the top reads take the routed views
+$(TILE)/det_tile.lef: $(FINAL)/det_tile.lef
+	cp $< $@
+$(TILE)/det_tile_ss.lib: $(FINAL)/det_tile_ss.lib
+	cp $< $@
+
+det_tile_VIEWS := $(addprefix $(FINAL)/,det_tile.def det_tile.v det_tile.gds det_tile.lef det_tile.sdc \
+                  det_tile_shift.sdc det_tile.png $(foreach corner,$(det_tile_CORNERS),det_tile_$(corner).lib)) \
+                  $(TILE)/det_tile.lef $(TILE)/det_tile_ss.lib
+
+det_tile-views: $(det_tile_VIEWS)
+
+.SECONDARY: $(addprefix $(TILE)/stamps/views_,$(det_tile_CORNERS))
+
 # Reports and picture at placement
 $(TILE)/stamps/report_place: $(TILE)/3_4_detail_place.odb flow/det_tile/report.tcl \
         flow/common/report.tcl flow/common/stage.tcl $(det_tile_SDC) FORCE
@@ -104,11 +214,11 @@ $(TILE)/reports/3_place/cells.txt: $(TILE)/stamps/report_place
 	$(call run_logged,det_tile,report_place,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
 	    $(LAYOUT) flow/det_tile/report.tcl)
 
-# Timing model at placement for the top
+# Timing model at placement, for a top that starts before the tile is routed
 $(TILE)/stamps/model_place: $(TILE)/3_4_detail_place.odb flow/det_tile/model.tcl \
         flow/common/model.tcl flow/common/stage.tcl $(det_tile_SDC) FORCE
 	$(content_stamp)
-$(TILE)/det_tile_ss.lib: $(TILE)/stamps/model_place
+$(TILE)/det_tile_place_ss.lib: $(TILE)/stamps/model_place
 	$(call run_logged,det_tile,model_place,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
 	    $(LAYOUT) flow/det_tile/model.tcl)
 
@@ -156,12 +266,154 @@ det_tile_SIGNOFF ?= signoff/det_tile.toml
 det_tile-early: $(TILE)/3_4_detail_place.odb
 	$(SIGNOFF) run $(det_tile_SIGNOFF) --early $(TILE)/3_4_detail_place.def --out $(BUILD)/signoff_early/det_tile
 
+# Full sign-off of the routed tile, one run on the machine at a time
+det_tile_SIGNOFF_LOCK ?= /var/cache/otemanu-det/signoff.lock
+
+det_tile-signoff: det_tile-views
+	flock $(det_tile_SIGNOFF_LOCK) $(SIGNOFF) run $(det_tile_SIGNOFF) --out $(BUILD)/signoff/det_tile
+
 det_tile-clean:
 	rm -rf $(TILE)/stamps $(TILE)/logs $(TILE)/reports $(TILE)/stages $(TILE)/equivalence \
-	    $(TILE)/*.odb $(TILE)/*.def $(TILE)/*.v $(TILE)/*.lef $(TILE)/*.lib* $(TILE)/*.png $(TILE)/scan_chains.txt
+	    $(TILE)/*.odb $(TILE)/*.def $(TILE)/*.v $(TILE)/*.lef $(TILE)/*.lib* $(TILE)/*.png $(TILE)/scan_chains.txt \
+	    $(TILE)/*.spef $(TILE)/final
 
 # ------------------------------------------------------------------------------
 # otemanu_det
 # ------------------------------------------------------------------------------
 
 include tools/otemanu_det.mk
+
+TOP              := $(BUILD)/otemanu_det
+otemanu_det_SDC  := constraints/otemanu_det.func.sdc
+
+# The top's own RTL. The tile is a hardened block read from its Liberty, so
+# its files stay out, except the modules that the top instantiates as well.
+otemanu_det_RTL ?= $(shell python3 -c 'import json, re; \
+    top = json.load(open("designs/otemanu_det.json")); tile = json.load(open("designs/det_tile.json")); \
+    own = [f for f in top["files"] if f not in tile["files"]]; text = " ".join(open(f).read() for f in own); \
+    stem = lambda f: f.split("/")[-1][:-3]; \
+    print(" ".join(f for f in top["files"] if f in own or (stem(f) != tile["top"] and re.search(r"^\s*" + stem(f) + r"\b", text, re.M))))')
+
+# Tile views. The routed tile's are the default. Its placement views
+# (otemanu_det_TILE_LEF=$(TILE)/det_tile.lef, otemanu_det_TILE_LIB=
+# $(TILE)/det_tile_ss.lib) let the top start before the tile is routed.
+otemanu_det_TILE_LEF      ?= $(FINAL)/det_tile.lef
+otemanu_det_TILE_LIB      ?= $(FINAL)/det_tile_ss.lib
+otemanu_det_TILE_LIB_FAST ?= $(patsubst %_ss.lib,%_ff.lib,$(otemanu_det_TILE_LIB))
+otemanu_det_TILE_VIEWS     = $(otemanu_det_TILE_LEF) $(otemanu_det_TILE_LIB)
+otemanu_det_ENV            = DESIGN=otemanu_det BUILD_DIR=$(TOP) SDC_FILE=$(otemanu_det_SDC) \
+                             TILE_LEF=$(otemanu_det_TILE_LEF) TILE_LIB=$(otemanu_det_TILE_LIB) \
+                             TILE_LIB_FAST=$(otemanu_det_TILE_LIB_FAST)
+
+# $(call top_stage,STAGE,SCRIPT,INPUT,COMMON_SCRIPTS[,SDC])
+define top_stage
+$(TOP)/stamps/$(1): $(TOP)/$(3) flow/otemanu_det/$(2).tcl flow/otemanu_det/settings.tcl \
+        flow/common/stage.tcl flow/common/platform.tcl $(addprefix flow/common/,$(4)) \
+        $(otemanu_det_SDC) $(5) $(otemanu_det_TILE_VIEWS) $(otemanu_det_TILE_LIB_FAST) FORCE
+	$$(content_stamp)
+$(TOP)/$(1).odb: $(TOP)/stamps/$(1)
+	$$(call run_logged,otemanu_det,$(1),$$(otemanu_det_ENV) $(if $(5),SDC_FILE=$(5)) $$(LAYOUT) flow/otemanu_det/$(2).tcl)
+endef
+
+.PHONY: otemanu_det-synth otemanu_det-floorplan otemanu_det-place otemanu_det-cts otemanu_det-route otemanu_det-report otemanu_det-picture \
+        otemanu_det-ci otemanu_det-check otemanu_det-early otemanu_det-views otemanu_det-signoff otemanu_det-clean
+
+otemanu_det-synth:      $(TOP)/1_synth.v
+otemanu_det-floorplan:  $(TOP)/2_4_scan_swap.odb
+otemanu_det-place:      $(TOP)/3_4_detail_place.odb $(TOP)/reports/3_place/cells.txt $(TOP)/otemanu_det.png
+otemanu_det-cts:        $(TOP)/4_2_clock_repair.odb
+otemanu_det-route:      $(TOP)/5_3_fill.odb
+otemanu_det-report:     $(TOP)/reports/3_place/cells.txt
+otemanu_det-picture:    $(TOP)/otemanu_det.png
+
+# Synthesis
+$(TOP)/stamps/1_synth: $(otemanu_det_RTL) $(otemanu_det_SDC) $(otemanu_det_TILE_LIB) tools/synthesize.tcl \
+        flow/common/platform.tcl flow/otemanu_det/settings.tcl FORCE
+	$(content_stamp)
+$(TOP)/1_synth.v: $(TOP)/stamps/1_synth
+	@mkdir -p $(TOP)/reports/1_synth
+	$(call run_logged,otemanu_det,1_synth,$(otemanu_det_ENV) RESULT_DIR=$(TOP) REPORT_DIR=$(TOP)/reports/1_synth \
+	    RTL_FILES="$(otemanu_det_RTL)" $(SYNTHESIS))
+
+# Floorplan
+$(eval $(call top_stage,2_1_floorplan,floorplan,1_synth.v))
+$(eval $(call top_stage,2_2_pins,pins,2_1_floorplan.odb))
+$(eval $(call top_stage,2_3_power_grid,power_grid,2_2_pins.odb))
+$(eval $(call top_stage,2_4_scan_swap,scan_swap,2_3_power_grid.odb,scan.tcl))
+
+# Placement
+$(eval $(call top_stage,3_1_global_place,global_place,2_4_scan_swap.odb))
+$(eval $(call top_stage,3_2_scan_stitch,scan_stitch,3_1_global_place.odb,scan.tcl))
+$(eval $(call top_stage,3_3_resize,resize,3_2_scan_stitch.odb))
+$(eval $(call top_stage,3_4_detail_place,detail_place,3_3_resize.odb))
+
+# Clock tree and repair at both corners, with the scan enable free
+otemanu_det_FLOW_SDC := constraints/otemanu_det.flow.sdc
+$(eval $(call top_stage,4_1_clock_tree,clock_tree,3_4_detail_place.odb,clock.tcl,$(otemanu_det_FLOW_SDC)))
+$(eval $(call top_stage,4_2_clock_repair,clock_repair,4_1_clock_tree.odb,clock.tcl,$(otemanu_det_FLOW_SDC)))
+
+# Routing on M2 to M7 and fill
+$(eval $(call top_stage,5_1_global_route,global_route,4_2_clock_repair.odb,,$(otemanu_det_FLOW_SDC)))
+$(eval $(call top_stage,5_2_detail_route,detail_route,5_1_global_route.odb,,$(otemanu_det_FLOW_SDC)))
+$(eval $(call top_stage,5_3_fill,fill,5_2_detail_route.odb,,$(otemanu_det_FLOW_SDC)))
+
+# Hand-off views of the routed top
+TOP_FINAL := $(TOP)/final
+
+$(TOP_FINAL)/otemanu_det.def: $(TOP)/5_3_fill.odb
+	@mkdir -p $(@D)
+	cp $(TOP)/5_3_fill.def $@
+$(TOP_FINAL)/otemanu_det.v: $(TOP)/5_3_fill.odb
+	@mkdir -p $(@D)
+	cp $(TOP)/5_3_fill.v $@
+
+# GDS with the cells and the tile; the register file has no layout
+$(TOP)/stamps/views_gds: $(TOP)/5_3_fill.odb flow/otemanu_det/merge_gds.py flow/common/platform.tcl $(FINAL)/det_tile.gds FORCE
+	$(content_stamp)
+$(TOP_FINAL)/otemanu_det.gds: $(TOP)/stamps/views_gds
+	@mkdir -p $(@D)
+	$(call run_logged,otemanu_det,views_gds,$(GDS_MERGE) flow/otemanu_det/merge_gds.py \
+	    -rd def_file=$(TOP)/5_3_fill.def -rd gds_out=$@ -rd top_name=otemanu_det -rd allow_empty='fakeregfile.*' \
+	    -rd tech_file="$(call platform_value,layer_map)" \
+	    -rd lef_files="$(call platform_value,tech_lef cell_lefs) $(abspath $(otemanu_det_TILE_LEF)) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef" \
+	    -rd cell_gds="$(call platform_value,cell_gds) $(abspath $(FINAL)/det_tile.gds)")
+
+otemanu_det-views: $(TOP_FINAL)/otemanu_det.def $(TOP_FINAL)/otemanu_det.v $(TOP_FINAL)/otemanu_det.gds
+
+# Full sign-off, one run on the machine at a time
+otemanu_det-signoff: otemanu_det-views
+	$(SIGNOFF_FULL) run $(otemanu_det_SIGNOFF) --out $(BUILD)/signoff/otemanu_det
+
+# Reports and picture at placement
+$(TOP)/stamps/report_place: $(TOP)/3_4_detail_place.odb flow/otemanu_det/report.tcl \
+        flow/common/report.tcl flow/common/stage.tcl $(otemanu_det_SDC) $(otemanu_det_TILE_VIEWS) FORCE
+	$(content_stamp)
+$(TOP)/reports/3_place/cells.txt: $(TOP)/stamps/report_place
+	$(call run_logged,otemanu_det,report_place,$(otemanu_det_ENV) $(LAYOUT) flow/otemanu_det/report.tcl)
+
+$(TOP)/otemanu_det.png: $(TOP)/3_4_detail_place.odb flow/otemanu_det/picture.tcl
+	$(call run_logged,otemanu_det,picture,$(otemanu_det_ENV) PICTURE_STAGE=3_4_detail_place \
+	    $(PICTURE) flow/otemanu_det/picture.tcl)
+
+# CI: through global placement and scan stitching, then the checks
+$(TOP)/stamps/check: $(TOP)/3_2_scan_stitch.odb flow/otemanu_det/check.tcl flow/common/check.tcl \
+        flow/common/stage.tcl $(otemanu_det_SDC) $(otemanu_det_TILE_VIEWS) FORCE
+	$(content_stamp)
+$(TOP)/reports/3_place/check.txt: $(TOP)/stamps/check
+	$(call run_logged,otemanu_det,check,$(otemanu_det_ENV) $(LAYOUT) flow/otemanu_det/check.tcl)
+	@cp $(TOP)/logs/check.log $@
+
+otemanu_det-check: $(TOP)/reports/3_place/check.txt
+otemanu_det-ci: otemanu_det-synth otemanu_det-check otemanu_det-early
+
+# Early sign-off on the placed DEF. Before the tile is routed, a
+# TILE_VIEWS=DIR holding the tile's placement views stands in for its routed ones.
+otemanu_det_SIGNOFF ?= signoff/otemanu_det.toml
+
+otemanu_det-early: $(TOP)/3_4_detail_place.odb $(otemanu_det_TILE_VIEWS)
+	$(SIGNOFF) run $(otemanu_det_SIGNOFF) $(if $(TILE_VIEWS),-D tile_views=$(TILE_VIEWS)) \
+	    --early $(TOP)/3_4_detail_place.def --out $(BUILD)/signoff_early/otemanu_det
+
+otemanu_det-clean:
+	rm -rf $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/stages \
+	    $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.png $(TOP)/scan_chains.txt $(TOP_FINAL)

@@ -4,7 +4,8 @@ design = "designs/det_tile.json"
 
 [files]
 synth = "build/det_tile/1_synth.v"
-def = "build/det_tile/3_4_detail_place.def"
+def = "build/det_tile/final/det_tile.def"
+gds = "build/det_tile/final/det_tile.gds"
 
 [[mode]]
 name = "func"

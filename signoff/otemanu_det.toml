@@ -3,6 +3,9 @@ include = "signoff/otemanu_det.limits.toml"
 design = "designs/otemanu_det.json"
 patience = 4
 
+[vars]
+tile_views = "build/det_tile/final"   # the tile's routed views; -D points the early run at placement views
+
 [files]
 synth = "build/otemanu_det/synth/otemanu_det.v"
 def = "build/otemanu_det/final/otemanu_det.def"
@@ -22,9 +25,9 @@ model = ["tb/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "det_tile"
-lef = "build/det_tile/final/det_tile.lef"
-gds = "build/det_tile/final/det_tile.gds"
-lib = { slow = "build/det_tile/final/det_tile_ss.lib", typical = "build/det_tile/final/det_tile_tt.lib", fast = "build/det_tile/final/det_tile_ff.lib" }
+lef = "$tile_views/det_tile.lef"
+gds = "$tile_views/det_tile.gds"
+lib = { slow = "$tile_views/det_tile_ss.lib", typical = "$tile_views/det_tile_tt.lib", fast = "$tile_views/det_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -14,4 +14,10 @@ foreach lef $cell_lefs {
 }
 read_def $build_dir/$stage.def
 
-save_image -width 600 $build_dir/$design.png
+# The picture of the placement unless a file is named
+if {[info exists ::env(PICTURE_FILE)]} {
+    set picture_file $::env(PICTURE_FILE)
+} else {
+    set picture_file $build_dir/$design.png
+}
+save_image -width 600 $picture_file

@@ -8,18 +8,27 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 # Liberty, slow corner
 # ------------------------------------------------------------------------------
 
-# SS 0.63 V 100 C, one set of files for each threshold flavour
+# One set of files for each threshold flavour
 set lib_dir      $platform_dir/lib/NLDM
 set vt_flavours  {LVT RVT SLVT}
-set slow_libs    {}
-foreach vt $vt_flavours {
-    lappend slow_libs \
-        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+
+proc corner_libs {corner} {
+    set libs {}
+    foreach vt $::vt_flavours {
+        lappend libs \
+            $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    return $libs
 }
+
+# SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C
+set slow_libs     [corner_libs SS]
+set typical_libs  [corner_libs TT]
+set fast_libs     [corner_libs FF]
 
 # ------------------------------------------------------------------------------
 # LEF
@@ -31,7 +40,18 @@ set cell_lefs     [list \
     $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set rc_script     $platform_dir/setRC.tcl
+set rcx_rules     $platform_dir/rcx_patterns.rules
 set track_script  $platform_dir/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+set cell_gds      [list \
+    $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set layer_map     $platform_dir/KLayout/asap7.lyt
 
 # ------------------------------------------------------------------------------
 # Cell choices

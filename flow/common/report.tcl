@@ -35,8 +35,13 @@ proc report_cell_summary {report_dir slvt_pattern clock_gate_pattern} {
     set flops 0
     set gates 0
     set area  0.0
+    set fill  0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            incr fill
+            continue
+        }
         set area   [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
             incr taps
@@ -61,10 +66,36 @@ proc report_cell_summary {report_dir slvt_pattern clock_gate_pattern} {
     puts $channel [format "registers         %d" $flops]
     puts $channel [format "clock_gates       %d" $gates]
     puts $channel [format "tap_cells         %d" $taps]
+    puts $channel [format "fill_cells        %d" $fill]
     puts $channel [format "slvt_cells        %d" $slvt]
     puts $channel [format "slvt_share_pct    %.1f" [expr {100.0 * $slvt / $cells}]]
     puts $channel [format "cell_area_um2     %.1f" $area]
     puts $channel [format "utilization_pct   %.1f" [expr {100.0 * $area / $core_area}]]
     close $channel
     puts [read [set in [open $report_dir/cells.txt]]][close $in]
+}
+
+# Worst and total negative slack of a corner, in ps
+proc corner_slack {corner side} {
+    set worst [get_property [find_timing_paths -scenes $corner -path_delay $side] slack]
+    set total 0.0
+    foreach path [find_timing_paths -scenes $corner -path_delay $side -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    return [list $worst $total]
+}
+
+# Setup and hold of each corner, one line each, also into a file
+proc report_corner_slack {report_file corners} {
+    set channel [open $report_file w]
+    foreach corner $corners {
+        lassign [corner_slack $corner max] setup_worst setup_total
+        lassign [corner_slack $corner min] hold_worst hold_total
+        set line [format "%-6s setup_wns_ps %8.1f  setup_tns_ps %9.1f  hold_wns_ps %8.1f  hold_tns_ps %9.1f" \
+            $corner $setup_worst $setup_total $hold_worst $hold_total]
+        puts $line
+        puts $channel $line
+    }
+    close $channel
 }

@@ -47,6 +47,156 @@ proc swap_scan_flops {enable_port} {
 }
 
 # ------------------------------------------------------------------------------
+# Reset
+# ------------------------------------------------------------------------------
+
+proc is_scan_flop {inst} {
+    expr {[[$inst getMaster] findMTerm SI] ne "NULL"}
+}
+
+# Logic value of a pin of an instance under the case analysis in force
+proc pin_constant {inst pin} {
+    set found [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "name == $pin"]
+    if {[llength $found] != 1} { error "No pin $pin on [$inst getName]" }
+    return [sta::pin_sim_logic_value $found]
+}
+
+# Port or flop that drives a net through cells of one input, or an empty
+# list for a net that logic of several inputs drives
+proc single_input_source {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return {} }
+        if {[is_scan_flop $driver]} { return [list flop $driver] }
+        set inputs [lmap iterm [$driver getITerms] {
+            expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+        }]
+        if {[llength $inputs] != 1} { return {} }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return {}
+}
+
+# Output pin of a flop
+proc flop_output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin ni {Q QN}} { error "Flop [$inst getName] drives from $pin" }
+            return $pin
+        }
+    }
+    error "Flop [$inst getName] has no output"
+}
+
+# Scan flops whose data input is a constant under the case analysis in force
+proc constant_data_flops {flops} {
+    sta::find_logic_constants
+    set found [dict create]
+    foreach inst $flops {
+        set value [pin_constant $inst D]
+        if {$value in {0 1}} { dict set found $inst $value }
+    }
+    return $found
+}
+
+# Flops that a reset clears. The reset port is held at its active value and
+# followed through the given number of register stages that pass it on
+# unchanged (the reset tree). At each stage the flops whose data input that
+# stage alone forces to a constant are cleared, so a pulse of one cycle
+# clears them all. The search stops at the last stage, since a flop that a
+# cleared flop forces in turn may take an unknown value back on the next
+# edge. Constants without any reset are left out. Returns a dictionary of
+# the cleared flops and their reset values.
+proc reset_cleared_flops {reset_port active stages} {
+    set block [ord::get_db_block]
+    set flops [lmap inst [$block getInsts] { expr {[is_scan_flop $inst] ? $inst : [continue]} }]
+    set tied  [constant_data_flops $flops]
+
+    set sources   [list [list port $reset_port]]
+    set held      [list [get_ports $reset_port] $active]
+    set registers {}
+    set cleared   [dict create]
+    for {set stage 0} {$stage <= $stages} {incr stage} {
+        foreach {object value} $held { set_case_analysis $value $object }
+        set forced [constant_data_flops $flops]
+        foreach {object value} $held { unset_case_analysis $object }
+        set held {}
+
+        # Registers of the next stage take this stage's output through
+        # buffers and inverters only
+        set stage_registers {}
+        foreach {inst value} $forced {
+            if {[dict exists $tied $inst]} continue
+            dict set cleared $inst $value
+            if {$stage == $stages || $inst in $registers} continue
+            if {[single_input_source [[$inst findITerm D] getNet]] ni $sources} continue
+            set pin [flop_output_pin $inst]
+            lappend held [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $pin"] \
+                [expr {$pin eq "QN" ? !$value : $value}]
+            lappend stage_registers $inst
+        }
+        if {$stage < $stages && [llength $stage_registers] == 0} {
+            error "No reset register in stage [expr {$stage + 1}] after $reset_port"
+        }
+        lappend registers {*}$stage_registers
+        set sources [lmap inst $stage_registers { list flop $inst }]
+    }
+    puts "Reset: [llength $registers] registers, [dict size $cleared] flops cleared of [llength $flops]"
+    return $cleared
+}
+
+# ------------------------------------------------------------------------------
+# Chain order
+# ------------------------------------------------------------------------------
+
+# First pin of a port, in database units
+proc port_location {block name} {
+    lassign [[$block findBTerm $name] getFirstPinLocation] found x y
+    if {!$found} { error "Port $name has no pin" }
+    return [list $x $y]
+}
+
+# Manhattan length from the start, through the walk, to the end. A walk
+# element is {inst column height x y}.
+proc walk_length {walk start end} {
+    lassign $start last_x last_y
+    set length 0
+    foreach step [concat $walk [list [list {} 0 0 {*}$end]]] {
+        lassign $step inst column height x y
+        incr length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        set last_x $x
+        set last_y $y
+    }
+    return $length
+}
+
+# The walk's flop that reset clears whose move to the end adds the least
+# wire goes last, the others keep their order. Ties go to the one further
+# along the walk.
+proc end_on_cleared_flop {walk cleared start end} {
+    set base [walk_length $walk $start $end]
+    set best ""
+    for {set index 0} {$index < [llength $walk]} {incr index} {
+        if {![dict exists $cleared [lindex $walk $index 0]]} continue
+        set trial  [concat [lreplace $walk $index $index] [list [lindex $walk $index]]]
+        set growth [expr {[walk_length $trial $start $end] - $base}]
+        if {$best eq "" || $growth <= $best} {
+            set best  $growth
+            set order $trial
+        }
+    }
+    if {$best eq ""} { error "No flop that reset clears among [llength $walk] flops of a chain" }
+    return $order
+}
+
+# ------------------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------------------
 
@@ -54,7 +204,20 @@ proc swap_scan_flops {enable_port} {
 # chains differ in length by one flop at most. Each band is walked west to
 # east in columns, up and down in turn. Chain k runs from scan_in[k] to
 # scan_out[k], both ports at the height of the band.
-proc stitch_scan_chains {chain_count column_width buffer_cell order_file} {
+#
+# With -reset {port active stages}, each chain ends on a flop that the
+# port's reset clears after the given number of register stages
+# (reset_cleared_flops, end_on_cleared_flop), so that scan_out is known
+# after a reset in functional mode. Without it the walk stands as it is.
+proc stitch_scan_chains {chain_count column_width buffer_cell order_file args} {
+    set reset {}
+    foreach {option value} $args {
+        switch -- $option {
+            -reset  { set reset $value }
+            default { error "stitch_scan_chains: unknown option $option" }
+        }
+    }
+
     set db     [ord::get_db]
     set block  [ord::get_db_block]
     set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -69,9 +232,17 @@ proc stitch_scan_chains {chain_count column_width buffer_cell order_file} {
     set flops [lsort -integer -index 2 $flops]
     set total [llength $flops]
 
+    if {[llength $reset] > 0} {
+        if {[llength $reset] != 3} { error "stitch_scan_chains: -reset takes {port active stages}" }
+        set cleared [reset_cleared_flops {*}$reset]
+    }
+
     set channel [open $order_file w]
     puts $channel "# Scan chains from scan_in\[k\] to scan_out\[k\], first flop first"
     puts $channel "# Every scan flop drives the next scan input from QN, so each flop inverts"
+    if {[llength $reset] > 0} {
+        puts $channel "# The last flop of each chain is one that [lindex $reset 0] clears"
+    }
     puts $channel "# chain position instance x_um y_um"
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set first [expr {$chain * $total / $chain_count}]
@@ -87,6 +258,14 @@ proc stitch_scan_chains {chain_count column_width buffer_cell order_file} {
         }
         set band [lsort -integer -index 2 $band]
         set band [lsort -integer -index 1 $band]
+
+        # A flop that reset clears moves to the end
+        set start [port_location $block "scan_in\[$chain\]"]
+        set end   [port_location $block "scan_out\[$chain\]"]
+        set walked [walk_length $band $start $end]
+        if {[llength $reset] > 0} {
+            set band [end_on_cleared_flop $band $cleared $start $end]
+        }
 
         # Scan input, flops, then a buffer onto the scan output port
         set previous [port_net $block "scan_in\[$chain\]"]
@@ -124,7 +303,9 @@ proc stitch_scan_chains {chain_count column_width buffer_cell order_file} {
         lassign [$port getFirstPinLocation] found pin_x pin_y
         $buffer setLocation $pin_x $pin_y
         $buffer setPlacementStatus PLACED
-        puts "Scan chain $chain: $position flops"
+        puts [format "Scan chain %d: %d flops, %.1f um, walk %.1f um, last %s" $chain $position \
+            [expr {double([walk_length $band $start $end]) / $dbu}] [expr {double($walked) / $dbu}] \
+            [string map {\\[ [ \\] ]} [[lindex $band end 0] getName]]]
     }
     close $channel
     global_connect

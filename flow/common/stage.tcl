@@ -23,6 +23,17 @@ proc read_constraints {} {
     set_dont_use $::dont_use_cells
 }
 
+# Liberty of the slow and fast corners, for repair at both
+proc read_corner_views {} {
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+}
+
 # The stage before, as saved in this build folder
 proc open_stage {previous} {
     read_timing_views
@@ -36,4 +47,12 @@ proc save_stage {name} {
     write_db  $::build_dir/$name.odb.tmp
     write_def $::build_dir/$name.def
     file rename -force $::build_dir/$name.odb.tmp $::build_dir/$name.odb
+}
+
+# The stage before, timed at the slow and fast corners
+proc open_stage_corners {previous} {
+    read_corner_views
+    read_db $::build_dir/$previous.odb
+    read_constraints
+    set_routing_layers -signal $::routing_layers -clock $::routing_layers
 }

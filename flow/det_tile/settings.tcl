@@ -56,7 +56,63 @@ set max_fanout              32
 set setup_margin            0
 set port_buffer_cell        BUFx2_ASAP7_75t_R
 
-# Scan chains
+# Scan chains. Each ends on a flop that rst_n clears through the tile's one
+# reset register, so that scan_out is known after reset in functional mode.
 set scan_chain_count        8
 set scan_column_width       2.0
 set scan_buffer_cell        BUFx2_ASAP7_75t_R
+set scan_reset              {rst_n 0 1}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Clock gates with a large fanout drive their leaf buffers from a strong size,
+# which saves a level of the tree behind them. The others take a faster
+# size too, so that the gated branches balance against the free ones.
+set clock_gate_fanout       16
+set clock_gate_strong_cell  ICGx8DC_ASAP7_75t_SL
+set clock_gate_small_cell   ICGx2_ASAP7_75t_SL
+set clock_root_cell         BUFx24_ASAP7_75t_SL
+set clock_buffer_cells      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_max_slew          60
+set clock_max_skew          15
+set clock_cluster_size      64
+
+# One buffer between the clock pin and the root brings the insertion up to
+# the middle of the window that the top's tree is built for
+set clock_root_delay_cell   BUFx12f_ASAP7_75t_SL
+
+# Insertion window from the clock pin to the registers at the slow corner
+set clock_latency_min       110
+set clock_latency_max       180
+
+# ------------------------------------------------------------------------------
+# Repair after the tree
+# ------------------------------------------------------------------------------
+
+# Flat timing at the top reads hold inside the tile a few ps worse
+set hold_margin             10
+set cts_setup_margin        10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_adjustment        0.20
+set route_setup_margin      0
+set route_seed              0
+set filler_cells            {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Hold below this on the extracted routes is repaired on the routed database
+set eco_hold_floor          5
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+set abstract_layers         {M1 M2 M3 M4 M5}

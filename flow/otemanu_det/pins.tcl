@@ -53,40 +53,60 @@ proc spread_pins {names layer tracks x} {
     }
 }
 
-# ------------------------------------------------------------------------------
-# Spine band
-# ------------------------------------------------------------------------------
+# Each port level with the tile pin that it joins, so that its wire runs
+# straight across the routing strip on one track
+proc pins_level_with {ports instance pin_format layer x} {
+    set inst [$::block findInst $instance]
+    foreach port $ports {
+        regexp {\[(\d+)\]$} $port -> bit
+        set iterm [$inst findITerm [format $pin_format [expr {$bit % $::row_chain_width}]]]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        place_pin -pin_name $port -layer $layer -location [list $x [um $pin_y]] -force_to_die_boundary
+    }
+}
 
-# The spine is the band of full-width rows between the tile rows
 set die_x0 [um [$die xMin]]
 set die_x1 [um [$die xMax]]
 set die_y1 [um [$die yMax]]
-set spine_y0 $die_y1
-set spine_y1 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]} {
-        set spine_y0 [expr {min($spine_y0, [um [$box yMin]])}]
-        set spine_y1 [expr {max($spine_y1, [um [$box yMax]])}]
-    }
-}
+set spine_y0 [[odb::dbDoubleProperty_find $block spine_y0_um] getValue]
+set spine_y1 [[odb::dbDoubleProperty_find $block spine_y1_um] getValue]
 set spine_tracks [tracks_between $side_pin_layer [expr {$spine_y0 + 0.1}] [expr {$spine_y1 - 0.1}]]
+
+# ------------------------------------------------------------------------------
+# Row scan chains
+# ------------------------------------------------------------------------------
+
+# Chains 0 to 7 enter the north row at column 0 and leave it at column 7,
+# chains 8 to 15 do the same in the south row.
+set row_inputs  [lmap bit {0 1 2 3 4 5 6 7} { format "scan_in\[%d\]" $bit }]
+set row_outputs [lmap bit {0 1 2 3 4 5 6 7} { format "scan_out\[%d\]" $bit }]
+pins_level_with $row_inputs  u_tile_0 "scan_in\[%d\]"  $side_pin_layer $die_x0
+pins_level_with $row_outputs u_tile_7 "scan_out\[%d\]" $side_pin_layer $die_x1
+set row_inputs  [lmap bit {8 9 10 11 12 13 14 15} { format "scan_in\[%d\]" $bit }]
+set row_outputs [lmap bit {8 9 10 11 12 13 14 15} { format "scan_out\[%d\]" $bit }]
+pins_level_with $row_inputs  u_tile_8  "scan_in\[%d\]"  $side_pin_layer $die_x0
+pins_level_with $row_outputs u_tile_15 "scan_out\[%d\]" $side_pin_layer $die_x1
 
 # ------------------------------------------------------------------------------
 # West edge
 # ------------------------------------------------------------------------------
 
-# Samples, reset and scan beside the input registers, and the port's own
-# status outputs beside its checker
-spread_pins [ports_matching [concat $west_inputs $west_outputs]] $side_pin_layer $spine_tracks $die_x0
+# Samples, reset, scan enable and the top's own scan inputs beside the input
+# registers, and the port's status outputs beside its checker
+set west_names [lmap name [ports_matching [concat $west_inputs $west_outputs]] {
+    expr {[regexp {^scan_in\[(\d+)\]$} $name -> bit] && $bit < $scan_first_chain ? [continue] : $name}
+}]
+spread_pins $west_names $side_pin_layer $spine_tracks $die_x0
 
 # ------------------------------------------------------------------------------
 # East edge
 # ------------------------------------------------------------------------------
 
-# Decisions beside the output registers, and the scan outputs where the
-# row chains end
-spread_pins [ports_matching $east_outputs] $side_pin_layer $spine_tracks $die_x1
+# Decisions beside the output registers, and the top's own scan outputs
+set east_names [lmap name [ports_matching $east_outputs] {
+    expr {[regexp {^scan_out\[(\d+)\]$} $name -> bit] && $bit < $scan_first_chain ? [continue] : $name}
+}]
+spread_pins $east_names $side_pin_layer $spine_tracks $die_x1
 
 # ------------------------------------------------------------------------------
 # Clock corner

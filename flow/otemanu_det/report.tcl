@@ -1,39 +1,56 @@
 # ==============================================================================
-# report.tcl  otemanu_det utilization and timing after placement
+# report.tcl  otemanu_det utilization, units and timing at placement
 # ==============================================================================
 
 source flow/common/stage.tcl
-open_stage 3_2_place_detail
+source flow/common/report.tcl
+open_stage 3_4_detail_place
 
 set block  [ord::get_db_block]
 set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
-set report_dir $build_dir/reports
+set report_dir $build_dir/reports/3_place
 file mkdir $report_dir
 
 proc um {value} { expr {double($value) / $::dbu} }
 
 # ------------------------------------------------------------------------------
-# Utilization
+# Cells and utilization
 # ------------------------------------------------------------------------------
 
-set logic_area 0.0
+# The top's own cells, without the tiles. Utilization counts cells and
+# SRAMs over the top's region, the spine and the SRAM bay.
+set cells      0
+set slvt       0
+set flops      0
+set gates      0
+set buffers    0
+set taps       0
+set cell_area  0.0
 set tap_area   0.0
 set sram_area  0.0
-set cell_count 0
-set slvt_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set name   [$master getName]
     set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master getName] eq $sram_master} {
+    if {$name eq $sram_master} {
         set sram_area [expr {$sram_area + $area}]
-    } elseif {[$master isBlock]} {
         continue
-    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]} {
+    }
+    if {[$master isBlock]} continue
+    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        incr taps
         set tap_area [expr {$tap_area + $area}]
-    } else {
-        set logic_area [expr {$logic_area + $area}]
-        incr cell_count
-        if {[string match $slvt_pattern [$master getName]]} { incr slvt_count }
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match $slvt_pattern $name]} { incr slvt }
+    if {[string match $clock_gate_pattern $name]} {
+        incr gates
+    } elseif {[$master isSequential]} {
+        incr flops
+    } elseif {[string match BUF* $name] || [string match *buffer* [$inst getName]]} {
+        incr buffers
     }
 }
 set row_area 0.0
@@ -42,28 +59,34 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
 }
 set region_area [[odb::dbDoubleProperty_find $block top_region_um2] getValue]
+set die [$block getDieArea]
 
-set report [open $report_dir/utilization.txt w]
+set channel [open $report_dir/cells.txt w]
 foreach {label value} [list \
-    "standard cells"                     $cell_count \
-    "SLVT cells, %"                      [format %.1f [expr {100.0 * $slvt_count / max(1, $cell_count)}]] \
-    "standard cell area, um2"            [format %.1f $logic_area] \
-    "tap and end cap area, um2"          [format %.1f $tap_area] \
-    "SRAM area, um2"                     [format %.1f $sram_area] \
-    "region (spine and bay), um2"        [format %.1f $region_area] \
-    "rows, um2"                          [format %.1f $row_area] \
-    "utilization of the region, %"       [format %.1f [expr {100 * ($logic_area + $sram_area) / $region_area}]] \
-    "with taps, %"                       [format %.1f [expr {100 * ($logic_area + $tap_area + $sram_area) / $region_area}]] \
-    "cells over rows, %"                 [format %.1f [expr {100 * ($logic_area + $tap_area) / $row_area}]]] {
-    puts $report [format "%-36s %s" $label $value]
+    die_um                [format "%.3f x %.3f" [um [$die dx]] [um [$die dy]]] \
+    region_um2            [format %.1f $region_area] \
+    rows_um2              [format %.1f $row_area] \
+    cells                 $cells \
+    registers             $flops \
+    clock_gates           $gates \
+    buffers               $buffers \
+    tap_cells             $taps \
+    slvt_cells            $slvt \
+    slvt_share_pct        [format %.1f [expr {100.0 * $slvt / $cells}]] \
+    cell_area_um2         [format %.1f $cell_area] \
+    sram_area_um2         [format %.1f $sram_area] \
+    utilization_pct       [format %.1f [expr {100 * ($cell_area + $sram_area) / $region_area}]] \
+    with_taps_pct         [format %.1f [expr {100 * ($cell_area + $tap_area + $sram_area) / $region_area}]] \
+    cells_over_rows_pct   [format %.1f [expr {100 * ($cell_area + $tap_area) / $row_area}]]] {
+    puts $channel [format "%-22s %s" $label $value]
 }
-close $report
+close $channel
 
 # ------------------------------------------------------------------------------
 # Spans of the top's units
 # ------------------------------------------------------------------------------
 
-# Registers keep their hierarchical names, generate indices folded
+# Registers keep their hierarchical names, with generate indices folded
 set spans {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
@@ -79,53 +102,42 @@ foreach inst [$block getInsts] {
         dict set spans $unit [list 1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-set report [open $report_dir/unit_spans.txt w]
-puts $report [format "%-22s %7s %9s %9s %9s %9s" unit cells x_from x_to y_from y_to]
+set channel [open $report_dir/unit_spans.txt w]
+puts $channel [format "%-44s %6s %8s %8s %8s %8s" unit cells x_from x_to y_from y_to]
 dict for {unit span} $spans {
     lassign $span count x0 y0 x1 y1
-    puts $report [format "%-22s %7d %9.1f %9.1f %9.1f %9.1f" $unit $count [um $x0] [um $x1] [um $y0] [um $y1]]
+    puts $channel [format "%-44s %6d %8.1f %8.1f %8.1f %8.1f" $unit $count [um $x0] [um $x1] [um $y0] [um $y1]]
 }
-close $report
+close $channel
 
 # ------------------------------------------------------------------------------
-# Timing at SS, placement parasitics
+# Timing at SS with placement parasitics
 # ------------------------------------------------------------------------------
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
-
-set report_file $report_dir/timing_place.txt
-report_tns                                           > $report_file
-report_wns                                          >> $report_file
-report_worst_slack -max                             >> $report_file
-report_worst_slack -min                             >> $report_file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report_file
-report_checks -path_delay min -group_path_count 5  -digits 1 >> $report_file
-check_setup -verbose                                >> $report_file 2>&1
+report_placed_timing $report_dir
 
 # Worst path of each interface
 set tile_cells [get_cells -filter "ref_name == $tile_master"]
 set sram_cells [get_cells -filter "ref_name == $sram_master"]
 set interfaces [list \
-    "equalizer inputs"     [list -from [get_ports eq_*]] \
-    "decision outputs"     [list -to [get_ports dec_*]] \
-    "tile outputs"         [list -from $tile_cells] \
-    "tile inputs"          [list -to $tile_cells] \
-    "SRAM read data"       [list -from $sram_cells] \
-    "SRAM inputs"          [list -to $sram_cells]]
-set summary [open $report_dir/timing_interfaces.txt w]
+    "equalizer inputs"  [list -from [get_ports eq_*]] \
+    "decision outputs"  [list -to [get_ports dec_*]] \
+    "tile outputs"      [list -from $tile_cells] \
+    "tile inputs"       [list -to $tile_cells] \
+    "SRAM read data"    [list -from $sram_cells] \
+    "SRAM inputs"       [list -to $sram_cells] \
+    "path metrics"      [list -from [get_cells u_acs_array.g_metric*] -to [get_cells u_acs_array.g_metric*]]]
+set channel [open $report_dir/interfaces.txt w]
 foreach {label arguments} $interfaces {
     foreach delay {max min} {
-        set paths [find_timing_paths -path_delay $delay {*}$arguments -group_path_count 1]
-        foreach path $paths {
-            puts $summary [format "%-18s %-3s %8.1f ps  %s -> %s" $label $delay [get_property $path slack] \
+        foreach path [find_timing_paths -path_delay $delay {*}$arguments -group_path_count 1] {
+            puts $channel [format "%-18s %-3s %8.1f ps  %s -> %s" $label $delay \
+                [get_property $path slack] \
                 [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
         }
     }
 }
-close $summary
+close $channel
 
-puts [exec cat $report_dir/utilization.txt]
-puts [exec head -8 $report_file]
-puts [exec cat $report_dir/timing_interfaces.txt]
+puts [exec cat $report_dir/cells.txt]
+puts [exec cat $report_dir/interfaces.txt]

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
-# Views of the macros
+# Macro views
 # ------------------------------------------------------------------------------
 
 set tile_master          det_tile
@@ -13,9 +13,10 @@ set sram_lef             $platform_dir/lef/fakeregfile_64x64.lef
 set macro_lefs           [list $tile_lef $sram_lef]
 
 # The register file has a typical view only, derated in the constraints
-lappend slow_libs $lib_dir/fakeregfile_64x64.lib
-if {$::env(TILE_LIB) ne ""} {
-    lappend slow_libs $::env(TILE_LIB)
+set sram_lib             $lib_dir/fakeregfile_64x64.lib
+lappend slow_libs        $sram_lib $::env(TILE_LIB)
+if {[info exists ::env(TILE_LIB_FAST)] && [info exists fast_libs]} {
+    lappend fast_libs    $sram_lib $::env(TILE_LIB_FAST)
 }
 
 # ------------------------------------------------------------------------------
@@ -29,23 +30,38 @@ set synth_effort         medium
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Utilization of the top counts its cells and SRAMs over its own region,
-# the spine and the SRAM bay.
-set top_utilization      0.53
+# Tile placement: every tile origin on the 0.048 um grid of the M4 and M5
+# tracks, which keeps the tile's edge pins on the top's tracks in R0 and MX.
 set column_count         8
+set track_step           0.048
 set channel_width        2.0
 set strip_width          5.0
 set tile_spine_gap       0.2
 
-# The SRAM bay lies east of column 7. A column of two SRAMs stands on each
-# side of the traceback logic, and the spine runs on between the two SRAMs
-# of a column.
+# Utilization of the top counts its cells and SRAMs over its own region,
+# the spine and the SRAM bay. The scan swap and the repair buffers are
+# counted in before the spine is sized. Repair at placement added 12 to 22%
+# to the area of the scan netlist, the more the denser the spine, mostly
+# buffers on long wires from the tiles and on the path-metric fanout.
+set top_utilization      0.53
+set repair_margin        0.12
+
+# SRAM bay east of column 7: two columns of two SRAMs with the traceback
+# rows between them, every pin edge facing those rows
 set bay_logic_min        12.0
 set bay_pin_halo         1.0
 set bay_back_halo        1.0
 set bay_spine_gap        1.08
 set bay_buffer_strip     2.0
 set bay_buffer_density   50
+
+# Unit regions in the spine, west to east
+set cluster_units        {u_acs_array}
+set cluster_density      0.62
+set search_units         {u_best_state_search}
+set search_density       0.55
+set search_min_width     8.0
+set traceback_units      {u_traceback u_reversal_buffer}
 
 set tap_distance         25
 
@@ -85,13 +101,51 @@ set mesh_resistance      {M8 8.4e-3 M9 8.9e-3}
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density        0.60
-set signal_layers        M2-M7
+set routing_layers       M2-M7
 set clock_layers         M4-M7
+set place_density        0.60
+set place_padding        0
+set max_fanout           32
+set setup_margin         0
+set port_buffer_cell     BUFx2_ASAP7_75t_R
+
+# Scan chains of the top's own flops, after the sixteen row chains
+set scan_first_chain     16
+set scan_chain_count     2
+set scan_column_width    4.0
+set scan_buffer_cell     BUFx2_ASAP7_75t_R
+set row_chain_width      8
 
 # ------------------------------------------------------------------------------
-# Drop estimate
+# Clock tree
 # ------------------------------------------------------------------------------
 
-set tile_planned_cells   23000
-set sram_power           0.001
+# Clock wires are estimated on M5, where the tree runs, since the platform's
+# default value is far more resistive
+set clock_wire_layer        M5
+set clock_gate_fanout       16
+set clock_gate_strong_cell  ICGx8DC_ASAP7_75t_SL
+set clock_gate_small_cell   ICGx2_ASAP7_75t_SL
+set clock_root_cell         BUFx24_ASAP7_75t_SL
+set clock_buffer_cells      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_max_slew          60
+set clock_max_skew          30
+set clock_cluster_size      32
+set sram_clock_pins         {wclk rclk}
+set sram_clock_cell         BUFx12f_ASAP7_75t_SL
+set sram_clock_lead         100
+set sram_buffer_delay       30
+set sram_clock_window       40
+
+# Repair after the tree, at both corners
+set cts_setup_margin        10
+set hold_margin             10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_adjustment        0.20
+set route_setup_margin      0
+set route_seed              0
+set filler_cells            {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

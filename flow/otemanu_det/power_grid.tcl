@@ -1,5 +1,5 @@
 # ==============================================================================
-# pdn.tcl  otemanu_det supply mesh on M8 and M9
+# power_grid.tcl  otemanu_det supply mesh on M8 and M9
 # ==============================================================================
 
 source flow/common/stage.tcl
@@ -72,4 +72,4 @@ foreach {layer resistance} $mesh_resistance {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-save_stage 2_3_pdn
+save_stage 2_3_power_grid

@@ -1,17 +1,13 @@
 # ==============================================================================
-# place_detail.tcl  otemanu_det electrical repair and legalization
+# detail_place.tcl  otemanu_det legal placement
 # ==============================================================================
 
 source flow/common/stage.tcl
-open_stage 3_1_place_global
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
-
-repair_design
+open_stage 3_3_resize
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-save_stage 3_2_place_detail
+save_stage 3_4_detail_place
+write_verilog $build_dir/3_4_detail_place.v

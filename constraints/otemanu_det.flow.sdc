@@ -1,0 +1,10 @@
+# ==============================================================================
+# otemanu_det.flow.sdc  Top layout constraints, scan enable free
+# ==============================================================================
+
+source constraints/otemanu_det.func.sdc
+
+# Layout leaves scan_en free from the clock tree on, so that repair also
+# times the shift paths and their hold at the functional period. Sign-off
+# holds it in each mode.
+unset_case_analysis [get_ports scan_en]

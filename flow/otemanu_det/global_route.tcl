@@ -1,0 +1,40 @@
+# ==============================================================================
+# global_route.tcl  otemanu_det global routing and repair on its wires
+# ==============================================================================
+
+source flow/common/stage.tcl
+
+set ::clock_tree_built 1
+open_stage_corners 4_2_clock_repair
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_propagated_clock [all_clocks]
+
+set report_dir $build_dir/reports/5_route
+file mkdir $report_dir
+
+# Routes
+set_global_routing_layer_adjustment $routing_layers $route_adjustment
+global_route \
+    -congestion_iterations  50 \
+    -congestion_report_file $report_dir/congestion.rpt \
+    -verbose
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+
+# Reports
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/global_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1                            > $report_dir/global_hold_paths.txt
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+save_stage 5_1_global_route

@@ -1,0 +1,141 @@
+# ==============================================================================
+# scan_stitch.tcl  otemanu_det row chains and the top's own chains
+# ==============================================================================
+
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+open_stage 3_1_global_place
+
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc um {value} { expr {double($value) / $::dbu} }
+proc bit_name {bus bit} { return "$bus\[$bit\]" }
+
+# The port leaves the RTL's constant, whose tie cell goes if it drives
+# nothing else, and takes a new net of its own name
+proc free_output_port {name} {
+    set port [$::block findBTerm $name]
+    set tied [$port getNet]
+    $port disconnect
+    if {$tied ne "NULL"} {
+        set loads [lmap iterm [$tied getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] == 0 && [llength [$tied getBTerms]] == 0} {
+            foreach iterm [$tied getITerms] { odb::dbInst_destroy [$iterm getInst] }
+            odb::dbNet_destroy $tied
+        } else {
+            $tied rename "[$tied getName].tied"
+        }
+    }
+    set net [odb::dbNet_create $::block $name]
+    $port connect $net
+    return $net
+}
+
+set order_file $build_dir/scan_chains.txt
+set channel [open $order_file w]
+puts $channel "# Scan chains from scan_in\[k\] to scan_out\[k\], first element first"
+puts $channel "# Row chains pass through chain k mod 8 of each tile, west to east"
+puts $channel "# chain position element x_um y_um"
+
+# ------------------------------------------------------------------------------
+# Row chains
+# ------------------------------------------------------------------------------
+
+# The RTL joins the tiles of a row from scan_in to scan_out and feeds column
+# 0 from the top's scan inputs. It leaves column 7's scan outputs open and
+# ties the top's scan outputs low, so those ends are joined here.
+set rows [list \
+    0 [lmap column {0 1 2 3 4 5 6 7} { format u_tile_%d $column }] \
+    8 [lmap column {0 1 2 3 4 5 6 7} { format u_tile_%d [expr {8 + $column}] }]]
+foreach {first_chain tiles} $rows {
+    for {set bit 0} {$bit < $row_chain_width} {incr bit} {
+        set chain    [expr {$first_chain + $bit}]
+        set previous [port_net $block [bit_name scan_in $chain]]
+        set position 0
+        foreach name $tiles {
+            set inst  [$block findInst $name]
+            set input [$inst findITerm [bit_name scan_in $bit]]
+            if {[$input getNet] ne $previous} {
+                error "Chain $chain: [bit_name $name/scan_in $bit] is not on [$previous getName]"
+            }
+            lassign [$inst getLocation] x y
+            puts $channel [format "%d %d %s %.3f %.3f" $chain $position $name/scan_in\[$bit\] [um $x] [um $y]]
+            incr position
+            set output [$inst findITerm [bit_name scan_out $bit]]
+            set previous [$output getNet]
+        }
+        if {$previous ne "NULL"} {
+            if {[llength [$previous getITerms]] > 1 || [llength [$previous getBTerms]] > 0} {
+                error "Chain $chain: [lindex $tiles end] scan_out\[$bit\] already drives [$previous getName]"
+            }
+            $output disconnect
+            odb::dbNet_destroy $previous
+        }
+        $output connect [free_output_port [bit_name scan_out $chain]]
+        puts "Scan chain $chain: [llength $tiles] tiles"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# The top's own chains
+# ------------------------------------------------------------------------------
+
+# Flops are shared out in bands by height, one band a chain, and each band
+# is walked west to east in columns, up and down in turn.
+set core_x [[$block getCoreArea] xMin]
+set flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+}
+set flops [lsort -integer -index 2 $flops]
+set total [llength $flops]
+
+for {set band 0} {$band < $scan_chain_count} {incr band} {
+    set chain [expr {$scan_first_chain + $band}]
+    set first [expr {$band * $total / $scan_chain_count}]
+    set last  [expr {($band + 1) * $total / $scan_chain_count - 1}]
+
+    set walk {}
+    foreach flop [lrange $flops $first $last] {
+        lassign $flop inst x y
+        set column [expr {int(($x - $core_x) / ($scan_column_width * $dbu))}]
+        set height [expr {$column % 2 ? -$y : $y}]
+        lappend walk [list $inst $column $height $x $y]
+    }
+    set walk [lsort -integer -index 2 $walk]
+    set walk [lsort -integer -index 1 $walk]
+
+    set previous [port_net $block [bit_name scan_in $chain]]
+    set position 0
+    foreach flop $walk {
+        lassign $flop inst column height x y
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "[$inst getName].scan"]
+        }
+        set previous [$output getNet]
+        puts $channel [format "%d %d %s %.3f %.3f" $chain $position \
+            [string map {\\[ [ \\] ]} [$inst getName]] [um $x] [um $y]]
+        incr position
+    }
+
+    # Last flop onto the scan output through a buffer beside the port
+    set out_net [free_output_port [bit_name scan_out $chain]]
+    set buffer  [odb::dbInst_create $block [$db findMaster $scan_buffer_cell] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    lassign [[$block findBTerm [bit_name scan_out $chain]] getFirstPinLocation] found pin_x pin_y
+    $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth]}] $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "Scan chain $chain: $position flops"
+}
+close $channel
+global_connect
+
+save_stage 3_2_scan_stitch
+write_verilog $build_dir/3_2_scan_stitch.v
