@@ -351,3 +351,116 @@ cycle from the input stimulus. The self-checking testbench drives the
 stimulus of each test case and compares every output in every cycle. Each run
 prints FIGURE latency_cycles with the largest latency that it saw, and the
 sustained workload prints FIGURE decided_bits_per_cycle over its steady window.
+
+12 Sizes and Floorplan
+======================
+
+12.1 Sizes
+----------
+
+The first synthesis replaced the plan's estimate of about 23,000 cells for
+each tile. The tile's four branch-metric units share every product that is
+equal for several branches, so the tile is far smaller than planned at every
+predictor order. Order 4 comes nearest the plan and is the order that the tile
+is built at (runs/sizing.rst).
+
+.. table:: Planned sizes after the first synthesis
+
+   ==================  ===============  ================  ==========================
+   Level               Cells, synthesis Cells, placed     Source
+   ==================  ===============  ================  ==========================
+   Tile, order 4       5,953            6,445 with taps   runs/sizing.rst,
+                                                          runs/tile_placement.rst
+   Top, own logic      14,714           17,168 with taps  runs/top_placement.rst
+   Block, 16 tiles     about 110,000    about 120,000
+   ==================  ===============  ================  ==========================
+
+12.2 Tile
+---------
+
+The tile is tall and narrow, so that sixteen of them fit two rows beside the
+spine. Its core holds the synthesized cell area plus the area that the scan
+flops add, with 8% for repair buffers, at 60% utilization. The width is a
+multiple of 0.432 um (the site and the M5 pitch), and the die height is an odd
+multiple of 0.024 um, so that a copy placed MX keeps its edge pins on the
+top's M4 tracks.
+
+.. table:: Tile floorplan
+
+   ==========================  ==========================================
+   Item                        Value
+   ==========================  ==========================================
+   Die                         26.352 x 71.784 um
+   Core                        24.624 x 69.660 um
+   West and east pins          M4, 67 on each edge at equal heights
+   Spine-facing pins           M5, on the bottom edge, clk in the middle
+   Supply pins                 five pairs of M5 straps
+   Routing layers              M1 to M5
+   ==========================  ==========================================
+
+12.3 Top
+--------
+
+The tiles stand in two rows of eight, the north row in R0 and the south row in
+MX, on a column pitch of 28.368 um (the tile and a 2.016 um channel, on the
+0.048 um grid). A 5.04 um routing strip without rows runs west of column 0 and
+east of column 7. The spine between the rows holds the top's logic from west
+to east: the input register and configuration decoder, the ACS cluster with
+the best-state search in the middle of the tile columns, and the traceback.
+
+The SRAMs are 8.36 um wide and 28 um tall. ASAP7 keeps one fin direction
+across the die, so they stand upright (R0, R180, MX or MY) in a bay east of the
+east strip, in two columns of two with their pin edges facing the traceback
+logic between them. The spine runs on through the bay between the two SRAMs
+of each column.
+
+The spine height follows from the top's utilization of 53% over its own row
+area (the spine and the bay). The synthesized cells with scan (2,184 um2),
+with 12% for repair, and the SRAMs (936 um2) need 6,401 um2 of rows, which
+gives a spine of 61 rows (16.47 um).
+
+.. table:: Top floorplan
+
+   ==========================  ==========================================
+   Item                        Value
+   ==========================  ==========================================
+   Die                         267.894 x 160.65 um
+   Tile columns                x 5.04 to 229.968 um
+   SRAM bay                    x 235.008 to 267.894 um
+   Spine                       y 72.09 to 88.56 um
+   Channels                    2.016 um
+   Routing layers              M1 to M7, M8 and M9 for power
+   Clock pin                   M7, at the northeast corner
+   ==========================  ==========================================
+
+13 Budgets
+==========
+
+Every tile port is registered inside the tile, and every path across the tile
+boundary ends at a register in the neighbouring tile or in the top. The tile's
+constraints therefore leave 60% of the period (750 ps) outside on every port
+and keep 40% inside. A hop between tiles uses about 250 ps of clock-to-pin and
+about 90 ps from pin to register, far below the 1,210 ps that the period
+leaves after uncertainty. From a tile's branch-metric output to the spine
+register the top has the 710 ps that remain after the tile's part. In scan
+shift every tile port has 4 ns outside.
+
+.. table:: Clock budgets
+
+   ==========================================  ==============  =============
+   Path                                        Plan            Limit
+   ==========================================  ==============  =============
+   Tile clk pin to any tile register           130 ps          110 to 180 ps
+   Corner clk pin to any tile clk pin          at most 415 ps  415 ps
+   Corner clk pin to any register              about 350 ps    595 ps
+   Skew across the block's registers           about 60 ps     100 ps
+   ==========================================  ==============  =============
+
+The top's own registers take the tiles' whole insertion, so that the registers
+of both levels are clocked together. The SRAMs are clocked earlier than the
+registers that write them, because the register file needs about 50 ps of
+hold at its inputs and its read path has several hundred ps to spare.
+
+The static drop of each rail is at most 2% of the supply, shared as 0.5%
+inside a tile and 1.5% in the top, since the drops add. Each SRAM counts
+1.0 mW.

@@ -1,0 +1,74 @@
+.. ============================================================================
+.. mutation.rst  Mutation check of the testbench, two draws
+.. ============================================================================
+
+===============================
+Run Record: Mutation Check
+===============================
+
+1 First Run
+===========
+
+The sign-off command's mutation check ran on the top with the eight first
+test cases (signoff run signoff/otemanu_det.toml --only coverage,mutants, RTL
+at commit fcf484b). Coverage passed. The mutation check failed its bar over
+all modules.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 412 s
+         fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+         note: survivor 1 (all): rtl/error_square.sv:37: u_tile_4.u_adjacent.g_square[0].u_square.clipped_register[0] stuck at 1
+         note: survivor 2 (all): rtl/residual_unit.sv:161: u_tile_11.u_residual.branch_residual[7] stuck at 0
+         note: survivor 29 (all): rtl/error_square.sv:37: u_tile_2.g_branch[0].u_branch.u_first_square.clipped_register[3] stuck at 1
+         note: survivor 30 (all): rtl/sample_residual.sv:25: bit 3 of '-tap_current_wide' stuck at 0
+
+2 Diagnosis
+===========
+
+Each survivor changes one tile's branch metric by a few LSB. Under the
+realistic channel the margins of the ACS decisions are tens to hundreds of
+LSB, and many metrics saturate, so such a change never reached a decision.
+Survivor 30 sits on the path of a second sample with b(n+1) = 0, which tile 1
+never computes while its state index is 1.
+
+3 Fix
+=====
+
+Two cases were added. The ties case configures every branch metric of every
+tile to be equal (zero taps, one predictor table for all patterns), so each
+ACS and the best-state search resolve by their tie rule and a change of one
+metric bit in any tile changes the decisions. The states case moves every
+tile's state index to another state and back, with distinct table values
+written in shuffled order.
+
+.. table:: Mutation check before and after
+
+   =========================  ===========  ===========
+   Draw                       First run    Second run
+   =========================  ===========  ===========
+   All modules (bar 85%)      24 of 30     29 of 30
+   Control logic (bar 70%)    16 of 20     18 of 20
+   =========================  ===========  ===========
+
+4 Survivors
+===========
+
+Three mutants survive the second run (RTL at commit fcf484b with the ten cases
+of commit 7418d43). Each was examined, and no test at the ports can show it.
+
+.. table:: Surviving mutants
+
+   ==========================================  ==================================================
+   Mutant                                      Why no test shows it
+   ==========================================  ==================================================
+   ACS of state 1, sector-start compare        On a sector's first word the residual history is 0
+   metric[1] <= metric[3] stuck at 1           and the first sample's pattern depends on the
+                                               branch only through d & 1, so branches 1 and 3
+                                               always have equal metrics there.
+   SRAM read enable of bank 2 forced on        The extra reads return data that no pointer uses.
+   through the decode-bank compare
+   Path-metric clock gate without its reset    After a reset the first accepted sample word starts
+   term                                        a sector, which takes every path metric as 0, and
+                                               steps before it are never output.
+   ==========================================  ==================================================
