@@ -267,7 +267,7 @@ det_tile-early: $(TILE)/3_4_detail_place.odb
 	$(SIGNOFF) run $(det_tile_SIGNOFF) --early $(TILE)/3_4_detail_place.def --out $(BUILD)/signoff_early/det_tile
 
 # Full sign-off of the routed tile, one run on the machine at a time
-det_tile_SIGNOFF_LOCK ?= /var/cache/otemanu-det/signoff.lock
+det_tile_SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
 
 det_tile-signoff: det_tile-views
 	flock $(det_tile_SIGNOFF_LOCK) $(SIGNOFF) run $(det_tile_SIGNOFF) --out $(BUILD)/signoff/det_tile
@@ -303,7 +303,11 @@ otemanu_det_TILE_LIB_FAST ?= $(patsubst %_ss.lib,%_ff.lib,$(otemanu_det_TILE_LIB
 otemanu_det_TILE_VIEWS     = $(otemanu_det_TILE_LEF) $(otemanu_det_TILE_LIB)
 otemanu_det_ENV            = DESIGN=otemanu_det BUILD_DIR=$(TOP) SDC_FILE=$(otemanu_det_SDC) \
                              TILE_LEF=$(otemanu_det_TILE_LEF) TILE_LIB=$(otemanu_det_TILE_LIB) \
-                             TILE_LIB_FAST=$(otemanu_det_TILE_LIB_FAST)
+                             TILE_LIB_FAST=$(otemanu_det_TILE_LIB_FAST) \
+                             ROUTE_SETTINGS='$(otemanu_det_ROUTE_SETTINGS)'
+
+# Every top output is made on the top's own cores
+$(TOP)/%: CPUS = $(otemanu_det_CPUS)
 
 # $(call top_stage,STAGE,SCRIPT,INPUT,COMMON_SCRIPTS[,SDC])
 define top_stage
@@ -322,7 +326,6 @@ otemanu_det-synth:      $(TOP)/1_synth.v
 otemanu_det-floorplan:  $(TOP)/2_4_scan_swap.odb
 otemanu_det-place:      $(TOP)/3_4_detail_place.odb $(TOP)/reports/3_place/cells.txt $(TOP)/otemanu_det.png
 otemanu_det-cts:        $(TOP)/4_2_clock_repair.odb
-otemanu_det-route:      $(TOP)/5_3_fill.odb
 otemanu_det-report:     $(TOP)/reports/3_place/cells.txt
 otemanu_det-picture:    $(TOP)/otemanu_det.png
 
@@ -357,28 +360,97 @@ $(eval $(call top_stage,5_1_global_route,global_route,4_2_clock_repair.odb,,$(ot
 $(eval $(call top_stage,5_2_detail_route,detail_route,5_1_global_route.odb,,$(otemanu_det_FLOW_SDC)))
 $(eval $(call top_stage,5_3_fill,fill,5_2_detail_route.odb,,$(otemanu_det_FLOW_SDC)))
 
-# Hand-off views of the routed top
-TOP_FINAL := $(TOP)/final
+# Extracted timing of a routed stage, its parasitics, and the timing of
+# each sign-off mode on them
+# $(call top_route_report,STAGE)
+define top_route_report
+$(TOP)/stamps/report_$(1): $(TOP)/$(1).odb flow/otemanu_det/route_report.tcl flow/common/report.tcl \
+        flow/common/clock.tcl flow/common/stage.tcl $(otemanu_det_FLOW_SDC) $(otemanu_det_SDC) FORCE
+	$$(content_stamp)
+$(TOP)/$(1).spef: $(TOP)/stamps/report_$(1)
+	$$(call run_logged,otemanu_det,report_$(1),$$(otemanu_det_ENV) SDC_FILE=$(otemanu_det_FLOW_SDC) \
+	    REPORT_STAGE=$(1) $$(LAYOUT) flow/otemanu_det/route_report.tcl)
+$(TOP)/reports/$(1)/%_slack.txt: $(TOP)/$(1).spef flow/otemanu_det/mode_timing.tcl constraints/otemanu_det.%.sdc
+	$$(call run_logged,otemanu_det,timing_$(1)_$$*,$$(otemanu_det_ENV) SDC_FILE=constraints/otemanu_det.$$*.sdc \
+	    REPORT_STAGE=$(1) REPORT_MODE=$$* $$(LAYOUT) flow/otemanu_det/mode_timing.tcl)
+endef
+$(eval $(call top_route_report,5_3_fill))
+$(eval $(call top_route_report,6_1_eco))
 
-$(TOP_FINAL)/otemanu_det.def: $(TOP)/5_3_fill.odb
-	@mkdir -p $(@D)
-	cp $(TOP)/5_3_fill.def $@
-$(TOP_FINAL)/otemanu_det.v: $(TOP)/5_3_fill.odb
-	@mkdir -p $(@D)
-	cp $(TOP)/5_3_fill.v $@
+# ECO on the routed database and its parasitics
+$(eval $(call top_stage,6_1_eco,eco,5_3_fill.spef,report.tcl,$(otemanu_det_FLOW_SDC)))
+$(TOP)/stamps/6_1_eco: $(TOP)/5_3_fill.odb
+
+otemanu_det_MODES := func shift
+otemanu_det-route:      $(TOP)/5_3_fill.spef $(TOP)/6_1_eco.spef \
+                        $(foreach mode,$(otemanu_det_MODES),$(TOP)/reports/6_1_eco/$(mode)_slack.txt)
+
+# ------------------------------------------------------------------------------
+# otemanu_det hand-off views
+# ------------------------------------------------------------------------------
+
+TOP_FINAL            := $(TOP)/final
+otemanu_det_FINAL    := 6_1_eco
+otemanu_det_SHIFT_SDC := constraints/otemanu_det.shift.sdc
+otemanu_det_CORNERS  := ss tt ff
+
+# Timing model and parasitics, one session for each corner, with the tile's
+# view of the same corner
+$(TOP)/stamps/views_%: $(TOP)/$(otemanu_det_FINAL).odb flow/otemanu_det/views.tcl flow/common/model.tcl \
+        flow/common/clock.tcl flow/common/stage.tcl flow/common/platform.tcl $(otemanu_det_SDC) \
+        $(foreach corner,$(otemanu_det_CORNERS),$(patsubst %_ss.lib,%_$(corner).lib,$(otemanu_det_TILE_LIB))) FORCE
+	$(content_stamp)
+$(TOP_FINAL)/otemanu_det_%.lib: $(TOP)/stamps/views_%
+	$(call run_logged,otemanu_det,views_$*,$(otemanu_det_ENV) VIEW_STAGE=$(otemanu_det_FINAL) VIEW_CORNER=$* \
+	    $(LAYOUT) flow/otemanu_det/views.tcl)
+
+# Abstract
+$(TOP)/stamps/views_abstract: $(TOP)/$(otemanu_det_FINAL).odb flow/otemanu_det/abstract.tcl \
+        flow/common/abstract.tcl flow/common/stage.tcl FORCE
+	$(content_stamp)
+$(TOP_FINAL)/otemanu_det.lef: $(TOP)/stamps/views_abstract
+	$(call run_logged,otemanu_det,views_abstract,$(otemanu_det_ENV) VIEW_STAGE=$(otemanu_det_FINAL) \
+	    $(LAYOUT) flow/otemanu_det/abstract.tcl)
 
 # GDS with the cells and the tile; the register file has no layout
-$(TOP)/stamps/views_gds: $(TOP)/5_3_fill.odb flow/otemanu_det/merge_gds.py flow/common/platform.tcl $(FINAL)/det_tile.gds FORCE
+$(TOP)/stamps/views_gds: $(TOP)/$(otemanu_det_FINAL).odb flow/common/merge_gds.py flow/common/platform.tcl \
+        $(FINAL)/det_tile.gds FORCE
 	$(content_stamp)
 $(TOP_FINAL)/otemanu_det.gds: $(TOP)/stamps/views_gds
 	@mkdir -p $(@D)
-	$(call run_logged,otemanu_det,views_gds,$(GDS_MERGE) flow/otemanu_det/merge_gds.py \
-	    -rd def_file=$(TOP)/5_3_fill.def -rd gds_out=$@ -rd top_name=otemanu_det -rd allow_empty='fakeregfile.*' \
-	    -rd tech_file="$(call platform_value,layer_map)" \
+	$(call run_logged,otemanu_det,views_gds,$(GDS_STREAM) \
+	    -rd def_file=$(TOP)/$(otemanu_det_FINAL).def -rd gds_out=$@ -rd top_name=otemanu_det \
+	    -rd allow_empty='fakeregfile.*' -rd tech_file="$(call platform_value,layer_map)" \
 	    -rd lef_files="$(call platform_value,tech_lef cell_lefs) $(abspath $(otemanu_det_TILE_LEF)) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef" \
 	    -rd cell_gds="$(call platform_value,cell_gds) $(abspath $(FINAL)/det_tile.gds)")
 
-otemanu_det-views: $(TOP_FINAL)/otemanu_det.def $(TOP_FINAL)/otemanu_det.v $(TOP_FINAL)/otemanu_det.gds
+# Layout, netlist and constraints as they stand
+$(TOP_FINAL)/otemanu_det.def: $(TOP)/$(otemanu_det_FINAL).odb
+	@mkdir -p $(@D)
+	cp $(TOP)/$(otemanu_det_FINAL).def $@
+$(TOP_FINAL)/otemanu_det.v: $(TOP)/$(otemanu_det_FINAL).odb
+	@mkdir -p $(@D)
+	cp $(TOP)/$(otemanu_det_FINAL).v $@
+$(TOP_FINAL)/otemanu_det.sdc: $(otemanu_det_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+$(TOP_FINAL)/otemanu_det_shift.sdc: $(otemanu_det_SHIFT_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Picture of the routed top
+$(TOP_FINAL)/otemanu_det.png: $(TOP)/$(otemanu_det_FINAL).odb flow/otemanu_det/picture.tcl
+	@mkdir -p $(@D)
+	$(call run_logged,otemanu_det,picture_final,$(otemanu_det_ENV) PICTURE_STAGE=$(otemanu_det_FINAL) \
+	    PICTURE_FILE=$@ $(PICTURE) flow/otemanu_det/picture.tcl)
+
+otemanu_det_VIEWS := $(addprefix $(TOP_FINAL)/,otemanu_det.def otemanu_det.v otemanu_det.gds otemanu_det.lef \
+                     otemanu_det.sdc otemanu_det_shift.sdc otemanu_det.png \
+                     $(foreach corner,$(otemanu_det_CORNERS),otemanu_det_$(corner).lib))
+
+otemanu_det-views: $(otemanu_det_VIEWS)
+
+.SECONDARY: $(addprefix $(TOP)/stamps/views_,$(otemanu_det_CORNERS))
 
 # Full sign-off, one run on the machine at a time
 otemanu_det-signoff: otemanu_det-views
@@ -416,4 +488,29 @@ otemanu_det-early: $(TOP)/3_4_detail_place.odb $(otemanu_det_TILE_VIEWS)
 
 otemanu_det-clean:
 	rm -rf $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/stages \
-	    $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.png $(TOP)/scan_chains.txt $(TOP_FINAL)
+	    $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.spef $(TOP)/*.png $(TOP)/scan_chains.txt $(TOP_FINAL)
+
+# ------------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: ci ci-function ci-flow signoff views
+
+# Testbench, coverage and mutants at both levels, from the sources alone
+ci-function:
+	$(SIGNOFF) run signoff/det_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/det_tile
+	$(SIGNOFF) run signoff/otemanu_det.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/otemanu_det
+
+# The tile through global placement with its checks, equivalence and early
+# sign-off; the top synthesized on the tile's views, placed and checked early
+ci-flow: det_tile-ci det_tile-early otemanu_det-ci checks-ci
+
+ci: ci-function ci-flow
+
+# Every level from a clean checkout to GDS, the sign-off of each, and the
+# project's own checks on the routed views
+signoff: det_tile-signoff otemanu_det-signoff
+	$(MAKE) -k checks CHECK_VIEWS=final
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+views: det_tile-views otemanu_det-views

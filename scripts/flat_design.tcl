@@ -67,11 +67,14 @@ proc rise_arrival {pin} {
 }
 
 # Clock pins of the edge-triggered registers, without clock gates and macros
+# The register file's Liberty does not mark it a macro. Its clock pins are
+# clocked early on purpose (hold at its inputs) and are reported apart.
 proc register_clock_pins {} {
     set pins {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell is_macro]} continue
+        if {[get_property $cell ref_name] eq "fakeregfile_64x64"} continue
         lappend pins $pin
     }
     return $pins

@@ -24,13 +24,17 @@ proc loose_queries {} {
 }
 
 # Every endpoint is constrained, with no loop, no unclocked register and no
-# missing port delay
+# missing port delay. The timer's notes on the timing models of hardened
+# blocks (STA-3792, STA-3793) say what a model cannot show and are no
+# constraint faults, so they stay in the report and are not counted.
 proc check_constrained {report_file} {
     check_setup -verbose > $report_file
     set channel [open $report_file]
-    set findings [string trim [read $channel]]
+    set findings [lmap line [split [read $channel] \n] {
+        expr {[regexp {^\[WARNING STA-379[23]\]} $line] || [string trim $line] eq "" ? [continue] : $line}
+    }]
     close $channel
-    if {$findings ne ""} {
+    if {[llength $findings] > 0} {
         error "Timing setup is not clean, see $report_file"
     }
 }
@@ -48,7 +52,9 @@ proc check_macros {} {
             error "Macro [$macro getName] lies outside the core"
         }
         foreach other $macros {
-            if {$other ne $macro && [[$other getBBox] overlaps $box]} {
+            set next [$other getBBox]
+            if {$other ne $macro && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] &&
+                [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
                 error "Macros [$macro getName] and [$other getName] overlap"
             }
         }

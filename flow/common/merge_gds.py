@@ -2,6 +2,7 @@
 # merge_gds.py  KLayout stream-out of a routed DEF with cell layouts
 # ==============================================================================
 
+import re
 import sys
 import pya
 
@@ -12,6 +13,9 @@ top_name   = top_name
 tech_file  = tech_file
 lef_files  = lef_files.split()
 cell_gds   = cell_gds.split()
+
+# Macros that have an abstract and no layout, by name (optional)
+allow_empty = re.compile(globals().get("allow_empty", "(?!)"))
 
 # Layer map and LEF/DEF options of the platform. LEF paths are given in
 # full, because the technology's own paths count from the DEF's folder and
@@ -35,10 +39,13 @@ for cell in layout.each_cell():
 for gds in cell_gds:
     layout.read(gds)
 
-# Every instantiated cell has a layout
+# Every instantiated cell has a layout, but for the macros allowed empty
 empty = [layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).is_empty()]
-if empty:
-    sys.exit(f"merge_gds: cells without layout: {' '.join(sorted(empty))}")
+missing = sorted(name for name in empty if not allow_empty.fullmatch(name))
+if missing:
+    sys.exit(f"merge_gds: cells without layout: {' '.join(missing)}")
+if len(missing) < len(empty):
+    print(f"merge_gds: left empty by design: {' '.join(sorted(set(empty) - set(missing)))}")
 
 # Cells of the libraries that nothing uses are left out
 for index in list(layout.each_top_cell()):

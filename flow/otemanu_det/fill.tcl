@@ -11,6 +11,11 @@ set_propagated_clock [all_clocks]
 set report_dir $build_dir/reports/5_route
 file mkdir $report_dir
 
+# The partial blockages that kept room for buffers beside the SRAM pins
+# would also keep the fill out, which cuts the rows' wells off their taps
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

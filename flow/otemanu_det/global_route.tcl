@@ -12,6 +12,9 @@ set_propagated_clock [all_clocks]
 set report_dir $build_dir/reports/5_route
 file mkdir $report_dir
 
+# Router settings of the make include
+eval $::env(ROUTE_SETTINGS)
+
 # Routes
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
 global_route \

@@ -15,12 +15,18 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $build_dir/$stage.def
 
-# Cells and macros only, since the supply mesh would cover them
-set options {}
+# Cells and macros only, since the supply mesh would cover them and the
+# unit regions would shade them
+set options [list -display_option {Misc/Regions false}]
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 1200 {*}$options $build_dir/$design.png
+if {[info exists ::env(PICTURE_FILE)]} {
+    set picture_file $::env(PICTURE_FILE)
+} else {
+    set picture_file $build_dir/$design.png
+}
+save_image -width 1200 {*}$options $picture_file
 
 # Spine from the ACS cluster to the SRAM bay, closer
 set block [ord::get_db_block]
@@ -29,4 +35,4 @@ set die   [$block getDieArea]
 set x1    [expr {double([$die xMax]) / $dbu}]
 set y_mid [expr {double([$die yMax]) / $dbu / 2}]
 save_image -width 1200 -area [list [expr {$x1 / 2 - 40}] [expr {$y_mid - 40}] $x1 [expr {$y_mid + 40}]] \
-    {*}$options $build_dir/${design}_spine.png
+    {*}$options [file rootname $picture_file]_spine.png

@@ -36,7 +36,8 @@ add_pdn_stripe -grid top -layer $mesh_v_layer -width $mesh_v_width \
 # rules, which the default arrays break.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers [list M5 $mesh_h_layer] -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid top -layers [list M5 $mesh_h_layer] -cut_pitch $stack_cut_pitch \
+    -max_rows $stack_cut_rows
 add_pdn_connect -grid top -layers [list $mesh_h_layer $mesh_v_layer] -cut_pitch $mesh_cut_pitch
 
 # ------------------------------------------------------------------------------
@@ -46,7 +47,8 @@ add_pdn_connect -grid top -layers [list $mesh_h_layer $mesh_v_layer] -cut_pitch 
 # The tile's M5 straps are its supply pins, and the M8 mesh drops onto them.
 # The halo keeps the top's M5 straps off the tile's spine-facing M5 pins.
 define_pdn_grid -macro -name tile_grid -cells $tile_master -voltage_domains CORE -halo {0.5 0 0.5 0}
-add_pdn_connect -grid tile_grid -layers [list M5 $mesh_h_layer] -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid tile_grid -layers [list M5 $mesh_h_layer] -cut_pitch $stack_cut_pitch \
+    -max_rows $stack_cut_rows
 
 # ------------------------------------------------------------------------------
 # SRAMs
@@ -58,7 +60,8 @@ define_pdn_grid -macro -name sram_grid -cells $sram_master -voltage_domains CORE
 add_pdn_stripe -grid sram_grid -layer M5 -width $sram_strap_width -spacing 0.072 \
     -pitch $sram_strap_pitch -offset 0.3
 add_pdn_connect -grid sram_grid -layers {M4 M5}
-add_pdn_connect -grid sram_grid -layers [list M5 $mesh_h_layer] -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid sram_grid -layers [list M5 $mesh_h_layer] -cut_pitch $stack_cut_pitch \
+    -max_rows $stack_cut_rows
 
 pdngen
 

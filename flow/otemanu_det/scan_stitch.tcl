@@ -14,8 +14,12 @@ proc um {value} { expr {double($value) / $::dbu} }
 proc bit_name {bus bit} { return "$bus\[$bit\]" }
 
 # The port leaves the RTL's constant, whose tie cell goes if it drives
-# nothing else, and takes a new net of its own name
-proc free_output_port {name} {
+# nothing else, and takes the chain's end through a gate with the scan
+# enable and a buffer beside the port. In functional mode the port then
+# reads 0, as the RTL ties it. The buffer stands here because the port
+# buffering of the repair stage passes over outputs that the case analysis
+# holds constant.
+proc gate_scan_output {name chain_net} {
     set port [$::block findBTerm $name]
     set tied [$port getNet]
     $port disconnect
@@ -28,9 +32,24 @@ proc free_output_port {name} {
             $tied rename "[$tied getName].tied"
         }
     }
-    set net [odb::dbNet_create $::block $name]
+    set net    [odb::dbNet_create $::block $name]
     $port connect $net
-    return $net
+    set chain  [regsub -all {\D} $name {}]
+    set gated  [odb::dbNet_create $::block "scan_out_gated_$chain"]
+    set gate   [odb::dbInst_create $::block [$::db findMaster $::scan_out_gate_cell] "scan_out_gate_$chain"]
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::port_buffer_cell] "scan_out_buffer_$chain"]
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect [port_net $::block scan_en]
+    [$gate findITerm Y] connect $gated
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $net
+    lassign [$port getFirstPinLocation] found pin_x pin_y
+    set x $pin_x
+    foreach inst [list $buffer $gate] {
+        set x [expr {$x - [[$inst getMaster] getWidth]}]
+        $inst setLocation $x $pin_y
+        $inst setPlacementStatus PLACED
+    }
 }
 
 set order_file $build_dir/scan_chains.txt
@@ -73,7 +92,9 @@ foreach {first_chain tiles} $rows {
             $output disconnect
             odb::dbNet_destroy $previous
         }
-        $output connect [free_output_port [bit_name scan_out $chain]]
+        set chain_end [odb::dbNet_create $block "[lindex $tiles end].scan_out_$bit"]
+        $output connect $chain_end
+        gate_scan_output [bit_name scan_out $chain] $chain_end
         puts "Scan chain $chain: [llength $tiles] tiles"
     }
 }
@@ -83,7 +104,10 @@ foreach {first_chain tiles} $rows {
 # ------------------------------------------------------------------------------
 
 # Flops are shared out in bands by height, one band a chain, and each band
-# is walked west to east in columns, up and down in turn.
+# is walked west to east in columns, up and down in turn. Each chain ends on
+# a flop that reset clears, so that its scan output is known after a reset
+# in functional mode.
+set cleared [reset_cleared_flops {*}$scan_reset]
 set core_x [[$block getCoreArea] xMin]
 set flops {}
 foreach inst [$block getInsts] {
@@ -108,6 +132,8 @@ for {set band 0} {$band < $scan_chain_count} {incr band} {
     }
     set walk [lsort -integer -index 2 $walk]
     set walk [lsort -integer -index 1 $walk]
+    set walk [end_on_cleared_flop $walk $cleared \
+        [port_location $block [bit_name scan_in $chain]] [port_location $block [bit_name scan_out $chain]]]
 
     set previous [port_net $block [bit_name scan_in $chain]]
     set position 0
@@ -124,14 +150,8 @@ for {set band 0} {$band < $scan_chain_count} {incr band} {
         incr position
     }
 
-    # Last flop onto the scan output through a buffer beside the port
-    set out_net [free_output_port [bit_name scan_out $chain]]
-    set buffer  [odb::dbInst_create $block [$db findMaster $scan_buffer_cell] "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
-    lassign [[$block findBTerm [bit_name scan_out $chain]] getFirstPinLocation] found pin_x pin_y
-    $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth]}] $pin_y
-    $buffer setPlacementStatus PLACED
+    # Last flop onto the scan output through the gate beside the port
+    gate_scan_output [bit_name scan_out $chain] $previous
     puts "Scan chain $chain: $position flops"
 }
 close $channel

@@ -86,14 +86,22 @@ set spine_strap_width    0.12
 set spine_strap_pitch    2.16
 set spine_strap_offset   0.6
 set mesh_h_layer         M8
+
+# The tiles' M5 straps are 0.12 um wide, so the M8 straps that feed them
+# stand close: at 6.48 um the tiles' own straps lost 5 mV between the M8
+# vias, a third of the top's drop limit.
 set mesh_h_width         0.96
-set mesh_h_pitch         6.48
+set mesh_h_pitch         3.24
 set mesh_v_layer         M9
 set mesh_v_width         1.6
 set mesh_v_pitch         21.6
 set sram_strap_width     0.12
 set sram_strap_pitch     1.08
 set stack_cut_pitch      0.078
+
+# A stack from M5 to M8 would take the M8 strap's width on its M6 pad,
+# over M6's largest width of 0.64 um, so its arrays keep to seven rows
+set stack_cut_rows       7
 set mesh_cut_pitch       0.114
 set mesh_resistance      {M8 8.4e-3 M9 8.9e-3}
 
@@ -113,8 +121,12 @@ set port_buffer_cell     BUFx2_ASAP7_75t_R
 set scan_first_chain     16
 set scan_chain_count     2
 set scan_column_width    4.0
-set scan_buffer_cell     BUFx2_ASAP7_75t_R
+set scan_out_gate_cell    AND2x2_ASAP7_75t_R
 set row_chain_width      8
+
+# The reset port, its active value and the register stages of the reset
+# tree, after which the top's registers are cleared
+set scan_reset           {rst_n 0 2}
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -131,6 +143,8 @@ set clock_buffer_cells      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_AS
 set clock_max_slew          60
 set clock_max_skew          30
 set clock_cluster_size      32
+
+# SRAM clock taps, times in ps
 set sram_clock_pins         {wclk rclk}
 set sram_clock_cell         BUFx12f_ASAP7_75t_SL
 set sram_clock_lead         100
@@ -149,3 +163,10 @@ set route_adjustment        0.20
 set route_setup_margin      0
 set route_seed              0
 set filler_cells            {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ------------------------------------------------------------------------------
+# ECO and views
+# ------------------------------------------------------------------------------
+
+set eco_hold_floor          0
+set abstract_layers         {M1 M2 M3 M4 M5 M6 M7 M8 M9}

@@ -1,0 +1,10 @@
+# ==============================================================================
+# abstract.tcl  otemanu_det abstract of the routed top
+# ==============================================================================
+
+source flow/common/stage.tcl
+source flow/common/abstract.tcl
+open_stage $::env(VIEW_STAGE)
+
+file mkdir $build_dir/final
+write_block_abstract $build_dir/final/$design.lef $abstract_layers
