@@ -245,7 +245,7 @@ proc chain_loads {net {depth 0}} {
             if {[string match scan_in* $pin]} { lappend found [list block $iterm] }
         } elseif {$pin eq "SI" && [is_scan_flop $inst]} {
             lappend found [list flop $iterm]
-        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]] || [is_scan_out_gate $inst $iterm]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[chain_loads [$output getNet] [expr {$depth + 1}]]
@@ -254,6 +254,36 @@ proc chain_loads {net {depth 0}} {
         }
     }
     return $found
+}
+
+# True when a net is driven from the scan_en port through buffers alone
+proc driven_by_scan_enable {net {depth 0}} {
+    if {$net eq "NULL" || $depth > 16} { return 0 }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_en"} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                return [driven_by_scan_enable [$input getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return 0
+}
+
+# The AND gate that holds a scan output low outside shift: its other input
+# comes from scan_en
+proc is_scan_out_gate {inst from_iterm} {
+    if {![string match AND2* [[$inst getMaster] getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {$iterm eq $from_iterm || ![$iterm isInputSignal]} continue
+        return [driven_by_scan_enable [$iterm getNet]]
+    }
+    return 0
 }
 
 # Net that a scan flop drives into the chain
