@@ -12,7 +12,8 @@ Otemanu-DET Design Review
 The implementation plan was reviewed against the requirements by readers who
 had no part in it. Each row below is a fault that was shown with a concrete
 case, the fix that the specification now carries, and the test or run that
-covers it. Test names are runs of the top-level testbench (tb/README.rst).
+covers it. Test names are runs of the top-level testbench (Otemanu-DET
+Testbench, section 4).
 Figures and results of the runs are in runs/.
 
 2 Findings
@@ -46,14 +47,15 @@ The findings of the first review follow.
    R6    Taps written, then rst_n low between         high      Every clock gate in front of registers with a  testbench run reset (sector
          sectors. The configuration gates are                   reset value has the distributed reset in its   after reset without
          closed, so the taps keep their value.                  enable.                                        reconfiguration)
-   R7    19,000 cells and four SRAMs need 6,965 um2   high      The spine is sized from the first synthesis.   utilization report of the
-         at 53%. A 16 um spine gives 63%.                                                                      placed top (runs/)
+   R7    19,000 cells and four SRAMs need 6,965 um2   high      The spine is sized from the first synthesis.   floorplan check of the placed
+         at 53%. A 16 um spine gives 63%.                                                                      and routed top
+                                                                                                               (check-floorplan)
    R8    Column 0's west pins and column 7's east     high      A routing strip about 5 um wide west of        top floorplan (flow scripts)
          pins lie on the die edge and cannot be                 column 0 and east of column 7, without rows.   and the floorplan check
          reached from the spine.
    R9    A tile flop at 172 ps and a top that         medium    The top reaches every tile clock pin within    clock latency script on flat
-         reaches the tile pin at 428 ps give a flop             415 ps.                                        timing (not built yet, needs
-         600 ps from the corner pin.                                                                           the clock tree)
+         reaches the tile pin at 428 ps give a flop             415 ps.                                        timing of both routed levels
+         600 ps from the corner pin.                                                                           (check-latency)
    ====  ===========================================  ========  =============================================  ===============================
 
 The findings of the second review follow. Each held for the plan.
@@ -73,8 +75,8 @@ The findings of the second review follow. Each held for the plan.
    S3    An SRAM rotated by 90 degrees breaks the     high      SRAMs stand upright (R0, R180, MX, MY) in a    floorplan check script
          single fin direction of a FinFET process.              bay east of column 7, where the tile rows do    (macro orientation)
          Upright it is 9 um taller than the spine.              not limit their height.
-   S4    With 545 ps of clock insertion at the        medium    Port budgets count from the mean clock         signoff timing with the
-         output registers, 40 ps remain for the                 arrival at the block's registers, and the      clock tree (not built yet)
+   S4    With 545 ps of clock insertion at the        medium    Port budgets count from the mean clock         sign-off timing of the routed
+         output registers, 40 ps remain for the                 arrival at the block's registers, and the      top with its clock tree
          dec_* output path within 625 ps.                       integration notes ask the SoC to balance its
                                                                 tree to the block's insertion delay.
    S5    After reset all tiles hold state index 0.    high      Each tile has a 4-bit position input,          testbench runs reset (a sector

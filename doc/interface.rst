@@ -42,11 +42,11 @@ The top's ports are listed below, grouped by interface.
    err_protocol    out    1      sticky, a word was refused (section 5)
    scan_en         in     1      scan shift enable, test enable of the clock gates
    scan_in         in     18     scan chain inputs
-   scan_out        out    18     scan chain outputs, 0 in the RTL
+   scan_out        out    18     scan chain outputs, 0 while scan_en is low
    ==============  =====  =====  ===========================================================
 
-The eq_ port is valid-only with no backpressure. When eq_valid is low the other
-eq_ inputs are ignored. When dec_valid is low, dec_main, dec_adj, dec_sof and
+The equalizer port is valid-only with no backpressure. When eq_valid is low the
+other equalizer inputs are ignored. When dec_valid is low, dec_main, dec_adj, dec_sof and
 dec_eof are 0.
 
 A sample word places its samples in eq_data as follows.
@@ -125,24 +125,24 @@ that matches decides.
 
 .. table:: Word rules
 
-   ====  ==========================================================  ========================
-   Rule  Word                                                        Outcome
-   ====  ==========================================================  ========================
-   1     any word from cycle X+1 to cycle R+3 of a reset (section 6)  ignored, no error
-   2     configuration word, malformed                               refused
-   3     configuration word while open or discarding                 refused
-   4     configuration word within 32 cycles after the last word      refused
+   ====  ============================================================  ========================
+   Rule  Word                                                          Outcome
+   ====  ============================================================  ========================
+   1     any word from cycle X+1 to cycle R+3 of a reset (section 6)   ignored, no error
+   2     configuration word, malformed                                 refused
+   3     configuration word while open or discarding                   refused
+   4     configuration word within 32 cycles after the last word       refused
          of an accepted sector (cycles E+1 to E+32 after eof in E)
-   5     configuration word otherwise                                accepted
-   6     sample word with eq_sof while open                          refused, stays open
-   7     sample word with eq_sof while idle or discarding, fewer      refused, discarding
-         than 64 cycles after the last accepted sector start          (idle if eq_eof)
-   8     sample word with eq_sof otherwise                           accepted, open
-                                                                     (idle if eq_eof)
-   9     sample word without eq_sof while discarding                 refused, idle if eq_eof
-   10    sample word without eq_sof while idle                       refused
-   11    sample word without eq_sof while open                       accepted, idle if eq_eof
-   ====  ==========================================================  ========================
+   5     configuration word otherwise                                  accepted
+   6     sample word with eq_sof while open                            refused, stays open
+   7     sample word with eq_sof while idle or discarding, fewer       refused, discarding
+         than 64 cycles after the last accepted sector start           (idle if eq_eof)
+   8     sample word with eq_sof otherwise                             accepted, open
+                                                                       (idle if eq_eof)
+   9     sample word without eq_sof while discarding                   refused, idle if eq_eof
+   10    sample word without eq_sof while idle                         refused
+   11    sample word without eq_sof while open                         accepted, idle if eq_eof
+   ====  ============================================================  ========================
 
 A refused word is otherwise ignored. It raises err_protocol in cycle W+2 for a
 word in cycle W, and err_protocol stays high until reset. A refused sample word
@@ -211,7 +211,7 @@ output is driven by a register and every tile input is captured by a register.
    ===============  =====  =====  ============  ===============================================
 
 A sample word on the west pins of the tile in column c in cycle T+1+c (where T
-is its cycle at the eq_ pins) leaves on bm_metric and bm_adj in cycle T+15.
+is its cycle at the eq pins) leaves on bm_metric and bm_adj in cycle T+15.
 
 9 Requests That Meet
 ====================

@@ -23,16 +23,16 @@ and decides 1.6 Gb/s of main-track data. It is built as two levels.
 
 .. table:: Levels
 
-   =============  =========  ===========  ==========================================================
-   Level          Module     Instances    Contents
-   =============  =========  ===========  ==========================================================
-   Tile           det_tile   16, hard     four branch-metric units, adjacent slicers, the state's
-                                          slice of the predictor table, sample and configuration
-                                          hop registers, column alignment
-   Top            otemanu_   1            sample input and protocol check, configuration decoder,
-                  det                     reset tree, 16 add-compare-select units, best-state search,
-                                          traceback with four SRAMs, reversal buffer, output registers
-   =============  =========  ===========  ==========================================================
+   =====  ===========  =========  ==========================================================
+   Level  Module       Instances  Contents
+   =====  ===========  =========  ==========================================================
+   Tile   det_tile     16, hard   one adjacent slicer, four branch-metric units, the state's
+                                  slice of the predictor table, sample and configuration
+                                  hop registers, column alignment
+   Top    otemanu_det  1          sample input and protocol check, configuration decoder,
+                                  reset tree, 16 add-compare-select units, best-state search,
+                                  traceback with four SRAMs, reversal buffer, output registers
+   =====  ===========  =========  ==========================================================
 
 The ports, the configuration registers and every protocol rule are given in the
 Otemanu-DET Interface Specification. This document gives the function,
@@ -130,7 +130,7 @@ and the tile sends one pair for its state.
 
 Each of the four errors w(n), w(n+1), v(n) and v(n+1) is clipped and squared:
 
-   sq(u) = ( min(|u|, 63) ^ 2 ) >> 3
+   sq(u) = ( min(abs(u), 63) ^ 2 ) >> 3
 
 The branch metric is min(1023, sq(w(n)) + sq(w(n+1)) + sq(v(n)) + sq(v(n+1))).
 
@@ -267,16 +267,16 @@ at 277 cycles, against the specification's limit of 300.
 
 .. table:: Latency
 
-   ===================================================  ======
-   Part                                                 Cycles
-   ===================================================  ======
-   Input register, eight row hops, column alignment         9
-   Branch-metric unit and tile output register              6
-   Spine register and ACS (decision word on the write)      2
-   Four bank periods                                      256
-   SRAM read, decode register, reversal, output register    4
-   Total                                                  277
-   ===================================================  ======
+   =====================================================  ======
+   Part                                                   Cycles
+   =====================================================  ======
+   Input register, eight row hops, column alignment            9
+   Branch-metric unit and tile output register                 6
+   Spine register and ACS (decision word on the write)         2
+   Four bank periods                                         256
+   SRAM read, decode register, reversal, output register       4
+   Total                                                     277
+   =====================================================  ======
 
 7 Configuration
 ===============
@@ -296,7 +296,7 @@ configuration word in the next cycle and still see the new values.
 8 Column Alignment
 ==================
 
-A word that the top accepts in cycle T (at the eq_ pins) is in the input
+A word that the top accepts in cycle T (at the eq pins) is in the input
 register in cycle T+1 and in the hop register of the tile in column c in cycle
 T+2+c. The tile in column c delays it by 7-c more cycles, so all 16 tiles start
 the same word in cycle T+9. The column is tile_index mod 8 (north row tiles 0
@@ -336,7 +336,9 @@ which is why every reset is synchronous. The scan ports stand in the RTL with
 their outputs tied low. The chains are stitched by location after the first
 global placement. Each tile has eight chains from its west scan_in pins to its
 east scan_out pins, so the tiles of a row form eight top-level chains, and the
-top has two chains of its own.
+top has two chains of its own. Every chain ends on a register that reset
+clears, and every scan output of the top passes an AND gate with scan_en, so
+the scan outputs are 0 outside shift, as in the RTL.
 
 Clock gates stand behind the wrapper clock_gate (ICGx1_ASAP7_75t_R) with
 scan_en on the test enable. Configuration registers are gated by their write
@@ -362,18 +364,20 @@ The first synthesis replaced the plan's estimate of about 23,000 cells for
 each tile. The tile's four branch-metric units share every product that is
 equal for several branches, so the tile is far smaller than planned at every
 predictor order. Order 4 comes nearest the plan and is the order that the tile
-is built at (runs/sizing.rst).
+is built at (Run Record: Sizing by Predictor Order).
 
 .. table:: Planned sizes after the first synthesis
 
-   ==================  ===============  ================  ==========================
-   Level               Cells, synthesis Cells, placed     Source
-   ==================  ===============  ================  ==========================
-   Tile, order 4       5,953            6,445 with taps   runs/sizing.rst,
-                                                          runs/tile_placement.rst
-   Top, own logic      14,714           17,168 with taps  runs/top_placement.rst
-   Block, 16 tiles     about 110,000    about 120,000
-   ==================  ===============  ================  ==========================
+   ==================  ================  ================  ===================================
+   Level               Cells, synthesis  Cells, placed     Source
+   ==================  ================  ================  ===================================
+   Tile, order 4       5,953             6,606 with taps   Run Record: Sizing by Predictor
+                                                           Order, and Tile Routing and
+                                                           Sign-off
+   Top, own logic      14,825            17,940 with taps  Run Record: Top Routing and
+                                                           Sign-off
+   Block, 16 tiles     110,073           123,636
+   ==================  ================  ================  ===================================
 
 12.2 Tile
 ---------
@@ -463,4 +467,17 @@ hold at its inputs and its read path has several hundred ps to spare.
 
 The static drop of each rail is at most 2% of the supply, shared as 0.5%
 inside a tile and 1.5% in the top, since the drops add. Each SRAM counts
-1.0 mW.
+1.0 mW. The top's grid is an M9 mesh of 1.6 um straps every 21.6 um for each
+rail over an M8 mesh of 0.96 um straps every 3.24 um, with via stacks down to
+the tiles' M5 straps, the SRAMs' own M5 straps and the spine's rails. The
+drop is judged with the grid fed from a flip-chip bump field centred on the
+die, with each rail's bumps 43.2 um apart (two of its M9 strap pitches), each
+16 um pad feeding its strap at three points.
+
+14 Status
+=========
+
+The RTL is frozen at commit fcf484b. From then on an RTL change needs a
+reason from a report, a review or a failing test. The die outline that the
+specification's utilizations give is 267.894 x 160.65 um (43,037 um2) for
+the block and 26.352 x 71.784 um (1,891.7 um2) for the tile.

@@ -25,7 +25,7 @@ not yet swapped in. The order is the tile's sizing parameter.
    =====  =====  =========  ==========  ==========================
 
 The slack figures are the synthesis estimate by fan-out, before any repair.
-Placement of order 4 gives +54 ps (runs/tile_placement.rst).
+Placement of order 4 gives +54 ps (Run Record: Tile Placement at Order 4).
 
 2 Diagnosis
 ===========

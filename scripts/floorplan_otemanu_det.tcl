@@ -197,8 +197,9 @@ figure "rows and cells inside keep-outs" $intruders
 # Utilization
 # ------------------------------------------------------------------------------
 
-# The top's own cells over its own rows. The SRAMs stand outside the rows,
-# so the figure with them counts their footprint on both sides.
+# The specification counts the top's cells and SRAMs over its own area, the
+# rows of the spine and the bay plus the SRAMs' footprint, which stands
+# outside the rows.
 set tolerance 3.0
 
 set cell_area 0.0
@@ -217,12 +218,12 @@ foreach row [$block getRows] {
     lassign [box_um [$row getBBox]] x0 y0 x1 y1
     set row_area [expr {$row_area + ($x1 - $x0) * ($y1 - $y0)}]
 }
-set utilization [expr {100.0 * $cell_area / $row_area}]
+set utilization [expr {100.0 * ($cell_area + $sram_area) / ($row_area + $sram_area)}]
 figure "row area, um2"                 [format %.1f $row_area]
 figure "standard cell area, um2"       [format %.1f $cell_area]
 figure "SRAM area, um2"                [format %.1f $sram_area]
-figure "utilization of the rows, %"    [format "%.1f (target %.0f +- %.0f)" $utilization [expr {100 * $target_utilization}] $tolerance]
-figure "with the SRAMs, %"             [format %.1f [expr {100.0 * ($cell_area + $sram_area) / ($row_area + $sram_area)}]]
+figure "cells over the rows alone, %"  [format %.1f [expr {100.0 * $cell_area / $row_area}]]
+figure "utilization, %"                [format "%.1f (target %.0f +- %.0f)" $utilization [expr {100 * $target_utilization}] $tolerance]
 if {abs($utilization - 100 * $target_utilization) > $tolerance} {
     fault [format "utilization %.1f%% is off the %.0f%% target by more than %.0f points" \
         $utilization [expr {100 * $target_utilization}] $tolerance]

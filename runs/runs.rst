@@ -1,0 +1,45 @@
+.. ============================================================================
+.. runs.rst  Table of the implementation runs
+.. ============================================================================
+
+=================
+Otemanu-DET Runs
+=================
+
+1 Table
+=======
+
+Each row is a run that decided something. Setup is the worst setup slack at
+SS, hold the worst hold slack (FF after the clock tree, SS before it),
+overflow the gcell edges over capacity after repair at global routing, DRC
+the router's markers, area the standard-cell area of the level. The records
+named in the last column (Run Record: Sizing by Predictor Order, Tile
+Placement at Order 4, Tile Routing and Sign-off, Top Placement, Top Routing
+and Sign-off) hold the paths, the diagnosis and the fix.
+Generated pictures in this folder are written by flow/common/picture.tcl and
+flow/otemanu_det/picture.tcl.
+
+.. table:: Runs
+
+   ======  ===  ====================  =========  ========  ========  ========  ===  ==========  ==================
+   Level   Run  Stage reached         Setup, ps  TNS, ps   Hold, ps  Overflow  DRC  Area, um2   Record
+   ======  ===  ====================  =========  ========  ========  ========  ===  ==========  ==================
+   tile    S    synthesis, order 2-4  -31..-83   n/a       n/a       n/a       n/a  601..874    sizing
+   tile    P    detailed placement    +54.1      0         +19.4     n/a       n/a  n/a         tile_placement
+   tile    1    clock tree, stock     n/a        n/a       n/a       n/a       n/a  n/a         tile_signoff
+   tile    2    routed                +39.2      0         +8.9      0         0    n/a         tile_signoff
+   tile    3    signed off            +30.9      0         +9.2      0         0    1,012.1     tile_signoff
+   tile    4    signed off, restitch  +21.7      0         +10.3     0         0    1,013.0     tile_signoff
+   top     1    detailed placement    +58.9      0         n/a       n/a       n/a  2,665.7     top_placement
+   top     4    detailed placement    +63.8      0         +18.7     n/a       n/a  2,445.9     top_placement
+   top     9    detailed placement    -22.2      -153.4    +18.7     n/a       n/a  2,484.9     top_placement
+   top     10   global route          -22.6      -37.0     +2.7      1,064     n/a  3,466.3     top_signoff
+   top     12   global route          +26.8      0         +10.4     59        n/a  n/a         top_signoff
+   top     13   routed                +43.3      0         +3.4      35        0    n/a         top_signoff
+   top     15   routed                +23.4      0         +9.5      78        0    2,605.8     top_signoff
+   top     18   routed, rejected      +79.7      0         +11.0     170       0    n/a         top_signoff
+   top     19   routed, signed off    +23.6      0         +7.9      268       0    2,551.6     top_signoff
+   ======  ===  ====================  =========  ========  ========  ========  ===  ==========  ==================
+
+The sign-off command's figures of the signed-off runs are kept in
+runs/signoff.csv, which it compares at every full run.
