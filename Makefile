@@ -52,17 +52,21 @@ define run_logged
 	@echo "$(1): $(2) done in $$(cat $(BUILD)/$(1)/logs/$(2).time)"
 endef
 
+# $(call stage_script,DESIGN,SCRIPT): a script named common/NAME is the one
+# that both levels share, any other is the level's own
+stage_script = $(if $(filter common/%,$(2)),flow/$(2).tcl,flow/$(1)/$(2).tcl)
+
 # $(call layout_stage,DESIGN,STAGE,SCRIPT,INPUT,COMMON_SCRIPTS[,SDC])
 # SDC: the first file of the list, the rest are what it sources; by default
 # the design's main one
 define layout_stage
-$(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$(4) flow/$(1)/$(3).tcl flow/$(1)/settings.tcl \
+$(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$(4) $(call stage_script,$(1),$(3)) flow/$(1)/settings.tcl \
         flow/common/stage.tcl flow/common/platform.tcl $(addprefix flow/common/,$(5)) \
         $(if $(6),$(6),$$($(1)_SDC)) FORCE
 	$$(content_stamp)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2)
 	$$(call run_logged,$(1),$(2),DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(if $(6),$(firstword $(6)),$$($(1)_SDC)) \
-	    $$(LAYOUT) flow/$(1)/$(3).tcl)
+	    ROUTE_SETTINGS='$$($(1)_ROUTE_SETTINGS)' $$(LAYOUT) $(call stage_script,$(1),$(3)))
 endef
 
 # ------------------------------------------------------------------------------
@@ -114,28 +118,28 @@ $(eval $(call layout_stage,det_tile,3_4_detail_place,detail_place,3_3_resize.odb
 # Clock tree and repair, with the scan enable free
 det_tile_FLOW_SDC := constraints/det_tile.flow.sdc
 $(eval $(call layout_stage,det_tile,4_1_clock_tree,clock_tree,3_4_detail_place.odb,clock.tcl,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
-$(eval $(call layout_stage,det_tile,4_2_clock_repair,clock_repair,4_1_clock_tree.odb,report.tcl,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
+$(eval $(call layout_stage,det_tile,4_2_clock_repair,common/clock_repair,4_1_clock_tree.odb,clock.tcl,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
 
 # Routing
-$(eval $(call layout_stage,det_tile,5_1_global_route,global_route,4_2_clock_repair.odb,,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
-$(eval $(call layout_stage,det_tile,5_2_detail_route,detail_route,5_1_global_route.odb,,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
+$(eval $(call layout_stage,det_tile,5_1_global_route,common/global_route,4_2_clock_repair.odb,,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
+$(eval $(call layout_stage,det_tile,5_2_detail_route,common/detail_route,5_1_global_route.odb,,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
 $(eval $(call layout_stage,det_tile,5_3_fill,fill,5_2_detail_route.odb,,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
 
 # Extracted timing of a routed stage, and its parasitics
 # $(call route_report,STAGE)
 define route_report
-$(TILE)/stamps/report_$(1): $(TILE)/$(1).odb flow/det_tile/route_report.tcl flow/common/report.tcl \
+$(TILE)/stamps/report_$(1): $(TILE)/$(1).odb flow/common/route_report.tcl flow/det_tile/settings.tcl flow/common/report.tcl \
         flow/common/clock.tcl flow/common/stage.tcl $(det_tile_FLOW_SDC) $(det_tile_SDC) FORCE
 	$$(content_stamp)
 $(TILE)/$(1).spef: $(TILE)/stamps/report_$(1)
 	$$(call run_logged,det_tile,report_$(1),DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_FLOW_SDC) \
-	    REPORT_STAGE=$(1) $$(LAYOUT) flow/det_tile/route_report.tcl)
+	    REPORT_STAGE=$(1) $$(LAYOUT) flow/common/route_report.tcl)
 endef
 $(eval $(call route_report,5_3_fill))
 $(eval $(call route_report,6_1_eco))
 
 # ECO on the routed database
-$(eval $(call layout_stage,det_tile,6_1_eco,eco,5_3_fill.spef,report.tcl,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
+$(eval $(call layout_stage,det_tile,6_1_eco,common/eco,5_3_fill.spef,report.tcl,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
 
 # ------------------------------------------------------------------------------
 # det_tile hand-off views
@@ -147,20 +151,20 @@ det_tile_SHIFT_SDC := constraints/det_tile.shift.sdc
 det_tile_CORNERS  := ss tt ff
 
 # Timing model and parasitics, one session for each corner
-$(TILE)/stamps/views_%: $(TILE)/$(det_tile_FINAL).odb flow/det_tile/views.tcl flow/common/model.tcl \
+$(TILE)/stamps/views_%: $(TILE)/$(det_tile_FINAL).odb flow/common/views.tcl flow/det_tile/settings.tcl flow/common/model.tcl \
         flow/common/clock.tcl flow/common/stage.tcl flow/common/platform.tcl $(det_tile_SDC) FORCE
 	$(content_stamp)
 $(FINAL)/det_tile_%.lib: $(TILE)/stamps/views_%
 	$(call run_logged,det_tile,views_$*,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
-	    VIEW_STAGE=$(det_tile_FINAL) VIEW_CORNER=$* $(LAYOUT) flow/det_tile/views.tcl)
+	    VIEW_STAGE=$(det_tile_FINAL) VIEW_CORNER=$* $(LAYOUT) flow/common/views.tcl)
 
 # Abstract
-$(TILE)/stamps/views_abstract: $(TILE)/$(det_tile_FINAL).odb flow/det_tile/abstract.tcl \
+$(TILE)/stamps/views_abstract: $(TILE)/$(det_tile_FINAL).odb flow/common/views_abstract.tcl flow/det_tile/settings.tcl \
         flow/common/abstract.tcl flow/common/stage.tcl $(det_tile_SDC) FORCE
 	$(content_stamp)
 $(FINAL)/det_tile.lef: $(TILE)/stamps/views_abstract
 	$(call run_logged,det_tile,views_abstract,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
-	    VIEW_STAGE=$(det_tile_FINAL) $(LAYOUT) flow/det_tile/abstract.tcl)
+	    VIEW_STAGE=$(det_tile_FINAL) $(LAYOUT) flow/common/views_abstract.tcl)
 
 # GDS, cells merged by KLayout
 $(TILE)/stamps/views_gds: $(TILE)/$(det_tile_FINAL).odb flow/common/merge_gds.py flow/common/platform.tcl FORCE
@@ -227,12 +231,12 @@ $(TILE)/det_tile.png: $(TILE)/3_4_detail_place.odb flow/common/picture.tcl
 	    $(PICTURE) flow/common/picture.tcl)
 
 # CI: through global placement and scan stitching, then the checks
-$(TILE)/stamps/check: $(TILE)/3_2_scan_stitch.odb flow/det_tile/check.tcl flow/common/check.tcl \
+$(TILE)/stamps/check: $(TILE)/3_2_scan_stitch.odb flow/common/check.tcl flow/det_tile/settings.tcl \
         flow/common/stage.tcl $(det_tile_SDC) FORCE
 	$(content_stamp)
 $(TILE)/reports/3_place/check.txt: $(TILE)/stamps/check
 	$(call run_logged,det_tile,check,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
-	    $(LAYOUT) flow/det_tile/check.tcl)
+	    $(LAYOUT) flow/common/check.tcl)
 	@cp $(TILE)/logs/check.log $@
 
 det_tile-check: $(TILE)/reports/3_place/check.txt
@@ -311,12 +315,12 @@ $(TOP)/%: CPUS = $(otemanu_det_CPUS)
 
 # $(call top_stage,STAGE,SCRIPT,INPUT,COMMON_SCRIPTS[,SDC])
 define top_stage
-$(TOP)/stamps/$(1): $(TOP)/$(3) flow/otemanu_det/$(2).tcl flow/otemanu_det/settings.tcl \
+$(TOP)/stamps/$(1): $(TOP)/$(3) $(call stage_script,otemanu_det,$(2)) flow/otemanu_det/settings.tcl \
         flow/common/stage.tcl flow/common/platform.tcl $(addprefix flow/common/,$(4)) \
         $(otemanu_det_SDC) $(5) $(otemanu_det_TILE_VIEWS) $(otemanu_det_TILE_LIB_FAST) FORCE
 	$$(content_stamp)
 $(TOP)/$(1).odb: $(TOP)/stamps/$(1)
-	$$(call run_logged,otemanu_det,$(1),$$(otemanu_det_ENV) $(if $(5),SDC_FILE=$(5)) $$(LAYOUT) flow/otemanu_det/$(2).tcl)
+	$$(call run_logged,otemanu_det,$(1),$$(otemanu_det_ENV) $(if $(5),SDC_FILE=$(5)) $$(LAYOUT) $(call stage_script,otemanu_det,$(2)))
 endef
 
 .PHONY: otemanu_det-synth otemanu_det-floorplan otemanu_det-place otemanu_det-cts otemanu_det-route otemanu_det-report otemanu_det-picture \
@@ -353,24 +357,25 @@ $(eval $(call top_stage,3_4_detail_place,detail_place,3_3_resize.odb))
 # Clock tree and repair at both corners, with the scan enable free
 otemanu_det_FLOW_SDC := constraints/otemanu_det.flow.sdc
 $(eval $(call top_stage,4_1_clock_tree,clock_tree,3_4_detail_place.odb,clock.tcl,$(otemanu_det_FLOW_SDC)))
-$(eval $(call top_stage,4_2_clock_repair,clock_repair,4_1_clock_tree.odb,clock.tcl,$(otemanu_det_FLOW_SDC)))
+$(eval $(call top_stage,4_2_clock_repair,common/clock_repair,4_1_clock_tree.odb,clock.tcl,$(otemanu_det_FLOW_SDC)))
 
 # Routing on M2 to M7 and fill
-$(eval $(call top_stage,5_1_global_route,global_route,4_2_clock_repair.odb,,$(otemanu_det_FLOW_SDC)))
-$(eval $(call top_stage,5_2_detail_route,detail_route,5_1_global_route.odb,,$(otemanu_det_FLOW_SDC)))
+$(eval $(call top_stage,5_1_global_route,common/global_route,4_2_clock_repair.odb,,$(otemanu_det_FLOW_SDC)))
+$(eval $(call top_stage,5_2_detail_route,common/detail_route,5_1_global_route.odb,,$(otemanu_det_FLOW_SDC)))
 $(eval $(call top_stage,5_3_fill,fill,5_2_detail_route.odb,,$(otemanu_det_FLOW_SDC)))
 
 # Extracted timing of a routed stage, its parasitics, and the timing of
 # each sign-off mode on them
 # $(call top_route_report,STAGE)
 define top_route_report
-$(TOP)/stamps/report_$(1): $(TOP)/$(1).odb flow/otemanu_det/route_report.tcl flow/common/report.tcl \
+$(TOP)/stamps/report_$(1): $(TOP)/$(1).odb flow/common/route_report.tcl flow/otemanu_det/settings.tcl flow/common/report.tcl \
         flow/common/clock.tcl flow/common/stage.tcl $(otemanu_det_FLOW_SDC) $(otemanu_det_SDC) FORCE
 	$$(content_stamp)
 $(TOP)/$(1).spef: $(TOP)/stamps/report_$(1)
 	$$(call run_logged,otemanu_det,report_$(1),$$(otemanu_det_ENV) SDC_FILE=$(otemanu_det_FLOW_SDC) \
-	    REPORT_STAGE=$(1) $$(LAYOUT) flow/otemanu_det/route_report.tcl)
-$(TOP)/reports/$(1)/%_slack.txt: $(TOP)/$(1).spef flow/otemanu_det/mode_timing.tcl constraints/otemanu_det.%.sdc
+	    REPORT_STAGE=$(1) $$(LAYOUT) flow/common/route_report.tcl)
+$(TOP)/reports/$(1)/%_slack.txt: $(TOP)/$(1).spef flow/otemanu_det/mode_timing.tcl flow/otemanu_det/settings.tcl \
+        flow/common/stage.tcl flow/common/report.tcl constraints/otemanu_det.%.sdc
 	$$(call run_logged,otemanu_det,timing_$(1)_$$*,$$(otemanu_det_ENV) SDC_FILE=constraints/otemanu_det.$$*.sdc \
 	    REPORT_STAGE=$(1) REPORT_MODE=$$* $$(LAYOUT) flow/otemanu_det/mode_timing.tcl)
 endef
@@ -378,7 +383,7 @@ $(eval $(call top_route_report,5_3_fill))
 $(eval $(call top_route_report,6_1_eco))
 
 # ECO on the routed database and its parasitics
-$(eval $(call top_stage,6_1_eco,eco,5_3_fill.spef,report.tcl,$(otemanu_det_FLOW_SDC)))
+$(eval $(call top_stage,6_1_eco,common/eco,5_3_fill.spef,report.tcl,$(otemanu_det_FLOW_SDC)))
 $(TOP)/stamps/6_1_eco: $(TOP)/5_3_fill.odb
 
 otemanu_det_MODES := func shift
@@ -396,21 +401,21 @@ otemanu_det_CORNERS  := ss tt ff
 
 # Timing model and parasitics, one session for each corner, with the tile's
 # view of the same corner
-$(TOP)/stamps/views_%: $(TOP)/$(otemanu_det_FINAL).odb flow/otemanu_det/views.tcl flow/common/model.tcl \
+$(TOP)/stamps/views_%: $(TOP)/$(otemanu_det_FINAL).odb flow/common/views.tcl flow/otemanu_det/settings.tcl flow/common/model.tcl \
         flow/common/clock.tcl flow/common/stage.tcl flow/common/platform.tcl $(otemanu_det_SDC) \
         $(foreach corner,$(otemanu_det_CORNERS),$(patsubst %_ss.lib,%_$(corner).lib,$(otemanu_det_TILE_LIB))) FORCE
 	$(content_stamp)
 $(TOP_FINAL)/otemanu_det_%.lib: $(TOP)/stamps/views_%
 	$(call run_logged,otemanu_det,views_$*,$(otemanu_det_ENV) VIEW_STAGE=$(otemanu_det_FINAL) VIEW_CORNER=$* \
-	    $(LAYOUT) flow/otemanu_det/views.tcl)
+	    $(LAYOUT) flow/common/views.tcl)
 
 # Abstract
-$(TOP)/stamps/views_abstract: $(TOP)/$(otemanu_det_FINAL).odb flow/otemanu_det/abstract.tcl \
+$(TOP)/stamps/views_abstract: $(TOP)/$(otemanu_det_FINAL).odb flow/common/views_abstract.tcl flow/otemanu_det/settings.tcl \
         flow/common/abstract.tcl flow/common/stage.tcl FORCE
 	$(content_stamp)
 $(TOP_FINAL)/otemanu_det.lef: $(TOP)/stamps/views_abstract
 	$(call run_logged,otemanu_det,views_abstract,$(otemanu_det_ENV) VIEW_STAGE=$(otemanu_det_FINAL) \
-	    $(LAYOUT) flow/otemanu_det/abstract.tcl)
+	    $(LAYOUT) flow/common/views_abstract.tcl)
 
 # GDS with the cells and the tile; the register file has no layout
 $(TOP)/stamps/views_gds: $(TOP)/$(otemanu_det_FINAL).odb flow/common/merge_gds.py flow/common/platform.tcl \
@@ -468,11 +473,11 @@ $(TOP)/otemanu_det.png: $(TOP)/3_4_detail_place.odb flow/otemanu_det/picture.tcl
 	    $(PICTURE) flow/otemanu_det/picture.tcl)
 
 # CI: through global placement and scan stitching, then the checks
-$(TOP)/stamps/check: $(TOP)/3_2_scan_stitch.odb flow/otemanu_det/check.tcl flow/common/check.tcl \
+$(TOP)/stamps/check: $(TOP)/3_2_scan_stitch.odb flow/common/check.tcl flow/otemanu_det/settings.tcl \
         flow/common/stage.tcl $(otemanu_det_SDC) $(otemanu_det_TILE_VIEWS) FORCE
 	$(content_stamp)
 $(TOP)/reports/3_place/check.txt: $(TOP)/stamps/check
-	$(call run_logged,otemanu_det,check,$(otemanu_det_ENV) $(LAYOUT) flow/otemanu_det/check.tcl)
+	$(call run_logged,otemanu_det,check,$(otemanu_det_ENV) $(LAYOUT) flow/common/check.tcl)
 	@cp $(TOP)/logs/check.log $@
 
 otemanu_det-check: $(TOP)/reports/3_place/check.txt
@@ -482,7 +487,7 @@ otemanu_det-ci: otemanu_det-synth otemanu_det-check otemanu_det-early
 # TILE_VIEWS=DIR holding the tile's placement views stands in for its routed ones.
 otemanu_det_SIGNOFF ?= signoff/otemanu_det.toml
 
-otemanu_det-early: $(TOP)/3_4_detail_place.odb $(otemanu_det_TILE_VIEWS)
+otemanu_det-early: $(TOP)/3_4_detail_place.odb $(if $(TILE_VIEWS),,det_tile-views)
 	$(SIGNOFF) run $(otemanu_det_SIGNOFF) $(if $(TILE_VIEWS),-D tile_views=$(TILE_VIEWS)) \
 	    --early $(TOP)/3_4_detail_place.def --out $(BUILD)/signoff_early/otemanu_det
 

@@ -2,6 +2,12 @@
 # check.tcl  constraint, macro and supply checks for CI
 # ==============================================================================
 
+source flow/common/stage.tcl
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
 # An object query in the constraints that finds nothing stops the run
 proc strict_queries {} {
     foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
@@ -79,3 +85,20 @@ proc check_supplies {} {
     if {$open > 0} { error "$open supply pins are open" }
     puts "Supplies: every pin connected"
 }
+
+# ------------------------------------------------------------------------------
+# After global placement
+# ------------------------------------------------------------------------------
+
+set report_dir $build_dir/reports/3_place
+file mkdir $report_dir
+
+read_timing_views
+read_db $build_dir/3_2_scan_stitch.odb
+strict_queries
+read_sdc $::env(SDC_FILE)
+loose_queries
+
+check_constrained $report_dir/check_setup.txt
+check_macros
+check_supplies

@@ -46,3 +46,24 @@ proc report_clock_pin_slew {report_file} {
     close $channel
     puts [format "Clock pin slew: %.1f ps at %s" $worst $where]
 }
+
+# Earliest and latest arrival over a list of clock pins, and their count
+proc arrival_span {pins} {
+    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+    format "%8.1f %8.1f %6d" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $pins]
+}
+
+# Clock arrival at each kind of sink of the top, at the slow corner. A
+# tile's registers add the tile's own insertion to its pin's arrival.
+proc report_clock_sinks {report_file} {
+    set sram_pins  [get_pins -of_objects [get_cells -filter "ref_name == $::sram_master"] -filter "name =~ *clk"]
+    set gate_pins  [get_pins -of_objects [get_cells -filter "ref_name =~ $::clock_gate_pattern"] -filter "name == CLK"]
+    set flop_pins  [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"]
+    set channel [open $report_file w]
+    puts $channel [format "%-22s %8s %8s %6s" sinks min_ps max_ps count]
+    puts $channel [format "%-22s %s" "tile clock pins" [arrival_span [get_pins $::tile_clock_pins]]]
+    puts $channel [format "%-22s %s" "SRAM clock pins" [arrival_span $sram_pins]]
+    puts $channel [format "%-22s %s" "clock gates"     [arrival_span $gate_pins]]
+    puts $channel [format "%-22s %s" "top registers"   [arrival_span $flop_pins]]
+    close $channel
+}

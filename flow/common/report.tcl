@@ -99,3 +99,15 @@ proc report_corner_slack {report_file corners} {
     }
     close $channel
 }
+
+# Parasitics of a routed stage, into the corners that the level names, or
+# once for every corner where it names none
+proc read_routed_spef {spef_file} {
+    if {[llength $::spef_corners] == 0} {
+        read_spef $spef_file
+        return
+    }
+    foreach corner $::spef_corners {
+        read_spef -corner $corner $spef_file
+    }
+}

@@ -196,6 +196,64 @@ proc end_on_cleared_flop {walk cleared start end} {
     return $order
 }
 
+# Scan flops and their locations, lowest first
+proc scan_flops_by_height {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst $x $y]
+    }
+    return [lsort -integer -index 2 $flops]
+}
+
+# Band k of the flops shared out into bands that differ by one flop at most
+proc scan_band {flops band band_count} {
+    set total [llength $flops]
+    set first [expr {$band * $total / $band_count}]
+    set last  [expr {($band + 1) * $total / $band_count - 1}]
+    return [lrange $flops $first $last]
+}
+
+# Flops of a band walked west to east in columns of the given width, up
+# and down in turn
+proc scan_band_walk {flops column_width} {
+    set block  [ord::get_db_block]
+    set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core_x [[$block getCoreArea] xMin]
+    set walk {}
+    foreach flop $flops {
+        lassign $flop inst x y
+        set column [expr {int(($x - $core_x) / ($column_width * $dbu))}]
+        set height [expr {$column % 2 ? -$y : $y}]
+        lappend walk [list $inst $column $height $x $y]
+    }
+    set walk [lsort -integer -index 2 $walk]
+    return [lsort -integer -index 1 $walk]
+}
+
+# Flops of a walk joined in turn from the given net, each on a line of the
+# order file. Returns the net of the last flop's output.
+proc connect_scan_walk {walk previous channel chain} {
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set position 0
+    foreach flop $walk {
+        lassign $flop inst column height x y
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "[$inst getName].scan"]
+        }
+        set previous [$output getNet]
+        set name [string map {\\[ [ \\] ]} [$inst getName]]
+        puts $channel [format "%d %d %s %.3f %.3f" $chain $position $name \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr position
+    }
+    return $previous
+}
+
 # ------------------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------------------
@@ -221,16 +279,8 @@ proc stitch_scan_chains {chain_count column_width buffer_cell order_file args} {
     set db     [ord::get_db]
     set block  [ord::get_db_block]
     set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
-    set core_x [[$block getCoreArea] xMin]
 
-    set flops {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
-        lassign [$inst getLocation] x y
-        lappend flops [list $inst $x $y]
-    }
-    set flops [lsort -integer -index 2 $flops]
-    set total [llength $flops]
+    set flops [scan_flops_by_height]
 
     if {[llength $reset] > 0} {
         if {[llength $reset] != 3} { error "stitch_scan_chains: -reset takes {port active stages}" }
@@ -245,19 +295,8 @@ proc stitch_scan_chains {chain_count column_width buffer_cell order_file args} {
     }
     puts $channel "# chain position instance x_um y_um"
     for {set chain 0} {$chain < $chain_count} {incr chain} {
-        set first [expr {$chain * $total / $chain_count}]
-        set last  [expr {($chain + 1) * $total / $chain_count - 1}]
-
         # Columns west to east, serpentine in height
-        set band {}
-        foreach flop [lrange $flops $first $last] {
-            lassign $flop inst x y
-            set column [expr {int(($x - $core_x) / ($column_width * $dbu))}]
-            set height [expr {$column % 2 ? -$y : $y}]
-            lappend band [list $inst $column $height $x $y]
-        }
-        set band [lsort -integer -index 2 $band]
-        set band [lsort -integer -index 1 $band]
+        set band [scan_band_walk [scan_band $flops $chain $chain_count] $column_width]
 
         # A flop that reset clears moves to the end
         set start [port_location $block "scan_in\[$chain\]"]
@@ -268,21 +307,8 @@ proc stitch_scan_chains {chain_count column_width buffer_cell order_file args} {
         }
 
         # Scan input, flops, then a buffer onto the scan output port
-        set previous [port_net $block "scan_in\[$chain\]"]
-        set position 0
-        foreach flop $band {
-            lassign $flop inst column height x y
-            [$inst findITerm SI] connect $previous
-            set output [$inst findITerm QN]
-            if {[$output getNet] eq "NULL"} {
-                $output connect [odb::dbNet_create $block "[$inst getName].scan"]
-            }
-            set previous [$output getNet]
-            set name [string map {\\[ [ \\] ]} [$inst getName]]
-            puts $channel [format "%d %d %s %.3f %.3f" $chain $position $name \
-                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-            incr position
-        }
+        set previous [connect_scan_walk $band [port_net $block "scan_in\[$chain\]"] $channel $chain]
+        set position [llength $band]
 
         # The port leaves the RTL's tie cell, which goes if it drives nothing else
         set port [$block findBTerm "scan_out\[$chain\]"]

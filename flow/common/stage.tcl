@@ -56,3 +56,12 @@ proc open_stage_corners {previous} {
     read_constraints
     set_routing_layers -signal $::routing_layers -clock $::routing_layers
 }
+
+# A stage after the clock tree, timed at both corners on the propagated
+# clock. Port budgets count from the mean clock arrival once the tree
+# stands, so the constraints are read with the tree built.
+proc open_clocked_stage {previous} {
+    set ::clock_tree_built 1
+    open_stage_corners $previous
+    set_propagated_clock [all_clocks]
+}

@@ -50,6 +50,7 @@ set strap_offset            1.5
 # ------------------------------------------------------------------------------
 
 set routing_layers          M2-M5
+set clock_layers            M2-M5
 set place_density           0.68
 set place_padding           1
 set max_fanout              32
@@ -95,6 +96,10 @@ set clock_latency_max       180
 set hold_margin             10
 set cts_setup_margin        10
 
+# Clock wires keep the platform's values
+set clock_wire_layer        {}
+set repair_reports          {}
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
@@ -102,7 +107,12 @@ set cts_setup_margin        10
 set route_adjustment        0.20
 set route_setup_margin      0
 set route_seed              0
+set route_antenna_jumpers   1
 set filler_cells            {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Extraction read once for every corner, and the reports on it
+set spef_corners            {}
+set routed_reports          {port_paths cells}
 
 # ------------------------------------------------------------------------------
 # ECO
@@ -116,3 +126,4 @@ set eco_hold_floor          5
 # ------------------------------------------------------------------------------
 
 set abstract_layers         {M1 M2 M3 M4 M5}
+set view_macro_libs         {}

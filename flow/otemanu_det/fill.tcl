@@ -4,9 +4,7 @@
 
 source flow/common/stage.tcl
 
-set ::clock_tree_built 1
-open_stage_corners 5_2_detail_route
-set_propagated_clock [all_clocks]
+open_clocked_stage 5_2_detail_route
 
 set report_dir $build_dir/reports/5_route
 file mkdir $report_dir

@@ -8,12 +8,8 @@ source flow/common/report.tcl
 set stage $::env(REPORT_STAGE)
 set mode  $::env(REPORT_MODE)
 
-set ::clock_tree_built 1
-open_stage_corners $stage
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$stage.spef
-}
+open_clocked_stage $stage
+read_routed_spef $build_dir/$stage.spef
 
 set report_dir $build_dir/reports/$stage
 file mkdir $report_dir

@@ -108,51 +108,20 @@ foreach {first_chain tiles} $rows {
 # a flop that reset clears, so that its scan output is known after a reset
 # in functional mode.
 set cleared [reset_cleared_flops {*}$scan_reset]
-set core_x [[$block getCoreArea] xMin]
-set flops {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
-}
-set flops [lsort -integer -index 2 $flops]
-set total [llength $flops]
+set flops [scan_flops_by_height]
 
 for {set band 0} {$band < $scan_chain_count} {incr band} {
     set chain [expr {$scan_first_chain + $band}]
-    set first [expr {$band * $total / $scan_chain_count}]
-    set last  [expr {($band + 1) * $total / $scan_chain_count - 1}]
 
-    set walk {}
-    foreach flop [lrange $flops $first $last] {
-        lassign $flop inst x y
-        set column [expr {int(($x - $core_x) / ($scan_column_width * $dbu))}]
-        set height [expr {$column % 2 ? -$y : $y}]
-        lappend walk [list $inst $column $height $x $y]
-    }
-    set walk [lsort -integer -index 2 $walk]
-    set walk [lsort -integer -index 1 $walk]
+    set walk [scan_band_walk [scan_band $flops $band $scan_chain_count] $scan_column_width]
     set walk [end_on_cleared_flop $walk $cleared \
         [port_location $block [bit_name scan_in $chain]] [port_location $block [bit_name scan_out $chain]]]
 
-    set previous [port_net $block [bit_name scan_in $chain]]
-    set position 0
-    foreach flop $walk {
-        lassign $flop inst column height x y
-        [$inst findITerm SI] connect $previous
-        set output [$inst findITerm QN]
-        if {[$output getNet] eq "NULL"} {
-            $output connect [odb::dbNet_create $block "[$inst getName].scan"]
-        }
-        set previous [$output getNet]
-        puts $channel [format "%d %d %s %.3f %.3f" $chain $position \
-            [string map {\\[ [ \\] ]} [$inst getName]] [um $x] [um $y]]
-        incr position
-    }
+    set previous [connect_scan_walk $walk [port_net $block [bit_name scan_in $chain]] $channel $chain]
 
     # Last flop onto the scan output through the gate beside the port
     gate_scan_output [bit_name scan_out $chain] $previous
-    puts "Scan chain $chain: $position flops"
+    puts "Scan chain $chain: [llength $walk] flops"
 }
 close $channel
 global_connect

@@ -154,6 +154,8 @@ set sram_clock_window       40
 # Repair after the tree, at both corners
 set cts_setup_margin        10
 set hold_margin             10
+set repair_reports          {clock_sinks}
+set tile_clock_pins         u_tile_*/clk
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -162,7 +164,12 @@ set hold_margin             10
 set route_adjustment        0.20
 set route_setup_margin      0
 set route_seed              0
+set route_antenna_jumpers   0
 set filler_cells            {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Extraction read into each corner by name, and the reports on it
+set spef_corners            {slow fast}
+set routed_reports          {clock_sinks}
 
 # ------------------------------------------------------------------------------
 # ECO and views
@@ -170,3 +177,7 @@ set filler_cells            {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 set eco_hold_floor          0
 set abstract_layers         {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+
+# Macro views of each corner, CORNER standing for the corner's name. The
+# register file has its typical view alone.
+set view_macro_libs         [list $sram_lib [string map {_ss.lib _CORNER.lib} $::env(TILE_LIB)]]

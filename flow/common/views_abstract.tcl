@@ -1,5 +1,5 @@
 # ==============================================================================
-# abstract.tcl  det_tile abstract of the routed tile
+# views_abstract.tcl  abstract of the routed level
 # ==============================================================================
 
 source flow/common/stage.tcl

@@ -1,15 +1,17 @@
 # ==============================================================================
-# global_route.tcl  det_tile global routing and repair on its wires
+# global_route.tcl  global routing and repair on its wires
 # ==============================================================================
 
 source flow/common/stage.tcl
 
-set ::clock_tree_built 1
-open_stage_corners 4_2_clock_repair
-set_propagated_clock [all_clocks]
+open_clocked_stage 4_2_clock_repair
+set_routing_layers -signal $routing_layers -clock $clock_layers
 
 set report_dir $build_dir/reports/5_route
 file mkdir $report_dir
+
+# Router settings of the make include
+eval $::env(ROUTE_SETTINGS)
 
 # Routes
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
@@ -29,8 +31,10 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 
 # Antennas
-repair_antennas -jumper_only
-check_antennas -report_file $report_dir/antenna.txt
+if {$route_antenna_jumpers} {
+    repair_antennas -jumper_only
+    check_antennas -report_file $report_dir/antenna.txt
+}
 
 # Reports
 estimate_parasitics -global_routing

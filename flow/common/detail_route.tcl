@@ -1,12 +1,10 @@
 # ==============================================================================
-# detail_route.tcl  det_tile detailed routing on M2 to M5
+# detail_route.tcl  detailed routing on the level's layers
 # ==============================================================================
 
 source flow/common/stage.tcl
 
-set ::clock_tree_built 1
-open_stage_corners 5_1_global_route
-set_propagated_clock [all_clocks]
+open_clocked_stage 5_1_global_route
 
 set report_dir $build_dir/reports/5_route
 file mkdir $report_dir

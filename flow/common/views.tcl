@@ -1,5 +1,5 @@
 # ==============================================================================
-# views.tcl  det_tile parasitics and timing model of one corner
+# views.tcl  parasitics and timing model of one corner
 # ==============================================================================
 
 source flow/common/stage.tcl
@@ -11,8 +11,9 @@ set corner    $::env(VIEW_CORNER)
 set view_dir  $build_dir/final
 file mkdir $view_dir
 
-# One corner alone, so that no other corner's delays reach the model
-foreach lib [corner_libs [string toupper $corner]] {
+# One corner alone, with the macros' views of that corner, so that no
+# other corner's delays reach the model
+foreach lib [concat [corner_libs [string toupper $corner]] [string map [list CORNER $corner] $view_macro_libs]] {
     read_liberty $lib
 }
 read_db $build_dir/$stage.odb

@@ -1,15 +1,14 @@
 # ==============================================================================
-# clock_repair.tcl  det_tile setup and hold repair after the tree
+# clock_repair.tcl  setup and hold repair after the tree
 # ==============================================================================
 
 source flow/common/stage.tcl
-source flow/common/report.tcl
+source flow/common/clock.tcl
 
-# Port budgets count from the mean clock arrival once the tree stands, so
-# the constraints are read again with the tree built
-set ::clock_tree_built 1
-open_stage_corners 4_1_clock_tree
-set_propagated_clock [all_clocks]
+open_clocked_stage 4_1_clock_tree
+if {$clock_wire_layer ne ""} {
+    set_wire_rc -clock -layer $clock_wire_layer
+}
 
 set report_dir $build_dir/reports/4_cts
 file mkdir $report_dir
@@ -26,6 +25,10 @@ check_placement -verbose
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1                            > $report_dir/hold_paths.txt
+if {"clock_sinks" in $repair_reports} {
+    report_clock_tree $report_dir {slow fast}
+    report_clock_sinks $report_dir/clock_sinks.txt
+}
 report_tns
 report_worst_slack -max
 report_worst_slack -min

@@ -1,23 +1,21 @@
 # ==============================================================================
-# eco.tcl  det_tile timing ECO on the routed database
+# eco.tcl  timing ECO on the routed database
 # ==============================================================================
 
 source flow/common/stage.tcl
 source flow/common/report.tcl
 
-set ::clock_tree_built 1
-open_stage_corners 5_3_fill
-set_propagated_clock [all_clocks]
+open_clocked_stage 5_3_fill
 
 set report_dir $build_dir/reports/6_eco
 file mkdir $report_dir
 
 # The extraction of the routed stage, read and not redone here, because an
 # extraction in this session would drop the router's patches
-read_spef $build_dir/5_3_fill.spef
+read_routed_spef $build_dir/5_3_fill.spef
 report_corner_slack $report_dir/slack_before.txt {slow fast}
 
-# Repair only where an end misses setup or the hold margin
+# Repair only where an end misses setup or the hold floor
 set setup_worst [lindex [corner_slack slow max] 0]
 set hold_worst  [tcl::mathfunc::min [lindex [corner_slack slow min] 0] [lindex [corner_slack fast min] 0]]
 if {$setup_worst < 0 || $hold_worst < $eco_hold_floor} {
@@ -37,7 +35,7 @@ if {$setup_worst < 0 || $hold_worst < $eco_hold_floor} {
     global_connect
     check_placement -verbose
 } else {
-    puts "ECO: no end misses, the routed database stands"
+    puts [format "ECO: setup %.1f ps, hold %.1f ps, the routed database stands" $setup_worst $hold_worst]
 }
 detailed_route -check_only -output_drc $report_dir/eco_drc.rpt
 
