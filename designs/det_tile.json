@@ -60,7 +60,8 @@
       "+test=reset",
       "+test=random",
       "+test=ties",
-      "+test=states"
+      "+test=states",
+      "+test=extremes"
     ],
     "timescale": "1ns/1ps"
   },

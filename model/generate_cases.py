@@ -13,7 +13,7 @@ from vector_format import StimulusWord
 
 
 CASE_NAMES = ("workload", "config", "sectors", "refused", "gaps", "saturation", "reset", "random",
-              "ties", "states")
+              "ties", "states", "extremes")
 CASE_CYCLE_LIMIT      = 6000
 TOTAL_CYCLE_LIMIT     = 40000
 DRAIN_CYCLES          = model.DECISION_LATENCY + 8
@@ -867,6 +867,218 @@ def check_states(result):
     return "%d state index writes, main errors %d/%d" % (len(written), main_errors, bits)
 
 # ---------------------------------------------------------------------------
+# Case extremes
+# ---------------------------------------------------------------------------
+
+# One table holds every coefficient at -128 or 127 and every bias at a
+# limit. Each tap setting below runs on it. A residual of a branch is
+# y + g0 + g1, y - g0 - g1, y + g0 - g1 or y - g0 + g1, so the four settings
+# give each product both signs at a magnitude of 255 or more.
+EXTREME_TAPS = (
+    ((127, 127), (127, 127), 127),
+    ((-128, -128), (-128, -128), -128),
+    ((127, -128), (-128, 127), 127),
+    ((-128, 127), (127, -128), -128),
+)
+EXTREME_ROWS = (
+    (-128, (-128, 127, -128, 127)),
+    (127, (127, -128, 127, -128)),
+)
+EXTREME_SECTORS       = 4
+EXTREME_LENGTHS       = (20, 50)
+
+# With g0 = g1 at a limit every residual of state 0 is y + 254 or y - 256.
+# A coefficient of 127 then saturates its product while the error of the
+# first sample stays near y, inside the clip, so the limit reaches the metric.
+NEAR_TAPS = (
+    ((127, 127), (0, 0), 0),
+    ((-128, -128), (0, 0), 0),
+)
+NEAR_COEFFICIENTS = (
+    (127, 0, 0, 0),
+    (0, 127, 0, 0),
+)
+NEAR_SECTORS          = (6, 4)
+NEAR_LENGTHS          = (48, 64)
+
+EXTREME_SAMPLES       = (-64, -63, 63, 62, 0, 1, -1)
+EXTREME_SHARE         = 0.7
+PRODUCT_LOW           = -256
+PRODUCT_HIGH          = 255
+ADJACENT_LOW          = -128
+ADJACENT_HIGH         = 127
+
+# An adjacent error of -190 to -128 is the one range in which a magnitude
+# without its bit 7 would fall below the clip
+MIRRORED_LOW          = -190
+
+
+class ExtremeMixSource:
+
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+
+    def sample(self):
+        if self.random.random() < EXTREME_SHARE:
+            return self.random.choice(EXTREME_SAMPLES)
+        return self.random.randint(channel.SAMPLE_LOW, channel.SAMPLE_HIGH)
+
+    def word(self):
+        samples = tuple(self.sample() for _ in range(4))
+        return samples, (0, 0), (0, 0)
+
+
+def spaced_sectors(builder, source, count, lengths):
+    for _ in range(count):
+        if builder.sectors:
+            builder.idle(max(0, builder.sectors[-1][0] + model.START_SPACING - builder.cycle))
+        builder.sector(source, builder.random.randint(*lengths))
+    builder.idle(model.CONFIG_QUIET + 1)
+
+
+def build_extremes(order):
+    builder = CaseBuilder("extremes", order, 2111)
+    source = ExtremeMixSource(3111)
+    broadcast = model.BROADCAST_TILE
+    builder.reset(1)
+
+    table = {pattern: (EXTREME_ROWS[pattern & 1][0], list(EXTREME_ROWS[pattern & 1][1]))
+             for pattern in range(16)}
+    builder.packet(channel.table_packet(broadcast, table, coefficients=order))
+    for target, interference, gain in EXTREME_TAPS:
+        builder.packet(channel.tap_packet(broadcast, target, interference, gain))
+        spaced_sectors(builder, source, EXTREME_SECTORS, EXTREME_LENGTHS)
+
+    for coefficients, sectors in zip(NEAR_COEFFICIENTS, NEAR_SECTORS):
+        table = {pattern: (0, list(coefficients)) for pattern in range(16)}
+        builder.packet(channel.table_packet(broadcast, table, coefficients=order))
+        for target, interference, gain in NEAR_TAPS:
+            builder.packet(channel.tap_packet(broadcast, target, interference, gain))
+            spaced_sectors(builder, source, sectors, NEAR_LENGTHS)
+    builder.drain()
+    return builder
+
+
+def product_terms(entry, residuals):
+    return [(coefficient * residual + 64) >> 7 for coefficient, residual in zip(entry.coefficients, residuals)]
+
+
+def prediction_error(residual, entry, products):
+    limited = [model.saturate(product, PRODUCT_LOW, PRODUCT_HIGH) for product in products]
+    return residual - entry.bias - sum(limited)
+
+
+def extreme_terms(registers, samples, recent, older):
+    # The model's branch metric, kept term by term
+    main_first, main_second, adjacent_first, adjacent_second = samples
+    g0 = registers.g0
+    g1 = registers.g1
+    order = registers.order
+    branches = []
+    for decision in range(model.BRANCHES):
+        symbols = [2 * bit - 1 for bit in model.branch_bits(registers.state, decision)]
+        residuals = [
+            main_second - (g0 * symbols[5] + g1 * symbols[4]),
+            main_first - (g0 * symbols[4] + g1 * symbols[3]),
+            0,
+            0,
+            0,
+        ]
+        if recent is not None:
+            residuals[2] = recent[1] - (g0 * symbols[3] + g1 * symbols[2])
+            residuals[3] = recent[0] - (g0 * symbols[2] + g1 * symbols[1])
+        if older is not None:
+            residuals[4] = older[1] - (g0 * symbols[1] + g1 * symbols[0])
+        first_entry = registers.entries[model.FIRST_SAMPLE_SLOTS[decision & 1]]
+        second_entry = registers.entries[model.SECOND_SAMPLE_SLOT]
+        first = product_terms(first_entry, residuals[2:2 + min(order, 3)])
+        second = product_terms(second_entry, residuals[1:1 + order])
+        branches.append((
+            ("first", first, prediction_error(residuals[1], first_entry, first)),
+            ("second", second, prediction_error(residuals[0], second_entry, second)),
+        ))
+
+    adjacent = []
+    symbols = [2 * bit - 1 for bit in model.branch_bits(registers.state, 0)]
+    for sample, current in ((adjacent_first, 4), (adjacent_second, 5)):
+        sliced = sample - (registers.i0 * symbols[current] + registers.i1 * symbols[current - 1])
+        bit = 1 if sliced >= 0 else 0
+        adjacent.append(sliced - registers.adjacent_gain * (2 * bit - 1))
+    return branches, adjacent
+
+
+def extreme_events(tile, branches, adjacent):
+    events = set()
+    for decision, samples in enumerate(branches):
+        for sample, products, error in samples:
+            for tap, product in enumerate(products):
+                limit = "high" if product > PRODUCT_HIGH else "low" if product < PRODUCT_LOW else None
+                if limit is None:
+                    continue
+                events.add(("product", sample, tap + 1, limit, tile, decision))
+                if abs(error) < model.ERROR_CLIP:
+                    events.add(("unclipped", sample, limit, tile, decision))
+    for sample, error in enumerate(adjacent):
+        if error < ADJACENT_LOW:
+            events.add(("adjacent", sample, "low", tile))
+        if error > ADJACENT_HIGH:
+            events.add(("adjacent", sample, "high", tile))
+        if MIRRORED_LOW <= error <= ADJACENT_LOW:
+            events.add(("adjacent", sample, "mirrored", tile))
+    return events
+
+
+def extreme_coverage(result):
+    builder = result.builder
+    events = set()
+    for epoch in result.epochs:
+        tiles = [model.TileRegisters(position, builder.order) for position in range(model.TILES)]
+        history = model.SampleHistory()
+        for cycle, _, accepted in epoch.judged:
+            word = builder.words[cycle]
+            if not accepted:
+                continue
+            if word.cfg:
+                model.apply_config_word(tiles, word.data)
+                continue
+            samples = tuple(model.signed(word.data >> (7 * index), 7) for index in range(4))
+            recent, older = history.residual_samples(word.sof)
+            history.advance(samples[0], samples[1])
+            for registers in tiles:
+                branches, adjacent = extreme_terms(registers, samples, recent, older)
+                events |= extreme_events(registers.position, branches, adjacent)
+    return events
+
+
+def check_extremes(result):
+    order = result.builder.order
+    events = extreme_coverage(result)
+    tiles = range(model.TILES)
+    branches = range(model.BRANCHES)
+    positions = [("first", tap) for tap in range(1, min(order, 3) + 1)]
+    positions += [("second", tap) for tap in range(1, order + 1)]
+    for sample, tap in positions:
+        for limit in ("high", "low"):
+            missing = [(tile, decision) for tile in tiles for decision in branches
+                       if ("product", sample, tap, limit, tile, decision) not in events]
+            require(not missing, "extremes", "product %d of the %s sample never saturates %s in "
+                    "tile and branch %s" % (tap, sample, limit, missing[:4]))
+    for limit in ("high", "low"):
+        missing = [decision for decision in branches if ("unclipped", "first", limit, 0, decision) not in events]
+        require(not missing, "extremes", "no %s saturation of the first sample inside the clip in "
+                "branches %s of tile 0" % (limit, missing))
+    ranges = {"low": "below -128", "high": "above 127", "mirrored": "from -190 to -128"}
+    for sample in range(2):
+        for limit, text in ranges.items():
+            missing = [tile for tile in tiles if ("adjacent", sample, limit, tile) not in events]
+            require(not missing, "extremes", "adjacent error of sample %d never %s in tiles %s"
+                    % (sample, text, missing))
+    unclipped = sum(1 for event in events if event[0] == "unclipped")
+    return "every product saturates at both limits in every tile and branch, %d unclipped saturations " \
+           "(sample, limit, tile, branch), adjacent errors below -128 and above 127 in every tile" % unclipped
+
+
+# ---------------------------------------------------------------------------
 # Writing the cases
 # ---------------------------------------------------------------------------
 
@@ -881,6 +1093,7 @@ CASES = {
     "random":     (build_random, check_random),
     "ties":       (build_ties, check_ties),
     "states":     (build_states, check_states),
+    "extremes":   (build_extremes, check_extremes),
 }
 
 

@@ -51,7 +51,37 @@ written in shuffled order.
    Control logic (bar 70%)    16 of 20     18 of 20
    =========================  ===========  ===========
 
-4 Survivors
+4 Tile Run and the Extremes Case
+================================
+
+The tile's own mutation check (signoff run signoff/det_tile.toml --only
+coverage,mutants) left three survivors with the ten cases: the magnitude of a
+negative adjacent error below -127 losing bit 7, a bit of the product
+saturation constant, and the reset value of a column-alignment valid bit.
+No case reached product saturation or an adjacent error beyond the 8-bit
+range, which coverage also showed (rtl/branch_metric_unit.sv, lines 34 and 35
+never reached). The extremes case runs configurations with every tap,
+coefficient, bias and gain at -128 or 127 and samples at the range limits, so
+that every product position saturates high and low in every tile and branch
+and every tile sees adjacent errors below -128.
+
+.. table:: Coverage and mutation check with the eleven cases
+
+   =========  ======  ========  ====================  ====================
+   Level      Lines   Branches  All modules           Control logic
+   =========  ======  ========  ====================  ====================
+   Tile       100%    100%      30 of 30              19 of 20
+   Top        100%    100%      29 of 30              18 of 20
+   =========  ======  ========  ====================  ====================
+
+The tile's remaining survivor sets a column-alignment valid bit to 1 at
+reset. The spurious words that it lets out of the alignment line after reset
+leave the tile before the first word that the port accepts reaches it, the
+top's spine register loads only on its own valid bit, which reset clears, and
+the spurious samples enter the sample history behind the sector flag, which
+the first accepted word (a sector start) clears for its own metrics.
+
+5 Survivors
 ===========
 
 Three mutants survive the second run (RTL at commit fcf484b with the ten cases
