@@ -478,6 +478,8 @@ die, with each rail's bumps 43.2 um apart (two of its M9 strap pitches), each
 =========
 
 The RTL is frozen at commit fcf484b. From then on an RTL change needs a
-reason from a report, a review or a failing test. The die outline that the
-specification's utilizations give is 267.894 x 160.65 um (43,037 um2) for
-the block and 26.352 x 71.784 um (1,891.7 um2) for the tile.
+reason from a report, a review or a failing test. The tile's die is
+26.352 x 71.784 um (1,891.7 um2) at its 60% utilization. The block's die is
+267.894 x 160.65 um (43,037 um2), where the routed top reaches 57.8%. At the
+specification's 53% the spine needs about eight more rows (2.16 um), which
+gives a die of 267.894 x 162.81 um (43,616 um2).
