@@ -26,3 +26,13 @@ SIGNOFF       = signoff
 # ------------------------------------------------------------------------------
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
+
+# ------------------------------------------------------------------------------
+# Presence
+# ------------------------------------------------------------------------------
+
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
