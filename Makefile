@@ -510,7 +510,7 @@ ci-function:
 # sign-off; the top synthesized on the tile's views, placed and checked early
 ci-flow: det_tile-ci det_tile-early otemanu_det-ci checks-ci
 
-ci: ci-function ci-flow
+ci: tools-present ci-function ci-flow
 
 # Every level from a clean checkout to GDS, the sign-off of each, and the
 # project's own checks on the routed views
