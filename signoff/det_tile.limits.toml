@@ -21,3 +21,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.040]
+
+[[goal]]
+figure = "die_area_um2"        # tile outline at 60% utilization (26.352 x 71.784 um at RTL freeze)
+max = 1900

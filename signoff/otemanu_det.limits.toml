@@ -62,3 +62,7 @@ min = 2.0
 [[goal]]
 figure = "bench_max_latency_cycles"       # sample to decision, over every run
 max = 300
+
+[[goal]]
+figure = "die_area_um2"        # block outline at 53% outside the tiles: 16 tiles at 60%, plain channels
+max = 41500                    # and edge strips, and the top's cells and SRAMs with no unused area
