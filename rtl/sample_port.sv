@@ -1,5 +1,5 @@
 // ============================================================================
-// sample_port.sv  Equalizer word rules, sector state and input register
+// sample_port.sv  Equalizer port register, word rules and sector state
 // ============================================================================
 
 module sample_port (
@@ -19,6 +19,13 @@ module sample_port (
   output logic [27:0] word_data,
   output logic        err_protocol
 );
+
+  logic       port_valid;
+  logic       port_cfg;
+  logic       port_sof;
+  logic       port_eof;
+  logic [27:0] port_data;
+  logic       port_open;
 
   logic       word_present;
   logic       configuration_word;
@@ -47,20 +54,36 @@ module sample_port (
   logic       refused;
 
   // ==========================================================================
+  // Port register
+  // ==========================================================================
+
+  // Every eq_* pin ends at a register, so that the equalizer's budget is
+  // spent on the wire alone. The port release is delayed with the word, so
+  // that a word is judged by the release of the cycle in which it was driven.
+  always_ff @(posedge clk) begin
+    port_valid <= eq_valid;
+    port_cfg   <= eq_cfg;
+    port_sof   <= eq_sof;
+    port_eof   <= eq_eof;
+    port_data  <= eq_data;
+    port_open  <= port_ready;
+  end
+
+  // ==========================================================================
   // Word classification
   // ==========================================================================
 
-  assign word_present       = eq_valid & port_ready;
-  assign configuration_word = word_present & eq_cfg;
-  assign sample_word        = word_present & ~eq_cfg;
+  assign word_present       = port_valid & port_open;
+  assign configuration_word = word_present & port_cfg;
+  assign sample_word        = word_present & ~port_cfg;
 
   // Malformed configuration words
-  assign tile_field        = eq_data[27:23];
-  assign register_field    = eq_data[22:16];
+  assign tile_field        = port_data[27:23];
+  assign register_field    = port_data[22:16];
   assign tile_unmapped     = tile_field[4] & (|tile_field[3:0]);
   assign register_unmapped = (register_field[6:5] == 2'b11)
                            | ((register_field[6:4] == 3'b000) & (register_field[3] | (register_field[2] & register_field[1])));
-  assign malformed         = eq_sof | eq_eof | tile_unmapped | register_unmapped;
+  assign malformed         = port_sof | port_eof | tile_unmapped | register_unmapped;
 
   // Configuration words
   assign configuration_accept = configuration_word
@@ -70,12 +93,12 @@ module sample_port (
                               & ~configuration_blocked;
 
   // Sample words
-  assign start_accept    = sample_word & eq_sof & ~sector_open & ~start_blocked;
-  assign start_refuse    = sample_word & eq_sof & ~sector_open & start_blocked;
-  assign continue_accept = sample_word & ~eq_sof & sector_open;
-  assign continue_refuse = sample_word & ~eq_sof & sector_discarding;
+  assign start_accept    = sample_word & port_sof & ~sector_open & ~start_blocked;
+  assign start_refuse    = sample_word & port_sof & ~sector_open & start_blocked;
+  assign continue_accept = sample_word & ~port_sof & sector_open;
+  assign continue_refuse = sample_word & ~port_sof & sector_discarding;
   assign sample_accept   = start_accept | continue_accept;
-  assign end_accept      = sample_accept & eq_eof;
+  assign end_accept      = sample_accept & port_eof;
 
   assign word_refuse = (configuration_word & ~configuration_accept)
                      | (sample_word & ~sample_accept);
@@ -90,16 +113,16 @@ module sample_port (
       sector_discarding <= 1'b0;
     end else begin
       if (start_accept) begin
-        sector_open <= ~eq_eof;
-      end else if (continue_accept & eq_eof) begin
+        sector_open <= ~port_eof;
+      end else if (continue_accept & port_eof) begin
         sector_open <= 1'b0;
       end
 
       if (start_refuse) begin
-        sector_discarding <= ~eq_eof;
+        sector_discarding <= ~port_eof;
       end else if (start_accept) begin
         sector_discarding <= 1'b0;
-      end else if (continue_refuse & eq_eof) begin
+      end else if (continue_refuse & port_eof) begin
         sector_discarding <= 1'b0;
       end
     end
@@ -159,7 +182,7 @@ module sample_port (
   );
 
   always_ff @(posedge data_clock) begin
-    word_data <= eq_data;
+    word_data <= port_data;
   end
 
   // ==========================================================================
