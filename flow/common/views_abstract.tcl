@@ -7,4 +7,4 @@ source flow/common/abstract.tcl
 open_stage $::env(VIEW_STAGE)
 
 file mkdir $build_dir/final
-write_block_abstract $build_dir/final/$design.lef $abstract_layers
+write_block_abstract $build_dir/final/$design.lef $abstract_layers $abstract_supply_layers $abstract_strap_layers

@@ -126,4 +126,6 @@ set eco_hold_floor          5
 # ------------------------------------------------------------------------------
 
 set abstract_layers         {M1 M2 M3 M4 M5}
+set abstract_supply_layers  {M5}
+set abstract_strap_layers   {}
 set view_macro_libs         {}

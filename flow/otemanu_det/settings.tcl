@@ -176,7 +176,13 @@ set routed_reports          {clock_sinks}
 # ------------------------------------------------------------------------------
 
 set eco_hold_floor          0
-set abstract_layers         {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+
+# Abstract: the signal layers blocked over the die, the supply pins on the
+# M9 straps that the SoC lands on, and the M8 mesh blocked only where its
+# straps run
+set abstract_layers         {M1 M2 M3 M4 M5 M6 M7}
+set abstract_supply_layers  {M9}
+set abstract_strap_layers   {M8}
 
 # Macro views of each corner, CORNER standing for the corner's name. The
 # register file has its typical view alone.
