@@ -145,10 +145,11 @@ $(eval $(call layout_stage,det_tile,6_1_eco,common/eco,5_3_fill.spef,report.tcl,
 # det_tile hand-off views
 # ------------------------------------------------------------------------------
 
-FINAL             := $(TILE)/final
-det_tile_FINAL    := 6_1_eco
-det_tile_SHIFT_SDC := constraints/det_tile.shift.sdc
-det_tile_CORNERS  := ss tt ff
+FINAL               := $(TILE)/final
+det_tile_FINAL      := 6_1_eco
+det_tile_CORNERS    := ss tt ff
+det_tile_MODES      := func shift
+det_tile_SDC_CORNER ?= ss
 
 # Timing model and parasitics, one session for each corner
 $(TILE)/stamps/views_%: $(TILE)/$(det_tile_FINAL).odb flow/common/views.tcl flow/det_tile/settings.tcl flow/common/model.tcl \
@@ -176,19 +177,22 @@ $(FINAL)/det_tile.gds: $(TILE)/stamps/views_gds
 	    -rd tech_file="$(call platform_value,layer_map)" -rd lef_files="$(call platform_value,tech_lef cell_lefs)" \
 	    -rd cell_gds="$(call platform_value,cell_gds)")
 
-# Layout, netlist and constraints as they stand
+# Stand-alone constraints of each mode, one session for each, with the port
+# delays' references resolved on the parasitics of one corner
+$(TILE)/stamps/sdc_%: $(TILE)/$(det_tile_FINAL).odb $(FINAL)/det_tile_$(det_tile_SDC_CORNER).lib flow/common/views_sdc.tcl \
+        flow/det_tile/settings.tcl flow/common/stage.tcl flow/common/platform.tcl constraints/det_tile.%.sdc FORCE
+	$(content_stamp)
+$(FINAL)/det_tile_%.sdc: $(TILE)/stamps/sdc_%
+	$(call run_logged,det_tile,views_sdc_$*,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=constraints/det_tile.$*.sdc \
+	    VIEW_STAGE=$(det_tile_FINAL) VIEW_MODE=$* VIEW_CORNER=$(det_tile_SDC_CORNER) $(LAYOUT) flow/common/views_sdc.tcl)
+
+# Layout and netlist as they stand
 $(FINAL)/det_tile.def: $(TILE)/$(det_tile_FINAL).odb
 	@mkdir -p $(FINAL)
 	cp $(TILE)/$(det_tile_FINAL).def $@
 $(FINAL)/det_tile.v: $(TILE)/$(det_tile_FINAL).odb
 	@mkdir -p $(FINAL)
 	cp $(TILE)/$(det_tile_FINAL).v $@
-$(FINAL)/det_tile.sdc: $(det_tile_SDC)
-	@mkdir -p $(FINAL)
-	cp $< $@
-$(FINAL)/det_tile_shift.sdc: $(det_tile_SHIFT_SDC)
-	@mkdir -p $(FINAL)
-	cp $< $@
 
 # Picture of the routed tile
 $(FINAL)/det_tile.png: $(TILE)/$(det_tile_FINAL).odb flow/common/picture.tcl
@@ -202,13 +206,14 @@ $(TILE)/det_tile.lef: $(FINAL)/det_tile.lef
 $(TILE)/det_tile_ss.lib: $(FINAL)/det_tile_ss.lib
 	cp $< $@
 
-det_tile_VIEWS := $(addprefix $(FINAL)/,det_tile.def det_tile.v det_tile.gds det_tile.lef det_tile.sdc \
-                  det_tile_shift.sdc det_tile.png $(foreach corner,$(det_tile_CORNERS),det_tile_$(corner).lib)) \
+det_tile_VIEWS := $(addprefix $(FINAL)/,det_tile.def det_tile.v det_tile.gds det_tile.lef det_tile.png \
+                  $(foreach corner,$(det_tile_CORNERS),det_tile_$(corner).lib) \
+                  $(foreach mode,$(det_tile_MODES),det_tile_$(mode).sdc)) \
                   $(TILE)/det_tile.lef $(TILE)/det_tile_ss.lib
 
 det_tile-views: $(det_tile_VIEWS)
 
-.SECONDARY: $(addprefix $(TILE)/stamps/views_,$(det_tile_CORNERS))
+.SECONDARY: $(addprefix $(TILE)/stamps/views_,$(det_tile_CORNERS)) $(addprefix $(TILE)/stamps/sdc_,$(det_tile_MODES))
 
 # Reports and picture at placement
 $(TILE)/stamps/report_place: $(TILE)/3_4_detail_place.odb flow/det_tile/report.tcl \
@@ -394,10 +399,10 @@ otemanu_det-route:      $(TOP)/5_3_fill.spef $(TOP)/6_1_eco.spef \
 # otemanu_det hand-off views
 # ------------------------------------------------------------------------------
 
-TOP_FINAL            := $(TOP)/final
-otemanu_det_FINAL    := 6_1_eco
-otemanu_det_SHIFT_SDC := constraints/otemanu_det.shift.sdc
-otemanu_det_CORNERS  := ss tt ff
+TOP_FINAL              := $(TOP)/final
+otemanu_det_FINAL      := 6_1_eco
+otemanu_det_CORNERS    := ss tt ff
+otemanu_det_SDC_CORNER ?= ss
 
 # Timing model and parasitics, one session for each corner, with the tile's
 # view of the same corner
@@ -429,19 +434,23 @@ $(TOP_FINAL)/otemanu_det.gds: $(TOP)/stamps/views_gds
 	    -rd lef_files="$(call platform_value,tech_lef cell_lefs) $(abspath $(otemanu_det_TILE_LEF)) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef" \
 	    -rd cell_gds="$(call platform_value,cell_gds) $(abspath $(FINAL)/det_tile.gds)")
 
-# Layout, netlist and constraints as they stand
+# Stand-alone constraints of each mode, one session for each, with the port
+# delays' references resolved on the parasitics of one corner
+$(TOP)/stamps/sdc_%: $(TOP)/$(otemanu_det_FINAL).odb $(TOP_FINAL)/otemanu_det_$(otemanu_det_SDC_CORNER).lib \
+        flow/common/views_sdc.tcl flow/otemanu_det/settings.tcl flow/common/stage.tcl flow/common/platform.tcl \
+        constraints/otemanu_det.%.sdc FORCE
+	$(content_stamp)
+$(TOP_FINAL)/otemanu_det_%.sdc: $(TOP)/stamps/sdc_%
+	$(call run_logged,otemanu_det,views_sdc_$*,$(otemanu_det_ENV) SDC_FILE=constraints/otemanu_det.$*.sdc \
+	    VIEW_STAGE=$(otemanu_det_FINAL) VIEW_MODE=$* VIEW_CORNER=$(otemanu_det_SDC_CORNER) $(LAYOUT) flow/common/views_sdc.tcl)
+
+# Layout and netlist as they stand
 $(TOP_FINAL)/otemanu_det.def: $(TOP)/$(otemanu_det_FINAL).odb
 	@mkdir -p $(@D)
 	cp $(TOP)/$(otemanu_det_FINAL).def $@
 $(TOP_FINAL)/otemanu_det.v: $(TOP)/$(otemanu_det_FINAL).odb
 	@mkdir -p $(@D)
 	cp $(TOP)/$(otemanu_det_FINAL).v $@
-$(TOP_FINAL)/otemanu_det.sdc: $(otemanu_det_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
-$(TOP_FINAL)/otemanu_det_shift.sdc: $(otemanu_det_SHIFT_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
 
 # Picture of the routed top
 $(TOP_FINAL)/otemanu_det.png: $(TOP)/$(otemanu_det_FINAL).odb flow/otemanu_det/picture.tcl
@@ -450,12 +459,12 @@ $(TOP_FINAL)/otemanu_det.png: $(TOP)/$(otemanu_det_FINAL).odb flow/otemanu_det/p
 	    PICTURE_FILE=$@ $(PICTURE) flow/otemanu_det/picture.tcl)
 
 otemanu_det_VIEWS := $(addprefix $(TOP_FINAL)/,otemanu_det.def otemanu_det.v otemanu_det.gds otemanu_det.lef \
-                     otemanu_det.sdc otemanu_det_shift.sdc otemanu_det.png \
-                     $(foreach corner,$(otemanu_det_CORNERS),otemanu_det_$(corner).lib))
+                     otemanu_det.png $(foreach corner,$(otemanu_det_CORNERS),otemanu_det_$(corner).lib) \
+                     $(foreach mode,$(otemanu_det_MODES),otemanu_det_$(mode).sdc))
 
 otemanu_det-views: $(otemanu_det_VIEWS)
 
-.SECONDARY: $(addprefix $(TOP)/stamps/views_,$(otemanu_det_CORNERS))
+.SECONDARY: $(addprefix $(TOP)/stamps/views_,$(otemanu_det_CORNERS)) $(addprefix $(TOP)/stamps/sdc_,$(otemanu_det_MODES))
 
 # Full sign-off, one run on the machine at a time
 otemanu_det-signoff: otemanu_det-views
