@@ -43,13 +43,14 @@ endef
 # $(call platform_value,VARIABLES): values of the platform's Tcl variables
 platform_value = $(shell FLOW_HOME=$(FLOW_HOME) tclsh <<< 'source flow/common/platform.tcl; puts [concat $(foreach v,$(1),$$$(v))]')
 
-# $(call run_logged,DESIGN,LOG,COMMAND)
+# $(call run_logged,DESIGN,LOG,COMMAND), logged in the design's build folder
+# (TILE or TOP)
 define run_logged
-	@mkdir -p $(BUILD)/$(1)/logs
+	@mkdir -p $($(1)_DIR)/logs
 	@echo "$(1): $(2)"
-	@$(TIME) -o $(BUILD)/$(1)/logs/$(2).time env $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-	@echo "$(1): $(2) done in $$(cat $(BUILD)/$(1)/logs/$(2).time)"
+	@$(TIME) -o $($(1)_DIR)/logs/$(2).time env $(3) > $($(1)_DIR)/logs/$(2).log 2>&1 \
+	    || { tail -20 $($(1)_DIR)/logs/$(2).log; exit 1; }
+	@echo "$(1): $(2) done in $$(cat $($(1)_DIR)/logs/$(2).time)"
 endef
 
 # $(call stage_script,DESIGN,SCRIPT): a script named common/NAME is the one
@@ -74,6 +75,7 @@ endef
 # ------------------------------------------------------------------------------
 
 TILE         := $(BUILD)/det_tile
+det_tile_DIR  = $(TILE)
 det_tile_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/det_tile.json"))["files"]))')
 det_tile_SDC := constraints/det_tile.func.sdc
 
@@ -293,6 +295,7 @@ det_tile-clean:
 include tools/otemanu_det.mk
 
 TOP              := $(BUILD)/otemanu_det
+otemanu_det_DIR   = $(TOP)
 otemanu_det_SDC  := constraints/otemanu_det.func.sdc
 
 # The top's own RTL. The tile is a hardened block read from its Liberty, so
