@@ -84,17 +84,35 @@ define check_run
 	    fi
 endef
 
+# $(call check_fails,NAME,PATTERN,COMMAND): a check run on a damaged copy,
+# which passes only when the check fails and its log names the damage
+define check_fails
+	@mkdir -p $(CHECK_DIR)/logs
+	@echo "$(1): running on a damaged copy"
+	@$(3) > $(CHECK_DIR)/logs/$(1).log 2>&1; status=$$?; \
+	    grep -E '^(check-|bad-input)' $(CHECK_DIR)/logs/$(1).log; \
+	    if [ $$status -eq 0 ]; then \
+	        echo "$(1): FAIL, the check passed the damaged copy, log $(CHECK_DIR)/logs/$(1).log"; exit 1; \
+	    fi; \
+	    if ! grep -qE '$(2)' $(CHECK_DIR)/logs/$(1).log; then \
+	        echo "$(1): FAIL, the check failed without naming the damage, log $(CHECK_DIR)/logs/$(1).log"; exit 1; \
+	    fi; \
+	    echo "$(1): PASS, the check failed on the damaged copy"
+endef
+
 .PHONY: checks checks-ci \
         check-floorplan check-floorplan-det_tile check-floorplan-otemanu_det \
         check-slvt check-slvt-det_tile check-slvt-otemanu_det check-pins \
         check-scan check-scan-det_tile check-scan-otemanu_det \
         check-reset check-reset-rtl check-reset-synth check-reset-layout \
         check-latency check-latency-det_tile check-latency-otemanu_det \
-        check-flat-timing check-tile-liberty
+        check-flat-timing check-tile-liberty check-block-liberty check-sdc \
+        check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad
 
 CHECKS_ALL = check-floorplan check-slvt check-pins check-scan check-reset check-latency check-flat-timing \
-             check-tile-liberty
-CHECKS_CI  = check-floorplan-det_tile check-slvt check-pins check-scan-det_tile check-reset-rtl
+             check-tile-liberty check-block-liberty check-sdc \
+             check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad
+CHECKS_CI  = check-floorplan-det_tile check-slvt check-pins check-pins-bad check-scan-det_tile check-reset-rtl
 
 # Every check runs, and the target fails at the end if any of them failed
 checks:
@@ -127,6 +145,14 @@ check-slvt-otemanu_det: $(CHECK_TOP_DB)
 
 check-pins: $(CHECK_TILE_LEF)
 	$(call check_run,$@,python3 scripts/pin_match.py $(CHECK_TILE_LEF) det_tile)
+
+# The same abstract with one west pin a track higher
+check-pins-bad: $(CHECK_TILE_LEF)
+	@mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/bad_input.py move-pin $(CHECK_TILE_LEF) $(CHECK_DIR)/bad/det_tile.lef \
+	    --pin 'smp_in_data[3]' --tech $(call platform_value,tech_lef)
+	$(call check_fails,$@,^check-pins: smp_in_data\[3\] .* against smp_out_data\[3\],\
+	    python3 scripts/pin_match.py $(CHECK_DIR)/bad/det_tile.lef det_tile)
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -206,29 +232,99 @@ endef
 $(foreach run,$(CHECK_FLAT_RUNS),$(eval $(call check_flat_rule,$(word 1,$(subst -, ,$(run))),$(word 2,$(subst -, ,$(run))))))
 
 # ------------------------------------------------------------------------------
-# Tile timing models
+# Timing models
 # ------------------------------------------------------------------------------
 
 CHECK_CORNERS = ss tt ff
 
-check-tile-liberty: $(addprefix $(CHECK_DIR)/tile_liberty/,$(addsuffix .pass,$(CHECK_CORNERS)))
+check-tile-liberty:  $(addprefix $(CHECK_DIR)/tile_liberty/,$(addsuffix .pass,$(CHECK_CORNERS)))
+check-block-liberty: $(addprefix $(CHECK_DIR)/block_liberty/,$(addsuffix .pass,$(CHECK_CORNERS)))
 
-# $(call check_liberty_rule,CORNER): the routed tile first, then its model
-# at the same corner, each in a session of its own
+# $(call check_liberty_rule,LEVEL,NAME,CORNER,INPUTS,NETLIST_ENV,MODEL,PORTS_FROM): the
+# level's own timing first, then its model at the same corner, each in a
+# session of its own. The block's own timing is flat.
 define check_liberty_rule
-$(CHECK_DIR)/tile_liberty/$(1).pass: $(CHECK_FLAT_TILE) $(call check_tile_spef,$(1)) \
-        $(CHECK_TILE_FINAL)/det_tile_$(1).lib FORCE
+$(CHECK_DIR)/$(2)_liberty/$(3).pass: $(4) $(strip $(6)) FORCE
 	@rm -f $$@
-	$$(call check_run,check-tile-liberty-$(1)-netlist,VIEW=netlist CORNER=$(call check_corner,$(1)) \
-	    THREADS=$$(CHECK_THREADS) CLOCK=propagated NETLIST=$(CHECK_FLAT_TILE) SPEF=$(call check_tile_spef,$(1)) \
-	    SDC=constraints/det_tile.func.sdc TABLE=$(CHECK_DIR)/tile_liberty/$(1).txt \
-	    $$(CHECK_LAYOUT) scripts/tile_liberty.tcl)
-	$$(call check_run,check-tile-liberty-$(1)-model,VIEW=model CORNER=$(call check_corner,$(1)) \
-	    THREADS=$$(CHECK_THREADS) CLOCK=propagated MODEL=$(CHECK_TILE_FINAL)/det_tile_$(1).lib \
-	    PORTS_FROM=$(CHECK_FLAT_TILE) WRAPPER=$(CHECK_DIR)/tile_liberty/det_tile_model.v \
-	    SDC=constraints/det_tile.func.sdc TABLE=$(CHECK_DIR)/tile_liberty/$(1).txt \
-	    $$(CHECK_LAYOUT) scripts/tile_liberty.tcl)
+	$$(call check_run,check-$(2)-liberty-$(3)-netlist,LEVEL=$(1) VIEW=netlist CORNER=$(call check_corner,$(3)) \
+	    THREADS=$$(CHECK_THREADS) CLOCK=propagated $(5) \
+	    SDC=constraints/$(1).func.sdc TABLE=$(CHECK_DIR)/$(2)_liberty/$(3).txt \
+	    $$(CHECK_LAYOUT) scripts/model_match.tcl)
+	$$(call check_run,check-$(2)-liberty-$(3)-model,LEVEL=$(1) VIEW=model CORNER=$(call check_corner,$(3)) \
+	    THREADS=$$(CHECK_THREADS) CLOCK=propagated MODEL=$(strip $(6)) \
+	    PORTS_FROM=$(strip $(7)) WRAPPER=$(CHECK_DIR)/$(2)_liberty/$(1)_model.v \
+	    SDC=constraints/$(1).func.sdc TABLE=$(CHECK_DIR)/$(2)_liberty/$(3).txt \
+	    $$(CHECK_LAYOUT) scripts/model_match.tcl)
 	@touch $$@
 endef
 
-$(foreach corner,$(CHECK_CORNERS),$(eval $(call check_liberty_rule,$(corner))))
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call check_liberty_rule,det_tile,tile,$(corner),\
+    $(CHECK_FLAT_TILE) $(call check_tile_spef,$(corner)),\
+    NETLIST=$(CHECK_FLAT_TILE) SPEF=$(call check_tile_spef,$(corner)),\
+    $(CHECK_TILE_FINAL)/det_tile_$(corner).lib,$(CHECK_FLAT_TILE))))
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call check_liberty_rule,otemanu_det,block,$(corner),\
+    $(call check_flat_inputs,$(corner)),$(call check_flat_env,$(corner)),\
+    $(CHECK_TOP_FINAL)/otemanu_det_$(corner).lib,$(CHECK_FLAT_TOP))))
+
+# $(call check_liberty_bad,LEVEL,NAME,PORT): the slow model with the clock
+# to one output 20 ps late, against the reference of the slow run
+define check_liberty_bad
+check-$(2)-liberty-bad: $(CHECK_DIR)/$(2)_liberty/ss.pass
+	@mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/bad_input.py slow-arc $$(CHECK_$(if $(filter det_tile,$(1)),TILE,TOP)_FINAL)/$(1)_ss.lib \
+	    $(CHECK_DIR)/bad/$(1)_ss.lib --pin '$(3)' --offset 20
+	$$(call check_fails,$$@,FAULT: $(subst [,\[,$(subst ],\],$(3))) setup,LEVEL=$(1) VIEW=model CORNER=SS \
+	    THREADS=$$(CHECK_THREADS) CLOCK=propagated MODEL=$(CHECK_DIR)/bad/$(1)_ss.lib \
+	    PORTS_FROM=$$(CHECK_FLAT_$(if $(filter det_tile,$(1)),TILE,TOP)) WRAPPER=$(CHECK_DIR)/bad/$(1)_model.v \
+	    SDC=constraints/$(1).func.sdc TABLE=$(CHECK_DIR)/$(2)_liberty/ss.txt \
+	    $$(CHECK_LAYOUT) scripts/model_match.tcl)
+endef
+
+$(eval $(call check_liberty_bad,det_tile,tile,bm_metric[0]))
+$(eval $(call check_liberty_bad,otemanu_det,block,dec_main[0]))
+
+# ------------------------------------------------------------------------------
+# Hand-off constraints
+# ------------------------------------------------------------------------------
+
+CHECK_MODES       = func shift
+CHECK_SDC_CORNER ?= ss
+
+check-sdc: $(foreach level,det_tile otemanu_det,$(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/sdc/$(level)-$(mode).pass))
+
+# $(call check_sdc_env,LEVEL,MODE,DATABASE,FINAL,MACRO_LIBS)
+check_sdc_env = LEVEL=$(1) MODE=$(2) CORNER=$(call check_corner,$(CHECK_SDC_CORNER)) THREADS=$(CHECK_THREADS) \
+                DATABASE=$(3) SPEF=$(4)/$(1)_$(CHECK_SDC_CORNER).spef MACRO_LIBS="$(5)" TABLE=$(CHECK_DIR)/sdc/$(1)-$(2).txt
+
+# $(call check_sdc_rule,LEVEL,MODE,DATABASE,FINAL,MACRO_LIBS): the level's
+# own constraints on the routed database first, then the hand-off copy in a
+# fresh session
+define check_sdc_rule
+$(CHECK_DIR)/sdc/$(1)-$(2).pass: $(3) $(4)/$(1)_$(2).sdc $(4)/$(1)_$(CHECK_SDC_CORNER).lib constraints/$(1).$(2).sdc $(5) FORCE
+	@rm -f $$@
+	$$(call check_run,check-sdc-$(1)-$(2)-original,$$(call check_sdc_env,$(1),$(2),$(3),$(4),$(5)) VIEW=original \
+	    SDC=constraints/$(1).$(2).sdc $$(CHECK_LAYOUT) scripts/sdc_match.tcl)
+	$$(call check_run,check-sdc-$(1)-$(2)-handoff,$$(call check_sdc_env,$(1),$(2),$(3),$(4),$(5)) VIEW=handoff \
+	    SDC=$(4)/$(1)_$(2).sdc $$(CHECK_LAYOUT) scripts/sdc_match.tcl)
+	@touch $$@
+endef
+
+$(foreach mode,$(CHECK_MODES),$(eval $(call check_sdc_rule,det_tile,$(mode),$(CHECK_TILE_ROUTED),$(CHECK_TILE_FINAL))))
+$(foreach mode,$(CHECK_MODES),$(eval $(call check_sdc_rule,otemanu_det,$(mode),$(CHECK_TOP_ROUTED),$(CHECK_TOP_FINAL),\
+    $(CHECK_TILE_FINAL)/det_tile_$(CHECK_SDC_CORNER).lib)))
+
+# The top's functional constraints with one output delay 20 ps longer, and
+# with one port under a name that the netlist lacks
+CHECK_SDC_BAD_ENV = $(call check_sdc_env,otemanu_det,func,$(CHECK_TOP_ROUTED),$(CHECK_TOP_FINAL),\
+                    $(CHECK_TILE_FINAL)/det_tile_$(CHECK_SDC_CORNER).lib) VIEW=handoff
+
+check-sdc-bad: $(CHECK_DIR)/sdc/otemanu_det-func.pass
+	@mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/bad_input.py change-delay $(CHECK_TOP_FINAL)/otemanu_det_func.sdc $(CHECK_DIR)/bad/otemanu_det_delay.sdc \
+	    --port 'dec_main[0]' --side max --offset 20
+	$(call check_fails,$@-delay,FAULT: dec_main\[0\] max time,\
+	    $(CHECK_SDC_BAD_ENV) SDC=$(CHECK_DIR)/bad/otemanu_det_delay.sdc $(CHECK_LAYOUT) scripts/sdc_match.tcl)
+	python3 scripts/bad_input.py rename-port $(CHECK_TOP_FINAL)/otemanu_det_func.sdc $(CHECK_DIR)/bad/otemanu_det_name.sdc \
+	    --port eq_valid --name eq_strobe
+	$(call check_fails,$@-name,FAULT: while reading: .*eq_strobe,\
+	    $(CHECK_SDC_BAD_ENV) SDC=$(CHECK_DIR)/bad/otemanu_det_name.sdc $(CHECK_LAYOUT) scripts/sdc_match.tcl)
