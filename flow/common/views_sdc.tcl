@@ -100,8 +100,9 @@ foreach line $lines {
     lappend output $line
     if {[string match "current_design *" $line]} {
         lappend output "# Times in ps, capacitances in fF. Port delays count from the clock edge"
-        lappend output "# at the clock port, with the clock latency at the reference register"
-        lappend output "# in the [string toupper $corner] corner added in."
+        lappend output "# at the clock port. The clock latency of the reference register at"
+        lappend output "# [string toupper $corner], with the clock reconvergence credit of each port's worst path,"
+        lappend output "# is added into them."
         lappend output "set_units -time ps -capacitance fF"
     }
 }
