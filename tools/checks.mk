@@ -143,13 +143,17 @@ check-slvt-det_tile: $(CHECK_TILE_DB)
 check-slvt-otemanu_det: $(CHECK_TOP_DB)
 	$(call check_run,$@,LEVEL=otemanu_det DATABASE=$(CHECK_TOP_DB) $(CHECK_LAYOUT) scripts/slvt_share.tcl)
 
-check-pins: $(CHECK_TILE_LEF)
-	$(call check_run,$@,python3 scripts/pin_match.py $(CHECK_TILE_LEF) det_tile)
+# The routed tile's abstract, whatever CHECK_VIEWS says, since the top is
+# built on it
+CHECK_PINS_LEF ?= $(CHECK_TILE_FINAL)/det_tile.lef
+
+check-pins: $(CHECK_PINS_LEF)
+	$(call check_run,$@,python3 scripts/pin_match.py $(CHECK_PINS_LEF) det_tile)
 
 # The same abstract with one west pin a track higher
-check-pins-bad: $(CHECK_TILE_LEF)
+check-pins-bad: $(CHECK_PINS_LEF)
 	@mkdir -p $(CHECK_DIR)/bad
-	python3 scripts/bad_input.py move-pin $(CHECK_TILE_LEF) $(CHECK_DIR)/bad/det_tile.lef \
+	python3 scripts/bad_input.py move-pin $(CHECK_PINS_LEF) $(CHECK_DIR)/bad/det_tile.lef \
 	    --pin 'smp_in_data[3]' --tech $(call platform_value,tech_lef)
 	$(call check_fails,$@,^check-pins: smp_in_data\[3\] .* against smp_out_data\[3\],\
 	    python3 scripts/pin_match.py $(CHECK_DIR)/bad/det_tile.lef det_tile)
