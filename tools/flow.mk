@@ -9,6 +9,7 @@
 THREADS       ?= 4
 CPUS          ?= 4-7
 det_tile_CPUS ?= 8-11
+det_tile_THREADS ?= 4
 
 # Threads are pinned to a fixed set of cores, so that runs repeat exactly.
 # The tile's stages take det_tile_CPUS, so that the tile and the top can run

@@ -2,8 +2,10 @@
 # otemanu_det.mk  tool commands of the top level
 # ==============================================================================
 
-# The top's stages run on their own cores, beside the tile's
-otemanu_det_CPUS ?= 0-3
+# The top's stages run on eight cores of their own. The tile's cores are
+# among them, since the top starts only once the tile's views are built.
+otemanu_det_CPUS    ?= 0-3,8-11
+otemanu_det_THREADS ?= 8
 
 # One whole sign-off runs on the machine at a time
 SIGNOFF_LOCK    = build/signoff.lock
