@@ -79,8 +79,10 @@ det_tile_DIR  = $(TILE)
 det_tile_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/det_tile.json"))["files"]))')
 det_tile_SDC := constraints/det_tile.func.sdc
 
-# Every tile output is made on the tile's own cores
+# Every tile output is made on the tile's own cores, with its own thread
+# count also when the top asks for it
 $(TILE)/%: CPUS = $(det_tile_CPUS)
+$(TILE)/%: THREADS = $(det_tile_THREADS)
 
 .PHONY: det_tile-synth det_tile-floorplan det_tile-place det_tile-report det_tile-picture \
         det_tile-ci det_tile-check det_tile-equivalence det_tile-equivalence-place det_tile-early \
@@ -320,6 +322,7 @@ otemanu_det_ENV            = DESIGN=otemanu_det BUILD_DIR=$(TOP) SDC_FILE=$(otem
 
 # Every top output is made on the top's own cores
 $(TOP)/%: CPUS = $(otemanu_det_CPUS)
+$(TOP)/%: THREADS = $(otemanu_det_THREADS)
 
 # $(call top_stage,STAGE,SCRIPT,INPUT,COMMON_SCRIPTS[,SDC])
 define top_stage
