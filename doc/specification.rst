@@ -408,30 +408,45 @@ top's M4 tracks.
 The tiles stand in two rows of eight, the north row in R0 and the south row in
 MX, on a column pitch of 28.368 um (the tile and a 2.016 um channel, on the
 0.048 um grid). A 5.04 um routing strip without rows runs west of column 0 and
-east of column 7. The spine between the rows holds the top's logic from west
-to east: the input register and configuration decoder, the ACS cluster with
-the best-state search in the middle of the tile columns, and the traceback.
+east of column 7. The spine between the rows runs the full width of the die
+and holds the top's logic from west to east: the port and input registers and
+the configuration decoder, the ACS cluster with the best-state search in the
+middle of the tile columns, and the traceback at the east end.
 
-The SRAMs are 8.36 um wide and 28 um tall. ASAP7 keeps one fin direction
-across the die, so they stand upright (R0, R180, MX or MY) in a bay east of the
-east strip, in two columns of two with their pin edges facing the traceback
-logic between them. The spine runs on through the bay between the two SRAMs
-of each column.
+The SRAMs are 8.36 um wide and 28 um tall. Every pin lies on one long edge on
+M4, the read and write data nearest one end and the clocks at the other. ASAP7
+keeps one fin direction across the die, so the SRAMs stand upright. They fill
+a column one SRAM wide east of the east strip. Two SRAMs are stacked at each
+outer end of the column, with their pin edges facing west into the east strip.
+The north pair stands R0 and the south pair MX, so that the data pins of every
+SRAM are at its spine end. Two SRAMs with their halos take 59.1 um of the
+tile row's 71.8 um, and the 13 um between the inner SRAM and the spine hold
+rows. The traceback therefore takes the east end of the spine and these rows,
+beside the data pins. The 64-bit write and read buses leave the pins into the
+east strip and run to the spine there and over the SRAMs on M5 to M7, since
+the register file blocks M1 to M4 only.
 
-The spine height follows from the top's utilization of 53% over its own row
-area (the spine and the bay). The synthesized cells with scan (2,184 um2),
-with 12% for repair, and the SRAMs (936 um2) need 6,401 um2 of rows, which
-gives a spine of 61 rows (16.47 um).
+The top's area is all of the die outside the tiles, the channels and the two
+strips, and area that holds neither rows nor a macro counts as well. At the
+specification's 53% the synthesized cells with scan (2,179 um2), with 17% for
+repair, the clock tree and hold buffers (the growth of routed run 19), and the
+SRAMs (936 um2) need 6,576 um2. The column makes the die 245.43 um wide, and
+the die height follows from that area: the spine takes 76 rows (20.52 um).
+The die is 245.43 x 164.70 um (40,422 um2), within the specification's
+41,500 um2.
 
 .. table:: Top floorplan
 
    ==========================  ==========================================
    Item                        Value
    ==========================  ==========================================
-   Die                         267.894 x 160.65 um
+   Die                         245.43 x 164.70 um
    Tile columns                x 5.04 to 229.968 um
-   SRAM bay                    x 235.008 to 267.894 um
-   Spine                       y 72.09 to 88.56 um
+   East strip                  x 229.968 to 235.008 um
+   SRAM column                 x 235.008 to 245.43 um
+   SRAMs                       y 1.0 to 58.08 um and 106.62 to 163.70 um
+   Rows in the SRAM column     y 59.13 to 72.09 um and 92.61 to 105.57 um
+   Spine                       y 72.09 to 92.61 um
    Channels                    2.016 um
    Routing layers              M1 to M7, M8 and M9 for power
    Clock pin                   M7, at the northeast corner

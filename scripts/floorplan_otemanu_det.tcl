@@ -197,9 +197,9 @@ figure "rows and cells inside keep-outs" $intruders
 # Utilization
 # ------------------------------------------------------------------------------
 
-# The specification counts the top's cells and SRAMs over its own area, the
-# rows of the spine and the bay plus the SRAMs' footprint, which stands
-# outside the rows.
+# The specification counts the top's cells and SRAMs over all of its area,
+# the die outside the tiles, the channels between them and the two strips
+# beside each tile row. Area that holds neither rows nor macros counts too.
 set tolerance 3.0
 
 set cell_area 0.0
@@ -218,12 +218,27 @@ foreach row [$block getRows] {
     lassign [box_um [$row getBBox]] x0 y0 x1 y1
     set row_area [expr {$row_area + ($x1 - $x0) * ($y1 - $y0)}]
 }
-set utilization [expr {100.0 * ($cell_area + $sram_area) / ($row_area + $sram_area)}]
-figure "row area, um2"                 [format %.1f $row_area]
-figure "standard cell area, um2"       [format %.1f $cell_area]
-figure "SRAM area, um2"                [format %.1f $sram_area]
-figure "cells over the rows alone, %"  [format %.1f [expr {100.0 * $cell_area / $row_area}]]
-figure "utilization, %"                [format "%.1f (target %.0f +- %.0f)" $utilization [expr {100 * $target_utilization}] $tolerance]
+
+# Tiles, channels and strips: from the die's west edge to the end of the
+# east strip, over the height of each tile row
+set die_area   [expr {[um [$die dx]] * [um [$die dy]]}]
+set plain_area 0.0
+foreach row [list $north $south] {
+    lassign [box_um [[lindex $row 0] getBBox]] - y0
+    lassign [box_um [[lindex $row end] getBBox]] - - x1 y1
+    set plain_area [expr {$plain_area + ($x1 + $strip - [um [$die xMin]]) * ($y1 - $y0)}]
+}
+set top_area    [expr {$die_area - $plain_area}]
+set utilization [expr {100.0 * ($cell_area + $sram_area) / $top_area}]
+figure "die area, um2"                     [format %.1f $die_area]
+figure "tiles, channels and strips, um2"   [format %.1f $plain_area]
+figure "top area, um2"                     [format %.1f $top_area]
+figure "row area, um2"                     [format %.1f $row_area]
+figure "top area without rows or SRAMs, um2" [format %.1f [expr {$top_area - $row_area - $sram_area}]]
+figure "standard cell area, um2"           [format %.1f $cell_area]
+figure "SRAM area, um2"                    [format %.1f $sram_area]
+figure "cells over the rows alone, %"      [format %.1f [expr {100.0 * $cell_area / $row_area}]]
+figure "utilization, %"                    [format "%.1f (target %.0f +- %.0f)" $utilization [expr {100 * $target_utilization}] $tolerance]
 if {abs($utilization - 100 * $target_utilization) > $tolerance} {
     fault [format "utilization %.1f%% is off the %.0f%% target by more than %.0f points" \
         $utilization [expr {100 * $target_utilization}] $tolerance]

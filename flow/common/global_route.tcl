@@ -15,6 +15,9 @@ eval $::env(ROUTE_SETTINGS)
 
 # Routes
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route \
     -congestion_iterations  50 \
     -congestion_report_file $report_dir/congestion.rpt \

@@ -105,6 +105,7 @@ set repair_reports          {}
 # ------------------------------------------------------------------------------
 
 set route_adjustment        0.20
+set route_layer_adjustments {}
 set route_setup_margin      0
 set route_seed              0
 set route_antenna_jumpers   1

@@ -99,9 +99,6 @@ proc nearest_row_point {x y} {
     return $point
 }
 
-# The buffers join the traceback region, or legalization would move them
-# out of the SRAM bay
-set traceback_group [$block findGroup traceback]
 set sram_index 0
 foreach {write_clock read_clock} $sram_pins {
     lassign [$write_clock getAvgXY] found pin_x pin_y
@@ -129,7 +126,6 @@ foreach {write_clock read_clock} $sram_pins {
     $write_clock connect $net
     $read_clock connect $net
     $buffer setLocation {*}[nearest_row_point $pin_x $pin_y]
-    $traceback_group addInst $buffer
     $buffer setPlacementStatus PLACED
     puts [format "SRAM clock %s fed from %s (%.1f ps), %.1f um away" \
         [[$write_clock getInst] getName] [$source getName] $source_arrival [expr {$best / 1000.0}]]

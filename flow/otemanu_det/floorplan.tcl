@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan.tcl  otemanu_det die, tiles, SRAM bay, spine and regions
+# floorplan.tcl  otemanu_det die, tiles, SRAM column and spine
 # ==============================================================================
 
 source flow/common/stage.tcl
@@ -50,17 +50,7 @@ if {[llength $srams] != 4} { error "Found [llength $srams] SRAMs of $sram_master
 # Areas
 # ------------------------------------------------------------------------------
 
-# Standard cell area of each unit, with the area that the scan swap adds
-proc unit_of {name units} {
-    foreach unit $units {
-        if {[string match "$unit.*" $name]} { return $unit }
-    }
-    return ""
-}
-
-set all_units [concat $cluster_units $search_units $traceback_units]
-set unit_area [dict create]
-foreach unit $all_units { dict set unit_area $unit 0.0 }
+# Standard cell area, with the area that the scan swap adds
 set cell_area 0.0
 set scan_area 0.0
 set sram_area 0.0
@@ -77,15 +67,7 @@ foreach inst [$block getInsts] {
         set scan_area [expr {$scan_area + $area - [master_area $master]}]
     }
     set cell_area [expr {$cell_area + $area}]
-    set unit [unit_of [$inst getName] $all_units]
-    if {$unit ne ""} { dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}] }
 }
-proc units_area {units} {
-    set sum 0.0
-    foreach unit $units { set sum [expr {$sum + [dict get $::unit_area $unit]}] }
-    expr {$sum * (1 + $::repair_margin)}
-}
-
 # ------------------------------------------------------------------------------
 # Sizes
 # ------------------------------------------------------------------------------
@@ -107,21 +89,18 @@ set tiles_x0     [snap_up $strip_width $track_step]
 set tiles_x1     [expr {$tiles_x0 + ($column_count - 1) * $column_pitch + $tile_w}]
 set bay_x0       [snap_up [expr {$tiles_x1 + $strip_width}] $site_w]
 
-# Bay wings above and below the spine, each one SRAM tall
-set wing_h       [snap_up [expr {$bay_spine_gap + $sram_h + $bay_back_halo}] $row_h]
-set traceback_h  [expr {2 * $wing_h}]
-set logic_w      [snap_up [expr {max($bay_logic_min, [units_area $traceback_units] / $top_utilization / $traceback_h)}] $site_w]
-set west_sram_x  [snap_up [expr {$bay_x0 + $bay_back_halo}] $site_w]
-set logic_x0     [snap_up [expr {$west_sram_x + $sram_w + $bay_pin_halo}] $site_w]
-set logic_x1     [expr {$logic_x0 + $logic_w}]
-set east_sram_x  [snap_up [expr {$logic_x1 + $bay_pin_halo}] $site_w]
-set die_w        [snap_up [expr {$east_sram_x + $sram_w + $bay_back_halo}] $site_w]
-set bay_w        [expr {$die_w - $bay_x0}]
+# SRAM column east of the east strip, one SRAM wide, its pin edge facing
+# the strip
+set sram_x       [snap_up [expr {$bay_x0 + $bay_pin_halo}] $site_w]
+set die_w        [snap_up [expr {$sram_x + $sram_w + $bay_back_halo}] $site_w]
 
-# The spine takes what the region needs beyond the two wings
-set region_area  [expr {(($cell_area) * (1 + $repair_margin) + $sram_area) / $top_utilization}]
-set wings_area   [expr {2 * $wing_h * $bay_w}]
-set spine_rows   [expr {int(ceil(($region_area - $wings_area) / $die_w / $row_h))}]
+# The top's area is all of the die outside the tiles, the channels and the
+# two strips. The die height follows from the area that the top's cells and
+# SRAMs need at the target utilization.
+set region_area  [expr {($cell_area * (1 + $repair_margin) + $sram_area) / $top_utilization}]
+set plain_area   [expr {2 * $bay_x0 * $tile_h}]
+set die_h_needed [expr {($region_area + $plain_area) / $die_w}]
+set spine_rows   [expr {int(ceil(($die_h_needed - 2 * $tile_h - 2 * $tile_spine_gap) / $row_h))}]
 set spine_h      [expr {$spine_rows * $row_h}]
 
 # South tiles from the die's bottom edge, the spine on the row grid above
@@ -132,6 +111,13 @@ set spine_y0     [snap_up [expr {$south_y + $tile_h + $tile_spine_gap}] $row_h]
 set spine_y1     [expr {$spine_y0 + $spine_h}]
 set north_y      [snap_up [expr {$spine_y1 + $tile_spine_gap}] $track_step]
 set die_h        [snap_up [expr {$north_y + $tile_h}] $row_h]
+
+# Two SRAMs stacked beside each end of the spine, and rows between the outer
+# SRAM and the die's edge
+set north_sram_y [expr {$spine_y1 + $bay_spine_gap}]
+set south_sram_y [expr {$spine_y0 - $bay_spine_gap - 2 * $sram_h - $sram_stack_gap}]
+set north_rows_y0 [snap_up [expr {$north_sram_y + 2 * $sram_h + $sram_stack_gap + $bay_back_halo}] $row_h]
+set south_rows_y1 [expr {$row_h * floor(($south_sram_y - $bay_back_halo) / $row_h + 1e-9)}]
 
 # ------------------------------------------------------------------------------
 # Die and rows
@@ -168,19 +154,18 @@ foreach inst $tiles {
 }
 
 # ------------------------------------------------------------------------------
-# SRAM bay
+# SRAM column
 # ------------------------------------------------------------------------------
 
-# Upright only, since the FinFET gates must keep their direction. The west
-# column is mirrored so that both pin edges face the traceback rows, and the
-# south SRAMs are flipped so that their read data pins sit beside the spine.
-set north_sram_y [expr {$spine_y1 + $bay_spine_gap}]
-set south_sram_y [expr {$spine_y0 - $bay_spine_gap - $sram_h}]
+# Upright only, since the FinFET gates must keep their direction. Every pin
+# edge faces west, and each SRAM's data pins, at the bottom of its R0 view,
+# face the spine: the north pair stands R0, the south pair MX. The first
+# SRAM of each pair is the one beside the spine.
 set sram_places [list \
-    [list $west_sram_x $north_sram_y MY] \
-    [list $west_sram_x $south_sram_y R180] \
-    [list $east_sram_x $north_sram_y R0] \
-    [list $east_sram_x $south_sram_y MX]]
+    [list $sram_x $north_sram_y R0] \
+    [list $sram_x [expr {$north_sram_y + $sram_h + $sram_stack_gap}] R0] \
+    [list $sram_x [expr {$south_sram_y + $sram_h + $sram_stack_gap}] MX] \
+    [list $sram_x $south_sram_y MX]]
 foreach inst $srams place $sram_places {
     lassign $place x y orientation
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
@@ -192,73 +177,26 @@ foreach inst [concat $tiles $srams] {
     if {$x0 < 0 || $y0 < 0 || $x1 > $die_w + 1e-6 || $y1 > $die_h + 1e-6} { error "[$inst getName] lies outside the die" }
 }
 
-# Traceback rows between the SRAM columns as placed
-set logic_x0 [snap_up [expr {max([lindex [box_um [lindex $srams 0]] 2], [lindex [box_um [lindex $srams 1]] 2]) + $bay_pin_halo}] $site_w]
-set logic_x1 [expr {min([lindex [box_um [lindex $srams 2]] 0], [lindex [box_um [lindex $srams 3]] 0]) - $bay_pin_halo}]
-set logic_x1 [expr {$logic_x0 + $site_w * floor(($logic_x1 - $logic_x0) / $site_w + 1e-9)}]
-set logic_w  [expr {$logic_x1 - $logic_x0}]
-
 # ------------------------------------------------------------------------------
 # Rows
 # ------------------------------------------------------------------------------
 
-# Rows stay in the spine, and in the wings only between the SRAM columns.
-# Channels, strips and the space over the tiles have none.
-set bay_y0 [expr {$spine_y0 - $wing_h}]
-set bay_y1 [expr {$spine_y1 + $wing_h}]
-set wing_rows {}
+# Rows stay in the spine, and in the column between the outer SRAMs and the
+# die's edges. Channels, strips and the space over the tiles have none.
+set column_rows {}
 foreach row [$block getRows] {
     set y [um [lindex [$row getOrigin] 1]]
     if {$y >= $spine_y0 - 1e-6 && $y + $row_h <= $spine_y1 + 1e-6} continue
-    if {$y >= $bay_y0 - 1e-6 && $y + $row_h <= $bay_y1 + 1e-6} {
-        lappend wing_rows [list [$row getName] $y [$row getOrient]]
+    if {$y + $row_h <= $south_rows_y1 + 1e-6 || $y >= $north_rows_y0 - 1e-6} {
+        lappend column_rows [list [$row getName] $y [$row getOrient]]
     }
     odb::dbRow_destroy $row
 }
-set wing_sites [expr {int(round($logic_w / $site_w))}]
-foreach wing_row $wing_rows {
-    lassign $wing_row name y orient
-    odb::dbRow_create $block $name $site [dbu $logic_x0] [dbu $y] $orient HORIZONTAL $wing_sites [$site getWidth]
+set column_sites [expr {int(round(($die_w - $bay_x0) / $site_w))}]
+foreach column_row $column_rows {
+    lassign $column_row name y orient
+    odb::dbRow_create $block $name $site [dbu $bay_x0] [dbu $y] $orient HORIZONTAL $column_sites [$site getWidth]
 }
-
-# ------------------------------------------------------------------------------
-# Unit regions
-# ------------------------------------------------------------------------------
-
-# Each path metric feeds four of the sixteen ACS units and returns in one
-# cycle, and the branch metrics come from every column. The ACS units, their
-# path-metric registers and the spine registers therefore share one region in
-# the middle of the tile columns, the full height of the spine. The
-# best-state search reads all 192 metric bits, so it stands just east of the
-# cluster, and the traceback fills the rows between the SRAM pin edges.
-# The regions are inclusive, so that repair buffers on their nets may stay.
-proc unit_region {name units x0 y0 x1 y1} {
-    set region [odb::dbRegion_create $::block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-    set group [odb::dbGroup_create $region $name]
-    set members 0
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        if {[unit_of [$inst getName] $units] ne ""} {
-            $group addInst $inst
-            incr members
-        }
-    }
-    puts [format "Region %-10s %6d cells  x %.3f to %.3f  y %.3f to %.3f" $name $members $x0 $x1 $y0 $y1]
-    return [list $x0 $x1]
-}
-
-set tiles_mid   [expr {($tiles_x0 + $tiles_x1) / 2}]
-set cluster_w   [snap_up [expr {[units_area $cluster_units] / $cluster_density / $spine_h}] $site_w]
-set cluster_x0  [snap_up [expr {$tiles_mid - $cluster_w / 2}] $site_w]
-set cluster_x1  [expr {$cluster_x0 + $cluster_w}]
-set search_w    [snap_up [expr {max($search_min_width, [units_area $search_units] / $search_density / $spine_h)}] $site_w]
-set search_x1   [expr {$cluster_x1 + $search_w}]
-
-unit_region cluster   $cluster_units   $cluster_x0 $spine_y0 $cluster_x1 $spine_y1
-unit_region search    $search_units    $cluster_x1 $spine_y0 $search_x1  $spine_y1
-unit_region traceback $traceback_units $logic_x0   $bay_y0   $logic_x1   $bay_y1
 
 # ------------------------------------------------------------------------------
 # Tap cells
@@ -272,22 +210,6 @@ tapcell \
     -halo_width_y   0
 
 # ------------------------------------------------------------------------------
-# Buffer room
-# ------------------------------------------------------------------------------
-
-# Every SRAM input needs a few hold buffers beside its pin edge, so the
-# placer keeps the strips along both pin edges half empty. They start past
-# the end caps, which the legalizer must not find under a blockage.
-set cap_w [um [[$db findMaster $tap_cell] getWidth]]
-foreach {x0 x1} [list \
-    [expr {$logic_x0 + $cap_w}] [expr {$logic_x0 + $bay_buffer_strip}] \
-    [expr {$logic_x1 - $bay_buffer_strip}] [expr {$logic_x1 - $cap_w}]] {
-    foreach {y0 y1} [list $bay_y0 $spine_y0 $spine_y1 $bay_y1] {
-        create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $bay_buffer_density
-    }
-}
-
-# ------------------------------------------------------------------------------
 # Derivation
 # ------------------------------------------------------------------------------
 
@@ -296,7 +218,8 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
 }
-set region_built [expr {$die_w * $spine_h + $wings_area}]
+set die_area    [expr {$die_w * $die_h}]
+set region_built [expr {$die_area - $plain_area}]
 file mkdir $build_dir/reports/2_floorplan
 set report [open $build_dir/reports/2_floorplan/floorplan.txt w]
 foreach {label value} [list \
@@ -307,29 +230,26 @@ foreach {label value} [list \
     "of which scan swap, um2"         [format %.1f $scan_area] \
     "repair margin"                   [format %.2f $repair_margin] \
     "SRAM area, um2"                  [format %.1f $sram_area] \
-    "region needed, um2"              [format "%.1f at %.2f" $region_area $top_utilization] \
+    "top area needed, um2"            [format "%.1f at %.2f" $region_area $top_utilization] \
     "west strip, um"                  [format "0 to %.3f" $tiles_x0] \
     "column pitch, um"                [format "%.3f (channel %.3f)" $column_pitch [expr {$column_pitch - $tile_w}]] \
     "tile columns, x um"              [format "%.3f to %.3f" $tiles_x0 $tiles_x1] \
     "east strip, um"                  [format "%.3f to %.3f" $tiles_x1 $bay_x0] \
-    "SRAM bay, x um"                  [format "%.3f to %.3f" $bay_x0 $die_w] \
-    "traceback rows, x um"            [format "%.3f to %.3f" $logic_x0 $logic_x1] \
-    "bay wing height, um"             [format %.3f $wing_h] \
-    "bay wings, um2"                  [format %.1f $wings_area] \
+    "tiles, channels, strips, um2"    [format %.1f $plain_area] \
+    "SRAM column, x um"               [format "%.3f to %.3f (SRAMs at %.3f)" $bay_x0 $die_w $sram_x] \
+    "south SRAMs, y um"               [format "%.3f to %.3f" $south_sram_y [expr {$south_sram_y + 2 * $sram_h + $sram_stack_gap}]] \
+    "north SRAMs, y um"               [format "%.3f to %.3f" $north_sram_y [expr {$north_sram_y + 2 * $sram_h + $sram_stack_gap}]] \
+    "column rows, y um"               [format "0 to %.3f and %.3f to %.3f" $south_rows_y1 $north_rows_y0 $die_h] \
     "south tiles, y um"               [format "%.3f to %.3f" $south_y [expr {$south_y + $tile_h}]] \
     "spine, y um"                     [format "%.3f to %.3f" $spine_y0 $spine_y1] \
     "spine rows"                      $spine_rows \
     "spine height, um"                [format %.3f $spine_h] \
     "north tiles, y um"               [format "%.3f to %.3f" $north_y $die_h] \
-    "ACS cluster cells, um2"          [format %.1f [units_area $cluster_units]] \
-    "best-state search cells, um2"    [format %.1f [units_area $search_units]] \
-    "traceback cells, um2"            [format %.1f [units_area $traceback_units]] \
-    "ACS cluster, x um"               [format "%.3f to %.3f" $cluster_x0 $cluster_x1] \
-    "best-state search, x um"         [format "%.3f to %.3f" $cluster_x1 $search_x1] \
-    "region built, um2"               [format %.1f $region_built] \
+    "top area built, um2"             [format %.1f $region_built] \
     "utilization built"               [format %.3f [expr {($cell_area * (1 + $repair_margin) + $sram_area) / $region_built}]] \
     "rows after cuts, um2"            [format %.1f $row_area] \
-    "die, um"                         [format "%.3f x %.3f" $die_w $die_h]] {
+    "die, um"                         [format "%.3f x %.3f" $die_w $die_h] \
+    "die area, um2"                   [format %.1f $die_area]] {
     puts $report [format "%-34s %s" $label $value]
 }
 close $report

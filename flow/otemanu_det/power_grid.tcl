@@ -37,7 +37,7 @@ add_pdn_stripe -grid top -layer $mesh_v_layer -width $mesh_v_width \
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers [list M5 $mesh_h_layer] -cut_pitch $stack_cut_pitch \
-    -max_rows $stack_cut_rows
+    -max_rows $spine_cut_rows
 add_pdn_connect -grid top -layers [list $mesh_h_layer $mesh_v_layer] -cut_pitch $mesh_cut_pitch
 
 # ------------------------------------------------------------------------------

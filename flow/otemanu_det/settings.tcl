@@ -38,30 +38,21 @@ set channel_width        2.0
 set strip_width          5.0
 set tile_spine_gap       0.2
 
-# Utilization of the top counts its cells and SRAMs over its own region,
-# the spine and the SRAM bay. The scan swap and the repair buffers are
-# counted in before the spine is sized. Repair at placement added 12 to 22%
-# to the area of the scan netlist, the more the denser the spine, mostly
-# buffers on long wires from the tiles and on the path-metric fanout.
+# Utilization of the top counts its cells and SRAMs over all of its area,
+# the die outside the tiles, the channels and the two strips. The scan swap
+# and the growth from repair, the clock tree and hold buffers are counted in
+# before the die height is set; routed run 19 grew 16.5% over its synthesized
+# cells with scan.
 set top_utilization      0.53
-set repair_margin        0.12
+set repair_margin        0.17
 
-# SRAM bay east of column 7: two columns of two SRAMs with the traceback
-# rows between them, every pin edge facing those rows
-set bay_logic_min        12.0
+# SRAM column east of the east strip: two SRAMs stacked beside each end of
+# the spine, pin edges facing west, rows between the outer SRAMs and the
+# die's edges
 set bay_pin_halo         1.0
 set bay_back_halo        1.0
 set bay_spine_gap        1.08
-set bay_buffer_strip     2.0
-set bay_buffer_density   50
-
-# Unit regions in the spine, west to east
-set cluster_units        {u_acs_array}
-set cluster_density      0.62
-set search_units         {u_best_state_search}
-set search_density       0.55
-set search_min_width     8.0
-set traceback_units      {u_traceback u_reversal_buffer}
+set sram_stack_gap       1.08
 
 set tap_distance         25
 
@@ -95,13 +86,21 @@ set mesh_h_pitch         3.24
 set mesh_v_layer         M9
 set mesh_v_width         1.6
 set mesh_v_pitch         21.6
+# The register file draws 1.0 mW, so its own M5 straps stand 2.16 um apart
+# and leave M5 over each SRAM to the wires from its pin edge. At 1.08 um
+# run 26 left one gcell edge over the south SRAMs' data pins.
 set sram_strap_width     0.12
-set sram_strap_pitch     1.08
+set sram_strap_pitch     2.16
 set stack_cut_pitch      0.078
 
 # A stack from M5 to M8 would take the M8 strap's width on its M6 pad,
 # over M6's largest width of 0.64 um, so its arrays keep to seven rows
 set stack_cut_rows       7
+
+# Over the spine every M5 strap pair meets every M8 strap, and each stack's
+# M6 pad closes M6 tracks in that gcell column. Three rows of cuts halve
+# the pads there (run 24).
+set spine_cut_rows       3
 set mesh_cut_pitch       0.114
 set mesh_resistance      {M8 8.4e-3 M9 8.9e-3}
 
@@ -162,6 +161,13 @@ set tile_clock_pins         u_tile_*/clk
 # ------------------------------------------------------------------------------
 
 set route_adjustment        0.20
+
+# The cells' pins lie on M1 and are reached through M2 and M3, so the
+# detailed router needs little of M4 and M5 held back, and nothing of M6
+# and M7, which carry no pins in the top's rows. At 0.2 on every layer,
+# run 21 left 22 gcell edges of the spine one track over, all on M6 at 6%
+# usage and each with free tracks.
+set route_layer_adjustments {M4 0.10 M5 0.10 M6 0.0 M7 0.0}
 set route_setup_margin      0
 set route_seed              0
 set route_antenna_jumpers   0
