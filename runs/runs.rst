@@ -15,9 +15,11 @@ overflow the gcell edges over capacity after repair at global routing, DRC
 the router's markers, area the standard-cell area of the level. The records
 named in the last column (Run Record: Sizing by Predictor Order, Tile
 Placement at Order 4, Tile Routing and Sign-off, Top Placement, Top Routing
-and Sign-off) hold the paths, the diagnosis and the fix.
-Generated pictures in this folder are written by flow/common/picture.tcl and
-flow/otemanu_det/picture.tcl.
+and Sign-off, SRAM Column and Routing from No Overflow) hold the paths, the
+diagnosis and the fix. From run 20 on the top has the SRAM column floorplan
+and the registered equalizer port.
+Generated pictures in this folder are written by flow/common/picture.tcl,
+flow/otemanu_det/picture.tcl and flow/otemanu_det/congestion_picture.py.
 
 .. table:: Runs
 
@@ -39,6 +41,14 @@ flow/otemanu_det/picture.tcl.
    top     15   routed                +23.4      0         +9.5      78        0    2,605.8     top_signoff
    top     18   routed, rejected      +79.7      0         +11.0     170       0    n/a         top_signoff
    top     19   routed, signed off    +23.6      0         +7.9      268       0    2,551.6     top_signoff
+   top     20   global route, failed  n/a        n/a       n/a       failed    n/a  n/a         top_floorplan
+   top     21   global route          +21.8      0         +11.5     22        n/a  n/a         top_floorplan
+   top     22   global route          +50.1      0         +11.5     10        n/a  n/a         top_floorplan
+   top     23   global route, reject  +52.5      0         +11.9     24        n/a  n/a         top_floorplan
+   top     24   global route          +35.9      0         +11.8     9         n/a  n/a         top_floorplan
+   top     25   global route          +36.4      0         +12.2     8         n/a  n/a         top_floorplan
+   top     26   global route          +26.4      0         +11.6     1         n/a  n/a         top_floorplan
+   top     27   routed                +40.6      0         +7.0      0         0    2,506.5     top_floorplan
    ======  ===  ====================  =========  ========  ========  ========  ===  ==========  ==================
 
 The sign-off command's figures of the signed-off runs are kept in
