@@ -23,16 +23,16 @@ PATH_MODULO           = 4096
 PATH_HALF             = 2048
 ERROR_CLIP            = 63
 
-DECISION_LATENCY      = 277
-STEP_PHASE            = 15
+DECISION_LATENCY      = 278
+STEP_PHASE            = 16
 BANK_STEPS            = 64
 BANK_COUNT            = 4
 COUNTER_STEPS         = BANK_STEPS * BANK_COUNT
 DECODE_DELAY          = 262
 
-ERROR_DELAY           = 2
-BUSY_FIRST            = 2
-BUSY_LAST             = 10
+ERROR_DELAY           = 3
+BUSY_FIRST            = 3
+BUSY_LAST             = 11
 CONFIG_QUIET          = 32
 START_SPACING         = 64
 RESET_IGNORE_AFTER    = 3

@@ -13,7 +13,7 @@ module otemanu_det_tb;
 
   // The source cycle in an expected word has 16 bits.
   localparam int MAX_CYCLES         = 65536;
-  localparam int LATENCY            = 277;
+  localparam int LATENCY            = 278;
   localparam int STEADY_MINIMUM     = 3000;
   localparam int PRINTED_MISMATCHES = 20;
   localparam int MAX_MISMATCHES     = 100;
