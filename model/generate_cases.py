@@ -306,6 +306,58 @@ def check_config(result):
 # Case sectors
 # ---------------------------------------------------------------------------
 
+# Every tile but 0 and 15 has its biases at 127, so that its metrics
+# saturate and states 0 and 15 keep the two smallest path metrics, each on
+# its own fixed-point path. The second main sample swings between -6 and 6,
+# so the two paths lead in turn from step to step, and a bank decodes to all
+# zeros or all ones depending on the exact step of its boundary.
+LEAD_BIAS             = 6
+LEAD_SWING            = 6
+SATURATING_BIAS       = 127
+LEAD_STATES           = (0, 15)
+LEAD_SECTORS          = ((5, 200), (41, 170))
+BOUNDARY_MINIMUM      = 200
+
+
+class LeadSource:
+
+    def __init__(self):
+        self.index = 0
+
+    def word(self):
+        if self.index == 0:
+            second = LEAD_SWING // 2
+        elif self.index % 2:
+            second = -LEAD_SWING
+        else:
+            second = LEAD_SWING
+        self.index += 1
+        return (0, second, 0, 0), (0, 0), (0, 0)
+
+
+def leading_pair_packet(order):
+    broadcast = model.BROADCAST_TILE
+    saturating = {pattern: (SATURATING_BIAS, [0] * order) for pattern in range(16)}
+    words = channel.tap_packet(broadcast, (0, 0), (0, 0), 0)
+    words += channel.table_packet(broadcast, saturating, coefficients=order)
+    for tile, bias in zip(LEAD_STATES, (LEAD_BIAS, -LEAD_BIAS)):
+        patterns = sorted(set(model.slot_patterns(tile)))
+        table = {pattern: (bias, []) for pattern in patterns}
+        words += channel.table_packet(tile, table, patterns, coefficients=0)
+    return words
+
+
+def moved_boundary_outputs(builder, shift):
+    # Bank boundaries move against the samples, with the latency kept
+    saved = model.STEP_PHASE, model.DECODE_DELAY
+    model.STEP_PHASE = saved[0] + shift
+    model.DECODE_DELAY = saved[1] - shift
+    try:
+        return model.OtemanuDetModel(builder.order).run(builder.words)
+    finally:
+        model.STEP_PHASE, model.DECODE_DELAY = saved
+
+
 def build_sectors(order):
     builder = CaseBuilder("sectors", order, 1303)
     source = channel.TwoTrackChannel(seed=2303)
@@ -337,6 +389,11 @@ def build_sectors(order):
         start = builder.cycle
         builder.sector(source, length)
 
+    builder.idle(model.CONFIG_QUIET + 1)
+    builder.packet(leading_pair_packet(order))
+    for offset, length in LEAD_SECTORS:
+        builder.idle_until_offset(offset)
+        builder.sector(LeadSource(), length)
     builder.drain()
     return builder
 
@@ -361,8 +418,22 @@ def check_sectors(result):
 
     marked_starts, marked_ends = marker_cycles(result)
     require(marked_starts == starts and marked_ends == ends, "sectors", "sector markers lost or moved")
-    return "%d sectors, %d distinct start offsets, spacings %s" % (len(starts), len(offsets),
-                                                                 sorted(set(spacings))[:4])
+
+    records = all_records(result)
+    for first, last in builder.sectors[-len(LEAD_SECTORS):]:
+        leaders = [record.best for record in records if first <= record.cycle <= last]
+        require(set(leaders) == set(LEAD_STATES), "sectors", "leading states %s" % sorted(set(leaders)))
+        require(all(previous != current for previous, current in zip(leaders, leaders[1:])), "sectors",
+                "states 0 and 15 do not lead in turn in the sector from cycle %d" % first)
+    moved = []
+    for shift in (-1, 1):
+        outputs = moved_boundary_outputs(builder, shift)
+        moved.append(sum(1 for cycle, output in enumerate(outputs)
+                         if output.encode() != result.outputs[cycle].encode()))
+    require(min(moved) >= BOUNDARY_MINIMUM, "sectors", "a bank boundary moved by one step changes "
+            "only %s output cycles" % moved)
+    return "%d sectors, %d distinct start offsets, spacings %s, a boundary moved by one step changes " \
+           "%d and %d output cycles" % (len(starts), len(offsets), sorted(set(spacings))[:4], moved[0], moved[1])
 
 
 # ---------------------------------------------------------------------------
