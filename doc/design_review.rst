@@ -32,7 +32,7 @@ The findings of the first review follow.
          survives.                                              branch-metric difference.                      model and an ideal-arithmetic
                                                                                                                check in the generator
    R2    The decode pointer of period 6 started       high      In period P the merge traces bank P-1 and the  every run (bit-exact output and
-         bank 0 from that bank's start state.                   decode pointer decodes bank P-3 from the       the fixed latency of 277)
+         bank 0 from that bank's start state.                   decode pointer decodes bank P-3 from the       the fixed latency of 278)
                                                                 state found by the merge in period P-1.
    R3    A two-stage best-state search leaves one     medium    Every bank alternates its address direction    assertion in the SRAM model,
          edge between the last decode read of an                on each reuse (about 60 cycles of margin).     active in every run
@@ -83,4 +83,22 @@ The findings of the second review follow. Each held for the plan.
          A write to tile 5 reaches none and the                 tile_index, tied in the top. It selects the    after reset without
          column alignment delays every tile by 7.               address, the alignment delay and the reset     reconfiguration) and config
                                                                 value of the state index.                      (tile addresses)
+   ====  ===========================================  ========  =============================================  ===============================
+
+The finding below came from the flat timing of routed run 19 (Run Record:
+Equalizer Port Margin in Flat Timing). It changed the RTL, and the checks
+that cover it after the change are named with it.
+
+.. table:: Findings from the runs
+
+   ====  ===========================================  ========  =============================================  ===============================
+   Row   Failing case                                 Severity  Fix                                            Covered by
+   ====  ===========================================  ========  =============================================  ===============================
+   F3    Flat setup margin of +2.0 ps from eq_eof     medium    Every eq_* input is registered first, in the   flat timing (check-flat-timing,
+         through the word rules into the refusal                port register, and the port release is         +393.4 ps on eq_* in routed run
+         register. The port budget of 560 ps left               delayed with the word. The word rules read     27), the top's sign-off timing
+         the rules only the clock's remainder.                  the registered word one cycle later, and       of the eq_* ports (due at the
+                                                                every later stage moves one cycle (latency     top's next full sign-off), and
+                                                                278).                                          every testbench run (bit-exact
+                                                                                                               output and the latency of 278)
    ====  ===========================================  ========  =============================================  ===============================

@@ -55,7 +55,7 @@ between sectors. Each tile's state index must be written before its predictor
 table, because a table write is kept by the entries of the state index held at
 that moment. The state index of every tile must equal its position for correct
 detection, which is its reset value, so a packet normally leaves it alone.
-cfg_busy is low again from the eleventh cycle after the last accepted word.
+cfg_busy is low again from the twelfth cycle after the last accepted word.
 
 5 Scan
 ======

@@ -12,7 +12,8 @@ Otemanu-DET Interface Specification
 All ports are synchronous to the rising edge of clk. "Cycle T" is the clock
 period that ends with edge T. A word driven in cycle T is sampled at the end of
 cycle T, and an output "in cycle T" is the value that a receiver samples at the
-end of cycle T. Every output of the top is driven by a register. Every output
+end of cycle T. Every equalizer input (eq_*) ends at a register, the port
+register, and every output of the top is driven by a register. Every output
 has a defined value in every cycle after reset, including cycles in which its
 valid bit is low.
 
@@ -144,7 +145,7 @@ that matches decides.
    11    sample word without eq_sof while open                         accepted, idle if eq_eof
    ====  ============================================================  ========================
 
-A refused word is otherwise ignored. It raises err_protocol in cycle W+2 for a
+A refused word is otherwise ignored. It raises err_protocol in cycle W+3 for a
 word in cycle W, and err_protocol stays high until reset. A refused sample word
 is a bubble. A sector start that is refused takes every word of its sector with
 it, through its eq_eof. The 64-cycle rule counts cycles between the words with
@@ -157,23 +158,25 @@ configuration word in the next cycle.
 =======
 
 rst_n is sampled at every edge. Let X be the first cycle of a reset pulse (rst_n
-low) and R the first cycle after it in which rst_n is high. A pulse of one cycle is a full
-reset. The first word accepted after reset is one driven in cycle R+4. Words
-in cycles X+1 to R+3 are ignored and raise no error. The outputs in cycles
-X+1 and X+2 are those of the running pipeline. From cycle X+3 every output is 0
-until new words reach it. After reset, the configuration holds its reset values
+low) and R the first cycle after it in which rst_n is high. A pulse of one
+cycle is a full reset. The first word accepted after reset is one driven in
+cycle R+4. Words in cycles X+1 to R+3 are ignored and raise no error. The
+outputs in cycles X+1 and X+2 are those of the running pipeline. From cycle
+X+3 every output is 0 until new words reach it. A word in cycle X is still
+judged, but it could change no output before cycle X+3, and the reset clears
+whatever it started. After reset, the configuration holds its reset values
 and the port is idle, so a sector may start in cycle R+4 without a
 configuration packet.
 
 7 Output Timing
 ===============
 
-The decisions of a sample word accepted in cycle T appear in cycle T+277, with
+The decisions of a sample word accepted in cycle T appear in cycle T+278, with
 dec_valid high, dec_sof high on the first word of its sector and dec_eof high
 on the last. Bubbles and refused words inside the stream give cycles with
 dec_valid low at the same latency.
 
-cfg_busy is high in cycles W+2 to W+10 for a configuration word accepted in
+cfg_busy is high in cycles W+3 to W+11 for a configuration word accepted in
 cycle W, and is the union of these windows for several words.
 
 8 Tile Ports
@@ -210,8 +213,8 @@ output is driven by a register and every tile input is captured by a register.
    tile_index       in     4      spine         position, tied in the top
    ===============  =====  =====  ============  ===============================================
 
-A sample word on the west pins of the tile in column c in cycle T+1+c (where T
-is its cycle at the eq pins) leaves on bm_metric and bm_adj in cycle T+15.
+A sample word on the west pins of the tile in column c in cycle T+2+c (where T
+is its cycle at the eq pins) leaves on bm_metric and bm_adj in cycle T+16.
 
 9 Requests That Meet
 ====================

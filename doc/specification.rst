@@ -192,8 +192,8 @@ state.
 
 A free-running 8-bit step counter advances every cycle. Its value is 0 in cycle
 R+2, where R is the first cycle after reset (section 9), and the decision word
-of a sample word driven in cycle T is written in cycle T+17, at step
-(T - R + 15) mod 256. The step of a cycle gives the bank
+of a sample word driven in cycle T is written in cycle T+18, at step
+(T - R + 16) mod 256. The step of a cycle gives the bank
 (the two upper bits) and the offset (the six lower bits). Period P is the 64
 cycles of one bank, so bank P mod 4 is written in period P. Banks advance on
 cycles, not on samples, and every cycle writes one decision word. A cycle
@@ -263,19 +263,20 @@ record that is rewritten when the bank is reused cannot move a marker.
 -----------
 
 The latency from a sample word on eq_data to its decisions on dec_main is fixed
-at 277 cycles, against the specification's limit of 300.
+at 278 cycles, against the specification's limit of 300.
 
 .. table:: Latency
 
    =====================================================  ======
    Part                                                   Cycles
    =====================================================  ======
+   Port register, where the word rules judge the word          1
    Input register, eight row hops, column alignment            9
    Branch-metric unit and tile output register                 6
    Spine register and ACS (decision word on the write)         2
    Four bank periods                                         256
    SRAM read, decode register, reversal, output register       4
-   Total                                                     277
+   Total                                                     278
    =====================================================  ======
 
 7 Configuration
@@ -296,10 +297,11 @@ configuration word in the next cycle and still see the new values.
 8 Column Alignment
 ==================
 
-A word that the top accepts in cycle T (at the eq pins) is in the input
-register in cycle T+1 and in the hop register of the tile in column c in cycle
-T+2+c. The tile in column c delays it by 7-c more cycles, so all 16 tiles start
-the same word in cycle T+9. The column is tile_index mod 8 (north row tiles 0
+A word that the top accepts in cycle T (at the eq pins) is in the port
+register in cycle T+1, where the word rules judge it, in the input register in
+cycle T+2 and in the hop register of the tile in column c in cycle T+3+c. The
+tile in column c delays it by 7-c more cycles, so all 16 tiles start the same
+word in cycle T+10. The column is tile_index mod 8 (north row tiles 0
 to 7, south row tiles 8 to 15), taken from the tile's position input so that it
 holds from reset on.
 
@@ -309,15 +311,19 @@ holds from reset on.
 rst_n is synchronous and active low. The top registers it twice and drives its
 own registers and the tile rst_n pins from the second register. Each tile
 registers it once more and resets its registers from there. When a reset pulse
-starts in cycle X (rst_n low), the top's registers take their reset values at the end of cycle
-X+2 and the tiles' at the end of cycle X+4. A pulse of one cycle is enough.
+starts in cycle X (rst_n low), the top's registers take their reset values at
+the end of cycle X+2 and the tiles' at the end of cycle X+3. A pulse of one
+cycle is enough.
 
 Reset clears every valid bit, the sector state (with the times of the last
 accepted sector start and end), the path metrics, the sample
 history, the valid map, the sector records, the step counter, the
 configuration (the state index takes the tile's position) and err_protocol.
-Pipeline data registers are not reset. A clock gate in front of registers with
-a reset value has the distributed reset in its enable.
+Pipeline data registers are not reset, and neither is the port register. The
+port register holds the port release of each cycle beside the word, so a word
+counts only when the port was released in the cycle in which it was driven. A
+clock gate in front of registers with a reset value has the distributed reset
+in its enable.
 
 Let R be the first cycle in which rst_n is high again. The first word that
 the port accepts is one driven in cycle R+4, after the reset has reached
@@ -480,6 +486,11 @@ of both levels are clocked together. The SRAMs are clocked earlier than the
 registers that write them, because the register file needs about 50 ps of
 hold at its inputs and its read path has several hundred ps to spare.
 
+Every eq_* input of the top ends at the port register. The equalizer takes
+560 ps of the period outside (Otemanu-DET Integration Notes, section 2), which
+leaves about 650 ps after uncertainty for the wire from the pin to that
+register, and the word rules have the next cycle to themselves.
+
 The static drop of each rail is at most 2% of the supply, shared as 0.5%
 inside a tile and 1.5% in the top, since the drops add. Each SRAM counts
 1.0 mW. The top's grid is an M9 mesh of 1.6 um straps every 21.6 um for each
@@ -492,8 +503,9 @@ die, with each rail's bumps 43.2 um apart (two of its M9 strap pitches), each
 14 Status
 =========
 
-The RTL is frozen at commit fcf484b. From then on an RTL change needs a
-reason from a report, a review or a failing test. The tile's die is
+The RTL was frozen at commit fcf484b. From then on an RTL change needs a
+reason from a report, a review or a failing test. Commit 6538af7 added the port
+register for finding F3 of the Otemanu-DET Design Review. The tile's die is
 26.352 x 71.784 um (1,891.7 um2) at its 60% utilization. The block's die is
 267.894 x 160.65 um (43,037 um2), where the routed top reaches 57.8%. At the
 specification's 53% the spine needs about eight more rows (2.16 um), which
