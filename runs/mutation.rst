@@ -102,3 +102,61 @@ of commit 7418d43). Each was examined, and no test at the ports can show it.
    term                                        a sector, which takes every path metric as 0, and
                                                steps before it are never output.
    ==========================================  ==================================================
+
+6 Port Register
+===============
+
+The function checks of both levels ran again after the port register was
+added (RTL at commit 6538af7), with the model, cases and testbench of
+commit 7d845a0 (signoff run signoff/det_tile.toml and
+signoff/otemanu_det.toml, each with --only
+lock,design,bench,coverage,mutants). The cases move the latency to 278
+cycles, and the sectors case ends with two sectors whose decisions change
+when a bank boundary moves by one step. Every run of the testbench passed
+at both levels and printed FIGURE latency_cycles 278.
+
+.. code-block:: text
+
+   det_tile     PASS  bench        14 of 14 items passed, 98 s
+                PASS  coverage     3 of 3 items passed, 98 s
+                PASS  mutants      2 of 2 items passed, 145 s
+                      note: survivor 93 (control): rtl/det_tile.sv:186: bit 0 of a constant inverted in
+                      'delay_valid[stage] <= 1'b0;', in the logic of delay_valid
+                SIGNOFF PARTIAL det_tile (not signed off): 5 passed
+   otemanu_det  PASS  bench        14 of 14 items passed, 85 s
+                PASS  coverage     3 of 3 items passed, 85 s
+                PASS  mutants      2 of 2 items passed, 594 s
+                      note: survivor 7 (all): rtl/acs_unit.sv:72: u_acs_array.g_acs[1].u_acs.metric[29]
+                      stuck at 1 in 'metric[1] <= metric[3]'
+                      note: survivor 103 (control): rtl/traceback.sv:147: 'decode_bank == 2'(bank)'
+                      stuck at 1, in the logic of u_traceback.sram_read_enable
+                      note: survivor 111 (control): rtl/acs_array.sv:113: u_reset_tree.reset_n[0]
+                      stuck at 1 in '~reset_n', in the logic of u_acs_array.g_metric[0].u_metric_gate.enable
+                SIGNOFF PARTIAL otemanu_det (not signed off): 5 passed
+
+The table below sets these figures beside those of section 4, which were
+taken with the eleven cases before the port register.
+
+.. table:: Coverage and mutation check before and after the port register
+
+   ==========================  ===============  ===============
+   Figure                      Section 4        Commit 7d845a0
+   ==========================  ===============  ===============
+   Latency, cycles             277              278
+   Tile lines, branches        100%, 100%       100%, 100%
+   Tile, all modules           30 of 30         30 of 30
+   Tile, control logic         19 of 20         19 of 20
+   Top lines, branches         100%, 100%       100%, 100%
+   Top, all modules            29 of 30         29 of 30
+   Top, control logic          18 of 20         18 of 20
+   ==========================  ===============  ===============
+
+The survivors are the four that sections 4 and 5 analyse, and no new
+mutant survives. The port register delays the first accepted word by one
+more cycle after reset, which leaves the tile's survivor (a column-alignment
+valid bit set at reset) more time to drain, and it changes nothing in the
+reasons of the top's three. Four of the top's mutants fall in the sample
+port's word rules. Three are caught, and the fourth (start_blocked stuck
+at 0 in the condition of its own counter) was marked equivalent and
+replaced by the sign-off command. Gate-level simulation, equivalence and
+the layout checks were not part of these runs.
