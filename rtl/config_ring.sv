@@ -17,7 +17,7 @@ module config_ring (
 
   // Words in the tile rings
   // A word that returns while the count is zero left before a reset, which
-  // clears the count two cycles before the tiles drop their own words.
+  // clears the count a cycle before the tiles drop their own words.
   assign ring_occupied = (in_flight != 4'd0);
   assign leaving       = (return_north | return_south) & ring_occupied;
 

@@ -32,7 +32,7 @@ module reset_tree #(
   // Port release
   // ==========================================================================
 
-  // The tiles take their reset two cycles after the top, so the port stays
+  // The tiles take their reset a cycle after the top, so the port stays
   // closed for two more cycles after the second stage rises.
   always_ff @(posedge clk) begin
     if (!reset_n[0]) begin
