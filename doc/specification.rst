@@ -422,15 +422,16 @@ middle of the tile columns, and the traceback at the east end.
 The SRAMs are 8.36 um wide and 28 um tall. Every pin lies on one long edge on
 M4, the read and write data nearest one end and the clocks at the other. ASAP7
 keeps one fin direction across the die, so the SRAMs stand upright. They fill
-a column one SRAM wide east of the east strip. Two SRAMs are stacked at each
-outer end of the column, with their pin edges facing west into the east strip.
+a column one SRAM wide east of the east strip. Two SRAMs are stacked beside
+each end of the spine, with their pin edges facing west into the east strip.
 The north pair stands R0 and the south pair MX, so that the data pins of every
-SRAM are at its spine end. Two SRAMs with their halos take 59.1 um of the
-tile row's 71.8 um, and the 13 um between the inner SRAM and the spine hold
-rows. The traceback therefore takes the east end of the spine and these rows,
-beside the data pins. The 64-bit write and read buses leave the pins into the
-east strip and run to the spine there and over the SRAMs on M5 to M7, since
-the register file blocks M1 to M4 only.
+SRAM are at its spine end, and the inner SRAM's data pins lie within 8 um of
+the spine. Two SRAMs with their halos take 59.1 um of the tile row's 71.8 um,
+and the 12.7 um between the outer SRAM and the die's edge hold rows. The
+64-bit write and read buses leave the pins into the east strip and reach the
+spine on M3, M5 and M7 there and on M5 to M7 over the SRAMs, since the
+register file blocks M1 to M4 only. The write masks are tied high, one tie
+cell at each pin.
 
 The top's area is all of the die outside the tiles, the channels and the two
 strips, and area that holds neither rows nor a macro counts as well. At the
@@ -450,8 +451,8 @@ The die is 245.43 x 164.70 um (40,422 um2), within the specification's
    Tile columns                x 5.04 to 229.968 um
    East strip                  x 229.968 to 235.008 um
    SRAM column                 x 235.008 to 245.43 um
-   SRAMs                       y 1.0 to 58.08 um and 106.62 to 163.70 um
-   Rows in the SRAM column     y 59.13 to 72.09 um and 92.61 to 105.57 um
+   SRAMs                       y 13.976 to 71.016 um and 93.696 to 150.784 um
+   Rows in the SRAM column     y 0 to 12.69 um and 152.01 to 164.70 um
    Spine                       y 72.09 to 92.61 um
    Channels                    2.016 um
    Routing layers              M1 to M7, M8 and M9 for power

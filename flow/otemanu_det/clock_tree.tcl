@@ -55,8 +55,8 @@ set_propagated_clock [all_clocks]
 # registers beside it give when both share a leaf. Each SRAM therefore
 # takes its clock ahead of the registers, from the ungated buffer of the tree
 # nearest to it whose output arrives about sram_clock_lead earlier than
-# their mean, through a buffer of its own beside its clock pins. Its write
-# paths have the margin to spare and its read path gains as much.
+# their mean, through a buffer of its own in the row nearest its clock pins.
+# Its write paths have the margin to spare and its read path gains as much.
 estimate_parasitics -placement
 
 set register_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"]
