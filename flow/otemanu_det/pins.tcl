@@ -77,15 +77,14 @@ set spine_tracks [tracks_between $side_pin_layer [expr {$spine_y0 + 0.1}] [expr 
 # ------------------------------------------------------------------------------
 
 # Chains 0 to 7 enter the north row at column 0 and leave it at column 7,
-# chains 8 to 15 do the same in the south row.
+# chains 8 to 15 do the same in the south row. Their inputs stand level with
+# the pins of column 0, so that each wire crosses the west strip on one
+# track. The SRAM column stands beside column 7, so their outputs leave on
+# the east edge of the spine.
 set row_inputs  [lmap bit {0 1 2 3 4 5 6 7} { format "scan_in\[%d\]" $bit }]
-set row_outputs [lmap bit {0 1 2 3 4 5 6 7} { format "scan_out\[%d\]" $bit }]
 pins_level_with $row_inputs  u_tile_0 "scan_in\[%d\]"  $side_pin_layer $die_x0
-pins_level_with $row_outputs u_tile_7 "scan_out\[%d\]" $side_pin_layer $die_x1
 set row_inputs  [lmap bit {8 9 10 11 12 13 14 15} { format "scan_in\[%d\]" $bit }]
-set row_outputs [lmap bit {8 9 10 11 12 13 14 15} { format "scan_out\[%d\]" $bit }]
 pins_level_with $row_inputs  u_tile_8  "scan_in\[%d\]"  $side_pin_layer $die_x0
-pins_level_with $row_outputs u_tile_15 "scan_out\[%d\]" $side_pin_layer $die_x1
 
 # ------------------------------------------------------------------------------
 # West edge
@@ -102,11 +101,14 @@ spread_pins $west_names $side_pin_layer $spine_tracks $die_x0
 # East edge
 # ------------------------------------------------------------------------------
 
-# Decisions beside the output registers, and the top's own scan outputs
+# Decisions beside the output registers, with the top's own scan outputs,
+# between the south row's chain outputs below and the north row's above
+set south_outputs [lmap bit {8 9 10 11 12 13 14 15} { format "scan_out\[%d\]" $bit }]
+set north_outputs [lmap bit {0 1 2 3 4 5 6 7} { format "scan_out\[%d\]" $bit }]
 set east_names [lmap name [ports_matching $east_outputs] {
     expr {[regexp {^scan_out\[(\d+)\]$} $name -> bit] && $bit < $scan_first_chain ? [continue] : $name}
 }]
-spread_pins $east_names $side_pin_layer $spine_tracks $die_x1
+spread_pins [concat $south_outputs $east_names $north_outputs] $side_pin_layer $spine_tracks $die_x1
 
 # ------------------------------------------------------------------------------
 # Clock corner
