@@ -6,73 +6,429 @@
 Otemanu-DET Integration Notes
 ===============================
 
-1 Placement
-===========
+Otemanu-DET is handed to chip integration as one hard macro, otemanu_det,
+which holds the sixteen detector tiles, the top's own logic and four SRAMs.
+The controller SoC of a dual-actuator drive places two instances, one for
+each actuator. The two are identical and independent, and everything below
+applies to each of them. The function, the ports and the protocol are given
+in the Otemanu-DET Block Specification and the Otemanu-DET Interface
+Specification.
 
-The controller SoC of a dual-actuator drive carries two detectors, one for each
-actuator, and places each as a hard macro in R0 or MY. Samples enter on the
-west edge and decisions leave on the east edge, and the clock pin stands at the
-northeast corner beside the clock generator of the analog front end. The
-block's signals use M1 to M7. M8 and M9 carry the block's power mesh, and the
-SoC feeds it from its own M9 straps or bumps over the block.
+The layout figures come from routed run 28 of the block (layout at commit
+042ae67, RTL at commit 6538af7 with the equalizer port register, latency 278
+cycles), which contains the tile of tile run 4 unchanged. Every figure from
+another run names it.
 
-2 Clock
-=======
+1 Outline and Pins
+==================
+
+1.1 Outline
+-----------
+
+The block is a rectangle of 245.43 x 164.70 um (40,422 um2). In R0 the
+tiles stand in two rows of eight, north and south of a spine that runs the
+full width of the die at y 72.09 to 92.61 um, and the SRAMs fill a column
+10.42 um wide along the east edge (x 235.008 to 245.43 um). The equalizer,
+control and status pins are on the west edge and the decision and scan
+output pins on the east edge, all within the spine's height. The scan inputs
+of the tile rows stand on the west edge beside the rows, and the clock pin is
+on the north edge beside the northeast corner.
+
+1.2 Orientation
+---------------
+
+ASAP7 has one fin direction across the die, so the block's rows and SRAMs
+keep it only when the block is placed in R0, MX, MY or R180. The block is
+never rotated by 90 degrees. The pins move with the orientation as follows.
+
+.. table:: Pin sides by orientation
+
+   ===========  ===================  ===================  ==========================  ===============
+   Orientation  eq_*, rst_n,         dec_*, scan_out      clk                         Order along
+                scan_en, scan_in,                                                     the edges
+                cfg_busy,
+                err_protocol
+   ===========  ===================  ===================  ==========================  ===============
+   R0           west                 east                 north edge, NE corner       as in 1.3
+   MX           west                 east                 south edge, SE corner       reversed
+   MY           east                 west                 north edge, NW corner       as in 1.3
+   R180         east                 west                 south edge, SW corner       reversed
+   ===========  ===================  ===================  ==========================  ===============
+
+The M4 pins are centred on tracks at 0.012 um plus a multiple of 0.048 um
+from the south edge, and the clock pin on an M7 track at 0.016 um plus a
+multiple of 0.064 um from the west edge. The mirrored positions keep these
+pitches but take the offsets 0 um on M4 (MX and R180) and 0.038 um on M7 (MY
+and R180), which the block's placement in the SoC must match to its own
+tracks. The supply field in the orientations other than R0 is discussed in
+section 3.2.
+
+1.3 Pins
+--------
+
+The block has 80 signal pins: 54 on the west edge, 25 on the east edge and
+the clock pin on the north edge. The table below is read from the routed
+abstract of run 28 (otemanu_det.lef, which agrees with the DEF). Each edge
+pin is an M4 rectangle 0.024 um wide that reaches 0.084 um into the die.
+Positions are pin centres in R0, from the south edge for the edge pins and
+from the west edge for the clock pin.
+
+.. table:: Pins of otemanu_det in R0
+
+   ====================  ============================================  =====  =====  =====  ===========================
+   Interface             Pins                                          Dir    Side   Layer  Position, um
+   ====================  ============================================  =====  =====  =====  ===========================
+   Clock                 clk                                           in     north  M7     x 243.408, 2.022 from the
+                                                                                            east edge
+   Equalizer             eq_valid, eq_cfg, eq_sof, eq_eof              in     west   M4     y 72.588 to 74.172
+   Equalizer             eq_data[0] to eq_data[27]                     in     west   M4     y 74.700 to 88.956
+   Control               rst_n, scan_en                                in     west   M4     y 89.484, 90.012
+   Top scan chains       scan_in[16], scan_in[17]                      in     west   M4     y 90.540, 91.068
+   Status                cfg_busy, err_protocol                        out    west   M4     y 91.596, 92.124
+   North row scan        scan_in[0] to scan_in[7]                      in     west   M4     y 99.516 to 157.980
+   South row scan        scan_in[8] to scan_in[15]                     in     west   M4     y 65.100 down to 6.636
+   South row scan        scan_out[8] to scan_out[15]                   out    east   M4     y 73.164 to 78.540
+   Soft-output           dec_valid, dec_main[0], dec_main[1],          out    east   M4     y 79.308 to 83.916
+                         dec_adj[0], dec_adj[1], dec_sof, dec_eof
+   Top scan chains       scan_out[16], scan_out[17]                    out    east   M4     y 84.684, 85.452
+   North row scan        scan_out[0] to scan_out[7]                    out    east   M4     y 86.220 to 91.596
+   Supply                VDD, VSS                                      inout  face   M9     section 3.1
+   ====================  ============================================  =====  =====  =====  ===========================
+
+Within a row of the table the pins follow in the order listed, from the
+first position to the second, and buses in ascending index. The west pins in
+the spine stand 0.528 um apart and the east pins 0.768 um apart. The row
+scan inputs stand level with the scan_in pins of the column-0 tiles, 8.064
+or 9.072 um apart.
+
+2 Clock and Port Budgets
+========================
+
+2.1 Clock
+---------
 
 The block has one clock, clk, at 800 MHz in functional mode and 100 MHz in
-scan shift. The insertion delay from the corner pin to any register of the
-block is at most 595 ps, and the skew across the block is at most 100 ps. The
-port budgets of the block count from the mean clock arrival at its registers,
-so the SoC must balance its clock tree to the insertion delay that the block's
-timing model gives. A SoC that does not balance the tree loses that insertion
-from the budget of every port.
+scan shift. Its pin is on M7 at the northeast corner, beside the clock
+generator of the analog front end, and it loads the SoC's tree with 2.47 fF
+(SS model). Inside the block a trunk runs from the pin to the middle of the
+spine, and a balanced tree reaches the sixteen tile clock pins, the top's
+registers and the SRAMs, which are clocked early on purpose (Otemanu-DET
+Block Specification, section 13).
+
+The port budgets of section 2.2 count from the mean clock arrival at the
+block's registers, so the SoC balances its tree to that arrival. The table
+below gives it at each corner from the full sign-off of run 28, with the
+shortest and longest clock tree paths of the block's Liberty models of run
+28 (rising edge, 20 ps slew at the pin), which the SoC's clock tree tools
+read. Beside each model, otemanu_det_CORNER.clock.txt names the earliest and
+the latest sink.
+
+.. table:: Clock insertion by corner, run 28
+
+   ======  ===========================  ==============================  ==============================
+   Corner  Mean arrival, registers      Liberty, shortest tree path     Liberty, longest tree path
+   ======  ===========================  ==============================  ==============================
+   SS      254.7 ps                     181.3 ps                        279.6 ps
+   TT      197.7 ps                     147.4 ps                        224.2 ps
+   FF      169.4 ps                     129.9 ps                        195.8 ps
+   ======  ===========================  ==============================  ==============================
+
+The project's clock latency check times both levels flat at SS, without
+derating, on the routed netlists and parasitics of run 28 and tile run 4
+(log check-latency-otemanu_det.log). It passes with the figures below.
+
+.. table:: Clock latency at SS, run 28
+
+   ====================================  ==================  ================
+   Path                                  Measured            Limit
+   ====================================  ==================  ================
+   clk pin to the tile clock pins        121.1 to 130.1 ps   415 ps
+   Tile clock pin to the tile registers  133.7 to 145.8 ps   110 to 180 ps
+   clk pin to the top's registers        236.9 to 257.0 ps
+   clk pin to any register               236.9 to 274.6 ps   595 ps
+   clk pin to the SRAM clock pins        181.3 to 208.2 ps
+   Skew across the block's registers     37.7 ps             100 ps
+   ====================================  ==================  ================
+
+2.2 Port Budgets
+----------------
+
+Each port budget is the part of the period outside the block, counted from
+the mean clock arrival at the block's registers. The constraints of the top
+take it against the clock at the register whose arrival is nearest that
+mean. The hand-off SDC adds that register's arrival at SS, with the clock
+reconvergence credit of each port's worst path, so that its delays count
+from the edge at the clk pin. Both are given below for functional mode.
 
 .. table:: Port budgets in functional mode
 
-   ========================  ==============  ====================================
-   Ports                     Outside delay   Note
-   ========================  ==============  ====================================
-   eq_*                      560 ps          equalizer output register adjacent
-   dec_*                     625 ps          soft-output stage input
-   other ports               625 ps          cfg_busy, err_protocol, rst_n
-   ========================  ==============  ====================================
+   ===================================  ===========  ===========  ===========================
+   Ports                                Outside,     Outside,     Hand-off SDC at SS from the
+                                        max          min          clk pin, max and min
+   ===================================  ===========  ===========  ===========================
+   eq_valid, eq_cfg, eq_sof, eq_eof,    560 ps in    0 ps         832.5 ps, 231.9 ps
+   eq_data
+   rst_n, scan_en, scan_in              625 ps in    0 ps         897.5 ps, 231.9 ps
+   dec_valid, dec_main, dec_adj,        625 ps out   0 ps         370.6 ps, -250.0 ps
+   dec_sof, dec_eof
+   cfg_busy, err_protocol               625 ps out   0 ps         370.6 ps, -250.0 ps
+   scan_out                             625 ps out   0 ps         393.1 ps, -272.5 ps
+   ===================================  ===========  ===========  ===========================
 
-3 Reset
-=======
+In scan shift every port has 4,000 ps of the 10 ns period outside. In the
+constraints every input is driven by a BUFx2_ASAP7_75t_R and every output
+carries 4 fF. The clock has 40 ps of setup and 8 ps of hold uncertainty, and
+5% on-chip variation at every corner.
 
-rst_n is synchronous and active low, and must come from a register on clk in
-the SoC. A pulse of one cycle is a full reset. The block accepts its first
-word four cycles after rst_n rises (Otemanu-DET Interface Specification,
-section 6). After reset the block decodes with its reset configuration, in
-which every tap and table entry is 0, so the equalizer side writes a
-configuration packet before the first sector that carries data.
+When the SoC's tree is balanced to the mean arrival, the equalizer's output
+register and the soft-output stage's input register share the block's
+clock edge and the budgets hold as written. An SoC that clocks the block's
+clk pin together with its own registers clocks the block's registers about
+255 ps later at SS, so every output loses that much time to its receiver
+and every input needs that much more hold.
 
-4 Configuration
-===============
+3 Supply
+========
 
-A configuration packet is a series of register writes on the sample port
-between sectors. Each tile's state index must be written before its predictor
-table, because a table write is kept by the entries of the state index held at
-that moment. The state index of every tile must equal its position for correct
-detection, which is its reset value, so a packet normally leaves it alone.
-cfg_busy is low again from the twelfth cycle after the last accepted word.
+3.1 Supply Pins
+---------------
+
+The block has one supply, VDD, at 0.63 V at SS and 0.70 V at TT, and the
+ground VSS. Its supply pins are M9 straps over the full height of the die,
+as listed below from the routed abstract of run 28.
+
+.. table:: Supply pins, M9
+
+   ===  ======  ======  ==========  ======================  =====================
+   Net  Straps  Width   Pitch       First strap, centre     Last strap, centre
+   ===  ======  ======  ==========  ======================  =====================
+   VSS  12      1.6 um  21.6 um     x 5.4 um                x 243.0 um
+   VDD  11      1.6 um  21.6 um     x 16.2 um               x 232.2 um
+   ===  ======  ======  ==========  ======================  =====================
+
+VSS comes first from the west edge, and the two nets alternate every
+10.8 um. Under them an M8 mesh of 0.96 um straps runs across the full width,
+VSS first at y 0.81 um, the nets alternating every 1.62 um (51 VSS and 50
+VDD straps). Via stacks take the mesh down to the tiles' M5 straps, the
+SRAMs' own straps and the spine's rails.
+
+3.2 Bump Field
+--------------
+
+The static drop was judged with the block fed from a flip-chip bump field
+over the die, as the SoC's regular bump array lands on it. The field stands
+in the top's sign-off configuration, written by the project's bump field
+script from the routed power grid, with the figures below.
+
+.. table:: Bump field of the drop analysis, R0
+
+   ====================  ==========================================  ==========================================
+   Item                  VDD                                         VSS
+   ====================  ==========================================  ==========================================
+   Pitch, x and y        43.2 um                                     43.2 um
+   Columns, x            16.2, 59.4, 102.6, 145.8, 189.0, 232.2 um   5.4, 48.6, 91.8, 135.0, 178.2, 221.4 um
+   Rows, y               17.55, 60.75, 103.95, 147.15 um             39.15, 82.35, 125.55 um
+   Bumps                 24                                          18
+   Pad                   16 um, feeding its strap at its centre      16 um, feeding its strap at its centre
+                         and 8 um to either side                     and 8 um to either side
+   Feed points           72                                          54
+   ====================  ==========================================  ==========================================
+
+Each rail's bumps stand two of its strap pitches apart, so that every bump
+lands on a strap of its own rail. Each VSS bump sits on the VSS strap 10.8
+um west of a VDD bump's strap, in the rows between the VDD rows. The script
+centres the field on the die, exactly in y and in x as nearly as the straps
+allow (the field spans x 5.4 to 232.2 um, 3.9 um west of the die's centre).
+The VSS column at x 5.4 um overhangs the die's west edge by 2.6 um, as the
+SoC's regular array continues over the block's western neighbour. No VSS
+bump lands over the SRAM column, whose VSS strap at x 243.0 um is fed only
+through the M8 mesh from the column at 221.4 um. Nothing is fed at the
+straps' ends.
+
+The drop was computed for this field in R0. It holds in MX, because the
+field is symmetric about the die's horizontal centre line. In MY and R180
+the same array puts each VSS bump east of its VDD bump in the block's own
+frame, and the drop of that field has not been computed.
+
+3.3 Drop and Power
+------------------
+
+The full sign-off of run 28 computed the power of the testbench's sustained
+workload and the static drop of each rail, with ideal supplies at the feed
+points of section 3.2. Both are computed at TT, and the drops are given
+against its 0.70 V. The tile's own drop comes from the full sign-off of tile
+run 4, whose layout the block holds unchanged. The drops of the two levels
+add, and the specification shares the 2% of each rail as 1.5% in the top and
+0.5% in a tile.
+
+.. table:: Static drop
+
+   ================  ===  ========  ===========  =====  ==============================================
+   Level and run     Net  Drop      Of 0.70 V    Limit  Worst point, x and y in um
+   ================  ===  ========  ===========  =====  ==============================================
+   block, run 28     VDD  8.67 mV   1.24%        1.5%   u_tile_15 (216.972, 35.874)
+   block, run 28     VSS  12.01 mV  1.72%, fail  1.5%   u_traceback.u_sram_3.u_macro (240.214, 28.056)
+   tile, tile run 4  VDD  1.54 mV   0.22%        0.5%   clkbuf_leaf_8_clk (22.302, 17.010)
+   tile, tile run 4  VSS  1.24 mV   0.18%        0.5%   g_delay[1].u_gate.u_cell (22.680, 16.200)
+   ================  ===  ========  ===========  =====  ==============================================
+
+The block's VSS drop exceeds the top's share by 0.22 percentage points, and
+the sign-off of run 28 fails on it. The worst point lies in the outer south
+SRAM, in the SRAM column over which no VSS bump lands (section 3.2), and the
+drop there rests on the SRAMs' counted power given below.
+
+The power below is that of the workload run of the testbench (4,720 ns at
+1.25 ns, 2 main-track bits per cycle), at TT, with the activity of a
+simulation without cell delays, so glitch power is left out. The parts come
+from the instance table of the same sign-off.
+
+.. table:: Power of one instance, run 28, workload at TT
+
+   ==================================================  =========
+   Part                                                Power
+   ==================================================  =========
+   Sixteen tiles, 2.938 mW each (tile run 4)           47.01 mW
+   Four SRAMs, about 4.45 mW each from their Liberty   17.80 mW
+   Four SRAMs, the specification's 1.0 mW each         4.00 mW
+   The top's own cells                                 8.37 mW
+   Block                                               77.19 mW
+   ==================================================  =========
+
+The sign-off adds the specification's 1.0 mW for each SRAM to what the
+register file's Liberty view states, so each SRAM counts about 5.45 mW where
+the specification counts 1.0 mW. The block's total and the drop near the
+SRAMs are therefore above what the specification's count would give, by an
+amount that has not been computed. Two instances draw 154.4 mW at this
+workload.
+
+4 Reset and Configuration
+=========================
+
+4.1 Reset
+---------
+
+rst_n is synchronous and active low. It must come from a register clocked by
+clk in the SoC, and it has the budget of the control inputs (section 2.2). A
+pulse of one cycle is a full reset. The sequence below is that of the
+Otemanu-DET Interface Specification, section 6, where X is the first cycle
+with rst_n low and R the first cycle after it with rst_n high.
+
+.. table:: Reset sequence
+
+   ========================  ===================================================
+   Cycle                     Block
+   ========================  ===================================================
+   X                         the word of this cycle is judged, and the reset
+                             clears whatever it started
+   X+1 and X+2               outputs are those of the running pipeline
+   X+1 to R+3                words on the equalizer port are ignored and raise
+                             no error
+   X+3 on                    every output is 0 until new words reach it
+   R+4                       first cycle whose word is accepted
+   ========================  ===================================================
+
+After reset the configuration holds its reset values and the port is idle,
+so a sector may start in cycle R+4 without a configuration packet. Every tap
+and table entry is then 0 and each tile's state index is its position, so
+the equalizer side writes a configuration packet before the first sector
+that carries data. The decisions of a word accepted in cycle T leave in
+cycle T+278.
+
+4.2 Configuration Between Sectors
+---------------------------------
+
+A configuration packet is a series of words on the sample port between
+sectors, each a complete register write that is applied or refused whole
+(Otemanu-DET Interface Specification, sections 3 and 4). The equalizer side
+keeps the rules below (sections 5 and 7 of the same), where E is the cycle
+of the last word of a sector, with eq_eof, and W the cycle of an accepted
+configuration word.
+
+.. table:: Configuration sequence
+
+   ==============================================  ==============================================
+   Rule                                            Cycles
+   ==============================================  ==============================================
+   No configuration word inside a sector           refused while a sector is open or discarded
+   No configuration word just after a sector       refused in E+1 to E+32, accepted from E+33
+   Next sector after the last configuration word   may start in the next cycle
+   Sector starts                                   at least 64 cycles apart, eq_sof to eq_sof
+   cfg_busy for a word accepted in W               high in W+3 to W+11
+   err_protocol for a word refused in W            high from W+3 until reset
+   ==============================================  ==============================================
+
+A packet of N words therefore fits between two sectors when the next sector
+starts in cycle E+33+N or later, and 64 cycles or more after the previous
+start. The next sector need not wait for cfg_busy, because samples and
+configuration words move one hop per cycle on equal paths. A packet cut
+short by a sector start leaves exactly the registers of its accepted words
+changed.
+
+Each tile's state index must equal its position for correct detection, which
+is its reset value, so a packet normally leaves it alone. A packet that does
+write it writes it before that tile's predictor table, because a table write
+is kept by the entries of the state index held at that moment.
 
 5 Scan
 ======
 
-The block has eighteen scan chains. Sixteen run through the tile rows from the
-west scan_in pins to the east scan_out pins, eight for each row, and two run
-through the top's own registers. scan_en is held at 1 during shift and at 0
-otherwise, and is also the test enable of every clock gate. Scan shift runs at
-100 MHz.
+The block has 18 scan chains, which hold all 19,094 registers of both
+levels. Chains 0 to 7 run through the north row of tiles and chains 8 to 15
+through the south row, each from its scan_in pin on the west edge through the
+same chain of all eight tiles of its row to its scan_out pin on the east
+edge. Chains 16 and 17 run through the top's own registers. The lengths
+below come from the project's scan check on the routed netlists of run 28
+(log check-scan-otemanu_det.log), which shifted a pattern through every chain
+without a mismatch or an unknown bit.
 
-6 Hand-off Views
+.. table:: Scan chains, run 28
+
+   =====================================  ==========  ==========
+   Chains                                 Registers   Inversions
+   =====================================  ==========  ==========
+   0 to 2, 4 to 6, 8 to 10, 12 to 14      1,064       0
+   3, 7, 11, 15                           1,072       0
+   16, 17                                 1,019       1
+   =====================================  ==========  ==========
+
+A full load takes 1,072 shift cycles, or 10.72 us at 100 MHz. Chains 16 and
+17 each invert the data once between scan_in and scan_out, and the test
+patterns must allow for it.
+
+scan_en is held at 1 for the whole shift and at 0 in functional operation.
+It is also the test enable of every clock gate, so every gate is open while
+it is high, and each scan_out is gated with it and reads 0 while it is low.
+The constraints hold scan_en constant in each mode, so neither mode times a
+change of it, and the tester changes scan_en only while clk is stopped.
+Capture cycles with scan_en at 0 are timed as functional operation, at up to
+800 MHz. The scan flops have no asynchronous reset, and rst_n is an ordinary
+synchronous input in test as well.
+
+6 Routing over the Block
+========================
+
+The block's signals use M1 to M7, and M8 and M9 carry its power only. Its
+abstract is blocked on M1 to M7 over the whole die, and the obstruction
+overhangs the north and south edges by 0.023 um. Each M8 mesh strap stands
+in the abstract as an obstruction where it runs: 101 straps of 0.96 um every
+1.62 um across the full width, which leave gaps of 0.66 um, so no SoC wire
+crosses the block on M8 either. M9 between the supply straps is open in the
+abstract. The block's timing and drop were computed with nothing above its
+M8 mesh but the M9 straps and the bumps, so an SoC wire there is outside
+what was signed off.
+
+The SoC reaches the edge pins on M4 and the clock pin on M7 from outside the
+die. The M8 straps end on the east and west edges, and the SoC's own M8
+beside the block keeps its spacing to them.
+
+7 Hand-off Views
 ================
 
 The block is handed over as a hard macro with the views listed below, each
 built by the make target given. ``make views`` builds every view of both
 levels from their routed databases, and ``make det_tile-views`` or ``make
-otemanu_det-views`` those of one level. CORNER stands for ss, tt or ff.
+otemanu_det-views`` those of one level. CORNER stands for ss, tt or ff. The
+views in build/ are those of routed run 28 of the block and tile run 4.
 
 .. table:: Hand-off views
 
@@ -97,60 +453,125 @@ otemanu_det-views`` those of one level. CORNER stands for ss, tt or ff.
    block  SDC      otemanu_det_shift.sdc    SS          shift  build/otemanu_det/final/otemanu_det_shift.sdc
    =====  =======  =======================  ==========  =====  ==============================================
 
-The block's GDS holds its cells and the sixteen tiles. The register file has
-no layout in the PDK, so its four instances are empty there.
+Each SPEF is written with the Liberty model of its corner, so its target is
+that model's. The block's GDS holds its cells and the sixteen tiles. The
+register file has no layout in the PDK, so its four instances are empty
+there.
 
 The tile's abstract is blocked on M1 to M5 over its whole area, and its
-supply pins are its five pairs of M5 straps. The block's abstract is blocked
-on M1 to M7 over its whole area. Its M8 mesh straps stand as obstructions
-where they run, and its supply pins are its M9 straps, on which the SoC's
-straps or bumps land.
+supply pins are its five pairs of M5 straps. The block's abstract and supply
+pins are described in sections 3.1 and 6.
 
 Each Liberty model and the SPEF of the same corner are written in a session
 of that corner alone, from the functional constraints without their driving
 cells and with the clock tree in place. The platform has one set of
 extraction rules, so the three SPEF files of a level hold the same
-parasitics. The register file has a typical view only, which the
-constraints derate by 10% at every corner. Functional mode holds scan_out low, so the
-block's model has no arcs to scan_out, and scan shift is timed on the
-block's netlist and parasitics with the shift SDC.
+parasitics. The register file's timing and the block model's scan outputs
+are limited as section 8 describes.
 
 Each SDC stands alone, in ps and fF. It holds the clock with its
 uncertainty, the on-chip variation derates, the case analysis of its mode,
 the driving cell and load of every port, and the port delays. The level's
 own constraints count each port delay from the mean clock arrival at the
-level's registers (section 2). The SDC adds that arrival at SS, with the
-clock reconvergence credit of the port's worst path, into the number, so
-that each delay counts from the clock edge at the clk pin and the file
-gives the level's port timing at SS exactly. At FF the block's clock
-arrives about 107 ps earlier (188 ps against 295 ps on the routed run 19),
-so the file's hold budgets are not those of the fast corner, and hold at FF
-is judged on the Liberty models of that corner.
+level's registers, and the SDC resolves that arrival at SS into each number
+(section 2.2). The file therefore gives the level's port timing at SS
+exactly, and at FF it does not (section 8.5).
 
 The views are held by the project's own checks listed below, each a make
 target of the same name. Each check also runs on a damaged copy, in a
 target of the same name ending in -bad, which passes only when the check
 fails on the copy and names the damage: a tile pin moved by one M4 track, a
 model with the clock to one output 20 ps late, and an SDC with one output
-delay 20 ps longer or with one port renamed. The figures come from the
-routed top of run 19 and the routed tile that it was built with.
+delay 20 ps longer or with one port renamed. The checks last ran on the
+views of routed run 27, which has the floorplan of run 28, and on those of
+tile run 4, which are current. Run 28 moved the row scan outputs to the east
+edge of the spine and was placed and routed again, and check-block-liberty
+and the block's part of check-sdc have not run on its views.
 
 .. table:: Checks of the hand-off views
 
-   ===================  ==============================================================  ===========================
-   Check                Holds                                                           Run 19
-   ===================  ==============================================================  ===========================
-   check-pins           every west pin of the tile abstract and its east mirror in      67 of 67 pairs match
-                        layer, order and position
+   ===================  ==============================================================  ============================
+   Check                Holds                                                           Result
+   ===================  ==============================================================  ============================
+   check-pins           every west pin of the tile abstract and its east mirror in      67 of 67 pairs match (tile
+                        layer, order and position                                       run 4)
    check-tile-liberty   the tile's Liberty against the tile's own timing on every port  0.6 ps at SS, 0.3 ps at TT
-                        path, within 10 ps                                              and FF
-   check-block-liberty  the block's Liberty against the block's flat timing, with the   2.2 ps at SS, 2.1 ps at TT,
-                        netlists and parasitics of both levels, on every port path,     2.5 ps at FF
+                        path, within 10 ps                                              and FF (tile run 4)
+   check-block-liberty  the block's Liberty against the block's flat timing, with the   2.1 ps at SS, 1.8 ps at TT,
+                        netlists and parasitics of both levels, on every port path,     2.3 ps at FF (run 27)
                         within 10 ps
    check-sdc            each SDC against the level's own constraints: the same port     0.01 ps, both levels and
-                        delays, and the time and worst slack at every port and port     modes
+                        delays, and the time and worst slack at every port and port     modes (run 27, tile run 4)
                         group within 1 ps
-   ===================  ==============================================================  ===========================
+   ===================  ==============================================================  ============================
 
 In functional mode scan_out is held low and scan_en is constant, so 120 of
 the block's 158 port paths and 362 of the tile's 364 are timed and compared.
+
+8 Known Limits
+==============
+
+The limits below hold for the views and figures of this document, each with
+its figure and the run that gave it.
+
+8.1 Sign-off Status
+-------------------
+
+The block is not signed off. The full sign-off of run 28 passed 27 checks
+and failed two: the static drop of VSS (section 3.3), and the check of the
+levels, because the tile's sign-off of tile run 4 is older than three RTL
+files of the top that it reads (the configuration ring, the reset tree and
+the sample port). The tile's layout and views are unchanged since then.
+
+8.2 Register File
+-----------------
+
+The register file (fakeregfile_64x64) has a typical timing view only and no
+layout in the PDK. The constraints derate it by 10% at every corner (0.90
+early and 1.10 late on its delays, 1.10 on its checks), so every path that
+touches the four SRAMs is an estimate, as the sign-off of run 28 states. Its
+power is what its Liberty view states plus the specification's 1.0 mW, so
+the power and drop of section 3.3 are estimates too. Its inside is checked
+by neither DRC nor LVS, and its four instances are empty in the GDS
+(section 7).
+
+8.3 DRC Window Sampling
+-----------------------
+
+The sign-off DRC checks the GDS in windows that it draws. On run 28 the deck
+ran on 85 of the die's 425 windows and found no violation there, beside
+58,890 markers in 14 rules that stock blocks break too and that it does not
+judge. The other 340 windows were not checked.
+
+8.4 LVS Without Device Extraction
+---------------------------------
+
+ASAP7 has no LVS deck. The sign-off LVS of run 28 traced the GDS's metal and
+vias to the cells' pins and extracted no device. It took the tiles to their
+pins without checking inside them, and the register file as a black box with
+its LEF pins. It found no short and none of 21,351 nets open. The tile's own
+sign-off of tile run 4 traced the tile's 7,653 nets in the same way.
+
+8.5 Hand-off SDC at SS Only
+---------------------------
+
+The hand-off SDC adds the mean clock arrival at SS into its port delays. At
+FF the mean arrival is 169.4 ps against 254.7 ps at SS (section 2.1), so
+the file's hold budgets are about 85 ps off at the fast corner (107 ps on
+run 19). Hold at FF is judged on the block's FF Liberty model, which
+carries the clock insertion of its own corner.
+
+8.6 No Arcs to scan_out in the Block Model
+------------------------------------------
+
+Functional mode holds scan_out low, so the block's Liberty models have no
+arcs to the 18 scan outputs, and their 36 port paths are missing from the
+models (section 7 gives the paths compared on run 27). Scan shift is timed on
+the block's netlist and parasitics with the shift SDC, not on the models.
+
+8.7 Checks Not Run on Run 28
+----------------------------
+
+The block's Liberty models and SDC files of run 28 have not been compared
+with its flat timing (section 7). The drop in MY and R180 has not been
+computed (section 3.2).
