@@ -472,8 +472,18 @@ otemanu_det-views: $(otemanu_det_VIEWS)
 
 .SECONDARY: $(addprefix $(TOP)/stamps/views_,$(otemanu_det_CORNERS)) $(addprefix $(TOP)/stamps/sdc_,$(otemanu_det_MODES))
 
+# The register file's Liberty for sign-off, without the placeholder power
+# tables, since the specification counts 1.0 mW for each SRAM
+MACRO_VIEWS      := $(BUILD)/macros
+SRAM_LIB         := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+$(MACRO_VIEWS)/fakeregfile_64x64.lib: $(SRAM_LIB) scripts/macro_power_view.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_power_view.py $< $@
+
+otemanu_det_SIGNOFF_VIEWS := $(MACRO_VIEWS)/fakeregfile_64x64.lib
+
 # Full sign-off, one run on the machine at a time
-otemanu_det-signoff: otemanu_det-views
+otemanu_det-signoff: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS)
 	$(SIGNOFF_FULL) run $(otemanu_det_SIGNOFF) --out $(BUILD)/signoff/otemanu_det
 
 # Reports and picture at placement
@@ -502,7 +512,7 @@ otemanu_det-ci: otemanu_det-synth otemanu_det-check otemanu_det-early
 # TILE_VIEWS=DIR holding the tile's placement views stands in for its routed ones.
 otemanu_det_SIGNOFF ?= signoff/otemanu_det.toml
 
-otemanu_det-early: $(TOP)/3_4_detail_place.odb $(if $(TILE_VIEWS),,det_tile-views)
+otemanu_det-early: $(TOP)/3_4_detail_place.odb $(if $(TILE_VIEWS),,det_tile-views) $(otemanu_det_SIGNOFF_VIEWS)
 	$(SIGNOFF) run $(otemanu_det_SIGNOFF) $(if $(TILE_VIEWS),-D tile_views=$(TILE_VIEWS)) \
 	    --early $(TOP)/3_4_detail_place.def --out $(BUILD)/signoff_early/otemanu_det
 
@@ -517,7 +527,7 @@ otemanu_det-clean:
 .PHONY: ci ci-function ci-flow signoff views
 
 # Testbench, coverage and mutants at both levels, from the sources alone
-ci-function:
+ci-function: $(otemanu_det_SIGNOFF_VIEWS)
 	$(SIGNOFF) run signoff/det_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/det_tile
 	$(SIGNOFF) run signoff/otemanu_det.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/otemanu_det
 

@@ -58,7 +58,7 @@ add_pdn_connect -grid tile_grid -layers [list M5 $mesh_h_layer] -cut_pitch $stac
 # by M5 straps of its own that reach up to the M8 mesh.
 define_pdn_grid -macro -name sram_grid -cells $sram_master -voltage_domains CORE -halo {0.3 0.3}
 add_pdn_stripe -grid sram_grid -layer M5 -width $sram_strap_width -spacing 0.072 \
-    -pitch $sram_strap_pitch -offset 0.3
+    -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers [list M5 $mesh_h_layer] -cut_pitch $stack_cut_pitch \
     -max_rows $stack_cut_rows

@@ -86,11 +86,12 @@ set mesh_h_pitch         3.24
 set mesh_v_layer         M9
 set mesh_v_width         1.6
 set mesh_v_pitch         21.6
-# The register file draws 1.0 mW, so its own M5 straps stand 2.16 um apart
-# and leave M5 over each SRAM to the wires from its pin edge. At 1.08 um
+# The register file's own M5 straps start 1.5 um from its pin edge, which
+# leaves M5 there to the wires that rise from the pins. Starting at 0.3 um,
 # run 26 left one gcell edge over the south SRAMs' data pins.
 set sram_strap_width     0.12
-set sram_strap_pitch     2.16
+set sram_strap_pitch     1.08
+set sram_strap_offset    1.5
 set stack_cut_pitch      0.078
 
 # A stack from M5 to M8 would take the M8 strap's width on its M6 pad,
