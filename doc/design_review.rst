@@ -85,15 +85,29 @@ The findings of the second review follow. Each held for the plan.
                                                                 value of the state index.                      (tile addresses)
    ====  ===========================================  ========  =============================================  ===============================
 
-The finding below came from the flat timing of routed run 19 (Run Record:
-Equalizer Port Margin in Flat Timing). It changed the RTL, and the checks
-that cover it after the change are named with it.
+The findings below came from a review of what had landed after the first
+full pass: the routed pictures, the runs table and the project's own checks
+of routed run 19. F3 changed the RTL, F1 and F2 the top's floorplan and
+flow. The run records that hold the figures are named in the last column.
 
 .. table:: Findings from the runs
 
    ====  ===========================================  ========  =============================================  ===============================
    Row   Failing case                                 Severity  Fix                                            Covered by
    ====  ===========================================  ========  =============================================  ===============================
+   F1    The routed picture of run 19 shows the SRAM  high      The SRAMs stand in a column one SRAM wide      floorplan check of the routed
+         bay's corners empty, about 3,100 um2. Over             east of the east strip, two beside each end    top (check-floorplan, 51.5% in
+         all of the top's area outside the tiles,               of the spine, and rows fill the column's       run 27, 37.8% and a failure on
+         channels and strips the top is at 37.8%,               outer ends. The die height follows from the    run 19), sign-off goal
+         not the 57.8% that the rows alone gave.                top's whole area at 53%, and the floorplan     die_area_um2 (Run Record: SRAM
+                                                                check counts that whole area.                  Column and Routing from No
+                                                                                                               Overflow)
+   F2    Run 19 went to detailed routing with 268     medium    The unit regions, which the scan swap had      the router's overflow after
+         gcell edges over capacity after repair, in             emptied, are gone. The reserve for pin         repair at global routing (0 in
+         the spine's centre.                                    access stays on M2 and M3 and drops on M4 to   run 27), runs table
+                                                                M7. The spine's M5-to-M8 stacks take three
+                                                                rows of cuts, and the SRAMs' own straps stand
+                                                                2.16 um apart.
    F3    Flat setup margin of +2.0 ps from eq_eof     medium    Every eq_* input is registered first, in the   flat timing (check-flat-timing,
          through the word rules into the refusal                port register, and the port release is         +393.4 ps on eq_* in routed run
          register. The port budget of 560 ps left               delayed with the word. The word rules read     27), the top's sign-off timing
@@ -101,4 +115,59 @@ that cover it after the change are named with it.
                                                                 every later stage moves one cycle (latency     top's next full sign-off), and
                                                                 278).                                          every testbench run (bit-exact
                                                                                                                output and the latency of 278)
+   F4    make signoff had not run in one piece from   medium    Both levels are rebuilt from a clean checkout  make signoff from a clean
+         a clean checkout, and the top's full                   with build/ empty, signed off with every       checkout (Run Record: Sign-off
+         sign-off ran with ten of the eleven                    testbench run, and every project check runs    in One Piece)
+         testbench runs.                                        on the routed views.
+   F5    The routed tile has no committed layout      low       The routed tile's picture is kept in runs/     runs/det_tile_routed.png
+         picture.                                               beside the top's.
+   F6    The final views' SDC files source a helper   medium    The hand-off SDC of each level and mode is     check-sdc (read back by the
+         of the sign-off tool by an absolute path               written from the routed database's session     timer, the same ports, delays
+         and work out the reference of the port                 with every port delay's reference resolved     and slacks within 1 ps), with
+         delays when they load, which an SoC team               to a number, and stands alone.                 check-sdc-bad failing on a
+         cannot read.                                                                                          damaged copy
+   ====  ===========================================  ========  =============================================  ===============================
+
+The SRAM column replaced the bay, which changed the architecture, so the new
+floorplan was reviewed by a reader who had no part in it, given the
+requirements, the specification and the floorplan as first placed (SRAMs at
+the die's outer edges, rows beside the spine, unit regions in force). Rows
+G1 and G2 held for that version only, which runs 20 and 21 replaced.
+
+.. table:: Review of the SRAM column
+
+   ====  ===========================================  ========  =============================================  ===============================
+   Row   Failing case                                 Severity  Fix                                            Covered by
+   ====  ===========================================  ========  =============================================  ===============================
+   G1    The traceback region held 943 cells, 898 of  major     The unit regions are gone and the SRAMs        runs 21 to 29 (Run Record: SRAM
+         them flops. All 440 drivers of SRAM inputs             stand beside the spine, so the logic that      Column and Routing from No
+         and 322 loads of read data lay outside it,             drives and reads them sits at the spine's      Overflow)
+         and the column rows were 26% used.                     east end.
+   G2    A trial global route of that placement put   major     As G1, with the reserve and stack changes of   the router's overflow after
+         86% of 27,312 tracks of overflow between x             finding F2. The routed top starts detailed     repair (0 in runs 27 to 29)
+         200 and 240 um.                                        routing with no overflow.
+   G3    The 256 write-mask pins are tied high by     minor     None. The tie cells stand beside the pins      the router's overflow and DRC
+         256 tie cells, with 128 buffers in the                 of SRAMs beside the spine, and take 1.3% of    (0 and 0 in run 29)
+         densest part of the spine.                             the top's cell area.
+   G4    The outer SRAMs' clock buffers could stand   major     Rows at the column's outer ends hold the       sign-off hold slack at FF, with
+         56 um from their clock pins, and 41 to 80              outer SRAMs' clock buffers 4 um from their     the register file's typical view
+         ps of wire would eat the SRAMs' 100 ps                 clock pins, and the inner SRAMs' buffers       derated (estimate), and
+         clock lead.                                            stand at the spine's edge, 27 um from theirs.  check-latency
+                                                                The SRAM clock pins arrive at 194 to 203 ps
+                                                                (run 27), ahead of the registers.
+   G5    14 of the 16 row scan_out ports stood        minor     The row chains leave on the east edge of the   check-scan (all 18 chains
+         behind the SRAMs, so their wires ran back              spine, beside the decisions.                   shift), run 28 onward
+         and forth across the column.
+   G6    15 of the top grid's M5 straps run the full  minor     None. They take 17 of the east strip's 126 M5  the router's overflow (0 in run
+         die height through the strips and the                  tracks, and the top routes with no overflow.   29)
+         channels, where there are no rows.
+   G7    The VSS bump column at x 5.4 um overhangs    minor     None for the overhang. The field is a regular  sign-off ir (VSS 0.93%, VDD
+         the die's west edge by 2.6 um, and no VSS              array on the block's straps, as the SoC's      1.16% in run 29), integration
+         bump lands over the SRAM column.                       array continues over its neighbour. The        notes (supply section)
+                                                                column is 21.6 um from its nearest VSS bump
+                                                                column, the farthest any point of the die can
+                                                                be, so the drop is judged at the worst
+                                                                alignment.
+   G8    The specification's floorplan table and      minor     Corrected: the table gives the placed SRAM     Block Specification, section
+         section on the buses were stale.                       heights and the bus layers in the strip.       12.3
    ====  ===========================================  ========  =============================================  ===============================
