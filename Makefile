@@ -544,3 +544,10 @@ signoff: det_tile-signoff otemanu_det-signoff
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 views: det_tile-views otemanu_det-views
+
+# The release bars of both levels, after make signoff and make views, with
+# nothing left open
+.PHONY: release
+release: views $(otemanu_det_SIGNOFF_VIEWS)
+	$(SIGNOFF_FULL) run signoff/det_tile.toml --release --out $(BUILD)/release/det_tile
+	$(SIGNOFF_FULL) run signoff/otemanu_det.toml --release --out $(BUILD)/release/otemanu_det

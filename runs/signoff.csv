@@ -14,18 +14,18 @@ det_tile,setup_slack_ns,0.030508
 det_tile,synth_cells,5953
 det_tile,timed_endpoints,4550
 det_tile,wire_length_um,28464.6
-otemanu_det,bench_cycles,3776
+otemanu_det,bench_cycles,3777
 otemanu_det,bench_decided_bits_per_cycle,2
-otemanu_det,bench_latency_cycles,277
-otemanu_det,cell_area_um2,2551.62
-otemanu_det,core_area_um2,20614.4
-otemanu_det,die_area_um2,43037.2
+otemanu_det,bench_latency_cycles,278
+otemanu_det,cell_area_um2,2474.63
+otemanu_det,core_area_um2,40422.3
+otemanu_det,die_area_um2,40422.3
 otemanu_det,excepted_endpoints,0
 otemanu_det,exceptions,2
-otemanu_det,hold_slack_ns,0.00874
+otemanu_det,hold_slack_ns,0.002414
 otemanu_det,period_ns,1.25
-otemanu_det,power_mw,77.7141
-otemanu_det,setup_slack_ns,0.026737
-otemanu_det,synth_cells,14825
-otemanu_det,timed_endpoints,10968
-otemanu_det,wire_length_um,175875
+otemanu_det,power_mw,59.5155
+otemanu_det,setup_slack_ns,0.078041
+otemanu_det,synth_cells,14650
+otemanu_det,timed_endpoints,11100
+otemanu_det,wire_length_um,159263
