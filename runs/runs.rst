@@ -49,6 +49,8 @@ flow/otemanu_det/picture.tcl and flow/otemanu_det/congestion_picture.py.
    top     25   global route          +36.4      0         +12.2     8         n/a  n/a         top_floorplan
    top     26   global route          +26.4      0         +11.6     1         n/a  n/a         top_floorplan
    top     27   routed                +40.6      0         +7.0      0         0    2,506.5     top_floorplan
+   top     28   routed, ir fails      +44.6      0         +6.8      0         0    2,486.3     top_floorplan
+   top     29   routed, release       +69.7      0         +5.6      0         0    2,474.6     top_floorplan
    ======  ===  ====================  =========  ========  ========  ========  ===  ==========  ==================
 
 The sign-off command's figures of the signed-off runs are kept in

@@ -100,8 +100,46 @@ um2 of cells and 936.3 um2 of SRAMs over 6,688.4 um2, of which 451.4 um2 are
 SRAM halos and the gaps between the tiles and the spine). The die is
 245.43 x 164.70 um (40,422 um2).
 
-4 Not Checked Here
-==================
+4 Runs 28 and 29
+================
 
-The drop on the new bump field, the full sign-off and the project's own
-checks of this layout are in Run Record: Sign-off in One Piece.
+Run 28 brought the row scan chains' outputs from behind the SRAM column to
+the east edge of the spine, and routed as cleanly. Its full sign-off passed
+27 checks and failed two. The levels check failed because the tile's last
+whole run predated three RTL files that the top reads, which a run of both
+levels in one piece mends. The static drop failed on VSS:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 521 s
+           fail drop/VSS: 1.7163 % (at most 1.5), 12 mV at u_traceback.u_sram_3.u_macro (240.214, 28.056)
+
+The sign-off adds power.macro_mw to the power that a macro's Liberty view
+states. The register file's view is a placeholder whose two clock pins draw
+4.30 mW at 800 MHz, and its leakage is 0.13 mW, so each SRAM counted
+5.45 mW where the specification counts 1.0 mW, and the four of them drew
+21.8 mW from the SRAM column, 21.6 um from the nearest VSS bump column. The
+drop was mostly on the M8 mesh between that bump column and the SRAMs (9.6
+mV already at the standard cells of the column's outer rows), and 2.4 mV
+inside the SRAMs' own straps, which stood 2.16 um apart since run 27.
+
+Run 29 puts the register file's own straps back at 1.08 um, from 1.5 um off
+its pin edge, so that M5 stays free where the wires rise from its pins, and
+sign-off reads a copy of the register file's Liberty without its power
+tables (scripts/macro_power_view.py), so that each SRAM counts the
+specification's 1.0 mW. The straps alone took VSS to 1.58% (still with
+5.45 mW per SRAM), and both together passed:
+
+.. table:: Static drop, top
+
+   =====  ==============================  ==============================  ==============================
+   Net    Run 28                          Run 29, straps only             Run 29
+   =====  ==============================  ==============================  ==============================
+   VDD    1.24% (u_tile_15)               1.23%                           1.16% (u_tile_10)
+   VSS    1.72% (outer south SRAM)        1.58% (outer south SRAM)        0.93% (u_tile_5)
+   power  77.19 mW                        77.25 mW                        59.52 mW
+   =====  ==============================  ==============================  ==============================
+
+Global routing of run 29 still ended with no overflow, and detailed routing
+with no violation. Its sign-off figures are in runs/signoff.csv and in Run
+Record: Sign-off in One Piece.
