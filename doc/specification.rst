@@ -380,9 +380,10 @@ is built at (Run Record: Sizing by Predictor Order).
    Tile, order 4       5,953             6,606 with taps   Run Record: Sizing by Predictor
                                                            Order, and Tile Routing and
                                                            Sign-off
-   Top, own logic      14,825            17,940 with taps  Run Record: Top Routing and
-                                                           Sign-off
-   Block, 16 tiles     110,073           123,636
+   Top, own logic      14,650            17,239 with taps  Run Record: SRAM Column and
+                                                           Routing from No Overflow (run
+                                                           29)
+   Block, 16 tiles     109,898           122,935
    ==================  ================  ================  ===================================
 
 12.2 Tile
@@ -494,7 +495,9 @@ register, and the word rules have the next cycle to themselves.
 
 The static drop of each rail is at most 2% of the supply, shared as 0.5%
 inside a tile and 1.5% in the top, since the drops add. Each SRAM counts
-1.0 mW. The top's grid is an M9 mesh of 1.6 um straps every 21.6 um for each
+1.0 mW. The register file's Liberty view is a placeholder whose clock pins
+alone draw 4.3 mW, so the drop and power analysis reads it without its power
+tables and adds the 1.0 mW. The top's grid is an M9 mesh of 1.6 um straps every 21.6 um for each
 rail over an M8 mesh of 0.96 um straps every 3.24 um, with via stacks down to
 the tiles' M5 straps, the SRAMs' own M5 straps and the spine's rails. The
 drop is judged with the grid fed from a flip-chip bump field centred on the
@@ -505,9 +508,10 @@ die, with each rail's bumps 43.2 um apart (two of its M9 strap pitches), each
 =========
 
 The RTL was frozen at commit fcf484b. From then on an RTL change needs a
-reason from a report, a review or a failing test. Commit 6538af7 added the port
-register for finding F3 of the Otemanu-DET Design Review. The tile's die is
-26.352 x 71.784 um (1,891.7 um2) at its 60% utilization. The block's die is
-267.894 x 160.65 um (43,037 um2), where the routed top reaches 57.8%. At the
-specification's 53% the spine needs about eight more rows (2.16 um), which
-gives a die of 267.894 x 162.81 um (43,616 um2).
+reason from a report, a review or a failing test. Commit 6538af7 added the
+port register for finding F3 of the Otemanu-DET Design Review, and commit
+92863fd corrected two comments. The tile's die is 26.352 x 71.784 um
+(1,891.7 um2, within the specification's 1,900 um2) at its 60% utilization.
+The block's die is 245.43 x 164.70 um (40,422 um2, within the
+specification's 41,500 um2), and the routed top of run 29 reaches 51.3% of
+its area outside the tiles, the channels and the strips.
