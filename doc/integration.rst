@@ -14,10 +14,10 @@ applies to each of them. The function, the ports and the protocol are given
 in the Otemanu-DET Block Specification and the Otemanu-DET Interface
 Specification.
 
-The layout figures come from routed run 28 of the block (layout at commit
-042ae67, RTL at commit 6538af7 with the equalizer port register, latency 278
-cycles), which contains the tile of tile run 4 unchanged. Every figure from
-another run names it.
+The layout figures come from routed run 29 of the block, as the release run
+rebuilt it from a clean checkout of commit 900f3b2 (RTL at commit 6538af7
+with the equalizer port register, latency 278 cycles), which contains the
+tile of tile run 4 unchanged. Every figure from another run names it.
 
 1 Outline and Pins
 ==================
@@ -68,7 +68,7 @@ section 3.2.
 
 The block has 80 signal pins: 54 on the west edge, 25 on the east edge and
 the clock pin on the north edge. The table below is read from the routed
-abstract of run 28 (otemanu_det.lef, which agrees with the DEF). Each edge
+abstract of run 29 (otemanu_det.lef, which agrees with the DEF). Each edge
 pin is an M4 rectangle 0.024 um wide that reaches 0.084 um into the die.
 Positions are pin centres in R0, from the south edge for the edge pins and
 from the west edge for the clock pin.
@@ -117,37 +117,37 @@ Block Specification, section 13).
 
 The port budgets of section 2.2 count from the mean clock arrival at the
 block's registers, so the SoC balances its tree to that arrival. The table
-below gives it at each corner from the full sign-off of run 28, with the
+below gives it at each corner from the full sign-off of run 29, with the
 shortest and longest clock tree paths of the block's Liberty models of run
-28 (rising edge, 20 ps slew at the pin), which the SoC's clock tree tools
+29 (rising edge, 20 ps slew at the pin), which the SoC's clock tree tools
 read. Beside each model, otemanu_det_CORNER.clock.txt names the earliest and
 the latest sink.
 
-.. table:: Clock insertion by corner, run 28
+.. table:: Clock insertion by corner, run 29
 
    ======  ===========================  ==============================  ==============================
    Corner  Mean arrival, registers      Liberty, shortest tree path     Liberty, longest tree path
    ======  ===========================  ==============================  ==============================
-   SS      254.7 ps                     181.3 ps                        279.6 ps
-   TT      197.7 ps                     147.4 ps                        224.2 ps
-   FF      169.4 ps                     129.9 ps                        195.8 ps
+   SS      251.6 ps                     189.8 ps                        290.5 ps
+   TT      197.2 ps                     152.7 ps                        231.0 ps
+   FF      169.1 ps                     133.7 ps                        200.6 ps
    ======  ===========================  ==============================  ==============================
 
 The project's clock latency check times both levels flat at SS, without
-derating, on the routed netlists and parasitics of run 28 and tile run 4
+derating, on the routed netlists and parasitics of run 29 and tile run 4
 (log check-latency-otemanu_det.log). It passes with the figures below.
 
-.. table:: Clock latency at SS, run 28
+.. table:: Clock latency at SS, run 29
 
    ====================================  ==================  ================
    Path                                  Measured            Limit
    ====================================  ==================  ================
-   clk pin to the tile clock pins        121.1 to 130.1 ps   415 ps
-   Tile clock pin to the tile registers  133.7 to 145.8 ps   110 to 180 ps
-   clk pin to the top's registers        236.9 to 257.0 ps
-   clk pin to any register               236.9 to 274.6 ps   595 ps
-   clk pin to the SRAM clock pins        181.3 to 208.2 ps
-   Skew across the block's registers     37.7 ps             100 ps
+   clk pin to the tile clock pins        117.2 to 137.4 ps   415 ps
+   Tile clock pin to the tile registers  133.7 to 148.3 ps   110 to 180 ps
+   clk pin to the top's registers        226.3 to 259.4 ps
+   clk pin to any register               226.3 to 285.6 ps   595 ps
+   clk pin to the SRAM clock pins        190.9 to 196.7 ps
+   Skew across the block's registers     59.4 ps             100 ps
    ====================================  ==================  ================
 
 2.2 Port Budgets
@@ -158,7 +158,8 @@ the mean clock arrival at the block's registers. The constraints of the top
 take it against the clock at the register whose arrival is nearest that
 mean. The hand-off SDC adds that register's arrival at SS, with the clock
 reconvergence credit of each port's worst path, so that its delays count
-from the edge at the clk pin. Both are given below for functional mode.
+from the edge at the clk pin. Both are given below for functional mode, the
+hand-off figures from run 29.
 
 .. table:: Port budgets in functional mode
 
@@ -166,13 +167,13 @@ from the edge at the clk pin. Both are given below for functional mode.
    Ports                                Outside,     Outside,     Hand-off SDC at SS from the
                                         max          min          clk pin, max and min
    ===================================  ===========  ===========  ===========================
-   eq_valid, eq_cfg, eq_sof, eq_eof,    560 ps in    0 ps         832.5 ps, 231.9 ps
+   eq_valid, eq_cfg, eq_sof, eq_eof,    560 ps in    0 ps         828.6 ps, 230.5 ps
    eq_data
-   rst_n, scan_en, scan_in              625 ps in    0 ps         897.5 ps, 231.9 ps
-   dec_valid, dec_main, dec_adj,        625 ps out   0 ps         370.6 ps, -250.0 ps
+   rst_n, scan_en, scan_in              625 ps in    0 ps         893.6 ps, 230.5 ps
+   dec_valid, dec_main, dec_adj,        625 ps out   0 ps         371.8 ps, -246.0 ps
    dec_sof, dec_eof
-   cfg_busy, err_protocol               625 ps out   0 ps         370.6 ps, -250.0 ps
-   scan_out                             625 ps out   0 ps         393.1 ps, -272.5 ps
+   cfg_busy, err_protocol               625 ps out   0 ps         376.3 ps, -250.4 ps
+   scan_out                             625 ps out   0 ps         394.5 ps, -268.6 ps
    ===================================  ===========  ===========  ===========================
 
 In scan shift every port has 4,000 ps of the 10 ns period outside. In the
@@ -184,7 +185,7 @@ When the SoC's tree is balanced to the mean arrival, the equalizer's output
 register and the soft-output stage's input register share the block's
 clock edge and the budgets hold as written. An SoC that clocks the block's
 clk pin together with its own registers clocks the block's registers about
-255 ps later at SS, so every output loses that much time to its receiver
+252 ps later at SS, so every output loses that much time to its receiver
 and every input needs that much more hold.
 
 3 Supply
@@ -195,7 +196,7 @@ and every input needs that much more hold.
 
 The block has one supply, VDD, at 0.63 V at SS and 0.70 V at TT, and the
 ground VSS. Its supply pins are M9 straps over the full height of the die,
-as listed below from the routed abstract of run 28.
+as listed below from the routed abstract of run 29.
 
 .. table:: Supply pins, M9
 
@@ -242,7 +243,9 @@ allow (the field spans x 5.4 to 232.2 um, 3.9 um west of the die's centre).
 The VSS column at x 5.4 um overhangs the die's west edge by 2.6 um, as the
 SoC's regular array continues over the block's western neighbour. No VSS
 bump lands over the SRAM column, whose VSS strap at x 243.0 um is fed only
-through the M8 mesh from the column at 221.4 um. Nothing is fed at the
+through the M8 mesh from the column at 221.4 um. That is the farthest any
+point of the die can be from its nearest bump column, so the drop near the
+SRAMs is judged at the worst alignment of the array. Nothing is fed at the
 straps' ends.
 
 The drop was computed for this field in R0. It holds in MX, because the
@@ -253,53 +256,49 @@ frame, and the drop of that field has not been computed.
 3.3 Drop and Power
 ------------------
 
-The full sign-off of run 28 computed the power of the testbench's sustained
+The full sign-off of run 29 computed the power of the testbench's sustained
 workload and the static drop of each rail, with ideal supplies at the feed
 points of section 3.2. Both are computed at TT, and the drops are given
-against its 0.70 V. The tile's own drop comes from the full sign-off of tile
-run 4, whose layout the block holds unchanged. The drops of the two levels
-add, and the specification shares the 2% of each rail as 1.5% in the top and
-0.5% in a tile.
+against its 0.70 V. The tile's own drop comes from the full sign-off of the
+tile in the same release run. The drops of the two levels add, and the
+specification shares the 2% of each rail as 1.5% in the top and 0.5% in a
+tile.
 
 .. table:: Static drop
 
    ================  ===  ========  ===========  =====  ==============================================
    Level and run     Net  Drop      Of 0.70 V    Limit  Worst point, x and y in um
    ================  ===  ========  ===========  =====  ==============================================
-   block, run 28     VDD  8.67 mV   1.24%        1.5%   u_tile_15 (216.972, 35.874)
-   block, run 28     VSS  12.01 mV  1.72%, fail  1.5%   u_traceback.u_sram_3.u_macro (240.214, 28.056)
-   tile, tile run 4  VDD  1.54 mV   0.22%        0.5%   clkbuf_leaf_8_clk (22.302, 17.010)
-   tile, tile run 4  VSS  1.24 mV   0.18%        0.5%   g_delay[1].u_gate.u_cell (22.680, 16.200)
+   block, run 29     VDD  8.15 mV   1.16%        1.5%   u_tile_10 (75.132, 35.874)
+   block, run 29     VSS  6.53 mV   0.93%        1.5%   u_tile_5 (160.044, 128.742)
+   tile, release     VDD  1.54 mV   0.22%        0.5%   clkbuf_leaf_8_clk (22.302, 17.010)
+   tile, release     VSS  1.24 mV   0.18%        0.5%   g_delay[1].u_gate.u_cell (22.680, 16.200)
    ================  ===  ========  ===========  =====  ==============================================
-
-The block's VSS drop exceeds the top's share by 0.22 percentage points, and
-the sign-off of run 28 fails on it. The worst point lies in the outer south
-SRAM, in the SRAM column over which no VSS bump lands (section 3.2), and the
-drop there rests on the SRAMs' counted power given below.
 
 The power below is that of the workload run of the testbench (4,720 ns at
 1.25 ns, 2 main-track bits per cycle), at TT, with the activity of a
 simulation without cell delays, so glitch power is left out. The parts come
 from the instance table of the same sign-off.
 
-.. table:: Power of one instance, run 28, workload at TT
+.. table:: Power of one instance, run 29, workload at TT
 
    ==================================================  =========
    Part                                                Power
    ==================================================  =========
-   Sixteen tiles, 2.938 mW each (tile run 4)           47.01 mW
-   Four SRAMs, about 4.45 mW each from their Liberty   17.80 mW
+   Sixteen tiles, 2.938 mW each                        47.01 mW
    Four SRAMs, the specification's 1.0 mW each         4.00 mW
-   The top's own cells                                 8.37 mW
-   Block                                               77.19 mW
+   Four SRAMs, switching on their pins                 0.07 mW
+   The top's own cells                                 8.43 mW
+   Block                                               59.52 mW
    ==================================================  =========
 
-The sign-off adds the specification's 1.0 mW for each SRAM to what the
-register file's Liberty view states, so each SRAM counts about 5.45 mW where
-the specification counts 1.0 mW. The block's total and the drop near the
-SRAMs are therefore above what the specification's count would give, by an
-amount that has not been computed. Two instances draw 154.4 mW at this
-workload.
+The register file's Liberty view is a placeholder whose clock pins alone
+would draw 4.30 mW and whose leakage is 0.13 mW. The specification counts
+1.0 mW for each SRAM instead, so the analysis reads the view without its
+power tables and adds the 1.0 mW. Counted with the placeholder's figures as
+well (run 28, 5.45 mW for each SRAM), the VSS drop was 1.72% at the outer
+south SRAM, so an SoC whose SRAMs draw several mW each should recheck the
+drop near the SRAM column. Two instances draw 119.0 mW at this workload.
 
 4 Reset and Configuration
 =========================
@@ -377,11 +376,11 @@ levels. Chains 0 to 7 run through the north row of tiles and chains 8 to 15
 through the south row, each from its scan_in pin on the west edge through the
 same chain of all eight tiles of its row to its scan_out pin on the east
 edge. Chains 16 and 17 run through the top's own registers. The lengths
-below come from the project's scan check on the routed netlists of run 28
+below come from the project's scan check on the routed netlists of run 29
 (log check-scan-otemanu_det.log), which shifted a pattern through every chain
 without a mismatch or an unknown bit.
 
-.. table:: Scan chains, run 28
+.. table:: Scan chains, run 29
 
    =====================================  ==========  ==========
    Chains                                 Registers   Inversions
@@ -428,7 +427,7 @@ The block is handed over as a hard macro with the views listed below, each
 built by the make target given. ``make views`` builds every view of both
 levels from their routed databases, and ``make det_tile-views`` or ``make
 otemanu_det-views`` those of one level. CORNER stands for ss, tt or ff. The
-views in build/ are those of routed run 28 of the block and tile run 4.
+views in build/ are those of routed run 29 of the block and tile run 4.
 
 .. table:: Hand-off views
 
@@ -482,11 +481,9 @@ target of the same name. Each check also runs on a damaged copy, in a
 target of the same name ending in -bad, which passes only when the check
 fails on the copy and names the damage: a tile pin moved by one M4 track, a
 model with the clock to one output 20 ps late, and an SDC with one output
-delay 20 ps longer or with one port renamed. The checks last ran on the
-views of routed run 27, which has the floorplan of run 28, and on those of
-tile run 4, which are current. Run 28 moved the row scan outputs to the east
-edge of the spine and was placed and routed again, and check-block-liberty
-and the block's part of check-sdc have not run on its views.
+delay 20 ps longer or with one port renamed. The checks ran in the release
+run on the views of routed run 29 and tile run 4, and each bad-input target
+passed there.
 
 .. table:: Checks of the hand-off views
 
@@ -497,11 +494,11 @@ and the block's part of check-sdc have not run on its views.
                         layer, order and position                                       run 4)
    check-tile-liberty   the tile's Liberty against the tile's own timing on every port  0.6 ps at SS, 0.3 ps at TT
                         path, within 10 ps                                              and FF (tile run 4)
-   check-block-liberty  the block's Liberty against the block's flat timing, with the   2.1 ps at SS, 1.8 ps at TT,
-                        netlists and parasitics of both levels, on every port path,     2.3 ps at FF (run 27)
+   check-block-liberty  the block's Liberty against the block's flat timing, with the   1.9 ps at SS, 2.0 ps at TT,
+                        netlists and parasitics of both levels, on every port path,     2.1 ps at FF (run 29)
                         within 10 ps
    check-sdc            each SDC against the level's own constraints: the same port     0.01 ps, both levels and
-                        delays, and the time and worst slack at every port and port     modes (run 27, tile run 4)
+                        delays, and the time and worst slack at every port and port     modes (run 29, tile run 4)
                         group within 1 ps
    ===================  ==============================================================  ============================
 
@@ -517,11 +514,12 @@ its figure and the run that gave it.
 8.1 Sign-off Status
 -------------------
 
-The block is not signed off. The full sign-off of run 28 passed 27 checks
-and failed two: the static drop of VSS (section 3.3), and the check of the
-levels, because the tile's sign-off of tile run 4 is older than three RTL
-files of the top that it reads (the configuration ring, the reset tree and
-the sample port). The tile's layout and views are unchanged since then.
+Both levels are signed off. In the release run, make signoff from a clean
+checkout gave SIGNOFF PASS for the tile (28 checks) and for the block (30
+checks), and every one of the project's own checks passed (Run Record:
+Sign-off in One Piece). The block's worst hold slack at FF is +2.4 ps, on
+the scan inputs into column 0 in functional mode, and its worst setup slack
+at SS is +78.0 ps.
 
 8.2 Register File
 -----------------
@@ -529,24 +527,25 @@ the sample port). The tile's layout and views are unchanged since then.
 The register file (fakeregfile_64x64) has a typical timing view only and no
 layout in the PDK. The constraints derate it by 10% at every corner (0.90
 early and 1.10 late on its delays, 1.10 on its checks), so every path that
-touches the four SRAMs is an estimate, as the sign-off of run 28 states. Its
-power is what its Liberty view states plus the specification's 1.0 mW, so
-the power and drop of section 3.3 are estimates too. Its inside is checked
+touches the four SRAMs is an estimate, as the sign-off of run 29 states. Its
+power is the specification's 1.0 mW for each SRAM, without the placeholder
+power tables of its Liberty view (section 3.3), so the power and drop of
+section 3.3 are estimates too. Its inside is checked
 by neither DRC nor LVS, and its four instances are empty in the GDS
 (section 7).
 
 8.3 DRC Window Sampling
 -----------------------
 
-The sign-off DRC checks the GDS in windows that it draws. On run 28 the deck
+The sign-off DRC checks the GDS in windows that it draws. On run 29 the deck
 ran on 85 of the die's 425 windows and found no violation there, beside
-58,890 markers in 14 rules that stock blocks break too and that it does not
+59,795 markers in 14 rules that stock blocks break too and that it does not
 judge. The other 340 windows were not checked.
 
 8.4 LVS Without Device Extraction
 ---------------------------------
 
-ASAP7 has no LVS deck. The sign-off LVS of run 28 traced the GDS's metal and
+ASAP7 has no LVS deck. The sign-off LVS of run 29 traced the GDS's metal and
 vias to the cells' pins and extracted no device. It took the tiles to their
 pins without checking inside them, and the register file as a black box with
 its LEF pins. It found no short and none of 21,351 nets open. The tile's own
@@ -556,9 +555,8 @@ sign-off of tile run 4 traced the tile's 7,653 nets in the same way.
 ---------------------------
 
 The hand-off SDC adds the mean clock arrival at SS into its port delays. At
-FF the mean arrival is 169.4 ps against 254.7 ps at SS (section 2.1), so
-the file's hold budgets are about 85 ps off at the fast corner (107 ps on
-run 19). Hold at FF is judged on the block's FF Liberty model, which
+FF the mean arrival is 169.1 ps against 251.6 ps at SS (section 2.1), so
+the file's hold budgets are about 83 ps off at the fast corner (run 29). Hold at FF is judged on the block's FF Liberty model, which
 carries the clock insertion of its own corner.
 
 8.6 No Arcs to scan_out in the Block Model
@@ -566,12 +564,10 @@ carries the clock insertion of its own corner.
 
 Functional mode holds scan_out low, so the block's Liberty models have no
 arcs to the 18 scan outputs, and their 36 port paths are missing from the
-models (section 7 gives the paths compared on run 27). Scan shift is timed on
+models (section 7 gives the paths compared on run 29). Scan shift is timed on
 the block's netlist and parasitics with the shift SDC, not on the models.
 
-8.7 Checks Not Run on Run 28
-----------------------------
+8.7 Drop in MY and R180
+-----------------------
 
-The block's Liberty models and SDC files of run 28 have not been compared
-with its flat timing (section 7). The drop in MY and R180 has not been
-computed (section 3.2).
+The drop in MY and R180 has not been computed (section 3.2).
