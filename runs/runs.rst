@@ -15,8 +15,9 @@ overflow the gcell edges over capacity after repair at global routing, DRC
 the router's markers, area the standard-cell area of the level. The records
 named in the last column (Run Record: Sizing by Predictor Order, Tile
 Placement at Order 4, Tile Routing and Sign-off, Top Placement, Top Routing
-and Sign-off, SRAM Column and Routing from No Overflow) hold the paths, the
-diagnosis and the fix. From run 20 on the top has the SRAM column floorplan
+and Sign-off, SRAM Column and Routing from No Overflow, Equalizer Port
+Margin in Flat Timing, Sign-off in One Piece) hold the paths, the diagnosis
+and the fix. From run 20 on the top has the SRAM column floorplan
 and the registered equalizer port.
 Generated pictures in this folder are written by flow/common/picture.tcl,
 flow/otemanu_det/picture.tcl and flow/otemanu_det/congestion_picture.py.
@@ -50,7 +51,7 @@ flow/otemanu_det/picture.tcl and flow/otemanu_det/congestion_picture.py.
    top     26   global route          +26.4      0         +11.6     1         n/a  n/a         top_floorplan
    top     27   routed                +40.6      0         +7.0      0         0    2,506.5     top_floorplan
    top     28   routed, ir fails      +44.6      0         +6.8      0         0    2,486.3     top_floorplan
-   top     29   routed, release       +69.7      0         +5.6      0         0    2,474.6     top_floorplan
+   top     29   routed, released      +69.7      0         +5.6      0         0    2,474.6     signoff_one_piece
    ======  ===  ====================  =========  ========  ========  ========  ===  ==========  ==================
 
 The sign-off command's figures of the signed-off runs are kept in

@@ -40,23 +40,23 @@ and hold at FF on the global routes, both after repair.
 
 .. table:: Runs on the SRAM column floorplan
 
-   ===  ======================================  ==========  ===========  =========  ========  ========
-   Run  Change                                  Wire, um    Overflow     Setup, ps  Hold, ps  Result
+   ===  ======================================  ==========  =============  =========  ========  ========
+   Run  Change                                  Wire, um    Overflow       Setup, ps  Hold, ps  Result
                                                             after repair
                                                             (edges)
-   ===  ======================================  ==========  ===========  =========  ========  ========
-   19   old bay (reference)                     219,010     268          n/a        n/a       signed off
-   20   SRAM column, SRAMs at the die's edges,  573,041     failed       n/a        n/a       rejected
+   ===  ======================================  ==========  =============  =========  ========  ========
+   19   old bay (reference)                     219,010     268            n/a        n/a       signed off
+   20   SRAM column, SRAMs at the die's edges,  573,041     failed         n/a        n/a       rejected
         unit regions restored
-   21   SRAMs beside the spine, no regions      202,803     22           +21.8      +11.5     kept
-   22   no reserve held on M6 and M7 (0.1)      202,333     10           +50.1      +11.5     kept
-   23   a site of padding on each FAx1          204,514     24           +52.5      +11.9     rejected
-   24   three rows of cuts in the spine's       200,835     9            +35.9      +11.8     kept
+   21   SRAMs beside the spine, no regions      202,803     22             +21.8      +11.5     kept
+   22   M6 and M7 reserve at 0.1                202,333     10             +50.1      +11.5     kept
+   23   a site of padding on each FAx1          204,514     24             +52.5      +11.9     rejected
+   24   three rows of cuts in the spine's       200,835     9              +35.9      +11.8     kept
         M5-to-M8 stacks
-   25   M4 and M5 at 0.1                        200,212     8 (all M6)   +36.4      +12.2     kept
-   26   M6 and M7 at 0                          199,817     1 (M5)       +26.4      +11.6     kept
-   27   SRAM straps every 2.16 um               199,209     0            +29.2      +11.9     routed
-   ===  ======================================  ==========  ===========  =========  ========  ========
+   25   M4 and M5 at 0.1                        200,212     8 (all M6)     +36.4      +12.2     kept
+   26   M6 and M7 at 0                          199,817     1 (M5)         +26.4      +11.6     kept
+   27   SRAM straps every 2.16 um               199,209     0              +29.2      +11.9     routed
+   ===  ======================================  ==========  =============  =========  ========  ========
 
 3 Diagnosis and Fixes
 =====================
