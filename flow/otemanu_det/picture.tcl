@@ -28,7 +28,7 @@ if {[info exists ::env(PICTURE_FILE)]} {
 }
 save_image -width 1200 {*}$options $picture_file
 
-# Spine from the ACS cluster to the SRAM bay, closer
+# Spine from the ACS cluster to the SRAM column, closer
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set die   [$block getDieArea]

@@ -18,7 +18,7 @@ proc um {value} { expr {double($value) / $::dbu} }
 # ------------------------------------------------------------------------------
 
 # The top's own cells, without the tiles. Utilization counts cells and
-# SRAMs over the top's region, the spine and the SRAM bay.
+# SRAMs over the top's area, the die outside the tiles, channels and strips.
 set cells      0
 set slvt       0
 set flops      0
