@@ -77,8 +77,8 @@ nets from all sixteen columns took most, and global routing stopped with
 Run 21's 22 edges, drawn in otemanu_det_congestion_run21.png in this folder
 (the run rebuilt from commit 34140bb with run 21's settings, to the same
 wire length and edges), stood in columns one gcell wide in the spine at the
-gcells of the spine's M5 strap pairs, the longest at x 125.4 um, where every M8 strap drops a stack
-onto them. Each stack's M6 pad closed M6 tracks there, and the router held
+gcells of the spine's M5 strap pairs, the longest at x 125.4 um, where
+every M8 strap drops a stack onto them. Each stack's M6 pad closed M6 tracks there, and the router held
 back 20% of what was left for pin access. The cells' pins lie on M1 and are
 reached through M2 and M3, so the reserve on M4 and M5 came down to 10% and
 on M6 and M7 to nothing, and the spine's stacks take three rows of cuts
