@@ -121,7 +121,7 @@ flow. The run records that hold the figures are named in the last column.
          testbench runs.                                        on the routed views.
    F5    The routed tile has no committed layout      low       The routed tile's picture is kept in runs/     runs/det_tile_routed.png
          picture.                                               beside the top's.
-   F6    The final views' SDC files source a helper   medium    The hand-off SDC of each level and mode is     check-sdc (read back by the
+   F6    The final views' SDC files source a script   medium    The hand-off SDC of each level and mode is     check-sdc (read back by the
          of the sign-off tool by an absolute path               written from the routed database's session     timer, the same ports, delays
          and work out the reference of the port                 with every port delay's reference resolved     and slacks within 1 ps), with
          delays when they load, which an SoC team               to a number, and stands alone.                 check-sdc-bad failing on a
