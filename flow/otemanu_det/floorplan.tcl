@@ -183,11 +183,14 @@ foreach inst [concat $tiles $srams] {
 
 # Rows stay in the spine, and in the column between the outer SRAMs and the
 # die's edges. Channels, strips and the space over the tiles have none.
+# The column keeps no row on the die's edge, whose rails and cells would
+# reach 9 nm past the outline.
 set column_rows {}
 foreach row [$block getRows] {
     set y [um [lindex [$row getOrigin] 1]]
     if {$y >= $spine_y0 - 1e-6 && $y + $row_h <= $spine_y1 + 1e-6} continue
-    if {$y + $row_h <= $south_rows_y1 + 1e-6 || $y >= $north_rows_y0 - 1e-6} {
+    set edge_row [expr {$y < 1e-6 || $y + $row_h > $die_h - 1e-6}]
+    if {!$edge_row && ($y + $row_h <= $south_rows_y1 + 1e-6 || $y >= $north_rows_y0 - 1e-6)} {
         lappend column_rows [list [$row getName] $y [$row getOrient]]
     }
     odb::dbRow_destroy $row
@@ -239,7 +242,7 @@ foreach {label value} [list \
     "SRAM column, x um"               [format "%.3f to %.3f (SRAMs at %.3f)" $bay_x0 $die_w $sram_x] \
     "south SRAMs, y um"               [format "%.3f to %.3f" $south_sram_y [expr {$south_sram_y + 2 * $sram_h + $sram_stack_gap}]] \
     "north SRAMs, y um"               [format "%.3f to %.3f" $north_sram_y [expr {$north_sram_y + 2 * $sram_h + $sram_stack_gap}]] \
-    "column rows, y um"               [format "0 to %.3f and %.3f to %.3f" $south_rows_y1 $north_rows_y0 $die_h] \
+    "column rows, y um"               [format "%.3f to %.3f and %.3f to %.3f" $row_h $south_rows_y1 $north_rows_y0 [expr {$die_h - $row_h}]] \
     "south tiles, y um"               [format "%.3f to %.3f" $south_y [expr {$south_y + $tile_h}]] \
     "spine, y um"                     [format "%.3f to %.3f" $spine_y0 $spine_y1] \
     "spine rows"                      $spine_rows \
