@@ -160,6 +160,38 @@ def rename_port(arguments):
 
 
 # ------------------------------------------------------------------------------
+# Outline: an obstruction or a shape past the block's edge
+# ------------------------------------------------------------------------------
+
+def stretch_obstruction(arguments):
+    text = read(arguments.input)
+    start = text.find("\n  OBS")
+    if start < 0:
+        fail(f"no OBS in {arguments.input}")
+    match = re.compile(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;").search(text, start)
+    if not match:
+        fail(f"no obstruction RECT in {arguments.input}")
+    x0, y0, x1, y1 = (float(value) for value in match.groups())
+    stretched = f"RECT  {number(x0)} {number(y0 - arguments.offset)} {number(x1)} {number(y1)} ;"
+    write(arguments.output, text[:match.start()] + stretched + text[match.end():])
+    print(f"bad-input: first obstruction reaches {number(arguments.offset)} um past the south edge")
+
+
+def outside_shape(arguments):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(arguments.input)
+    top = layout.cell(arguments.top)
+    if top is None:
+        fail(f"no cell {arguments.top} in {arguments.input}")
+    layer, datatype = (int(value) for value in arguments.layer.split("/"))
+    box = db.DBox(1.0, -arguments.offset, 2.0, 0.5)
+    top.shapes(layout.layer(layer, datatype)).insert(box)
+    layout.write(arguments.output)
+    print(f"bad-input: shape {box} added on {arguments.layer} of {arguments.top}")
+
+
+# ------------------------------------------------------------------------------
 # Command line
 # ------------------------------------------------------------------------------
 
@@ -195,6 +227,20 @@ def main():
     command.add_argument("--port", required=True)
     command.add_argument("--name", required=True)
     command.set_defaults(run=rename_port)
+
+    command = commands.add_parser("stretch-obstruction")
+    command.add_argument("input")
+    command.add_argument("output")
+    command.add_argument("--offset", type=float, required=True)
+    command.set_defaults(run=stretch_obstruction)
+
+    command = commands.add_parser("outside-shape")
+    command.add_argument("input")
+    command.add_argument("output")
+    command.add_argument("--top", required=True)
+    command.add_argument("--layer", required=True, help="GDS layer/datatype")
+    command.add_argument("--offset", type=float, required=True)
+    command.set_defaults(run=outside_shape)
 
     arguments = parser.parse_args()
     arguments.run(arguments)
