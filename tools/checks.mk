@@ -107,11 +107,13 @@ endef
         check-reset check-reset-rtl check-reset-synth check-reset-layout \
         check-latency check-latency-det_tile check-latency-otemanu_det \
         check-flat-timing check-tile-liberty check-block-liberty check-sdc \
-        check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad
+        check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad \
+        check-outline check-outline-det_tile check-outline-otemanu_det check-outline-bad
 
 CHECKS_ALL = check-floorplan check-slvt check-pins check-scan check-reset check-latency check-flat-timing \
              check-tile-liberty check-block-liberty check-sdc \
-             check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad
+             check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad \
+             check-outline check-outline-bad
 CHECKS_CI  = check-floorplan-det_tile check-slvt check-pins check-pins-bad check-scan-det_tile check-reset-rtl
 
 # Every check runs, and the target fails at the end if any of them failed
@@ -332,3 +334,38 @@ check-sdc-bad: $(CHECK_DIR)/sdc/otemanu_det-func.pass
 	    --port eq_valid --name eq_strobe
 	$(call check_fails,$@-name,FAULT: while reading: .*eq_strobe,\
 	    $(CHECK_SDC_BAD_ENV) SDC=$(CHECK_DIR)/bad/otemanu_det_name.sdc $(CHECK_LAYOUT) scripts/sdc_match.tcl)
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+CHECK_LAYER_NAMES = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+CHECK_KLAYOUT_PY  = $(or $(PYTHON_EXE),python3)
+
+check-outline: check-outline-det_tile check-outline-otemanu_det
+
+# $(call check_outline_rule,LEVEL,FINAL): the routed layout and the abstract
+# inside the block's outline
+define check_outline_rule
+check-outline-$(1): $(2)/$(1).lef $(2)/$(1).gds
+	$$(call check_run,$$@,$$(CHECK_KLAYOUT_PY) scripts/outline_check.py --name $$@ --macro $(1) \
+	    --lef $(2)/$(1).lef --gds $(2)/$(1).gds --layers $$(CHECK_LAYER_NAMES))
+endef
+
+$(eval $(call check_outline_rule,det_tile,$(CHECK_TILE_FINAL)))
+$(eval $(call check_outline_rule,otemanu_det,$(CHECK_TOP_FINAL)))
+
+# The tile's abstract with an obstruction, and its layout with an M1 shape,
+# 23 nm past the south edge
+check-outline-bad: $(CHECK_TILE_FINAL)/det_tile.lef $(CHECK_TILE_FINAL)/det_tile.gds
+	@mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/bad_input.py stretch-obstruction $(CHECK_TILE_FINAL)/det_tile.lef $(CHECK_DIR)/bad/det_tile_outline.lef \
+	    --offset 0.023
+	$(CHECK_KLAYOUT_PY) scripts/bad_input.py outside-shape $(CHECK_TILE_FINAL)/det_tile.gds \
+	    $(CHECK_DIR)/bad/det_tile_outline.gds --top det_tile --layer 19/0 --offset 0.023
+	$(call check_fails,$@,FAIL: abstract obstruction on M1 .* reaches past the outline,\
+	    $(CHECK_KLAYOUT_PY) scripts/outline_check.py --name check-outline-bad --macro det_tile \
+	    --lef $(CHECK_DIR)/bad/det_tile_outline.lef --layers $(CHECK_LAYER_NAMES))
+	$(call check_fails,$@-layout,FAIL: layout layer 19/0 \(M1 drawing\): 1 shapes,\
+	    $(CHECK_KLAYOUT_PY) scripts/outline_check.py --name check-outline-bad --macro det_tile \
+	    --lef $(CHECK_TILE_FINAL)/det_tile.lef --gds $(CHECK_DIR)/bad/det_tile_outline.gds --layers $(CHECK_LAYER_NAMES))
