@@ -482,6 +482,19 @@ $(MACRO_VIEWS)/fakeregfile_64x64.lib: $(SRAM_LIB) scripts/macro_power_view.py
 
 otemanu_det_SIGNOFF_VIEWS := $(MACRO_VIEWS)/fakeregfile_64x64.lib
 
+# Bump fields of the sign-off configuration, from the power grid stage, in
+# each orientation and both alignments of the SoC's array
+.PHONY: bump-fields
+bump-fields: $(TOP)/2_3_power_grid.odb scripts/bump_field.py
+	python3 scripts/bump_field.py $(TOP)/2_3_power_grid.def --orientation R0 \
+	    --output-name otemanu_det.field_r0.toml > signoff/otemanu_det.field_r0.toml
+	python3 scripts/bump_field.py $(TOP)/2_3_power_grid.def --orientation MY \
+	    --output-name otemanu_det.field_my.toml > signoff/otemanu_det.field_my.toml
+	python3 scripts/bump_field.py $(TOP)/2_3_power_grid.def --orientation R0 --start 1 \
+	    --output-name otemanu_det.field_r0_second.toml > signoff/otemanu_det.field_r0_second.toml
+	python3 scripts/bump_field.py $(TOP)/2_3_power_grid.def --orientation MY --start 1 \
+	    --output-name otemanu_det.field_my_second.toml > signoff/otemanu_det.field_my_second.toml
+
 # Full sign-off, one run on the machine at a time
 otemanu_det-signoff: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS)
 	$(SIGNOFF_FULL) run $(otemanu_det_SIGNOFF) --out $(BUILD)/signoff/otemanu_det
