@@ -155,13 +155,24 @@ det_tile_CORNERS    := ss tt ff
 det_tile_MODES      := func shift
 det_tile_SDC_CORNER ?= ss
 
-# Timing model and parasitics, one session for each corner
+# Functional timing model and parasitics, one session for each corner
 $(TILE)/stamps/views_%: $(TILE)/$(det_tile_FINAL).odb flow/common/views.tcl flow/det_tile/settings.tcl flow/common/model.tcl \
         flow/common/clock.tcl flow/common/stage.tcl flow/common/platform.tcl $(det_tile_SDC) FORCE
 	$(content_stamp)
 $(FINAL)/det_tile_%.lib: $(TILE)/stamps/views_%
 	$(call run_logged,det_tile,views_$*,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
-	    VIEW_STAGE=$(det_tile_FINAL) VIEW_CORNER=$* $(LAYOUT) flow/common/views.tcl)
+	    VIEW_STAGE=$(det_tile_FINAL) VIEW_CORNER=$* VIEW_MODE=func $(LAYOUT) flow/common/views.tcl)
+
+# Scan shift timing model on the parasitics of the same corner, one session
+# for each corner
+det_tile_SHIFT_MODEL_SDC := constraints/det_tile.shift_model.sdc
+$(TILE)/stamps/views_shift_%: $(TILE)/$(det_tile_FINAL).odb $(FINAL)/det_tile_%.lib flow/common/views.tcl \
+        flow/det_tile/settings.tcl flow/common/model.tcl flow/common/clock.tcl flow/common/stage.tcl \
+        flow/common/platform.tcl $(det_tile_SHIFT_MODEL_SDC) constraints/det_tile.shift.sdc FORCE
+	$(content_stamp)
+$(FINAL)/det_tile_shift_%.lib: $(TILE)/stamps/views_shift_%
+	$(call run_logged,det_tile,views_shift_$*,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SHIFT_MODEL_SDC) \
+	    VIEW_STAGE=$(det_tile_FINAL) VIEW_CORNER=$* VIEW_MODE=shift $(LAYOUT) flow/common/views.tcl)
 
 # Abstract
 $(TILE)/stamps/views_abstract: $(TILE)/$(det_tile_FINAL).odb flow/common/views_abstract.tcl flow/det_tile/settings.tcl \
@@ -211,13 +222,14 @@ $(TILE)/det_tile_ss.lib: $(FINAL)/det_tile_ss.lib
 	cp $< $@
 
 det_tile_VIEWS := $(addprefix $(FINAL)/,det_tile.def det_tile.v det_tile.gds det_tile.lef det_tile.png \
-                  $(foreach corner,$(det_tile_CORNERS),det_tile_$(corner).lib) \
+                  $(foreach corner,$(det_tile_CORNERS),det_tile_$(corner).lib det_tile_shift_$(corner).lib) \
                   $(foreach mode,$(det_tile_MODES),det_tile_$(mode).sdc)) \
                   $(TILE)/det_tile.lef $(TILE)/det_tile_ss.lib
 
 det_tile-views: $(det_tile_VIEWS)
 
-.SECONDARY: $(addprefix $(TILE)/stamps/views_,$(det_tile_CORNERS)) $(addprefix $(TILE)/stamps/sdc_,$(det_tile_MODES))
+.SECONDARY: $(addprefix $(TILE)/stamps/views_,$(det_tile_CORNERS)) $(addprefix $(TILE)/stamps/views_shift_,$(det_tile_CORNERS)) \
+            $(addprefix $(TILE)/stamps/sdc_,$(det_tile_MODES))
 
 # Reports and picture at placement
 $(TILE)/stamps/report_place: $(TILE)/3_4_detail_place.odb flow/det_tile/report.tcl \
@@ -410,15 +422,33 @@ otemanu_det_FINAL      := 6_1_eco
 otemanu_det_CORNERS    := ss tt ff
 otemanu_det_SDC_CORNER ?= ss
 
-# Timing model and parasitics, one session for each corner, with the tile's
-# view of the same corner
+# $(call tile_model,MODE,CORNER): the tile's model that the top's views read
+tile_model = $(patsubst %_ss.lib,%_$(if $(filter func,$(1)),,$(1)_)$(2).lib,$(otemanu_det_TILE_LIB))
+
+# Functional timing model and parasitics, one session for each corner, with
+# the tile's model of the same corner
 $(TOP)/stamps/views_%: $(TOP)/$(otemanu_det_FINAL).odb flow/common/views.tcl flow/otemanu_det/settings.tcl flow/common/model.tcl \
         flow/common/clock.tcl flow/common/stage.tcl flow/common/platform.tcl $(otemanu_det_SDC) \
-        $(foreach corner,$(otemanu_det_CORNERS),$(patsubst %_ss.lib,%_$(corner).lib,$(otemanu_det_TILE_LIB))) FORCE
+        $(foreach corner,$(otemanu_det_CORNERS),$(call tile_model,func,$(corner))) FORCE
 	$(content_stamp)
 $(TOP_FINAL)/otemanu_det_%.lib: $(TOP)/stamps/views_%
 	$(call run_logged,otemanu_det,views_$*,$(otemanu_det_ENV) VIEW_STAGE=$(otemanu_det_FINAL) VIEW_CORNER=$* \
-	    $(LAYOUT) flow/common/views.tcl)
+	    VIEW_MODE=func $(LAYOUT) flow/common/views.tcl)
+
+# Scan shift timing model on the parasitics of the same corner, with the
+# tile's shift model of that corner
+otemanu_det_SHIFT_MODEL_SDC := constraints/otemanu_det.shift_model.sdc
+define top_shift_model
+$(TOP)/stamps/views_shift_$(1): $(TOP)/$(otemanu_det_FINAL).odb $(TOP_FINAL)/otemanu_det_$(1).lib flow/common/views.tcl \
+        flow/otemanu_det/settings.tcl flow/common/model.tcl flow/common/clock.tcl flow/common/stage.tcl \
+        flow/common/platform.tcl $(otemanu_det_SHIFT_MODEL_SDC) constraints/otemanu_det.shift.sdc \
+        $(call tile_model,shift,$(1)) FORCE
+	$$(content_stamp)
+$(TOP_FINAL)/otemanu_det_shift_$(1).lib: $(TOP)/stamps/views_shift_$(1)
+	$$(call run_logged,otemanu_det,views_shift_$(1),$$(otemanu_det_ENV) SDC_FILE=$(otemanu_det_SHIFT_MODEL_SDC) \
+	    VIEW_STAGE=$(otemanu_det_FINAL) VIEW_CORNER=$(1) VIEW_MODE=shift $$(LAYOUT) flow/common/views.tcl)
+endef
+$(foreach corner,$(otemanu_det_CORNERS),$(eval $(call top_shift_model,$(corner))))
 
 # Abstract
 $(TOP)/stamps/views_abstract: $(TOP)/$(otemanu_det_FINAL).odb flow/common/views_abstract.tcl flow/otemanu_det/settings.tcl \
@@ -464,13 +494,14 @@ $(TOP_FINAL)/otemanu_det.png: $(TOP)/$(otemanu_det_FINAL).odb flow/otemanu_det/p
 	$(call run_logged,otemanu_det,picture_final,$(otemanu_det_ENV) PICTURE_STAGE=$(otemanu_det_FINAL) \
 	    PICTURE_FILE=$@ $(PICTURE) flow/otemanu_det/picture.tcl)
 
-otemanu_det_VIEWS := $(addprefix $(TOP_FINAL)/,otemanu_det.def otemanu_det.v otemanu_det.gds otemanu_det.lef \
-                     otemanu_det.png $(foreach corner,$(otemanu_det_CORNERS),otemanu_det_$(corner).lib) \
+otemanu_det_VIEWS := $(addprefix $(TOP_FINAL)/,otemanu_det.def otemanu_det.v otemanu_det.gds otemanu_det.lef otemanu_det.png \
+                     $(foreach corner,$(otemanu_det_CORNERS),otemanu_det_$(corner).lib otemanu_det_shift_$(corner).lib) \
                      $(foreach mode,$(otemanu_det_MODES),otemanu_det_$(mode).sdc))
 
 otemanu_det-views: $(otemanu_det_VIEWS)
 
-.SECONDARY: $(addprefix $(TOP)/stamps/views_,$(otemanu_det_CORNERS)) $(addprefix $(TOP)/stamps/sdc_,$(otemanu_det_MODES))
+.SECONDARY: $(addprefix $(TOP)/stamps/views_,$(otemanu_det_CORNERS)) $(addprefix $(TOP)/stamps/views_shift_,$(otemanu_det_CORNERS)) \
+            $(addprefix $(TOP)/stamps/sdc_,$(otemanu_det_MODES))
 
 # The register file's Liberty for sign-off, without the placeholder power
 # tables, since the specification counts 1.0 mW for each SRAM
