@@ -153,7 +153,6 @@ FINAL               := $(TILE)/final
 det_tile_FINAL      := 6_1_eco
 det_tile_CORNERS    := ss tt ff
 det_tile_MODES      := func shift
-det_tile_SDC_CORNER ?= ss
 
 # Functional timing model and parasitics, one session for each corner
 $(TILE)/stamps/views_%: $(TILE)/$(det_tile_FINAL).odb flow/common/views.tcl flow/det_tile/settings.tcl flow/common/model.tcl \
@@ -192,14 +191,19 @@ $(FINAL)/det_tile.gds: $(TILE)/stamps/views_gds
 	    -rd tech_file="$(call platform_value,layer_map)" -rd lef_files="$(call platform_value,tech_lef cell_lefs)" \
 	    -rd cell_gds="$(call platform_value,cell_gds)")
 
-# Stand-alone constraints of each mode, one session for each, with the port
-# delays' references resolved on the parasitics of one corner
-$(TILE)/stamps/sdc_%: $(TILE)/$(det_tile_FINAL).odb $(FINAL)/det_tile_$(det_tile_SDC_CORNER).lib flow/common/views_sdc.tcl \
-        flow/det_tile/settings.tcl flow/common/stage.tcl flow/common/platform.tcl constraints/det_tile.%.sdc FORCE
-	$(content_stamp)
-$(FINAL)/det_tile_%.sdc: $(TILE)/stamps/sdc_%
-	$(call run_logged,det_tile,views_sdc_$*,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=constraints/det_tile.$*.sdc \
-	    VIEW_STAGE=$(det_tile_FINAL) VIEW_MODE=$* VIEW_CORNER=$(det_tile_SDC_CORNER) $(LAYOUT) flow/common/views_sdc.tcl)
+# Stand-alone constraints of each mode and corner, one session for each,
+# with the port delays' references resolved on that corner's parasitics
+# $(call tile_sdc_view,MODE,CORNER)
+define tile_sdc_view
+$(TILE)/stamps/sdc_$(1)_$(2): $(TILE)/$(det_tile_FINAL).odb $(FINAL)/det_tile_$(2).lib flow/common/views_sdc.tcl \
+        flow/common/model.tcl flow/det_tile/settings.tcl flow/common/stage.tcl flow/common/platform.tcl \
+        constraints/det_tile.$(1).sdc FORCE
+	$$(content_stamp)
+$(FINAL)/det_tile_$(1)_$(2).sdc: $(TILE)/stamps/sdc_$(1)_$(2)
+	$$(call run_logged,det_tile,views_sdc_$(1)_$(2),DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=constraints/det_tile.$(1).sdc \
+	    VIEW_STAGE=$(det_tile_FINAL) VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(LAYOUT) flow/common/views_sdc.tcl)
+endef
+$(foreach mode,$(det_tile_MODES),$(foreach corner,$(det_tile_CORNERS),$(eval $(call tile_sdc_view,$(mode),$(corner)))))
 
 # Layout and netlist as they stand
 $(FINAL)/det_tile.def: $(TILE)/$(det_tile_FINAL).odb
@@ -223,13 +227,16 @@ $(TILE)/det_tile_ss.lib: $(FINAL)/det_tile_ss.lib
 
 det_tile_VIEWS := $(addprefix $(FINAL)/,det_tile.def det_tile.v det_tile.gds det_tile.lef det_tile.png \
                   $(foreach corner,$(det_tile_CORNERS),det_tile_$(corner).lib det_tile_shift_$(corner).lib) \
-                  $(foreach mode,$(det_tile_MODES),det_tile_$(mode).sdc)) \
+                  $(foreach mode,$(det_tile_MODES),$(foreach corner,$(det_tile_CORNERS),det_tile_$(mode)_$(corner).sdc))) \
                   $(TILE)/det_tile.lef $(TILE)/det_tile_ss.lib
 
+# The constraints of each mode were once written at one corner alone, under
+# the mode's name. Such a file is removed, so that it is never handed off.
 det_tile-views: $(det_tile_VIEWS)
+	rm -f $(foreach mode,$(det_tile_MODES),$(FINAL)/det_tile_$(mode).sdc)
 
 .SECONDARY: $(addprefix $(TILE)/stamps/views_,$(det_tile_CORNERS)) $(addprefix $(TILE)/stamps/views_shift_,$(det_tile_CORNERS)) \
-            $(addprefix $(TILE)/stamps/sdc_,$(det_tile_MODES))
+            $(foreach mode,$(det_tile_MODES),$(addprefix $(TILE)/stamps/sdc_$(mode)_,$(det_tile_CORNERS)))
 
 # Reports and picture at placement
 $(TILE)/stamps/report_place: $(TILE)/3_4_detail_place.odb flow/det_tile/report.tcl \
@@ -420,7 +427,6 @@ otemanu_det-route:      $(TOP)/5_3_fill.spef $(TOP)/6_1_eco.spef \
 TOP_FINAL              := $(TOP)/final
 otemanu_det_FINAL      := 6_1_eco
 otemanu_det_CORNERS    := ss tt ff
-otemanu_det_SDC_CORNER ?= ss
 
 # $(call tile_model,MODE,CORNER): the tile's model that the top's views read
 tile_model = $(patsubst %_ss.lib,%_$(if $(filter func,$(1)),,$(1)_)$(2).lib,$(otemanu_det_TILE_LIB))
@@ -470,15 +476,19 @@ $(TOP_FINAL)/otemanu_det.gds: $(TOP)/stamps/views_gds
 	    -rd lef_files="$(call platform_value,tech_lef cell_lefs) $(abspath $(otemanu_det_TILE_LEF)) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef" \
 	    -rd cell_gds="$(call platform_value,cell_gds) $(abspath $(FINAL)/det_tile.gds)")
 
-# Stand-alone constraints of each mode, one session for each, with the port
-# delays' references resolved on the parasitics of one corner
-$(TOP)/stamps/sdc_%: $(TOP)/$(otemanu_det_FINAL).odb $(TOP_FINAL)/otemanu_det_$(otemanu_det_SDC_CORNER).lib \
-        flow/common/views_sdc.tcl flow/otemanu_det/settings.tcl flow/common/stage.tcl flow/common/platform.tcl \
-        constraints/otemanu_det.%.sdc FORCE
-	$(content_stamp)
-$(TOP_FINAL)/otemanu_det_%.sdc: $(TOP)/stamps/sdc_%
-	$(call run_logged,otemanu_det,views_sdc_$*,$(otemanu_det_ENV) SDC_FILE=constraints/otemanu_det.$*.sdc \
-	    VIEW_STAGE=$(otemanu_det_FINAL) VIEW_MODE=$* VIEW_CORNER=$(otemanu_det_SDC_CORNER) $(LAYOUT) flow/common/views_sdc.tcl)
+# Stand-alone constraints of each mode and corner, one session for each,
+# with the port delays' references resolved on that corner's parasitics
+# $(call top_sdc_view,MODE,CORNER)
+define top_sdc_view
+$(TOP)/stamps/sdc_$(1)_$(2): $(TOP)/$(otemanu_det_FINAL).odb $(TOP_FINAL)/otemanu_det_$(2).lib $(call tile_model,$(1),$(2)) \
+        flow/common/views_sdc.tcl flow/common/model.tcl flow/otemanu_det/settings.tcl flow/common/stage.tcl \
+        flow/common/platform.tcl constraints/otemanu_det.$(1).sdc FORCE
+	$$(content_stamp)
+$(TOP_FINAL)/otemanu_det_$(1)_$(2).sdc: $(TOP)/stamps/sdc_$(1)_$(2)
+	$$(call run_logged,otemanu_det,views_sdc_$(1)_$(2),$$(otemanu_det_ENV) SDC_FILE=constraints/otemanu_det.$(1).sdc \
+	    VIEW_STAGE=$(otemanu_det_FINAL) VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(LAYOUT) flow/common/views_sdc.tcl)
+endef
+$(foreach mode,$(otemanu_det_MODES),$(foreach corner,$(otemanu_det_CORNERS),$(eval $(call top_sdc_view,$(mode),$(corner)))))
 
 # Layout and netlist as they stand
 $(TOP_FINAL)/otemanu_det.def: $(TOP)/$(otemanu_det_FINAL).odb
@@ -496,12 +506,15 @@ $(TOP_FINAL)/otemanu_det.png: $(TOP)/$(otemanu_det_FINAL).odb flow/otemanu_det/p
 
 otemanu_det_VIEWS := $(addprefix $(TOP_FINAL)/,otemanu_det.def otemanu_det.v otemanu_det.gds otemanu_det.lef otemanu_det.png \
                      $(foreach corner,$(otemanu_det_CORNERS),otemanu_det_$(corner).lib otemanu_det_shift_$(corner).lib) \
-                     $(foreach mode,$(otemanu_det_MODES),otemanu_det_$(mode).sdc))
+                     $(foreach mode,$(otemanu_det_MODES),$(foreach corner,$(otemanu_det_CORNERS),otemanu_det_$(mode)_$(corner).sdc)))
 
+# A constraints file of a mode written at one corner alone is removed, as at
+# the tile
 otemanu_det-views: $(otemanu_det_VIEWS)
+	rm -f $(foreach mode,$(otemanu_det_MODES),$(TOP_FINAL)/otemanu_det_$(mode).sdc)
 
 .SECONDARY: $(addprefix $(TOP)/stamps/views_,$(otemanu_det_CORNERS)) $(addprefix $(TOP)/stamps/views_shift_,$(otemanu_det_CORNERS)) \
-            $(addprefix $(TOP)/stamps/sdc_,$(otemanu_det_MODES))
+            $(foreach mode,$(otemanu_det_MODES),$(addprefix $(TOP)/stamps/sdc_$(mode)_,$(otemanu_det_CORNERS)))
 
 # The register file's Liberty for sign-off, without the placeholder power
 # tables, since the specification counts 1.0 mW for each SRAM

@@ -1,8 +1,9 @@
 # ==============================================================================
-# views_sdc.tcl  stand-alone constraints of one mode
+# views_sdc.tcl  stand-alone constraints of one mode and corner
 # ==============================================================================
 
 source flow/common/stage.tcl
+source flow/common/model.tcl
 
 set stage     $::env(VIEW_STAGE)
 set mode      $::env(VIEW_MODE)
@@ -10,8 +11,9 @@ set corner    $::env(VIEW_CORNER)
 set view_dir  $build_dir/final
 file mkdir $view_dir
 
-# One corner, with the macros' views of that corner, as for the timing model
-foreach lib [concat [corner_libs [string toupper $corner]] [string map [list CORNER $corner] $view_macro_libs]] {
+# One corner, with the macros' views of that corner and mode, as for the
+# timing model
+foreach lib [concat [corner_libs [string toupper $corner]] [macro_views $corner $mode]] {
     read_liberty $lib
 }
 read_db $build_dir/$stage.odb
@@ -22,7 +24,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-set written $view_dir/${design}_$mode.sdc.written
+set sdc_file $view_dir/${design}_${mode}_$corner.sdc
+set written  $sdc_file.written
 write_sdc -digits 3 $written
 
 # ------------------------------------------------------------------------------
@@ -111,8 +114,8 @@ if {[lsearch -exact $output "set_units -time ps -capacitance fF"] < 0} {
 }
 puts "Port delays resolved from reference pins: $resolved"
 
-set channel [open $view_dir/${design}_$mode.sdc.tmp w]
+set channel [open $sdc_file.tmp w]
 puts $channel [join $output \n]
 close $channel
-file rename -force $view_dir/${design}_$mode.sdc.tmp $view_dir/${design}_$mode.sdc
+file rename -force $sdc_file.tmp $sdc_file
 file delete $written
