@@ -5,6 +5,7 @@
 source scripts/check_common.tcl
 
 set level  [require_env LEVEL]
+set mode   [require_env MODE]
 set corner [require_env CORNER]
 set view   [require_env VIEW]
 set labels [dict create det_tile tile otemanu_det block]
@@ -12,7 +13,7 @@ if {![dict exists $labels $level]} {
     puts "check-liberty: FAIL: level $level is neither det_tile nor otemanu_det"
     exit 1
 }
-check_begin check-[dict get $labels $level]-liberty-[string tolower $corner]-$view
+check_begin check-[dict get $labels $level]-liberty-$mode-[string tolower $corner]-$view
 require_env FLOW_HOME
 source scripts/flat_design.tcl
 set_thread_count [require_env THREADS]
@@ -90,24 +91,79 @@ if {[require_env CLOCK] eq "propagated"} {
 # Port paths
 # ------------------------------------------------------------------------------
 
-# Worst slack of the paths from an input or to an output, or none
-proc port_slack {port delay} {
-    set direction [get_property $port direction]
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    set paths [find_timing_paths $side $port -path_delay $delay -group_path_count 1]
-    if {[llength $paths] == 0} { return none }
-    format %.2f [get_property [lindex $paths 0] slack]
+# A port path is keyed {port delay partner}. The partner is "clock" for the
+# paths between the port and the level's registers, which the model holds as
+# arcs of the clock, and an input port's name for a path from that input to
+# an output.
+set port_names [dict create]
+foreach port [get_ports *] {
+    dict set port_names [get_full_name $port] 1
+}
+set output_count [llength [all_outputs]]
+set path_limit   200
+
+proc slack_of {path} {
+    format %.2f [get_property $path slack]
+}
+
+proc lesser_slack {slacks key slack} {
+    if {[dict exists $slacks $key] && [dict get $slacks $key] ne "none" && [dict get $slacks $key] <= $slack} {
+        return $slacks
+    }
+    dict set slacks $key $slack
+}
+
+# From an input: the worst path to a register. Each endpoint gives one path
+# and at most one endpoint for each output is a port, so the worst paths of
+# one more endpoint than there are outputs hold a register's, where it has one.
+proc input_slacks {slacks port name delay} {
+    dict set slacks [list $name $delay clock] none
+    set paths [find_timing_paths -from $port -path_delay $delay \
+        -group_path_count [expr {$::output_count + 1}] -endpoint_path_count 1]
+    foreach path $paths {
+        if {![dict exists $::port_names [get_full_name [get_property $path endpoint]]]} {
+            set slacks [lesser_slack $slacks [list $name $delay clock] [slack_of $path]]
+        }
+    }
+    return $slacks
+}
+
+# To an output: the worst path from each input, out of a list of every path
+# from the inputs, and the worst path from a register, which is among the
+# worst paths of one more than that list holds
+proc output_slacks {slacks port name delay} {
+    dict set slacks [list $name $delay clock] none
+    set paths [find_timing_paths -from [all_inputs -no_clocks] -to $port -path_delay $delay \
+        -group_path_count $::path_limit -endpoint_path_count $::path_limit -unique_paths_to_endpoint]
+    if {[llength $paths] >= $::path_limit} {
+        fault "$name has $::path_limit paths or more from inputs, more than the check lists"
+    }
+    foreach path $paths {
+        set start [get_full_name [get_property $path startpoint]]
+        set slacks [lesser_slack $slacks [list $name $delay $start] [slack_of $path]]
+    }
+    set count [expr {[llength $paths] + 1}]
+    set paths [find_timing_paths -to $port -path_delay $delay \
+        -group_path_count $count -endpoint_path_count $count -unique_paths_to_endpoint]
+    foreach path $paths {
+        if {![dict exists $::port_names [get_full_name [get_property $path startpoint]]]} {
+            set slacks [lesser_slack $slacks [list $name $delay clock] [slack_of $path]]
+        }
+    }
+    return $slacks
 }
 
 set slacks [dict create]
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {[get_property $port direction] ni {input output} || $name eq "clk"} continue
+    set direction [get_property $port direction]
+    if {$direction ni {input output} || $name eq "clk"} continue
     foreach delay {max min} {
-        dict set slacks "$name $delay" [port_slack $port $delay]
+        set slacks [${direction}_slacks $slacks $port $name $delay]
     }
 }
 figure "port paths" [dict size $slacks]
+figure "port paths from input to output" [llength [lsearch -all -inline -not -index 2 [dict keys $slacks] clock]]
 
 # The netlist's figures are the reference that the model is held to
 set table [require_env TABLE]
@@ -129,27 +185,39 @@ if {$view eq "netlist"} {
 set channel [open [require_file $table]]
 set reference [dict create]
 foreach line [split [string trim [read $channel]] \n] {
-    if {[llength $line] != 3} {
+    if {[llength $line] != 4} {
         puts "$::check_name: FAIL: unparsed line in $table: $line"
         exit 1
     }
-    lassign $line name delay slack
-    dict set reference "$name $delay" $slack
+    lassign $line name delay partner slack
+    dict set reference [list $name $delay $partner] $slack
 }
 close $channel
+
+# A path that the model has and the netlist lacks is a fault as well
+foreach key [dict keys $slacks] {
+    if {![dict exists $reference $key]} {
+        lassign $key name delay partner
+        fault "$name from $partner, $delay: model [dict get $slacks $key], netlist none"
+    }
+}
 
 set worst_gap   0.0
 set worst_path  ""
 set compared    0
 foreach key [lsort -dictionary [dict keys $reference]] {
     set expected [dict get $reference $key]
-    if {![dict exists $slacks $key]} {
-        fault "the model has no port for [lindex $key 0]"
+    lassign $key name delay partner
+    if {![dict exists $port_names $name]} {
+        fault "the model has no port for $name"
         continue
     }
-    set found [dict get $slacks $key]
-    lassign $key name delay
-    set kind [expr {$delay eq "max" ? "setup or clock to output" : "hold or clock to output, early"}]
+    if {$partner eq "clock"} {
+        set kind [expr {$delay eq "max" ? "setup or clock to output" : "hold or clock to output, early"}]
+    } else {
+        set kind "from $partner, $delay"
+    }
+    set found [expr {[dict exists $slacks $key] ? [dict get $slacks $key] : "none"}]
     if {$expected eq "none" || $found eq "none"} {
         if {$expected ne $found} {
             fault "$name $kind: netlist $expected, model $found"
@@ -160,7 +228,7 @@ foreach key [lsort -dictionary [dict keys $reference]] {
     set gap [expr {$found - $expected}]
     if {abs($gap) > abs($worst_gap)} {
         set worst_gap  $gap
-        set worst_path "$name $delay"
+        set worst_path [join $key " "]
     }
     if {abs($gap) > $tolerance} {
         fault [format "%s %s: model slack %.1f ps, netlist %.1f ps, %+.1f" $name $kind $found $expected $gap]

@@ -8,7 +8,7 @@ set level  [require_env LEVEL]
 set mode   [require_env MODE]
 set view   [require_env VIEW]
 set corner [require_env CORNER]
-check_begin check-sdc-$level-$mode-$view
+check_begin check-sdc-$level-$mode-[string tolower $corner]-$view
 require_env FLOW_HOME
 source scripts/flat_design.tcl
 set_thread_count [require_env THREADS]
