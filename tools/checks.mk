@@ -108,11 +108,13 @@ endef
         check-latency check-latency-det_tile check-latency-otemanu_det \
         check-flat-timing check-tile-liberty check-block-liberty check-sdc \
         check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad \
+        check-tile-liberty-shift-bad check-block-liberty-shift-bad \
         check-outline check-outline-det_tile check-outline-otemanu_det check-outline-bad
 
 CHECKS_ALL = check-floorplan check-slvt check-pins check-scan check-reset check-latency check-flat-timing \
              check-tile-liberty check-block-liberty check-sdc \
              check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad \
+             check-tile-liberty-shift-bad check-block-liberty-shift-bad \
              check-outline check-outline-bad
 CHECKS_CI  = check-floorplan-det_tile check-slvt check-pins check-pins-bad check-scan-det_tile check-reset-rtl
 
@@ -242,95 +244,109 @@ $(foreach run,$(CHECK_FLAT_RUNS),$(eval $(call check_flat_rule,$(word 1,$(subst 
 # ------------------------------------------------------------------------------
 
 CHECK_CORNERS = ss tt ff
+CHECK_MODES   = func shift
 
-check-tile-liberty:  $(addprefix $(CHECK_DIR)/tile_liberty/,$(addsuffix .pass,$(CHECK_CORNERS)))
-check-block-liberty: $(addprefix $(CHECK_DIR)/block_liberty/,$(addsuffix .pass,$(CHECK_CORNERS)))
+# $(call check_model_sdc,LEVEL,MODE): the constraints that the mode's models
+# are written from
+check_model_sdc = constraints/$(1).$(if $(filter shift,$(2)),shift_model,func).sdc
 
-# $(call check_liberty_rule,LEVEL,NAME,CORNER,INPUTS,NETLIST_ENV,MODEL,PORTS_FROM): the
-# level's own timing first, then its model at the same corner, each in a
-# session of its own. The block's own timing is flat.
+# $(call check_model,LEVEL,FINAL,MODE,CORNER): the functional models are
+# named by their corner alone
+check_model = $(2)/$(1)_$(if $(filter shift,$(3)),shift_)$(4).lib
+
+check_mode_corners = $(foreach mode,$(CHECK_MODES),$(addprefix $(mode)-,$(CHECK_CORNERS)))
+
+check-tile-liberty:  $(addprefix $(CHECK_DIR)/tile_liberty/,$(addsuffix .pass,$(check_mode_corners)))
+check-block-liberty: $(addprefix $(CHECK_DIR)/block_liberty/,$(addsuffix .pass,$(check_mode_corners)))
+
+# $(call check_liberty_rule,LEVEL,NAME,MODE,CORNER,INPUTS,NETLIST_ENV,MODEL,PORTS_FROM):
+# the level's own timing first, then its model of the same mode and corner,
+# each in a session of its own. The block's own timing is flat.
 define check_liberty_rule
-$(CHECK_DIR)/$(2)_liberty/$(3).pass: $(4) $(strip $(6)) FORCE
+$(CHECK_DIR)/$(2)_liberty/$(3)-$(4).pass: $(5) $(strip $(7)) $(call check_model_sdc,$(1),$(3)) FORCE
 	@rm -f $$@
-	$$(call check_run,check-$(2)-liberty-$(3)-netlist,LEVEL=$(1) VIEW=netlist CORNER=$(call check_corner,$(3)) \
-	    THREADS=$$(CHECK_THREADS) CLOCK=propagated $(5) \
-	    SDC=constraints/$(1).func.sdc TABLE=$(CHECK_DIR)/$(2)_liberty/$(3).txt \
+	$$(call check_run,check-$(2)-liberty-$(3)-$(4)-netlist,LEVEL=$(1) MODE=$(3) VIEW=netlist \
+	    CORNER=$(call check_corner,$(4)) THREADS=$$(CHECK_THREADS) CLOCK=propagated $(6) \
+	    SDC=$(call check_model_sdc,$(1),$(3)) TABLE=$(CHECK_DIR)/$(2)_liberty/$(3)-$(4).txt \
 	    $$(CHECK_LAYOUT) scripts/model_match.tcl)
-	$$(call check_run,check-$(2)-liberty-$(3)-model,LEVEL=$(1) VIEW=model CORNER=$(call check_corner,$(3)) \
-	    THREADS=$$(CHECK_THREADS) CLOCK=propagated MODEL=$(strip $(6)) \
-	    PORTS_FROM=$(strip $(7)) WRAPPER=$(CHECK_DIR)/$(2)_liberty/$(1)_model.v \
-	    SDC=constraints/$(1).func.sdc TABLE=$(CHECK_DIR)/$(2)_liberty/$(3).txt \
+	$$(call check_run,check-$(2)-liberty-$(3)-$(4)-model,LEVEL=$(1) MODE=$(3) VIEW=model \
+	    CORNER=$(call check_corner,$(4)) THREADS=$$(CHECK_THREADS) CLOCK=propagated MODEL=$(strip $(7)) \
+	    PORTS_FROM=$(strip $(8)) WRAPPER=$(CHECK_DIR)/$(2)_liberty/$(3)-$(4)-model.v \
+	    SDC=$(call check_model_sdc,$(1),$(3)) TABLE=$(CHECK_DIR)/$(2)_liberty/$(3)-$(4).txt \
 	    $$(CHECK_LAYOUT) scripts/model_match.tcl)
 	@touch $$@
 endef
 
-$(foreach corner,$(CHECK_CORNERS),$(eval $(call check_liberty_rule,det_tile,tile,$(corner),\
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call check_liberty_rule,det_tile,tile,$(mode),$(corner),\
     $(CHECK_FLAT_TILE) $(call check_tile_spef,$(corner)),\
     NETLIST=$(CHECK_FLAT_TILE) SPEF=$(call check_tile_spef,$(corner)),\
-    $(CHECK_TILE_FINAL)/det_tile_$(corner).lib,$(CHECK_FLAT_TILE))))
-$(foreach corner,$(CHECK_CORNERS),$(eval $(call check_liberty_rule,otemanu_det,block,$(corner),\
+    $(call check_model,det_tile,$(CHECK_TILE_FINAL),$(mode),$(corner)),$(CHECK_FLAT_TILE)))))
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call check_liberty_rule,otemanu_det,block,$(mode),$(corner),\
     $(call check_flat_inputs,$(corner)),$(call check_flat_env,$(corner)),\
-    $(CHECK_TOP_FINAL)/otemanu_det_$(corner).lib,$(CHECK_FLAT_TOP))))
+    $(call check_model,otemanu_det,$(CHECK_TOP_FINAL),$(mode),$(corner)),$(CHECK_FLAT_TOP)))))
 
-# $(call check_liberty_bad,LEVEL,NAME,PORT): the slow model with the clock
-# to one output 20 ps late, against the reference of the slow run
+# $(call check_liberty_bad,LEVEL,NAME,MODE,PORT): the slow model of a mode
+# with the clock to one output 20 ps late, against the reference of the
+# slow run of that mode
 define check_liberty_bad
-check-$(2)-liberty-bad: $(CHECK_DIR)/$(2)_liberty/ss.pass
+check-$(2)-liberty-$(if $(filter shift,$(3)),shift-)bad: $(CHECK_DIR)/$(2)_liberty/$(3)-ss.pass
 	@mkdir -p $(CHECK_DIR)/bad
-	python3 scripts/bad_input.py slow-arc $$(CHECK_$(if $(filter det_tile,$(1)),TILE,TOP)_FINAL)/$(1)_ss.lib \
-	    $(CHECK_DIR)/bad/$(1)_ss.lib --pin '$(3)' --offset 20
-	$$(call check_fails,$$@,FAULT: $(subst [,\[,$(subst ],\],$(3))) setup,LEVEL=$(1) VIEW=model CORNER=SS \
-	    THREADS=$$(CHECK_THREADS) CLOCK=propagated MODEL=$(CHECK_DIR)/bad/$(1)_ss.lib \
-	    PORTS_FROM=$$(CHECK_FLAT_$(if $(filter det_tile,$(1)),TILE,TOP)) WRAPPER=$(CHECK_DIR)/bad/$(1)_model.v \
-	    SDC=constraints/$(1).func.sdc TABLE=$(CHECK_DIR)/$(2)_liberty/ss.txt \
+	python3 scripts/bad_input.py slow-arc $(call check_model,$(1),$$(CHECK_$(if $(filter det_tile,$(1)),TILE,TOP)_FINAL),$(3),ss) \
+	    $(CHECK_DIR)/bad/$(1)_$(3)_ss.lib --pin '$(4)' --offset 20
+	$$(call check_fails,$$@,FAULT: $(subst [,\[,$(subst ],\],$(4))) setup,LEVEL=$(1) MODE=$(3) VIEW=model CORNER=SS \
+	    THREADS=$$(CHECK_THREADS) CLOCK=propagated MODEL=$(CHECK_DIR)/bad/$(1)_$(3)_ss.lib \
+	    PORTS_FROM=$$(CHECK_FLAT_$(if $(filter det_tile,$(1)),TILE,TOP)) WRAPPER=$(CHECK_DIR)/bad/$(1)_$(3)_model.v \
+	    SDC=$(call check_model_sdc,$(1),$(3)) TABLE=$(CHECK_DIR)/$(2)_liberty/$(3)-ss.txt \
 	    $$(CHECK_LAYOUT) scripts/model_match.tcl)
 endef
 
-$(eval $(call check_liberty_bad,det_tile,tile,bm_metric[0]))
-$(eval $(call check_liberty_bad,otemanu_det,block,dec_main[0]))
+$(eval $(call check_liberty_bad,det_tile,tile,func,bm_metric[0]))
+$(eval $(call check_liberty_bad,otemanu_det,block,func,dec_main[0]))
+$(eval $(call check_liberty_bad,det_tile,tile,shift,scan_out[0]))
+$(eval $(call check_liberty_bad,otemanu_det,block,shift,scan_out[0]))
 
 # ------------------------------------------------------------------------------
 # Hand-off constraints
 # ------------------------------------------------------------------------------
 
-CHECK_MODES       = func shift
-CHECK_SDC_CORNER ?= ss
+check-sdc: $(foreach level,det_tile otemanu_det,$(addprefix $(CHECK_DIR)/sdc/$(level)-,$(addsuffix .pass,$(check_mode_corners))))
 
-check-sdc: $(foreach level,det_tile otemanu_det,$(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/sdc/$(level)-$(mode).pass))
+# $(call check_sdc_env,LEVEL,MODE,CORNER,DATABASE,FINAL,MACRO_LIBS)
+check_sdc_env = LEVEL=$(1) MODE=$(2) CORNER=$(call check_corner,$(3)) THREADS=$(CHECK_THREADS) \
+                DATABASE=$(4) SPEF=$(5)/$(1)_$(3).spef MACRO_LIBS="$(6)" TABLE=$(CHECK_DIR)/sdc/$(1)-$(2)-$(3).txt
 
-# $(call check_sdc_env,LEVEL,MODE,DATABASE,FINAL,MACRO_LIBS)
-check_sdc_env = LEVEL=$(1) MODE=$(2) CORNER=$(call check_corner,$(CHECK_SDC_CORNER)) THREADS=$(CHECK_THREADS) \
-                DATABASE=$(3) SPEF=$(4)/$(1)_$(CHECK_SDC_CORNER).spef MACRO_LIBS="$(5)" TABLE=$(CHECK_DIR)/sdc/$(1)-$(2).txt
-
-# $(call check_sdc_rule,LEVEL,MODE,DATABASE,FINAL,MACRO_LIBS): the level's
-# own constraints on the routed database first, then the hand-off copy in a
-# fresh session
+# $(call check_sdc_rule,LEVEL,MODE,CORNER,DATABASE,FINAL,MACRO_LIBS): the
+# level's own constraints on the routed database at the corner first, then
+# the hand-off copy of that corner in a fresh session
 define check_sdc_rule
-$(CHECK_DIR)/sdc/$(1)-$(2).pass: $(3) $(4)/$(1)_$(2).sdc $(4)/$(1)_$(CHECK_SDC_CORNER).lib constraints/$(1).$(2).sdc $(5) FORCE
+$(CHECK_DIR)/sdc/$(1)-$(2)-$(3).pass: $(4) $(5)/$(1)_$(2)_$(3).sdc $(5)/$(1)_$(3).lib constraints/$(1).$(2).sdc $(6) FORCE
 	@rm -f $$@
-	$$(call check_run,check-sdc-$(1)-$(2)-original,$$(call check_sdc_env,$(1),$(2),$(3),$(4),$(5)) VIEW=original \
+	$$(call check_run,check-sdc-$(1)-$(2)-$(3)-original,$$(call check_sdc_env,$(1),$(2),$(3),$(4),$(5),$(6)) VIEW=original \
 	    SDC=constraints/$(1).$(2).sdc $$(CHECK_LAYOUT) scripts/sdc_match.tcl)
-	$$(call check_run,check-sdc-$(1)-$(2)-handoff,$$(call check_sdc_env,$(1),$(2),$(3),$(4),$(5)) VIEW=handoff \
-	    SDC=$(4)/$(1)_$(2).sdc $$(CHECK_LAYOUT) scripts/sdc_match.tcl)
+	$$(call check_run,check-sdc-$(1)-$(2)-$(3)-handoff,$$(call check_sdc_env,$(1),$(2),$(3),$(4),$(5),$(6)) VIEW=handoff \
+	    SDC=$(5)/$(1)_$(2)_$(3).sdc $$(CHECK_LAYOUT) scripts/sdc_match.tcl)
 	@touch $$@
 endef
 
-$(foreach mode,$(CHECK_MODES),$(eval $(call check_sdc_rule,det_tile,$(mode),$(CHECK_TILE_ROUTED),$(CHECK_TILE_FINAL))))
-$(foreach mode,$(CHECK_MODES),$(eval $(call check_sdc_rule,otemanu_det,$(mode),$(CHECK_TOP_ROUTED),$(CHECK_TOP_FINAL),\
-    $(CHECK_TILE_FINAL)/det_tile_$(CHECK_SDC_CORNER).lib)))
+# The top's sessions read the tile's model of the same mode and corner, as
+# the hand-off constraints were written with
+check_sdc_tile = $(call check_sdc_rule,det_tile,$(1),$(2),$(CHECK_TILE_ROUTED),$(CHECK_TILE_FINAL))
+check_sdc_top  = $(call check_sdc_rule,otemanu_det,$(1),$(2),$(CHECK_TOP_ROUTED),$(CHECK_TOP_FINAL),$(call check_model,det_tile,$(CHECK_TILE_FINAL),$(1),$(2)))
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call check_sdc_tile,$(mode),$(corner)))))
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call check_sdc_top,$(mode),$(corner)))))
 
-# The top's functional constraints with one output delay 20 ps longer, and
-# with one port under a name that the netlist lacks
-CHECK_SDC_BAD_ENV = $(call check_sdc_env,otemanu_det,func,$(CHECK_TOP_ROUTED),$(CHECK_TOP_FINAL),\
-                    $(CHECK_TILE_FINAL)/det_tile_$(CHECK_SDC_CORNER).lib) VIEW=handoff
+# The top's functional constraints of the fast corner with one output delay
+# 20 ps longer, and with one port under a name that the netlist lacks
+CHECK_SDC_BAD_ENV = $(call check_sdc_env,otemanu_det,func,ff,$(CHECK_TOP_ROUTED),$(CHECK_TOP_FINAL),\
+                    $(call check_model,det_tile,$(CHECK_TILE_FINAL),func,ff)) VIEW=handoff
 
-check-sdc-bad: $(CHECK_DIR)/sdc/otemanu_det-func.pass
+check-sdc-bad: $(CHECK_DIR)/sdc/otemanu_det-func-ff.pass
 	@mkdir -p $(CHECK_DIR)/bad
-	python3 scripts/bad_input.py change-delay $(CHECK_TOP_FINAL)/otemanu_det_func.sdc $(CHECK_DIR)/bad/otemanu_det_delay.sdc \
+	python3 scripts/bad_input.py change-delay $(CHECK_TOP_FINAL)/otemanu_det_func_ff.sdc $(CHECK_DIR)/bad/otemanu_det_delay.sdc \
 	    --port 'dec_main[0]' --side max --offset 20
 	$(call check_fails,$@-delay,FAULT: dec_main\[0\] max time,\
 	    $(CHECK_SDC_BAD_ENV) SDC=$(CHECK_DIR)/bad/otemanu_det_delay.sdc $(CHECK_LAYOUT) scripts/sdc_match.tcl)
-	python3 scripts/bad_input.py rename-port $(CHECK_TOP_FINAL)/otemanu_det_func.sdc $(CHECK_DIR)/bad/otemanu_det_name.sdc \
+	python3 scripts/bad_input.py rename-port $(CHECK_TOP_FINAL)/otemanu_det_func_ff.sdc $(CHECK_DIR)/bad/otemanu_det_name.sdc \
 	    --port eq_valid --name eq_strobe
 	$(call check_fails,$@-name,FAULT: while reading: .*eq_strobe,\
 	    $(CHECK_SDC_BAD_ENV) SDC=$(CHECK_DIR)/bad/otemanu_det_name.sdc $(CHECK_LAYOUT) scripts/sdc_match.tcl)
