@@ -156,10 +156,10 @@ derating, on the routed netlists and parasitics of run 29 and tile run 4
 Each port budget is the part of the period outside the block, counted from
 the mean clock arrival at the block's registers. The constraints of the top
 take it against the clock at the register whose arrival is nearest that
-mean. The hand-off SDC adds that register's arrival at SS, with the clock
-reconvergence credit of each port's worst path, so that its delays count
-from the edge at the clk pin. Both are given below for functional mode, the
-hand-off figures from run 29.
+mean. Each hand-off SDC adds that register's arrival at its own corner,
+with the clock reconvergence credit of each port's worst path, so that its
+delays count from the edge at the clk pin. Both are given below for
+functional mode, the hand-off figures from the SS file of run 29.
 
 .. table:: Port budgets in functional mode
 
@@ -427,63 +427,79 @@ The block is handed over as a hard macro with the views listed below, each
 built by the make target given. ``make views`` builds every view of both
 levels from their routed databases, and ``make det_tile-views`` or ``make
 otemanu_det-views`` those of one level. CORNER stands for ss, tt or ff. The
-views in build/ are those of routed run 29 of the block and tile run 4.
+views in build/ are those of tile run 4 and of the block's layout at commit
+6911a6f, which keeps the SRAM column's rows off the die's edges.
 
 .. table:: Hand-off views
 
-   =====  =======  =======================  ==========  =====  ==============================================
-   Level  View     File                     Corner      Mode   Make target
-   =====  =======  =======================  ==========  =====  ==============================================
-   tile   GDS      det_tile.gds                                build/det_tile/final/det_tile.gds
-   tile   LEF      det_tile.lef                                build/det_tile/final/det_tile.lef
-   tile   Liberty  det_tile_CORNER.lib      SS, TT, FF  func   build/det_tile/final/det_tile_CORNER.lib
-   tile   SPEF     det_tile_CORNER.spef     SS, TT, FF         build/det_tile/final/det_tile_CORNER.lib
-   tile   Netlist  det_tile.v                                  build/det_tile/final/det_tile.v
-   tile   DEF      det_tile.def                                build/det_tile/final/det_tile.def
-   tile   SDC      det_tile_func.sdc        SS          func   build/det_tile/final/det_tile_func.sdc
-   tile   SDC      det_tile_shift.sdc       SS          shift  build/det_tile/final/det_tile_shift.sdc
-   block  GDS      otemanu_det.gds                             build/otemanu_det/final/otemanu_det.gds
-   block  LEF      otemanu_det.lef                             build/otemanu_det/final/otemanu_det.lef
-   block  Liberty  otemanu_det_CORNER.lib   SS, TT, FF  func   build/otemanu_det/final/otemanu_det_CORNER.lib
-   block  SPEF     otemanu_det_CORNER.spef  SS, TT, FF         build/otemanu_det/final/otemanu_det_CORNER.lib
-   block  Netlist  otemanu_det.v                               build/otemanu_det/final/otemanu_det.v
-   block  DEF      otemanu_det.def                             build/otemanu_det/final/otemanu_det.def
-   block  SDC      otemanu_det_func.sdc     SS          func   build/otemanu_det/final/otemanu_det_func.sdc
-   block  SDC      otemanu_det_shift.sdc    SS          shift  build/otemanu_det/final/otemanu_det_shift.sdc
-   =====  =======  =======================  ==========  =====  ==============================================
+   =====  =======  ============================  ==========  =====  ====================================================
+   Level  View     File                          Corner      Mode   Make target
+   =====  =======  ============================  ==========  =====  ====================================================
+   tile   GDS      det_tile.gds                                     build/det_tile/final/det_tile.gds
+   tile   LEF      det_tile.lef                                     build/det_tile/final/det_tile.lef
+   tile   Liberty  det_tile_CORNER.lib           SS, TT, FF  func   build/det_tile/final/det_tile_CORNER.lib
+   tile   Liberty  det_tile_shift_CORNER.lib     SS, TT, FF  shift  build/det_tile/final/det_tile_shift_CORNER.lib
+   tile   SPEF     det_tile_CORNER.spef          SS, TT, FF         build/det_tile/final/det_tile_CORNER.lib
+   tile   Netlist  det_tile.v                                       build/det_tile/final/det_tile.v
+   tile   DEF      det_tile.def                                     build/det_tile/final/det_tile.def
+   tile   SDC      det_tile_func_CORNER.sdc      SS, TT, FF  func   build/det_tile/final/det_tile_func_CORNER.sdc
+   tile   SDC      det_tile_shift_CORNER.sdc     SS, TT, FF  shift  build/det_tile/final/det_tile_shift_CORNER.sdc
+   block  GDS      otemanu_det.gds                                  build/otemanu_det/final/otemanu_det.gds
+   block  LEF      otemanu_det.lef                                  build/otemanu_det/final/otemanu_det.lef
+   block  Liberty  otemanu_det_CORNER.lib        SS, TT, FF  func   build/otemanu_det/final/otemanu_det_CORNER.lib
+   block  Liberty  otemanu_det_shift_CORNER.lib  SS, TT, FF  shift  build/otemanu_det/final/otemanu_det_shift_CORNER.lib
+   block  SPEF     otemanu_det_CORNER.spef       SS, TT, FF         build/otemanu_det/final/otemanu_det_CORNER.lib
+   block  Netlist  otemanu_det.v                                    build/otemanu_det/final/otemanu_det.v
+   block  DEF      otemanu_det.def                                  build/otemanu_det/final/otemanu_det.def
+   block  SDC      otemanu_det_func_CORNER.sdc   SS, TT, FF  func   build/otemanu_det/final/otemanu_det_func_CORNER.sdc
+   block  SDC      otemanu_det_shift_CORNER.sdc  SS, TT, FF  shift  build/otemanu_det/final/otemanu_det_shift_CORNER.sdc
+   =====  =======  ============================  ==========  =====  ====================================================
 
-Each SPEF is written with the Liberty model of its corner, so its target is
-that model's. The block's GDS holds its cells and the sixteen tiles. The
-register file has no layout in the PDK, so its four instances are empty
-there.
+Each SPEF is written with the functional Liberty model of its corner, so its
+target is that model's. The block's GDS holds its cells and the sixteen
+tiles. The register file has no layout in the PDK, so its four instances are
+empty there.
 
 The tile's abstract is blocked on M1 to M5 over its whole area, and its
 supply pins are its five pairs of M5 straps. The block's abstract and supply
 pins are described in sections 3.1 and 6.
 
-Each Liberty model and the SPEF of the same corner are written in a session
-of that corner alone, from the functional constraints without their driving
-cells and with the clock tree in place. The platform has one set of
-extraction rules, so the three SPEF files of a level hold the same
-parasitics. The register file's timing and the block model's scan outputs
-are limited as section 8 describes.
+Each functional Liberty model and the SPEF of the same corner are written in
+a session of that corner alone, from the functional constraints without
+their driving cells and with the clock tree in place. The platform has one
+set of extraction rules, so the three SPEF files of a level hold the same
+parasitics. The register file's timing is limited as section 8.2 describes.
+
+The functional models hold scan_en at 0, so they have no arc of scan_en, and
+the block's have none to scan_out, which reads 0 while scan_en is low. An SoC
+that times its scan stitching at the 100 MHz shift clock reads the shift
+models. Each is written in a session of its own corner on that corner's
+SPEF, from the shift constraints with scan_en released from its case
+analysis (constraints/LEVEL.shift_model.sdc) and without driving cells.
+They time scan_en as data into every scan enable and clock gate test enable,
+and they hold the setup and hold of scan_in and the clock to scan_out. The
+block's shift models also hold the path from scan_en through the gate of
+each scan output, because scan_out follows its chain only once scan_en has
+risen. The top's shift models are built on the tile's.
 
 Each SDC stands alone, in ps and fF. It holds the clock with its
 uncertainty, the on-chip variation derates, the case analysis of its mode,
 the driving cell and load of every port, and the port delays. The level's
 own constraints count each port delay from the mean clock arrival at the
-level's registers, and the SDC resolves that arrival at SS into each number
-(section 2.2). The file therefore gives the level's port timing at SS
-exactly, and at FF it does not (section 8.5).
+level's registers, and each SDC resolves that arrival at its own corner into
+each number (section 2.2), in a session with that corner's libraries and
+parasitics. Each file therefore gives the level's port timing at its corner
+exactly. The block's port delays in the FF file lie 77 to 91 ps below those
+of the SS file, so hold at FF must be judged with the FF file.
 
 The views are held by the project's own checks listed below, each a make
 target of the same name. Each check also runs on a damaged copy, in a
 target of the same name ending in -bad, which passes only when the check
 fails on the copy and names the damage: a tile pin moved by one M4 track, a
-model with the clock to one output 20 ps late, and an SDC with one output
-delay 20 ps longer or with one port renamed. The checks ran in the release
-run on the views of routed run 29 and tile run 4, and each bad-input target
-passed there.
+functional model with the clock to one output 20 ps late, a shift model of
+each level with the clock to scan_out[0] 20 ps late, and an FF SDC with one
+output delay 20 ps longer or with one port renamed. Each bad-input target
+passed on the views named above.
 
 .. table:: Checks of the hand-off views
 
@@ -492,18 +508,25 @@ passed there.
    ===================  ==============================================================  ============================
    check-pins           every west pin of the tile abstract and its east mirror in      67 of 67 pairs match (tile
                         layer, order and position                                       run 4)
-   check-tile-liberty   the tile's Liberty against the tile's own timing on every port  0.6 ps at SS, 0.3 ps at TT
-                        path, within 10 ps                                              and FF (tile run 4)
-   check-block-liberty  the block's Liberty against the block's flat timing, with the   1.9 ps at SS, 2.0 ps at TT,
-                        netlists and parasitics of both levels, on every port path,     2.1 ps at FF (run 29)
-                        within 10 ps
-   check-sdc            each SDC against the level's own constraints: the same port     0.01 ps, both levels and
-                        delays, and the time and worst slack at every port and port     modes (run 29, tile run 4)
-                        group within 1 ps
+   check-tile-liberty   the tile's functional and shift models against the tile's own   0.6 ps at SS, 0.3 ps at TT
+                        timing on every port path, within 10 ps                         and FF, both modes (tile
+                                                                                        run 4)
+   check-block-liberty  the block's functional and shift models against the block's     3.8 ps at SS, 3.4 ps at TT,
+                        flat timing, with the netlists and parasitics of both levels,   3.7 ps at FF, both modes
+                        on every port path, within 10 ps                                (commit 6911a6f)
+   check-sdc            each SDC against the level's own constraints at the SDC's       0.01 ps, both levels, modes
+                        corner: the same port delays, and the time and worst slack at   and corners (commit 6911a6f,
+                        every port and port group within 1 ps                           tile run 4)
    ===================  ==============================================================  ============================
 
-In functional mode scan_out is held low and scan_en is constant, so 120 of
-the block's 158 port paths and 362 of the tile's 364 are timed and compared.
+A model is compared on the worst path of each port for what the path meets
+at its far end: the level's registers, or, for a path from an input to an
+output, that input. Each mode's model is held to the level's timing under the
+constraints that the model was written from. In functional mode scan_out is
+held low and scan_en is constant, so 120 of the block's 158 port paths and
+362 of the tile's 364 are timed and compared. The shift models are compared
+on all of theirs: 364 at the tile, and 194 at the block, the 36 paths from
+scan_en to scan_out among them.
 
 8 Known Limits
 ==============
@@ -551,23 +574,7 @@ pins without checking inside them, and the register file as a black box with
 its LEF pins. It found no short and none of 21,351 nets open. The tile's own
 sign-off of tile run 4 traced the tile's 7,653 nets in the same way.
 
-8.5 Hand-off SDC at SS Only
----------------------------
-
-The hand-off SDC adds the mean clock arrival at SS into its port delays. At
-FF the mean arrival is 169.1 ps against 251.6 ps at SS (section 2.1), so
-the file's hold budgets are about 83 ps off at the fast corner (run 29). Hold at FF is judged on the block's FF Liberty model, which
-carries the clock insertion of its own corner.
-
-8.6 No Arcs to scan_out in the Block Model
-------------------------------------------
-
-Functional mode holds scan_out low, so the block's Liberty models have no
-arcs to the 18 scan outputs, and their 36 port paths are missing from the
-models (section 7 gives the paths compared on run 29). Scan shift is timed on
-the block's netlist and parasitics with the shift SDC, not on the models.
-
-8.7 Drop in MY and R180
+8.5 Drop in MY and R180
 -----------------------
 
 The drop in MY and R180 has not been computed (section 3.2).
