@@ -74,7 +74,7 @@ def move_pin(arguments):
 
 
 # ------------------------------------------------------------------------------
-# Liberty: one clock-to-output arc made slower
+# Liberty: one clock-to-output arc made slower, or one pin's arcs removed
 # ------------------------------------------------------------------------------
 
 def group_end(text, start):
@@ -123,6 +123,24 @@ def slow_arc(arguments):
         fail(f"the arc of {arguments.pin} has {count} delay tables, not cell_rise and cell_fall")
     write(arguments.output, text[:arc[0]] + damaged + text[arc[1]:])
     print(f"bad-input: clock to {arguments.pin} {arguments.offset:+g} ps in {arguments.output}")
+
+
+def drop_arcs(arguments):
+    text = read(arguments.input)
+    pin = re.search(rf'pin\("?{re.escape(arguments.pin)}"?\)\s*\{{', text)
+    if not pin:
+        fail(f"no pin {arguments.pin} in {arguments.input}")
+    pin_end = group_end(text, pin.start())
+    arcs = []
+    for timing in re.finditer(r"timing\(\)\s*\{", text[pin.start():pin_end]):
+        start = pin.start() + timing.start()
+        arcs.append((start, group_end(text, start)))
+    if not arcs:
+        fail(f"pin {arguments.pin} has no arc")
+    for start, end in reversed(arcs):
+        text = text[:start] + text[end:]
+    write(arguments.output, text)
+    print(f"bad-input: {len(arcs)} arcs of {arguments.pin} removed in {arguments.output}")
 
 
 # ------------------------------------------------------------------------------
@@ -212,6 +230,12 @@ def main():
     command.add_argument("--pin", required=True)
     command.add_argument("--offset", type=float, required=True)
     command.set_defaults(run=slow_arc)
+
+    command = commands.add_parser("drop-arcs")
+    command.add_argument("input")
+    command.add_argument("output")
+    command.add_argument("--pin", required=True)
+    command.set_defaults(run=drop_arcs)
 
     command = commands.add_parser("change-delay")
     command.add_argument("input")
