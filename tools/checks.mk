@@ -285,25 +285,33 @@ $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call ch
     $(call check_flat_inputs,$(corner)),$(call check_flat_env,$(corner)),\
     $(call check_model,otemanu_det,$(CHECK_TOP_FINAL),$(mode),$(corner)),$(CHECK_FLAT_TOP)))))
 
-# $(call check_liberty_bad,LEVEL,NAME,MODE,PORT): the slow model of a mode
-# with the clock to one output 20 ps late, against the reference of the
-# slow run of that mode
+# $(call check_liberty_bad_run,LEVEL,NAME,MODE,MODEL): the model check of
+# the slow run of a mode on a damaged model
+check_liberty_bad_run = LEVEL=$(1) MODE=$(3) VIEW=model CORNER=SS THREADS=$(CHECK_THREADS) CLOCK=propagated \
+                        MODEL=$(4) WRAPPER=$(4:.lib=_model.v) PORTS_FROM=$(CHECK_FLAT_$(if $(filter det_tile,$(1)),TILE,TOP)) \
+                        SDC=$(call check_model_sdc,$(1),$(3)) TABLE=$(CHECK_DIR)/$(2)_liberty/$(3)-ss.txt \
+                        $(CHECK_LAYOUT) scripts/model_match.tcl
+
+# $(call check_liberty_bad,LEVEL,NAME,MODE,OUTPUT,INPUT): the slow model of
+# a mode with the clock to one output 20 ps late, and with the arcs of one
+# input removed
 define check_liberty_bad
 check-$(2)-liberty-$(if $(filter shift,$(3)),shift-)bad: $(CHECK_DIR)/$(2)_liberty/$(3)-ss.pass
 	@mkdir -p $(CHECK_DIR)/bad
 	python3 scripts/bad_input.py slow-arc $(call check_model,$(1),$$(CHECK_$(if $(filter det_tile,$(1)),TILE,TOP)_FINAL),$(3),ss) \
-	    $(CHECK_DIR)/bad/$(1)_$(3)_ss.lib --pin '$(4)' --offset 20
-	$$(call check_fails,$$@,FAULT: $(subst [,\[,$(subst ],\],$(4))) setup,LEVEL=$(1) MODE=$(3) VIEW=model CORNER=SS \
-	    THREADS=$$(CHECK_THREADS) CLOCK=propagated MODEL=$(CHECK_DIR)/bad/$(1)_$(3)_ss.lib \
-	    PORTS_FROM=$$(CHECK_FLAT_$(if $(filter det_tile,$(1)),TILE,TOP)) WRAPPER=$(CHECK_DIR)/bad/$(1)_$(3)_model.v \
-	    SDC=$(call check_model_sdc,$(1),$(3)) TABLE=$(CHECK_DIR)/$(2)_liberty/$(3)-ss.txt \
-	    $$(CHECK_LAYOUT) scripts/model_match.tcl)
+	    $(CHECK_DIR)/bad/$(1)_$(3)_ss_slow.lib --pin '$(4)' --offset 20
+	$$(call check_fails,$$@,FAULT: $(subst [,\[,$(subst ],\],$(4))) setup,\
+	    $$(call check_liberty_bad_run,$(1),$(2),$(3),$(CHECK_DIR)/bad/$(1)_$(3)_ss_slow.lib))
+	python3 scripts/bad_input.py drop-arcs $(call check_model,$(1),$$(CHECK_$(if $(filter det_tile,$(1)),TILE,TOP)_FINAL),$(3),ss) \
+	    $(CHECK_DIR)/bad/$(1)_$(3)_ss_arcs.lib --pin '$(5)'
+	$$(call check_fails,$$@-arcs,FAULT: $(subst [,\[,$(subst ],\],$(5))) setup .*model none,\
+	    $$(call check_liberty_bad_run,$(1),$(2),$(3),$(CHECK_DIR)/bad/$(1)_$(3)_ss_arcs.lib))
 endef
 
-$(eval $(call check_liberty_bad,det_tile,tile,func,bm_metric[0]))
-$(eval $(call check_liberty_bad,otemanu_det,block,func,dec_main[0]))
-$(eval $(call check_liberty_bad,det_tile,tile,shift,scan_out[0]))
-$(eval $(call check_liberty_bad,otemanu_det,block,shift,scan_out[0]))
+$(eval $(call check_liberty_bad,det_tile,tile,func,bm_metric[0],smp_in_data[0]))
+$(eval $(call check_liberty_bad,otemanu_det,block,func,dec_main[0],eq_valid))
+$(eval $(call check_liberty_bad,det_tile,tile,shift,scan_out[0],scan_en))
+$(eval $(call check_liberty_bad,otemanu_det,block,shift,scan_out[0],scan_en))
 
 # ------------------------------------------------------------------------------
 # Hand-off constraints
