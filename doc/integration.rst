@@ -495,11 +495,12 @@ of the SS file, so hold at FF must be judged with the FF file.
 The views are held by the project's own checks listed below, each a make
 target of the same name. Each check also runs on a damaged copy, in a
 target of the same name ending in -bad, which passes only when the check
-fails on the copy and names the damage: a tile pin moved by one M4 track, a
-functional model with the clock to one output 20 ps late, a shift model of
-each level with the clock to scan_out[0] 20 ps late, and an FF SDC with one
-output delay 20 ps longer or with one port renamed. Each bad-input target
-passed on the views named above.
+fails on the copy and names the damage: a tile pin moved by one M4 track,
+an SS model of each level and mode with the clock to one output 20 ps late
+(scan_out[0] in the shift models) or with the arcs of one input removed
+(scan_en in the shift models), and an FF SDC with one output delay 20 ps
+longer or with one port renamed. Each bad-input target passed on the views
+named above.
 
 .. table:: Checks of the hand-off views
 
