@@ -32,6 +32,12 @@ if {$mode eq "func"} {
 
     report_clock_latency -digits 1 > $view_dir/${design}_$corner.clock.txt
     report_clock_skew    -digits 1 >> $view_dir/${design}_$corner.clock.txt
+
+    # Mean arrival at the registers, which the port budgets count from
+    set channel [open $view_dir/${design}_$corner.clock.txt a]
+    puts $channel [format "Mean clock arrival at the registers, ps: %.1f" [mean_clock_arrival clk]]
+    close $channel
+
     report_clock_pin_slew $view_dir/${design}_$corner.slew.txt
 } else {
     write_routed_block_model $::env(SDC_FILE) $spef $view_dir/${design}_${mode}_$corner.lib
