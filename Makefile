@@ -539,6 +539,15 @@ bump-fields: $(TOP)/2_3_power_grid.odb scripts/bump_field.py
 	python3 scripts/bump_field.py $(TOP)/2_3_power_grid.def --orientation MY --start 1 \
 	    --output-name otemanu_det.field_my_second.toml > signoff/otemanu_det.field_my_second.toml
 
+# Static drop of the other bump fields, each by the sign-off's power and ir
+# checks alone with that field in place of r0
+otemanu_det_OTHER_FIELDS := my r0_second my_second
+
+.PHONY: otemanu_det-fields
+otemanu_det-fields: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS)
+	$(foreach field,$(otemanu_det_OTHER_FIELDS),$(SIGNOFF_FULL) run $(otemanu_det_SIGNOFF) -D field=$(field) \
+	    --only power,ir --out $(BUILD)/signoff_fields/$(field) &&) true
+
 # Full sign-off, one run on the machine at a time
 otemanu_det-signoff: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS)
 	$(SIGNOFF_FULL) run $(otemanu_det_SIGNOFF) --out $(BUILD)/signoff/otemanu_det
