@@ -373,7 +373,7 @@ check-outline: check-outline-det_tile check-outline-otemanu_det
 define check_outline_rule
 check-outline-$(1): $(2)/$(1).lef $(2)/$(1).gds
 	$$(call check_run,$$@,$$(CHECK_KLAYOUT_PY) scripts/outline_check.py --name $$@ --macro $(1) \
-	    --lef $(2)/$(1).lef --gds $(2)/$(1).gds --layers $$(CHECK_LAYER_NAMES))
+	    --lef $(2)/$(1).lef --gds $(2)/$(1).gds --layers $$(CHECK_LAYER_NAMES) --clearance 1.0)
 endef
 
 $(eval $(call check_outline_rule,det_tile,$(CHECK_TILE_FINAL)))
