@@ -164,13 +164,13 @@ $(FINAL)/det_tile_%.lib: $(TILE)/stamps/views_%
 
 # Scan shift timing model on the parasitics of the same corner, one session
 # for each corner
-det_tile_SHIFT_MODEL_SDC := constraints/det_tile.shift_model.sdc
+det_tile_SHIFT_SDC := constraints/det_tile.shift.sdc
 $(TILE)/stamps/views_shift_%: $(TILE)/$(det_tile_FINAL).odb $(FINAL)/det_tile_%.lib flow/common/views.tcl \
         flow/det_tile/settings.tcl flow/common/model.tcl flow/common/clock.tcl flow/common/stage.tcl \
-        flow/common/platform.tcl $(det_tile_SHIFT_MODEL_SDC) constraints/det_tile.shift.sdc FORCE
+        flow/common/platform.tcl $(det_tile_SHIFT_SDC) FORCE
 	$(content_stamp)
 $(FINAL)/det_tile_shift_%.lib: $(TILE)/stamps/views_shift_%
-	$(call run_logged,det_tile,views_shift_$*,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SHIFT_MODEL_SDC) \
+	$(call run_logged,det_tile,views_shift_$*,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SHIFT_SDC) \
 	    VIEW_STAGE=$(det_tile_FINAL) VIEW_CORNER=$* VIEW_MODE=shift $(LAYOUT) flow/common/views.tcl)
 
 # Abstract
@@ -443,15 +443,15 @@ $(TOP_FINAL)/otemanu_det_%.lib: $(TOP)/stamps/views_%
 
 # Scan shift timing model on the parasitics of the same corner, with the
 # tile's shift model of that corner
-otemanu_det_SHIFT_MODEL_SDC := constraints/otemanu_det.shift_model.sdc
+otemanu_det_SHIFT_SDC := constraints/otemanu_det.shift.sdc
 define top_shift_model
 $(TOP)/stamps/views_shift_$(1): $(TOP)/$(otemanu_det_FINAL).odb $(TOP_FINAL)/otemanu_det_$(1).lib flow/common/views.tcl \
         flow/otemanu_det/settings.tcl flow/common/model.tcl flow/common/clock.tcl flow/common/stage.tcl \
-        flow/common/platform.tcl $(otemanu_det_SHIFT_MODEL_SDC) constraints/otemanu_det.shift.sdc \
+        flow/common/platform.tcl $(otemanu_det_SHIFT_SDC) \
         $(call tile_model,shift,$(1)) FORCE
 	$$(content_stamp)
 $(TOP_FINAL)/otemanu_det_shift_$(1).lib: $(TOP)/stamps/views_shift_$(1)
-	$$(call run_logged,otemanu_det,views_shift_$(1),$$(otemanu_det_ENV) SDC_FILE=$(otemanu_det_SHIFT_MODEL_SDC) \
+	$$(call run_logged,otemanu_det,views_shift_$(1),$$(otemanu_det_ENV) SDC_FILE=$(otemanu_det_SHIFT_SDC) \
 	    VIEW_STAGE=$(otemanu_det_FINAL) VIEW_CORNER=$(1) VIEW_MODE=shift $$(LAYOUT) flow/common/views.tcl)
 endef
 $(foreach corner,$(otemanu_det_CORNERS),$(eval $(call top_shift_model,$(corner))))

@@ -22,9 +22,12 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode holds scan_en high, so every chain shifts and every clock gate
-# is open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high for the whole shift, which selects every chain and opens
+# every clock gate through its test enable. It is left free here, because a
+# test enable held at 1 stops the rising clock edge at the gate in OpenSTA,
+# and the registers behind the block's clock gates would go untimed. Free,
+# scan_en is timed as data at the shift clock into every scan enable and
+# test enable, and the functional paths are timed at 10 ns as well.
 
 # ------------------------------------------------------------------------------
 # Port drive and load

@@ -16,8 +16,12 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Scan shift mode holds the enable high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high for the whole shift, which selects every chain and opens
+# every clock gate through its test enable. It is left free here, because a
+# test enable held at 1 stops the rising clock edge at the gate in OpenSTA,
+# and the registers behind the block's clock gates would go untimed. Free,
+# scan_en is timed as data at the shift clock into every scan enable and
+# test enable, and the functional paths are timed at 10 ns as well.
 
 # ------------------------------------------------------------------------------
 # On-chip variation
