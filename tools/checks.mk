@@ -248,7 +248,7 @@ CHECK_MODES   = func shift
 
 # $(call check_model_sdc,LEVEL,MODE): the constraints that the mode's models
 # are written from
-check_model_sdc = constraints/$(1).$(if $(filter shift,$(2)),shift_model,func).sdc
+check_model_sdc = constraints/$(1).$(2).sdc
 
 # $(call check_model,LEVEL,FINAL,MODE,CORNER): the functional models are
 # named by their corner alone
