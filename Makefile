@@ -231,9 +231,10 @@ det_tile_VIEWS := $(addprefix $(FINAL)/,det_tile.def det_tile.v det_tile.gds det
                   $(TILE)/det_tile.lef $(TILE)/det_tile_ss.lib
 
 # The constraints of each mode were once written at one corner alone, under
-# the mode's name. Such a file is removed, so that it is never handed off.
+# the mode's name, and the models' trimmed constraints beside them. Such
+# files are removed, so that they are never handed off.
 det_tile-views: $(det_tile_VIEWS)
-	rm -f $(foreach mode,$(det_tile_MODES),$(FINAL)/det_tile_$(mode).sdc)
+	rm -f $(foreach mode,$(det_tile_MODES),$(FINAL)/det_tile_$(mode).sdc) $(FINAL)/*.lib.sdc
 
 .SECONDARY: $(addprefix $(TILE)/stamps/views_,$(det_tile_CORNERS)) $(addprefix $(TILE)/stamps/views_shift_,$(det_tile_CORNERS)) \
             $(foreach mode,$(det_tile_MODES),$(addprefix $(TILE)/stamps/sdc_$(mode)_,$(det_tile_CORNERS)))
@@ -508,10 +509,9 @@ otemanu_det_VIEWS := $(addprefix $(TOP_FINAL)/,otemanu_det.def otemanu_det.v ote
                      $(foreach corner,$(otemanu_det_CORNERS),otemanu_det_$(corner).lib otemanu_det_shift_$(corner).lib) \
                      $(foreach mode,$(otemanu_det_MODES),$(foreach corner,$(otemanu_det_CORNERS),otemanu_det_$(mode)_$(corner).sdc)))
 
-# A constraints file of a mode written at one corner alone is removed, as at
-# the tile
+# Stale constraints files are removed, as at the tile
 otemanu_det-views: $(otemanu_det_VIEWS)
-	rm -f $(foreach mode,$(otemanu_det_MODES),$(TOP_FINAL)/otemanu_det_$(mode).sdc)
+	rm -f $(foreach mode,$(otemanu_det_MODES),$(TOP_FINAL)/otemanu_det_$(mode).sdc) $(TOP_FINAL)/*.lib.sdc
 
 .SECONDARY: $(addprefix $(TOP)/stamps/views_,$(otemanu_det_CORNERS)) $(addprefix $(TOP)/stamps/views_shift_,$(otemanu_det_CORNERS)) \
             $(foreach mode,$(otemanu_det_MODES),$(addprefix $(TOP)/stamps/sdc_$(mode)_,$(otemanu_det_CORNERS)))

@@ -44,9 +44,14 @@ proc model_constraint_lines {sdc_file} {
 # the mean clock arrival.
 proc write_routed_block_model {sdc_file spef_file model_file} {
     read_spef $spef_file
-    model_constraints $sdc_file $model_file.sdc
+
+    # The trimmed constraints stay out of the hand-off folder, since they
+    # source the sign-off's script and do not stand alone
+    file mkdir $::build_dir/model_constraints
+    set trimmed $::build_dir/model_constraints/[file tail $model_file].sdc
+    model_constraints $sdc_file $trimmed
     set ::clock_tree_built 1
-    read_sdc $model_file.sdc
+    read_sdc $trimmed
     set_propagated_clock [all_clocks]
     write_timing_model $model_file.tmp
     file rename -force $model_file.tmp $model_file
