@@ -178,6 +178,19 @@ def rename_port(arguments):
 
 
 # ------------------------------------------------------------------------------
+# SDC: one port held constant
+# ------------------------------------------------------------------------------
+
+def hold_port(arguments):
+    text = read(arguments.input)
+    if f"{{{arguments.port}}}" not in text:
+        fail(f"no port {arguments.port} in {arguments.input}")
+    line = f"set_case_analysis {arguments.value} [get_ports {{{arguments.port}}}]"
+    write(arguments.output, text.rstrip("\n") + "\n" + line + "\n")
+    print(f"bad-input: {line} added")
+
+
+# ------------------------------------------------------------------------------
 # Outline: an obstruction or a shape past the block's edge
 # ------------------------------------------------------------------------------
 
@@ -244,6 +257,10 @@ def main():
     command = add("rename-port", rename_port)
     command.add_argument("--port", required=True)
     command.add_argument("--name", required=True)
+
+    command = add("hold-port", hold_port)
+    command.add_argument("--port", required=True)
+    command.add_argument("--value", choices=("0", "1"), required=True)
 
     command = add("stretch-obstruction", stretch_obstruction)
     command.add_argument("--offset", type=float, required=True)
