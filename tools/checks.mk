@@ -109,13 +109,14 @@ endef
         check-flat-timing check-tile-liberty check-block-liberty check-sdc \
         check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad \
         check-tile-liberty-shift-bad check-block-liberty-shift-bad \
-        check-outline check-outline-det_tile check-outline-otemanu_det check-outline-bad
+        check-outline check-outline-det_tile check-outline-otemanu_det check-outline-bad \
+        check-sdc-endpoints check-sdc-endpoints-bad
 
 CHECKS_ALL = check-floorplan check-slvt check-pins check-scan check-reset check-latency check-flat-timing \
              check-tile-liberty check-block-liberty check-sdc \
              check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad \
              check-tile-liberty-shift-bad check-block-liberty-shift-bad \
-             check-outline check-outline-bad
+             check-outline check-outline-bad check-sdc-endpoints check-sdc-endpoints-bad
 CHECKS_CI  = check-floorplan-det_tile check-slvt check-pins check-pins-bad check-scan-det_tile check-reset-rtl
 
 # Every check runs, and the target fails at the end if any of them failed
@@ -393,3 +394,44 @@ check-outline-bad: $(CHECK_TILE_FINAL)/det_tile.lef $(CHECK_TILE_FINAL)/det_tile
 	$(call check_fails,$@-layout,FAIL: layout layer 19/0 \(M1 drawing\): 1 shapes,\
 	    $(CHECK_KLAYOUT_PY) scripts/outline_check.py --name check-outline-bad --macro det_tile \
 	    --lef $(CHECK_TILE_FINAL)/det_tile.lef --gds $(CHECK_DIR)/bad/det_tile_outline.gds --layers $(CHECK_LAYER_NAMES))
+
+# ------------------------------------------------------------------------------
+# Hand-off constraints in OpenSTA
+# ------------------------------------------------------------------------------
+
+CHECK_STA = sta -no_splash -exit
+
+check-sdc-endpoints: $(foreach level,det_tile otemanu_det,$(foreach mode,$(CHECK_MODES),\
+    $(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/sdc_endpoints/$(level)-$(mode)-$(corner).pass)))
+
+# $(call check_endpoints_env,LEVEL,FINAL,MODE,CORNER,MACRO_LIBS)
+check_endpoints_env = LEVEL=$(1) MODE=$(3) CORNER=$(call check_corner,$(4)) NETLIST=$(2)/$(1).v \
+                      SPEF=$(2)/$(1)_$(4).spef MACRO_LIBS="$(5)"
+
+# $(call check_endpoints_rule,LEVEL,FINAL,MODE,CORNER,MACRO_LIBS): each
+# hand-off SDC read by OpenSTA into the level's netlist, with no endpoint
+# left untimed
+define check_endpoints_rule
+$(CHECK_DIR)/sdc_endpoints/$(1)-$(3)-$(4).pass: $(2)/$(1).v $(2)/$(1)_$(4).spef $(2)/$(1)_$(3)_$(4).sdc $(5) FORCE
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	$$(call check_run,check-sdc-endpoints-$(1)-$(3)-$(4),$$(call check_endpoints_env,$(1),$(2),$(3),$(4),$(5)) \
+	    SDC=$(2)/$(1)_$(3)_$(4).sdc $$(CHECK_STA) scripts/sdc_endpoints.tcl)
+	@touch $$@
+endef
+
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval \
+    $(call check_endpoints_rule,det_tile,$(CHECK_TILE_FINAL),$(mode),$(corner),))))
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval \
+    $(call check_endpoints_rule,otemanu_det,$(CHECK_TOP_FINAL),$(mode),$(corner),\
+    $(call check_model,det_tile,$(CHECK_TILE_FINAL),$(mode),$(corner))))))
+
+# The block's shift SDC at SS with scan_en held at 1, as release 1.0 wrote it
+check-sdc-endpoints-bad: $(CHECK_DIR)/sdc_endpoints/otemanu_det-shift-ss.pass
+	@mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/bad_input.py hold-port $(CHECK_TOP_FINAL)/otemanu_det_shift_ss.sdc \
+	    $(CHECK_DIR)/bad/otemanu_det_shift_ss.sdc --port scan_en --value 1
+	$(call check_fails,$@,FAULT: [0-9]+ endpoints are not timed,\
+	    $(call check_endpoints_env,otemanu_det,$(CHECK_TOP_FINAL),shift,ss,\
+	    $(call check_model,det_tile,$(CHECK_TILE_FINAL),shift,ss)) \
+	    SDC=$(CHECK_DIR)/bad/otemanu_det_shift_ss.sdc $(CHECK_STA) scripts/sdc_endpoints.tcl)
