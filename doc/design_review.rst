@@ -73,7 +73,7 @@ The findings of the second review follow. Each held for the plan.
          record before X's dec_sof leaves.                      pointer copies its bank's records when it
                                                                 starts.
    S3    An SRAM rotated by 90 degrees breaks the     high      SRAMs stand upright (R0, R180, MX, MY) in a    floorplan check script
-         single fin direction of a FinFET process.              bay east of column 7, where the tile rows do    (macro orientation)
+         single fin direction of a FinFET process.              bay east of column 7, where the tile rows do   (macro orientation)
          Upright it is 9 um taller than the spine.              not limit their height.
    S4    With 545 ps of clock insertion at the        medium    Port budgets count from the mean clock         sign-off timing of the routed
          output registers, 40 ps remain for the                 arrival at the block's registers, and the      top with its clock tree
@@ -150,8 +150,8 @@ G1 and G2 held for that version only, which runs 20 and 21 replaced.
          256 tie cells, with 128 buffers in the                 of SRAMs beside the spine, and take 1.3% of    (0 and 0 in run 29)
          densest part of the spine.                             the top's cell area.
    G4    The outer SRAMs' clock buffers could stand   major     Rows at the column's outer ends hold the       sign-off hold slack at FF, with
-         56 um from their clock pins, and 41 to 80              outer SRAMs' clock buffers 4 um from their     the register file's typical view
-         ps of wire would eat the SRAMs' 100 ps                 clock pins, and the inner SRAMs' buffers       derated (estimate), and
+         56 um from their clock pins, and 41 to 80              outer SRAMs' clock buffers 4 um from their     the register file's typical
+         ps of wire would eat the SRAMs' 100 ps                 clock pins, and the inner SRAMs' buffers       view derated (estimate), and
          clock lead.                                            stand at the spine's edge, 27 um from theirs.  check-latency
                                                                 The SRAM clock pins arrive at 194 to 203 ps
                                                                 (run 27), ahead of the registers.
@@ -170,4 +170,55 @@ G1 and G2 held for that version only, which runs 20 and 21 replaced.
                                                                 alignment.
    G8    The specification's floorplan table and      minor     Corrected: the table gives the placed SRAM     Block Specification, section
          section on the buses were stale.                       heights and the bus layers in the strip.       12.3
+   ====  ===========================================  ========  =============================================  ===============================
+
+The findings below came from a review of release 1.0 for SoC integration, with two instances timed on the block's models, stitched into
+the SoC's scan chains and fed from its bump array. They changed the hand-off
+views, their checks, the bump fields of the sign-off and the rows of the
+SRAM column, not the architecture. H5 and H6 came from a probe of the new
+views, in which two instances stitched in OpenSTA were timed on them.
+
+.. table:: Review of the hand-off for SoC integration
+
+   ====  ===========================================  ========  =============================================  ===============================
+   Row   Failing case                                 Severity  Fix                                            Covered by
+   ====  ===========================================  ========  =============================================  ===============================
+   H1    The block's Liberty models had no arcs to    high      Models of scan shift for both levels at SS,    check-block-liberty and
+         the 18 scan_out ports and none from                    TT and FF, from the extracted parasitics and   check-tile-liberty (both modes,
+         scan_en, so an SoC that times its scan                 the shift constraints with scan_en free,       every corner, every port path
+         stitching at 100 MHz on them leaves 36                 beside the functional ones. The integration    within 10 ps, the 36 scan_out
+         port paths untimed.                                    notes name the model for each mode.            paths included), with a damaged
+                                                                                                               shift model in
+                                                                                                               check-block-liberty-shift-bad
+   H2    The hand-off SDC resolved its port delays    high      One stand-alone SDC for each level, mode and   check-sdc (both levels, both
+         with the mean clock arrival at SS (251.6               corner, each resolved with the clock arrival   modes, every corner), with
+         ps in run 29). At FF that mean was 169.1               of its own corner.                             check-sdc-bad
+         ps, so hold budgets read from the file at
+         FF were about 83 ps off.
+   H3    In MY and R180 the SoC's array puts each     medium    None in the grid. The drop was computed for    sign-off power and ir with each
+         VSS bump on the VSS strap east of its VDD              each field: in the worst alignment 1.30% on    bump field (Run Record: Release
+         bump, and the array may land on either of              VDD and 1.31% on VSS, against 1.5%. The        1.1)
+         the two sets of alternate VDD straps. The              integration notes give the drop of every
+         drop of those fields had not been computed.            orientation and alignment.
+   H4    The abstract obstructed M1 to M7 from y      medium    The SRAM column's rows start one row in from   check-outline on both levels'
+         -0.023 to 164.723 um, past the 164.70 um               the die's north and south edges, so every      routed GDS and abstract (22
+         die. The column's outer rows lay on the                shape lies inside the outline. The notes list  faults on a rebuild of release
+         die's edges, so their rails, their cells'              the layers that reach the outline on each      1.0, none on run 30), with
+         base layers and the via stacks of the M5               edge.                                          check-outline-bad
+         straps over them reached 9 to 23 nm past
+         the outline, where an abutting neighbour's
+         shapes could stand.
+   H5    The shift SDC held scan_en at 1. Read in     high      The shift constraints of both levels leave     check-sdc-endpoints (every
+         OpenSTA, a clock gate whose test enable is             scan_en free, so it is timed as data at the    hand-off SDC read back in
+         held at 1 passes no rising edge, so 2,321              shift clock and every gate passes the clock.   OpenSTA, none untimed), with
+         endpoints of the block (chains 16 and 17,              The sign-off's timer and the project's checks  check-sdc-endpoints-bad, and
+         every SRAM write data pin) and 1,677 of                had timed those registers, and their worst     the sign-off's timing of both
+         the tile were untimed there in shift mode.             slacks stayed the same.                        levels
+   H6    With two blocks stitched, the SoC's          low       None in the models, which cannot state a       Integration Notes, section 7
+         functional timing on the models reported               constant. The integration notes tell the SoC
+         the 18 scan_out pins and the scan inputs               to hold scan_out at 0 in functional mode and
+         that they drive as unconstrained, and the              that the scan_in checks of that mode stem
+         models ask for up to 145 ps of hold on                 from the scan flops' own Liberty checks.
+         scan_in at FF that no functional path
+         needs.
    ====  ===========================================  ========  =============================================  ===============================

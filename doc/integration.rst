@@ -14,10 +14,12 @@ applies to each of them. The function, the ports and the protocol are given
 in the Otemanu-DET Block Specification and the Otemanu-DET Interface
 Specification.
 
-The layout figures come from routed run 29 of the block, as the release run
-rebuilt it from a clean checkout of commit 900f3b2 (RTL at commit 6538af7
-with the equalizer port register, latency 278 cycles), which contains the
-tile of tile run 4 unchanged. Every figure from another run names it.
+The layout figures come from routed run 30 of the block, as the release run
+of release 1.1 rebuilt it from a clean checkout (RTL at commit 6538af7 with
+the equalizer port register, latency 278 cycles), which contains the tile of
+tile run 4 unchanged. Run 30 differs from run 29 of release 1.0 only in the
+SRAM column's rows, which keep off the die's north and south edges. Every
+figure from another run names it.
 
 1 Outline and Pins
 ==================
@@ -68,7 +70,7 @@ section 3.2.
 
 The block has 80 signal pins: 54 on the west edge, 25 on the east edge and
 the clock pin on the north edge. The table below is read from the routed
-abstract of run 29 (otemanu_det.lef, which agrees with the DEF). Each edge
+abstract of run 30 (otemanu_det.lef, which agrees with the DEF). Each edge
 pin is an M4 rectangle 0.024 um wide that reaches 0.084 um into the die.
 Positions are pin centres in R0, from the south edge for the edge pins and
 from the west edge for the clock pin.
@@ -109,72 +111,76 @@ or 9.072 um apart.
 
 The block has one clock, clk, at 800 MHz in functional mode and 100 MHz in
 scan shift. Its pin is on M7 at the northeast corner, beside the clock
-generator of the analog front end, and it loads the SoC's tree with 2.47 fF
+generator of the analog front end, and it loads the SoC's tree with 2.48 fF
 (SS model). Inside the block a trunk runs from the pin to the middle of the
 spine, and a balanced tree reaches the sixteen tile clock pins, the top's
 registers and the SRAMs, which are clocked early on purpose (Otemanu-DET
 Block Specification, section 13).
 
 The port budgets of section 2.2 count from the mean clock arrival at the
-block's registers, so the SoC balances its tree to that arrival. The table
-below gives it at each corner from the full sign-off of run 29, with the
-shortest and longest clock tree paths of the block's Liberty models of run
-29 (rising edge, 20 ps slew at the pin), which the SoC's clock tree tools
-read. Beside each model, otemanu_det_CORNER.clock.txt names the earliest and
-the latest sink.
+top's own registers, which hold every port register, so the SoC balances
+its tree to that arrival. The tiles' registers and the SRAMs are left out of
+the mean. The table below gives it at each corner as the session of each
+functional Liberty model of run 30 reports it (otemanu_det_CORNER.clock.txt,
+from an ideal edge at the clk pin), with the shortest and longest clock tree
+paths of the same models (rising edge, 20 ps slew at the pin), which the
+SoC's clock tree tools read. The same file names the earliest and the latest
+sink of the block's own tree, where a tile's clock pin counts as one sink
+and its registers lie 134 to 148 ps further in, so the skew that it reports
+is not one between registers.
 
-.. table:: Clock insertion by corner, run 29
+.. table:: Clock insertion by corner, run 30
 
    ======  ===========================  ==============================  ==============================
-   Corner  Mean arrival, registers      Liberty, shortest tree path     Liberty, longest tree path
+   Corner  Mean arrival, top registers  Liberty, shortest tree path     Liberty, longest tree path
    ======  ===========================  ==============================  ==============================
-   SS      251.6 ps                     189.8 ps                        290.5 ps
-   TT      197.2 ps                     152.7 ps                        231.0 ps
-   FF      169.1 ps                     133.7 ps                        200.6 ps
+   SS      247.2 ps                     192.5 ps                        294.5 ps
+   TT      196.2 ps                     155.4 ps                        235.0 ps
+   FF      170.5 ps                     136.4 ps                        204.7 ps
    ======  ===========================  ==============================  ==============================
 
 The project's clock latency check times both levels flat at SS, without
-derating, on the routed netlists and parasitics of run 29 and tile run 4
+derating, on the routed netlists and parasitics of run 30 and tile run 4
 (log check-latency-otemanu_det.log). It passes with the figures below.
 
-.. table:: Clock latency at SS, run 29
+.. table:: Clock latency at SS, run 30
 
    ====================================  ==================  ================
    Path                                  Measured            Limit
    ====================================  ==================  ================
-   clk pin to the tile clock pins        117.2 to 137.4 ps   415 ps
-   Tile clock pin to the tile registers  133.7 to 148.3 ps   110 to 180 ps
-   clk pin to the top's registers        226.3 to 259.4 ps
-   clk pin to any register               226.3 to 285.6 ps   595 ps
-   clk pin to the SRAM clock pins        190.9 to 196.7 ps
-   Skew across the block's registers     59.4 ps             100 ps
+   clk pin to the tile clock pins        121.9 to 141.4 ps   415 ps
+   Tile clock pin to the tile registers  133.6 to 148.2 ps   110 to 180 ps
+   clk pin to the top's registers        236.9 to 266.6 ps
+   clk pin to any register               236.9 to 289.6 ps   595 ps
+   clk pin to the SRAM clock pins        193.9 to 199.1 ps
+   Skew across the block's registers     52.7 ps             100 ps
    ====================================  ==================  ================
 
 2.2 Port Budgets
 ----------------
 
 Each port budget is the part of the period outside the block, counted from
-the mean clock arrival at the block's registers. The constraints of the top
+the mean clock arrival at the top's own registers. The constraints of the top
 take it against the clock at the register whose arrival is nearest that
 mean. Each hand-off SDC adds that register's arrival at its own corner,
 with the clock reconvergence credit of each port's worst path, so that its
 delays count from the edge at the clk pin. Both are given below for
-functional mode, the hand-off figures from the SS file of run 29.
+functional mode, the hand-off figures from the SS and FF files of run 30.
 
 .. table:: Port budgets in functional mode
 
-   ===================================  ===========  ===========  ===========================
-   Ports                                Outside,     Outside,     Hand-off SDC at SS from the
-                                        max          min          clk pin, max and min
-   ===================================  ===========  ===========  ===========================
-   eq_valid, eq_cfg, eq_sof, eq_eof,    560 ps in    0 ps         828.6 ps, 230.5 ps
+   ===================================  ===========  ===========  ====================  ====================
+   Ports                                Outside,     Outside,     Hand-off SDC at SS,   Hand-off SDC at FF,
+                                        max          min          max and min           max and min
+   ===================================  ===========  ===========  ====================  ====================
+   eq_valid, eq_cfg, eq_sof, eq_eof,    560 ps in    0 ps         841.1 ps, 240.1 ps    750.4 ps, 163.2 ps
    eq_data
-   rst_n, scan_en, scan_in              625 ps in    0 ps         893.6 ps, 230.5 ps
-   dec_valid, dec_main, dec_adj,        625 ps out   0 ps         371.8 ps, -246.0 ps
+   rst_n, scan_en, scan_in              625 ps in    0 ps         906.1 ps, 240.1 ps    815.4 ps, 163.2 ps
+   dec_valid, dec_main, dec_adj,        625 ps out   0 ps         357.6 ps, -253.9 ps   444.6 ps, -173.1 ps
    dec_sof, dec_eof
-   cfg_busy, err_protocol               625 ps out   0 ps         376.3 ps, -250.4 ps
-   scan_out                             625 ps out   0 ps         394.5 ps, -268.6 ps
-   ===================================  ===========  ===========  ===========================
+   cfg_busy, err_protocol               625 ps out   0 ps         363.0 ps, -259.2 ps   447.9 ps, -176.5 ps
+   scan_out                             625 ps out   0 ps         384.9 ps, -281.1 ps   461.8 ps, -190.4 ps
+   ===================================  ===========  ===========  ====================  ====================
 
 In scan shift every port has 4,000 ps of the 10 ns period outside. In the
 constraints every input is driven by a BUFx2_ASAP7_75t_R and every output
@@ -185,7 +191,7 @@ When the SoC's tree is balanced to the mean arrival, the equalizer's output
 register and the soft-output stage's input register share the block's
 clock edge and the budgets hold as written. An SoC that clocks the block's
 clk pin together with its own registers clocks the block's registers about
-252 ps later at SS, so every output loses that much time to its receiver
+247 ps later at SS, so every output loses that much time to its receiver
 and every input needs that much more hold.
 
 3 Supply
@@ -196,7 +202,7 @@ and every input needs that much more hold.
 
 The block has one supply, VDD, at 0.63 V at SS and 0.70 V at TT, and the
 ground VSS. Its supply pins are M9 straps over the full height of the die,
-as listed below from the routed abstract of run 29.
+as listed below from the routed abstract of run 30.
 
 .. table:: Supply pins, M9
 
@@ -217,79 +223,99 @@ SRAMs' own straps and the spine's rails.
 --------------
 
 The static drop was judged with the block fed from a flip-chip bump field
-over the die, as the SoC's regular bump array lands on it. The field stands
-in the top's sign-off configuration, written by the project's bump field
-script from the routed power grid, with the figures below.
+over the die, as the SoC's regular bump array lands on it. Each rail's bumps
+stand 43.2 um apart in x and y, two of its strap pitches, so that every bump
+lands on an M9 strap of its own rail. The VSS rows lie midway between the
+VDD rows, and each VSS bump sits on the VSS strap 10.8 um beside a VDD
+bump's strap. Each 16 um pad feeds its strap at its centre and 8 um to
+either side, and nothing is fed at the straps' ends. The rows are centred on
+the die in y, VDD at y 17.55, 60.75, 103.95 and 147.15 um and VSS at y
+39.15, 82.35 and 125.55 um.
 
-.. table:: Bump field of the drop analysis, R0
+The array keeps its own frame, so the block's orientation and the array's
+alignment decide where the bumps land in the block's frame. In R0 and MX
+each VSS bump lands west of its VDD bump, and in MY and R180 east of it. In
+x the array lands on one of the two sets of alternate VDD straps, the set
+that starts at the westmost VDD strap (first alignment) or the set that
+starts at the next one (second alignment). The rows are symmetric about the
+die's horizontal centre line, so MX lands as R0 and R180 as MY. The four
+fields below stand in the sign-off configuration, written by the project's
+bump field script from the power grid stage. The full sign-off reads the
+field r0, and the drop of the others was computed by the sign-off command's
+power and ir checks with that field in its place (section 3.3).
 
-   ====================  ==========================================  ==========================================
-   Item                  VDD                                         VSS
-   ====================  ==========================================  ==========================================
-   Pitch, x and y        43.2 um                                     43.2 um
-   Columns, x            16.2, 59.4, 102.6, 145.8, 189.0, 232.2 um   5.4, 48.6, 91.8, 135.0, 178.2, 221.4 um
-   Rows, y               17.55, 60.75, 103.95, 147.15 um             39.15, 82.35, 125.55 um
-   Bumps                 24                                          18
-   Pad                   16 um, feeding its strap at its centre      16 um, feeding its strap at its centre
-                         and 8 um to either side                     and 8 um to either side
-   Feed points           72                                          54
-   ====================  ==========================================  ==========================================
+.. table:: Bump fields
 
-Each rail's bumps stand two of its strap pitches apart, so that every bump
-lands on a strap of its own rail. Each VSS bump sits on the VSS strap 10.8
-um west of a VDD bump's strap, in the rows between the VDD rows. The script
-centres the field on the die, exactly in y and in x as nearly as the straps
-allow (the field spans x 5.4 to 232.2 um, 3.9 um west of the die's centre).
-The VSS column at x 5.4 um overhangs the die's west edge by 2.6 um, as the
-SoC's regular array continues over the block's western neighbour. No VSS
-bump lands over the SRAM column, whose VSS strap at x 243.0 um is fed only
-through the M8 mesh from the column at 221.4 um. That is the farthest any
-point of the die can be from its nearest bump column, so the drop near the
-SRAMs is judged at the worst alignment of the array. Nothing is fed at the
-straps' ends.
+   =========  ============  ================================  ================================  =========  ===========
+   Field      Orientations  VDD columns, x um                 VSS columns, x um                 Bumps      Feed points
+   =========  ============  ================================  ================================  =========  ===========
+   r0         R0, MX        16.2, 59.4, 102.6, 145.8, 189.0,  5.4, 48.6, 91.8, 135.0, 178.2,    24 and 18  72 and 54
+                            232.2                             221.4
+   r0_second  R0, MX        37.8, 81.0, 124.2, 167.4, 210.6   27.0, 70.2, 113.4, 156.6, 199.8   20 and 15  60 and 45
+   my         MY, R180      16.2, 59.4, 102.6, 145.8, 189.0,  27.0, 70.2, 113.4, 156.6, 199.8,  24 and 18  72 and 54
+                            232.2                             243.0
+   my_second  MY, R180      37.8, 81.0, 124.2, 167.4, 210.6   48.6, 91.8, 135.0, 178.2, 221.4   20 and 15  60 and 45
+   =========  ============  ================================  ================================  =========  ===========
 
-The drop was computed for this field in R0. It holds in MX, because the
-field is symmetric about the die's horizontal centre line. In MY and R180
-the same array puts each VSS bump east of its VDD bump in the block's own
-frame, and the drop of that field has not been computed.
+The VSS column at x 5.4 um of field r0 overhangs the die's west edge by 2.6
+um, as the SoC's regular array continues over the block's western
+neighbour. In the second alignment the westmost VDD column stands 37.8 um
+from the west edge, and the strip and the west tiles are fed through the M8
+mesh. The SRAM column's VSS strap at x 243.0 um takes a bump only in field
+my.
 
 3.3 Drop and Power
 ------------------
 
-The full sign-off of run 29 computed the power of the testbench's sustained
+The full sign-off of run 30 computed the power of the testbench's sustained
 workload and the static drop of each rail, with ideal supplies at the feed
-points of section 3.2. Both are computed at TT, and the drops are given
-against its 0.70 V. The tile's own drop comes from the full sign-off of the
-tile in the same release run. The drops of the two levels add, and the
-specification shares the 2% of each rail as 1.5% in the top and 0.5% in a
-tile.
+points of field r0 (section 3.2). The sign-off command's power and ir checks
+alone then computed the drop of the other three fields on the same layout
+and workload (``make otemanu_det-fields``). All are computed at TT, and the
+drops are given against its 0.70 V. The tile's own drop comes from the full
+sign-off of tile run 4 in the same release run. The drops of the two levels
+add, and the specification shares the 2% of each rail as 1.5% in the top and
+0.5% in a tile. Every rail stays within its share in every orientation and
+alignment.
 
-.. table:: Static drop
+.. table:: Static drop by orientation, run 30 and tile run 4
 
-   ================  ===  ========  ===========  =====  ==============================================
-   Level and run     Net  Drop      Of 0.70 V    Limit  Worst point, x and y in um
-   ================  ===  ========  ===========  =====  ==============================================
-   block, run 29     VDD  8.15 mV   1.16%        1.5%   u_tile_10 (75.132, 35.874)
-   block, run 29     VSS  6.53 mV   0.93%        1.5%   u_tile_5 (160.044, 128.742)
-   tile, release     VDD  1.54 mV   0.22%        0.5%   clkbuf_leaf_8_clk (22.302, 17.010)
-   tile, release     VSS  1.24 mV   0.18%        0.5%   g_delay[1].u_gate.u_cell (22.680, 16.200)
-   ================  ===  ========  ===========  =====  ==============================================
+   ==========  =========  ===  ========  ===========  =====  ==========================================
+   Level       Field      Net  Drop      Of 0.70 V    Limit  Worst point, x and y in um
+   ==========  =========  ===  ========  ===========  =====  ==========================================
+   block       r0         VDD  8.15 mV   1.16%        1.5%   u_tile_10 (75.132, 35.874)
+   R0, MX      r0         VSS  6.53 mV   0.93%        1.5%   u_tile_5 (160.044, 128.742)
+               r0_second  VDD  9.09 mV   1.30%        1.5%   u_tile_8 (18.396, 35.874)
+               r0_second  VSS  8.13 mV   1.16%        1.5%   u_tile_7 (216.780, 128.742)
+   block       my         VDD  8.15 mV   1.16%        1.5%   u_tile_10 (75.132, 35.874)
+   MY, R180    my         VSS  6.56 mV   0.94%        1.5%   u_tile_1 (46.572, 128.742)
+               my_second  VDD  9.09 mV   1.30%        1.5%   u_tile_8 (18.396, 35.874)
+               my_second  VSS  9.16 mV   1.31%        1.5%   u_tile_0 (18.204, 128.742)
+   tile        own        VDD  1.54 mV   0.22%        0.5%   clkbuf_leaf_8_clk (22.302, 17.010)
+               own        VSS  1.24 mV   0.18%        0.5%   g_delay[1].u_gate.u_cell (22.680, 16.200)
+   ==========  =========  ===  ========  ===========  =====  ==========================================
+
+In the second alignment each rail has five bump columns instead of six, and
+the westmost VDD column stands 37.8 um from the west edge, so the west tiles
+take the largest drop. The worst case over both alignments is 1.30% on VDD
+in every orientation, and on VSS 1.16% in R0 and MX and 1.31% in MY and
+R180.
 
 The power below is that of the workload run of the testbench (4,720 ns at
 1.25 ns, 2 main-track bits per cycle), at TT, with the activity of a
 simulation without cell delays, so glitch power is left out. The parts come
 from the instance table of the same sign-off.
 
-.. table:: Power of one instance, run 29, workload at TT
+.. table:: Power of one instance, run 30, workload at TT
 
    ==================================================  =========
    Part                                                Power
    ==================================================  =========
-   Sixteen tiles, 2.938 mW each                        47.01 mW
+   Sixteen tiles, 2.938 mW each                        47.00 mW
    Four SRAMs, the specification's 1.0 mW each         4.00 mW
-   Four SRAMs, switching on their pins                 0.07 mW
-   The top's own cells                                 8.43 mW
-   Block                                               59.52 mW
+   Four SRAMs, switching on their pins                 0.06 mW
+   The top's own cells                                 8.52 mW
+   Block                                               59.58 mW
    ==================================================  =========
 
 The register file's Liberty view is a placeholder whose clock pins alone
@@ -298,7 +324,7 @@ would draw 4.30 mW and whose leakage is 0.13 mW. The specification counts
 power tables and adds the 1.0 mW. Counted with the placeholder's figures as
 well (run 28, 5.45 mW for each SRAM), the VSS drop was 1.72% at the outer
 south SRAM, so an SoC whose SRAMs draw several mW each should recheck the
-drop near the SRAM column. Two instances draw 119.0 mW at this workload.
+drop near the SRAM column. Two instances draw 119.2 mW at this workload.
 
 4 Reset and Configuration
 =========================
@@ -376,11 +402,11 @@ levels. Chains 0 to 7 run through the north row of tiles and chains 8 to 15
 through the south row, each from its scan_in pin on the west edge through the
 same chain of all eight tiles of its row to its scan_out pin on the east
 edge. Chains 16 and 17 run through the top's own registers. The lengths
-below come from the project's scan check on the routed netlists of run 29
+below come from the project's scan check on the routed netlists of run 30
 (log check-scan-otemanu_det.log), which shifted a pattern through every chain
 without a mismatch or an unknown bit.
 
-.. table:: Scan chains, run 29
+.. table:: Scan chains, run 30
 
    =====================================  ==========  ==========
    Chains                                 Registers   Inversions
@@ -397,8 +423,11 @@ patterns must allow for it.
 scan_en is held at 1 for the whole shift and at 0 in functional operation.
 It is also the test enable of every clock gate, so every gate is open while
 it is high, and each scan_out is gated with it and reads 0 while it is low.
-The constraints hold scan_en constant in each mode, so neither mode times a
-change of it, and the tester changes scan_en only while clk is stopped.
+The functional constraints hold scan_en at 0. The shift constraints leave it
+free, so a change of scan_en is timed against the 100 MHz shift clock into
+every scan enable, test enable and scan output gate. No mode times a change
+of scan_en at 800 MHz, so the tester changes it only while clk is stopped or
+runs at the shift clock.
 Capture cycles with scan_en at 0 are timed as functional operation, at up to
 800 MHz. The scan flops have no asynchronous reset, and rst_n is an ordinary
 synchronous input in test as well.
@@ -407,8 +436,8 @@ synchronous input in test as well.
 ========================
 
 The block's signals use M1 to M7, and M8 and M9 carry its power only. Its
-abstract is blocked on M1 to M7 over the whole die, and the obstruction
-overhangs the north and south edges by 0.023 um. Each M8 mesh strap stands
+abstract is blocked on M1 to M7 over the whole die, exactly to its outline.
+Each M8 mesh strap stands
 in the abstract as an obstruction where it runs: 101 straps of 0.96 um every
 1.62 um across the full width, which leave gaps of 0.66 um, so no SoC wire
 crosses the block on M8 either. M9 between the supply straps is open in the
@@ -420,6 +449,36 @@ The SoC reaches the edge pins on M4 and the clock pin on M7 from outside the
 die. The M8 straps end on the east and west edges, and the SoC's own M8
 beside the block keeps its spacing to them.
 
+Every shape of the block's GDS and every pin and obstruction of its abstract
+lies inside the outline (check-outline on run 30). Some reach it, and a
+neighbour that abuts the block keeps each layer's spacing from them as it
+would from a cell's edge. The table below lists them by edge, with the
+nearest distance of the other shapes, from the log of the same check
+(check-outline-otemanu_det.log, which lists every layer). The spine's rows
+run across the full width, so their M1 and M2 rails and the wells, fins,
+implants and gate cuts of their end cells stand on the west and east edges. Cell rows
+of a neighbour that abut those edges must meet the rails net for net.
+
+.. table:: Shapes at the outline, run 30, R0
+
+   =====  ============================================  ==============================================
+   Edge   At the outline                                Nearest other shapes
+   =====  ============================================  ==============================================
+   West   M1 and M2 rails, M4 pins, M8 straps, well,    gate 0.017, V1 0.018, M3 and V2 0.036, M6
+          fin, implants, gate cut and LIG of end cells  0.037, active 0.046, M5 0.048, M7 0.192 um
+   East   M1 and M2 rails, M4 pins, M8 straps, well,    gate 0.017, V1 0.018, M3 and V2 0.036, active
+          fin, implants, gate cut and LIG of end cells  0.046, M6 0.307, M5 0.318, M7 0.470 um
+   South  M9 straps                                     M5 0.247, gate cut 0.248, M3 0.253, M4 0.258,
+                                                        M1 and M2 0.261, well 0.270, M6 0.705 um
+   North  M7 clock pin, M9 straps                       M5 0.048, M6 0.060, M3 0.175, M4 0.180, gate
+                                                        cut 0.248, M1 and M2 0.261 um
+   =====  ============================================  ==============================================
+
+In release 1.0 the SRAM column's outer rows lay on the north and south
+edges, so their rails, cells and the M5 via stacks over them reached up to
+0.023 um past the outline, and the abstract's obstructions with them. Run
+30 starts the column's rows one row in from each edge.
+
 7 Hand-off Views
 ================
 
@@ -427,8 +486,7 @@ The block is handed over as a hard macro with the views listed below, each
 built by the make target given. ``make views`` builds every view of both
 levels from their routed databases, and ``make det_tile-views`` or ``make
 otemanu_det-views`` those of one level. CORNER stands for ss, tt or ff. The
-views in build/ are those of tile run 4 and of the block's layout at commit
-6911a6f, which keeps the SRAM column's rows off the die's edges.
+views in build/ are those of tile run 4 and of routed run 30 of the block.
 
 .. table:: Hand-off views
 
@@ -471,26 +529,51 @@ set of extraction rules, so the three SPEF files of a level hold the same
 parasitics. The register file's timing is limited as section 8.2 describes.
 
 The functional models hold scan_en at 0, so they have no arc of scan_en, and
-the block's have none to scan_out, which reads 0 while scan_en is low. An SoC
-that times its scan stitching at the 100 MHz shift clock reads the shift
-models. Each is written in a session of its own corner on that corner's
-SPEF, from the shift constraints with scan_en released from its case
-analysis (constraints/LEVEL.shift_model.sdc) and without driving cells.
-They time scan_en as data into every scan enable and clock gate test enable,
-and they hold the setup and hold of scan_in and the clock to scan_out. The
-block's shift models also hold the path from scan_en through the gate of
-each scan output, because scan_out follows its chain only once scan_en has
-risen. The top's shift models are built on the tile's.
+the block's have none to scan_out, which reads 0 while scan_en is low. The
+model cannot state that value, so an SoC that times its functional mode on
+the models holds the block's scan_out pins at 0 by case analysis of its own,
+or its checks report them and the scan inputs that they drive as
+unconstrained (36 endpoints with two blocks stitched, in a probe on the
+views of run 30). The models keep the
+setup and hold of scan_in in functional mode, because the scan flops' Liberty
+checks their scan input whatever the scan enable is. With scan_en at 0 no
+such path is captured, so these checks ask for hold that the logic does not
+need (up to 145 ps from the clk pin at FF, at zero slew, in the model of run
+30), and the
+SoC may leave them out of its functional timing with a written reason.
+
+An SoC that times its scan stitching at the 100 MHz shift clock reads the
+shift models. Each is written in a session of its own corner on that
+corner's SPEF, from the shift constraints without driving cells. The shift
+constraints leave scan_en free (section 5), so the models time it as data
+into every scan enable and clock gate test enable, and they hold the setup
+and hold of scan_in and the clock to scan_out. The block's shift models also
+hold the path from scan_en through the gate of each scan output, because
+scan_out follows its chain only once scan_en has risen. The top's shift
+models are built on the tile's.
 
 Each SDC stands alone, in ps and fF. It holds the clock with its
-uncertainty, the on-chip variation derates, the case analysis of its mode,
-the driving cell and load of every port, and the port delays. The level's
+uncertainty, the on-chip variation derates, the case analysis of functional
+mode (scan_en at 0), the driving cell and load of every port, and the port
+delays. The shift SDC leaves scan_en free. Held at 1, it would open every
+clock gate through its test enable, but OpenSTA then passes no rising edge
+through the gate, and a shift SDC with scan_en held at 1 leaves 2,321
+endpoints of the block (check-sdc-endpoints-bad) and, in a probe of the new
+views, 1,677 of the tile
+untimed there. Free, scan_en is timed as data
+at the 100 MHz shift clock, and the functional paths are timed at 10 ns as
+well. The level's
 own constraints count each port delay from the mean clock arrival at the
 level's registers, and each SDC resolves that arrival at its own corner into
 each number (section 2.2), in a session with that corner's libraries and
 parasitics. Each file therefore gives the level's port timing at its corner
-exactly. The block's port delays in the FF file lie 77 to 91 ps below those
-of the SS file, so hold at FF must be judged with the FF file.
+exactly. The block's port delays in the FF file differ from those of the SS
+file by 77 to 91 ps (section 2.2), so hold at FF must be judged with the FF
+file.
+
+The SoC times each mode at each corner with the model and the SDC of that
+mode and corner: LEVEL_CORNER.lib with LEVEL_func_CORNER.sdc in functional
+mode, and LEVEL_shift_CORNER.lib with LEVEL_shift_CORNER.sdc in scan shift.
 
 The views are held by the project's own checks listed below, each a make
 target of the same name. Each check also runs on a damaged copy, in a
@@ -498,9 +581,11 @@ target of the same name ending in -bad, which passes only when the check
 fails on the copy and names the damage: a tile pin moved by one M4 track,
 an SS model of each level and mode with the clock to one output 20 ps late
 (scan_out[0] in the shift models) or with the arcs of one input removed
-(scan_en in the shift models), and an FF SDC with one output delay 20 ps
-longer or with one port renamed. Each bad-input target passed on the views
-named above.
+(scan_en in the shift models), an FF SDC with one output delay 20 ps
+longer or with one port renamed, the block's shift SDC at SS with scan_en
+held at 1, and a tile abstract with an obstruction and a tile GDS with an M1
+shape 23 nm past the south edge. Each bad-input target
+passed on the views named above.
 
 .. table:: Checks of the hand-off views
 
@@ -514,10 +599,15 @@ named above.
                                                                                         run 4)
    check-block-liberty  the block's functional and shift models against the block's     3.8 ps at SS, 3.4 ps at TT,
                         flat timing, with the netlists and parasitics of both levels,   3.7 ps at FF, both modes
-                        on every port path, within 10 ps                                (commit 6911a6f)
+                        on every port path, within 10 ps                                (run 30)
    check-sdc            each SDC against the level's own constraints at the SDC's       0.01 ps, both levels, modes
-                        corner: the same port delays, and the time and worst slack at   and corners (commit 6911a6f,
-                        every port and port group within 1 ps                           tile run 4)
+                        corner: the same port delays, and the time and worst slack at   and corners (run 30, tile
+                        every port and port group within 1 ps                           run 4)
+   check-sdc-endpoints  each SDC read back in OpenSTA into the level's netlist, with    none untimed, both levels,
+                        its parasitics and the tile's models of the same mode and       modes and corners (run 30,
+                        corner, with no endpoint left untimed                           tile run 4)
+   check-outline        every shape of the level's GDS and every pin and obstruction    inside at both levels (run
+                        of its abstract inside the outline                              30, tile run 4)
    ===================  ==============================================================  ============================
 
 A model is compared on the worst path of each port for what the path meets
@@ -538,12 +628,12 @@ its figure and the run that gave it.
 8.1 Sign-off Status
 -------------------
 
-Both levels are signed off. In the release run, make signoff from a clean
-checkout gave SIGNOFF PASS for the tile (28 checks) and for the block (30
-checks), and every one of the project's own checks passed (Run Record:
-Sign-off in One Piece). The block's worst hold slack at FF is +2.4 ps, on
-the scan inputs into column 0 in functional mode, and its worst setup slack
-at SS is +78.0 ps.
+Both levels are signed off. In the release run of release 1.1, make signoff
+from a clean checkout gave SIGNOFF PASS for the tile (28 checks) and for the
+block (30 checks), and every one of the project's own checks passed (Run
+Record: Release 1.1). The block's worst hold slack at FF is +7.1 ps, on a
+scan input into column 0 in functional mode, and its worst setup slack at SS
+is +37.5 ps, in the traceback.
 
 8.2 Register File
 -----------------
@@ -551,7 +641,7 @@ at SS is +78.0 ps.
 The register file (fakeregfile_64x64) has a typical timing view only and no
 layout in the PDK. The constraints derate it by 10% at every corner (0.90
 early and 1.10 late on its delays, 1.10 on its checks), so every path that
-touches the four SRAMs is an estimate, as the sign-off of run 29 states. Its
+touches the four SRAMs is an estimate, as the sign-off of run 30 states. Its
 power is the specification's 1.0 mW for each SRAM, without the placeholder
 power tables of its Liberty view (section 3.3), so the power and drop of
 section 3.3 are estimates too. Its inside is checked
@@ -561,21 +651,25 @@ by neither DRC nor LVS, and its four instances are empty in the GDS
 8.3 DRC Window Sampling
 -----------------------
 
-The sign-off DRC checks the GDS in windows that it draws. On run 29 the deck
+The sign-off DRC checks the GDS in windows that it draws. On run 30 the deck
 ran on 85 of the die's 425 windows and found no violation there, beside
-59,795 markers in 14 rules that stock blocks break too and that it does not
+60,889 markers in 14 rules that stock blocks break too and that it does not
 judge. The other 340 windows were not checked.
 
 8.4 LVS Without Device Extraction
 ---------------------------------
 
-ASAP7 has no LVS deck. The sign-off LVS of run 29 traced the GDS's metal and
+ASAP7 has no LVS deck. The sign-off LVS of run 30 traced the GDS's metal and
 vias to the cells' pins and extracted no device. It took the tiles to their
 pins without checking inside them, and the register file as a black box with
-its LEF pins. It found no short and none of 21,351 nets open. The tile's own
+its LEF pins. It found no short and none of 21,516 nets open. The tile's own
 sign-off of tile run 4 traced the tile's 7,653 nets in the same way.
 
-8.5 Drop in MY and R180
------------------------
+8.5 Bump Rows in y
+------------------
 
-The drop in MY and R180 has not been computed (section 3.2).
+The drop of section 3.3 was computed with the bump rows centred on the die
+in y, in both alignments in x. The SoC's array can land at another height,
+since the M9 straps run the full height of the die, and the drop at other
+heights has not been computed. The rows stand 21.6 um apart, and the worst
+case in x left 0.20% of VDD and 0.19% of VSS below the top's 1.5%.

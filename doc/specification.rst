@@ -335,7 +335,10 @@ every output is 0 until new words reach it.
 ================================
 
 There is one clock, clk. The modes are func (1.25 ns) and shift (scan shift at
-10 ns, with scan_en held at 1 by case analysis). In func, scan_en is held at 0.
+10 ns). In func, scan_en is held at 0 by case analysis. In shift it is left
+free and timed as data at 10 ns, since a test enable held at 1 stops the
+rising edge at every clock gate in OpenSTA and would leave the registers
+behind the gates untimed there.
 
 Every register is a scan register. ASAP7 scan flops have no asynchronous reset,
 which is why every reset is synchronous. The scan ports stand in the RTL with
@@ -428,7 +431,9 @@ each end of the spine, with their pin edges facing west into the east strip.
 The north pair stands R0 and the south pair MX, so that the data pins of every
 SRAM are at its spine end, and the inner SRAM's data pins lie within 8 um of
 the spine. Two SRAMs with their halos take 59.1 um of the tile row's 71.8 um,
-and the 12.7 um between the outer SRAM and the die's edge hold rows. The
+and the 12.7 um between the outer SRAM and the die's edge hold rows, all
+but the row on the edge itself, whose rails and cells would reach past the
+outline. The
 64-bit write and read buses leave the pins into the east strip and reach the
 spine on M3, M5 and M7 there and on M5 to M7 over the SRAMs, since the
 register file blocks M1 to M4 only. The write masks are tied high, one tie
@@ -502,7 +507,9 @@ rail over an M8 mesh of 0.96 um straps every 3.24 um, with via stacks down to
 the tiles' M5 straps, the SRAMs' own M5 straps and the spine's rails. The
 drop is judged with the grid fed from a flip-chip bump field centred on the
 die, with each rail's bumps 43.2 um apart (two of its M9 strap pitches), each
-16 um pad feeding its strap at three points.
+16 um pad feeding its strap at three points. The field is judged as the
+SoC's array lands in every allowed orientation (R0, MX, MY and R180) and in
+both of its alignments to the straps.
 
 14 Status
 =========
@@ -513,5 +520,5 @@ port register for finding F3 of the Otemanu-DET Design Review, and commit
 92863fd corrected two comments. The tile's die is 26.352 x 71.784 um
 (1,891.7 um2, within the specification's 1,900 um2) at its 60% utilization.
 The block's die is 245.43 x 164.70 um (40,422 um2, within the
-specification's 41,500 um2), and the routed top of run 29 reaches 51.3% of
+specification's 41,500 um2), and the routed top of run 30 reaches 51.9% of
 its area outside the tiles, the channels and the strips.
