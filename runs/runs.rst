@@ -16,9 +16,10 @@ the router's markers, area the standard-cell area of the level. The records
 named in the last column (Run Record: Sizing by Predictor Order, Tile
 Placement at Order 4, Tile Routing and Sign-off, Top Placement, Top Routing
 and Sign-off, SRAM Column and Routing from No Overflow, Equalizer Port
-Margin in Flat Timing, Sign-off in One Piece) hold the paths, the diagnosis
-and the fix. From run 20 on the top has the SRAM column floorplan
-and the registered equalizer port.
+Margin in Flat Timing, Sign-off in One Piece, Release 1.1) hold the paths,
+the diagnosis and the fix. From run 20 on the top has the SRAM column
+floorplan and the registered equalizer port, and from run 30 on the
+column's rows keep off the die's edges.
 Generated pictures in this folder are written by flow/common/picture.tcl,
 flow/otemanu_det/picture.tcl and flow/otemanu_det/congestion_picture.py.
 
@@ -52,6 +53,7 @@ flow/otemanu_det/picture.tcl and flow/otemanu_det/congestion_picture.py.
    top     27   routed                +40.6      0         +7.0      0         0    2,506.5     top_floorplan
    top     28   routed, ir fails      +44.6      0         +6.8      0         0    2,486.3     top_floorplan
    top     29   routed, released      +69.7      0         +5.6      0         0    2,474.6     signoff_one_piece
+   top     30   routed, released 1.1  +24.4      0         +8.7      0         0    2,512.1     release_1_1
    ======  ===  ====================  =========  ========  ========  ========  ===  ==========  ==================
 
 The sign-off command's figures of the signed-off runs are kept in
