@@ -176,11 +176,14 @@ the integration notes (section 7) say what the SoC does with them.
 7 Release Run
 =============
 
-A fresh clone of commit 6e5602d, with build/ a link to an empty folder, ran
+A fresh clone of commit 0e3c9bb, with build/ a link to an empty folder, ran
 ``make signoff``, ``make views``, ``make release`` and ``make
 otemanu_det-fields`` in turn, while a CI run of the same commit shared the
 machine. Both levels were rebuilt from synthesis to GDS, the tile as tile
-run 4 and the block as run 30, with the same figures as the runs above.
+run 4 and the block as run 30, with the same figures as the runs above. The
+clone was made when that commit was named 6e5602d. An earlier commit's
+message was reworded after the run, which renamed the commits after it and
+changed none of their files.
 
 .. table:: Times of the release run, on 15 cores shared with a CI run
 
