@@ -83,7 +83,8 @@ A configuration word (eq_cfg high) carries one register write.
 
 A word is malformed when eq_sof or eq_eof is high with eq_cfg, when the tile
 field is 17 or more, or when the register address is not in the map below.
-Unused high data bits are ignored.
+The error-clear command (section 5.1) is the one configuration word with tile
+field 31 that is not malformed. Unused high data bits are ignored.
 
 4 Tile Registers
 ================
@@ -134,7 +135,9 @@ that matches decides.
    3     configuration word while open or discarding                   refused
    4     configuration word within 32 cycles after the last word       refused
          of an accepted sector (cycles E+1 to E+32 after eof in E)
-   5     configuration word otherwise                                  accepted
+   5     configuration word otherwise                                  accepted (an error-clear
+                                                                       command clears
+                                                                       err_protocol)
    6     sample word with eq_sof while open                            refused, stays open
    7     sample word with eq_sof while idle or discarding, fewer       refused, discarding
          than 64 cycles after the last accepted sector start           (idle if eq_eof)
@@ -146,13 +149,60 @@ that matches decides.
    ====  ============================================================  ========================
 
 A refused word is otherwise ignored. It raises err_protocol in cycle W+3 for a
-word in cycle W, and err_protocol stays high until reset. A refused sample word
+word in cycle W, and err_protocol stays high until reset or an accepted
+error-clear command (section 5.1). A refused sample word
 is a bubble. A sector start that is refused takes every word of its sector with
 it, through its eq_eof. The 64-cycle rule counts cycles between the words with
 eq_sof, so a start 64 cycles after the previous accepted start is accepted.
 Rule 4 exists because the last samples of a sector are still in the
 branch-metric pipelines. A sector's first sample word may follow the last
 configuration word in the next cycle.
+
+5.1 Error-Clear Command
+-----------------------
+
+The error-clear command lowers err_protocol without a reset. It is a
+configuration word with eq_sof and eq_eof low and eq_data equal to 0xFFF0000
+(tile field 31, register address 0x7F, data 0x0000). The same word with other
+data, or with eq_sof or eq_eof high, stays a malformed word and is refused by
+rule 2. The command is judged by the rules above like any configuration word.
+
+When the command is accepted in cycle W, err_protocol is low in cycles W+2
+and W+3, whatever its value before. It clears the refusal of every word
+driven before cycle W+1, including a word refused in cycle W-1, whose
+refusal would otherwise show first in cycle W+2. A word refused in cycle W+1
+or later raises err_protocol in its own cycle plus 3, as before. The command
+is consumed by the top. It never enters a configuration ring, changes no
+tile register and no sector state, and cfg_busy does not rise for it.
+
+The table below gives the outcome of the command wherever it meets another
+event. W is the command's cycle, and err_protocol is high before W unless
+the case says otherwise.
+
+.. table:: Error-clear command cases
+
+   =============================================  ==========================================================
+   Case                                           Outcome
+   =============================================  ==========================================================
+   command accepted                               err_protocol low from W+2 until a later word is refused
+   command malformed (eq_sof or eq_eof high)      refused by rule 2, err_protocol stays high, and rises in
+                                                  W+3 if it was low
+   command while a sector is open or discarding   refused by rule 3, err_protocol stays or rises as above,
+                                                  the sector goes on unchanged
+   command in cycles E+1 to E+32 after an         refused by rule 4, err_protocol stays or rises as above
+   accepted sector end in cycle E
+   refused word in cycle W-1                      cleared with the rest, err_protocol low from W+2
+   refused word in cycle W+1                      err_protocol low in W+2 and W+3, high from W+4
+   two commands in cycles W and W+1               both accepted, err_protocol low from W+2
+   command while err_protocol is low and no       no output changes
+   refused word is in flight
+   command in cycles X+1 to R+3 of a reset        ignored by rule 1, no error, err_protocol is 0 from X+3
+                                                  by the reset
+   command in cycle X of a reset                  judged, err_protocol low from X+2, and 0 from X+3 by
+                                                  the reset
+   command in cycle R+4                           accepted, err_protocol stays 0
+   sector start in cycle W+1                      accepted when rules 6 to 8 allow it
+   =============================================  ==========================================================
 
 6 Reset
 =======
@@ -163,8 +213,9 @@ cycle is a full reset. The first word accepted after reset is one driven in
 cycle R+4. Words in cycles X+1 to R+3 are ignored and raise no error. The
 outputs in cycles X+1 and X+2 are those of the running pipeline. From cycle
 X+3 every output is 0 until new words reach it. A word in cycle X is still
-judged, but it could change no output before cycle X+3, and the reset clears
-whatever it started. After reset, the configuration holds its reset values
+judged, and the reset clears whatever it started. Such a word changes no
+output before cycle X+3, except an error-clear command, which lowers
+err_protocol in cycle X+2. After reset, the configuration holds its reset values
 and the port is idle, so a sector may start in cycle R+4 without a
 configuration packet.
 
@@ -177,7 +228,8 @@ on the last. Bubbles and refused words inside the stream give cycles with
 dec_valid low at the same latency.
 
 cfg_busy is high in cycles W+3 to W+11 for a configuration word accepted in
-cycle W, and is the union of these windows for several words.
+cycle W, and is the union of these windows for several words. An error-clear
+command is not such a word.
 
 8 Tile Ports
 ============
@@ -236,5 +288,8 @@ The outcome wherever two requests meet on one resource is as follows.
    SRAM read and write of one bank           never on one address on one edge (block
                                              specification, section 6.1)
    two sector ends in one bank               both kept, in the two end records
+   error-clear command and a refused word    the refusal of a word before the command is
+   in flight                                 cleared, that of a word after it is kept
+                                             (section 5.1)
    bank reused before its markers leave      markers travel with the decisions, none is lost
    ========================================  ==================================================

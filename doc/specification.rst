@@ -294,6 +294,16 @@ Samples and configuration words move one hop per cycle on equal paths, and the
 column alignment only delays the samples, so a sample word may follow the last
 configuration word in the next cycle and still see the new values.
 
+The error-clear command is a configuration word that the port judges by the
+same rules and consumes itself (Otemanu-DET Interface Specification, section
+5.1). It is recognised in the port register, beside the word rules. In the
+cycle after the port register holds it, the command clears err_protocol
+together with the refusal that is still in the one-cycle refusal register, so
+err_protocol is low two cycles after the command's cycle at the pins. The
+command is never written into the input register, so it neither enters a
+ring nor raises cfg_busy. It adds no register, and only the next-state logic
+of the refusal register and of err_protocol changes.
+
 8 Column Alignment
 ==================
 
@@ -511,13 +521,30 @@ die, with each rail's bumps 43.2 um apart (two of its M9 strap pitches), each
 SoC's array lands in every allowed orientation (R0, MX, MY and R180) and in
 both of its alignments to the straps.
 
-14 Status
+14 Release 1.2 Change
+=====================
+
+Release 1.2 adds the error-clear command of section 7. It was made after
+the hand-off, as an ECO on the routed block of run 30, so that the SoC's
+floorplan, pins and timing models of both instances stand. The RTL and the
+flow scripts of release 1.1 stay unchanged, so the build still makes the
+routed block of run 30, which is the ECO's base. The change to the RTL and to
+the testbench, model and test cases is a patch in eco/, which the build
+applies to a copy of the sources. The ECO synthesises the patched RTL, takes
+the fan-in cones of the two changed registers into the base, places the new
+cells with every base cell fixed and routes only the nets whose pins
+changed. The tile is unchanged (tile run 4). New cells stand on the base
+layers, so the ECO is not metal-only.
+
+15 Status
 =========
 
 The RTL was frozen at commit fcf484b. From then on an RTL change needs a
 reason from a report, a review or a failing test. Commit 6538af7 added the
 port register for finding F3 of the Otemanu-DET Design Review, and commit
-92863fd corrected two comments. The tile's die is 26.352 x 71.784 um
+92863fd corrected two comments. The error-clear command of release 1.2 is
+the SoC's request for an in-band clear of err_protocol, and stands as the ECO
+patch of section 14, with rtl/ left as frozen. The tile's die is 26.352 x 71.784 um
 (1,891.7 um2, within the specification's 1,900 um2) at its 60% utilization.
 The block's die is 245.43 x 164.70 um (40,422 um2, within the
 specification's 41,500 um2), and the routed top of run 30 reaches 51.9% of
