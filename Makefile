@@ -422,11 +422,79 @@ otemanu_det-route:      $(TOP)/5_3_fill.spef $(TOP)/6_1_eco.spef \
                         $(foreach mode,$(otemanu_det_MODES),$(TOP)/reports/6_1_eco/$(mode)_slack.txt)
 
 # ------------------------------------------------------------------------------
+# otemanu_det functional ECO of release 1.2
+# ------------------------------------------------------------------------------
+
+# The routed block of release 1.1 (run 30) is the base. Its RTL and scripts
+# stay as they were, and the ECO's changes to the RTL, testbench, model and
+# test cases are patches in eco/, applied to a copy of those trees.
+ECO_SOURCES  := $(BUILD)/eco
+ECO_TREES    := rtl tb tests model
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+
+# The model's byte code is left out, so that running it changes nothing here
+eco_files = $(sort $(shell find $(1) -type f -not -path '*/__pycache__/*'))
+
+$(BUILD)/stamps/eco_sources: $(call eco_files,$(ECO_TREES)) $(ECO_PATCHES) FORCE
+	$(content_stamp)
+$(ECO_SOURCES)/sources.sha256: $(BUILD)/stamps/eco_sources
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r $(ECO_TREES) $(ECO_SOURCES)/
+	find $(ECO_SOURCES) -name __pycache__ -prune -exec rm -rf {} +
+	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCES) -i $(abspath $(patch)) &&) true
+	cd $(ECO_SOURCES) && find rtl -type f | sort | xargs sha256sum > rtl.sha256
+	cd $(ECO_SOURCES) && find $(ECO_TREES) -type f -not -path '*/__pycache__/*' | sort | xargs sha256sum > sources.sha256
+$(ECO_SOURCES)/rtl.sha256: $(ECO_SOURCES)/sources.sha256
+
+.PHONY: eco-sources otemanu_det-eco check-eco-base
+eco-sources: $(ECO_SOURCES)/sources.sha256
+
+# The patched RTL of the top, synthesized as the base was
+otemanu_det_ECO_DESIGN := designs/otemanu_det_eco.json
+otemanu_det_ECO_RTL     = $(shell python3 -c 'import json, os, re; \
+    top = json.load(open("$(otemanu_det_ECO_DESIGN)")); tile = json.load(open("designs/det_tile.json")); \
+    name = os.path.basename; tile_files = [name(f) for f in tile["files"]]; \
+    own = [f for f in top["files"] if name(f) not in tile_files]; text = " ".join(open(f).read() for f in own); \
+    stem = lambda f: name(f)[:-3]; \
+    print(" ".join(f for f in top["files"] if f in own or (stem(f) != tile["top"] and re.search(r"^\s*" + stem(f) + r"\b", text, re.M))))')
+ECO_SYNTH := $(TOP)/eco_synth
+
+$(TOP)/stamps/eco_synth: $(ECO_SOURCES)/rtl.sha256 $(otemanu_det_ECO_DESIGN) $(otemanu_det_SDC) $(otemanu_det_TILE_LIB) \
+        tools/synthesize.tcl flow/common/platform.tcl flow/otemanu_det/settings.tcl FORCE
+	$(content_stamp)
+$(ECO_SYNTH)/1_synth.v: $(TOP)/stamps/eco_synth
+	@mkdir -p $(ECO_SYNTH)/reports
+	$(call run_logged,otemanu_det,eco_synth,$(otemanu_det_ENV) RESULT_DIR=$(ECO_SYNTH) REPORT_DIR=$(ECO_SYNTH)/reports \
+	    RTL_FILES="$(otemanu_det_ECO_RTL)" $(SYNTHESIS))
+
+# Fan-in cones of the changed registers, read from the new netlist
+$(TOP)/stamps/eco_cones: $(ECO_SYNTH)/1_synth.v flow/otemanu_det/eco_cones.tcl flow/otemanu_det/eco_registers.tcl \
+        flow/otemanu_det/settings.tcl flow/common/stage.tcl flow/common/platform.tcl $(otemanu_det_TILE_VIEWS) FORCE
+	$(content_stamp)
+$(TOP)/eco_cones.tcl: $(TOP)/stamps/eco_cones
+	$(call run_logged,otemanu_det,eco_cones,$(otemanu_det_ENV) ECO_NETLIST=$(ECO_SYNTH)/1_synth.v \
+	    $(LAYOUT) flow/otemanu_det/eco_cones.tcl)
+
+# The cones placed and routed into the base, with every base cell fixed
+$(eval $(call top_stage,7_1_function_eco,function_eco,6_1_eco.odb,,$(otemanu_det_FLOW_SDC)))
+$(TOP)/stamps/7_1_function_eco: $(TOP)/eco_cones.tcl flow/otemanu_det/eco_registers.tcl
+$(eval $(call top_route_report,7_1_function_eco))
+
+otemanu_det-eco: $(TOP)/7_1_function_eco.spef \
+                 $(foreach mode,$(otemanu_det_MODES),$(TOP)/reports/7_1_function_eco/$(mode)_slack.txt)
+
+# The rebuilt base is the routed block of run 30, byte for byte
+check-eco-base: $(TOP)/6_1_eco.odb
+	@sha256sum $(TOP)/6_1_eco.def | cut -d' ' -f1 | diff - <(grep -v '^#' flow/otemanu_det/base_def.sha256) \
+	    && echo "check-eco-base: $(TOP)/6_1_eco.def is the DEF of run 30"
+
+# ------------------------------------------------------------------------------
 # otemanu_det hand-off views
 # ------------------------------------------------------------------------------
 
 TOP_FINAL              := $(TOP)/final
-otemanu_det_FINAL      := 6_1_eco
+otemanu_det_FINAL      := 7_1_function_eco
 otemanu_det_CORNERS    := ss tt ff
 
 # $(call tile_model,MODE,CORNER): the tile's model that the top's views read
