@@ -437,7 +437,7 @@ eco_files = $(sort $(shell find $(1) -type f -not -path '*/__pycache__/*'))
 
 $(BUILD)/stamps/eco_sources: $(call eco_files,$(ECO_TREES)) $(ECO_PATCHES) FORCE
 	$(content_stamp)
-$(ECO_SOURCES)/sources.sha256: $(BUILD)/stamps/eco_sources
+$(ECO_SOURCES)/sources.sha256 $(ECO_SOURCES)/rtl.sha256 &: $(BUILD)/stamps/eco_sources
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
 	cp -r $(ECO_TREES) $(ECO_SOURCES)/
@@ -445,7 +445,6 @@ $(ECO_SOURCES)/sources.sha256: $(BUILD)/stamps/eco_sources
 	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCES) -i $(abspath $(patch)) &&) true
 	cd $(ECO_SOURCES) && find rtl -type f | sort | xargs sha256sum > rtl.sha256
 	cd $(ECO_SOURCES) && find $(ECO_TREES) -type f -not -path '*/__pycache__/*' | sort | xargs sha256sum > sources.sha256
-$(ECO_SOURCES)/rtl.sha256: $(ECO_SOURCES)/sources.sha256
 
 .PHONY: eco-sources otemanu_det-eco check-eco-base
 eco-sources: $(ECO_SOURCES)/sources.sha256
