@@ -116,7 +116,8 @@ CHECKS_ALL = check-floorplan check-slvt check-pins check-scan check-reset check-
              check-tile-liberty check-block-liberty check-sdc \
              check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad \
              check-tile-liberty-shift-bad check-block-liberty-shift-bad \
-             check-outline check-outline-bad check-sdc-endpoints check-sdc-endpoints-bad
+             check-outline check-outline-bad check-sdc-endpoints check-sdc-endpoints-bad \
+             check-eco-base check-eco-base-bad
 CHECKS_CI  = check-floorplan-det_tile check-slvt check-pins check-pins-bad check-scan-det_tile check-reset-rtl
 
 # Every check runs, and the target fails at the end if any of them failed
@@ -426,8 +427,9 @@ $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval \
     $(call check_endpoints_rule,otemanu_det,$(CHECK_TOP_FINAL),$(mode),$(corner),\
     $(call check_model,det_tile,$(CHECK_TILE_FINAL),$(mode),$(corner))))))
 
-# The block's shift SDC at SS with scan_en held at 1, as release 1.0 wrote it
-check-sdc-endpoints-bad: $(CHECK_DIR)/sdc_endpoints/otemanu_det-shift-ss.pass
+# The shift SDC of each level at SS with scan_en held at 1, as release 1.0
+# wrote them
+check-sdc-endpoints-bad: $(CHECK_DIR)/sdc_endpoints/otemanu_det-shift-ss.pass $(CHECK_DIR)/sdc_endpoints/det_tile-shift-ss.pass
 	@mkdir -p $(CHECK_DIR)/bad
 	python3 scripts/bad_input.py hold-port $(CHECK_TOP_FINAL)/otemanu_det_shift_ss.sdc \
 	    $(CHECK_DIR)/bad/otemanu_det_shift_ss.sdc --port scan_en --value 1
@@ -435,3 +437,8 @@ check-sdc-endpoints-bad: $(CHECK_DIR)/sdc_endpoints/otemanu_det-shift-ss.pass
 	    $(call check_endpoints_env,otemanu_det,$(CHECK_TOP_FINAL),shift,ss,\
 	    $(call check_model,det_tile,$(CHECK_TILE_FINAL),shift,ss)) \
 	    SDC=$(CHECK_DIR)/bad/otemanu_det_shift_ss.sdc $(CHECK_STA) scripts/sdc_endpoints.tcl)
+	python3 scripts/bad_input.py hold-port $(CHECK_TILE_FINAL)/det_tile_shift_ss.sdc \
+	    $(CHECK_DIR)/bad/det_tile_shift_ss.sdc --port scan_en --value 1
+	$(call check_fails,$@-det_tile,FAULT: [0-9]+ endpoints are not timed,\
+	    $(call check_endpoints_env,det_tile,$(CHECK_TILE_FINAL),shift,ss,) \
+	    SDC=$(CHECK_DIR)/bad/det_tile_shift_ss.sdc $(CHECK_STA) scripts/sdc_endpoints.tcl)
