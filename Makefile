@@ -483,10 +483,31 @@ $(eval $(call top_route_report,7_1_function_eco))
 otemanu_det-eco: $(TOP)/7_1_function_eco.spef \
                  $(foreach mode,$(otemanu_det_MODES),$(TOP)/reports/7_1_function_eco/$(mode)_slack.txt)
 
-# The rebuilt base is the routed block of run 30, byte for byte
+# The rebuilt base is the routed block of run 30, byte for byte. The
+# damaged copy moves one cell by one site.
+define eco_base_compare
+	@sha256sum $(1) | cut -d' ' -f1 | diff -q - <(grep -v '^#' flow/otemanu_det/base_def.sha256) > /dev/null \
+	    || { echo "check-eco-base: FAULT: $(1) is not the DEF of run 30"; exit 1; }
+	@echo "check-eco-base: $(1) is the DEF of run 30"
+endef
+
+.PHONY: check-eco-base-bad
 check-eco-base: $(TOP)/6_1_eco.odb
-	@sha256sum $(TOP)/6_1_eco.def | cut -d' ' -f1 | diff - <(grep -v '^#' flow/otemanu_det/base_def.sha256) \
-	    && echo "check-eco-base: $(TOP)/6_1_eco.def is the DEF of run 30"
+	$(call eco_base_compare,$(TOP)/6_1_eco.def)
+
+check-eco-base-bad: $(TOP)/6_1_eco.odb
+	@mkdir -p $(BUILD)/checks/bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text = re.sub(r"(PLACED \( )([0-9]+)", lambda m: m.group(1) + str(int(m.group(2)) + 54), text, count=1); \
+	    open(sys.argv[2], "w").write(text)' $(TOP)/6_1_eco.def $(BUILD)/checks/bad/6_1_eco.def
+	@if $(MAKE) --no-print-directory -s check-eco-base-copy ECO_BASE_COPY=$(BUILD)/checks/bad/6_1_eco.def \
+	        > $(BUILD)/checks/bad/eco_base.log 2>&1; then \
+	    echo "check-eco-base-bad: FAIL, the check passed the damaged copy"; exit 1; \
+	fi; grep FAULT $(BUILD)/checks/bad/eco_base.log && echo "check-eco-base-bad: PASS, the check failed on the damaged copy"
+
+.PHONY: check-eco-base-copy
+check-eco-base-copy:
+	$(call eco_base_compare,$(ECO_BASE_COPY))
 
 # ------------------------------------------------------------------------------
 # otemanu_det hand-off views
