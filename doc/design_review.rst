@@ -222,3 +222,54 @@ views, in which two instances stitched in OpenSTA were timed on them.
          scan_in at FF that no functional path
          needs.
    ====  ===========================================  ========  =============================================  ===============================
+
+The error-clear command of release 1.2 was reviewed before its RTL was
+written into the routed block, by a reader who had only the requirements,
+the interface specification and the change with its ECO plan. The reader
+worked 22 cases through the specification and the RTL change by hand, all
+of which passed, and reported the rows below.
+
+.. table:: Review of the error-clear command and its ECO
+
+   ====  ===========================================  ========  =============================================  ===============================
+   Row   Failing case                                 Severity  Fix                                            Covered by
+   ====  ===========================================  ========  =============================================  ===============================
+   E1    err_protocol low, a word refused in cycle    medium    None in the RTL, since keeping only the        testbench run clear (refused
+         W-1 and the command in W. The refusal is               refusals that firmware could have seen needs   words in W-1 and W-2 with the
+         cleared at the end of W+1 and never shows,             one more register. The interface               flag low)
+         and one refused in W-2 shows in W+1 alone,             specification (section 5.1) states both
+         which a slower SoC clock can miss.                     outcomes, and the integration notes give the
+                                                                read-then-clear sequence.
+   E2    The plan listed the cones' leaves by hand    medium    The cones are found by query in the netlist    sign-off equiv and rtl of the
+         and left out start_blocked, which the                  of the patched RTL, down to every register,    final netlist, testbench run
+         refusal register reads for rule 7, so a                macro and port, and sign-off proves the        refused on the final netlist
+         cone cut at those leaves loses that                    final netlist equal to the patched RTL, so     (sign-off gatesim)
+         refusal.                                               a missed register fails there.
+   E3    The err_protocol register feeds its own      medium    None in the ECO. The net is routed again and   sign-off port budgets, and the
+         cone, so its output net, which drives the              the output path is timed at sign-off and       run record of release 1.2
+         pin, gains and loses a load and is routed              compared with run 30.
+         again, on a path whose budget is 585 ps
+         after the clock edge.
+   E4    The plan had no patch, bench change,         medium    The RTL, testbench, model and cases change     sign-off bench, mutants, equiv,
+         mutants, equivalence or [frozen] table. A              by patches in eco/, the bench gets run clear   rtl and frozen of the top
+         mutant that drops ~port_eof from the                   with a case for every row of section 5.1,
+         command's decode survives unless the bench             and the top's sign-off gets a [frozen] table
+         sends the command with eq_eof high.                    on the base DEF.
+   E5    The SoC was not told that the command is     medium    Integration notes, section 9: encoding,        Integration Notes, section 9
+         refused inside a sector, while discarding              when it is accepted, the read-then-clear
+         and within 32 cycles after a sector end,               sequence, the falling edge and one-cycle
+         that err_protocol can now fall or pulse,               pulse, the renewed and unchanged views.
+         or which views change.
+   E6    All 28 port_data nets gain a load and are    low       Full sign-off timing of the changed block in   sign-off slack, sdc and clocks
+         routed again, on paths to the broadcast                every mode and corner, and hold at FF on the   of the top
+         and the rings that the plan did not                    new paths.
+         retime.
+   E7    eq_data 0xFFF8000 with eq_cfg: section 3     low       Section 3 now limits the ignored data bits to  testbench run clear (command
+         ignored unused data bits, so the word                  words other than the command.                  with other data refused)
+         would be the command, while section 5.1
+         refuses it.
+   E8    Section 2 called err_protocol sticky, and    low       Sections 2 and 5 now name the command as the   testbench sticky-error check
+         section 5 said a refusal always shows in               second way to clear the flag, and the case     and run clear
+         W+3, neither of which holds before a                   where a refusal does not show.
+         command.
+   ====  ===========================================  ========  =============================================  ===============================

@@ -379,7 +379,8 @@ configuration word.
    Next sector after the last configuration word   may start in the next cycle
    Sector starts                                   at least 64 cycles apart, eq_sof to eq_sof
    cfg_busy for a word accepted in W               high in W+3 to W+11
-   err_protocol for a word refused in W            high from W+3 until reset
+   err_protocol for a word refused in W            high from W+3 until reset or an error-clear
+                                                   command (section 4.3)
    ==============================================  ==============================================
 
 A packet of N words therefore fits between two sectors when the next sector
@@ -393,6 +394,43 @@ Each tile's state index must equal its position for correct detection, which
 is its reset value, so a packet normally leaves it alone. A packet that does
 write it writes it before that tile's predictor table, because a table write
 is kept by the entries of the state index held at that moment.
+
+4.3 Error-Clear Command
+-----------------------
+
+From release 1.2, err_protocol can be cleared in band, without a reset and
+without sending the configuration again. The command is a configuration word
+with eq_cfg high, eq_sof and eq_eof low and eq_data 0xFFF0000 (Otemanu-DET
+Interface Specification, section 5.1). It is judged by the rules of table
+"Configuration sequence", so it is accepted only while the port is idle, 33
+cycles or more after the last accepted eq_eof, and outside cycles X+1 to R+3
+of a reset. A command that is refused raises err_protocol itself.
+
+For a command accepted in cycle W, err_protocol is low in cycles W+2 and W+3.
+The command also clears refusals that have not yet shown: a word refused in
+cycle W-1 never raises the flag, and one refused in W-2 raises it in cycle
+W+1 alone. Firmware that must see every refusal follows the sequence below.
+
+.. table:: Read-then-clear sequence
+
+   ====  ======================================================================
+   Step  Action
+   ====  ======================================================================
+   1     send no word for three cycles after the last word to be judged, and
+         then as long as the SoC's synchroniser and status read take
+   2     read err_protocol and record it
+   3     send the error-clear command, with no other word between the read
+         and the command
+   4     read err_protocol no earlier than cycle W+2 plus the SoC's read latency
+   ====  ======================================================================
+
+The flag now falls, and can pulse for one cycle, so SoC logic on it
+(synchronisers into a slower clock, interrupt latches, edge detectors) must
+accept a falling edge and a pulse of one cycle. The word 0xFFF0000 with
+eq_cfg was a malformed word before release 1.2, so an SoC test that used it
+to raise err_protocol must use another malformed word (section 3 of the
+specification lists them). The command never reaches the tiles, and cfg_busy
+does not rise for it.
 
 5 Scan
 ======

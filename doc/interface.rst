@@ -40,7 +40,8 @@ The top's ports are listed below, grouped by interface.
    dec_sof         out    1      first decision word of a sector
    dec_eof         out    1      last decision word of a sector
    cfg_busy        out    1      an accepted configuration word is in a ring
-   err_protocol    out    1      sticky, a word was refused (section 5)
+   err_protocol    out    1      a word was refused, held until reset or error-clear
+                                 (section 5)
    scan_en         in     1      scan shift enable, test enable of the clock gates
    scan_in         in     18     scan chain inputs
    scan_out        out    18     scan chain outputs, 0 while scan_en is low
@@ -84,7 +85,8 @@ A configuration word (eq_cfg high) carries one register write.
 A word is malformed when eq_sof or eq_eof is high with eq_cfg, when the tile
 field is 17 or more, or when the register address is not in the map below.
 The error-clear command (section 5.1) is the one configuration word with tile
-field 31 that is not malformed. Unused high data bits are ignored.
+field 31 that is not malformed. In every other word, data bits above those
+that the register uses are ignored.
 
 4 Tile Registers
 ================
@@ -149,8 +151,9 @@ that matches decides.
    ====  ============================================================  ========================
 
 A refused word is otherwise ignored. It raises err_protocol in cycle W+3 for a
-word in cycle W, and err_protocol stays high until reset or an accepted
-error-clear command (section 5.1). A refused sample word
+word in cycle W, unless an error-clear command is accepted in cycle W+1 or
+W+2, and err_protocol stays high until reset or an accepted error-clear
+command (section 5.1). A refused sample word
 is a bubble. A sector start that is refused takes every word of its sector with
 it, through its eq_eof. The 64-cycle rule counts cycles between the words with
 eq_sof, so a start 64 cycles after the previous accepted start is accepted.
@@ -175,6 +178,14 @@ or later raises err_protocol in its own cycle plus 3, as before. The command
 is consumed by the top. It never enters a configuration ring, changes no
 tile register and no sector state, and cfg_busy does not rise for it.
 
+Because the command clears refusals that have not yet shown, a word refused
+in cycle W-1 never raises err_protocol, and one refused in cycle W-2 shows in
+cycle W+1 alone. Firmware that must see every refusal reads err_protocol at
+least three cycles after the last word that it sent, and sends the command
+only after that read. A command that is itself refused (rules 2 to 4) raises
+err_protocol like any refused word, so a clear sent inside a sector, while
+discarding or within 32 cycles after a sector end leaves the flag high.
+
 The table below gives the outcome of the command wherever it meets another
 event. W is the command's cycle, and err_protocol is high before W unless
 the case says otherwise.
@@ -193,6 +204,10 @@ the case says otherwise.
    accepted sector end in cycle E
    refused word in cycle W-1                      cleared with the rest, err_protocol low from W+2
    refused word in cycle W+1                      err_protocol low in W+2 and W+3, high from W+4
+   refused word in cycle W-1, err_protocol low    err_protocol never rises for that word
+   before
+   refused word in cycle W-2, err_protocol low    err_protocol high in W+1 alone
+   before
    two commands in cycles W and W+1               both accepted, err_protocol low from W+2
    command while err_protocol is low and no       no output changes
    refused word is in flight
