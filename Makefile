@@ -632,12 +632,12 @@ bump-fields: $(TOP)/2_3_power_grid.odb scripts/bump_field.py
 otemanu_det_OTHER_FIELDS := my r0_second my_second
 
 .PHONY: otemanu_det-fields
-otemanu_det-fields: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS)
+otemanu_det-fields: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS) eco-sources
 	$(foreach field,$(otemanu_det_OTHER_FIELDS),$(SIGNOFF_FULL) run $(otemanu_det_SIGNOFF) -D field=$(field) \
 	    --only power,ir --out $(BUILD)/signoff_fields/$(field) &&) true
 
 # Full sign-off, one run on the machine at a time
-otemanu_det-signoff: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS)
+otemanu_det-signoff: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS) eco-sources
 	$(SIGNOFF_FULL) run $(otemanu_det_SIGNOFF) --out $(BUILD)/signoff/otemanu_det
 
 # Reports and picture at placement
@@ -681,7 +681,7 @@ otemanu_det-clean:
 .PHONY: ci ci-function ci-flow signoff views
 
 # Testbench, coverage and mutants at both levels, from the sources alone
-ci-function: $(otemanu_det_SIGNOFF_VIEWS)
+ci-function: $(otemanu_det_SIGNOFF_VIEWS) eco-sources
 	$(SIGNOFF) run signoff/det_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/det_tile
 	$(SIGNOFF) run signoff/otemanu_det.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/otemanu_det
 
@@ -702,6 +702,6 @@ views: det_tile-views otemanu_det-views
 # The release bars of both levels, after make signoff and make views, with
 # nothing left open
 .PHONY: release
-release: views $(otemanu_det_SIGNOFF_VIEWS)
+release: views $(otemanu_det_SIGNOFF_VIEWS) eco-sources
 	$(SIGNOFF_FULL) run signoff/det_tile.toml --release --out $(BUILD)/release/det_tile
 	$(SIGNOFF_FULL) run signoff/otemanu_det.toml --release --out $(BUILD)/release/otemanu_det

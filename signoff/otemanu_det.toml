@@ -51,3 +51,12 @@ start = "build/otemanu_det/6_1_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_18732_", "_30932_", "_30933_"]
 reason = "the three gates drove only the old next-state logic of u_sample_port.refused and u_sample_port.err_protocol, which the error-clear command replaces"
+
+# Targets of the ECO: every cell of the base keeps its place and size
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
