@@ -22,6 +22,7 @@ help:
 	@echo "det_tile-cts det_tile-route det_tile-gds det_tile-views det_tile-signoff"
 	@echo "det_tile-ci det_tile-check det_tile-equivalence det_tile-equivalence-place det_tile-early"
 	@echo "det_tile-clean tool-versions"
+	@echo "eco-sources otemanu_det-eco check-eco-base otemanu_det-views otemanu_det-signoff"
 
 FORCE:
 
@@ -672,7 +673,8 @@ otemanu_det-early: $(TOP)/3_4_detail_place.odb $(if $(TILE_VIEWS),,det_tile-view
 
 otemanu_det-clean:
 	rm -rf $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/stages \
-	    $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.spef $(TOP)/*.png $(TOP)/scan_chains.txt $(TOP_FINAL)
+	    $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.spef $(TOP)/*.png $(TOP)/scan_chains.txt $(TOP_FINAL) \
+	    $(ECO_SYNTH) $(TOP)/eco_cones.tcl $(ECO_SOURCES)
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off
