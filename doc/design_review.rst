@@ -255,11 +255,11 @@ of which passed, and reported the rows below.
          mutant that drops ~port_eof from the                   with a case for every row of section 5.1,
          command's decode survives unless the bench             and the top's sign-off gets a [frozen] table
          sends the command with eq_eof high.                    on the base DEF.
-   E5    The SoC was not told that the command is     medium    Integration notes, section 9: encoding,        Integration Notes, section 9
-         refused inside a sector, while discarding              when it is accepted, the read-then-clear
-         and within 32 cycles after a sector end,               sequence, the falling edge and one-cycle
-         that err_protocol can now fall or pulse,               pulse, the renewed and unchanged views.
-         or which views change.
+   E5    The SoC was not told that the command is     medium    Integration notes, sections 4.3 and 9:         Integration Notes, sections
+         refused inside a sector, while discarding              encoding, when it is accepted, the             4.3 and 9
+         and within 32 cycles after a sector end,               read-then-clear sequence, the falling edge
+         that err_protocol can now fall or pulse,               and one-cycle pulse, the renewed and
+         or which views change.                                 unchanged views.
    E6    All 28 port_data nets gain a load and are    low       Full sign-off timing of the changed block in   sign-off slack, sdc and clocks
          routed again, on paths to the broadcast                every mode and corner, and hold at FF on the   of the top
          and the rings that the plan did not                    new paths.

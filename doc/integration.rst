@@ -14,12 +14,14 @@ applies to each of them. The function, the ports and the protocol are given
 in the Otemanu-DET Block Specification and the Otemanu-DET Interface
 Specification.
 
-The layout figures come from routed run 30 of the block, as the release run
-of release 1.1 rebuilt it from a clean checkout (RTL at commit 6538af7 with
-the equalizer port register, latency 278 cycles), which contains the tile of
-tile run 4 unchanged. Run 30 differs from run 29 of release 1.0 only in the
-SRAM column's rows, which keep off the die's north and south edges. Every
-figure from another run names it.
+The layout figures come from run 31 of the block, as the release run of
+release 1.2 rebuilt it from a clean checkout, which contains the tile of
+tile run 4 unchanged. Run 31 is the functional ECO of release 1.2 (section 9)
+on the routed run 30 of release 1.1, whose RTL is that of commit 6538af7
+with the equalizer port register (latency 278 cycles). It keeps every cell,
+the clock tree and the scan chains of run 30, so the figures of the clock,
+the scan chains and the outline are those of run 30, measured again on run
+31. Every figure from another run names it.
 
 1 Outline and Pins
 ==================
@@ -70,7 +72,7 @@ section 3.2.
 
 The block has 80 signal pins: 54 on the west edge, 25 on the east edge and
 the clock pin on the north edge. The table below is read from the routed
-abstract of run 30 (otemanu_det.lef, which agrees with the DEF). Each edge
+abstract of run 31 (otemanu_det.lef, which agrees with the DEF). Each edge
 pin is an M4 rectangle 0.024 um wide that reaches 0.084 um into the die.
 Positions are pin centres in R0, from the south edge for the edge pins and
 from the west edge for the clock pin.
@@ -121,7 +123,7 @@ The port budgets of section 2.2 count from the mean clock arrival at the
 top's own registers, which hold every port register, so the SoC balances
 its tree to that arrival. The tiles' registers and the SRAMs are left out of
 the mean. The table below gives it at each corner as the session of each
-functional Liberty model of run 30 reports it (otemanu_det_CORNER.clock.txt,
+functional Liberty model of run 31 reports it (otemanu_det_CORNER.clock.txt,
 from an ideal edge at the clk pin), with the shortest and longest clock tree
 paths of the same models (rising edge, 20 ps slew at the pin), which the
 SoC's clock tree tools read. The same file names the earliest and the latest
@@ -129,7 +131,7 @@ sink of the block's own tree, where a tile's clock pin counts as one sink
 and its registers lie 134 to 148 ps further in, so the skew that it reports
 is not one between registers.
 
-.. table:: Clock insertion by corner, run 30
+.. table:: Clock insertion by corner, run 31
 
    ======  ===========================  ==============================  ==============================
    Corner  Mean arrival, top registers  Liberty, shortest tree path     Liberty, longest tree path
@@ -140,10 +142,10 @@ is not one between registers.
    ======  ===========================  ==============================  ==============================
 
 The project's clock latency check times both levels flat at SS, without
-derating, on the routed netlists and parasitics of run 30 and tile run 4
+derating, on the routed netlists and parasitics of run 31 and tile run 4
 (log check-latency-otemanu_det.log). It passes with the figures below.
 
-.. table:: Clock latency at SS, run 30
+.. table:: Clock latency at SS, run 31
 
    ====================================  ==================  ================
    Path                                  Measured            Limit
@@ -165,7 +167,7 @@ take it against the clock at the register whose arrival is nearest that
 mean. Each hand-off SDC adds that register's arrival at its own corner,
 with the clock reconvergence credit of each port's worst path, so that its
 delays count from the edge at the clk pin. Both are given below for
-functional mode, the hand-off figures from the SS and FF files of run 30.
+functional mode, the hand-off figures from the SS and FF files of run 31.
 
 .. table:: Port budgets in functional mode
 
@@ -173,13 +175,13 @@ functional mode, the hand-off figures from the SS and FF files of run 30.
    Ports                                Outside,     Outside,     Hand-off SDC at SS,   Hand-off SDC at FF,
                                         max          min          max and min           max and min
    ===================================  ===========  ===========  ====================  ====================
-   eq_valid, eq_cfg, eq_sof, eq_eof,    560 ps in    0 ps         841.1 ps, 240.1 ps    750.4 ps, 163.2 ps
+   eq_valid, eq_cfg, eq_sof, eq_eof,    560 ps in    0 ps         841.8 ps, 239.6 ps    750.4 ps, 163.2 ps
    eq_data
-   rst_n, scan_en, scan_in              625 ps in    0 ps         906.1 ps, 240.1 ps    815.4 ps, 163.2 ps
-   dec_valid, dec_main, dec_adj,        625 ps out   0 ps         357.6 ps, -253.9 ps   444.6 ps, -173.1 ps
+   rst_n, scan_en, scan_in              625 ps in    0 ps         906.8 ps, 239.6 ps    815.4 ps, 163.2 ps
+   dec_valid, dec_main, dec_adj,        625 ps out   0 ps         363.5 ps, -259.8 ps   444.6 ps, -173.1 ps
    dec_sof, dec_eof
-   cfg_busy, err_protocol               625 ps out   0 ps         363.0 ps, -259.2 ps   447.9 ps, -176.5 ps
-   scan_out                             625 ps out   0 ps         384.9 ps, -281.1 ps   461.8 ps, -190.4 ps
+   cfg_busy, err_protocol               625 ps out   0 ps         352.8 ps, -249.1 ps   447.9 ps, -176.5 ps
+   scan_out                             625 ps out   0 ps         385.4 ps, -281.8 ps   461.8 ps, -190.4 ps
    ===================================  ===========  ===========  ====================  ====================
 
 In scan shift every port has 4,000 ps of the 10 ns period outside. In the
@@ -202,7 +204,7 @@ and every input needs that much more hold.
 
 The block has one supply, VDD, at 0.63 V at SS and 0.70 V at TT, and the
 ground VSS. Its supply pins are M9 straps over the full height of the die,
-as listed below from the routed abstract of run 30.
+as listed below from the routed abstract of run 31.
 
 .. table:: Supply pins, M9
 
@@ -267,7 +269,7 @@ my.
 3.3 Drop and Power
 ------------------
 
-The full sign-off of run 30 computed the power of the testbench's sustained
+The full sign-off of run 31 computed the power of the testbench's sustained
 workload and the static drop of each rail, with ideal supplies at the feed
 points of field r0 (section 3.2). The sign-off command's power and ir checks
 alone then computed the drop of the other three fields on the same layout
@@ -278,7 +280,7 @@ add, and the specification shares the 2% of each rail as 1.5% in the top and
 0.5% in a tile. Every rail stays within its share in every orientation and
 alignment.
 
-.. table:: Static drop by orientation, run 30 and tile run 4
+.. table:: Static drop by orientation, run 31 and tile run 4
 
    ==========  =========  ===  ========  ===========  =====  ==========================================
    Level       Field      Net  Drop      Of 0.70 V    Limit  Worst point, x and y in um
@@ -306,7 +308,7 @@ The power below is that of the workload run of the testbench (4,720 ns at
 simulation without cell delays, so glitch power is left out. The parts come
 from the instance table of the same sign-off.
 
-.. table:: Power of one instance, run 30, workload at TT
+.. table:: Power of one instance, run 31, workload at TT
 
    ==================================================  =========
    Part                                                Power
@@ -314,8 +316,8 @@ from the instance table of the same sign-off.
    Sixteen tiles, 2.938 mW each                        47.00 mW
    Four SRAMs, the specification's 1.0 mW each         4.00 mW
    Four SRAMs, switching on their pins                 0.06 mW
-   The top's own cells                                 8.52 mW
-   Block                                               59.58 mW
+   The top's own cells                                 8.53 mW
+   Block                                               59.59 mW
    ==================================================  =========
 
 The register file's Liberty view is a placeholder whose clock pins alone
@@ -440,11 +442,11 @@ levels. Chains 0 to 7 run through the north row of tiles and chains 8 to 15
 through the south row, each from its scan_in pin on the west edge through the
 same chain of all eight tiles of its row to its scan_out pin on the east
 edge. Chains 16 and 17 run through the top's own registers. The lengths
-below come from the project's scan check on the routed netlists of run 30
+below come from the project's scan check on the routed netlists of run 31
 (log check-scan-otemanu_det.log), which shifted a pattern through every chain
 without a mismatch or an unknown bit.
 
-.. table:: Scan chains, run 30
+.. table:: Scan chains, run 31
 
    =====================================  ==========  ==========
    Chains                                 Registers   Inversions
@@ -488,7 +490,7 @@ die. The M8 straps end on the east and west edges, and the SoC's own M8
 beside the block keeps its spacing to them.
 
 Every shape of the block's GDS and every pin and obstruction of its abstract
-lies inside the outline (check-outline on run 30). Some reach it, and a
+lies inside the outline (check-outline on run 31). Some reach it, and a
 neighbour that abuts the block keeps each layer's spacing from them as it
 would from a cell's edge. The table below lists them by edge, with the
 nearest distance of the other shapes, from the log of the same check
@@ -497,7 +499,7 @@ run across the full width, so their M1 and M2 rails and the wells, fins,
 implants and gate cuts of their end cells stand on the west and east edges. Cell rows
 of a neighbour that abut those edges must meet the rails net for net.
 
-.. table:: Shapes at the outline, run 30, R0
+.. table:: Shapes at the outline, run 31, R0
 
    =====  ============================================  ==============================================
    Edge   At the outline                                Nearest other shapes
@@ -524,7 +526,7 @@ The block is handed over as a hard macro with the views listed below, each
 built by the make target given. ``make views`` builds every view of both
 levels from their routed databases, and ``make det_tile-views`` or ``make
 otemanu_det-views`` those of one level. CORNER stands for ss, tt or ff. The
-views in build/ are those of tile run 4 and of routed run 30 of the block.
+views in build/ are those of tile run 4 and of run 31 of the block.
 
 .. table:: Hand-off views
 
@@ -637,15 +639,15 @@ passed on the views named above.
                                                                                         run 4)
    check-block-liberty  the block's functional and shift models against the block's     3.8 ps at SS, 3.4 ps at TT,
                         flat timing, with the netlists and parasitics of both levels,   3.7 ps at FF, both modes
-                        on every port path, within 10 ps                                (run 30)
+                        on every port path, within 10 ps                                (run 31)
    check-sdc            each SDC against the level's own constraints at the SDC's       0.01 ps, both levels, modes
-                        corner: the same port delays, and the time and worst slack at   and corners (run 30, tile
+                        corner: the same port delays, and the time and worst slack at   and corners (run 31, tile
                         every port and port group within 1 ps                           run 4)
    check-sdc-endpoints  each SDC read back in OpenSTA into the level's netlist, with    none untimed, both levels,
-                        its parasitics and the tile's models of the same mode and       modes and corners (run 30,
+                        its parasitics and the tile's models of the same mode and       modes and corners (run 31,
                         corner, with no endpoint left untimed                           tile run 4)
    check-outline        every shape of the level's GDS and every pin and obstruction    inside at both levels (run
-                        of its abstract inside the outline                              30, tile run 4)
+                        of its abstract inside the outline                              31, tile run 4)
    ===================  ==============================================================  ============================
 
 A model is compared on the worst path of each port for what the path meets
@@ -679,7 +681,7 @@ is +37.5 ps, in the traceback.
 The register file (fakeregfile_64x64) has a typical timing view only and no
 layout in the PDK. The constraints derate it by 10% at every corner (0.90
 early and 1.10 late on its delays, 1.10 on its checks), so every path that
-touches the four SRAMs is an estimate, as the sign-off of run 30 states. Its
+touches the four SRAMs is an estimate, as the sign-off of run 31 states. Its
 power is the specification's 1.0 mW for each SRAM, without the placeholder
 power tables of its Liberty view (section 3.3), so the power and drop of
 section 3.3 are estimates too. Its inside is checked
@@ -689,18 +691,19 @@ by neither DRC nor LVS, and its four instances are empty in the GDS
 8.3 DRC Window Sampling
 -----------------------
 
-The sign-off DRC checks the GDS in windows that it draws. On run 30 the deck
+The sign-off DRC checks the GDS in windows that it draws. On run 31 the deck
 ran on 85 of the die's 425 windows and found no violation there, beside
-60,889 markers in 14 rules that stock blocks break too and that it does not
-judge. The other 340 windows were not checked.
+60,909 markers in 14 rules that stock blocks break too and that it does not
+judge. The other 340 windows were not checked, and whether the checked
+windows hold the 49 cells of the ECO (section 9) was not recorded.
 
 8.4 LVS Without Device Extraction
 ---------------------------------
 
-ASAP7 has no LVS deck. The sign-off LVS of run 30 traced the GDS's metal and
+ASAP7 has no LVS deck. The sign-off LVS of run 31 traced the GDS's metal and
 vias to the cells' pins and extracted no device. It took the tiles to their
 pins without checking inside them, and the register file as a black box with
-its LEF pins. It found no short and none of 21,516 nets open. The tile's own
+its LEF pins. It found no short and none of 21,562 nets open. The tile's own
 sign-off of tile run 4 traced the tile's 7,653 nets in the same way.
 
 8.5 Bump Rows in y
@@ -711,3 +714,39 @@ in y, in both alignments in x. The SoC's array can land at another height,
 since the M9 straps run the full height of the die, and the drop at other
 heights has not been computed. The rows stand 21.6 um apart, and the worst
 case in x left 0.20% of VDD and 0.19% of VSS below the top's 1.5%.
+
+9 Changes in Release 1.2
+========================
+
+Release 1.2 adds the error-clear command of section 4.3 by an ECO on the
+routed block of release 1.1 (run 30), which gave run 31. The pins, the
+outline, the place of every cell of run 30, the clock tree and the scan
+chains are those of release 1.1, and the tile is unchanged (tile run 4). The
+ECO added 49 cells and removed 3 gates in the port logic at the west end of
+the spine (x 0.43 to 4.75 um, y 81.54 to 85.05 um), so it changed the base
+layers there as well as the metal. It is not a metal-only change. The table
+below gives, for each hand-off view of the block, whether release 1.2
+renews it and how it differs from release 1.1.
+
+.. table:: Views in release 1.2
+
+   =========================  ==========  ===========================================================
+   View                       Release     Difference from release 1.1
+                              1.2
+   =========================  ==========  ===========================================================
+   LEF                        unchanged   none, the files are equal
+   GDS, DEF, netlist, SPEF    renewed     the 49 new cells and the 95 nets that were routed again
+   Liberty, func and shift    renewed     err_protocol's clock-to-output 8.6 ps later at SS, 5.3 ps
+                                          at TT and 3.0 ps at FF; every other arc within 1.0 ps
+   SDC at TT and FF           renewed     none, the values are equal
+   SDC at SS, func and shift  renewed     input delays 0.6 ps, decision outputs 5.9 ps, cfg_busy and
+                                          err_protocol 10.2 ps from release 1.1 (section 2.2)
+   tile views                 unchanged   tile run 4
+   =========================  ==========  ===========================================================
+
+The port delays at SS moved because the constraints take the register
+nearest the mean clock arrival as the reference, and the new parasitics
+resolved that reference and the clock reconvergence credit of those ports
+differently. The SoC that read release 1.1's models and constraints reads
+those of release 1.2 for both instances, and the pins, the floorplan and
+the supply stay as they were.

@@ -547,5 +547,5 @@ the SoC's request for an in-band clear of err_protocol, and stands as the ECO
 patch of section 14, with rtl/ left as frozen. The tile's die is 26.352 x 71.784 um
 (1,891.7 um2, within the specification's 1,900 um2) at its 60% utilization.
 The block's die is 245.43 x 164.70 um (40,422 um2, within the
-specification's 41,500 um2), and the routed top of run 30 reaches 51.9% of
+specification's 41,500 um2), and the routed top of run 31 reaches 51.9% of
 its area outside the tiles, the channels and the strips.
