@@ -668,12 +668,13 @@ its figure and the run that gave it.
 8.1 Sign-off Status
 -------------------
 
-Both levels are signed off. In the release run of release 1.1, make signoff
+Both levels are signed off. In the release run of release 1.2, make signoff
 from a clean checkout gave SIGNOFF PASS for the tile (28 checks) and for the
-block (30 checks), and every one of the project's own checks passed (Run
-Record: Release 1.1). The block's worst hold slack at FF is +7.1 ps, on a
-scan input into column 0 in functional mode, and its worst setup slack at SS
-is +37.5 ps, in the traceback.
+block (31 checks, the frozen check of the ECO among them), and every one of
+the project's own checks passed (Run Record: Release 1.2). The block's worst
+hold slack at FF is +7.1 ps, on a scan input into column 0 in functional
+mode, and its worst setup slack at SS is +37.5 ps, in the traceback, both as
+in run 30.
 
 8.2 Register File
 -----------------

@@ -16,10 +16,11 @@ the router's markers, area the standard-cell area of the level. The records
 named in the last column (Run Record: Sizing by Predictor Order, Tile
 Placement at Order 4, Tile Routing and Sign-off, Top Placement, Top Routing
 and Sign-off, SRAM Column and Routing from No Overflow, Equalizer Port
-Margin in Flat Timing, Sign-off in One Piece, Release 1.1) hold the paths,
-the diagnosis and the fix. From run 20 on the top has the SRAM column
+Margin in Flat Timing, Sign-off in One Piece, Release 1.1, Release 1.2)
+hold the paths, the diagnosis and the fix. From run 20 on the top has the SRAM column
 floorplan and the registered equalizer port, and from run 30 on the
-column's rows keep off the die's edges.
+column's rows keep off the die's edges. Run 31 is the functional ECO of
+release 1.2 on run 30, with no global routing of its own.
 Generated pictures in this folder are written by flow/common/picture.tcl,
 flow/otemanu_det/picture.tcl and flow/otemanu_det/congestion_picture.py.
 
@@ -54,6 +55,7 @@ flow/otemanu_det/picture.tcl and flow/otemanu_det/congestion_picture.py.
    top     28   routed, ir fails      +44.6      0         +6.8      0         0    2,486.3     top_floorplan
    top     29   routed, released      +69.7      0         +5.6      0         0    2,474.6     signoff_one_piece
    top     30   routed, released 1.1  +24.4      0         +8.7      0         0    2,512.1     release_1_1
+   top     31   ECO on 30, rel. 1.2   +24.4      0         +8.7      n/a       0    2,515.5     release_1_2
    ======  ===  ====================  =========  ========  ========  ========  ===  ==========  ==================
 
 The sign-off command's figures of the signed-off runs are kept in
