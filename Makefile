@@ -22,7 +22,7 @@ help:
 	@echo "det_tile-cts det_tile-route det_tile-gds det_tile-views det_tile-signoff"
 	@echo "det_tile-ci det_tile-check det_tile-equivalence det_tile-equivalence-place det_tile-early"
 	@echo "det_tile-clean tool-versions"
-	@echo "eco-sources otemanu_det-eco check-eco-base otemanu_det-views otemanu_det-signoff"
+	@echo "otemanu_det-views otemanu_det-signoff"
 
 FORCE:
 
@@ -77,7 +77,7 @@ endef
 
 TILE         := $(BUILD)/det_tile
 det_tile_DIR  = $(TILE)
-det_tile_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/det_tile.json"))["files"]))')
+det_tile_RTL ?= $(shell python3 scripts/design_files.py designs/det_tile.json)
 det_tile_SDC := constraints/det_tile.func.sdc
 
 # Every tile output is made on the tile's own cores, with its own thread
@@ -323,11 +323,7 @@ otemanu_det_SDC  := constraints/otemanu_det.func.sdc
 
 # The top's own RTL. The tile is a hardened block read from its Liberty, so
 # its files stay out, except the modules that the top instantiates as well.
-otemanu_det_RTL ?= $(shell python3 -c 'import json, re; \
-    top = json.load(open("designs/otemanu_det.json")); tile = json.load(open("designs/det_tile.json")); \
-    own = [f for f in top["files"] if f not in tile["files"]]; text = " ".join(open(f).read() for f in own); \
-    stem = lambda f: f.split("/")[-1][:-3]; \
-    print(" ".join(f for f in top["files"] if f in own or (stem(f) != tile["top"] and re.search(r"^\s*" + stem(f) + r"\b", text, re.M))))')
+otemanu_det_RTL ?= $(shell python3 scripts/design_files.py designs/otemanu_det.json --without designs/det_tile.json)
 
 # Tile views. The routed tile's are the default. Its placement views
 # (otemanu_det_TILE_LEF=$(TILE)/det_tile.lef, otemanu_det_TILE_LIB=
@@ -423,99 +419,11 @@ otemanu_det-route:      $(TOP)/5_3_fill.spef $(TOP)/6_1_eco.spef \
                         $(foreach mode,$(otemanu_det_MODES),$(TOP)/reports/6_1_eco/$(mode)_slack.txt)
 
 # ------------------------------------------------------------------------------
-# otemanu_det functional ECO of release 1.2
-# ------------------------------------------------------------------------------
-
-# The routed block of release 1.1 (run 30) is the base. Its RTL and scripts
-# stay as they were, and the ECO's changes to the RTL, testbench, model and
-# test cases are patches in eco/, applied to a copy of those trees.
-ECO_SOURCES  := $(BUILD)/eco
-ECO_TREES    := rtl tb tests model
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-
-# The model's byte code is left out, so that running it changes nothing here
-eco_files = $(sort $(shell find $(1) -type f -not -path '*/__pycache__/*'))
-
-$(BUILD)/stamps/eco_sources: $(call eco_files,$(ECO_TREES)) $(ECO_PATCHES) FORCE
-	$(content_stamp)
-$(ECO_SOURCES)/sources.sha256 $(ECO_SOURCES)/rtl.sha256 &: $(BUILD)/stamps/eco_sources
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r $(ECO_TREES) $(ECO_SOURCES)/
-	find $(ECO_SOURCES) -name __pycache__ -prune -exec rm -rf {} +
-	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCES) -i $(abspath $(patch)) &&) true
-	cd $(ECO_SOURCES) && find rtl -type f | sort | xargs sha256sum > rtl.sha256
-	cd $(ECO_SOURCES) && find $(ECO_TREES) -type f -not -path '*/__pycache__/*' | sort | xargs sha256sum > sources.sha256
-
-.PHONY: eco-sources otemanu_det-eco check-eco-base
-eco-sources: $(ECO_SOURCES)/sources.sha256
-
-# The patched RTL of the top, synthesized as the base was
-otemanu_det_ECO_DESIGN := designs/otemanu_det_eco.json
-otemanu_det_ECO_RTL     = $(shell python3 -c 'import json, os, re; \
-    top = json.load(open("$(otemanu_det_ECO_DESIGN)")); tile = json.load(open("designs/det_tile.json")); \
-    name = os.path.basename; tile_files = [name(f) for f in tile["files"]]; \
-    own = [f for f in top["files"] if name(f) not in tile_files]; text = " ".join(open(f).read() for f in own); \
-    stem = lambda f: name(f)[:-3]; \
-    print(" ".join(f for f in top["files"] if f in own or (stem(f) != tile["top"] and re.search(r"^\s*" + stem(f) + r"\b", text, re.M))))')
-ECO_SYNTH := $(TOP)/eco_synth
-
-$(TOP)/stamps/eco_synth: $(ECO_SOURCES)/rtl.sha256 $(otemanu_det_ECO_DESIGN) $(otemanu_det_SDC) $(otemanu_det_TILE_LIB) \
-        tools/synthesize.tcl flow/common/platform.tcl flow/otemanu_det/settings.tcl FORCE
-	$(content_stamp)
-$(ECO_SYNTH)/1_synth.v: $(TOP)/stamps/eco_synth
-	@mkdir -p $(ECO_SYNTH)/reports
-	$(call run_logged,otemanu_det,eco_synth,$(otemanu_det_ENV) RESULT_DIR=$(ECO_SYNTH) REPORT_DIR=$(ECO_SYNTH)/reports \
-	    RTL_FILES="$(otemanu_det_ECO_RTL)" $(SYNTHESIS))
-
-# Fan-in cones of the changed registers, read from the new netlist
-$(TOP)/stamps/eco_cones: $(ECO_SYNTH)/1_synth.v flow/otemanu_det/eco_cones.tcl flow/otemanu_det/eco_registers.tcl \
-        flow/otemanu_det/settings.tcl flow/common/stage.tcl flow/common/platform.tcl $(otemanu_det_TILE_VIEWS) FORCE
-	$(content_stamp)
-$(TOP)/eco_cones.tcl: $(TOP)/stamps/eco_cones
-	$(call run_logged,otemanu_det,eco_cones,$(otemanu_det_ENV) ECO_NETLIST=$(ECO_SYNTH)/1_synth.v \
-	    $(LAYOUT) flow/otemanu_det/eco_cones.tcl)
-
-# The cones placed and routed into the base, with every base cell fixed
-$(eval $(call top_stage,7_1_function_eco,function_eco,6_1_eco.odb,,$(otemanu_det_FLOW_SDC)))
-$(TOP)/stamps/7_1_function_eco: $(TOP)/eco_cones.tcl flow/otemanu_det/eco_registers.tcl
-$(eval $(call top_route_report,7_1_function_eco))
-
-otemanu_det-eco: $(TOP)/7_1_function_eco.spef \
-                 $(foreach mode,$(otemanu_det_MODES),$(TOP)/reports/7_1_function_eco/$(mode)_slack.txt)
-
-# The rebuilt base is the routed block of run 30, byte for byte. The
-# damaged copy moves one cell by one site.
-define eco_base_compare
-	@sha256sum $(1) | cut -d' ' -f1 | diff -q - <(grep -v '^#' flow/otemanu_det/base_def.sha256) > /dev/null \
-	    || { echo "check-eco-base: FAULT: $(1) is not the DEF of run 30"; exit 1; }
-	@echo "check-eco-base: $(1) is the DEF of run 30"
-endef
-
-.PHONY: check-eco-base-bad
-check-eco-base: $(TOP)/6_1_eco.odb
-	$(call eco_base_compare,$(TOP)/6_1_eco.def)
-
-check-eco-base-bad: $(TOP)/6_1_eco.odb
-	@mkdir -p $(BUILD)/checks/bad
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	    text = re.sub(r"(PLACED \( )([0-9]+)", lambda m: m.group(1) + str(int(m.group(2)) + 54), text, count=1); \
-	    open(sys.argv[2], "w").write(text)' $(TOP)/6_1_eco.def $(BUILD)/checks/bad/6_1_eco.def
-	@if $(MAKE) --no-print-directory -s check-eco-base-copy ECO_BASE_COPY=$(BUILD)/checks/bad/6_1_eco.def \
-	        > $(BUILD)/checks/bad/eco_base.log 2>&1; then \
-	    echo "check-eco-base-bad: FAIL, the check passed the damaged copy"; exit 1; \
-	fi; grep FAULT $(BUILD)/checks/bad/eco_base.log && echo "check-eco-base-bad: PASS, the check failed on the damaged copy"
-
-.PHONY: check-eco-base-copy
-check-eco-base-copy:
-	$(call eco_base_compare,$(ECO_BASE_COPY))
-
-# ------------------------------------------------------------------------------
 # otemanu_det hand-off views
 # ------------------------------------------------------------------------------
 
 TOP_FINAL              := $(TOP)/final
-otemanu_det_FINAL      := 7_1_function_eco
+otemanu_det_FINAL      := 6_1_eco
 otemanu_det_CORNERS    := ss tt ff
 
 # $(call tile_model,MODE,CORNER): the tile's model that the top's views read
@@ -633,12 +541,12 @@ bump-fields: $(TOP)/2_3_power_grid.odb scripts/bump_field.py
 otemanu_det_OTHER_FIELDS := my r0_second my_second
 
 .PHONY: otemanu_det-fields
-otemanu_det-fields: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS) eco-sources
+otemanu_det-fields: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS)
 	$(foreach field,$(otemanu_det_OTHER_FIELDS),$(SIGNOFF_FULL) run $(otemanu_det_SIGNOFF) -D field=$(field) \
 	    --only power,ir --out $(BUILD)/signoff_fields/$(field) &&) true
 
 # Full sign-off, one run on the machine at a time
-otemanu_det-signoff: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS) eco-sources
+otemanu_det-signoff: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS)
 	$(SIGNOFF_FULL) run $(otemanu_det_SIGNOFF) --out $(BUILD)/signoff/otemanu_det
 
 # Reports and picture at placement
@@ -673,8 +581,7 @@ otemanu_det-early: $(TOP)/3_4_detail_place.odb $(if $(TILE_VIEWS),,det_tile-view
 
 otemanu_det-clean:
 	rm -rf $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/stages \
-	    $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.spef $(TOP)/*.png $(TOP)/scan_chains.txt $(TOP_FINAL) \
-	    $(ECO_SYNTH) $(TOP)/eco_cones.tcl $(ECO_SOURCES)
+	    $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.spef $(TOP)/*.png $(TOP)/scan_chains.txt $(TOP_FINAL)
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -683,7 +590,7 @@ otemanu_det-clean:
 .PHONY: ci ci-function ci-flow signoff views
 
 # Testbench, coverage and mutants at both levels, from the sources alone
-ci-function: $(otemanu_det_SIGNOFF_VIEWS) eco-sources
+ci-function: $(otemanu_det_SIGNOFF_VIEWS)
 	$(SIGNOFF) run signoff/det_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/det_tile
 	$(SIGNOFF) run signoff/otemanu_det.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/otemanu_det
 
@@ -704,6 +611,6 @@ views: det_tile-views otemanu_det-views
 # The release bars of both levels, after make signoff and make views, with
 # nothing left open
 .PHONY: release
-release: views $(otemanu_det_SIGNOFF_VIEWS) eco-sources
+release: views $(otemanu_det_SIGNOFF_VIEWS)
 	$(SIGNOFF_FULL) run signoff/det_tile.toml --release --out $(BUILD)/release/det_tile
 	$(SIGNOFF_FULL) run signoff/otemanu_det.toml --release --out $(BUILD)/release/otemanu_det

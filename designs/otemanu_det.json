@@ -60,7 +60,8 @@
       "+test=random",
       "+test=ties",
       "+test=states",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=clear"
     ],
     "timescale": "1ns/1ps"
   },

@@ -127,6 +127,10 @@ def config_word(tile, address, value, sof=0, eof=0):
     return StimulusWord(valid=1, cfg=1, sof=sof, eof=eof, data=config_data(tile, address, value))
 
 
+def error_clear_word(sof=0, eof=0, rst_n=1):
+    return StimulusWord(rst_n=rst_n, valid=1, cfg=1, sof=sof, eof=eof, data=model.ERROR_CLEAR_DATA)
+
+
 def bias_address(pattern):
     return model.REGISTER_BIAS + pattern
 

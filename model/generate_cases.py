@@ -13,7 +13,7 @@ from vector_format import StimulusWord
 
 
 CASE_NAMES = ("workload", "config", "sectors", "refused", "gaps", "saturation", "reset", "random",
-              "ties", "states", "extremes")
+              "ties", "states", "extremes", "clear")
 CASE_CYCLE_LIMIT      = 6000
 TOTAL_CYCLE_LIMIT     = 40000
 DRAIN_CYCLES          = model.DECISION_LATENCY + 8
@@ -37,6 +37,7 @@ class CaseBuilder:
         self.resets = []
         self.sectors = []
         self.open_first = None
+        self.marks = []
 
     @property
     def cycle(self):
@@ -98,6 +99,10 @@ class CaseBuilder:
 
     def drain(self):
         self.idle(DRAIN_CYCLES)
+
+    def mark(self, name, cycle):
+        self.marks.append((name, cycle))
+        return cycle
 
 
 # ---------------------------------------------------------------------------
@@ -1150,6 +1155,233 @@ def check_extremes(result):
 
 
 # ---------------------------------------------------------------------------
+# Case clear
+# ---------------------------------------------------------------------------
+
+STRAY_SAMPLES         = (5, -5, 3, -3)
+CLEAR_SETTLE          = 8
+
+# Outcome of err_protocol around each marked cycle W, as (offset, value)
+CLEAR_OUTCOMES = {
+    "first":          [(offset, 0) for offset in range(0, 9)],
+    "alone":          [(1, 1)] + [(offset, 0) for offset in range(2, 9)],
+    "before":         [(1, 1)] + [(offset, 0) for offset in range(2, 9)],
+    "before_low":     [(offset, 0) for offset in range(-1, 9)],
+    "two_before_low": [(0, 0), (1, 1)] + [(offset, 0) for offset in range(2, 9)],
+    "after":          [(1, 1), (2, 0), (3, 0), (4, 1), (5, 1)],
+    "between":        [(1, 1)] + [(offset, 0) for offset in range(2, 9)],
+    "pair":           [(1, 1)] + [(offset, 0) for offset in range(2, 9)],
+    "malformed_high": [(offset, 1) for offset in range(1, 6)],
+    "malformed_low":  [(1, 0), (2, 0), (3, 1), (4, 1)],
+    "invalid":        [(offset, 1) for offset in range(1, 6)],
+    "reset_x":        [(1, 1)] + [(offset, 0) for offset in range(2, 7)],
+    "reset_inside":   [(1, 1), (2, 1)] + [(offset, 0) for offset in range(3, 10)],
+    "packet":         [(1, 1)] + [(offset, 0) for offset in range(2, 9)],
+    "open_high":      [(offset, 1) for offset in range(1, 6)],
+    "sectors":        [(1, 1)] + [(offset, 0) for offset in range(2, 9)],
+    "open_low":       [(1, 0), (2, 0), (3, 1), (4, 1)],
+    "quiet_first":    [(1, 0), (2, 0), (3, 1), (4, 1)],
+    "quiet_last":     [(1, 1), (2, 1)],
+    "quiet_open":     [(1, 1)] + [(offset, 0) for offset in range(2, 9)],
+    "start_refused":  [(1, 1), (2, 0), (3, 0)] + [(offset, 1) for offset in range(4, 9)],
+}
+
+
+def stray_word():
+    return channel.sample_word(STRAY_SAMPLES)
+
+
+def near_miss_words():
+    # Every single-bit change of the command, and the nearest other words
+    values = [model.ERROR_CLEAR_DATA ^ (1 << bit) for bit in range(28)]
+    values += [channel.config_data(tile, 0x7F, 0) for tile in (0, 16, 17)]
+    values += [channel.config_data(31, 0x7F, data) for data in (0x8001, 0xFFFF)]
+    values += [channel.config_data(31, model.REGISTER_STATE, 0)]
+    return [StimulusWord(valid=1, cfg=1, data=value) for value in values]
+
+
+def reset_words(builder, words):
+    first = builder.cycle
+    for word, expect in words:
+        builder.put(word, expect)
+    builder.release = builder.cycle
+    builder.resets.append((first, builder.release))
+    return first
+
+
+def raise_error(builder):
+    builder.put(stray_word(), 10)
+    builder.idle(5)
+
+
+def build_clear(order):
+    builder = CaseBuilder("clear", order, 2212)
+    source = channel.TwoTrackChannel(seed=3212)
+    command = channel.error_clear_word
+    builder.reset(1)
+
+    # First cycle after reset
+    builder.mark("first", builder.put(command(), 5))
+    builder.idle(CLEAR_SETTLE)
+
+    # Alone, then with nothing to clear
+    raise_error(builder)
+    builder.mark("alone", builder.put(command(), 5))
+    builder.idle(CLEAR_SETTLE)
+    builder.mark("unchanged", builder.put(command(), 5))
+    builder.idle(CLEAR_SETTLE + 4)
+
+    # Refused words next to the command
+    raise_error(builder)
+    builder.put(stray_word(), 10)
+    builder.mark("before", builder.put(command(), 5))
+    builder.idle(CLEAR_SETTLE)
+    builder.put(stray_word(), 10)
+    builder.mark("before_low", builder.put(command(), 5))
+    builder.idle(CLEAR_SETTLE)
+    builder.put(stray_word(), 10)
+    builder.idle(1)
+    builder.mark("two_before_low", builder.put(command(), 5))
+    builder.idle(CLEAR_SETTLE)
+    raise_error(builder)
+    builder.mark("after", builder.put(command(), 5))
+    builder.put(stray_word(), 10)
+    builder.idle(4)
+    builder.mark("between", builder.put(command(), 5))
+    builder.put(stray_word(), 10)
+    builder.put(command(), 5)
+    builder.idle(CLEAR_SETTLE)
+
+    # Back to back
+    raise_error(builder)
+    builder.mark("pair", builder.put(command(), 5))
+    builder.put(command(), 5)
+    builder.idle(CLEAR_SETTLE)
+
+    # Malformed commands with err_protocol high, then low
+    raise_error(builder)
+    builder.mark("malformed_high", builder.put(command(sof=1), 2))
+    builder.idle(5)
+    builder.mark("malformed_high", builder.put(command(eof=1), 2))
+    builder.idle(5)
+    builder.mark("malformed_high", builder.put(command(sof=1, eof=1), 2))
+    builder.idle(5)
+    for word in [command(sof=1), command(eof=1)] + near_miss_words():
+        builder.put(command(), 5)
+        builder.idle(3)
+        builder.mark("malformed_low", builder.put(word, 2))
+        builder.idle(4)
+
+    # The command's data as a sample word, and the command without eq_valid
+    builder.put(command(), 5)
+    builder.idle(3)
+    builder.mark("malformed_low", builder.put(StimulusWord(valid=1, data=model.ERROR_CLEAR_DATA), 10))
+    builder.idle(4)
+    builder.mark("invalid", builder.put(StimulusWord(cfg=1, data=model.ERROR_CLEAR_DATA), IGNORED))
+    builder.idle(CLEAR_SETTLE)
+
+    # Command in cycle X of a reset
+    first = reset_words(builder, [(command(rst_n=0), 5)])
+    builder.mark("reset_x", first)
+    builder.idle(model.RESET_IGNORE_AFTER + 1)
+    raise_error(builder)
+
+    # Commands in cycles X+1 to R+4 of a reset of three cycles
+    held = [(StimulusWord(rst_n=0), None)] + [(command(rst_n=0), IGNORED)] * 2
+    first = reset_words(builder, held)
+    builder.mark("reset_inside", first)
+    for _ in range(model.RESET_IGNORE_AFTER + 1):
+        builder.put(command(), IGNORED)
+    builder.mark("first", builder.put(command(), 5))
+    builder.idle(CLEAR_SETTLE)
+
+    # Command inside a configuration packet, with a gap in cfg_busy
+    raise_error(builder)
+    packet = channel.full_packet(order)
+    builder.packet(packet[:12])
+    builder.idle(12)
+    builder.mark("packet", builder.put(command(), 5))
+    builder.idle(4)
+    builder.packet(packet[12:])
+
+    # Sector, command inside it, command between sectors, next sector in W+1
+    builder.sector(source, 40, end=False)
+    builder.put(channel.config_word(model.BROADCAST_TILE, model.REGISTER_G0, -100), 3)
+    builder.sector(source, 20, start=False, end=False)
+    builder.mark("open_high", builder.put(command(), 3))
+    _, end = builder.sector(source, 78, start=False)
+    builder.idle(end + model.CONFIG_QUIET + 1 - builder.cycle)
+    builder.mark("sectors", builder.put(command(), 5))
+
+    # Next sector, then commands in E+1, E+32 and E+33
+    _, end = builder.sector(source, 100)
+    builder.mark("quiet_first", builder.put(command(), 4))
+    builder.idle(end + model.CONFIG_QUIET - builder.cycle)
+    builder.mark("quiet_last", builder.put(command(), 4))
+    builder.mark("quiet_open", builder.put(command(), 5))
+
+    # Sector from W+1 with err_protocol low, command inside it
+    start, _ = builder.sector(source, 5, end=False)
+    builder.mark("open_low", builder.put(command(), 3))
+    builder.sector(source, 95, start=False)
+
+    # Short sector, then a start in W+1 that is too close, command while discarding
+    builder.idle(start + model.START_SPACING - builder.cycle)
+    start, end = builder.sector(source, 4)
+    builder.idle(end + model.CONFIG_QUIET + 1 - builder.cycle)
+    builder.mark("start_refused", builder.put(command(), 5))
+    for index in range(10):
+        samples, _, _ = source.word()
+        builder.put(channel.sample_word(samples, sof=int(index == 0), eof=int(index == 9)),
+                    7 if index == 0 else 9)
+        if index == 0:
+            builder.put(command(), 3)
+
+    # Sector after every command
+    builder.idle(start + model.START_SPACING - builder.cycle)
+    builder.sector(source, 100)
+    builder.drain()
+    return builder
+
+
+def check_clear(result):
+    builder = result.builder
+    outputs = result.outputs
+    for name, cycle in builder.marks:
+        for offset, value in CLEAR_OUTCOMES.get(name, []):
+            require(outputs[cycle + offset].error == value, "clear", "err_protocol %d in cycle %d, %s "
+                    "command in cycle %d expects %d" % (outputs[cycle + offset].error, cycle + offset,
+                                                       name, cycle, value))
+
+    marks = dict((name, cycle) for name, cycle in builder.marks)
+    unchanged = marks["unchanged"]
+    require(all(outputs[cycle].encode() == outputs[unchanged - 1].encode()
+                for cycle in range(unchanged, unchanged + 12)),
+            "clear", "outputs change after the command in cycle %d" % unchanged)
+    packet = marks["packet"]
+    require(not any(outputs[cycle].busy for cycle in range(packet + 3, packet + 8)), "clear",
+            "cfg_busy high after the command in cycle %d" % packet)
+
+    for name in ("sectors", "quiet_open", "start_refused"):
+        require(result.judged.get(marks[name] + 1) in (7, 8), "clear",
+                "no sector start after the %s command" % name)
+    last_ends = [last for _, last in builder.sectors]
+    require(any(marks["quiet_last"] == last + model.CONFIG_QUIET for last in last_ends), "clear",
+            "no command at E+32")
+
+    rules = set(result.judged.values())
+    for rule in (2, 3, 4, 5, 7, 8, 9, 10, 11):
+        require(rule in rules, "clear", "rule %d never applied" % rule)
+    commands = [cycle for cycle, word in enumerate(builder.words)
+                if word.valid and word.cfg and word.data == model.ERROR_CLEAR_DATA]
+    accepted = sum(1 for cycle in commands if result.judged.get(cycle) == 5)
+    main_errors, _, bits = decision_errors(result)
+    require(main_errors * 100 < bits, "clear", "main bit error rate above 1%")
+    return "%d commands, %d accepted, %d marked cycles, rules applied %s, main errors %d/%d" % (
+        len(commands), accepted, len(builder.marks), sorted(rules), main_errors, bits)
+
+
+# ---------------------------------------------------------------------------
 # Writing the cases
 # ---------------------------------------------------------------------------
 
@@ -1165,6 +1397,7 @@ CASES = {
     "ties":       (build_ties, check_ties),
     "states":     (build_states, check_states),
     "extremes":   (build_extremes, check_extremes),
+    "clear":      (build_clear, check_clear),
 }
 
 

@@ -31,6 +31,7 @@ COUNTER_STEPS         = BANK_STEPS * BANK_COUNT
 DECODE_DELAY          = 262
 
 ERROR_DELAY           = 3
+CLEAR_DELAY           = 2
 BUSY_FIRST            = 3
 BUSY_LAST             = 11
 CONFIG_QUIET          = 32
@@ -121,6 +122,14 @@ def register_in_map(address):
 
 def config_fields(data):
     return (data >> 23) & 0x1F, (data >> 16) & 0x7F, data & 0xFFFF
+
+
+# Error-clear command, tile 31, register 0x7F, data 0
+ERROR_CLEAR_DATA      = 0xFFF0000
+
+
+def is_error_clear(word):
+    return bool(word.cfg and not word.sof and not word.eof and word.data == ERROR_CLEAR_DATA)
 
 
 class TableEntry:
@@ -413,7 +422,8 @@ class PortRules:
     def judge(self, cycle, word):
         if word.cfg:
             tile, address, _ = config_fields(word.data)
-            if word.sof or word.eof or tile > BROADCAST_TILE or not register_in_map(address):
+            malformed = word.sof or word.eof or tile > BROADCAST_TILE or not register_in_map(address)
+            if malformed and not is_error_clear(word):
                 return False, 2
             if self.sector != IDLE:
                 return False, 3
@@ -463,7 +473,8 @@ class Epoch:
         self.history = SampleHistory()
         self.path_metrics = [0] * STATES
         self.traceback = Traceback()
-        self.first_refused = None
+        self.refused_cycles = []
+        self.clear_cycles = []
         self.config_cycles = []
         self.judged = []
         self.decisions = None
@@ -472,8 +483,12 @@ class Epoch:
         accepted, rule = self.port.judge(cycle, word)
         self.judged.append((cycle, rule, accepted))
         if not accepted:
-            if self.first_refused is None:
-                self.first_refused = cycle
+            self.refused_cycles.append(cycle)
+            return
+
+        # The error-clear command stays in the port
+        if is_error_clear(word):
+            self.clear_cycles.append(cycle)
             return
 
         if word.cfg:
@@ -517,10 +532,21 @@ class Epoch:
         last_step = last_cycle - self.release_cycle - DECODE_DELAY
         self.decisions = self.traceback.decode(max(last_step, 0))
 
+    def protocol_error(self, cycle):
+        # The latest refusal that has reached err_protocol stands unless a
+        # later error-clear command has acted on it
+        index = bisect.bisect_right(self.refused_cycles, cycle - ERROR_DELAY)
+        if index == 0:
+            return 0
+        refused = self.refused_cycles[index - 1]
+        index = bisect.bisect_right(self.clear_cycles, cycle - CLEAR_DELAY)
+        if index > 0 and self.clear_cycles[index - 1] > refused:
+            return 0
+        return 1
+
     def output(self, cycle):
         result = vector_format.CycleOutput()
-        if self.first_refused is not None and cycle >= self.first_refused + ERROR_DELAY:
-            result.error = 1
+        result.error = self.protocol_error(cycle)
         for config_cycle in self.config_cycles:
             if config_cycle + BUSY_FIRST <= cycle <= config_cycle + BUSY_LAST:
                 result.busy = 1

@@ -1,6 +1,6 @@
 # otemanu_det.toml  Sign-off configuration of the top with its tiles
 include = ["signoff/otemanu_det.limits.toml", "signoff/otemanu_det.field_$field.toml"]
-design = "designs/otemanu_det_eco.json"
+design = "designs/otemanu_det.json"
 patience = 4
 
 [vars]
@@ -11,7 +11,7 @@ field = "r0"
 tile_views = "build/det_tile/final"   # the tile's routed views; -D points the early run at placement views
 
 [files]
-synth = "build/otemanu_det/eco_synth/1_synth.v"
+synth = "build/otemanu_det/1_synth.v"
 def = "build/otemanu_det/final/otemanu_det.def"
 gds = "build/otemanu_det/final/otemanu_det.gds"
 
@@ -43,20 +43,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
-
-# Release 1.2 is a functional ECO on the routed block of run 30, whose DEF
-# the build makes again from the frozen RTL and scripts
-[frozen]
-start = "build/otemanu_det/6_1_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_18732_", "_30932_", "_30933_"]
-reason = "the three gates drove only the old next-state logic of u_sample_port.refused and u_sample_port.err_protocol, which the error-clear command replaces"
-
-# Targets of the ECO: every cell of the base keeps its place and size
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0

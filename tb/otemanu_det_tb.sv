@@ -2,6 +2,11 @@
 // otemanu_det_tb.sv  Self-checking testbench of the detector
 // ============================================================================
 
+// Folder of the case files, relative to the folder that the run starts in
+`ifndef CASE_DIR
+`define CASE_DIR "tests/cases/"
+`endif
+
 module otemanu_det_tb;
 
   timeunit      1ns;
@@ -40,6 +45,8 @@ module otemanu_det_tb;
   localparam int EXP_ERROR     = 8;
   localparam int EXP_BUSY      = 7;
   localparam int EXP_VALID     = 6;
+
+  localparam logic [27:0] ERROR_CLEAR = 28'hFFF0000;
 
   // --------------------------------------------------------------------------
   // Design under test
@@ -219,6 +226,30 @@ module otemanu_det_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Error-clear command
+  // --------------------------------------------------------------------------
+
+  // A command counts only where the port judges words, which excludes
+  // cycles X+1 to R+3 of a reset.
+  function automatic logic judged_clear(input int cycle);
+    logic [36:0] word;
+    if (cycle < 4) begin
+      return 1'b0;
+    end
+    word = stimulus[cycle];
+    if (word[STIM_VALID] !== 1'b1 || word[STIM_CFG] !== 1'b1 || word[STIM_SOF] !== 1'b0 ||
+        word[STIM_EOF] !== 1'b0 || word[27:0] !== ERROR_CLEAR) begin
+      return 1'b0;
+    end
+    for (int back = 1; back <= 4; back++) begin
+      if (stimulus[cycle - back][STIM_RESET] !== 1'b1) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Output check
   // --------------------------------------------------------------------------
 
@@ -259,10 +290,10 @@ module otemanu_det_tb;
                                     dec_valid, dec_main, dec_adj, dec_sof, dec_eof));
     end
 
-    // err_protocol falls only three cycles after a reset cycle
+    // err_protocol falls only after a reset cycle or an error-clear command
     if (previous_checked && previous_error === 1'b1 && err_protocol !== 1'b1) begin
-      if (cycle < 3 || stimulus[cycle - 3][STIM_RESET] !== 1'b0) begin
-        check_failed(cycle, "err_protocol fell without a reset three cycles before");
+      if ((cycle < 3 || stimulus[cycle - 3][STIM_RESET] !== 1'b0) && !judged_clear(cycle - 2)) begin
+        check_failed(cycle, "err_protocol fell without a reset or an error-clear command before it");
       end
     end
     previous_checked = 1'b1;
@@ -328,8 +359,8 @@ module otemanu_det_tb;
     string expected_file;
     int    handle;
 
-    stimulus_file = {"tests/cases/", test_name, ".stim"};
-    expected_file = {"tests/cases/", test_name, ".exp"};
+    stimulus_file = {`CASE_DIR, test_name, ".stim"};
+    expected_file = {`CASE_DIR, test_name, ".exp"};
     for (int line = 0; line <= MAX_CYCLES; line++) begin
       stimulus[line] = {1'b1, 36'h0};
     end
