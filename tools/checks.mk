@@ -69,7 +69,7 @@ CHECK_CELL_MODELS   = $(CHECK_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(CHECK_CELL
                       $(CHECK_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(CHECK_CELLS)/empty.v
 CHECK_NETLIST_CELLS = $(CHECK_CELL_MODELS) $(CHECK_DIR)/cells/flavour_cells.v
 CHECK_SRAM_MODEL   := tb/fakeregfile_64x64.sv
-CHECK_TOP_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/otemanu_det_eco.json"))["files"]))')
+CHECK_TOP_RTL       = $(shell python3 scripts/design_files.py designs/otemanu_det.json)
 
 # $(call check_run,NAME,COMMAND): the command's figures on the terminal, the
 # whole output in the log, and a failure for a non-zero exit
@@ -116,8 +116,7 @@ CHECKS_ALL = check-floorplan check-slvt check-pins check-scan check-reset check-
              check-tile-liberty check-block-liberty check-sdc \
              check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad \
              check-tile-liberty-shift-bad check-block-liberty-shift-bad \
-             check-outline check-outline-bad check-sdc-endpoints check-sdc-endpoints-bad \
-             check-eco-base check-eco-base-bad
+             check-outline check-outline-bad check-sdc-endpoints check-sdc-endpoints-bad
 CHECKS_CI  = check-floorplan-det_tile check-slvt check-pins check-pins-bad check-scan-det_tile check-reset-rtl
 
 # Every check runs, and the target fails at the end if any of them failed
@@ -196,13 +195,13 @@ check-scan-otemanu_det: $(CHECK_NETLIST_DEPS) $(CHECK_DIR)/cells/flavour_cells.v
 
 check-reset: check-reset-rtl check-reset-synth check-reset-layout
 
-check-reset-rtl: eco-sources
+check-reset-rtl:
 	$(call check_run,$@,$(CHECK_RTL_SIM) --top reset_tb $(CHECK_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	    $(CHECK_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CHECK_TOP_RTL) $(CHECK_SRAM_MODEL) tests/reset/reset_tb.sv)
 
-check-reset-synth: $(CHECK_TILE)/1_synth.v $(CHECK_TOP)/eco_synth/1_synth.v $(CHECK_DIR)/cells/flavour_cells.v
+check-reset-synth: $(CHECK_TILE)/1_synth.v $(CHECK_TOP)/1_synth.v $(CHECK_DIR)/cells/flavour_cells.v
 	$(call check_run,$@,$(CHECK_SIM) --top reset_tb $(CHECK_NETLIST_CELLS) \
-	    $(CHECK_TOP)/eco_synth/1_synth.v $(CHECK_TILE)/1_synth.v $(CHECK_SRAM_MODEL) tests/reset/reset_tb.sv)
+	    $(CHECK_TOP)/1_synth.v $(CHECK_TILE)/1_synth.v $(CHECK_SRAM_MODEL) tests/reset/reset_tb.sv)
 
 # The scan outputs are driven by the chains' last flops from stitching on
 check-reset-layout: $(CHECK_NETLIST_DEPS) $(CHECK_DIR)/cells/flavour_cells.v
