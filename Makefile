@@ -91,7 +91,7 @@ $(TILE)/%: THREADS = $(det_tile_THREADS)
 
 det_tile-synth:       $(TILE)/1_synth.v
 det_tile-floorplan:   $(TILE)/2_4_scan_swap.odb
-det_tile-place:       $(TILE)/3_4_detail_place.odb $(TILE)/reports/3_place/cells.txt $(TILE)/det_tile.png \
+det_tile-place:       $(TILE)/3_5_spares.odb $(TILE)/reports/3_place/cells.txt $(TILE)/det_tile.png \
                       $(TILE)/det_tile_place_ss.lib
 det_tile-cts:         $(TILE)/4_2_clock_repair.odb
 det_tile-route:       $(TILE)/5_3_fill.spef $(TILE)/6_1_eco.spef
@@ -119,10 +119,11 @@ $(eval $(call layout_stage,det_tile,3_1_global_place,global_place,2_4_scan_swap.
 $(eval $(call layout_stage,det_tile,3_2_scan_stitch,scan_stitch,3_1_global_place.odb,scan.tcl))
 $(eval $(call layout_stage,det_tile,3_3_resize,resize,3_2_scan_stitch.odb))
 $(eval $(call layout_stage,det_tile,3_4_detail_place,detail_place,3_3_resize.odb,abstract.tcl))
+$(eval $(call layout_stage,det_tile,3_5_spares,common/spares,3_4_detail_place.odb))
 
 # Clock tree and repair, with the scan enable free
 det_tile_FLOW_SDC := constraints/det_tile.flow.sdc
-$(eval $(call layout_stage,det_tile,4_1_clock_tree,clock_tree,3_4_detail_place.odb,clock.tcl,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
+$(eval $(call layout_stage,det_tile,4_1_clock_tree,clock_tree,3_5_spares.odb,clock.tcl,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
 $(eval $(call layout_stage,det_tile,4_2_clock_repair,common/clock_repair,4_1_clock_tree.odb,clock.tcl,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
 
 # Routing
@@ -241,7 +242,7 @@ det_tile-views: $(det_tile_VIEWS)
             $(foreach mode,$(det_tile_MODES),$(addprefix $(TILE)/stamps/sdc_$(mode)_,$(det_tile_CORNERS)))
 
 # Reports and picture at placement
-$(TILE)/stamps/report_place: $(TILE)/3_4_detail_place.odb flow/det_tile/report.tcl \
+$(TILE)/stamps/report_place: $(TILE)/3_5_spares.odb flow/det_tile/report.tcl \
         flow/common/report.tcl flow/common/stage.tcl $(det_tile_SDC) FORCE
 	$(content_stamp)
 $(TILE)/reports/3_place/cells.txt: $(TILE)/stamps/report_place
@@ -256,8 +257,8 @@ $(TILE)/det_tile_place_ss.lib: $(TILE)/stamps/model_place
 	$(call run_logged,det_tile,model_place,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
 	    $(LAYOUT) flow/det_tile/model.tcl)
 
-$(TILE)/det_tile.png: $(TILE)/3_4_detail_place.odb flow/common/picture.tcl
-	$(call run_logged,det_tile,picture,DESIGN=det_tile BUILD_DIR=$(TILE) PICTURE_STAGE=3_4_detail_place \
+$(TILE)/det_tile.png: $(TILE)/3_5_spares.odb flow/common/picture.tcl
+	$(call run_logged,det_tile,picture,DESIGN=det_tile BUILD_DIR=$(TILE) PICTURE_STAGE=3_5_spares \
 	    $(PICTURE) flow/common/picture.tcl)
 
 # CI: through global placement and scan stitching, then the checks
@@ -297,8 +298,8 @@ det_tile-equivalence-place: $(TILE)/equivalence/detail_place.pass
 # Early sign-off on the placed DEF
 det_tile_SIGNOFF ?= signoff/det_tile.toml
 
-det_tile-early: $(TILE)/3_4_detail_place.odb
-	$(SIGNOFF) run $(det_tile_SIGNOFF) --early $(TILE)/3_4_detail_place.def --out $(BUILD)/signoff_early/det_tile
+det_tile-early: $(TILE)/3_5_spares.odb
+	$(SIGNOFF) run $(det_tile_SIGNOFF) --early $(TILE)/3_5_spares.def --out $(BUILD)/signoff_early/det_tile
 
 # Full sign-off of the routed tile, one run on the machine at a time
 det_tile_SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
@@ -356,7 +357,7 @@ endef
 
 otemanu_det-synth:      $(TOP)/1_synth.v
 otemanu_det-floorplan:  $(TOP)/2_4_scan_swap.odb
-otemanu_det-place:      $(TOP)/3_4_detail_place.odb $(TOP)/reports/3_place/cells.txt $(TOP)/otemanu_det.png
+otemanu_det-place:      $(TOP)/3_5_spares.odb $(TOP)/reports/3_place/cells.txt $(TOP)/otemanu_det.png
 otemanu_det-cts:        $(TOP)/4_2_clock_repair.odb
 otemanu_det-report:     $(TOP)/reports/3_place/cells.txt
 otemanu_det-picture:    $(TOP)/otemanu_det.png
@@ -381,10 +382,11 @@ $(eval $(call top_stage,3_1_global_place,global_place,2_4_scan_swap.odb))
 $(eval $(call top_stage,3_2_scan_stitch,scan_stitch,3_1_global_place.odb,scan.tcl))
 $(eval $(call top_stage,3_3_resize,resize,3_2_scan_stitch.odb))
 $(eval $(call top_stage,3_4_detail_place,detail_place,3_3_resize.odb))
+$(eval $(call top_stage,3_5_spares,common/spares,3_4_detail_place.odb))
 
 # Clock tree and repair at both corners, with the scan enable free
 otemanu_det_FLOW_SDC := constraints/otemanu_det.flow.sdc
-$(eval $(call top_stage,4_1_clock_tree,clock_tree,3_4_detail_place.odb,clock.tcl,$(otemanu_det_FLOW_SDC)))
+$(eval $(call top_stage,4_1_clock_tree,clock_tree,3_5_spares.odb,clock.tcl,$(otemanu_det_FLOW_SDC)))
 $(eval $(call top_stage,4_2_clock_repair,common/clock_repair,4_1_clock_tree.odb,clock.tcl,$(otemanu_det_FLOW_SDC)))
 
 # Routing on M2 to M7 and fill
@@ -550,14 +552,14 @@ otemanu_det-signoff: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS)
 	$(SIGNOFF_FULL) run $(otemanu_det_SIGNOFF) --out $(BUILD)/signoff/otemanu_det
 
 # Reports and picture at placement
-$(TOP)/stamps/report_place: $(TOP)/3_4_detail_place.odb flow/otemanu_det/report.tcl \
+$(TOP)/stamps/report_place: $(TOP)/3_5_spares.odb flow/otemanu_det/report.tcl \
         flow/common/report.tcl flow/common/stage.tcl $(otemanu_det_SDC) $(otemanu_det_TILE_VIEWS) FORCE
 	$(content_stamp)
 $(TOP)/reports/3_place/cells.txt: $(TOP)/stamps/report_place
 	$(call run_logged,otemanu_det,report_place,$(otemanu_det_ENV) $(LAYOUT) flow/otemanu_det/report.tcl)
 
-$(TOP)/otemanu_det.png: $(TOP)/3_4_detail_place.odb flow/otemanu_det/picture.tcl
-	$(call run_logged,otemanu_det,picture,$(otemanu_det_ENV) PICTURE_STAGE=3_4_detail_place \
+$(TOP)/otemanu_det.png: $(TOP)/3_5_spares.odb flow/otemanu_det/picture.tcl
+	$(call run_logged,otemanu_det,picture,$(otemanu_det_ENV) PICTURE_STAGE=3_5_spares \
 	    $(PICTURE) flow/otemanu_det/picture.tcl)
 
 # CI: through global placement and scan stitching, then the checks
@@ -575,9 +577,9 @@ otemanu_det-ci: otemanu_det-synth otemanu_det-check otemanu_det-early
 # TILE_VIEWS=DIR holding the tile's placement views stands in for its routed ones.
 otemanu_det_SIGNOFF ?= signoff/otemanu_det.toml
 
-otemanu_det-early: $(TOP)/3_4_detail_place.odb $(if $(TILE_VIEWS),,det_tile-views) $(otemanu_det_SIGNOFF_VIEWS)
+otemanu_det-early: $(TOP)/3_5_spares.odb $(if $(TILE_VIEWS),,det_tile-views) $(otemanu_det_SIGNOFF_VIEWS)
 	$(SIGNOFF) run $(otemanu_det_SIGNOFF) $(if $(TILE_VIEWS),-D tile_views=$(TILE_VIEWS)) \
-	    --early $(TOP)/3_4_detail_place.def --out $(BUILD)/signoff_early/otemanu_det
+	    --early $(TOP)/3_5_spares.def --out $(BUILD)/signoff_early/otemanu_det
 
 otemanu_det-clean:
 	rm -rf $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/stages \

@@ -73,6 +73,7 @@ set tie_high_cell       {TIEHIx1_ASAP7_75t_R H}
 set tie_low_cell        {TIELOx1_ASAP7_75t_R L}
 set slvt_pattern        *_ASAP7_75t_SL
 set clock_gate_pattern  ICG*
+set spare_pattern       spare_*
 
 # Scan twin of a plain flop, or an empty string for any other cell
 proc scan_twin {cell} {

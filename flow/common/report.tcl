@@ -25,7 +25,8 @@ proc report_placed_timing {report_dir} {
     puts [format "Hold: worst slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# Cells by kind and threshold flavour, and utilization of the core
+# Cells by kind and threshold flavour, and utilization of the core. Spares
+# and their ties are counted apart, and in the area and utilization.
 proc report_cell_summary {report_dir slvt_pattern clock_gate_pattern} {
     set block [ord::get_db_block]
     set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -36,13 +37,21 @@ proc report_cell_summary {report_dir slvt_pattern clock_gate_pattern} {
     set gates 0
     set area  0.0
     set fill  0
+    set spares 0
+    set spare_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] eq "CORE_SPACER"} {
             incr fill
             continue
         }
-        set area   [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set area [expr {$area + $cell_area}]
+        if {[string match $::spare_pattern [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + $cell_area}]
+            continue
+        }
         if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
             incr taps
             continue
@@ -69,8 +78,11 @@ proc report_cell_summary {report_dir slvt_pattern clock_gate_pattern} {
     puts $channel [format "fill_cells        %d" $fill]
     puts $channel [format "slvt_cells        %d" $slvt]
     puts $channel [format "slvt_share_pct    %.1f" [expr {100.0 * $slvt / $cells}]]
+    puts $channel [format "spare_cells       %d" $spares]
+    puts $channel [format "spare_area_um2    %.1f" $spare_area]
     puts $channel [format "cell_area_um2     %.1f" $area]
     puts $channel [format "utilization_pct   %.1f" [expr {100.0 * $area / $core_area}]]
+    puts $channel [format "without_spares_pct %.1f" [expr {100.0 * ($area - $spare_area) / $core_area}]]
     close $channel
     puts [read [set in [open $report_dir/cells.txt]]][close $in]
 }

@@ -4,7 +4,7 @@
 
 source flow/common/stage.tcl
 source flow/common/report.tcl
-open_stage 3_4_detail_place
+open_stage 3_5_spares
 
 set report_dir $build_dir/reports/3_place
 file mkdir $report_dir

@@ -64,6 +64,24 @@ set scan_column_width       2.0
 set scan_buffer_cell        BUFx2_ASAP7_75t_R
 set scan_reset              {rst_n 0 1}
 
+# Spare cells (Otemanu-DET Block Specification, spare cells). Each cluster
+# stands at the median of the registers that its patterns name, and carries
+# the flops given with it and the gates below, all tied low.
+set spare_clusters {
+    branch          {g_branch*}             all   3
+    configuration   {u_configuration.*}     all   3
+}
+set spare_gates {
+    INVx1 5  BUFx2 2  NAND2x1 4  NOR2x1 4  AND2x2 2  OR2x2 2
+    AO21x1 3  OAI21x1 2  AO32x1 3  XOR2x2 1  XNOR2x2 2
+}
+set spare_flop_cell         SDFHx1
+set spare_suffix            _ASAP7_75t_R
+set spare_register_pattern  SDFH*
+set spare_clock_port        clk
+set spare_clock_pin         CLK
+set spare_tie_fanout        16
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 source flow/common/stage.tcl
 source flow/common/clock.tcl
-open_stage_corners 3_4_detail_place
+open_stage_corners 3_5_spares
 
 set db     [ord::get_db]
 set block  [ord::get_db_block]

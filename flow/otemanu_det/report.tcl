@@ -4,7 +4,7 @@
 
 source flow/common/stage.tcl
 source flow/common/report.tcl
-open_stage 3_4_detail_place
+open_stage 3_5_spares
 
 set block  [ord::get_db_block]
 set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -17,8 +17,9 @@ proc um {value} { expr {double($value) / $::dbu} }
 # Cells and utilization
 # ------------------------------------------------------------------------------
 
-# The top's own cells, without the tiles. Utilization counts cells and
-# SRAMs over the top's area, the die outside the tiles, channels and strips.
+# The top's own cells, without the tiles, and the spares apart. Utilization
+# counts cells, spares and SRAMs over the top's area, the die outside the
+# tiles, channels and strips.
 set cells      0
 set slvt       0
 set flops      0
@@ -28,12 +29,19 @@ set taps       0
 set cell_area  0.0
 set tap_area   0.0
 set sram_area  0.0
+set spares     0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
     set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {$name eq $sram_master} {
         set sram_area [expr {$sram_area + $area}]
+        continue
+    }
+    if {[string match $spare_pattern [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + $area}]
         continue
     }
     if {[$master isBlock]} continue
@@ -74,8 +82,11 @@ foreach {label value} [list \
     slvt_cells            $slvt \
     slvt_share_pct        [format %.1f [expr {100.0 * $slvt / $cells}]] \
     cell_area_um2         [format %.1f $cell_area] \
+    spare_cells           $spares \
+    spare_area_um2        [format %.1f $spare_area] \
     sram_area_um2         [format %.1f $sram_area] \
-    utilization_pct       [format %.1f [expr {100 * ($cell_area + $sram_area) / $region_area}]] \
+    utilization_pct       [format %.1f [expr {100 * ($cell_area + $spare_area + $sram_area) / $region_area}]] \
+    without_spares_pct    [format %.1f [expr {100 * ($cell_area + $sram_area) / $region_area}]] \
     with_taps_pct         [format %.1f [expr {100 * ($cell_area + $tap_area + $sram_area) / $region_area}]] \
     cells_over_rows_pct   [format %.1f [expr {100 * ($cell_area + $tap_area) / $row_area}]]] {
     puts $channel [format "%-22s %s" $label $value]

@@ -128,6 +128,30 @@ set row_chain_width      8
 # tree, after which the top's registers are cleared
 set scan_reset           {rst_n 0 2}
 
+# Spare cells (Otemanu-DET Block Specification, spare cells). Each cluster
+# stands at the median of the registers that its patterns name, or of the
+# west, middle or east third of them, and carries the flops given with it
+# and the gates below, all tied low.
+set spare_clusters {
+    port            {u_sample_port.* u_config_ring.*}   all      4
+    traceback       {u_traceback.*}                     all      2
+    reorder         {u_reversal_buffer.*}               all      2
+    best_state      {u_best_state_search.*}             all      2
+    acs_west        {u_acs_array.*}                     west     2
+    acs_middle      {u_acs_array.*}                     middle   2
+    acs_east        {u_acs_array.*}                     east     2
+}
+set spare_gates {
+    INVx1 4  BUFx2 2  NAND2x1 3  NOR2x1 3  AND2x2 2  OR2x2 2
+    AO21x1 2  OAI21x1 2  AO32x1 2  XOR2x2 1  XNOR2x2 1
+}
+set spare_flop_cell         SDFHx1
+set spare_suffix            _ASAP7_75t_R
+set spare_register_pattern  SDFH*
+set spare_clock_port        clk
+set spare_clock_pin         CLK
+set spare_tie_fanout        16
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
