@@ -36,8 +36,9 @@ proc median {values} {
     return [lindex $values [expr {[llength $values] / 2}]]
 }
 
-# A part other than all takes one third of the unit's registers by x, so
-# that a long unit gets one cluster at each end and one in the middle
+# West, middle and east take one third of the unit's registers by x, so
+# that a long unit gets one cluster at each end and one in the middle.
+# South and north take half of them by y, for a tall unit.
 proc cluster_registers {patterns part} {
     set registers [unit_registers $patterns]
     set count [llength $registers]
@@ -45,11 +46,15 @@ proc cluster_registers {patterns part} {
         error "no register matches $patterns"
     }
     set third [expr {$count / 3}]
+    set half  [expr {$count / 2}]
+    set by_y  [lsort -integer -index 1 $registers]
     switch $part {
         all     { return $registers }
         west    { return [lrange $registers 0 [expr {$third - 1}]] }
         middle  { return [lrange $registers $third [expr {$count - $third - 1}]] }
         east    { return [lrange $registers [expr {$count - $third}] end] }
+        south   { return [lrange $by_y 0 [expr {$half - 1}]] }
+        north   { return [lrange $by_y $half end] }
         default { error "unknown part $part" }
     }
 }

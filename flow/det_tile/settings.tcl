@@ -65,15 +65,17 @@ set scan_buffer_cell        BUFx2_ASAP7_75t_R
 set scan_reset              {rst_n 0 1}
 
 # Spare cells (Otemanu-DET Block Specification, spare cells). Each cluster
-# stands at the median of the registers that its patterns name, and carries
-# the flops given with it and the gates below, all tied low.
+# stands at the median of the registers that its patterns name, or of the
+# south or north half of them, and carries the flops given with it and the
+# gates below, all tied low.
 set spare_clusters {
-    branch          {g_branch*}             all   3
-    configuration   {u_configuration.*}     all   3
+    branch_south    {g_branch*}             south   2
+    branch_north    {g_branch*}             north   2
+    configuration   {u_configuration.*}     all     2
 }
 set spare_gates {
-    INVx1 5  BUFx2 2  NAND2x1 4  NOR2x1 4  AND2x2 2  OR2x2 2
-    AO21x1 3  OAI21x1 2  AO32x1 3  XOR2x2 1  XNOR2x2 2
+    INVx1 3  BUFx2 2  NAND2x1 3  NOR2x1 3  AND2x2 1  OR2x2 1
+    AO21x1 2  OAI21x1 1  AO32x1 2  XOR2x2 1  XNOR2x2 1
 }
 set spare_flop_cell         SDFHx1
 set spare_suffix            _ASAP7_75t_R
