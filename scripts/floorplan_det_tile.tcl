@@ -52,27 +52,35 @@ if {$settings_top ne $top_layer} {
 # points either way cover a repair that uses none or twice that reserve.
 set tolerance 3.0
 
-set core      [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set cell_area 0.0
-set outside   0
+set core       [$block getCoreArea]
+set core_area  [expr {[um [$core dx]] * [um [$core dy]]}]
+set cell_area  0.0
+set spare_area 0.0
+set outside    0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[is_filler $master]} continue
     set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[is_spare $inst]} {
+        set spare_area [expr {$spare_area + [master_area $master]}]
+    }
     set box [$inst getBBox]
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
         [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
         incr outside
     }
 }
-set utilization [expr {100.0 * $cell_area / $core_area}]
-figure "core, um"                 [format "%.3f x %.3f" [um [$core dx]] [um [$core dy]]]
-figure "cell area, um2"           [format %.1f $cell_area]
-figure "utilization, %"           [format "%.1f (target %.0f +- %.0f)" $utilization [expr {100 * $target_utilization}] $tolerance]
-figure "cells outside the core"   $outside
+# The target holds for the cells as placed, spare cells included
+set utilization    [expr {100.0 * $cell_area / $core_area}]
+set no_spares      [expr {100.0 * ($cell_area - $spare_area) / $core_area}]
+figure "core, um"                       [format "%.3f x %.3f" [um [$core dx]] [um [$core dy]]]
+figure "cell area with spares, um2"     [format %.1f $cell_area]
+figure "spare cell area, um2"           [format %.1f $spare_area]
+figure "utilization with spares, %"     [format "%.1f (target %.0f +- %.0f)" $utilization [expr {100 * $target_utilization}] $tolerance]
+figure "utilization without spares, %"  [format %.1f $no_spares]
+figure "cells outside the core"         $outside
 if {abs($utilization - 100 * $target_utilization) > $tolerance} {
-    fault [format "utilization %.1f%% is off the %.0f%% target by more than %.0f points" \
+    fault [format "utilization %.1f%% with spares is off the %.0f%% target by more than %.0f points" \
         $utilization [expr {100 * $target_utilization}] $tolerance]
 }
 
@@ -122,9 +130,16 @@ foreach {kind level} [list signal $signal supply $supply pin $pins] {
 # Scan chains
 # ------------------------------------------------------------------------------
 
-set scan_flops 0
+# Spare flops stand outside the chains and are counted apart
+set scan_flops  0
+set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} { incr scan_flops }
+    if {![is_scan_flop $inst]} continue
+    if {[is_spare $inst]} {
+        lappend spare_flops [$inst getName]
+    } else {
+        incr scan_flops
+    }
 }
 set chained [dict create]
 set lengths {}
@@ -139,6 +154,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             fault "chain $chain passes through block [$inst getName]"
             continue
         }
+        if {[is_spare $inst]} {
+            fault "spare flop [$inst getName] is in chain $chain"
+            continue
+        }
         dict incr chained [$inst getName]
     }
     lappend lengths [llength $elements]
@@ -148,6 +167,7 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
 figure "scan flops"                    $scan_flops
 figure "scan flops in a chain"         [dict size $chained]
+figure "spare flops"                   [llength $spare_flops]
 figure "chain lengths"                 [join $lengths " "]
 if {[dict size $chained] != $scan_flops} {
     fault "[expr {$scan_flops - [dict size $chained]}] scan flops are in no chain"

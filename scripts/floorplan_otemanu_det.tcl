@@ -202,8 +202,9 @@ figure "rows and cells inside keep-outs" $intruders
 # beside each tile row. Area that holds neither rows nor macros counts too.
 set tolerance 3.0
 
-set cell_area 0.0
-set sram_area 0.0
+set cell_area  0.0
+set spare_area 0.0
+set sram_area  0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -212,6 +213,9 @@ foreach inst [$block getInsts] {
     }
     if {[is_filler $master]} continue
     set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[is_spare $inst]} {
+        set spare_area [expr {$spare_area + [master_area $master]}]
+    }
 }
 set row_area 0.0
 foreach row [$block getRows] {
@@ -228,19 +232,23 @@ foreach row [list $north $south] {
     lassign [box_um [[lindex $row end] getBBox]] - - x1 y1
     set plain_area [expr {$plain_area + ($x1 + $strip - [um [$die xMin]]) * ($y1 - $y0)}]
 }
+# The target holds for the cells as placed, spare cells included
 set top_area    [expr {$die_area - $plain_area}]
 set utilization [expr {100.0 * ($cell_area + $sram_area) / $top_area}]
+set no_spares   [expr {100.0 * ($cell_area - $spare_area + $sram_area) / $top_area}]
 figure "die area, um2"                     [format %.1f $die_area]
 figure "tiles, channels and strips, um2"   [format %.1f $plain_area]
 figure "top area, um2"                     [format %.1f $top_area]
 figure "row area, um2"                     [format %.1f $row_area]
 figure "top area without rows or SRAMs, um2" [format %.1f [expr {$top_area - $row_area - $sram_area}]]
-figure "standard cell area, um2"           [format %.1f $cell_area]
+figure "standard cell area with spares, um2" [format %.1f $cell_area]
+figure "spare cell area, um2"              [format %.1f $spare_area]
 figure "SRAM area, um2"                    [format %.1f $sram_area]
 figure "cells over the rows alone, %"      [format %.1f [expr {100.0 * $cell_area / $row_area}]]
-figure "utilization, %"                    [format "%.1f (target %.0f +- %.0f)" $utilization [expr {100 * $target_utilization}] $tolerance]
+figure "utilization with spares, %"        [format "%.1f (target %.0f +- %.0f)" $utilization [expr {100 * $target_utilization}] $tolerance]
+figure "utilization without spares, %"     [format %.1f $no_spares]
 if {abs($utilization - 100 * $target_utilization) > $tolerance} {
-    fault [format "utilization %.1f%% is off the %.0f%% target by more than %.0f points" \
+    fault [format "utilization %.1f%% with spares is off the %.0f%% target by more than %.0f points" \
         $utilization [expr {100 * $target_utilization}] $tolerance]
 }
 
@@ -293,16 +301,23 @@ foreach {kind level} [list signal $signal pin $pins] {
 
 # Sixteen chains run through the tile rows, eight a row, each through one
 # chain of every tile of its row from west to east. Two run through the
-# top's own flops.
-set registers  0
-set scan_flops 0
+# top's own flops. Spare flops stand outside the chains and are counted
+# apart.
+set registers   0
+set scan_flops  0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential] || [string match $clock_gate_pattern [$master getName]]} continue
+    if {[is_spare $inst]} {
+        incr spare_flops
+        continue
+    }
     incr registers
     if {[is_scan_flop $inst]} { incr scan_flops }
 }
 figure "registers, scan flops" "$registers, $scan_flops"
+figure "spare flops"           $spare_flops
 if {$scan_flops != $registers} {
     fault "[expr {$registers - $scan_flops}] registers of the top are no scan flops"
 }
@@ -321,7 +336,13 @@ foreach port $chain_ports {
     }
     set flops   [lmap element $elements { expr {[lindex $element 0] eq "flop" ? [lindex $element 1] : [continue]} }]
     set crossed [lmap element $elements { expr {[lindex $element 0] eq "block" ? [lrange $element 1 2] : [continue]} }]
-    foreach inst $flops { dict incr chained [$inst getName] }
+    foreach inst $flops {
+        if {[is_spare $inst]} {
+            fault "spare flop [$inst getName] is in the chain from $port"
+            continue
+        }
+        dict incr chained [$inst getName]
+    }
 
     if {[llength $crossed] == 0} {
         lappend top_chains [list $port [llength $flops]]
