@@ -12,7 +12,8 @@ CHECK_RTL_SIM       = poppy sim --timescale 1ns/1ps
 # Views under check
 # ------------------------------------------------------------------------------
 
-# place: the placed and stitched databases of both levels, which CI builds
+# place: the placed and stitched databases of both levels with their spare
+# cells, which CI builds
 # final: the routed views that the hand-off is made from
 CHECK_VIEWS        ?= place
 
@@ -38,11 +39,11 @@ CHECK_TILE_CLOCK   ?= $(CHECK_TILE_ROUTED)
 CHECK_TILE_CLOCK_SPEF ?= $(CHECK_TILE_FINAL)/det_tile_ss.spef
 CHECK_NETLIST_DEPS  = $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 else ifeq ($(CHECK_VIEWS),place)
-CHECK_TILE_DB      ?= $(CHECK_TILE)/3_4_detail_place.odb
-CHECK_TILE_NETLIST ?= $(CHECK_TILE)/3_4_detail_place.v
+CHECK_TILE_DB      ?= $(CHECK_TILE)/3_5_spares.odb
+CHECK_TILE_NETLIST ?= $(CHECK_TILE)/3_5_spares.v
 CHECK_TILE_LEF     ?= $(CHECK_TILE)/det_tile.lef
-CHECK_TOP_DB       ?= $(CHECK_TOP)/3_4_detail_place.odb
-CHECK_TOP_NETLIST  ?= $(CHECK_TOP)/3_4_detail_place.v
+CHECK_TOP_DB       ?= $(CHECK_TOP)/3_5_spares.odb
+CHECK_TOP_NETLIST  ?= $(CHECK_TOP)/3_5_spares.v
 CHECK_TILE_CLOCK   ?= $(CHECK_TILE)/4_2_clock_repair.odb
 CHECK_TILE_CLOCK_SPEF ?=
 CHECK_NETLIST_DEPS  = $(CHECK_TILE_DB) $(CHECK_TOP_DB)
@@ -110,14 +111,18 @@ endef
         check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad \
         check-tile-liberty-shift-bad check-block-liberty-shift-bad \
         check-outline check-outline-det_tile check-outline-otemanu_det check-outline-bad \
-        check-sdc-endpoints check-sdc-endpoints-bad
+        check-sdc-endpoints check-sdc-endpoints-bad \
+        check-spares check-spares-det_tile check-spares-otemanu_det \
+        check-spares-bad check-spares-bad-det_tile check-spares-bad-otemanu_det
 
 CHECKS_ALL = check-floorplan check-slvt check-pins check-scan check-reset check-latency check-flat-timing \
              check-tile-liberty check-block-liberty check-sdc \
              check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad \
              check-tile-liberty-shift-bad check-block-liberty-shift-bad \
-             check-outline check-outline-bad check-sdc-endpoints check-sdc-endpoints-bad
-CHECKS_CI  = check-floorplan-det_tile check-slvt check-pins check-pins-bad check-scan-det_tile check-reset-rtl
+             check-outline check-outline-bad check-sdc-endpoints check-sdc-endpoints-bad \
+             check-spares check-spares-bad
+CHECKS_CI  = check-floorplan-det_tile check-slvt check-pins check-pins-bad check-scan-det_tile check-reset-rtl \
+             check-spares check-spares-bad
 
 # Every check runs, and the target fails at the end if any of them failed
 checks:
@@ -162,6 +167,64 @@ check-pins-bad: $(CHECK_PINS_LEF)
 	    --pin 'smp_in_data[3]' --tech $(call platform_value,tech_lef)
 	$(call check_fails,$@,^check-pins: smp_in_data\[3\] .* against smp_out_data\[3\],\
 	    python3 scripts/pin_match.py $(CHECK_DIR)/bad/det_tile.lef det_tile)
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+check-spares: check-spares-det_tile check-spares-otemanu_det
+
+check-spares-det_tile: $(CHECK_TILE_DB)
+	$(call check_run,$@,LEVEL=det_tile DATABASE=$(CHECK_TILE_DB) $(CHECK_LAYOUT) scripts/spare_check.tcl)
+
+check-spares-otemanu_det: $(CHECK_TOP_DB)
+	$(call check_run,$@,LEVEL=otemanu_det DATABASE=$(CHECK_TOP_DB) $(CHECK_LAYOUT) scripts/spare_check.tcl)
+
+check-spares-bad: check-spares-bad-det_tile check-spares-bad-otemanu_det
+
+# $(call check_spares_bad_run,LEVEL,DAMAGE): the check on one damaged copy
+check_spares_bad_run = LEVEL=$(1) DATABASE=$(CHECK_DIR)/bad/$(1)_spares_$(2).odb $(CHECK_LAYOUT) scripts/spare_check.tcl
+
+# $(call check_spares_bad,LEVEL,DATABASE,CLUSTER,UNIT,MOVE,MOVED_FAULT):
+# copies of a level's placed database, each with one damage to one cluster:
+# a gate input opened, a gate output on a functional net, a spare output
+# driving another spare, a flop clock tied, a tie-high cell, an SLVT gate,
+# the cluster moved by MOVE um, the unit's registers renamed, a gate removed
+# and the whole cluster removed
+define check_spares_bad
+check-spares-bad-$(1): $(2)
+	@mkdir -p $(CHECK_DIR)/bad $(CHECK_DIR)/logs
+	@LEVEL=$(1) DATABASE=$(2) CLUSTER=$(3) UNIT='$(4)' MOVE='$(5)' OUT=$(CHECK_DIR)/bad \
+	    $$(CHECK_LAYOUT) scripts/spare_damage.tcl > $(CHECK_DIR)/logs/$$@-damage.log 2>&1; status=$$$$?; \
+	    grep '^bad-input' $(CHECK_DIR)/logs/$$@-damage.log; \
+	    if [ $$$$status -ne 0 ]; then echo "$$@: FAIL, no damaged copies, log $(CHECK_DIR)/logs/$$@-damage.log"; exit 1; fi
+	$$(call check_fails,$$@-open_input,FAULT: spare_$(3)_AO32x1_0/B2 is open,\
+	    $$(call check_spares_bad_run,$(1),open_input))
+	$$(call check_fails,$$@-functional_output,FAULT: spare_$(3)_INVx1_0/Y drives net,\
+	    $$(call check_spares_bad_run,$(1),functional_output))
+	$$(call check_fails,$$@-spare_output,FAULT: spare_$(3)_BUFx2_0/Y drives net spare_$(3)_damage_net,\
+	    $$(call check_spares_bad_run,$(1),spare_output))
+	$$(call check_fails,$$@-clock_tied,FAULT: spare_$(3)_SDFHx1_0/CLK is on net spare_$(3)_tie_net_1.*not by the clock,\
+	    $$(call check_spares_bad_run,$(1),clock_tied))
+	$$(call check_fails,$$@-tie_high,FAULT: spare_$(3)_NOR2x1_0/A .*not by a tie-low cell,\
+	    $$(call check_spares_bad_run,$(1),tie_high))
+	$$(call check_fails,$$@-flavour,FAULT: spare_$(3)_INVx1_1 is INVx1_ASAP7_75t_SL,\
+	    $$(call check_spares_bad_run,$(1),flavour))
+	$$(call check_fails,$$@-moved,FAULT: [0-9]+ cells of cluster $(3) lie $(6),\
+	    $$(call check_spares_bad_run,$(1),moved))
+	$$(call check_fails,$$@-registers_renamed,FAIL: no register of cluster $(3) matches,\
+	    $$(call check_spares_bad_run,$(1),registers_renamed))
+	$$(call check_fails,$$@-removed,FAULT: cluster $(3) holds [0-9]+ NAND2x1.*missing spare_$(3)_NAND2x1_1,\
+	    $$(call check_spares_bad_run,$(1),removed))
+	$$(call check_fails,$$@-cluster_removed,FAULT: cluster $(3) has no spare cells,\
+	    $$(call check_spares_bad_run,$(1),cluster_removed))
+endef
+
+# The tile's configuration cluster moves east, out of the core and the unit
+# area alike. The top's middle ACS cluster moves 15 um east along the spine,
+# where it stays inside its third's box but out of reach of its point.
+$(eval $(call check_spares_bad,det_tile,$(CHECK_TILE_DB),configuration,u_configuration.*,30 0,outside the unit area))
+$(eval $(call check_spares_bad,otemanu_det,$(CHECK_TOP_DB),acs_middle,u_acs_array.*,15 0,more than 6.0 um from its point))
 
 # ------------------------------------------------------------------------------
 # Scan shift
