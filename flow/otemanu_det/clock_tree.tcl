@@ -53,16 +53,16 @@ set_propagated_clock [all_clocks]
 
 # The register file needs 50 ps of hold at every input, more than the
 # registers beside it give when both share a leaf. Each SRAM therefore
-# takes its clock ahead of the registers, from the ungated buffer of the tree
-# nearest to it whose output arrives about sram_clock_lead earlier than
-# their mean, through a buffer of its own in the row nearest its clock pins.
-# Its write paths have the margin to spare and its read path gains as much.
+# takes its clock about sram_clock_lead ahead of the registers' mean,
+# through a buffer of its own in the row nearest its clock pins, fed from an
+# ungated buffer of the tree. Its write paths have the margin to spare and
+# its read path gains as much.
 estimate_parasitics -placement
 
 set register_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"]
 set arrivals        [lmap pin $register_clocks { get_property $pin arrival_max_rise }]
 set register_mean   [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-set sram_target     [expr {$register_mean - $sram_clock_lead - $sram_buffer_delay}]
+set sram_target     [expr {$register_mean - $sram_clock_lead}]
 
 # Buffers of the free-running tree, from the clock port down to the first
 # clock gate on each branch
@@ -99,36 +99,58 @@ proc nearest_row_point {x y} {
     return $point
 }
 
+# Arrival at a clock pin once its tap buffer is fed from a source
+proc tap_arrival {buffer source clock_pin} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [[$source findITerm Y] getNet]
+    estimate_parasitics -placement
+    return [get_property [get_pins [[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]] arrival_max_rise]
+}
+
+# The tap's wires, up to 100 um from the tree and across the SRAM's halo,
+# delay it more than its buffer does, so each source is judged by the arrival
+# that it gives at the SRAM's clock pin with the tap in place. A tap later
+# than the target costs hold buffers at the SRAM's inputs, an earlier one
+# only write setup, which has hundreds of ps to spare. Of the sources within
+# sram_clock_window before the target the nearest is taken, else the least
+# early.
 set sram_index 0
 foreach {write_clock read_clock} $sram_pins {
     lassign [$write_clock getAvgXY] found pin_x pin_y
-    set source ""
-    set best   1e30
-    foreach driver $tree_buffers {
-        set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-        if {$arrival > $sram_target || $arrival < $sram_target - $sram_clock_window} continue
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best} {
-            set best    $distance
-            set source  $driver
-            set source_arrival $arrival
-        }
-    }
-    if {$source eq ""} {
-        error [format "No tree buffer arrives from %.1f to %.1f ps" [expr {$sram_target - $sram_clock_window}] $sram_target]
-    }
     set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_cell] sram_clock_buffer_$sram_index]
     set net    [odb::dbNet_create $block sram_clock_$sram_index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$source findITerm Y] getNet]
     [$buffer findITerm Y] connect $net
     $write_clock connect $net
     $read_clock connect $net
     $buffer setLocation {*}[nearest_row_point $pin_x $pin_y]
     $buffer setPlacementStatus PLACED
-    puts [format "SRAM clock %s fed from %s (%.1f ps), %.1f um away" \
-        [[$write_clock getInst] getName] [$source getName] $source_arrival [expr {$best / 1000.0}]]
+
+    set source ""
+    set best_early    1e30
+    set best_distance 1e30
+    foreach driver $tree_buffers {
+        set driver_arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+        if {$driver_arrival > $sram_target - $sram_buffer_delay} continue
+        set arrival [tap_arrival $buffer $driver $write_clock]
+        if {$arrival > $sram_target} continue
+        set early [expr {max($sram_target - $sram_clock_window - $arrival, 0.0)}]
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$early < $best_early || ($early == $best_early && $distance < $best_distance)} {
+            set best_early    $early
+            set best_distance $distance
+            set source        $driver
+        }
+    }
+    if {$source eq ""} {
+        error [format "No tree buffer brings %s's clock before %.1f ps" [[$write_clock getInst] getName] $sram_target]
+    }
+    set arrival [tap_arrival $buffer $source $write_clock]
+    puts [format "SRAM clock %s fed from %s, %.1f um away: %.1f ps at its pin, target %.1f to %.1f ps" \
+        [[$write_clock getInst] getName] [$source getName] [expr {$best_distance / 1000.0}] $arrival \
+        [expr {$sram_target - $sram_clock_window}] $sram_target]
     incr sram_index
 }
 global_connect
