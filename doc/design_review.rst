@@ -273,3 +273,59 @@ of which passed, and reported the rows below.
          W+3, neither of which holds before a                   where a refusal does not show.
          command.
    ====  ===========================================  ========  =============================================  ===============================
+
+The spare-cell plan of release 1.3 (Otemanu-DET Block Specification,
+section 14) was reviewed before any script was written, by a reader who had
+only the requirements, the block specification and the plan. The reader
+worked the plan's arithmetic, a change of two registers and a dozen gates
+at the port, a register with a synchronous reset and a select in the
+traceback and in an ACS third, and a change inside the tile, and reported
+the rows below. The plan then had two tile clusters of 38 cells. The tile's
+three clusters of 26 cells came after the review, from a check of the
+placed tile that found the farthest branch-metric unit about 35 um from the
+single cluster.
+
+.. table:: Review of the spare-cell plan
+
+   ====  ===========================================  ========  =============================================  ===============================
+   Row   Failing case                                 Severity  Fix                                            Covered by
+   ====  ===========================================  ========  =============================================  ===============================
+   S1    The tile holds 1,027.5 um2 of cells in a     high      None to the outline, which the hand-off keeps  check-floorplan of both levels,
+         core of 1,715.3 um2 (59.9%). The spares                with its pins. The floorplan check holds       placed and routed, and the
+         add 8.1 um2, which brings it to 60.4%.                 utilization within 3 points of the target,     sign-off goal die_area_um2
+         Holding 60% needs a larger core, and one               and the spares' 0.5 point is stated in
+         more row or site column takes the die                  section 14.5.
+         past 1,900 um2.
+   S2    Section 15 folds the ECO patches into the    high      Release 1.3 is a new base, not an ECO, and     the hashes of the four trees in
+         sources and lays the block out again,                  section 16 now says so. No change is asked     the run record of release 1.3,
+         while section 16 still keeps the change as             for as an ECO, and the function of release     sign-off bench, equiv and rtl
+         an ECO patch with rtl/ frozen.                         1.2 is kept exactly.
+   S3    Section 14.4 rules out a change that needs   medium    A change may draw on several clusters, with a  check-spares (cluster points),
+         more cells than one cluster, such as a                 spare buffer for a long link. The cluster      Integration Notes, section 10
+         register stage on the 4-bit best state or              points of the routed block are given to the
+         a fix repeated in all 16 ACS units,                    SoC.
+         although the top carries 184 spares.
+   S4    Spare flops are scan flops in no chain, so   medium    The chain checks leave spare flops out by      check-floorplan (fails when a
+         the chain check fails or needs an                      name, and fail if one is in a chain. A change  spare flop is in a chain),
+         exception. A used spare left outside the               that uses a spare flop must splice it into a   check-scan
+         chains gives a register that scan can                  chain (section 14.3).
+         neither load nor observe.
+   S5    After a splice, the list of what the SoC     medium    Section 14.4 adds the chain description and    Integration Notes, section 10
+         takes again has no scan data, and a spare              the test patterns after a splice, and a new
+         gate on a port's net changes that pin's                LEF after a change on a port's net.
+         load and antenna figures, so the LEF
+         changes.
+   S6    The spare flops are on the ungated clock,    low       Stated in section 14.3, and counted by the     sign-off power of both levels
+         so 112 flops are clocked in every cycle,               sign-off's power, which reads every clock      (release 1.3 run record)
+         outside the clock gating, and the plan did             pin. A spare clock gate with its enable tied
+         not state this or count its power.                     low was not added, since a constant enable
+                                                                stops the clock at the flops in timing
+                                                                analysis.
+   S7    The spares are not fixed, so later           low       check-spares also holds every spare within 6   check-spares on the placed and
+         legalization can move them, and a                      um of its cluster's point, on the placed and   routed databases, check-spares-
+         bounding box that spans a whole unit                   the routed design.                             bad (a cluster moved 15 um
+         passes a cluster moved far along it.                                                                  inside its unit's box)
+   S8    The tile's spares are 8.11 um2, not 8.10,    low       Section 14.5 recomputed for the plan now in    section 14.5
+         the block's 151.9, and the share rows mix              force and every figure put on one stated
+         counts with and without ties.                          basis.
+   ====  ===========================================  ========  =============================================  ===============================

@@ -521,22 +521,162 @@ die, with each rail's bumps 43.2 um apart (two of its M9 strap pitches), each
 SoC's array lands in every allowed orientation (R0, MX, MY and R180) and in
 both of its alignments to the straps.
 
-14 Release 1.2 Change
-=====================
+14 Spare Cells
+==============
 
-Release 1.2 adds the error-clear command of section 7. It was made after
-the hand-off, as an ECO on the routed block of run 30, so that the SoC's
-floorplan, pins and timing models of both instances stand. The RTL and the
-flow scripts of release 1.1 stay unchanged, so the build still makes the
-routed block of run 30, which is the ECO's base. The change to the RTL and to
-the testbench, model and test cases is a patch in eco/, which the build
-applies to a copy of the sources. The ECO synthesises the patched RTL, takes
-the fan-in cones of the two changed registers into the base, places the new
-cells with every base cell fixed and routes only the nets whose pins
-changed. The tile is unchanged (tile run 4). New cells stand on the base
-layers, so the ECO is not metal-only.
+Both levels carry spare cells, so that a late fix can be made in metal
+alone, with the base layers of the block unchanged. The spares are about 1%
+of each level's placed cells. They are the gate kinds that the logic uses
+most, with the design's own scan flop, all in the RVT flavour of the
+logic's majority. They stand in clusters beside the units whose logic is
+most likely to change, and none stands in a channel or a strip.
 
-15 Status
+14.1 Cells
+----------
+
+Every cluster of a level carries the same gates, and the table below gives
+their number in one cluster. The port cluster of the top has two flops more
+than the others. Tie cells are counted apart from the spares.
+
+.. table:: Spare cells of one cluster
+
+   ==============  ======  =====  ===========================================
+   Cell            Tile    Top    Use in a change
+   ==============  ======  =====  ===========================================
+   SDFHx1          2       2      register (4 in the port cluster)
+   INVx1           3       4      polarity, the flop's QN
+   BUFx2           2       2      drive, hold delay, a link to another cluster
+   NAND2x1         3       3      logic
+   NOR2x1          3       3      logic
+   AND2x2          1       2      logic, synchronous clear of a register
+   OR2x2           1       2      logic
+   AO21x1          2       2      logic, hold of a register's old value
+   OAI21x1         1       2      logic
+   AO32x1          2       2      logic, the kind that the design uses most
+   XOR2x2          1       1      compare
+   XNOR2x2         1       1      compare
+   TIELOx1         4       4      tie of the inputs, 16 pins at most each
+   ==============  ======  =====  ===========================================
+
+A cell is named spare_CLUSTER_KIND_N, and a tie cell spare_CLUSTER_tie_N.
+Every input of a spare is tied low, except the clock pin of a flop, and
+every output is left open. The gates and ties are marked dont_touch, so
+that repair never sizes, buffers or removes them. A flop stays free of that
+mark, because the tree builder does not take a dont_touch sink.
+
+14.2 Clusters
+-------------
+
+Each cluster stands at the median x and y of the scan flops of its unit,
+found by their instance names in the placed design. The acs_array is 196 um
+long, so it gets three clusters, each at the median of a third of its
+registers by x. The registers of the tile's four branch-metric units
+overlap and reach from the spine edge to 53 um up the tile, so they get two
+clusters, each at the median of one half of them by y.
+
+.. table:: Clusters
+
+   ==============  =====  ==============================================  =====
+   Cluster         Level  Registers                                       Cells
+   ==============  =====  ==============================================  =====
+   branch_south    tile   g_branch[0] to g_branch[3], south half          26
+   branch_north    tile   g_branch[0] to g_branch[3], north half          26
+   configuration   tile   u_configuration                                 26
+   port            top    u_sample_port and u_config_ring (the port, the  32
+                          word rules and the configuration decoder)
+   traceback       top    u_traceback                                     30
+   reorder         top    u_reversal_buffer (output reordering)           30
+   best_state      top    u_best_state_search                             30
+   acs_west        top    u_acs_array, west third                         30
+   acs_middle      top    u_acs_array, middle third                       30
+   acs_east        top    u_acs_array, east third                         30
+   ==============  =====  ==============================================  =====
+
+The spares are placed after detailed placement, with every other cell
+fixed, so they take free sites and move no cell of the logic. Every cell of
+a cluster must lie inside the bounding box of the registers that placed it
+and within 6 um of the cluster's point in x and in y, in the placed and in
+the routed design. The port cluster carries four flops and 24 gates, enough
+for a change of two registers and a dozen gates, such as the register that
+would keep a refusal in flight across an error clear (Otemanu-DET Design
+Review, row E1).
+
+14.3 Clock and scan
+-------------------
+
+A spare flop's clock pin is on the clock net before the tree is built, so
+the tree reaches and balances it like any register, and a change that uses
+it needs no new clock wiring. The spare flops are therefore clocked in
+every cycle, outside the clock gating that the logic has, and the sign-off's
+power counts their clock pins. Their D, SI and SE inputs are tied low and
+they are in no scan chain, so the chains, their lengths and the test
+program of the base do not depend on the spares. A metal-only change that
+makes a spare flop a functional register must splice it into the nearest
+chain, so that every register stays a scan register: the net between two
+neighbouring chain flops is cut, the earlier QN drives the spare's SI, its
+QN drives the later SI and scan_en reaches its SE. That chain then grows by
+one flop and changes its inversion parity. SDFHx1 has only an inverted
+output, and a spare inverter of the same cluster restores the polarity
+where it matters.
+
+14.4 A metal-only change
+------------------------
+
+A metal-only change keeps every cell, fill cell and tap in its place, and so
+every base layer up to V0. It may cut and add wires and vias on M1 to M7 in
+the top and on M1 to M5 in the tile. The M8 and M9 power mesh stays as it
+is. A change may draw on the cells of several clusters, with a spare buffer
+for a link that is long for its load. A change that needs cells of another
+kind, or more than the clusters within reach hold, is not metal-only.
+
+After a metal-only change the SoC must take the changed level's GDS,
+netlist, DEF, SPEF, Liberty models and stand-alone SDC again. Where a chain
+was spliced, the scan chain description and the test patterns are renewed
+as well. The abstract (LEF) stays as it is while no net of a port changes,
+since the pins and obstructions do not move. A change on a port's net
+changes that pin's load and antenna figures, so the LEF is issued again. A
+change inside the tile changes all sixteen instances, and therefore the
+block's GDS and its views as well.
+
+14.5 Area and utilization
+-------------------------
+
+The spares' area follows from the cells above. Utilization counts every
+placed cell over the level's area as in section 12. The figures below are
+derived from the cell area of tile run 4 and top run 31, before the spares,
+and every figure counts the ties with the spares except the share of the
+placed cells, which counts the spares alone.
+
+.. table:: Area of the spares
+
+   ==================================  ==============  ==============
+   Item                                Tile            Top
+   ==================================  ==============  ==============
+   Spares                              66              184
+   Tie cells                           12              28
+   Area of spares and ties             8.18 um2        22.16 um2
+   Spares in the placed cells          1.0% of 6,606   1.0% of 17,745
+   Utilization without the spares      59.9%           51.9%
+   Utilization with the spares         60.4%           52.2%
+   ==================================  ==============  ==============
+
+Both stay within 3 points of the specification's 60% and 53%, as the
+floorplan check holds them. The block holds 16 tiles, so it carries 1,460
+spare and tie cells (1,248 in the tiles) with 153.0 um2 of area.
+
+15 Changes after Release 1.1
+============================
+
+Release 1.2 added the error-clear command of section 7 as an ECO on the
+routed block of release 1.1, with its RTL and test changes as patches
+applied to a copy of the sources. Release 1.3 folds those patches into the
+sources, so that rtl/, tb/, tests/ and model/ equal the patched trees of
+release 1.2, and lays both levels out again from synthesis as a new base,
+with the spare cells of section 14. Its function is exactly that of
+release 1.2. It is not an ECO, so no part of the layout is frozen against
+an earlier run.
+
+16 Status
 =========
 
 The RTL was frozen at commit fcf484b. From then on an RTL change needs a
