@@ -302,10 +302,11 @@ det_tile-early: $(TILE)/3_5_spares.odb
 	$(SIGNOFF) run $(det_tile_SIGNOFF) --early $(TILE)/3_5_spares.def --out $(BUILD)/signoff_early/det_tile
 
 # Full sign-off of the routed tile, one run on the machine at a time
+# (SIGNOFF_FLAGS=--record renews the tile's rows of runs/signoff.csv)
 det_tile_SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
 
 det_tile-signoff: det_tile-views
-	flock $(det_tile_SIGNOFF_LOCK) $(SIGNOFF) run $(det_tile_SIGNOFF) --out $(BUILD)/signoff/det_tile
+	flock $(det_tile_SIGNOFF_LOCK) $(SIGNOFF) run $(det_tile_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/det_tile
 
 det_tile-clean:
 	rm -rf $(TILE)/stamps $(TILE)/logs $(TILE)/reports $(TILE)/stages $(TILE)/equivalence \
@@ -549,7 +550,7 @@ otemanu_det-fields: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS)
 
 # Full sign-off, one run on the machine at a time
 otemanu_det-signoff: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS)
-	$(SIGNOFF_FULL) run $(otemanu_det_SIGNOFF) --out $(BUILD)/signoff/otemanu_det
+	$(SIGNOFF_FULL) run $(otemanu_det_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/otemanu_det
 
 # Reports and picture at placement
 $(TOP)/stamps/report_place: $(TOP)/3_5_spares.odb flow/otemanu_det/report.tcl \
@@ -609,6 +610,16 @@ signoff: det_tile-signoff otemanu_det-signoff
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 views: det_tile-views otemanu_det-views
+
+# Four further draws of the sign-off's DRC windows at both levels, each in
+# a folder of its own, after make views. The block's DRC checks 85 of its
+# 425 windows of 10 um in one run, and the tile's every window.
+DRC_SEEDS := 1 2 3 4
+
+.PHONY: drc-draws
+drc-draws: views $(otemanu_det_SIGNOFF_VIEWS)
+	$(foreach seed,$(DRC_SEEDS),$(foreach level,det_tile otemanu_det,$(SIGNOFF) run signoff/$(level).toml \
+	    --only drc --seed $(seed) --out $(BUILD)/drc_draws/$(level)_seed$(seed) &&)) true
 
 # The release bars of both levels, after make signoff and make views, with
 # nothing left open

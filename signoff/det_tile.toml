@@ -33,6 +33,11 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Spare cells (Otemanu-DET Block Specification, section 14) have every input
+# tied low and every output open. The structure check finds no constant
+# output, unread input or undriven net among them, and an [[allow]] name
+# that matches no finding fails, so none is listed for them.
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -38,6 +38,11 @@ lef = "$tile_views/det_tile.lef"
 gds = "$tile_views/det_tile.gds"
 lib = { slow = "$tile_views/det_tile_ss.lib", typical = "$tile_views/det_tile_tt.lib", fast = "$tile_views/det_tile_ff.lib" }
 
+# Spare cells (Otemanu-DET Block Specification, section 14) have every input
+# tied low and every output open. The structure check finds no constant
+# output, unread input or undriven net among them, and an [[allow]] name
+# that matches no finding fails, so none is listed for them.
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
