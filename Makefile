@@ -221,13 +221,20 @@ $(FINAL)/det_tile.png: $(TILE)/$(det_tile_FINAL).odb flow/common/picture.tcl
 	$(call run_logged,det_tile,picture_final,DESIGN=det_tile BUILD_DIR=$(TILE) PICTURE_STAGE=$(det_tile_FINAL) \
 	    PICTURE_FILE=$@ $(PICTURE) flow/common/picture.tcl)
 
+# The routed tile's cells with its spares marked
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(FINAL)/det_tile_spares.png: $(TILE)/$(det_tile_FINAL).odb scripts/spare_picture.py
+	@mkdir -p $(FINAL)
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py $(TILE)/$(det_tile_FINAL).def $@ --width 300 \
+	    --lef $(call platform_value,cell_lefs)
+
 # The paths that the top reads take the routed views
 $(TILE)/det_tile.lef: $(FINAL)/det_tile.lef
 	cp $< $@
 $(TILE)/det_tile_ss.lib: $(FINAL)/det_tile_ss.lib
 	cp $< $@
 
-det_tile_VIEWS := $(addprefix $(FINAL)/,det_tile.def det_tile.v det_tile.gds det_tile.lef det_tile.png \
+det_tile_VIEWS := $(addprefix $(FINAL)/,det_tile.def det_tile.v det_tile.gds det_tile.lef det_tile.png det_tile_spares.png \
                   $(foreach corner,$(det_tile_CORNERS),det_tile_$(corner).lib det_tile_shift_$(corner).lib) \
                   $(foreach mode,$(det_tile_MODES),$(foreach corner,$(det_tile_CORNERS),det_tile_$(mode)_$(corner).sdc))) \
                   $(TILE)/det_tile.lef $(TILE)/det_tile_ss.lib
@@ -505,7 +512,14 @@ $(TOP_FINAL)/otemanu_det.png: $(TOP)/$(otemanu_det_FINAL).odb flow/otemanu_det/p
 	$(call run_logged,otemanu_det,picture_final,$(otemanu_det_ENV) PICTURE_STAGE=$(otemanu_det_FINAL) \
 	    PICTURE_FILE=$@ $(PICTURE) flow/otemanu_det/picture.tcl)
 
+# The routed block's cells with the top's spares marked
+$(TOP_FINAL)/otemanu_det_spares.png: $(TOP)/$(otemanu_det_FINAL).odb scripts/spare_picture.py $(otemanu_det_TILE_LEF)
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py $(TOP)/$(otemanu_det_FINAL).def $@ \
+	    --lef $(call platform_value,cell_lefs) $(otemanu_det_TILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
 otemanu_det_VIEWS := $(addprefix $(TOP_FINAL)/,otemanu_det.def otemanu_det.v otemanu_det.gds otemanu_det.lef otemanu_det.png \
+                     otemanu_det_spares.png \
                      $(foreach corner,$(otemanu_det_CORNERS),otemanu_det_$(corner).lib otemanu_det_shift_$(corner).lib) \
                      $(foreach mode,$(otemanu_det_MODES),$(foreach corner,$(otemanu_det_CORNERS),otemanu_det_$(mode)_$(corner).sdc)))
 
