@@ -37,17 +37,27 @@ figure "parasitics"  "$::env(TOP_SPEF), $::env(TILE_SPEF) in each tile"
 figure "constraints" $::env(SDC)
 
 # Nets without parasitics would be timed as ideal wires. A few, such as
-# nets that join abutting pins, have no wire to extract.
+# nets that join abutting pins, have no wire to extract. The spare cells'
+# outputs are open, so they drive no net and are counted apart.
 set unannotated_share 1.0
 
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     puts "$::check_name: FAIL: unparsed annotation report: $annotation"
     exit 1
 }
+set drivers [regexp -all -inline {\n ([^\s]+)} [lindex [split [string map {"Found " \x01} $annotation] \x01] 1]]
+set drivers [lmap {match pin} $drivers { set pin }]
+if {[llength $drivers] != $listed} {
+    puts "$::check_name: FAIL: $listed unannotated drivers reported, [llength $drivers] listed"
+    exit 1
+}
+set spare_outputs [llength [lsearch -all -regexp $drivers {(^|/)spare_}]]
+set unannotated [expr {$listed - $spare_outputs}]
 set nets [llength [get_nets -hierarchical *]]
 figure "nets, unannotated drivers, partly annotated" "$nets, $unannotated, $partial"
+figure "open spare outputs" $spare_outputs
 if {100.0 * ($unannotated + $partial) / $nets > $unannotated_share} {
     fault "[expr {$unannotated + $partial}] of $nets nets lack parasitics, more than $unannotated_share%"
 }

@@ -121,6 +121,33 @@ foreach clock [all_clocks] {
         lappend clock_ports [get_full_name $source]
     }
 }
+# Other end of a port's worst path: its endpoint for an input, its
+# startpoint for an output
+proc worst_end {port direction delay} {
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set paths [find_timing_paths $side $port -path_delay $delay -group_path_count 1]
+    if {[llength $paths] == 0} { return none }
+    set end [get_property [lindex $paths 0] [expr {$direction eq "input" ? "endpoint" : "startpoint"}]]
+    get_full_name $end
+}
+
+# Slack of the worst path between a port and a given other end
+proc end_slack {port direction delay end} {
+    if {$end eq "none"} { return none }
+    set object [get_ports -quiet $end]
+    if {[llength $object] == 0} {
+        set object [get_pins -quiet $end]
+    }
+    if {[llength $object] == 0} { return missing }
+    if {$direction eq "input"} {
+        set paths [find_timing_paths -from $port -to $object -path_delay $delay -group_path_count 1]
+    } else {
+        set paths [find_timing_paths -from $object -to $port -path_delay $delay -group_path_count 1]
+    }
+    if {[llength $paths] == 0} { return none }
+    number [get_property [lindex $paths 0] slack]
+}
+
 set table [dict create]
 foreach port [get_ports *] {
     set name      [get_full_name $port]
@@ -128,7 +155,8 @@ foreach port [get_ports *] {
     if {$direction ni {input output} || $name in $clock_ports} continue
     dict set table $name [list $direction \
         [port_time $port $direction max] [port_time $port $direction min] \
-        [number [get_property $port slack_max]] [number [get_property $port slack_min]]]
+        [number [get_property $port slack_max]] [number [get_property $port slack_min]] \
+        [worst_end $port $direction max] [worst_end $port $direction min]]
 }
 set delays [port_delays]
 figure "ports" [dict size $table]
@@ -160,7 +188,7 @@ set reference [dict create]
 foreach line [split [string trim [read $channel]] \n] {
     if {[lindex $line 0] eq "delay" && [llength $line] == 4} {
         lappend reference_delays [lrange $line 1 end]
-    } elseif {[lindex $line 0] eq "port" && [llength $line] == 7} {
+    } elseif {[lindex $line 0] eq "port" && [llength $line] == 9} {
         dict set reference [lindex $line 1] [lrange $line 2 end]
     } else {
         puts "$::check_name: FAIL: unparsed line in $reference_file: $line"
@@ -176,29 +204,50 @@ foreach delay $delays {
     if {$delay ni $reference_delays} { fault "[join $delay { }] only in the hand-off constraints" }
 }
 
-# Each value of each port, and the worst slack of each port group (a bus or
-# a single port)
+# Each port's times must agree. Each number of the hand-off carries the
+# reconvergence credit of the port's worst path, so that path keeps its
+# slack, and the port's worst slack may not rise. Where the port has paths
+# of a different credit, such as a port-to-port path beside a register
+# path, another path can end below it; that pessimism is listed.
 set labels     {direction "max time" "min time" "setup slack" "hold slack"}
 set largest    0.0
 set compared   0
+set pessimism  {}
 set groups     [dict create]
+proc compare {name label was is} {
+    if {$was eq "none" || $is eq "none"} {
+        if {$was ne $is} { fault "$name $label: original $was, hand-off $is" }
+        return
+    }
+    incr ::compared
+    set ::largest [expr {max($::largest, abs($is - $was))}]
+    if {abs($is - $was) > $::tolerance} {
+        fault [format "%s %s: original %.2f, hand-off %.2f" $name $label $was $is]
+    }
+}
 dict for {name expected} $reference {
     if {![dict exists $table $name]} {
         fault "no port $name"
         continue
     }
     set found [dict get $table $name]
-    foreach index {1 2 3 4} {
+    set direction [lindex $expected 0]
+    foreach index {1 2} {
+        compare $name [lindex $labels $index] [lindex $expected $index] [lindex $found $index]
+    }
+    foreach index {3 4} delay {max min} end [lrange $expected 5 6] {
         set was [lindex $expected $index]
         set is  [lindex $found $index]
+        set kind [lindex $labels $index]
+        compare $name "$kind of the path with $end" $was [end_slack [get_ports $name] $direction $delay $end]
         if {$was eq "none" || $is eq "none"} {
-            if {$was ne $is} { fault "$name [lindex $labels $index]: original $was, hand-off $is" }
+            if {$was ne $is} { fault "$name $kind: original $was, hand-off $is" }
             continue
         }
-        incr compared
-        set largest [expr {max($largest, abs($is - $was))}]
-        if {abs($is - $was) > $tolerance} {
-            fault [format "%s %s: original %.2f, hand-off %.2f" $name [lindex $labels $index] $was $is]
+        if {$is > $was + $tolerance} {
+            fault [format "%s %s: hand-off %.2f above the original %.2f" $name $kind $is $was]
+        } elseif {$is < $was - $tolerance} {
+            lappend pessimism [format "%s %s %.2f (original %.2f, through %s)" $name $kind $is $was [lindex $found [expr {$index + 2}]]]
         }
     }
     set group [regsub {\[\d+\]$} $name {}]
@@ -214,12 +263,16 @@ puts [format "%s: %-16s %21s  %21s" $::check_name "worst slack, ps" "setup, orig
 dict for {group worst} [lsort -stride 2 -dictionary $groups] {
     puts [format "%s: %-16s %10s %10s  %10s %10s" $::check_name $group {*}$worst]
     foreach {was is} $worst kind {setup hold} {
-        if {($was eq "none") != ($is eq "none") || ($was ne "none" && abs($is - $was) > $tolerance)} {
+        if {($was eq "none") != ($is eq "none") || ($was ne "none" && $is > $was + $tolerance)} {
             fault "port group $group: worst $kind slack $was in the original, $is in the hand-off"
         }
     }
 }
 figure "values compared" $compared
 figure "largest difference, ps" [format "%.2f (limit %.1f)" $largest $tolerance]
+figure "ports with a lower worst slack in the hand-off" [llength $pessimism]
+foreach line $pessimism {
+    figure "  lower worst slack" $line
+}
 
 check_end
