@@ -408,7 +408,8 @@ $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call ch
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call check_sdc_top,$(mode),$(corner)))))
 
 # The top's functional constraints of the fast corner with one output delay
-# 20 ps longer, and with one port under a name that the netlist lacks
+# 20 ps longer, with one 20 ps shorter, and with one port under a name that
+# the netlist lacks
 CHECK_SDC_BAD_ENV = $(call check_sdc_env,otemanu_det,func,ff,$(CHECK_TOP_ROUTED),$(CHECK_TOP_FINAL),\
                     $(call check_model,det_tile,$(CHECK_TILE_FINAL),func,ff)) VIEW=handoff
 
@@ -418,6 +419,10 @@ check-sdc-bad: $(CHECK_DIR)/sdc/otemanu_det-func-ff.pass
 	    --port 'dec_main[0]' --side max --offset 20
 	$(call check_fails,$@-delay,FAULT: dec_main\[0\] max time,\
 	    $(CHECK_SDC_BAD_ENV) SDC=$(CHECK_DIR)/bad/otemanu_det_delay.sdc $(CHECK_LAYOUT) scripts/sdc_match.tcl)
+	python3 scripts/bad_input.py change-delay $(CHECK_TOP_FINAL)/otemanu_det_func_ff.sdc $(CHECK_DIR)/bad/otemanu_det_short.sdc \
+	    --port 'dec_main[0]' --side max --offset -20
+	$(call check_fails,$@-short,FAULT: dec_main\[0\] setup slack: hand-off .* above the original,\
+	    $(CHECK_SDC_BAD_ENV) SDC=$(CHECK_DIR)/bad/otemanu_det_short.sdc $(CHECK_LAYOUT) scripts/sdc_match.tcl)
 	python3 scripts/bad_input.py rename-port $(CHECK_TOP_FINAL)/otemanu_det_func_ff.sdc $(CHECK_DIR)/bad/otemanu_det_name.sdc \
 	    --port eq_valid --name eq_strobe
 	$(call check_fails,$@-name,FAULT: while reading: .*eq_strobe,\
