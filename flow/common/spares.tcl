@@ -83,6 +83,23 @@ foreach {cluster patterns part flops} $spare_clusters {
     set x [median [lmap register $registers { lindex $register 0 }]]
     set y [median [lmap register $registers { lindex $register 1 }]]
 
+    # The cluster's grid below stays inside the registers' box, with a
+    # micron and a row to spare for legalization, so that a cluster beside
+    # the die's edge keeps inside its unit
+    set row_height [[lindex [$block getRows] 0] getBBox]
+    set row_height [$row_height dy]
+    set planned [expr {$flops + [tcl::mathop::+ {*}[dict values $spare_gates]]}]
+    set columns [expr {int(ceil(sqrt($planned + $flops)))}]
+    set rows    [expr {($planned + $columns - 1) / $columns}]
+    set west    [expr {($columns / 2 + 1) * $dbu}]
+    set east    [expr {($columns - $columns / 2 + 1) * $dbu}]
+    set south   [expr {(2 * ($columns / 2) + 1) * $row_height}]
+    set north   [expr {(2 * ($rows - 1 - $columns / 2) + 2) * $row_height}]
+    set xs [lmap register $registers { lindex $register 0 }]
+    set ys [lmap register $registers { lindex $register 1 }]
+    set x [expr {min(max($x, [tcl::mathfunc::min {*}$xs] + $west), [tcl::mathfunc::max {*}$xs] - $east)}]
+    set y [expr {min(max($y, [tcl::mathfunc::min {*}$ys] + $south), [tcl::mathfunc::max {*}$ys] - $north)}]
+
     set kinds [concat [list $spare_flop_cell $flops] $spare_gates]
     set cells {}
     foreach {kind count} $kinds {
@@ -100,9 +117,6 @@ foreach {cluster patterns part flops} $spare_clusters {
 
     # The cells start on a grid around the point, one column a micron and
     # one row in two, which leaves the legalizer room beside each of them
-    set columns [expr {int(ceil(sqrt([llength $cells] + $flops)))}]
-    set row_height [[lindex [$block getRows] 0] getBBox]
-    set row_height [$row_height dy]
     set index 0
     foreach inst $cells {
         set column [expr {$index % $columns - $columns / 2}]
