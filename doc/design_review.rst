@@ -321,7 +321,7 @@ single cluster.
          not state this or count its power.                     low was not added, since a constant enable
                                                                 stops the clock at the flops in timing
                                                                 analysis.
-   S7    The spares are not fixed, so later           low       check-spares also holds every spare within 6   check-spares on the placed and
+   S7    The spares are not fixed, so later           low       check-spares also holds every spare within 8   check-spares on the placed and
          legalization can move them, and a                      um of its cluster's point, on the placed and   routed databases, check-spares-
          bounding box that spans a whole unit                   the routed design.                             bad (a cluster moved 15 um
          passes a cluster moved far along it.                                                                  inside its unit's box)

@@ -595,8 +595,10 @@ clusters, each at the median of one half of them by y.
 The spares are placed after detailed placement, with every other cell
 fixed, so they take free sites and move no cell of the logic. Every cell of
 a cluster must lie inside the bounding box of the registers that placed it
-and within 6 um of the cluster's point in x and in y, in the placed and in
-the routed design. The port cluster carries four flops and 24 gates, enough
+and within 8 um of the cluster's point in x and in y, in the placed and in
+the routed design. A cluster whose point lies near the edge of that box,
+such as the port cluster at the die's west edge, starts far enough inside
+it to stay there after legalization. The port cluster carries four flops and 24 gates, enough
 for a change of two registers and a dozen gates, such as the register that
 would keep a refusal in flight across an error clear (Otemanu-DET Design
 Review, row E1).

@@ -380,8 +380,9 @@ dict for {cluster cells} $members {
 
 # Every cell of a cluster lies within reach of the cluster's point, the
 # median of its registers, in x and in y. The unit's box alone would pass a
-# cluster at the far end of a long unit.
-set reach_um 6.0
+# cluster at the far end of a long unit. The reach allows for a cluster that
+# the stage moved off the median to keep inside its unit's box.
+set reach_um 8.0
 set reach    [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
 
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
