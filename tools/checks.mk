@@ -224,7 +224,7 @@ endef
 # area alike. The top's middle ACS cluster moves 15 um east along the spine,
 # where it stays inside its third's box but out of reach of its point.
 $(eval $(call check_spares_bad,det_tile,$(CHECK_TILE_DB),configuration,u_configuration.*,30 0,outside the unit area))
-$(eval $(call check_spares_bad,otemanu_det,$(CHECK_TOP_DB),acs_middle,u_acs_array.*,15 0,more than 6.0 um from its point))
+$(eval $(call check_spares_bad,otemanu_det,$(CHECK_TOP_DB),acs_middle,u_acs_array.*,15 0,more than 8.0 um from its point))
 
 # ------------------------------------------------------------------------------
 # Scan shift
