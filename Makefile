@@ -573,6 +573,16 @@ $(TOP)/stamps/report_place: $(TOP)/3_5_spares.odb flow/otemanu_det/report.tcl \
 $(TOP)/reports/3_place/cells.txt: $(TOP)/stamps/report_place
 	$(call run_logged,otemanu_det,report_place,$(otemanu_det_ENV) $(LAYOUT) flow/otemanu_det/report.tcl)
 
+# Overflowed gcell edges of the top's global route over its floorplan, as
+# drawn for runs 19 and 21. The router writes the report only where edges
+# overflow.
+.PHONY: otemanu_det-congestion
+otemanu_det-congestion: $(TOP)/5_1_global_route.odb flow/otemanu_det/congestion_picture.py
+	@test -f $(TOP)/reports/5_route/congestion.rpt || { echo "no congestion report: no gcell edge overflowed"; exit 1; }
+	$(KLAYOUT_PYTHON) flow/otemanu_det/congestion_picture.py $(TOP)/5_1_global_route.def \
+	    $(TOP)/reports/5_route/congestion.rpt $(TOP)/otemanu_det_congestion.png \
+	    $(call platform_value,cell_lefs) $(otemanu_det_TILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
 $(TOP)/otemanu_det.png: $(TOP)/3_5_spares.odb flow/otemanu_det/picture.tcl
 	$(call run_logged,otemanu_det,picture,$(otemanu_det_ENV) PICTURE_STAGE=3_5_spares \
 	    $(PICTURE) flow/otemanu_det/picture.tcl)
@@ -634,6 +644,13 @@ DRC_SEEDS := 1 2 3 4
 drc-draws: views $(otemanu_det_SIGNOFF_VIEWS)
 	$(foreach seed,$(DRC_SEEDS),$(foreach level,det_tile otemanu_det,$(SIGNOFF) run signoff/$(level).toml \
 	    --only drc --seed $(seed) --out $(BUILD)/drc_draws/$(level)_seed$(seed) &&)) true
+
+# Spare clusters inside the windows of the block's sign-off DRC and of its
+# further draws, after make signoff and make drc-draws
+.PHONY: drc-windows
+drc-windows: $(TOP)/$(otemanu_det_FINAL).odb scripts/drc_windows.py
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(TOP)/$(otemanu_det_FINAL).def $(BUILD)/signoff/otemanu_det/drc \
+	    $(wildcard $(BUILD)/drc_draws/otemanu_det_seed*/drc)
 
 # The release bars of both levels, after make signoff and make views, with
 # nothing left open
