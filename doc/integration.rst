@@ -14,14 +14,16 @@ applies to each of them. The function, the ports and the protocol are given
 in the Otemanu-DET Block Specification and the Otemanu-DET Interface
 Specification.
 
-The layout figures come from run 31 of the block, as the release run of
-release 1.2 rebuilt it from a clean checkout, which contains the tile of
-tile run 4 unchanged. Run 31 is the functional ECO of release 1.2 (section 9)
-on the routed run 30 of release 1.1, whose RTL is that of commit 6538af7
-with the equalizer port register (latency 278 cycles). It keeps every cell,
-the clock tree and the scan chains of run 30, so the figures of the clock,
-the scan chains and the outline are those of run 30, measured again on run
-31. Every figure from another run names it.
+The layout figures come from run 36 of the block and tile run 6 of the tile,
+the layout of release 1.3. Release 1.3 is a new base of both levels, laid
+out again from synthesis with the error-clear command of release 1.2 folded
+into the sources and with spare cells for changes in metal alone (sections
+10 and 11). No cell, clock tree or scan chain is kept from an earlier run.
+The figures are read from the routed views of run 36 and tile run 6, from
+the project's checks on those views and from the sign-off of each level.
+The drop of the three other bump fields comes from the release run of
+release 1.3, which rebuilt run 36 from a clean checkout (section 3.3).
+Every figure from another run names it.
 
 1 Outline and Pins
 ==================
@@ -72,12 +74,13 @@ section 3.2.
 
 The block has 80 signal pins: 54 on the west edge, 25 on the east edge and
 the clock pin on the north edge. The table below is read from the routed
-abstract of run 31 (otemanu_det.lef, which agrees with the DEF). Each edge
+abstract of run 36 (otemanu_det.lef, which agrees with the DEF and equals
+the abstract of run 31 byte for byte). Each edge
 pin is an M4 rectangle 0.024 um wide that reaches 0.084 um into the die.
 Positions are pin centres in R0, from the south edge for the edge pins and
 from the west edge for the clock pin.
 
-.. table:: Pins of otemanu_det in R0
+.. table:: Pins of otemanu_det in R0, run 36
 
    ====================  ============================================  =====  =====  =====  ===========================
    Interface             Pins                                          Dir    Side   Layer  Position, um
@@ -115,47 +118,50 @@ The block has one clock, clk, at 800 MHz in functional mode and 100 MHz in
 scan shift. Its pin is on M7 at the northeast corner, beside the clock
 generator of the analog front end, and it loads the SoC's tree with 2.48 fF
 (SS model). Inside the block a trunk runs from the pin to the middle of the
-spine, and a balanced tree reaches the sixteen tile clock pins, the top's
-registers and the SRAMs, which are clocked early on purpose (Otemanu-DET
-Block Specification, section 13).
+spine, and a balanced tree reaches the sixteen tile clock pins and the top's
+registers. Each SRAM is clocked early on purpose (Otemanu-DET Block
+Specification, section 13), through a buffer of its own fed from a tree
+buffer that is chosen by the arrival it gives at the SRAM's clock pin.
 
 The port budgets of section 2.2 count from the mean clock arrival at the
 top's own registers, which hold every port register, so the SoC balances
 its tree to that arrival. The tiles' registers and the SRAMs are left out of
 the mean. The table below gives it at each corner as the session of each
-functional Liberty model of run 31 reports it (otemanu_det_CORNER.clock.txt,
+functional Liberty model of run 36 reports it (otemanu_det_CORNER.clock.txt,
 from an ideal edge at the clk pin), with the shortest and longest clock tree
 paths of the same models (rising edge, 20 ps slew at the pin), which the
-SoC's clock tree tools read. The same file names the earliest and the latest
-sink of the block's own tree, where a tile's clock pin counts as one sink
-and its registers lie 134 to 148 ps further in, so the skew that it reports
-is not one between registers.
+SoC's clock tree tools read. The shortest path is that of an SRAM clock
+pin. The same file names the earliest and the latest sink of the block's
+own tree, where a tile's clock pin counts as one sink and its registers lie
+135 to 145 ps further in, so the skew that it reports is not one between
+registers.
 
-.. table:: Clock insertion by corner, run 31
+.. table:: Clock insertion by corner, run 36
 
    ======  ===========================  ==============================  ==============================
    Corner  Mean arrival, top registers  Liberty, shortest tree path     Liberty, longest tree path
    ======  ===========================  ==============================  ==============================
-   SS      247.2 ps                     192.5 ps                        294.5 ps
-   TT      196.2 ps                     155.4 ps                        235.0 ps
-   FF      170.5 ps                     136.4 ps                        204.7 ps
+   SS      258.0 ps                     129.3 ps                        289.6 ps
+   TT      202.6 ps                     105.0 ps                        229.6 ps
+   FF      174.4 ps                     92.4 ps                         198.6 ps
    ======  ===========================  ==============================  ==============================
 
 The project's clock latency check times both levels flat at SS, without
-derating, on the routed netlists and parasitics of run 31 and tile run 4
-(log check-latency-otemanu_det.log). It passes with the figures below.
+derating, on the routed netlists and parasitics of run 36 and tile run 6
+(log check-latency-otemanu_det.log). It times 19,206 registers, the 112
+spare flops of section 10 among them, and passes with the figures below.
 
-.. table:: Clock latency at SS, run 31
+.. table:: Clock latency at SS, run 36
 
    ====================================  ==================  ================
    Path                                  Measured            Limit
    ====================================  ==================  ================
-   clk pin to the tile clock pins        121.9 to 141.4 ps   415 ps
-   Tile clock pin to the tile registers  133.6 to 148.2 ps   110 to 180 ps
-   clk pin to the top's registers        236.9 to 266.6 ps
-   clk pin to any register               236.9 to 289.6 ps   595 ps
-   clk pin to the SRAM clock pins        193.9 to 199.1 ps
-   Skew across the block's registers     52.7 ps             100 ps
+   clk pin to the tile clock pins        133.4 to 140.3 ps   415 ps
+   Tile clock pin to the tile registers  134.9 to 144.7 ps   110 to 180 ps
+   clk pin to the top's registers        248.0 to 281.0 ps
+   clk pin to any register               248.0 to 284.7 ps   595 ps
+   clk pin to the SRAM clock pins        127.3 to 133.9 ps
+   Skew across the block's registers     36.7 ps             100 ps
    ====================================  ==================  ================
 
 2.2 Port Budgets
@@ -167,21 +173,21 @@ take it against the clock at the register whose arrival is nearest that
 mean. Each hand-off SDC adds that register's arrival at its own corner,
 with the clock reconvergence credit of each port's worst path, so that its
 delays count from the edge at the clk pin. Both are given below for
-functional mode, the hand-off figures from the SS and FF files of run 31.
+functional mode, the hand-off figures from the SS and FF files of run 36.
 
-.. table:: Port budgets in functional mode
+.. table:: Port budgets in functional mode, run 36
 
    ===================================  ===========  ===========  ====================  ====================
    Ports                                Outside,     Outside,     Hand-off SDC at SS,   Hand-off SDC at FF,
                                         max          min          max and min           max and min
    ===================================  ===========  ===========  ====================  ====================
-   eq_valid, eq_cfg, eq_sof, eq_eof,    560 ps in    0 ps         841.8 ps, 239.6 ps    750.4 ps, 163.2 ps
+   eq_valid, eq_cfg, eq_sof, eq_eof,    560 ps in    0 ps         852.4 ps, 250.8 ps    753.9 ps, 167.5 ps
    eq_data
-   rst_n, scan_en, scan_in              625 ps in    0 ps         906.8 ps, 239.6 ps    815.4 ps, 163.2 ps
-   dec_valid, dec_main, dec_adj,        625 ps out   0 ps         363.5 ps, -259.8 ps   444.6 ps, -173.1 ps
+   rst_n, scan_en, scan_in              625 ps in    0 ps         917.4 ps, 250.8 ps    818.9 ps, 167.5 ps
+   dec_valid, dec_main, dec_adj,        625 ps out   0 ps         353.0 ps, -271.1 ps   438.8 ps, -175.3 ps
    dec_sof, dec_eof
-   cfg_busy, err_protocol               625 ps out   0 ps         352.8 ps, -249.1 ps   447.9 ps, -176.5 ps
-   scan_out                             625 ps out   0 ps         385.4 ps, -281.8 ps   461.8 ps, -190.4 ps
+   cfg_busy, err_protocol               625 ps out   0 ps         341.3 ps, -259.5 ps   444.5 ps, -180.9 ps
+   scan_out                             625 ps out   0 ps         374.2 ps, -292.4 ps   457.5 ps, -193.9 ps
    ===================================  ===========  ===========  ====================  ====================
 
 In scan shift every port has 4,000 ps of the 10 ns period outside. In the
@@ -193,7 +199,7 @@ When the SoC's tree is balanced to the mean arrival, the equalizer's output
 register and the soft-output stage's input register share the block's
 clock edge and the budgets hold as written. An SoC that clocks the block's
 clk pin together with its own registers clocks the block's registers about
-247 ps later at SS, so every output loses that much time to its receiver
+258 ps later at SS, so every output loses that much time to its receiver
 and every input needs that much more hold.
 
 3 Supply
@@ -204,9 +210,10 @@ and every input needs that much more hold.
 
 The block has one supply, VDD, at 0.63 V at SS and 0.70 V at TT, and the
 ground VSS. Its supply pins are M9 straps over the full height of the die,
-as listed below from the routed abstract of run 31.
+as listed below from the routed abstract of run 36, which equals that of
+run 31.
 
-.. table:: Supply pins, M9
+.. table:: Supply pins, M9, run 36
 
    ===  ======  ======  ==========  ======================  =====================
    Net  Straps  Width   Pitch       First strap, centre     Last strap, centre
@@ -243,8 +250,9 @@ starts at the next one (second alignment). The rows are symmetric about the
 die's horizontal centre line, so MX lands as R0 and R180 as MY. The four
 fields below stand in the sign-off configuration, written by the project's
 bump field script from the power grid stage. The full sign-off reads the
-field r0, and the drop of the others was computed by the sign-off command's
-power and ir checks with that field in its place (section 3.3).
+field r0, and the drop of the others was computed on run 36 by the
+sign-off command's power and ir checks with that field in its place
+(section 3.3).
 
 .. table:: Bump fields
 
@@ -269,55 +277,58 @@ my.
 3.3 Drop and Power
 ------------------
 
-The full sign-off of run 31 computed the power of the testbench's sustained
+The full sign-off of run 36 computed the power of the testbench's sustained
 workload and the static drop of each rail, with ideal supplies at the feed
-points of field r0 (section 3.2). The sign-off command's power and ir checks
-alone then computed the drop of the other three fields on the same layout
-and workload (``make otemanu_det-fields``). All are computed at TT, and the
-drops are given against its 0.70 V. The tile's own drop comes from the full
-sign-off of tile run 4 in the same release run. The drops of the two levels
-add, and the specification shares the 2% of each rail as 1.5% in the top and
-0.5% in a tile. Every rail stays within its share in every orientation and
-alignment.
+points of field r0 (section 3.2). The sign-off command's power and ir
+checks alone then computed the drop of the other three fields on the same
+layout and workload (``make otemanu_det-fields``), in the release run of
+release 1.3, which rebuilt run 36 from a clean checkout. All are computed
+at TT, and the drops are given against its 0.70 V. The tile's own drop
+comes from the full sign-off of tile run 6. The drops of the two levels
+add, and the specification shares the 2% of each rail as 1.5% in the top
+and 0.5% in a tile. Every rail stays within its share in every orientation
+and alignment.
 
-.. table:: Static drop by orientation, run 31 and tile run 4
+.. table:: Static drop by orientation, run 36 and tile run 6
 
-   ==========  =========  ===  ========  ===========  =====  ==========================================
-   Level       Field      Net  Drop      Of 0.70 V    Limit  Worst point, x and y in um
-   ==========  =========  ===  ========  ===========  =====  ==========================================
-   block       r0         VDD  8.15 mV   1.16%        1.5%   u_tile_10 (75.132, 35.874)
-   R0, MX      r0         VSS  6.53 mV   0.93%        1.5%   u_tile_5 (160.044, 128.742)
-               r0_second  VDD  9.09 mV   1.30%        1.5%   u_tile_8 (18.396, 35.874)
-               r0_second  VSS  8.13 mV   1.16%        1.5%   u_tile_7 (216.780, 128.742)
-   block       my         VDD  8.15 mV   1.16%        1.5%   u_tile_10 (75.132, 35.874)
-   MY, R180    my         VSS  6.56 mV   0.94%        1.5%   u_tile_1 (46.572, 128.742)
-               my_second  VDD  9.09 mV   1.30%        1.5%   u_tile_8 (18.396, 35.874)
-               my_second  VSS  9.16 mV   1.31%        1.5%   u_tile_0 (18.204, 128.742)
-   tile        own        VDD  1.54 mV   0.22%        0.5%   clkbuf_leaf_8_clk (22.302, 17.010)
-               own        VSS  1.24 mV   0.18%        0.5%   g_delay[1].u_gate.u_cell (22.680, 16.200)
-   ==========  =========  ===  ========  ===========  =====  ==========================================
+   ==========  ==================  ===  ========  ===========  =====  ==========================================
+   Level       Field               Net  Drop      Of 0.70 V    Limit  Worst point, x and y in um
+   ==========  ==================  ===  ========  ===========  =====  ==========================================
+   block       r0, run 36          VDD  8.34 mV   1.19%        1.5%   u_tile_10 (75.132, 35.874)
+   R0, MX      r0, run 36          VSS  6.68 mV   0.95%        1.5%   u_tile_5 (160.044, 128.742)
+               r0_second, run 36   VDD  9.30 mV   1.33%        1.5%   u_tile_8 (18.396, 35.874)
+               r0_second, run 36   VSS  8.28 mV   1.18%        1.5%   u_tile_7 (216.780, 128.742)
+   block       my, run 36          VDD  8.34 mV   1.19%        1.5%   u_tile_10 (75.132, 35.874)
+   MY, R180    my, run 36          VSS  6.71 mV   0.96%        1.5%   u_tile_1 (46.572, 128.742)
+               my_second, run 36   VDD  9.30 mV   1.33%        1.5%   u_tile_8 (18.396, 35.874)
+               my_second, run 36   VSS  9.37 mV   1.34%        1.5%   u_tile_0 (18.204, 128.742)
+   tile        own, tile run 6     VDD  1.36 mV   0.19%        0.5%   clkbuf_leaf_0_clk (9.936, 42.930)
+               own, tile run 6     VSS  1.14 mV   0.16%        0.5%   _11395_ (21.573, 19.980)
+   ==========  ==================  ===  ========  ===========  =====  ==========================================
 
 In the second alignment each rail has five bump columns instead of six, and
 the westmost VDD column stands 37.8 um from the west edge, so the west tiles
-take the largest drop. The worst case over both alignments is 1.30% on VDD
-in every orientation, and on VSS 1.16% in R0 and MX and 1.31% in MY and
-R180.
+take the largest drop. On run 36 the worst case over both alignments is
+1.33% on VDD in every orientation, and on VSS 1.18% in R0 and MX and 1.34%
+in MY and R180. From run 31 of release 1.2 the drop of every field rose by
+0.02 to 0.03% of 0.70 V on each rail.
 
 The power below is that of the workload run of the testbench (4,720 ns at
 1.25 ns, 2 main-track bits per cycle), at TT, with the activity of a
 simulation without cell delays, so glitch power is left out. The parts come
-from the instance table of the same sign-off.
+from the instance table of the same sign-off. The tiles' and the top's
+figures include the clock pins of their spare flops (section 10).
 
-.. table:: Power of one instance, run 31, workload at TT
+.. table:: Power of one instance, run 36, workload at TT
 
    ==================================================  =========
    Part                                                Power
    ==================================================  =========
-   Sixteen tiles, 2.938 mW each                        47.00 mW
+   Sixteen tiles, 3.007 mW each (tile run 6)           48.11 mW
    Four SRAMs, the specification's 1.0 mW each         4.00 mW
-   Four SRAMs, switching on their pins                 0.06 mW
-   The top's own cells                                 8.53 mW
-   Block                                               59.59 mW
+   Four SRAMs, switching on their pins                 0.07 mW
+   The top's own cells                                 8.43 mW
+   Block                                               60.62 mW
    ==================================================  =========
 
 The register file's Liberty view is a placeholder whose clock pins alone
@@ -326,7 +337,7 @@ would draw 4.30 mW and whose leakage is 0.13 mW. The specification counts
 power tables and adds the 1.0 mW. Counted with the placeholder's figures as
 well (run 28, 5.45 mW for each SRAM), the VSS drop was 1.72% at the outer
 south SRAM, so an SoC whose SRAMs draw several mW each should recheck the
-drop near the SRAM column. Two instances draw 119.2 mW at this workload.
+drop near the SRAM column. Two instances draw 121.2 mW at this workload.
 
 4 Reset and Configuration
 =========================
@@ -438,15 +449,16 @@ does not rise for it.
 ======
 
 The block has 18 scan chains, which hold all 19,094 registers of both
-levels. Chains 0 to 7 run through the north row of tiles and chains 8 to 15
-through the south row, each from its scan_in pin on the west edge through the
-same chain of all eight tiles of its row to its scan_out pin on the east
-edge. Chains 16 and 17 run through the top's own registers. The lengths
-below come from the project's scan check on the routed netlists of run 31
-(log check-scan-otemanu_det.log), which shifted a pattern through every chain
+levels. The 112 spare flops of section 10 are in no chain. Chains 0 to 7
+run through the north row of tiles and chains 8 to 15 through the south
+row, each from its scan_in pin on the west edge through the same chain of
+all eight tiles of its row to its scan_out pin on the east edge. Chains 16
+and 17 run through the top's own registers. The lengths below come from the
+project's scan check on the routed netlists of run 36 and tile run 6 (log
+check-scan-otemanu_det.log), which shifted a pattern through every chain
 without a mismatch or an unknown bit.
 
-.. table:: Scan chains, run 31
+.. table:: Scan chains, run 36
 
    =====================================  ==========  ==========
    Chains                                 Registers   Inversions
@@ -490,7 +502,7 @@ die. The M8 straps end on the east and west edges, and the SoC's own M8
 beside the block keeps its spacing to them.
 
 Every shape of the block's GDS and every pin and obstruction of its abstract
-lies inside the outline (check-outline on run 31). Some reach it, and a
+lies inside the outline (check-outline on run 36). Some reach it, and a
 neighbour that abuts the block keeps each layer's spacing from them as it
 would from a cell's edge. The table below lists them by edge, with the
 nearest distance of the other shapes, from the log of the same check
@@ -499,15 +511,15 @@ run across the full width, so their M1 and M2 rails and the wells, fins,
 implants and gate cuts of their end cells stand on the west and east edges. Cell rows
 of a neighbour that abut those edges must meet the rails net for net.
 
-.. table:: Shapes at the outline, run 31, R0
+.. table:: Shapes at the outline, run 36, R0
 
    =====  ============================================  ==============================================
    Edge   At the outline                                Nearest other shapes
    =====  ============================================  ==============================================
    West   M1 and M2 rails, M4 pins, M8 straps, well,    gate 0.017, V1 0.018, M3 and V2 0.036, M6
-          fin, implants, gate cut and LIG of end cells  0.037, active 0.046, M5 0.048, M7 0.192 um
+          fin, implants, gate cut and LIG of end cells  0.037, active 0.046, M5 0.048, M7 0.064 um
    East   M1 and M2 rails, M4 pins, M8 straps, well,    gate 0.017, V1 0.018, M3 and V2 0.036, active
-          fin, implants, gate cut and LIG of end cells  0.046, M6 0.307, M5 0.318, M7 0.470 um
+          fin, implants, gate cut and LIG of end cells  0.046, M5 0.498, M6 0.531, M7 0.542 um
    South  M9 straps                                     M5 0.247, gate cut 0.248, M3 0.253, M4 0.258,
                                                         M1 and M2 0.261, well 0.270, M6 0.705 um
    North  M7 clock pin, M9 straps                       M5 0.048, M6 0.060, M3 0.175, M4 0.180, gate
@@ -516,8 +528,8 @@ of a neighbour that abut those edges must meet the rails net for net.
 
 In release 1.0 the SRAM column's outer rows lay on the north and south
 edges, so their rails, cells and the M5 via stacks over them reached up to
-0.023 um past the outline, and the abstract's obstructions with them. Run
-30 starts the column's rows one row in from each edge.
+0.023 um past the outline, and the abstract's obstructions with them. From
+run 30 on, the column's rows start one row in from each edge.
 
 7 Hand-off Views
 ================
@@ -526,7 +538,7 @@ The block is handed over as a hard macro with the views listed below, each
 built by the make target given. ``make views`` builds every view of both
 levels from their routed databases, and ``make det_tile-views`` or ``make
 otemanu_det-views`` those of one level. CORNER stands for ss, tt or ff. The
-views in build/ are those of tile run 4 and of run 31 of the block.
+views in build/ are those of tile run 6 and of run 36 of the block.
 
 .. table:: Hand-off views
 
@@ -578,9 +590,9 @@ views of run 30). The models keep the
 setup and hold of scan_in in functional mode, because the scan flops' Liberty
 checks their scan input whatever the scan enable is. With scan_en at 0 no
 such path is captured, so these checks ask for hold that the logic does not
-need (up to 145 ps from the clk pin at FF, at zero slew, in the model of run
-30), and the
-SoC may leave them out of its functional timing with a written reason.
+need (up to 154 ps from the clk pin at FF, at zero slew, in the model of
+run 36), and the SoC may leave them out of its functional timing with a
+written reason.
 
 An SoC that times its scan stitching at the 100 MHz shift clock reads the
 shift models. Each is written in a session of its own corner on that
@@ -598,18 +610,18 @@ mode (scan_en at 0), the driving cell and load of every port, and the port
 delays. The shift SDC leaves scan_en free. Held at 1, it would open every
 clock gate through its test enable, but OpenSTA then passes no rising edge
 through the gate, and a shift SDC with scan_en held at 1 leaves 2,321
-endpoints of the block (check-sdc-endpoints-bad) and, in a probe of the new
-views, 1,677 of the tile
-untimed there. Free, scan_en is timed as data
-at the 100 MHz shift clock, and the functional paths are timed at 10 ns as
-well. The level's
-own constraints count each port delay from the mean clock arrival at the
-level's registers, and each SDC resolves that arrival at its own corner into
-each number (section 2.2), in a session with that corner's libraries and
-parasitics. Each file therefore gives the level's port timing at its corner
-exactly. The block's port delays in the FF file differ from those of the SS
-file by 77 to 91 ps (section 2.2), so hold at FF must be judged with the FF
-file.
+endpoints of the block (check-sdc-endpoints-bad) and 1,677 of the tile
+(check-sdc-endpoints-bad-det_tile) untimed there, on run 36 and tile run 6.
+Free, scan_en is timed as data at the 100 MHz shift clock, and the
+functional paths are timed at 10 ns as well. The level's own constraints
+count each port delay from the mean clock arrival at the level's registers,
+and each SDC resolves that arrival at its own corner into each number
+(section 2.2), in a session with that corner's libraries and parasitics. Each file therefore gives the level's port timing at its corner
+exactly. The block's port delays in the FF files of run 36 differ from
+those of the SS files by 79 to 103 ps in functional mode and by up to 108
+ps in scan shift (section 2.2), so hold at FF must be judged with the FF
+file. Section 8.6 gives the ports at which a shift SDC is more pessimistic
+than the block's own constraints.
 
 The SoC times each mode at each corner with the model and the SDC of that
 mode and corner: LEVEL_CORNER.lib with LEVEL_func_CORNER.sdc in functional
@@ -622,32 +634,32 @@ fails on the copy and names the damage: a tile pin moved by one M4 track,
 an SS model of each level and mode with the clock to one output 20 ps late
 (scan_out[0] in the shift models) or with the arcs of one input removed
 (scan_en in the shift models), an FF SDC with one output delay 20 ps
-longer or with one port renamed, the block's shift SDC at SS with scan_en
-held at 1, and a tile abstract with an obstruction and a tile GDS with an M1
-shape 23 nm past the south edge. Each bad-input target
+longer, one 20 ps shorter or one port renamed, the shift SDC at SS of each
+level with scan_en held at 1, and a tile abstract with an obstruction and a
+tile GDS with an M1 shape 23 nm past the south edge. Each bad-input target
 passed on the views named above.
 
-.. table:: Checks of the hand-off views
+.. table:: Checks of the hand-off views, run 36 and tile run 6
 
    ===================  ==============================================================  ============================
    Check                Holds                                                           Result
    ===================  ==============================================================  ============================
    check-pins           every west pin of the tile abstract and its east mirror in      67 of 67 pairs match (tile
-                        layer, order and position                                       run 4)
+                        layer, order and position                                       run 6)
    check-tile-liberty   the tile's functional and shift models against the tile's own   0.6 ps at SS, 0.3 ps at TT
                         timing on every port path, within 10 ps                         and FF, both modes (tile
-                                                                                        run 4)
-   check-block-liberty  the block's functional and shift models against the block's     3.8 ps at SS, 3.4 ps at TT,
-                        flat timing, with the netlists and parasitics of both levels,   3.7 ps at FF, both modes
-                        on every port path, within 10 ps                                (run 31)
+                                                                                        run 6)
+   check-block-liberty  the block's functional and shift models against the block's     2.8 ps at SS, 2.8 ps at TT,
+                        flat timing, with the netlists and parasitics of both levels,   3.0 ps at FF, both modes
+                        on every port path, within 10 ps                                (run 36)
    check-sdc            each SDC against the level's own constraints at the SDC's       0.01 ps, both levels, modes
-                        corner: the same port delays, and the time and worst slack at   and corners (run 31, tile
-                        every port and port group within 1 ps                           run 4)
+                        corner: the same port delays, and the time and worst slack at   and corners (run 36, tile
+                        every port and port group within 1 ps                           run 6)
    check-sdc-endpoints  each SDC read back in OpenSTA into the level's netlist, with    none untimed, both levels,
-                        its parasitics and the tile's models of the same mode and       modes and corners (run 31,
-                        corner, with no endpoint left untimed                           tile run 4)
+                        its parasitics and the tile's models of the same mode and       modes and corners (run 36,
+                        corner, with no endpoint left untimed                           tile run 6)
    check-outline        every shape of the level's GDS and every pin and obstruction    inside at both levels (run
-                        of its abstract inside the outline                              31, tile run 4)
+                        of its abstract inside the outline                              36, tile run 6)
    ===================  ==============================================================  ============================
 
 A model is compared on the worst path of each port for what the path meets
@@ -668,13 +680,20 @@ its figure and the run that gave it.
 8.1 Sign-off Status
 -------------------
 
-Both levels are signed off. In the release run of release 1.2, make signoff
-from a clean checkout gave SIGNOFF PASS for the tile (28 checks) and for the
-block (31 checks, the frozen check of the ECO among them), and every one of
-the project's own checks passed (Run Record: Release 1.2). The block's worst
-hold slack at FF is +7.1 ps, on a scan input into column 0 in functional
-mode, and its worst setup slack at SS is +37.5 ps, in the traceback, both as
-in run 30.
+Release 1.3 is signed off. Its release run, make signoff from a clean
+checkout of commit 457d279, rebuilt run 36 and tile run 6 byte for byte in
+their DEF, and every one of the project's own checks passed (Run Record:
+Release 1.3). The sign-off gave SIGNOFF PASS at both levels, with 27 checks passed for the tile and 29
+for the block and the rest not applicable, and every one of the project's
+own checks passed on the views of both levels. The block's worst hold slack
+at FF is +4.0 ps, from the scan_in[1] pin to the scan input of u_tile_0, in
+functional mode and in scan shift, and its worst setup slack at SS is +51.1
+ps, between two path metric registers of the ACS array, both timed on the
+tile's models. Timed flat across both levels (check-flat-timing), the worst
+setup slack at SS is +32.6 ps, inside a tile's branch-metric unit, and the
+worst hold slack at FF is +9.2 ps, from the ACS array into the best-state
+search. The tile's own sign-off gives +43.0 ps of setup slack at SS and +5.6
+ps of hold slack at FF.
 
 8.2 Register File
 -----------------
@@ -682,7 +701,7 @@ in run 30.
 The register file (fakeregfile_64x64) has a typical timing view only and no
 layout in the PDK. The constraints derate it by 10% at every corner (0.90
 early and 1.10 late on its delays, 1.10 on its checks), so every path that
-touches the four SRAMs is an estimate, as the sign-off of run 31 states. Its
+touches the four SRAMs is an estimate, as the sign-off of run 36 states. Its
 power is the specification's 1.0 mW for each SRAM, without the placeholder
 power tables of its Liberty view (section 3.3), so the power and drop of
 section 3.3 are estimates too. Its inside is checked
@@ -692,20 +711,23 @@ by neither DRC nor LVS, and its four instances are empty in the GDS
 8.3 DRC Window Sampling
 -----------------------
 
-The sign-off DRC checks the GDS in windows that it draws. On run 31 the deck
-ran on 85 of the die's 425 windows and found no violation there, beside
-60,909 markers in 14 rules that stock blocks break too and that it does not
-judge. The other 340 windows were not checked, and whether the checked
-windows hold the 49 cells of the ECO (section 9) was not recorded.
+The sign-off DRC checks the block's GDS in windows that it draws. On run 36
+the deck ran on 85 of the die's 425 windows and found no violation there,
+beside 60,211 markers in 14 rules that stock blocks break too and that it
+does not judge. The other 340 windows were not checked. The tile's deck
+runs on every window of the tile, and on tile run 6 it found no violation
+beside 6,302 markers in 7 such rules. The release run of release 1.3 adds
+four further draws at both levels (``make drc-draws``), each with a seed of
+its own, and the run record of release 1.3 gives their results.
 
 8.4 LVS Without Device Extraction
 ---------------------------------
 
-ASAP7 has no LVS deck. The sign-off LVS of run 31 traced the GDS's metal and
+ASAP7 has no LVS deck. The sign-off LVS of run 36 traced the GDS's metal and
 vias to the cells' pins and extracted no device. It took the tiles to their
 pins without checking inside them, and the register file as a black box with
-its LEF pins. It found no short and none of 21,562 nets open. The tile's own
-sign-off of tile run 4 traced the tile's 7,653 nets in the same way.
+its LEF pins. It found no short and none of 21,560 nets open. The tile's own
+sign-off of tile run 6 traced the tile's 7,679 nets in the same way.
 
 8.5 Bump Rows in y
 ------------------
@@ -713,8 +735,36 @@ sign-off of tile run 4 traced the tile's 7,653 nets in the same way.
 The drop of section 3.3 was computed with the bump rows centred on the die
 in y, in both alignments in x. The SoC's array can land at another height,
 since the M9 straps run the full height of the die, and the drop at other
-heights has not been computed. The rows stand 21.6 um apart, and the worst
-case in x left 0.20% of VDD and 0.19% of VSS below the top's 1.5%.
+heights has not been computed. The rows stand 21.6 um apart, and on run 36
+the worst case in x left 0.17% of VDD and 0.16% of VSS below the top's
+1.5%.
+
+8.6 Hold of scan_out in the Shift SDC
+-------------------------------------
+
+In scan shift the hand-off SDC gives a few scan_out ports a lower hold
+slack than the block's own constraints do. A hand-off SDC holds one output
+delay for each port, with the clock reconvergence credit of that port's
+worst path. For scan_out in shift mode that path is the feedthrough from
+scan_en through the output gate, which has no credit, so the path from a
+tile's scan_out to the same port loses the credit that the block's
+constraints give it. check-sdc lists these ports as ports with a lower
+worst slack in the hand-off, and passes, because the port delays and the
+worst slack of each port group agree. The table below gives them for run
+36, from the check of the shift SDC at TT, with the hold slack of the path
+through the tile. The difference is pessimistic only. The SS and FF shift
+files and the functional files show none.
+
+.. table:: Lower hold slack of scan_out in the shift SDC, run 36
+
+   ======  ============  =====================  ===================  ===================
+   Corner  Port          Path through           Hand-off SDC         Block constraints
+   ======  ============  =====================  ===================  ===================
+   TT      scan_out[6]   u_tile_7/scan_out[6]   159.73 ps            171.56 ps
+   TT      scan_out[7]   u_tile_7/scan_out[7]   160.08 ps            171.71 ps
+   TT      scan_out[14]  u_tile_15/scan_out[6]  159.75 ps            165.48 ps
+   TT      scan_out[15]  u_tile_15/scan_out[7]  160.47 ps            166.12 ps
+   ======  ============  =====================  ===================  ===================
 
 9 Changes in Release 1.2
 ========================
@@ -751,3 +801,165 @@ resolved that reference and the clock reconvergence credit of those ports
 differently. The SoC that read release 1.1's models and constraints reads
 those of release 1.2 for both instances, and the pins, the floorplan and
 the supply stay as they were.
+
+10 Spare Cells and Metal-Only Changes
+=====================================
+
+Both levels carry spare cells, so that a late fix can be made in metal
+alone while every base layer of the block stays as it is. The cells, their
+use in a change and the rules that hold them are given in the Otemanu-DET
+Block Specification, section 14. Each tile carries three clusters of 26
+cells and the top seven clusters of 30 cells (32 in the port cluster), tie
+cells included, so the block carries 1,460 spare and tie cells, 1,248 of
+them in the sixteen tiles. Every input of a spare is tied low except the
+clock pin of a flop, and every output is open. The clusters stand in the
+rows beside the units whose logic is most likely to change, and none stands
+in a channel or a strip.
+
+10.1 Clusters
+-------------
+
+The table below gives the clusters of the routed tile of tile run 6 and of
+the routed block of run 36, from the logs of the project's spare check
+(check-spares-det_tile.log and check-spares-otemanu_det.log). The point is
+the median of the registers of the cluster's unit, and the box is that of
+the cluster's own cells. Coordinates are in the level's own frame in R0, so
+the clusters of a tile in the south row, which is placed in MX, stand
+mirrored in y within that tile.
+
+.. table:: Spare clusters, run 36 and tile run 6
+
+   =============  =====  ===========  ===========  =====  ===================  ===================
+   Cluster        Level  Point x, um  Point y, um  Cells  Box x, um            Box y, um
+   =============  =====  ===========  ===========  =====  ===================  ===================
+   branch_south   tile   5.778        10.260       26     3.564 to 8.316       7.290 to 11.340
+   branch_north   tile   4.374        40.230       26     1.890 to 6.804       38.610 to 42.660
+   configuration  tile   15.012       51.570       26     12.636 to 17.604     50.220 to 52.920
+   port           top    2.484        81.540       32     0.756 to 6.804       79.110 to 82.620
+   acs_west       top    50.706       84.240       30     47.412 to 53.190     81.810 to 86.130
+   best_state     top    108.648      82.890       30     104.868 to 111.024   79.650 to 83.700
+   acs_middle     top    110.592      78.570       30     106.002 to 113.238   75.600 to 81.270
+   acs_east       top    164.592      84.240       30     161.622 to 167.184   81.270 to 84.780
+   traceback      top    199.962      83.700       30     196.020 to 202.824   81.810 to 84.780
+   reorder        top    224.532      80.730       30     220.698 to 226.692   77.760 to 81.540
+   =============  =====  ===========  ===========  =====  ===================  ===================
+
+Every cluster lies inside the box of its unit's registers. The port
+registers start 0.162 um from the die's west edge, so the placement stage
+centres the port cluster's grid at x 4.16 um, 1.7 um east of their median,
+to keep it inside their box. The placement stage's report (spares.txt) gives
+that point, and the table gives the check's median on the routed block,
+which also differs from the report's by up to 0.54 um for acs_middle,
+acs_east and reorder. The best_state and acs_middle clusters stand 1.9 um
+apart in x and their boxes overlap, so a change in either unit can draw on
+both. The top's clusters follow one another along the spine at the distances
+below. A change that draws on two clusters links them with a spare buffer
+where the wire is long for its load.
+
+.. table:: Distances between the top's cluster points along the spine, run 36
+
+   ==========  ==========  ============
+   From        To          Distance, x
+   ==========  ==========  ============
+   port        acs_west    48.2 um
+   acs_west    best_state  57.9 um
+   best_state  acs_middle  1.9 um
+   acs_middle  acs_east    54.0 um
+   acs_east    traceback   35.4 um
+   traceback   reorder     24.6 um
+   ==========  ==========  ============
+
+10.2 Clock and Scan
+-------------------
+
+The spare flops, 6 in each tile and 16 in the top (112 in the block), are
+on the ungated clock net, so the tree reaches and balances them like any
+register, and they are clocked in every cycle. The power of their clock
+pins is part of the sign-off power of section 3.3, and the clock latency
+check of section 2.1 times them with the registers. They are in no scan
+chain, so the chains of section 5 and their test program do not depend on
+them.
+
+10.3 A Metal-Only Change
+------------------------
+
+A metal-only change keeps every cell, fill cell and tap in its place, and
+so every base layer up to V0. It may cut and add wires and vias on M1 to M7
+in the top and on M1 to M5 in the tile. It never touches the base layers or
+the M8 and M9 power mesh. A change that uses a spare flop as a register
+splices it into the nearest chain, which grows by one flop and changes its
+inversion parity. After a change the SoC takes the views below again.
+
+.. table:: Views taken again after a metal-only change
+
+   ===================================  ===========================================================
+   Change                               Views
+   ===================================  ===========================================================
+   Any change of a level                that level's GDS, netlist, DEF, SPEF, Liberty models and
+                                        stand-alone SDC
+   A spare flop spliced into a chain    also the scan chain description and the test patterns
+   A change on the net of a port        also the LEF, since the pin's load and antenna figures
+                                        change
+   A change inside the tile             the tile's views, and since all sixteen instances change,
+                                        every view of the block listed above
+   ===================================  ===========================================================
+
+While no net of a port changes, the LEF stays as it is, because the pins
+and obstructions do not move.
+
+11 Changes in Release 1.3
+=========================
+
+Release 1.3 is a new base of both levels. The error-clear command of
+release 1.2 is folded into the RTL with its function unchanged, and both
+levels were laid out again from synthesis, with the spare cells of section
+10 and with each SRAM's clock tap chosen by the arrival that it gives at
+the SRAM's clock pin. No cell, clock tree or route is kept from run 31 or
+tile run 4, so every view of both levels is renewed. The table below gives,
+for each view, how it differs from release 1.2.
+
+.. table:: Views in release 1.3
+
+   =============================  ==========  ===========================================================
+   View                           Release     Difference from release 1.2
+                                  1.3
+   =============================  ==========  ===========================================================
+   LEF, block and tile            renewed     none, the files are equal, so the pins and obstructions
+                                              are those of release 1.2
+   GDS, DEF, netlist, SPEF,       renewed     new placement, clock tree and routing with 212 spare and
+   block                                      tie cells, 21,558 nets in the DEF against 21,560
+   GDS, DEF, netlist, SPEF,       renewed     new placement, clock tree and routing with 78 spare and
+   tile                                       tie cells, 7,677 nets in the DEF against 7,651
+   Liberty, block, func and       renewed     mean clock arrival at the top's registers 10.8 ps later at
+   shift                                      SS, 6.4 ps at TT and 3.9 ps at FF, shortest clock tree
+                                              path 63.2 ps shorter at SS, 50.4 ps at TT and 44.0 ps at
+                                              FF, longest 4.9 ps shorter at SS, 5.4 ps at TT and 6.1 ps
+                                              at FF (section 2.1)
+   SDC, block, func and shift     renewed     at SS input delays 10.6 to 11.3 ps larger and output
+                                              delays 10.4 to 11.5 ps smaller, at FF 3.5 to 4.4 ps
+                                              larger and 2.2 to 5.7 ps smaller, and in the shift files
+                                              scan_out's min delays 9.2 to 25.7 ps smaller at SS
+                                              (section 2.2)
+   Liberty and SDC, tile          renewed     mean clock arrival at the tile's registers within 1.0 ps
+                                              at every corner, input delays within 1.2 ps and output
+                                              delays within 8.5 ps
+   =============================  ==========  ===========================================================
+
+Each SRAM's clock is now fed from the tree buffer whose arrival at the
+SRAM's clock pin, with the tap in place, lands ahead of a target that leads
+the registers' mean. In run 31 the SRAM clock pins were 193.9 to 199.1 ps
+from the clk pin at SS, about 50 ps ahead of the mean arrival at the top's
+registers (247.2 ps). In run 36 they are 127.3 to 133.9 ps, about 127 ps
+ahead of that mean (258.0 ps), so they now set the shortest clock tree path
+of the Liberty models at every corner. At SS and TT they are also the
+earliest sinks of the block's tree. At FF the clock file of the model
+(otemanu_det_ff.clock.txt) names the clock pin of u_tile_13 as the earliest
+sink, 1.0 ps ahead of the first SRAM.
+
+The function is that of release 1.2. The sign-off of run 36 ran every test
+of the testbench, the error-clear test among them, on the RTL and on the
+netlists, and compared the routed netlist with the RTL with scan_en at 0.
+The SoC that read release 1.2's models and constraints reads those of
+release 1.3 for both instances. The pins, the outline, the floorplan, the
+supply pins and the bump fields stay as they were, and the SoC balances its
+clock tree to the new mean arrival of section 2.1.

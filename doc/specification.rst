@@ -684,10 +684,11 @@ an earlier run.
 The RTL was frozen at commit fcf484b. From then on an RTL change needs a
 reason from a report, a review or a failing test. Commit 6538af7 added the
 port register for finding F3 of the Otemanu-DET Design Review, and commit
-92863fd corrected two comments. The error-clear command of release 1.2 is
-the SoC's request for an in-band clear of err_protocol, and stands as the ECO
-patch of section 14, with rtl/ left as frozen. The tile's die is 26.352 x 71.784 um
-(1,891.7 um2, within the specification's 1,900 um2) at its 60% utilization.
-The block's die is 245.43 x 164.70 um (40,422 um2, within the
-specification's 41,500 um2), and the routed top of run 31 reaches 51.9% of
-its area outside the tiles, the channels and the strips.
+92863fd corrected two comments. The error-clear command, the SoC's request
+for an in-band clear of err_protocol, was an ECO patch in release 1.2 and is
+part of the RTL from release 1.3 on (section 15). The tile's die is 26.352 x
+71.784 um (1,891.7 um2, within the specification's 1,900 um2), at 60.5% with
+its spares in tile run 6 (60.0% without). The block's die is 245.43 x 164.70
+um (40,422 um2, within the specification's 41,500 um2), and the routed top
+of run 36 reaches 51.9% of its area outside the tiles, the channels and the
+strips with its spares (51.6% without).

@@ -16,13 +16,17 @@ the router's markers, area the standard-cell area of the level. The records
 named in the last column (Run Record: Sizing by Predictor Order, Tile
 Placement at Order 4, Tile Routing and Sign-off, Top Placement, Top Routing
 and Sign-off, SRAM Column and Routing from No Overflow, Equalizer Port
-Margin in Flat Timing, Sign-off in One Piece, Release 1.1, Release 1.2)
-hold the paths, the diagnosis and the fix. From run 20 on the top has the SRAM column
-floorplan and the registered equalizer port, and from run 30 on the
-column's rows keep off the die's edges. Run 31 is the functional ECO of
-release 1.2 on run 30, with no global routing of its own.
+Margin in Flat Timing, Sign-off in One Piece, Release 1.1, Release 1.2,
+Release 1.3) hold the paths, the diagnosis and the fix. From run 20 on the
+top has the SRAM column floorplan and the registered equalizer port, and
+from run 30 on the column's rows keep off the die's edges. Run 31 is the
+functional ECO of release 1.2 on run 30, with no global routing of its own.
+From tile run 5 and run 32 on both levels carry spare cells, and from run 34
+on each SRAM's clock tap is chosen by the arrival at its pin; run 35 is run
+36 with the old taps, built for comparison.
 Generated pictures in this folder are written by flow/common/picture.tcl,
-flow/otemanu_det/picture.tcl and flow/otemanu_det/congestion_picture.py.
+flow/otemanu_det/picture.tcl, flow/otemanu_det/congestion_picture.py and
+scripts/spare_picture.py.
 
 .. table:: Runs
 
@@ -35,6 +39,9 @@ flow/otemanu_det/picture.tcl and flow/otemanu_det/congestion_picture.py.
    tile    2    routed                +39.2      0         +8.9      0         0    n/a         tile_signoff
    tile    3    signed off            +30.9      0         +9.2      0         0    1,012.1     tile_signoff
    tile    4    signed off, restitch  +21.7      0         +10.3     0         0    1,013.0     tile_signoff
+   tile    5    signed off, 2 spare   +25.2      0         +10.6     0         0    1,022.5     release_1_3
+                clusters
+   tile    6    signed off, rel. 1.3  +32.6      0         +7.3      0         0    1,022.8     release_1_3
    top     1    detailed placement    +58.9      0         n/a       n/a       n/a  2,665.7     top_placement
    top     4    detailed placement    +63.8      0         +18.7     n/a       n/a  2,445.9     top_placement
    top     9    detailed placement    -22.2      -153.4    +18.7     n/a       n/a  2,484.9     top_placement
@@ -56,6 +63,11 @@ flow/otemanu_det/picture.tcl and flow/otemanu_det/congestion_picture.py.
    top     29   routed, released      +69.7      0         +5.6      0         0    2,474.6     signoff_one_piece
    top     30   routed, released 1.1  +24.4      0         +8.7      0         0    2,512.1     release_1_1
    top     31   ECO on 30, rel. 1.2   +24.4      0         +8.7      n/a       0    2,515.5     release_1_2
+   top     32   routed, spares        +45.7      0         +8.6      0         0    n/a         release_1_3
+   top     33   routed, tile run 6    +68.7      0         +10.5     0         0    n/a         release_1_3
+   top     34   signed off, SRAM tap  +91.2      0         +9.5      0         0    2,523.8     release_1_3
+   top     35   routed, old SRAM tap  +53.1      0         +5.8      0         0    n/a         release_1_3
+   top     36   routed, released 1.3  +41.1      0         +7.3      0         0    2,514.5     release_1_3
    ======  ===  ====================  =========  ========  ========  ========  ===  ==========  ==================
 
 The sign-off command's figures of the signed-off runs are kept in
