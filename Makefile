@@ -429,11 +429,143 @@ otemanu_det-route:      $(TOP)/5_3_fill.spef $(TOP)/6_1_eco.spef \
                         $(foreach mode,$(otemanu_det_MODES),$(TOP)/reports/6_1_eco/$(mode)_slack.txt)
 
 # ------------------------------------------------------------------------------
+# otemanu_det metal-only change of release 1.4
+# ------------------------------------------------------------------------------
+
+# The routed block of release 1.3 (run 36) is the base, rebuilt from the
+# RTL and scripts as they are. The change's RTL, testbench, model and test
+# cases are patches in eco/, applied to a copy of those trees.
+ECO_SOURCES  := $(BUILD)/eco
+ECO_TREES    := rtl tb tests model
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+
+# The model's byte code is left out, so that running it changes nothing here
+eco_files = $(sort $(shell find $(1) -type f -not -path '*/__pycache__/*'))
+
+$(BUILD)/stamps/eco_sources: $(call eco_files,$(ECO_TREES)) $(ECO_PATCHES) FORCE
+	$(content_stamp)
+$(ECO_SOURCES)/sources.sha256 $(ECO_SOURCES)/rtl.sha256 &: $(BUILD)/stamps/eco_sources
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r $(ECO_TREES) $(ECO_SOURCES)/
+	find $(ECO_SOURCES) -name __pycache__ -prune -exec rm -rf {} +
+	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCES) -i $(abspath $(patch)) &&) true
+	cd $(ECO_SOURCES) && find rtl -type f | sort | xargs sha256sum > rtl.sha256
+	cd $(ECO_SOURCES) && find $(ECO_TREES) -type f -not -path '*/__pycache__/*' | sort | xargs sha256sum > sources.sha256
+
+.PHONY: eco-sources otemanu_det-eco check-eco-base check-eco-base-bad
+eco-sources: $(ECO_SOURCES)/sources.sha256
+
+# The patched RTL of the top, synthesized as the base was
+otemanu_det_ECO_DESIGN := designs/otemanu_det_eco.json
+otemanu_det_ECO_RTL     = $(shell python3 scripts/design_files.py $(otemanu_det_ECO_DESIGN) --without designs/det_tile.json)
+ECO_SYNTH := $(TOP)/eco_synth
+
+$(TOP)/stamps/eco_synth: $(ECO_SOURCES)/rtl.sha256 $(otemanu_det_ECO_DESIGN) $(otemanu_det_SDC) $(otemanu_det_TILE_LIB) \
+        tools/synthesize.tcl flow/common/platform.tcl flow/otemanu_det/settings.tcl FORCE
+	$(content_stamp)
+$(ECO_SYNTH)/1_synth.v: $(TOP)/stamps/eco_synth
+	@mkdir -p $(ECO_SYNTH)/reports
+	$(call run_logged,otemanu_det,eco_synth,$(otemanu_det_ENV) RESULT_DIR=$(ECO_SYNTH) REPORT_DIR=$(ECO_SYNTH)/reports \
+	    RTL_FILES="$(otemanu_det_ECO_RTL)" $(SYNTHESIS))
+
+# Leaves of the changed registers' cones in the new netlist
+$(TOP)/stamps/eco_cones: $(ECO_SYNTH)/1_synth.v flow/otemanu_det/eco_cones.tcl flow/otemanu_det/eco_settings.tcl \
+        flow/otemanu_det/settings.tcl flow/common/stage.tcl flow/common/platform.tcl $(otemanu_det_TILE_VIEWS) FORCE
+	$(content_stamp)
+$(TOP)/eco_cones.tcl: $(TOP)/stamps/eco_cones
+	$(call run_logged,otemanu_det,eco_cones,$(otemanu_det_ENV) ECO_NETLIST=$(ECO_SYNTH)/1_synth.v \
+	    $(LAYOUT) flow/otemanu_det/eco_cones.tcl)
+
+# Spares connected and their nets routed in a session of the base's DEF,
+# with every other wire held; those nets then built into the base's own
+# database, and the stage's DEF held to the base's with them in place
+ECO_STAGE := 7_1_metal_eco
+$(TOP)/stamps/$(ECO_STAGE): $(TOP)/6_1_eco.odb $(TOP)/eco_cones.tcl flow/otemanu_det/metal_eco.tcl \
+        flow/otemanu_det/eco_settings.tcl flow/otemanu_det/eco_splice.py flow/otemanu_det/metal_eco_final.tcl \
+        flow/otemanu_det/settings.tcl flow/common/stage.tcl flow/common/platform.tcl $(otemanu_det_FLOW_SDC) \
+        $(otemanu_det_TILE_VIEWS) FORCE
+	$(content_stamp)
+$(TOP)/$(ECO_STAGE).odb: $(TOP)/stamps/$(ECO_STAGE)
+	$(call run_logged,otemanu_det,$(ECO_STAGE)_route,$(otemanu_det_ENV) $(LAYOUT) flow/otemanu_det/metal_eco.tcl)
+	$(call run_logged,otemanu_det,$(ECO_STAGE),$(otemanu_det_ENV) SDC_FILE=$(otemanu_det_FLOW_SDC) \
+	    $(LAYOUT) flow/otemanu_det/metal_eco_final.tcl)
+	python3 flow/otemanu_det/eco_splice.py $(TOP)/6_1_eco.def $(TOP)/$(ECO_STAGE)_routed.def \
+	    $(TOP)/$(ECO_STAGE)_nets.txt $(TOP)/$(ECO_STAGE).def
+$(eval $(call top_route_report,$(ECO_STAGE)))
+
+# Extracted timing of the paths that the change made
+$(TOP)/reports/7_metal_eco/changed_paths.txt: $(TOP)/$(ECO_STAGE).spef flow/otemanu_det/eco_timing.tcl
+	$(call run_logged,otemanu_det,eco_timing,$(otemanu_det_ENV) SDC_FILE=$(otemanu_det_FLOW_SDC) \
+	    $(LAYOUT) flow/otemanu_det/eco_timing.tcl)
+
+otemanu_det-eco: $(TOP)/$(ECO_STAGE).spef $(TOP)/reports/7_metal_eco/changed_paths.txt \
+                 $(foreach mode,$(otemanu_det_MODES),$(TOP)/reports/$(ECO_STAGE)/$(mode)_slack.txt)
+
+# Hand-off views of the changed block, made by the views' rules below on the
+# change's stage, in a folder of their own
+ECO_FINAL    := $(TOP)/eco_final
+ECO_VIEW_ENV := otemanu_det_FINAL=$(ECO_STAGE) TOP_FINAL=$(ECO_FINAL) otemanu_det_CHAINS=$(TOP)/$(ECO_STAGE)_chains.txt
+
+.PHONY: otemanu_det-eco-views otemanu_det-eco-signoff checks-eco
+otemanu_det-eco-views: otemanu_det-eco
+	$(MAKE) --no-print-directory otemanu_det-views $(ECO_VIEW_ENV)
+
+# Sign-off of the changed block, one run on the machine at a time
+# (SIGNOFF_FLAGS=--record renews its rows of runs/signoff.csv)
+otemanu_det_ECO_SIGNOFF ?= signoff/otemanu_det_eco.toml
+
+otemanu_det-eco-signoff: otemanu_det-eco-views $(otemanu_det_SIGNOFF_VIEWS) eco-sources
+	$(SIGNOFF_FULL) run $(otemanu_det_ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/otemanu_det_eco
+
+# The project's checks on the changed block's views, in a folder of their
+# own: the spares held to the change's list, the spliced chain shifted, the
+# patched RTL and its synthesis reset from an unknown state
+ECO_CHECK_VARS = CHECK_VIEWS=final CHECK_DIR=$(BUILD)/checks_eco CHECK_TOP_FINAL=$(ECO_FINAL) \
+                 CHECK_TOP_ROUTED=$(TOP)/$(ECO_STAGE).odb CHECK_TOP_CHAINS=$(ECO_FINAL)/otemanu_det_scan_chains.txt \
+                 CHECK_CHANGE=release_1_4 CHECK_TOP_SYNTH=$(ECO_SYNTH)/1_synth.v \
+                 CHECK_TOP_RTL="$(shell python3 scripts/design_files.py $(otemanu_det_ECO_DESIGN))"
+
+checks-eco: otemanu_det-eco-views eco-sources $(ECO_SYNTH)/1_synth.v
+	$(MAKE) --no-print-directory -k checks $(ECO_CHECK_VARS)
+
+# The rebuilt base is the routed block of run 36, byte for byte. The
+# damaged copy moves one cell by one site.
+define eco_base_compare
+	@sha256sum $(1) | cut -d' ' -f1 | diff -q - <(grep -v '^#' flow/otemanu_det/base_def.sha256) > /dev/null \
+	    || { echo "check-eco-base: FAULT: $(1) is not the DEF of run 36"; exit 1; }
+	@echo "check-eco-base: $(1) is the DEF of run 36"
+endef
+
+check-eco-base: $(TOP)/6_1_eco.odb
+	$(call eco_base_compare,$(TOP)/6_1_eco.def)
+
+check-eco-base-bad: $(TOP)/6_1_eco.odb
+	@mkdir -p $(BUILD)/checks/bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text = re.sub(r"(PLACED \( )([0-9]+)", lambda m: m.group(1) + str(int(m.group(2)) + 54), text, count=1); \
+	    open(sys.argv[2], "w").write(text)' $(TOP)/6_1_eco.def $(BUILD)/checks/bad/6_1_eco.def
+	@if $(MAKE) --no-print-directory -s check-eco-base-copy ECO_BASE_COPY=$(BUILD)/checks/bad/6_1_eco.def \
+	        > $(BUILD)/checks/bad/eco_base.log 2>&1; then \
+	    echo "check-eco-base-bad: FAIL, the check passed the damaged copy"; exit 1; \
+	fi; grep FAULT $(BUILD)/checks/bad/eco_base.log && echo "check-eco-base-bad: PASS, the check failed on the damaged copy"
+
+.PHONY: check-eco-base-copy
+check-eco-base-copy:
+	$(call eco_base_compare,$(ECO_BASE_COPY))
+
+# ------------------------------------------------------------------------------
 # otemanu_det hand-off views
 # ------------------------------------------------------------------------------
 
-TOP_FINAL              := $(TOP)/final
-otemanu_det_FINAL      := 6_1_eco
+TOP_FINAL              ?= $(TOP)/final
+otemanu_det_FINAL      ?= 6_1_eco
+otemanu_det_CHAINS     ?= $(TOP)/scan_chains.txt
+
+# Each routed stage keeps stamps of its own views, so that the base's and
+# the change's views are made side by side (otemanu_det_FINAL=STAGE
+# TOP_FINAL=DIR)
+VIEW_STAMPS            := $(TOP)/stamps/views_$(otemanu_det_FINAL)
 otemanu_det_CORNERS    := ss tt ff
 
 # $(call tile_model,MODE,CORNER): the tile's model that the top's views read
@@ -441,42 +573,42 @@ tile_model = $(patsubst %_ss.lib,%_$(if $(filter func,$(1)),,$(1)_)$(2).lib,$(ot
 
 # Functional timing model and parasitics, one session for each corner, with
 # the tile's model of the same corner
-$(TOP)/stamps/views_%: $(TOP)/$(otemanu_det_FINAL).odb flow/common/views.tcl flow/otemanu_det/settings.tcl flow/common/model.tcl \
+$(VIEW_STAMPS)/views_%: $(TOP)/$(otemanu_det_FINAL).odb flow/common/views.tcl flow/otemanu_det/settings.tcl flow/common/model.tcl \
         flow/common/clock.tcl flow/common/stage.tcl flow/common/platform.tcl $(otemanu_det_SDC) \
         $(foreach corner,$(otemanu_det_CORNERS),$(call tile_model,func,$(corner))) FORCE
 	$(content_stamp)
-$(TOP_FINAL)/otemanu_det_%.lib: $(TOP)/stamps/views_%
-	$(call run_logged,otemanu_det,views_$*,$(otemanu_det_ENV) VIEW_STAGE=$(otemanu_det_FINAL) VIEW_CORNER=$* \
+$(TOP_FINAL)/otemanu_det_%.lib: $(VIEW_STAMPS)/views_%
+	$(call run_logged,otemanu_det,views_$*,$(otemanu_det_ENV) VIEW_STAGE=$(otemanu_det_FINAL) VIEW_DIR=$(TOP_FINAL) VIEW_CORNER=$* \
 	    VIEW_MODE=func $(LAYOUT) flow/common/views.tcl)
 
 # Scan shift timing model on the parasitics of the same corner, with the
 # tile's shift model of that corner
 otemanu_det_SHIFT_SDC := constraints/otemanu_det.shift.sdc
 define top_shift_model
-$(TOP)/stamps/views_shift_$(1): $(TOP)/$(otemanu_det_FINAL).odb $(TOP_FINAL)/otemanu_det_$(1).lib flow/common/views.tcl \
+$(VIEW_STAMPS)/views_shift_$(1): $(TOP)/$(otemanu_det_FINAL).odb $(TOP_FINAL)/otemanu_det_$(1).lib flow/common/views.tcl \
         flow/otemanu_det/settings.tcl flow/common/model.tcl flow/common/clock.tcl flow/common/stage.tcl \
         flow/common/platform.tcl $(otemanu_det_SHIFT_SDC) \
         $(call tile_model,shift,$(1)) FORCE
 	$$(content_stamp)
-$(TOP_FINAL)/otemanu_det_shift_$(1).lib: $(TOP)/stamps/views_shift_$(1)
+$(TOP_FINAL)/otemanu_det_shift_$(1).lib: $(VIEW_STAMPS)/views_shift_$(1)
 	$$(call run_logged,otemanu_det,views_shift_$(1),$$(otemanu_det_ENV) SDC_FILE=$(otemanu_det_SHIFT_SDC) \
-	    VIEW_STAGE=$(otemanu_det_FINAL) VIEW_CORNER=$(1) VIEW_MODE=shift $$(LAYOUT) flow/common/views.tcl)
+	    VIEW_STAGE=$(otemanu_det_FINAL) VIEW_DIR=$(TOP_FINAL) VIEW_CORNER=$(1) VIEW_MODE=shift $$(LAYOUT) flow/common/views.tcl)
 endef
 $(foreach corner,$(otemanu_det_CORNERS),$(eval $(call top_shift_model,$(corner))))
 
 # Abstract
-$(TOP)/stamps/views_abstract: $(TOP)/$(otemanu_det_FINAL).odb flow/common/views_abstract.tcl flow/otemanu_det/settings.tcl \
+$(VIEW_STAMPS)/views_abstract: $(TOP)/$(otemanu_det_FINAL).odb flow/common/views_abstract.tcl flow/otemanu_det/settings.tcl \
         flow/common/abstract.tcl flow/common/stage.tcl FORCE
 	$(content_stamp)
-$(TOP_FINAL)/otemanu_det.lef: $(TOP)/stamps/views_abstract
-	$(call run_logged,otemanu_det,views_abstract,$(otemanu_det_ENV) VIEW_STAGE=$(otemanu_det_FINAL) \
+$(TOP_FINAL)/otemanu_det.lef: $(VIEW_STAMPS)/views_abstract
+	$(call run_logged,otemanu_det,views_abstract,$(otemanu_det_ENV) VIEW_STAGE=$(otemanu_det_FINAL) VIEW_DIR=$(TOP_FINAL) \
 	    $(LAYOUT) flow/common/views_abstract.tcl)
 
 # GDS with the cells and the tile; the register file has no layout
-$(TOP)/stamps/views_gds: $(TOP)/$(otemanu_det_FINAL).odb flow/common/merge_gds.py flow/common/platform.tcl \
+$(VIEW_STAMPS)/views_gds: $(TOP)/$(otemanu_det_FINAL).odb flow/common/merge_gds.py flow/common/platform.tcl \
         $(FINAL)/det_tile.gds FORCE
 	$(content_stamp)
-$(TOP_FINAL)/otemanu_det.gds: $(TOP)/stamps/views_gds
+$(TOP_FINAL)/otemanu_det.gds: $(VIEW_STAMPS)/views_gds
 	@mkdir -p $(@D)
 	$(call run_logged,otemanu_det,views_gds,$(GDS_STREAM) \
 	    -rd def_file=$(TOP)/$(otemanu_det_FINAL).def -rd gds_out=$@ -rd top_name=otemanu_det \
@@ -488,13 +620,13 @@ $(TOP_FINAL)/otemanu_det.gds: $(TOP)/stamps/views_gds
 # with the port delays' references resolved on that corner's parasitics
 # $(call top_sdc_view,MODE,CORNER)
 define top_sdc_view
-$(TOP)/stamps/sdc_$(1)_$(2): $(TOP)/$(otemanu_det_FINAL).odb $(TOP_FINAL)/otemanu_det_$(2).lib $(call tile_model,$(1),$(2)) \
+$(VIEW_STAMPS)/sdc_$(1)_$(2): $(TOP)/$(otemanu_det_FINAL).odb $(TOP_FINAL)/otemanu_det_$(2).lib $(call tile_model,$(1),$(2)) \
         flow/common/views_sdc.tcl flow/common/model.tcl flow/otemanu_det/settings.tcl flow/common/stage.tcl \
         flow/common/platform.tcl constraints/otemanu_det.$(1).sdc FORCE
 	$$(content_stamp)
-$(TOP_FINAL)/otemanu_det_$(1)_$(2).sdc: $(TOP)/stamps/sdc_$(1)_$(2)
+$(TOP_FINAL)/otemanu_det_$(1)_$(2).sdc: $(VIEW_STAMPS)/sdc_$(1)_$(2)
 	$$(call run_logged,otemanu_det,views_sdc_$(1)_$(2),$$(otemanu_det_ENV) SDC_FILE=constraints/otemanu_det.$(1).sdc \
-	    VIEW_STAGE=$(otemanu_det_FINAL) VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(LAYOUT) flow/common/views_sdc.tcl)
+	    VIEW_STAGE=$(otemanu_det_FINAL) VIEW_DIR=$(TOP_FINAL) VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(LAYOUT) flow/common/views_sdc.tcl)
 endef
 $(foreach mode,$(otemanu_det_MODES),$(foreach corner,$(otemanu_det_CORNERS),$(eval $(call top_sdc_view,$(mode),$(corner)))))
 
@@ -505,6 +637,11 @@ $(TOP_FINAL)/otemanu_det.def: $(TOP)/$(otemanu_det_FINAL).odb
 $(TOP_FINAL)/otemanu_det.v: $(TOP)/$(otemanu_det_FINAL).odb
 	@mkdir -p $(@D)
 	cp $(TOP)/$(otemanu_det_FINAL).v $@
+
+# Scan chains of the routed top
+$(TOP_FINAL)/otemanu_det_scan_chains.txt: $(TOP)/$(otemanu_det_FINAL).odb $(otemanu_det_CHAINS)
+	@mkdir -p $(@D)
+	cp $(otemanu_det_CHAINS) $@
 
 # Picture of the routed top
 $(TOP_FINAL)/otemanu_det.png: $(TOP)/$(otemanu_det_FINAL).odb flow/otemanu_det/picture.tcl
@@ -519,7 +656,7 @@ $(TOP_FINAL)/otemanu_det_spares.png: $(TOP)/$(otemanu_det_FINAL).odb scripts/spa
 	    --lef $(call platform_value,cell_lefs) $(otemanu_det_TILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
 otemanu_det_VIEWS := $(addprefix $(TOP_FINAL)/,otemanu_det.def otemanu_det.v otemanu_det.gds otemanu_det.lef otemanu_det.png \
-                     otemanu_det_spares.png \
+                     otemanu_det_spares.png otemanu_det_scan_chains.txt \
                      $(foreach corner,$(otemanu_det_CORNERS),otemanu_det_$(corner).lib otemanu_det_shift_$(corner).lib) \
                      $(foreach mode,$(otemanu_det_MODES),$(foreach corner,$(otemanu_det_CORNERS),otemanu_det_$(mode)_$(corner).sdc)))
 
@@ -527,8 +664,8 @@ otemanu_det_VIEWS := $(addprefix $(TOP_FINAL)/,otemanu_det.def otemanu_det.v ote
 otemanu_det-views: $(otemanu_det_VIEWS)
 	rm -f $(foreach mode,$(otemanu_det_MODES),$(TOP_FINAL)/otemanu_det_$(mode).sdc) $(TOP_FINAL)/*.lib.sdc
 
-.SECONDARY: $(addprefix $(TOP)/stamps/views_,$(otemanu_det_CORNERS)) $(addprefix $(TOP)/stamps/views_shift_,$(otemanu_det_CORNERS)) \
-            $(foreach mode,$(otemanu_det_MODES),$(addprefix $(TOP)/stamps/sdc_$(mode)_,$(otemanu_det_CORNERS)))
+.SECONDARY: $(addprefix $(VIEW_STAMPS)/views_,$(otemanu_det_CORNERS)) $(addprefix $(VIEW_STAMPS)/views_shift_,$(otemanu_det_CORNERS)) \
+            $(foreach mode,$(otemanu_det_MODES),$(addprefix $(VIEW_STAMPS)/sdc_$(mode)_,$(otemanu_det_CORNERS)))
 
 # The register file's Liberty for sign-off, without the placeholder power
 # tables, since the specification counts 1.0 mW for each SRAM
@@ -557,9 +694,10 @@ bump-fields: $(TOP)/2_3_power_grid.odb scripts/bump_field.py
 # checks alone with that field in place of r0
 otemanu_det_OTHER_FIELDS := my r0_second my_second
 
+# The block as handed off is the changed one, so its fields are judged
 .PHONY: otemanu_det-fields
-otemanu_det-fields: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS)
-	$(foreach field,$(otemanu_det_OTHER_FIELDS),$(SIGNOFF_FULL) run $(otemanu_det_SIGNOFF) -D field=$(field) \
+otemanu_det-fields: otemanu_det-eco-views $(otemanu_det_SIGNOFF_VIEWS) eco-sources
+	$(foreach field,$(otemanu_det_OTHER_FIELDS),$(SIGNOFF_FULL) run $(otemanu_det_ECO_SIGNOFF) -D field=$(field) \
 	    --only power,ir --out $(BUILD)/signoff_fields/$(field) &&) true
 
 # Full sign-off, one run on the machine at a time
@@ -616,10 +754,12 @@ otemanu_det-clean:
 
 .PHONY: ci ci-function ci-flow signoff views
 
-# Testbench, coverage and mutants at both levels, from the sources alone
-ci-function: $(otemanu_det_SIGNOFF_VIEWS)
+# Testbench, coverage and mutants at both levels, from the sources alone,
+# and the testbench on the changed block's patched sources
+ci-function: $(otemanu_det_SIGNOFF_VIEWS) eco-sources
 	$(SIGNOFF) run signoff/det_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/det_tile
 	$(SIGNOFF) run signoff/otemanu_det.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/otemanu_det
+	$(SIGNOFF) run signoff/otemanu_det_eco.toml --only lock,design,bench --out $(BUILD)/ci/otemanu_det_eco
 
 # The tile through global placement with its checks, equivalence and early
 # sign-off; the top synthesized on the tile's views, placed and checked early
@@ -629,32 +769,40 @@ ci: tools-present ci-function ci-flow
 
 # Every level from a clean checkout to GDS, the sign-off of each, and the
 # project's own checks on the routed views
-signoff: det_tile-signoff otemanu_det-signoff
-	$(MAKE) -k checks CHECK_VIEWS=final
+signoff: det_tile-signoff otemanu_det-signoff otemanu_det-eco-signoff
+	$(MAKE) -k checks check-eco-base check-eco-base-bad CHECK_VIEWS=final
+	$(MAKE) -k checks-eco
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
-views: det_tile-views otemanu_det-views
+# Hand-off views of both levels and of the changed block: GDS, LEF,
+# Liberty, netlist, SPEF, SDC and the scan chains
+views: det_tile-views otemanu_det-views otemanu_det-eco-views
 
-# Four further draws of the sign-off's DRC windows at both levels, each in
-# a folder of its own, after make views. The block's DRC checks 85 of its
-# 425 windows of 10 um in one run, and the tile's every window.
-DRC_SEEDS := 1 2 3 4
+# Four further draws of the sign-off's DRC windows, each in a folder of its
+# own, after make views. The block's DRC checks 85 of its 425 windows of
+# 10 um in one run, and the tile's every window. DRC_CONFIGURATIONS names
+# the configurations drawn; by default the changed block alone, since the
+# tile and the base are unchanged.
+DRC_SEEDS          := 1 2 3 4
+DRC_CONFIGURATIONS ?= otemanu_det_eco
 
 .PHONY: drc-draws
-drc-draws: views $(otemanu_det_SIGNOFF_VIEWS)
-	$(foreach seed,$(DRC_SEEDS),$(foreach level,det_tile otemanu_det,$(SIGNOFF) run signoff/$(level).toml \
+drc-draws: views $(otemanu_det_SIGNOFF_VIEWS) eco-sources
+	$(foreach seed,$(DRC_SEEDS),$(foreach level,$(DRC_CONFIGURATIONS),$(SIGNOFF) run signoff/$(level).toml \
 	    --only drc --seed $(seed) --out $(BUILD)/drc_draws/$(level)_seed$(seed) &&)) true
 
-# Spare clusters inside the windows of the block's sign-off DRC and of its
-# further draws, after make signoff and make drc-draws
+# Spare clusters, and the changed block's used spares and routed nets,
+# inside the windows of its sign-off DRC and of its further draws, after
+# make signoff and make drc-draws
 .PHONY: drc-windows
-drc-windows: $(TOP)/$(otemanu_det_FINAL).odb scripts/drc_windows.py
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(TOP)/$(otemanu_det_FINAL).def $(BUILD)/signoff/otemanu_det/drc \
-	    $(wildcard $(BUILD)/drc_draws/otemanu_det_seed*/drc)
+drc-windows: $(TOP)/$(ECO_STAGE).odb scripts/drc_windows.py
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(TOP)/$(ECO_STAGE).def $(BUILD)/signoff/otemanu_det_eco/drc \
+	    $(wildcard $(BUILD)/drc_draws/otemanu_det_eco_seed*/drc) \
+	    --used $$(cat $(TOP)/$(ECO_STAGE)_spares.txt) --nets $(TOP)/$(ECO_STAGE)_nets.txt
 
 # The release bars of both levels, after make signoff and make views, with
 # nothing left open
 .PHONY: release
-release: views $(otemanu_det_SIGNOFF_VIEWS)
+release: views $(otemanu_det_SIGNOFF_VIEWS) eco-sources
 	$(SIGNOFF_FULL) run signoff/det_tile.toml --release --out $(BUILD)/release/det_tile
 	$(SIGNOFF_FULL) run signoff/otemanu_det.toml --release --out $(BUILD)/release/otemanu_det
+	$(SIGNOFF_FULL) run signoff/otemanu_det_eco.toml --release --out $(BUILD)/release/otemanu_det_eco

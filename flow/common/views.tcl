@@ -9,7 +9,8 @@ source flow/common/clock.tcl
 set stage     $::env(VIEW_STAGE)
 set corner    $::env(VIEW_CORNER)
 set mode      $::env(VIEW_MODE)
-set view_dir  $build_dir/final
+# A change's views go to a folder of their own
+set view_dir  [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/final"}]
 set spef      $view_dir/${design}_$corner.spef
 file mkdir $view_dir
 

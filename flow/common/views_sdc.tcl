@@ -8,7 +8,8 @@ source flow/common/model.tcl
 set stage     $::env(VIEW_STAGE)
 set mode      $::env(VIEW_MODE)
 set corner    $::env(VIEW_CORNER)
-set view_dir  $build_dir/final
+# A change's views go to a folder of their own
+set view_dir  [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/final"}]
 file mkdir $view_dir
 
 # One corner, with the macros' views of that corner and mode, as for the
