@@ -25,6 +25,10 @@ CHECK_TOP_FINAL    ?= $(CHECK_TOP)/final
 CHECK_TILE_CHAINS  ?= $(CHECK_TILE)/scan_chains.txt
 CHECK_TOP_CHAINS   ?= $(CHECK_TOP)/scan_chains.txt
 
+# A metal-only change: its name in the spare plan and its synthesized RTL
+CHECK_CHANGE       ?=
+CHECK_TOP_SYNTH    ?= $(CHECK_TOP)/1_synth.v
+
 # Last routed stage of each level, whose databases the final views come from
 CHECK_TILE_ROUTED  ?= $(CHECK_TILE)/$(or $(det_tile_FINAL),6_1_eco).odb
 CHECK_TOP_ROUTED   ?= $(CHECK_TOP)/$(or $(otemanu_det_FINAL),6_1_eco).odb
@@ -113,16 +117,16 @@ endef
         check-outline check-outline-det_tile check-outline-otemanu_det check-outline-bad \
         check-sdc-endpoints check-sdc-endpoints-bad \
         check-spares check-spares-det_tile check-spares-otemanu_det \
-        check-spares-bad check-spares-bad-det_tile check-spares-bad-otemanu_det
+        check-spares-bad check-spares-bad-det_tile check-spares-bad-otemanu_det check-spares-change-bad
 
 CHECKS_ALL = check-floorplan check-slvt check-pins check-scan check-reset check-latency check-flat-timing \
              check-tile-liberty check-block-liberty check-sdc \
              check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad \
              check-tile-liberty-shift-bad check-block-liberty-shift-bad \
              check-outline check-outline-bad check-sdc-endpoints check-sdc-endpoints-bad \
-             check-spares check-spares-bad
+             check-spares check-spares-bad check-spares-change-bad
 CHECKS_CI  = check-floorplan-det_tile check-slvt check-pins check-pins-bad check-scan-det_tile check-reset-rtl \
-             check-spares check-spares-bad
+             check-spares check-spares-bad check-spares-change-bad
 
 # Every check runs, and the target fails at the end if any of them failed
 checks:
@@ -178,7 +182,14 @@ check-spares-det_tile: $(CHECK_TILE_DB)
 	$(call check_run,$@,LEVEL=det_tile DATABASE=$(CHECK_TILE_DB) $(CHECK_LAYOUT) scripts/spare_check.tcl)
 
 check-spares-otemanu_det: $(CHECK_TOP_DB)
-	$(call check_run,$@,LEVEL=otemanu_det DATABASE=$(CHECK_TOP_DB) $(CHECK_LAYOUT) scripts/spare_check.tcl)
+	$(call check_run,$@,LEVEL=otemanu_det DATABASE=$(CHECK_TOP_DB) CHANGE=$(CHECK_CHANGE) \
+	    $(CHECK_LAYOUT) scripts/spare_check.tcl)
+
+# The release 1.4 change's spares held to its list on the base, where they
+# are still tied
+check-spares-change-bad: $(CHECK_TOP)/6_1_eco.odb
+	$(call check_fails,$@,FAULT: spare_port_SDFHx1_1/D of a used spare is on net spare_port_tie_net_0,\
+	    LEVEL=otemanu_det DATABASE=$(CHECK_TOP)/6_1_eco.odb CHANGE=release_1_4 $(CHECK_LAYOUT) scripts/spare_check.tcl)
 
 check-spares-bad: check-spares-bad-det_tile check-spares-bad-otemanu_det
 
@@ -262,9 +273,9 @@ check-reset-rtl:
 	$(call check_run,$@,$(CHECK_RTL_SIM) --top reset_tb $(CHECK_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	    $(CHECK_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CHECK_TOP_RTL) $(CHECK_SRAM_MODEL) tests/reset/reset_tb.sv)
 
-check-reset-synth: $(CHECK_TILE)/1_synth.v $(CHECK_TOP)/1_synth.v $(CHECK_DIR)/cells/flavour_cells.v
+check-reset-synth: $(CHECK_TILE)/1_synth.v $(CHECK_TOP_SYNTH) $(CHECK_DIR)/cells/flavour_cells.v
 	$(call check_run,$@,$(CHECK_SIM) --top reset_tb $(CHECK_NETLIST_CELLS) \
-	    $(CHECK_TOP)/1_synth.v $(CHECK_TILE)/1_synth.v $(CHECK_SRAM_MODEL) tests/reset/reset_tb.sv)
+	    $(CHECK_TOP_SYNTH) $(CHECK_TILE)/1_synth.v $(CHECK_SRAM_MODEL) tests/reset/reset_tb.sv)
 
 # The scan outputs are driven by the chains' last flops from stitching on
 check-reset-layout: $(CHECK_NETLIST_DEPS) $(CHECK_DIR)/cells/flavour_cells.v
