@@ -66,6 +66,22 @@ switch $level {
     }
 }
 
+# Spares that a metal-only change made logic (CHANGE=NAME): each must have
+# every input freed from its tie and every output loaded, and every other
+# spare stays as planned
+set changes {
+    release_1_4 {spare_port_SDFHx1_1 spare_port_INVx1_3 spare_port_AO32x1_0 spare_port_OR2x2_0}
+}
+set used_spares {}
+if {[info exists ::env(CHANGE)] && $::env(CHANGE) ne ""} {
+    if {![dict exists $changes $::env(CHANGE)]} {
+        puts "$::check_name: FAIL: no change $::env(CHANGE) in the spare plan"
+        exit 1
+    }
+    set used_spares [dict get $changes $::env(CHANGE)]
+    figure "change" "$::env(CHANGE), [llength $used_spares] spares used"
+}
+
 # Inputs that a tie cell holds: every signal input but a flop's clock
 proc tied_inputs {master} {
     set pins {}
@@ -267,6 +283,40 @@ proc on_clock {net {depth 0}} {
     on_clock [[lindex $clocks 0] getNet] [expr {$depth + 1}]
 }
 
+# A used spare: the clock as before, every other input on a net that no
+# tie cell drives, every output loaded
+proc check_used {inst tied} {
+    set name [$inst getName]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set pin   "$name/[$mterm getName]"
+        set net   [$iterm getNet]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {$net eq "NULL"} {
+            fault "$pin of a used spare is open"
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getName] ni $tied} {
+            if {![on_clock $net]} {
+                fault "$pin is on net [$net getName], driven by [join [net_drivers $net] {, }], not by the clock"
+            }
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            set driver [driver_inst $net]
+            if {$driver eq "NULL" || [string match TIE* [[$driver getMaster] getName]]} {
+                fault "$pin of a used spare is on net [$net getName], driven by [join [concat [net_drivers $net] none] {, }], not by logic"
+            }
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            fault "$pin of a used spare drives nothing"
+        }
+    }
+    incr ::used_checked
+}
+
+set used_checked 0
 set tied_pins [dict create]
 set clock_nets [dict create]
 dict for {cluster cells} $members {
@@ -277,6 +327,10 @@ dict for {cluster cells} $members {
         set kind   [lindex [dict get $kind_of $name] 1]
         if {$kind eq "tie"} continue
         set tied [tied_inputs $master]
+        if {$name in $used_spares} {
+            check_used $inst $tied
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             set pin   "$name/[$mterm getName]"
@@ -453,5 +507,13 @@ figure "spare area, um2"                [format %.2f $spare_area]
 figure "standard cell area, um2"        [format %.1f $cell_area]
 figure "spare share of cell area, %"    [format %.2f [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}]]
 figure "clock nets of spare flops"      [join [lsort [dict keys $clock_nets]] " "]
+foreach name $used_spares {
+    if {[$block findInst $name] eq "NULL"} {
+        fault "used spare $name is not in the design"
+    }
+}
+if {[llength $used_spares] > 0} {
+    figure "used spares checked"        "$used_checked of [llength $used_spares]"
+}
 
 check_end
