@@ -511,6 +511,15 @@ ECO_VIEW_ENV := otemanu_det_FINAL=$(ECO_STAGE) TOP_FINAL=$(ECO_FINAL) otemanu_de
 otemanu_det-eco-views: otemanu_det-eco
 	$(MAKE) --no-print-directory otemanu_det-views $(ECO_VIEW_ENV)
 
+# Layers of the changed block's GDS whose shapes differ from the base's,
+# for the run record
+.PHONY: otemanu_det-eco-masks
+otemanu_det-eco-masks: $(TOP)/reports/7_metal_eco/masks.txt
+$(TOP)/reports/7_metal_eco/masks.txt: $(TOP_FINAL)/otemanu_det.gds $(ECO_FINAL)/otemanu_det.gds scripts/mask_diff.py
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(TOP_FINAL)/otemanu_det.gds $(ECO_FINAL)/otemanu_det.gds \
+	    $(call platform_value,layer_map) > $@.tmp
+	mv $@.tmp $@
+
 # Sign-off of the changed block, one run on the machine at a time
 # (SIGNOFF_FLAGS=--record renews its rows of runs/signoff.csv)
 otemanu_det_ECO_SIGNOFF ?= signoff/otemanu_det_eco.toml

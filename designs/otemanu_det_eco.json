@@ -63,7 +63,10 @@
       "+test=extremes",
       "+test=clear"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": [
+      "CASE_DIR=\"build/eco/tests/cases/\""
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "build/eco/model/otemanu_model.py",

@@ -226,6 +226,22 @@ proc is_spare {inst} {
     string match spare_* [$inst getName]
 }
 
+# Spares that a metal-only change made logic, named by CHANGE
+set ::change_spares {
+    release_1_4 {spare_port_SDFHx1_1 spare_port_INVx1_3 spare_port_AO32x1_0 spare_port_OR2x2_0}
+}
+
+proc used_spares {} {
+    if {![info exists ::env(CHANGE)] || $::env(CHANGE) eq ""} {
+        return {}
+    }
+    if {![dict exists $::change_spares $::env(CHANGE)]} {
+        puts "$::check_name: FAIL: no change $::env(CHANGE) in the spare plan"
+        exit 1
+    }
+    dict get $::change_spares $::env(CHANGE)
+}
+
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------

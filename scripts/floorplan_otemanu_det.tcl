@@ -302,14 +302,15 @@ foreach {kind level} [list signal $signal pin $pins] {
 # Sixteen chains run through the tile rows, eight a row, each through one
 # chain of every tile of its row from west to east. Two run through the
 # top's own flops. Spare flops stand outside the chains and are counted
-# apart.
+# apart, except those that a metal-only change made registers.
+set used_spares [used_spares]
 set registers   0
 set scan_flops  0
 set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential] || [string match $clock_gate_pattern [$master getName]]} continue
-    if {[is_spare $inst]} {
+    if {[is_spare $inst] && [$inst getName] ni $used_spares} {
         incr spare_flops
         continue
     }
@@ -337,7 +338,7 @@ foreach port $chain_ports {
     set flops   [lmap element $elements { expr {[lindex $element 0] eq "flop" ? [lindex $element 1] : [continue]} }]
     set crossed [lmap element $elements { expr {[lindex $element 0] eq "block" ? [lrange $element 1 2] : [continue]} }]
     foreach inst $flops {
-        if {[is_spare $inst]} {
+        if {[is_spare $inst] && [$inst getName] ni $used_spares} {
             fault "spare flop [$inst getName] is in the chain from $port"
             continue
         }

@@ -69,16 +69,8 @@ switch $level {
 # Spares that a metal-only change made logic (CHANGE=NAME): each must have
 # every input freed from its tie and every output loaded, and every other
 # spare stays as planned
-set changes {
-    release_1_4 {spare_port_SDFHx1_1 spare_port_INVx1_3 spare_port_AO32x1_0 spare_port_OR2x2_0}
-}
-set used_spares {}
-if {[info exists ::env(CHANGE)] && $::env(CHANGE) ne ""} {
-    if {![dict exists $changes $::env(CHANGE)]} {
-        puts "$::check_name: FAIL: no change $::env(CHANGE) in the spare plan"
-        exit 1
-    }
-    set used_spares [dict get $changes $::env(CHANGE)]
+set used_spares [used_spares]
+if {[llength $used_spares] > 0} {
     figure "change" "$::env(CHANGE), [llength $used_spares] spares used"
 }
 
