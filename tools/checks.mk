@@ -147,7 +147,7 @@ check-floorplan-det_tile: $(CHECK_TILE_DB) flow/det_tile/settings.tcl
 
 check-floorplan-otemanu_det: $(CHECK_TOP_DB) flow/otemanu_det/settings.tcl
 	$(call check_run,$@,DATABASE=$(CHECK_TOP_DB) SETTINGS=flow/otemanu_det/settings.tcl $(CHECK_TOP_ENV) \
-	    $(CHECK_LAYOUT) scripts/floorplan_otemanu_det.tcl)
+	    CHANGE=$(CHECK_CHANGE) $(CHECK_LAYOUT) scripts/floorplan_otemanu_det.tcl)
 
 check-slvt: check-slvt-det_tile check-slvt-otemanu_det
 
