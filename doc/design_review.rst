@@ -234,12 +234,13 @@ of which passed, and reported the rows below.
    ====  ===========================================  ========  =============================================  ===============================
    Row   Failing case                                 Severity  Fix                                            Covered by
    ====  ===========================================  ========  =============================================  ===============================
-   E1    err_protocol low, a word refused in cycle    medium    None in the RTL, since keeping only the        testbench run clear (refused
+   E1    err_protocol low, a word refused in cycle    medium    None in release 1.2, since keeping only the    testbench run clear (refused
          W-1 and the command in W. The refusal is               refusals that firmware could have seen needs   words in W-1 and W-2 with the
-         cleared at the end of W+1 and never shows,             one more register. The interface               flag low)
-         and one refused in W-2 shows in W+1 alone,             specification (section 5.1) states both
-         which a slower SoC clock can miss.                     outcomes, and the integration notes give the
-                                                                read-then-clear sequence.
+         cleared at the end of W+1 and never shows,             one more register. Fixed in release 1.4 by     flag low and high)
+         and one refused in W-2 shows in W+1 alone,             that register (refused_last), made in metal
+         which a slower SoC clock can miss.                     on spare cells of the port cluster (block
+                                                                specification, section 17). The refusal of a
+                                                                word in W-2 or W-1 is now kept.
    E2    The plan listed the cones' leaves by hand    medium    The cones are found by query in the netlist    sign-off equiv and rtl of the
          and left out start_blocked, which the                  of the patched RTL, down to every register,    final netlist, testbench run
          refusal register reads for rule 7, so a                macro and port, and sign-off proves the        refused on the final netlist
@@ -255,11 +256,12 @@ of which passed, and reported the rows below.
          mutant that drops ~port_eof from the                   with a case for every row of section 5.1,
          command's decode survives unless the bench             and the top's sign-off gets a [frozen] table
          sends the command with eq_eof high.                    on the base DEF.
-   E5    The SoC was not told that the command is     medium    Integration notes, sections 4.3 and 9:         Integration Notes, sections
-         refused inside a sector, while discarding              encoding, when it is accepted, the             4.3 and 9
+   E5    The SoC was not told that the command is     medium    Integration notes, sections 4.3 and 9:         Integration Notes, sections 4.3
+         refused inside a sector, while discarding              encoding, when it is accepted, the             and 9
          and within 32 cycles after a sector end,               read-then-clear sequence, the falling edge
-         that err_protocol can now fall or pulse,               and one-cycle pulse, the renewed and
-         or which views change.                                 unchanged views.
+         that err_protocol can now fall or pulse, or            and one-cycle pulse, the renewed and
+         which views change.                                    unchanged views. From release 1.4 the
+                                                                sequence is no longer needed (row E1).
    E6    All 28 port_data nets gain a load and are    low       Full sign-off timing of the changed block in   sign-off slack, sdc and clocks
          routed again, on paths to the broadcast                every mode and corner, and hold at FF on the   of the top
          and the rings that the plan did not                    new paths.
@@ -270,8 +272,10 @@ of which passed, and reported the rows below.
          refuses it.
    E8    Section 2 called err_protocol sticky, and    low       Sections 2 and 5 now name the command as the   testbench sticky-error check
          section 5 said a refusal always shows in               second way to clear the flag, and the case     and run clear
-         W+3, neither of which holds before a                   where a refusal does not show.
-         command.
+         W+3, neither of which holds before a                   where a refusal does not show. From release
+         command.                                               1.4 every refusal shows in W+3 again, except
+                                                                that of a word in cycle X of a reset, and
+                                                                section 5 says so.
    ====  ===========================================  ========  =============================================  ===============================
 
 The spare-cell plan of release 1.3 (Otemanu-DET Block Specification,
@@ -328,4 +332,58 @@ single cluster.
    S8    The tile's spares are 8.11 um2, not 8.10,    low       Section 14.5 recomputed for the plan now in    section 14.5
          the block's 151.9, and the share rows mix              force and every figure put on one stated
          counts with and without ties.                          basis.
+   ====  ===========================================  ========  =============================================  ===============================
+
+The change of release 1.4 (Otemanu-DET Block Specification, section 17) and
+its plan were reviewed by a reader who had only the requirements, the block
+specification and the interface specification. The reader worked the case
+table of the interface specification, section 5.1, cycle by cycle against
+the registers of the change, and reported the rows below. Three points that
+the reader could not settle from the documents are now stated in the block
+specification: the old layers of the changed nets (section 17.5), the LEF
+(section 17.7) and the pairing of the spare flop in the equivalence checks
+(section 17.3).
+
+.. table:: Review of the release 1.4 change
+
+   ====  ===========================================  ========  =============================================  ===============================
+   Row   Failing case                                 Severity  Fix                                            Covered by
+   ====  ===========================================  ========  =============================================  ===============================
+   T1    Section 7 of the block specification said    medium    Sections 7 and 17.1 state that refused is      testbench run clear (refusals
+         that refused and refused_last hold the                 written in every cycle, 0 for a cycle with no  in W-3 and W-2 followed by
+         refusals of the two words before the                   word or an ignored or accepted word, and that  cycles without a word)
+         command. With a word refused in W-3 and no             neither register has a clock gate or enable.
+         word in W-2 and W-1, a reader counting                 Section 5.1 of the interface specification
+         words expects the refusal kept, while the              gets rows for a refusal in W-3 or W-2
+         registers count cycles and the command                 followed by cycles without a word. Section
+         clears it.                                             17.3 says that the cone query stops at
+                                                                registers and that the change reads the
+                                                                refused register's QN directly.
+   T2    The views of section 17.7 left out the test  medium    A row for the test patterns, renewed. The      check-scan on the changed block
+         patterns, and the scan chain description               chain row gives 1,020 flops, the new flop      in the release run's make
+         row gave chain 17 no length, position or               directly after u_sample_port.refused and the   checks
+         polarity. Patterns of release 1.3 would                inverted polarity from it to scan_out[17].
+         load chain 17 one bit off and inverted past
+         the new flop.
+   T3    The case table had no command in cycle X-1   low       Rows for commands in X-2 and X-1, worked       testbench run clear for
+         or X-2 of a reset. For a command in X-1,               against the registers and the pipeline timing  commands in cycle X with
+         err_protocol in X+1 shows only the refusals            of the reset.                                  refusals in X-2 and X-1.
+         of words in X-3 and X-2, which no row gave.                                                           Commands in X-2 and X-1 are not
+                                                                                                               in the case yet.
+   T4    Section 5 of the interface specification     low       Section 5 names the exception. The row of      none needed, wording only
+         said that every refused word raises                    section 9 ignores words in X+1 to R+3 and
+         err_protocol in V+3, which fails for a word            refers to section 6 for a word in X.
+         in cycle X of a reset, and section 9 called
+         every configuration word during a reset
+         ignored, while one in X is judged.
+   T5    Section 17.1 said that refused_last needs    low       The reason given is that refused_last is read  none needed, wording only
+         no reset because the spare flop has none,              only under an accepted command and holds 0
+         which is no reason.                                    from X+4 to R+6, while the first command
+                                                                after a reset is accepted in R+5.
+   T6    Section 17.6 gave a reserve buffer for hold  low       Section 17.6 names both scan paths as checked  sign-off timing of the changed
+         on the D path only. The scan paths from the            for hold at FF in shift, spare_port_BUFx2_0    block in the release run (hold
+         refused register's QN to the new flop's SI             as the reserve for the D path and              at FF in shift), and check-scan
+         and from the new flop's QN to the next                 spare_port_BUFx2_1 for the scan paths, and     on the changed block
+         flop's SI are short paths too, checked for             says that such a buffer adds one net and
+         hold at FF in shift.                                   splits the one it sits on.
    ====  ===========================================  ========  =============================================  ===============================

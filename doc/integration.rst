@@ -417,33 +417,28 @@ with eq_cfg high, eq_sof and eq_eof low and eq_data 0xFFF0000 (Otemanu-DET
 Interface Specification, section 5.1). It is judged by the rules of table
 "Configuration sequence", so it is accepted only while the port is idle, 33
 cycles or more after the last accepted eq_eof, and outside cycles X+1 to R+3
-of a reset. A command that is refused raises err_protocol itself.
+of a reset. A command that is refused clears nothing and raises err_protocol
+itself.
 
-For a command accepted in cycle W, err_protocol is low in cycles W+2 and W+3.
-The command also clears refusals that have not yet shown: a word refused in
-cycle W-1 never raises the flag, and one refused in W-2 raises it in cycle
-W+1 alone. Firmware that must see every refusal follows the sequence below.
+From release 1.4, a command accepted in cycle W clears only the refusals
+that err_protocol has shown by cycle W, those of words driven in cycle W-3
+or earlier. A word refused in cycle W-2 or W-1 is kept and raises the flag
+three cycles after its own cycle, as without the command. Every refusal
+therefore shows, except that of a word in the first cycle of a reset, which
+the reset clears. Firmware no longer needs the read-then-clear sequence of
+release 1.2 to avoid losing a refusal. It can send the command as soon as
+the rules above allow it, and err_protocol read high from cycle W+2 on
+stands for the refusal of a word in cycle W-2 or later.
 
-.. table:: Read-then-clear sequence
-
-   ====  ======================================================================
-   Step  Action
-   ====  ======================================================================
-   1     send no word for three cycles after the last word to be judged, and
-         then as long as the SoC's synchroniser and status read take
-   2     read err_protocol and record it
-   3     send the error-clear command, with no other word between the read
-         and the command
-   4     read err_protocol no earlier than cycle W+2 plus the SoC's read latency
-   ====  ======================================================================
-
-The flag now falls, and can pulse for one cycle, so SoC logic on it
+The flag falls after an accepted command, so SoC logic on it
 (synchronisers into a slower clock, interrupt latches, edge detectors) must
-accept a falling edge and a pulse of one cycle. The word 0xFFF0000 with
+accept a falling edge. The flag stays high for at least two cycles unless a
+reset ends it. A word refused in cycle X-1 of a reset shows in cycle X+2
+alone, because the reset clears the flag from X+3. The word 0xFFF0000 with
 eq_cfg was a malformed word before release 1.2, so an SoC test that used it
 to raise err_protocol must use another malformed word (section 3 of the
-specification lists them). The command never reaches the tiles, and cfg_busy
-does not rise for it.
+specification lists them). The command never reaches the tiles, and
+cfg_busy does not rise for it.
 
 5 Scan
 ======

@@ -138,8 +138,8 @@ that matches decides.
    4     configuration word within 32 cycles after the last word       refused
          of an accepted sector (cycles E+1 to E+32 after eof in E)
    5     configuration word otherwise                                  accepted (an error-clear
-                                                                       command clears
-                                                                       err_protocol)
+                                                                       command clears the
+                                                                       refusals already shown)
    6     sample word with eq_sof while open                            refused, stays open
    7     sample word with eq_sof while idle or discarding, fewer       refused, discarding
          than 64 cycles after the last accepted sector start           (idle if eq_eof)
@@ -150,11 +150,12 @@ that matches decides.
    11    sample word without eq_sof while open                         accepted, idle if eq_eof
    ====  ============================================================  ========================
 
-A refused word is otherwise ignored. It raises err_protocol in cycle W+3 for a
-word in cycle W, unless an error-clear command is accepted in cycle W+1 or
-W+2, and err_protocol stays high until reset or an accepted error-clear
-command (section 5.1). A refused sample word
-is a bubble. A sector start that is refused takes every word of its sector with
+A refused word is otherwise ignored. It raises err_protocol in cycle V+3 for a
+word in cycle V, whether or not an error-clear command is in flight, unless V
+is the first cycle X of a reset, whose refusal never shows (section 6).
+err_protocol then stays high until reset or until an error-clear command is
+accepted in cycle V+3 or later (section 5.1). A refused sample word is a
+bubble. A sector start that is refused takes every word of its sector with
 it, through its eq_eof. The 64-cycle rule counts cycles between the words with
 eq_sof, so a start 64 cycles after the previous accepted start is accepted.
 Rule 4 exists because the last samples of a sector are still in the
@@ -170,54 +171,82 @@ configuration word with eq_sof and eq_eof low and eq_data equal to 0xFFF0000
 data, or with eq_sof or eq_eof high, stays a malformed word and is refused by
 rule 2. The command is judged by the rules above like any configuration word.
 
-When the command is accepted in cycle W, err_protocol is low in cycles W+2
-and W+3, whatever its value before. It clears the refusal of every word
-driven before cycle W+1, including a word refused in cycle W-1, whose
-refusal would otherwise show first in cycle W+2. A word refused in cycle W+1
-or later raises err_protocol in its own cycle plus 3, as before. The command
-is consumed by the top. It never enters a configuration ring, changes no
-tile register and no sector state, and cfg_busy does not rise for it.
+A command accepted in cycle W clears the refusals that err_protocol had
+shown by cycle W, which are those of words driven in cycle W-3 or earlier.
+The refusal of a word in cycle W-2 or W-1 is still in flight and is kept. It
+shows from cycle W+1 or W+2, as it would without the command, and
+err_protocol stays high. When no word in cycle W-2 or W-1 was refused,
+err_protocol is low in cycles W+2 and W+3, and a word refused in cycle W+1
+raises it again in cycle W+4. The command is consumed by the top. It never
+enters a configuration ring, changes no tile register and no sector state,
+and cfg_busy does not rise for it. A sector start in cycle W+1 is judged by
+rules 6 to 8 as if the command had not been sent.
 
-Because the command clears refusals that have not yet shown, a word refused
-in cycle W-1 never raises err_protocol, and one refused in cycle W-2 shows in
-cycle W+1 alone. Firmware that must see every refusal reads err_protocol at
-least three cycles after the last word that it sent, and sends the command
-only after that read. A command that is itself refused (rules 2 to 4) raises
-err_protocol like any refused word, so a clear sent inside a sector, while
-discarding or within 32 cycles after a sector end leaves the flag high.
+A command that is itself refused (rules 2 to 4) clears nothing and raises
+err_protocol in cycle W+3 like any refused word. A clear sent inside a
+sector, while discarding or within 32 cycles after a sector end therefore
+leaves the flag high.
+
+A refusal that has not shown by the command's cycle stays visible after it.
+Firmware therefore need not wait for its last words to be judged before it
+sends the command.
 
 The table below gives the outcome of the command wherever it meets another
-event. W is the command's cycle, and err_protocol is high before W unless
-the case says otherwise.
+event. W is the command's cycle. Unless the case says otherwise the command
+is accepted, err_protocol is low before W and no other word near W is
+refused. Refusals are counted by cycle, not by word, so a cycle without a
+word, or with an ignored or accepted word, is a cycle without a refusal.
+"Kept" means that err_protocol stays high until reset or until a command is
+accepted three or more cycles after the refused word.
 
 .. table:: Error-clear command cases
 
-   =============================================  ==========================================================
-   Case                                           Outcome
-   =============================================  ==========================================================
-   command accepted                               err_protocol low from W+2 until a later word is refused
-   command malformed (eq_sof or eq_eof high)      refused by rule 2, err_protocol stays high, and rises in
-                                                  W+3 if it was low
-   command while a sector is open or discarding   refused by rule 3, err_protocol stays or rises as above,
-                                                  the sector goes on unchanged
-   command in cycles E+1 to E+32 after an         refused by rule 4, err_protocol stays or rises as above
-   accepted sector end in cycle E
-   refused word in cycle W-1                      cleared with the rest, err_protocol low from W+2
-   refused word in cycle W+1                      err_protocol low in W+2 and W+3, high from W+4
-   refused word in cycle W-1, err_protocol low    err_protocol never rises for that word
-   before
-   refused word in cycle W-2, err_protocol low    err_protocol high in W+1 alone
-   before
-   two commands in cycles W and W+1               both accepted, err_protocol low from W+2
-   command while err_protocol is low and no       no output changes
-   refused word is in flight
-   command in cycles X+1 to R+3 of a reset        ignored by rule 1, no error, err_protocol is 0 from X+3
-                                                  by the reset
-   command in cycle X of a reset                  judged, err_protocol low from X+2, and 0 from X+3 by
-                                                  the reset
-   command in cycle R+4                           accepted, err_protocol stays 0
-   sector start in cycle W+1                      accepted when rules 6 to 8 allow it
-   =============================================  ==========================================================
+   ==================================================  ==========================================================
+   Case                                                Outcome
+   ==================================================  ==========================================================
+   err_protocol low, nothing in flight                 no output changes
+   err_protocol high, nothing in flight                err_protocol high in W and W+1, low from W+2 until a
+                                                       later refusal shows
+   word refused in W-3                                 err_protocol high in W and W+1, low from W+2
+   word refused in W-3, no word in W-2 and W-1         err_protocol high in W and W+1, low from W+2
+   word refused in W-2, err_protocol low before        err_protocol low in W, high from W+1, kept
+   word refused in W-2, no word in W-1                 err_protocol low in W, high from W+1, kept
+   word refused in W-2, err_protocol high before       err_protocol high throughout, kept
+   word refused in W-1, err_protocol low before        err_protocol low in W and W+1, high from W+2, kept
+   word refused in W-1, err_protocol high before       err_protocol high throughout, kept
+   word refused in W+1                                 err_protocol low in W+2 and W+3, high from W+4, kept,
+                                                       whatever its value before W
+   commands in W and W+1, err_protocol high before     both accepted, err_protocol low from W+2
+   commands in W and W+1, word refused in W-2          both accepted, err_protocol high in W+1 and W+2, low
+                                                       from W+3
+   commands in W and W+1, word refused in W-1          both accepted, err_protocol high from W+2, kept
+   command with eq_sof or eq_eof high, or other data   refused by rule 2, nothing cleared, err_protocol high
+                                                       from W+3, kept
+   command while a sector is open or discarding        refused by rule 3, nothing cleared, err_protocol high
+                                                       from W+3, kept, the sector goes on unchanged
+   command in cycles E+1 to E+32 after eof in E        refused by rule 4, nothing cleared, err_protocol high
+                                                       from W+3, kept
+   command in cycle X-2 of a reset                     accepted. err_protocol in X shows only the refusals of
+                                                       words in X-4 and X-3, X+1 adds that of a word in X-2,
+                                                       X+2 adds that of a word in X-1, and err_protocol is 0
+                                                       from X+3 by the reset
+   command in cycle X-1 of a reset                     accepted. err_protocol in X+1 shows only the refusals
+                                                       of words in X-3 and X-2, X+2 adds that of a word in
+                                                       X-1, and err_protocol is 0 from X+3 by the reset
+   command in cycle X of a reset                       judged. When accepted, err_protocol in X+2 shows the
+                                                       refusals of words in X-2 and X-1, if any, and is
+                                                       otherwise low. When refused, it never shows.
+                                                       err_protocol is 0 from X+3 by the reset.
+   command in cycles X+1 to R+3 of a reset             ignored by rule 1, no error, err_protocol 0 from X+3
+                                                       by the reset
+   command in cycle R+4                                accepted, err_protocol stays 0, since nothing from
+                                                       before the reset reaches it
+   refusal in flight across a reset                    with or without a command in X, a word refused in X-2
+                                                       shows in X+1 and X+2 and one refused in X-1 in X+2, a
+                                                       word refused in X never shows, and err_protocol is 0
+                                                       from X+3
+   sector start in W+1                                 accepted when rules 6 to 8 allow it
+   ==================================================  ==========================================================
 
 6 Reset
 =======
@@ -229,10 +258,10 @@ cycle R+4. Words in cycles X+1 to R+3 are ignored and raise no error. The
 outputs in cycles X+1 and X+2 are those of the running pipeline. From cycle
 X+3 every output is 0 until new words reach it. A word in cycle X is still
 judged, and the reset clears whatever it started. Such a word changes no
-output before cycle X+3, except an error-clear command, which lowers
-err_protocol in cycle X+2. After reset, the configuration holds its reset values
-and the port is idle, so a sector may start in cycle R+4 without a
-configuration packet.
+output before cycle X+3, except an accepted error-clear command, after which
+err_protocol in cycle X+2 shows only the refusals of words in cycles X-2 and
+X-1. After reset, the configuration holds its reset values and the port is
+idle, so a sector may start in cycle R+4 without a configuration packet.
 
 7 Output Timing
 ===============
@@ -290,21 +319,24 @@ The outcome wherever two requests meet on one resource is as follows.
 
 .. table:: Outcomes
 
-   ========================================  ==================================================
-   Case                                      Outcome
-   ========================================  ==================================================
-   configuration word inside a sector        refused, the sector goes on unchanged
-   configuration word during a reset         ignored, the configuration is cleared by the reset
-   sector start during a configuration       accepted when the rules allow it, in order: the
-   packet                                    packet's later words are refused (rule 3), the
-                                             earlier words stay applied
-   reset in mid-traffic                      every word in flight is lost, outputs are 0 from
-                                             X+3, the next sector runs with reset values
-   SRAM read and write of one bank           never on one address on one edge (block
-                                             specification, section 6.1)
-   two sector ends in one bank               both kept, in the two end records
-   error-clear command and a refused word    the refusal of a word before the command is
-   in flight                                 cleared, that of a word after it is kept
-                                             (section 5.1)
-   bank reused before its markers leave      markers travel with the decisions, none is lost
-   ========================================  ==================================================
+   ================================================  ==================================================
+   Case                                              Outcome
+   ================================================  ==================================================
+   configuration word inside a sector                refused, the sector goes on unchanged
+   configuration word during a reset                 ignored in cycles X+1 to R+3, and the reset clears
+                                                     the configuration. A word in cycle X is judged
+                                                     (section 6).
+   sector start during a configuration packet        accepted when the rules allow it, in order: the
+                                                     packet's later words are refused (rule 3), the
+                                                     earlier words stay applied
+   reset in mid-traffic                              every word in flight is lost, outputs are 0 from
+                                                     X+3, the next sector runs with reset values
+   SRAM read and write of one bank                   never on one address on one edge (block
+                                                     specification, section 6.1)
+   two sector ends in one bank                       both kept, in the two end records
+   error-clear command and a refused word in flight  a command in cycle W clears the refusals of words
+                                                     up to W-3, which have shown by W. The refusal of
+                                                     a word in W-2 or later is kept and shows three
+                                                     cycles after its word (section 5.1)
+   bank reused before its markers leave              markers travel with the decisions, none is lost
+   ================================================  ==================================================

@@ -296,13 +296,19 @@ configuration word in the next cycle and still see the new values.
 
 The error-clear command is a configuration word that the port judges by the
 same rules and consumes itself (Otemanu-DET Interface Specification, section
-5.1). It is recognised in the port register, beside the word rules. In the
-cycle after the port register holds it, the command clears err_protocol
-together with the refusal that is still in the one-cycle refusal register, so
-err_protocol is low two cycles after the command's cycle at the pins. The
+5.1). It is recognised in the port register, beside the word rules. The
+refusal register (refused) is written in every cycle with the verdict of
+the port register, 1 for a refused word and 0 for a cycle with no word or
+with an ignored or accepted word. refused_last holds refused one cycle
+later. Neither register has a clock gate or an enable, so together they
+hold the verdicts of the two cycles before the port register holds the
+command, not those of the two words before it. At the end of the cycle in
+which the port register holds an accepted command, err_protocol is loaded
+with refused OR refused_last.
+What err_protocol had shown is cleared and those two refusals are kept. The
 command is never written into the input register, so it neither enters a
-ring nor raises cfg_busy. It adds no register, and only the next-state logic
-of the refusal register and of err_protocol changes.
+ring nor raises cfg_busy. Release 1.4 adds refused_last and changes the
+next state of err_protocol (section 17).
 
 8 Column Alignment
 ==================
@@ -598,10 +604,11 @@ a cluster must lie inside the bounding box of the registers that placed it
 and within 8 um of the cluster's point in x and in y, in the placed and in
 the routed design. A cluster whose point lies near the edge of that box,
 such as the port cluster at the die's west edge, starts far enough inside
-it to stay there after legalization. The port cluster carries four flops and 24 gates, enough
-for a change of two registers and a dozen gates, such as the register that
-would keep a refusal in flight across an error clear (Otemanu-DET Design
-Review, row E1).
+it to stay there after legalization. The port cluster carries four flops
+and 24 gates, enough for a change of two registers and a dozen gates.
+Release 1.4 takes from it the register that keeps a refusal in flight
+across an error clear (Otemanu-DET Design Review, row E1), with three gates
+(section 17).
 
 14.3 Clock and scan
 -------------------
@@ -664,7 +671,9 @@ placed cells, which counts the spares alone.
 
 Both stay within 3 points of the specification's 60% and 53%, as the
 floorplan check holds them. The block holds 16 tiles, so it carries 1,460
-spare and tie cells (1,248 in the tiles) with 153.0 um2 of area.
+spare and tie cells (1,248 in the tiles) with 153.0 um2 of area. Release
+1.4 turns four of the port cluster's spares into logic and moves no cell,
+so the utilizations stand.
 
 15 Changes after Release 1.1
 ============================
@@ -692,3 +701,196 @@ its spares in tile run 6 (60.0% without). The block's die is 245.43 x 164.70
 um (40,422 um2, within the specification's 41,500 um2), and the routed top
 of run 36 reaches 51.9% of its area outside the tiles, the channels and the
 strips with its spares (51.6% without).
+
+17 Metal-Only Change of Release 1.4
+===================================
+
+Release 1.4 changes one behaviour of the error-clear command. The command
+clears only what err_protocol had shown by its own cycle and keeps the
+refusals still in flight (Otemanu-DET Interface Specification, section 5.1,
+and Otemanu-DET Design Review, row E1). The change is made in metal alone,
+on the spare cells of the routed block of release 1.3 (run 36), which is its
+base. The RTL and the flow scripts of release 1.3 stay as they are, so the
+build still makes that base. The change to the RTL, and those to the
+testbench, model and test cases, are patches in eco/, which the build
+applies to a copy of the sources. The tile is unchanged (tile run 6).
+
+17.1 Logic
+----------
+
+The top gets one new register, refused_last, which holds the refusal
+register (refused) one cycle later. refused is written in every cycle, with
+1 for a word refused in that cycle's port register and 0 otherwise, which
+includes a cycle with no word and one with an ignored or accepted word.
+Neither register has a clock gate or an enable. The next state of
+err_protocol becomes
+
+   err_protocol <= reset_n AND (refused OR (accept ? refused_last : err_protocol))
+
+where accept is the command's acceptance in the port register. refused_last
+has no reset, and none is needed. It is read only under an accepted
+command, and through a reset it holds 0 from cycle X+4 to cycle R+6, while
+the first command after the reset is accepted in the port register in
+cycle R+5.
+
+In the base netlist the old next-state gate of err_protocol stays. It
+computes old = reset_n AND (err_protocol OR refused) AND NOT accept. The
+change ORs onto it the two product terms reset_n AND refused and reset_n
+AND accept AND refused_last. With n = reset_n, a = accept, e = err_protocol,
+r = refused, l = refused_last, + for OR and ' for NOT, the two terms give
+the new function:
+
+   old + n r          = n a' e + n a' r + n r  = n (r + a' e)
+   old + n r + n a l  = n (r + a' e + a l)     = n (r + (a ? l : e))
+
+17.2 Cells
+----------
+
+Every cell of the change comes from the top's port cluster (section 14).
+Each is found by query as the spare of its kind in that cluster nearest the
+refused register. The cells and their roles are given below, with their
+instances in the layout of the change.
+
+.. table:: Cells of the change
+
+   ======  ===================  ===================================================
+   Cell    Instance             Role
+   ======  ===================  ===================================================
+   SDFHx1  spare_port_SDFHx1_1  the register refused_last, with D on the net that
+                                carries refused in true polarity, so that it holds
+                                refused_last in the RTL's polarity
+   INVx1   spare_port_INVx1_3   turns the flop's QN back into refused_last
+   AO32x1  spare_port_AO32x1_0  the two product terms, with A1 and B1 on reset_n,
+                                A2 on accept, A3 on refused_last and B2 on refused
+   OR2x2   spare_port_OR2x2_0   ORs the product terms onto the old next state and
+                                drives err_protocol's D
+   BUFx2   spare_port_BUFx2_0   reserve for hold on the D path from refused to
+                                refused_last (section 17.6)
+   BUFx2   spare_port_BUFx2_1   reserve for hold on the two scan paths of the new
+                                flop (section 17.6)
+   ======  ===================  ===================================================
+
+Apart from the two reserve buffers, the other 19 gates and 3 flops of the
+port cluster stay spares.
+
+17.3 Cones
+----------
+
+The cones are found by query. In the synthesized netlist of the patched
+RTL, the fan-in cones of u_sample_port.err_protocol and
+u_sample_port.refused_last are traced back to registers, macros and ports.
+Their leaves must be those of err_protocol's cone in the base with
+refused_last added, the cone of refused_last must end at the refused
+register alone, and the ECO stops when they differ. In the base the query
+finds the gate that drives err_protocol's D, the nets of its inputs
+(err_protocol, refused, NOT accept and reset_n) and the accept net ahead of
+the inverter that gives NOT accept.
+
+The query stops at registers, so it does not look behind the refused
+register at its clock or its enable. The change reads the refused
+register's QN net directly, and the net that carries refused in true
+polarity. That refused is written in every cycle is a property of the RTL
+(section 17.1), which the equivalence checks below hold the netlist to.
+
+The sign-off's equivalence checks compare the final netlist with the
+resynthesized patched RTL (equiv) and with the patched RTL (rtl). The spare
+flop keeps its instance name, so they pair it with
+u_sample_port.refused_last by their next-state functions, not by name.
+These checks prove the rest of the change.
+
+17.4 Clock and Scan
+-------------------
+
+The spare flop's clock pin is already on a leaf of the clock tree (section
+14.3), so no clock wiring changes. The refused register is on the leaf net
+clknet_leaf_15_clk and the port cluster's spare flops on
+clknet_leaf_13_clk, and the buffers of both leaves are driven from
+clknet_leaf_6_clk.
+
+The flop is spliced into chain 17 directly after u_sample_port.refused. The
+next flop of the chain (u_sample_port.port_data[17]) is found by query as
+the flop whose SI the refused register's QN drives, and that connection is
+cut. The refused register's QN then drives the new flop's SI, the new
+flop's QN drives the next flop's SI, and the new flop's SE joins the scan
+enable net of the refused register. That net is a leaf net driven by a
+buffer (net18736), not the net of the scan_en port. Chain 17
+grows by one flop, from 1,019 to 1,020, and its polarity from the new flop
+to scan_out[17] is inverted. It still ends on the same register, which
+reset clears (section 10). The scan chain description and the test
+patterns are renewed.
+
+17.5 Layers and Routing
+-----------------------
+
+No cell, fill cell or tap is added, removed, moved or resized, so every base
+layer up to V0 stays as it is in run 36. The change routes only the 13 nets
+whose pins changed, which are listed below, on M1 to M4 with V1 to V3, and
+holds every other net as it is. In the base the old wiring of these nets
+lies on M1 to M4 as well, so holding V4 to M9 conflicts with none of them.
+V4 to V8 and M5 to M9 must be unchanged. In the GDS of the change, a
+comparison layer by layer with the base finds differences on M1, V1, M2,
+V2, M3, V3 and M4 only, and the placed cells are identical.
+
+.. table:: Nets of the change
+
+   ===================================  ==================================================
+   Net                                  Change
+   ===================================  ==================================================
+   QN of the new flop                   new (eco_refused_last_n), to the INVx1 and the
+                                        next chain flop's SI
+   refused_last                         new (eco_refused_last), from the INVx1 to the
+                                        AO32x1
+   product terms                        new (eco_error_kept), from the AO32x1 to the OR2x2
+   D of err_protocol                    new (eco_error_next), from the OR2x2
+   old next state                       load moved from err_protocol's D to the OR2x2
+   QN of the refused register           load moved from the SI of
+                                        u_sample_port.port_data[17] to the new flop's SI
+   refused, true polarity               gains the new flop's D and the AO32x1
+   reset_n of the old gate              gains two AO32x1 inputs
+   accept                               gains an AO32x1 input
+   scan enable of the refused register  gains the new flop's SE (section 17.4)
+   spare ties of the port cluster       three nets, which lose the pins of the four cells
+   ===================================  ==================================================
+
+17.6 Timing
+-----------
+
+Hold on the new paths is to be met by the route alone. The new flop and the
+refused register stand about 2 um apart, and their clock leaves are driven
+from one net of the tree (section 17.4). The new paths are the D path from
+refused to refused_last and two scan paths, from the refused register's QN
+to the new flop's SI and from the new flop's QN to the SI of
+u_sample_port.port_data[17]. Hold at FF is checked on the D path in func
+mode and on the scan paths in shift mode. Should the extracted hold at FF
+miss on the D path, spare_port_BUFx2_0 goes on that net ahead of the new
+flop's D. Should it miss on a scan path, spare_port_BUFx2_1 goes ahead of
+the SI that the path reaches. The cluster holds these two buffers only, so
+the reserve covers the D path and one scan path. A reserve buffer adds one
+net and splits the net that it sits on. Setup and hold in every mode and at
+every corner are signed off on the extracted change.
+
+17.7 Views
+----------
+
+The views of release 1.4 are listed below. The SoC takes those marked
+renewed again.
+
+.. table:: Views in release 1.4
+
+   ===================================  ==================================================
+   View                                 Release 1.4
+   ===================================  ==================================================
+   GDS, netlist, DEF, SPEF              renewed
+   Liberty, both modes, SS, TT and FF   renewed
+   SDC of each mode and corner          renewed
+   Scan chain description               renewed. Chain 17 holds 1,020 flops, the new flop
+                                        directly after u_sample_port.refused, and its
+                                        polarity from the new flop to scan_out[17] is
+                                        inverted
+   Test patterns                        renewed
+   LEF                                  unchanged, byte for byte that of release 1.3. No
+                                        port net changes, since the scan enable net that
+                                        the new flop joins is a buffered leaf net, not
+                                        that of the scan_en port
+   Tile views                           unchanged (tile run 6)
+   ===================================  ==================================================
