@@ -1,0 +1,403 @@
+.. ============================================================================
+.. release_notes.rst  Otemanu-DET releases, changes and limits
+.. ============================================================================
+
+===========================
+Otemanu-DET Release Notes
+===========================
+
+1 Releases
+==========
+
+Otemanu-DET is handed to chip integration as one hard macro, otemanu_det,
+which holds sixteen instances of the hard tile det_tile. Each release is the
+commit titled for it. Its release run was made from an earlier commit, from
+a clean checkout with build/ empty, and in every release run both levels
+gave SIGNOFF PASS in make signoff and again in make release. Layout runs are
+numbered as in runs/ (Otemanu-DET Runs).
+
+The releases are listed below in the order in which they were made, each
+with a section of its own in the same order. The checks are those that
+passed at each level in make release.
+
+.. table:: Releases
+
+   =======  ========  ========  =====  =====  ========  ==============================
+   Release  Commit    Run made  Block  Tile   Checks,   Change
+                      from      run    run    tile and
+                                              block
+   =======  ========  ========  =====  =====  ========  ==============================
+   1.0      c638a90   900f3b2   29     4      28, 30    first release
+   1.1      596ca6c   0e3c9bb   30     4      28, 30    scan shift models, SDC of each
+                                                        corner, bump fields, outline
+   1.2      47b1da4   ee407a7   31     4      28, 31    error-clear command, an ECO
+                                                        on run 30
+   1.3      72f3f8d   457d279   36     6      28, 30    new base of both levels with
+                                                        spare cells
+   =======  ========  ========  =====  =====  ========  ==============================
+
+2 Release 1.0
+=============
+
+Release 1.0 is commit c638a90, whose release run was made from commit
+900f3b2 with the top's run 29 and tile run 4. It gave SIGNOFF PASS for
+det_tile (28 checks) and otemanu_det (30 checks) in make signoff and in make
+release. Its views were the functional Liberty models and one SDC for each
+mode, resolved at SS. A whole make signoff took 26 minutes, run alone. The
+run is recorded in Run Record: Sign-off in One Piece. The items that the
+README of the release commit listed as open or not checked in full are the
+limits of this release.
+
+3 Release 1.1
+=============
+
+3.1 Release Run
+---------------
+
+Release 1.1 is the commit titled for it, which adds only documents and run
+records to commit 0e3c9bb, the commit that the release run was made from.
+The release run took a clean checkout of 0e3c9bb with build/ empty through
+``make signoff`` (43.1 minutes), ``make views``, ``make release``
+(27.1 minutes), which runs the sign-off command with ``--release`` on
+both levels, and ``make otemanu_det-fields`` (16.3 minutes), which
+computes the drop of the other three bump fields. Both levels passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS det_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS otemanu_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The block is run 30 and the tile tile run 4. The run is recorded in Run
+Record: Release 1.1.
+
+3.2 Changes
+-----------
+
+The changes since release 1.0 are listed below, each with its row of the
+Otemanu-DET Design Review.
+
+* Scan shift models of both levels at SS, TT and FF (LEVEL_shift_CORNER.lib),
+  beside the functional ones, with arcs of scan_in, scan_en and scan_out
+  (H1).
+* A stand-alone SDC for each level, mode and corner (LEVEL_MODE_CORNER.sdc),
+  in place of one file for each mode resolved at SS (H2).
+* Bump fields for R0 and MX and for MY and R180, each in both alignments of
+  the SoC's array, in the top's sign-off configuration, and a target that
+  computes the drop of each (H3).
+* The SRAM column's rows keep off the die's north and south edges, so the
+  layout and the abstract stay inside the outline. This rebuilt the block
+  as run 30, with runs/signoff.csv renewed (H4).
+* The shift constraints of both levels leave scan_en free, so that every
+  register behind a clock gate is timed in OpenSTA too (H5). runs/signoff.csv
+  was renewed for the endpoints that this adds.
+* check-block-liberty and check-tile-liberty compare both modes at every
+  corner, check-sdc every mode and corner, and check-outline and
+  check-sdc-endpoints are new, each with a run on a damaged copy that must
+  fail.
+* The integration notes give the model and SDC for each mode, what the SoC
+  does with scan_out and scan_in in functional mode (H6), the drop of every
+  orientation and alignment, and the shapes at each edge of the outline.
+  The clock and port budget figures are those of run 30.
+
+3.3 Closed Items
+----------------
+
+Release 1.1 closed one item, held by checks of its own:
+
+* Scan shift models of both levels, hand-off constraints at every corner,
+  the shift constraints with scan_en free, the drop of every orientation and
+  alignment of the bump field, and the layout inside the outline, each held
+  by a check of its own (Run Record: Release 1.1).
+
+The items that the README of the release commit listed as open or not
+checked in full are the limits of this release.
+
+4 Release 1.2
+=============
+
+4.1 Release Run
+---------------
+
+Release 1.2 is the commit titled for it, which adds only documents and run
+records to commit ee407a7, the commit that the release run was made from.
+The release run took a clean checkout of ee407a7 with build/ empty through
+``make signoff`` (38.9 minutes, beside a CI run), ``make views`` (13 s,
+nothing left to build), ``make release`` (25.0 minutes), which runs the
+sign-off command with ``--release`` on both levels, and ``make
+otemanu_det-fields`` (14.1 minutes), which computes the drop of the other
+three bump fields. In make signoff the base came out as run 30's DEF byte
+for byte, the sign-off's record check held run 31's figures to the renewed
+runs/signoff.csv, every project check passed and each of the 16
+damaged-copy runs failed as it must. Both levels passed, in make signoff
+and again in make release:
+
+.. code-block:: text
+
+   SIGNOFF PASS det_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS otemanu_det: 31 passed; not applicable: antenna, rebuilt, faults
+
+CI (.ci/run with an empty HOME, on a clean clone of ee407a7) passed in 11.4
+minutes beside it. The block is run 31 and the tile tile run 4. The run is
+recorded in Run Record: Release 1.2, and the difference of each hand-off
+view from release 1.1 is given in the Otemanu-DET Integration Notes,
+section 9.
+
+4.2 Changes
+-----------
+
+The changes since release 1.1 are listed below, each with its row of the
+Otemanu-DET Design Review.
+
+* The error-clear command: eq_cfg with eq_data 0xFFF0000, judged by the
+  configuration rules, err_protocol low two cycles after it (E1, E7, E8).
+* rtl/ and the flow scripts stay as frozen for release 1.1, and the change
+  to the RTL, testbench, model and cases is two patches in eco/, which make
+  applies to a copy in build/eco (E4).
+* The block is run 31, the functional ECO on the routed run 30
+  (flow/otemanu_det/function_eco.tcl, after eco_cones.tcl), whose cones are
+  found by query in the netlist of the patched RTL (E2). The top's sign-off
+  configuration reads the patched design and its synthesis, and its
+  [frozen] table keeps ports, pins, pin order, outline, placement and clock
+  tree against the base DEF, with goals of no cell moved or resized.
+* check-eco-base holds the rebuilt base to run 30's DEF, and the four-state
+  reset check runs on the patched RTL and its netlist.
+* The hand-off views are renewed from run 31, except the LEF, which is
+  unchanged (E3, E6). The integration notes give the command, the
+  read-then-clear sequence and the difference of every view (E5).
+
+Release 1.3 folded the patches into the sources and removed the ECO's
+stage, targets and checks named above (section 5.4).
+
+4.3 Closed Items
+----------------
+
+Release 1.2 closed one item:
+
+* err_protocol could be cleared only by a reset. The error-clear command
+  (Otemanu-DET Interface Specification, section 5.1) clears it in band
+  between sectors, with no new pin (design review, rows E1 to E8).
+
+The items that the README of the release commit listed as open or not
+checked in full are the limits of this release.
+
+5 Release 1.3
+=============
+
+Release 1.3 is a new base of both levels with the function of release 1.2,
+laid out again from synthesis with spare cells, so that a late fix can be
+made in metal alone.
+
+5.1 Release Run
+---------------
+
+Release 1.3 is the commit titled for it. Since commit 457d279, the commit
+that the release run was made from, only documents, run records and two
+make targets that run record generators (drc-windows and
+otemanu_det-congestion) were added, which change no build result.
+The release run took a clean checkout of 457d279 with build/ empty through
+``make signoff SIGNOFF_FLAGS=--record`` (38.0 minutes, beside a CI run),
+which renewed runs/signoff.csv with the same figures, ``make views`` (15 s,
+nothing left to build), ``make release`` (29.9 minutes), ``make
+otemanu_det-fields`` (17.7 minutes) and ``make drc-draws`` (67.6 minutes),
+which runs the sign-off's DRC at both levels under four further seeds. In
+make signoff both levels came out as the working build's, byte for byte in
+their DEF, every project check passed and each of the 36 damaged-copy runs
+failed as it must. Both levels passed in make signoff (27 and 29 checks,
+with --record) and again in make release, where the record check held the
+figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS det_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS otemanu_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The DRC item passed at both levels under each of the four further seeds,
+with no marker of a rule beyond those that stock blocks break (block 60,728
+to 61,864 stock markers in 14 rules on 85 of its 425 windows in each draw,
+tile 6,302 in 7 rules on all of its windows), and every spare cluster of the
+block lies in a window of each draw.
+
+CI (.ci/run with an empty HOME, on a clean clone of 457d279) passed in
+11.5 minutes beside it. The run is recorded in Run Record: Release 1.3.
+
+5.2 Targets and Results
+-----------------------
+
+The table below gives each target of the specification against its
+measured result, the run that measured it and the check (sign-off is the
+``signoff`` command, check-NAME a make target of the project's own checks,
+bench the testbench). The block is run 36 and the tile tile run 6, both as
+the release run rebuilt them from commit 457d279, and every figure below
+comes from that release run.
+
+.. table:: Targets and results of release 1.3
+
+   ==============================  =========================  ================================  ==========  ===================
+   Target                          Specification              Measured                          Run         Check
+   ==============================  =========================  ================================  ==========  ===================
+   Functional clock, setup at SS   800 MHz, 40 ps, 5% OCV     +43.0 ps tile, +51.1 ps block     6, 36       sign-off
+   Hold at FF and SS               8 ps uncertainty           +5.6 ps tile, +4.0 ps block (FF)  6, 36       sign-off
+   Flat timing of the block        setup SS, hold SS and FF   setup +32.6 ps, hold +9.2 ps      36          check-flat-timing
+   Scan shift                      100 MHz                    setup +1,537 ps flat (scan_en to  36          check-flat-timing
+                                                              scan_out, 4 ns budget each side)
+   Throughput                      2 main bits per cycle      2.000                             release     bench
+   Latency                         at most 300 cycles         278                               release     bench
+   Results against the model       bit-exact                  12 of 12 runs, every output       release     bench
+   Line and branch coverage        90%, sign-off's bar        100% at both levels               release     sign-off
+   Mutants caught (sign-off bar)   85% of 30, 70% of 20       tile 30 and 19, block 29 and 19   release     sign-off
+   Tile utilization                60%                        60.5% with the spares, 60.0%      6           check-floorplan
+                                                              without
+   Top utilization                 53% outside the tiles      51.9% with the spares, 51.6%      36          check-floorplan
+                                                              without
+   Tile die                        at most 1,900 um2          1,891.7 um2 (26.352 x 71.784 um)  6           sign-off goal
+   Block die                       at most 41,500 um2         40,422 um2 (245.43 x 164.70 um)   36          sign-off goal
+   Channels between tiles          at most 12 um              2.016 um                          36          check-floorplan
+   Overflow before detailed route  none                       0 gcell edges at both levels      6, 36       router
+   Tile clock pin to tile flops    110 to 180 ps              134.9 to 144.7 ps (flat, SS)      36          check-latency
+   Corner pin to tile clock pins   at most 415 ps             133.4 to 140.3 ps                 36          check-latency
+   Corner pin to any flop          at most 595 ps             248.0 to 284.7 ps                 36          check-latency
+   Skew across the block           at most 100 ps             36.7 ps                           36          check-latency
+   SLVT share                      at most 32%                3.9% tile, 4.3% top (spares       6, 36       check-slvt
+                                                              apart)
+   Routing layers                  tile M1-M5, top M1-M7      M5 and M7, M8 and M9 power only   6, 36       sign-off
+   Static drop, each rail          0.5% tile, 1.5% top        0.19% and 0.16% tile. Top in R0   6, 36       sign-off, power
+                                                              1.19% and 0.95%, worst of every               and ir per field
+                                                              orientation and alignment 1.33%
+                                                              and 1.34% (VDD and VSS)
+   West and east pins              layer, order, position     67 of 67 pairs match              6           check-pins
+   Tile models against the tile    within 10 ps               0.6 ps SS, 0.3 ps TT and FF,      6           check-tile-liberty
+                                                              functional and shift
+   Block models against the block  within 10 ps               2.8 ps SS, 2.8 ps TT, 3.0 ps FF,  36          check-block-liberty
+                                                              functional and shift
+   Hand-off SDC                    stands alone               0.01 ps from the constraints on   6, 36       check-sdc,
+                                                              each port's worst path, every                 check-sdc-endpoints
+                                                              corner and mode, no endpoint
+                                                              untimed in OpenSTA
+   Layout inside the outline       (hand-off)                 every shape, pin and obstruction  6, 36       check-outline
+   Scan chains                     every chain shifts         8 in the tile, 18 in the block    6, 36       check-scan
+   Control outputs after reset     never unknown              known from cycle X+3              release     check-reset
+   Power, one block, workload      (reported)                 60.6 mW at TT                     36          sign-off
+   Cells                           about 387,000              123,638 placed, spares apart      6, 36       check-slvt
+                                                              (section 5.5)
+   Spare cells                     about 1% of each level     66 in the tile, 184 in the top,   6, 36       check-spares
+                                                              in 3 and 7 clusters, with 12 and
+                                                              28 ties (1,460 in the block)
+   SRAM clocks ahead of registers  SRAM hold without padding  127.3 to 133.9 ps against 248.0   36          check-latency,
+                                                              to 281.0 ps, no hold buffer in                run record
+                                                              the SRAMs' input logic
+   ==============================  =========================  ================================  ==========  ===================
+
+A whole make signoff took 38 minutes in the release run, beside a CI run.
+Most of it is the top's sign-off DRC.
+
+5.3 Changes
+-----------
+
+The changes since release 1.2 are listed below, each with its row of the
+Otemanu-DET Design Review where it has one.
+
+* Spare cells at both levels, placed by the stage 3_5_spares after detailed
+  placement, and check-spares in CI (S1 to S8).
+* The error-clear patches folded into the sources. No function changed.
+* Each SRAM's clock tap chosen by the arrival at its pin, which keeps hold
+  repair off the SRAMs' input logic.
+* Both levels laid out again from synthesis as block run 36 and tile run
+  6, with every hand-off view renewed. The LEF of both levels is unchanged,
+  byte for byte. The clock insertion, the port delays of the hand-off SDC
+  and the Liberty models moved with the new layout (Otemanu-DET Integration
+  Notes, section 11).
+* Flat timing counts the spares' open outputs apart, check-sdc holds each
+  port's worst path and lists the ports that a second path makes
+  pessimistic, and each level's spares are drawn in LEVEL_spares.png.
+
+5.4 Closed Items
+----------------
+
+Release 1.3 closed the items below.
+
+* The block had no spare cells, so any later change added cells on the base
+  layers. Both levels now carry spares (Otemanu-DET Block Specification,
+  section 14): 66 in each tile in three clusters beside the branch-metric
+  units and the configuration registers, and 184 in the top in seven
+  clusters beside the port, the traceback, the output reordering, the
+  best-state search and the three thirds of the add-compare-select array,
+  about 1% of each level's cells. The plan was reviewed first (Otemanu-DET
+  Design Review, rows S1 to S8), the stage that places them finds each
+  cluster by query and moves no cell of the logic, and check-spares holds
+  the placed and the routed design to the plan in CI.
+* The error-clear command of release 1.2 stood as two patches on a frozen
+  RTL. The patches are folded into rtl/, tb/, tests/ and model/, which equal
+  the patched trees of release 1.2 file for file, and the patches, the ECO's
+  stage, design description and [frozen] table are gone. The function is
+  that of release 1.2.
+* Run 30 lost 40 ps of setup on the traceback. Its launch clock looked 46 ps
+  late, but only 6 ps of that came from the tree, and the rest was 5% OCV
+  on 270 ps of latency, as in run 29. The loss was a 47 ps hold buffer on
+  logic shared with the SRAMs' read address. The SRAMs had been clocked
+  only about 50 ps ahead of the registers' mean, because their clock taps
+  were chosen by an assumed wire delay, and hold repair padded their
+  inputs. Each tap is now chosen by the arrival that it gives at the SRAM's
+  pin, the SRAMs are clocked about 127 ps ahead, and no hold buffer stands
+  in their input logic (7 with the old taps on the same layout).
+* Whether the sign-off's DRC windows hold the new cells is now recorded for
+  every draw of the release run (Run Record: Release 1.3).
+* The make file lists of RTL come from scripts/design_files.py, not from
+  inline programs.
+
+5.5 Open Items and Limits
+-------------------------
+
+The items below are open or were not checked in full. They are the limits
+of release 1.3.
+
+* The error-clear command also clears refusals that have not yet shown: a
+  word refused one cycle before it never raises err_protocol, and one refused
+  two cycles before raises it for one cycle. This is specified (row E1), and
+  the integration notes give the SoC a read-then-clear sequence. The port's
+  spare cluster can now carry the register that would keep them, as a
+  metal-only change, but none was made.
+* In shift mode at TT the hand-off SDC gives four scan_out ports up to
+  11.8 ps less hold slack than the block's own constraints (159.7 against
+  171.6 ps), because each port's number carries the reconvergence credit of
+  its worst path, the scan_en feedthrough, which has none, while its path
+  from the tile has a credit. The hand-off is pessimistic there, never
+  optimistic, and check-sdc lists the ports.
+* The block's hold at FF is +4.0 ps (release 1.2: +7.1 ps), on scan_in[1]
+  into tile 0 against the port budget of 0 ps, and the tile's +5.6 ps
+  (+8.6 ps) on its tile_index inputs, which the top ties. Both meet, with
+  less margin than before.
+* The worst setup path is now the add-compare-select loop, whose slack moves
+  by 10 to 50 ps between layouts of equal quality (+91.2 ps on one layout
+  of the new scripts, +41.1 ps on the released one, both in the flow's
+  timing). No repair of the loop was made, since it meets timing.
+* Spare flops are clocked in every cycle outside the clock gating and are
+  in no scan chain. A change that uses one must splice it into a chain. The
+  best-state and middle ACS clusters stand 1.9 um apart, both beside the
+  middle of the spine.
+* The block is about a third of the planned size, because the four
+  branch-metric units of a tile share every product that is equal for
+  several branches. The specification gives the corrected planned size,
+  and nothing was added to reach the plan's figure.
+* The register file has a typical timing view only and no layout. Paths
+  that touch it are estimates derated by 10%, and its inside is not checked
+  by DRC or LVS. Its Liberty view is a placeholder whose clock pins alone
+  draw 4.3 mW, so sign-off reads it without its power tables and counts the
+  specification's 1.0 mW for each SRAM.
+* The sign-off DRC checks 85 of the block's 425 windows in one run, as it
+  draws them; the release run adds four further draws. ASAP7 has no LVS
+  deck, so LVS traced metal and vias to the cells' pins without extracting
+  devices.
+* The static drop assumes a flip-chip bump field on the block's M9 straps
+  (Otemanu-DET Block Specification, section 13), with the bump rows centred
+  on the die in y. Other heights of the array have not been computed.
+* The functional models cannot state that scan_out reads 0 while scan_en is
+  low, and they keep the scan flops' hold checks on scan_in, which no
+  functional path needs. The integration notes tell the SoC how to treat
+  both (Otemanu-DET Integration Notes, section 7).
+* Two mutants of the top and one of the tile survive the sign-off's draw
+  (acs_unit.sv line 72, traceback.sv line 147, det_tile.sv line 186), each
+  analysed in the mutation run record (Run Record: Mutation Check), and no
+  test at the ports shows them. One more of the top's mutants (start_blocked
+  held at 0 in the condition of its own counter) was taken by the sign-off
+  command as equivalent in an earlier draw, although by reasoning a later
+  sector start would then be refused and the sectors run would see it.
