@@ -453,7 +453,7 @@ $(ECO_SOURCES)/sources.sha256 $(ECO_SOURCES)/rtl.sha256 &: $(BUILD)/stamps/eco_s
 	cd $(ECO_SOURCES) && find rtl -type f | sort | xargs sha256sum > rtl.sha256
 	cd $(ECO_SOURCES) && find $(ECO_TREES) -type f -not -path '*/__pycache__/*' | sort | xargs sha256sum > sources.sha256
 
-.PHONY: eco-sources otemanu_det-eco check-eco-base check-eco-base-bad
+.PHONY: eco-sources otemanu_det-eco check-eco-base check-eco-base-bad check-eco-def-bad
 eco-sources: $(ECO_SOURCES)/sources.sha256
 
 # The patched RTL of the top, synthesized as the base was
@@ -470,7 +470,7 @@ $(ECO_SYNTH)/1_synth.v: $(TOP)/stamps/eco_synth
 	    RTL_FILES="$(otemanu_det_ECO_RTL)" $(SYNTHESIS))
 
 # Leaves of the changed registers' cones in the new netlist
-$(TOP)/stamps/eco_cones: $(ECO_SYNTH)/1_synth.v flow/otemanu_det/eco_cones.tcl flow/otemanu_det/eco_settings.tcl \
+$(TOP)/stamps/eco_cones: $(ECO_SYNTH)/1_synth.v flow/otemanu_det/eco_cones.tcl flow/otemanu_det/eco_settings.tcl flow/otemanu_det/eco_query.tcl \
         flow/otemanu_det/settings.tcl flow/common/stage.tcl flow/common/platform.tcl $(otemanu_det_TILE_VIEWS) FORCE
 	$(content_stamp)
 $(TOP)/eco_cones.tcl: $(TOP)/stamps/eco_cones
@@ -482,7 +482,7 @@ $(TOP)/eco_cones.tcl: $(TOP)/stamps/eco_cones
 # database, and the stage's DEF held to the base's with them in place
 ECO_STAGE := 7_1_metal_eco
 $(TOP)/stamps/$(ECO_STAGE): $(TOP)/6_1_eco.odb $(TOP)/eco_cones.tcl flow/otemanu_det/metal_eco.tcl \
-        flow/otemanu_det/eco_settings.tcl flow/otemanu_det/eco_splice.py flow/otemanu_det/metal_eco_final.tcl \
+        flow/otemanu_det/eco_settings.tcl flow/otemanu_det/eco_query.tcl flow/otemanu_det/eco_splice.py flow/otemanu_det/metal_eco_final.tcl \
         flow/otemanu_det/settings.tcl flow/common/stage.tcl flow/common/platform.tcl $(otemanu_det_FLOW_SDC) \
         $(otemanu_det_TILE_VIEWS) FORCE
 	$(content_stamp)
@@ -562,6 +562,20 @@ check-eco-base-bad: $(TOP)/6_1_eco.odb
 .PHONY: check-eco-base-copy
 check-eco-base-copy:
 	$(call eco_base_compare,$(ECO_BASE_COPY))
+
+# The changed DEF against the base and the routed nets, on a copy in which
+# one held net's first wire point moves by one track
+.PHONY: check-eco-def-bad
+check-eco-def-bad: $(TOP)/$(ECO_STAGE).odb
+	@mkdir -p $(BUILD)/checks/bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text = re.sub(r"(\n    - _17349_ .*?ROUTED M\d \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 36), text, count=1, flags=re.S); \
+	    open(sys.argv[2], "w").write(text)' $(TOP)/$(ECO_STAGE).def $(BUILD)/checks/bad/$(ECO_STAGE).def
+	@if python3 flow/otemanu_det/eco_splice.py $(TOP)/6_1_eco.def $(TOP)/$(ECO_STAGE)_routed.def $(TOP)/$(ECO_STAGE)_nets.txt \
+	        $(BUILD)/checks/bad/$(ECO_STAGE).def > $(BUILD)/checks/bad/eco_def.log 2>&1; then \
+	    echo "check-eco-def-bad: FAIL, the check passed the damaged copy"; exit 1; \
+	fi; grep "net _17349_ differs" $(BUILD)/checks/bad/eco_def.log \
+	    && echo "check-eco-def-bad: PASS, the check failed on the damaged copy"
 
 # ------------------------------------------------------------------------------
 # otemanu_det hand-off views
@@ -779,7 +793,7 @@ ci: tools-present ci-function ci-flow
 # Every level from a clean checkout to GDS, the sign-off of each, and the
 # project's own checks on the routed views
 signoff: det_tile-signoff otemanu_det-signoff otemanu_det-eco-signoff
-	$(MAKE) -k checks check-eco-base check-eco-base-bad CHECK_VIEWS=final
+	$(MAKE) -k checks check-eco-base check-eco-base-bad check-eco-def-bad CHECK_VIEWS=final
 	$(MAKE) -k checks-eco
 
 # Hand-off views of both levels and of the changed block: GDS, LEF,

@@ -4,6 +4,7 @@
 
 source flow/common/stage.tcl
 source flow/otemanu_det/eco_settings.tcl
+source flow/otemanu_det/eco_query.tcl
 
 read_timing_views
 read_lef $tech_lef
@@ -27,46 +28,6 @@ proc register_inst {block register} {
         error "ECO cones: register $register matches [llength $found] instances"
     }
     return [lindex $found 0]
-}
-
-# A register, a macro or a port ends a cone
-proc cone_leaves {net} {
-    set leaves {}
-    set gates  0
-    set queue  [list $net]
-    array set seen {}
-    while {[llength $queue] > 0} {
-        set net   [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[info exists seen([$net getName])]} {
-            continue
-        }
-        set seen([$net getName]) 1
-        set driver {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq {}} {
-            foreach bterm [$net getBTerms] {
-                lappend leaves port:[$bterm getName]
-            }
-            continue
-        }
-        set inst [$driver getInst]
-        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-            lappend leaves [regsub {\$.*$} [$inst getName] {}]
-            continue
-        }
-        incr gates
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] eq "SIGNAL" && ![$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend queue [$iterm getNet]
-            }
-        }
-    }
-    list [lsort -unique $leaves] $gates
 }
 
 set channel [open $build_dir/eco_cones.tcl w]

@@ -4,6 +4,7 @@
 
 source flow/common/stage.tcl
 source flow/otemanu_det/eco_settings.tcl
+source flow/otemanu_det/eco_query.tcl
 source $build_dir/eco_cones.tcl
 
 read_lef $tech_lef
@@ -19,15 +20,6 @@ read_def $build_dir/6_1_eco.def
 set block [ord::get_db_block]
 set report_dir $build_dir/reports/7_metal_eco
 file mkdir $report_dir
-
-proc driver_iterm {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return {}
-}
 
 proc base_register {register} {
     set found {}
@@ -68,38 +60,6 @@ proc source_of {net} {
     }
 }
 
-proc cone_leaves {net} {
-    set leaves {}
-    set queue  [list $net]
-    array set seen {}
-    while {[llength $queue] > 0} {
-        set net   [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[info exists seen([$net getName])]} {
-            continue
-        }
-        set seen([$net getName]) 1
-        set driver [driver_iterm $net]
-        if {$driver eq {}} {
-            foreach bterm [$net getBTerms] {
-                lappend leaves port:[$bterm getName]
-            }
-            continue
-        }
-        set inst [$driver getInst]
-        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-            lappend leaves [regsub {\$.*$} [$inst getName] {}]
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] eq "SIGNAL" && ![$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend queue [$iterm getNet]
-            }
-        }
-    }
-    lsort -unique $leaves
-}
-
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -113,7 +73,7 @@ proc centre {inst} {
 # besides the new register
 set err_reg     [base_register u_sample_port.err_protocol]
 set refused_reg [base_register u_sample_port.refused]
-set old_leaves  [cone_leaves [[$err_reg findITerm D] getNet]]
+set old_leaves  [lindex [cone_leaves [[$err_reg findITerm D] getNet]] 0]
 set new_leaves  [lsearch -all -inline -not -exact $eco_leaves(u_sample_port.err_protocol) u_sample_port.refused_last]
 if {$new_leaves ne $old_leaves} {
     error "ECO: err_protocol's new cone reads \{$new_leaves\}, the base's \{$old_leaves\}"
