@@ -117,16 +117,17 @@ endef
         check-outline check-outline-det_tile check-outline-otemanu_det check-outline-bad \
         check-sdc-endpoints check-sdc-endpoints-bad \
         check-spares check-spares-det_tile check-spares-otemanu_det \
-        check-spares-bad check-spares-bad-det_tile check-spares-bad-otemanu_det check-spares-change-bad
+        check-spares-bad check-spares-bad-det_tile check-spares-bad-otemanu_det check-spares-change-bad \
+        check-scan-change-bad check-clear-on-base-bad
 
 CHECKS_ALL = check-floorplan check-slvt check-pins check-scan check-reset check-latency check-flat-timing \
              check-tile-liberty check-block-liberty check-sdc \
              check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad \
              check-tile-liberty-shift-bad check-block-liberty-shift-bad \
              check-outline check-outline-bad check-sdc-endpoints check-sdc-endpoints-bad \
-             check-spares check-spares-bad check-spares-change-bad
+             check-spares check-spares-bad check-spares-change-bad check-clear-on-base-bad
 CHECKS_CI  = check-floorplan-det_tile check-slvt check-pins check-pins-bad check-scan-det_tile check-reset-rtl \
-             check-spares check-spares-bad check-spares-change-bad
+             check-spares check-spares-bad check-clear-on-base-bad
 
 # Every check runs, and the target fails at the end if any of them failed
 checks:
@@ -194,7 +195,8 @@ check-spares-change-bad: $(CHECK_TOP)/6_1_eco.odb
 check-spares-bad: check-spares-bad-det_tile check-spares-bad-otemanu_det
 
 # $(call check_spares_bad_run,LEVEL,DAMAGE): the check on one damaged copy
-check_spares_bad_run = LEVEL=$(1) DATABASE=$(CHECK_DIR)/bad/$(1)_spares_$(2).odb $(CHECK_LAYOUT) scripts/spare_check.tcl
+check_spares_bad_run = LEVEL=$(1) DATABASE=$(CHECK_DIR)/bad/$(1)_spares_$(2).odb CHANGE=$(CHECK_CHANGE) \
+                       $(CHECK_LAYOUT) scripts/spare_check.tcl
 
 # $(call check_spares_bad,LEVEL,DATABASE,CLUSTER,UNIT,MOVE,MOVED_FAULT):
 # copies of a level's placed database, each with one damage to one cluster:
@@ -262,6 +264,33 @@ check-scan-otemanu_det: $(CHECK_NETLIST_DEPS) $(CHECK_DIR)/cells/flavour_cells.v
 	$(call check_run,$@,$(CHECK_SIM) --top otemanu_det_scan_tb +incdir+$(CHECK_DIR)/$@ \
 	    $(CHECK_NETLIST_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_SRAM_MODEL) \
 	    tests/scan/scan_shifter.sv tests/scan/otemanu_det_scan_tb.sv)
+
+# The changed block's netlist shifted with the base's chain description, in
+# which chain 17 is one flop short and of the other polarity
+check-scan-change-bad: $(CHECK_NETLIST_DEPS) $(CHECK_DIR)/cells/flavour_cells.v
+	@mkdir -p $(CHECK_DIR)/$@
+	python3 scripts/scan_setup.py --level otemanu_det --tile-netlist $(CHECK_TILE_NETLIST) \
+	    --tile-chains $(CHECK_TILE_CHAINS) --top-netlist $(CHECK_TOP_NETLIST) --top-chains $(CHECK_TOP)/scan_chains.txt \
+	    --out $(CHECK_DIR)/$@
+	$(call check_fails,$@,scan chain 17: length 1019.* mismatches [1-9],$(CHECK_SIM) --top otemanu_det_scan_tb \
+	    +incdir+$(CHECK_DIR)/$@ $(CHECK_NETLIST_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_SRAM_MODEL) \
+	    tests/scan/scan_shifter.sv tests/scan/otemanu_det_scan_tb.sv)
+
+# ------------------------------------------------------------------------------
+# Test of the change on the base
+# ------------------------------------------------------------------------------
+
+# The case clear of the patched tests run on the RTL of release 1.3, which
+# loses the refusal of a word in W-2 at the command in cycle 56. The
+# simulator's exit status does not follow the bench, so its last line does.
+CHECK_ECO_SOURCES ?= build/eco
+CHECK_BENCH_CELLS  = $(CHECK_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+check-clear-on-base-bad: $(CHECK_ECO_SOURCES)/sources.sha256
+	$(call check_fails,$@,MISMATCH cycle 58 err_protocol expected 1 got 0,$(CHECK_RTL_SIM) --top otemanu_det_tb \
+	    '+define+CASE_DIR="$(CHECK_ECO_SOURCES)/tests/cases/"' $(CHECK_BENCH_CELLS) \
+	    $(shell python3 scripts/design_files.py designs/otemanu_det.json) $(CHECK_SRAM_MODEL) \
+	    $(CHECK_ECO_SOURCES)/tb/otemanu_det_tb.sv +test=clear 2>&1 | awk '{ print } /^BENCH PASS/ { pass = 1 } END { exit !pass }')
 
 # ------------------------------------------------------------------------------
 # Reset from an unknown state
