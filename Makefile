@@ -536,7 +536,7 @@ ECO_CHECK_VARS = CHECK_VIEWS=final CHECK_DIR=$(BUILD)/checks_eco CHECK_TOP_FINAL
                  CHECK_TOP_RTL="$(shell python3 scripts/design_files.py $(otemanu_det_ECO_DESIGN))"
 
 checks-eco: otemanu_det-eco-views eco-sources $(ECO_SYNTH)/1_synth.v
-	$(MAKE) --no-print-directory -k checks $(ECO_CHECK_VARS)
+	$(MAKE) --no-print-directory -k checks check-scan-change-bad $(ECO_CHECK_VARS)
 
 # The rebuilt base is the routed block of run 36, byte for byte. The
 # damaged copy moves one cell by one site.
