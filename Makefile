@@ -512,13 +512,22 @@ otemanu_det-eco-views: otemanu_det-eco
 	$(MAKE) --no-print-directory otemanu_det-views $(ECO_VIEW_ENV)
 
 # Layers of the changed block's GDS whose shapes differ from the base's,
-# for the run record
+# and a picture of the change, for the run record
 .PHONY: otemanu_det-eco-masks
 otemanu_det-eco-masks: $(TOP)/reports/7_metal_eco/masks.txt
 $(TOP)/reports/7_metal_eco/masks.txt: $(TOP_FINAL)/otemanu_det.gds $(ECO_FINAL)/otemanu_det.gds scripts/mask_diff.py
 	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(TOP_FINAL)/otemanu_det.gds $(ECO_FINAL)/otemanu_det.gds \
 	    $(call platform_value,layer_map) > $@.tmp
 	mv $@.tmp $@
+
+# The port area of the changed block: spares in red, used spares in green,
+# the rerouted nets' wiring in yellow
+$(TOP)/reports/7_metal_eco/change.png: $(TOP)/$(ECO_STAGE).odb scripts/spare_picture.py $(otemanu_det_TILE_LEF)
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py $(TOP)/$(ECO_STAGE).def $@ --width 600 --window 0 76 12 88 \
+	    --used $$(cat $(TOP)/$(ECO_STAGE)_spares.txt) --nets $(TOP)/$(ECO_STAGE)_nets.txt \
+	    --lef $(call platform_value,cell_lefs) $(otemanu_det_TILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+otemanu_det-eco-masks: $(TOP)/reports/7_metal_eco/change.png
 
 # Sign-off of the changed block, one run on the machine at a time
 # (SIGNOFF_FLAGS=--record renews its rows of runs/signoff.csv)
