@@ -365,11 +365,10 @@ specification: the old layers of the changed nets (section 17.5), the LEF
          polarity. Patterns of release 1.3 would                inverted polarity from it to scan_out[17].
          load chain 17 one bit off and inverted past
          the new flop.
-   T3    The case table had no command in cycle X-1   low       Rows for commands in X-2 and X-1, worked       testbench run clear for
-         or X-2 of a reset. For a command in X-1,               against the registers and the pipeline timing  commands in cycle X with
-         err_protocol in X+1 shows only the refusals            of the reset.                                  refusals in X-2 and X-1.
-         of words in X-3 and X-2, which no row gave.                                                           Commands in X-2 and X-1 are not
-                                                                                                               in the case yet.
+   T3    The case table had no command in cycle X-1   low       Rows for commands in X-2 and X-1, worked       testbench run clear, six resets
+         or X-2 of a reset. For a command in X-1,               against the registers and the pipeline timing  after cycle 1850 with a command
+         err_protocol in X+1 shows only the refusals            of the reset.                                  in X-2 or X-1 and refusals in
+         of words in X-3 and X-2, which no row gave.                                                           X-4 to X-1
    T4    Section 5 of the interface specification     low       Section 5 names the exception. The row of      none needed, wording only
          said that every refused word raises                    section 9 ignores words in X+1 to R+3 and
          err_protocol in V+3, which fails for a word            refers to section 6 for a word in X.

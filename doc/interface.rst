@@ -227,12 +227,11 @@ accepted three or more cycles after the refused word.
    command in cycles E+1 to E+32 after eof in E        refused by rule 4, nothing cleared, err_protocol high
                                                        from W+3, kept
    command in cycle X-2 of a reset                     accepted. err_protocol in X shows only the refusals of
-                                                       words in X-4 and X-3, X+1 adds that of a word in X-2,
-                                                       X+2 adds that of a word in X-1, and err_protocol is 0
-                                                       from X+3 by the reset
-   command in cycle X-1 of a reset                     accepted. err_protocol in X+1 shows only the refusals
-                                                       of words in X-3 and X-2, X+2 adds that of a word in
-                                                       X-1, and err_protocol is 0 from X+3 by the reset
+                                                       words in X-4 and X-3, X+2 adds that of a word in X-1,
+                                                       and err_protocol is 0 from X+3 by the reset
+   command in cycle X-1 of a reset                     accepted. err_protocol in X+1 and X+2 shows only the
+                                                       refusals of words in X-3 and X-2, and err_protocol is
+                                                       0 from X+3 by the reset
    command in cycle X of a reset                       judged. When accepted, err_protocol in X+2 shows the
                                                        refusals of words in X-2 and X-1, if any, and is
                                                        otherwise low. When refused, it never shows.

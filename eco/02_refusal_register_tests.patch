@@ -1,8 +1,8 @@
 diff --git a/model/generate_cases.py b/model/generate_cases.py
-index d590222..a28f5d7 100644
+index d590222..35bed54 100644
 --- a/model/generate_cases.py
 +++ b/model/generate_cases.py
-@@ -1163,27 +1163,38 @@ CLEAR_SETTLE          = 8
+@@ -1163,27 +1163,54 @@ CLEAR_SETTLE          = 8
  
  # Outcome of err_protocol around each marked cycle W, as (offset, value)
  CLEAR_OUTCOMES = {
@@ -27,42 +27,58 @@ index d590222..a28f5d7 100644
 -    "quiet_last":     [(1, 1), (2, 1)],
 -    "quiet_open":     [(1, 1)] + [(offset, 0) for offset in range(2, 9)],
 -    "start_refused":  [(1, 1), (2, 0), (3, 0)] + [(offset, 1) for offset in range(4, 9)],
-+    "first":            [(offset, 0) for offset in range(0, 9)],
-+    "alone":            [(1, 1)] + [(offset, 0) for offset in range(2, 9)],
-+    "shown":            [(-1, 0), (0, 1), (1, 1)] + [(offset, 0) for offset in range(2, 9)],
-+    "two_before":       [(offset, 1) for offset in range(1, 9)],
-+    "two_before_low":   [(0, 0)] + [(offset, 1) for offset in range(1, 9)],
-+    "before":           [(offset, 1) for offset in range(1, 9)],
-+    "before_low":       [(offset, 0) for offset in range(-1, 2)] + [(offset, 1) for offset in range(2, 9)],
-+    "after":            [(1, 1), (2, 0), (3, 0), (4, 1), (5, 1)],
-+    "between":          [(1, 1), (2, 0), (3, 0)] + [(offset, 1) for offset in range(4, 9)],
-+    "pair":             [(1, 1)] + [(offset, 0) for offset in range(2, 9)],
-+    "pair_two_before":  [(0, 0), (1, 1), (2, 1)] + [(offset, 0) for offset in range(3, 9)],
-+    "pair_before":      [(0, 0), (1, 0)] + [(offset, 1) for offset in range(2, 9)],
-+    "malformed_high":   [(offset, 1) for offset in range(1, 6)],
-+    "malformed_low":    [(1, 0), (2, 0), (3, 1), (4, 1)],
-+    "malformed_kept":   [(0, 0), (1, 0)] + [(offset, 1) for offset in range(2, 6)],
-+    "invalid":          [(offset, 1) for offset in range(1, 6)],
-+    "reset_x":          [(1, 1)] + [(offset, 0) for offset in range(2, 7)],
-+    "reset_inside":     [(1, 1), (2, 1)] + [(offset, 0) for offset in range(3, 10)],
-+    "reset_before":     [(0, 0), (1, 0), (2, 1)] + [(offset, 0) for offset in range(3, 9)],
-+    "reset_two_before": [(0, 0), (1, 1), (2, 1)] + [(offset, 0) for offset in range(3, 9)],
-+    "reset_refused":    [(0, 0), (1, 0), (2, 1)] + [(offset, 0) for offset in range(3, 9)],
-+    "packet":           [(1, 1)] + [(offset, 0) for offset in range(2, 9)],
-+    "open_high":        [(offset, 1) for offset in range(1, 6)],
-+    "sectors":          [(1, 1)] + [(offset, 0) for offset in range(2, 9)],
-+    "open_low":         [(1, 0), (2, 0), (3, 1), (4, 1)],
-+    "quiet_first":      [(1, 0), (2, 0), (3, 1), (4, 1)],
-+    "quiet_last":       [(1, 1), (2, 1)],
-+    "quiet_open":       [(offset, 1) for offset in range(1, 9)],
-+    "start_refused":    [(1, 1), (2, 0), (3, 0)] + [(offset, 1) for offset in range(4, 9)],
-+    "shown_start":      [(-1, 0), (0, 1), (1, 1)] + [(offset, 0) for offset in range(2, 9)],
-+    "quiet_kept":       [(0, 0), (1, 0)] + [(offset, 1) for offset in range(2, 7)],
-+    "open_kept":        [(0, 0), (1, 0)] + [(offset, 1) for offset in range(2, 7)],
++    "first":                   [(offset, 0) for offset in range(0, 9)],
++    "alone":                   [(1, 1)] + [(offset, 0) for offset in range(2, 9)],
++    "shown":                   [(-1, 0), (0, 1), (1, 1)] + [(offset, 0) for offset in range(2, 9)],
++    "two_before":              [(offset, 1) for offset in range(1, 9)],
++    "two_before_low":          [(0, 0)] + [(offset, 1) for offset in range(1, 9)],
++    "before":                  [(offset, 1) for offset in range(1, 9)],
++    "before_low":              [(offset, 0) for offset in range(-1, 2)] + [(offset, 1) for offset in range(2, 9)],
++    "after":                   [(1, 1), (2, 0), (3, 0), (4, 1), (5, 1)],
++    "between":                 [(1, 1), (2, 0), (3, 0)] + [(offset, 1) for offset in range(4, 9)],
++    "pair":                    [(1, 1)] + [(offset, 0) for offset in range(2, 9)],
++    "pair_two_before":         [(0, 0), (1, 1), (2, 1)] + [(offset, 0) for offset in range(3, 9)],
++    "pair_before":             [(0, 0), (1, 0)] + [(offset, 1) for offset in range(2, 9)],
++    "malformed_high":          [(offset, 1) for offset in range(1, 6)],
++    "malformed_low":           [(1, 0), (2, 0), (3, 1), (4, 1)],
++    "malformed_kept":          [(0, 0), (1, 0)] + [(offset, 1) for offset in range(2, 6)],
++    "invalid":                 [(offset, 1) for offset in range(1, 6)],
++    "reset_x":                 [(1, 1)] + [(offset, 0) for offset in range(2, 7)],
++    "reset_inside":            [(1, 1), (2, 1)] + [(offset, 0) for offset in range(3, 10)],
++    "reset_before":            [(0, 0), (1, 0), (2, 1)] + [(offset, 0) for offset in range(3, 9)],
++    "reset_two_before":        [(0, 0), (1, 1), (2, 1)] + [(offset, 0) for offset in range(3, 9)],
++    "reset_refused":           [(0, 0), (1, 0), (2, 1)] + [(offset, 0) for offset in range(3, 9)],
++    "reset_in_two":            [(offset, int(offset in (0, 1, 4))) for offset in range(0, 9)],
++    "reset_in_two_kept_four":  [(offset, int(1 <= offset <= 4)) for offset in range(-1, 9)],
++    "reset_in_two_kept_three": [(offset, int(2 <= offset <= 4)) for offset in range(0, 9)],
++    "reset_in_one":            [(offset, int(offset <= 1)) for offset in range(0, 9)],
++    "reset_in_one_kept_three": [(offset, int(1 <= offset <= 3)) for offset in range(-1, 9)],
++    "reset_in_one_kept_two":   [(offset, int(2 <= offset <= 3)) for offset in range(0, 9)],
++    "packet":                  [(1, 1)] + [(offset, 0) for offset in range(2, 9)],
++    "open_high":               [(offset, 1) for offset in range(1, 6)],
++    "sectors":                 [(1, 1)] + [(offset, 0) for offset in range(2, 9)],
++    "open_low":                [(1, 0), (2, 0), (3, 1), (4, 1)],
++    "quiet_first":             [(1, 0), (2, 0), (3, 1), (4, 1)],
++    "quiet_last":              [(1, 1), (2, 1)],
++    "quiet_open":              [(offset, 1) for offset in range(1, 9)],
++    "start_refused":           [(1, 1), (2, 0), (3, 0)] + [(offset, 1) for offset in range(4, 9)],
++    "shown_start":             [(-1, 0), (0, 1), (1, 1)] + [(offset, 0) for offset in range(2, 9)],
++    "quiet_kept":              [(0, 0), (1, 0)] + [(offset, 1) for offset in range(2, 7)],
++    "open_kept":               [(0, 0), (1, 0)] + [(offset, 1) for offset in range(2, 7)],
++}
++
++# Cycles from each command to the first cycle of the reset after it
++CLEAR_RESET_DISTANCE = {
++    "reset_in_two":            2,
++    "reset_in_two_kept_four":  2,
++    "reset_in_two_kept_three": 2,
++    "reset_in_one":            1,
++    "reset_in_one_kept_three": 1,
++    "reset_in_one_kept_two":   1,
  }
  
  
-@@ -1214,6 +1225,12 @@ def raise_error(builder):
+@@ -1214,6 +1241,12 @@ def raise_error(builder):
      builder.idle(5)
  
  
@@ -75,7 +91,7 @@ index d590222..a28f5d7 100644
  def build_clear(order):
      builder = CaseBuilder("clear", order, 2212)
      source = channel.TwoTrackChannel(seed=3212)
-@@ -1231,18 +1248,27 @@ def build_clear(order):
+@@ -1231,18 +1264,27 @@ def build_clear(order):
      builder.mark("unchanged", builder.put(command(), 5))
      builder.idle(CLEAR_SETTLE + 4)
  
@@ -109,7 +125,7 @@ index d590222..a28f5d7 100644
      raise_error(builder)
      builder.mark("after", builder.put(command(), 5))
      builder.put(stray_word(), 10)
-@@ -1250,13 +1276,22 @@ def build_clear(order):
+@@ -1250,13 +1292,22 @@ def build_clear(order):
      builder.mark("between", builder.put(command(), 5))
      builder.put(stray_word(), 10)
      builder.put(command(), 5)
@@ -134,7 +150,7 @@ index d590222..a28f5d7 100644
  
      # Malformed commands with err_protocol high, then low
      raise_error(builder)
-@@ -1271,6 +1306,11 @@ def build_clear(order):
+@@ -1271,6 +1322,11 @@ def build_clear(order):
          builder.idle(3)
          builder.mark("malformed_low", builder.put(word, 2))
          builder.idle(4)
@@ -146,7 +162,7 @@ index d590222..a28f5d7 100644
  
      # The command's data as a sample word, and the command without eq_valid
      builder.put(command(), 5)
-@@ -1295,6 +1335,21 @@ def build_clear(order):
+@@ -1295,6 +1351,21 @@ def build_clear(order):
      builder.mark("first", builder.put(command(), 5))
      builder.idle(CLEAR_SETTLE)
  
@@ -168,7 +184,7 @@ index d590222..a28f5d7 100644
      # Command inside a configuration packet, with a gap in cfg_busy
      raise_error(builder)
      packet = channel.full_packet(order)
-@@ -1313,14 +1368,18 @@ def build_clear(order):
+@@ -1313,14 +1384,18 @@ def build_clear(order):
      builder.idle(end + model.CONFIG_QUIET + 1 - builder.cycle)
      builder.mark("sectors", builder.put(command(), 5))
  
@@ -188,7 +204,7 @@ index d590222..a28f5d7 100644
      start, _ = builder.sector(source, 5, end=False)
      builder.mark("open_low", builder.put(command(), 3))
      builder.sector(source, 95, start=False)
-@@ -1337,6 +1396,24 @@ def build_clear(order):
+@@ -1337,10 +1412,56 @@ def build_clear(order):
          if index == 0:
              builder.put(command(), 3)
  
@@ -213,7 +229,39 @@ index d590222..a28f5d7 100644
      # Sector after every command
      builder.idle(start + model.START_SPACING - builder.cycle)
      builder.sector(source, 100)
-@@ -1362,7 +1439,7 @@ def check_clear(result):
+     builder.drain()
++
++    # Commands in cycles X-2 and X-1 of resets, each with the flag high before
++    # or with one refused word from X-4 to X-1. They follow the drain, because
++    # a reset would cut the last sector's decisions.
++    raise_error(builder)
++    builder.mark("reset_in_two", builder.put(command(), 5))
++    builder.put(stray_word(), 10)
++    builder.reset(1)
++    builder.put(stray_word(), 10)
++    builder.idle(1)
++    builder.mark("reset_in_two_kept_four", builder.put(command(), 5))
++    builder.idle(1)
++    builder.reset(1)
++    builder.put(stray_word(), 10)
++    builder.mark("reset_in_two_kept_three", builder.put(command(), 5))
++    builder.idle(1)
++    builder.reset(1)
++    raise_error(builder)
++    builder.mark("reset_in_one", builder.put(command(), 5))
++    builder.reset(1)
++    builder.put(stray_word(), 10)
++    builder.idle(1)
++    builder.mark("reset_in_one_kept_three", builder.put(command(), 5))
++    builder.reset(1)
++    builder.put(stray_word(), 10)
++    builder.mark("reset_in_one_kept_two", builder.put(command(), 5))
++    builder.reset(1)
++    builder.idle(CLEAR_SETTLE)
+     return builder
+ 
+ 
+@@ -1362,15 +1483,20 @@ def check_clear(result):
      require(not any(outputs[cycle].busy for cycle in range(packet + 3, packet + 8)), "clear",
              "cfg_busy high after the command in cycle %d" % packet)
  
@@ -222,8 +270,13 @@ index d590222..a28f5d7 100644
          require(result.judged.get(marks[name] + 1) in (7, 8), "clear",
                  "no sector start after the %s command" % name)
      last_ends = [last for _, last in builder.sectors]
-@@ -1370,7 +1447,7 @@ def check_clear(result):
+     require(any(marks["quiet_last"] == last + model.CONFIG_QUIET for last in last_ends), "clear",
              "no command at E+32")
++    resets = {first for first, _ in builder.resets}
++    for name, cycle in builder.marks:
++        distance = CLEAR_RESET_DISTANCE.get(name)
++        require(distance is None or cycle + distance in resets, "clear",
++                "no reset %d cycles after the %s command in cycle %d" % (distance or 0, name, cycle))
  
      rules = set(result.judged.values())
 -    for rule in (2, 3, 4, 5, 7, 8, 9, 10, 11):
@@ -268,10 +321,10 @@ index e3971e1..e185de2 100644
  
  5 Figures
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 5c18531..71a5ea6 100644
+index 5c18531..745d7e3 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -119,10 +119,14 @@ The cases and their lengths at order 4 are listed below.
+@@ -119,10 +119,16 @@ The cases and their lengths at order 4 are listed below.
                         saturated at both limits in every tile and branch, saturated
                         products with the first sample's error inside the clip, adjacent
                         errors below -128 and above 127, 36 short sectors
@@ -281,11 +334,13 @@ index 5c18531..71a5ea6 100644
 -                       refused by rules 2, 3 (open and discarding) and 4 (E+1, E+32),
 -                       accepted at E+33 with a sector start in W+1, every single-bit
 -                       change of its encoding and other near misses
-+   clear       1845    the error-clear command alone, with err_protocol low, with a
++   clear       1910    the error-clear command alone, with err_protocol low, with a
 +                       refused word in W-3, which is cleared, in W-2 and W-1, which are
 +                       kept, with the flag low and high, and in W+1, back to back alone
 +                       and with a refused word in W-2 or W-1, in cycles X, X+1 to R+3
-+                       and R+4 of resets with refused words in X-2, X-1 and X, inside a
++                       and R+4 of resets with refused words in X-2, X-1 and X, in
++                       cycles X-2 and X-1 of six more resets, each with the flag high
++                       before or with one refused word from X-4 to X-1, inside a
 +                       configuration packet, refused by rules 2, 3 (open and
 +                       discarding) and 4 (E+1, E+32) with and without a refused word
 +                       in W-1, accepted at E+33 with the refusal of E+32 kept, sector
@@ -293,7 +348,7 @@ index 5c18531..71a5ea6 100644
 +                       near misses
     ==========  ======  ==================================================================
 diff --git a/tests/cases/clear.exp b/tests/cases/clear.exp
-index 5603a1e..b647762 100644
+index 5603a1e..1c9bca3 100644
 --- a/tests/cases/clear.exp
 +++ b/tests/cases/clear.exp
 @@ -45,6 +45,22 @@
@@ -357,11 +412,43 @@ index 5603a1e..b647762 100644
  00000000
  00000000
  00000000
-@@ -85,14 +125,48 @@
+@@ -85,16 +125,49 @@
  00000100
  00000100
  00000100
 +00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000000
++00000000
++00000000
++00000000
++00000000
++00000000
++00000000
++00000000
+ 00000000
+ 00000000
+ 00000100
+ 00000100
+ 00000100
+ 00000100
++00000100
+ 00000000
+ 00000000
++00000100
++00000100
++00000100
++00000100
+ 00000000
+ 00000000
 +00000100
 +00000100
 +00000100
@@ -374,52 +461,35 @@ index 5603a1e..b647762 100644
 +00000000
  00000000
  00000000
-+00000000
-+00000000
-+00000000
-+00000000
-+00000000
-+00000000
-+00000000
-+00000100
- 00000100
- 00000100
- 00000100
- 00000100
  00000000
- 00000000
-+00000100
-+00000100
-+00000100
-+00000100
-+00000000
-+00000000
-+00000100
-+00000100
-+00000100
-+00000100
-+00000100
-+00000100
-+00000100
-+00000100
-+00000100
+@@ -103,9 +176,23 @@
  00000000
  00000000
  00000000
-@@ -121,6 +195,38 @@
++00000000
++00000100
++00000100
+ 00000100
+ 00000100
+ 00000100
++00000000
++00000000
++00000000
++00000000
++00000000
++00000000
++00000000
++00000000
++00000000
++00000000
++00000000
+ 00000100
+ 00000100
  00000000
- 00000100
- 00000100
-+00000000
-+00000000
-+00000000
-+00000000
-+00000000
-+00000000
-+00000000
-+00000000
-+00000000
-+00000000
+@@ -118,6 +205,25 @@
+ 00000000
+ 00000000
+ 00000000
 +00000100
 +00000100
 +00000100
@@ -439,10 +509,7 @@ index 5603a1e..b647762 100644
 +00000000
 +00000000
 +00000000
-+00000000
-+00000100
-+00000100
- 00000100
+ 00000000
  00000100
  00000100
 @@ -470,6 +576,15 @@
@@ -1318,7 +1385,7 @@ index 5603a1e..b647762 100644
  00000100
  00000100
  00000100
-@@ -1366,106 +1562,279 @@
+@@ -1366,106 +1562,6 @@
  00000100
  00000100
  00000100
@@ -1422,14 +1489,13 @@ index 5603a1e..b647762 100644
 -04a30160
 -04a40150
 -04a5016d
-+00000100
-+00000100
-+00000100
-+00000100
-+00000100
-+00000100
-+00000100
-+00000100
+ 00000100
+ 00000100
+ 00000100
+@@ -1474,3 +1570,341 @@
+ 00000100
+ 00000100
+ 00000100
 +00000100
 +00000100
 +00000100
@@ -1695,11 +1761,81 @@ index 5603a1e..b647762 100644
 +06140178
 +06150158
 +06160159
- 00000100
- 00000100
- 00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000100
++00000000
++00000000
++00000100
++00000000
++00000000
++00000000
++00000000
++00000000
++00000100
++00000100
++00000100
++00000100
++00000000
++00000000
++00000000
++00000000
++00000000
++00000100
++00000100
++00000100
++00000000
++00000000
++00000000
++00000000
++00000000
++00000100
++00000100
++00000100
++00000100
++00000100
++00000000
++00000000
++00000000
++00000000
++00000000
++00000000
++00000000
++00000100
++00000100
++00000100
++00000000
++00000000
++00000000
++00000000
++00000000
++00000100
++00000100
++00000000
++00000000
++00000000
++00000000
++00000000
++00000000
++00000000
++00000000
++00000000
++00000000
 diff --git a/tests/cases/clear.stim b/tests/cases/clear.stim
-index 813f400..6947e7f 100644
+index 813f400..fd553cb 100644
 --- a/tests/cases/clear.stim
 +++ b/tests/cases/clear.stim
 @@ -43,10 +43,26 @@
@@ -1729,7 +1865,7 @@ index 813f400..6947e7f 100644
  70fff0000
  400000000
  400000000
-@@ -66,6 +82,21 @@
+@@ -66,7 +82,56 @@
  400000000
  400000000
  400000000
@@ -1748,96 +1884,45 @@ index 813f400..6947e7f 100644
 +400000000
 +400000000
 +400000000
++60fa0fd85
++400000000
++70fff0000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++70fff0000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++60fa0fd85
++400000000
++400000000
++400000000
++400000000
++400000000
  60fa0fd85
++70fff0000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
  400000000
  70fff0000
-@@ -77,6 +108,40 @@
  400000000
- 400000000
- 400000000
-+70fff0000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+60fa0fd85
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+60fa0fd85
-+70fff0000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+70fff0000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
- 60fa0fd85
- 400000000
- 400000000
-@@ -100,12 +165,44 @@
- 400000000
- 400000000
- 400000000
-+70fff0000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+60fa0fd85
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+70fff0000
-+70fff0000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
-+400000000
- 60fa0fd85
- 400000000
-+70fff0000
-+70fff0000
-+400000000
-+400000000
-+400000000
- 400000000
- 400000000
- 400000000
- 400000000
-+400000000
-+60fa0fd85
- 70fff0000
- 70fff0000
- 400000000
-@@ -116,6 +213,15 @@
+@@ -100,6 +165,15 @@
  400000000
  400000000
  400000000
@@ -1851,6 +1936,45 @@ index 813f400..6947e7f 100644
 +400000000
 +400000000
  60fa0fd85
+ 400000000
+ 400000000
+@@ -118,6 +192,38 @@
+ 400000000
+ 60fa0fd85
+ 400000000
++70fff0000
++70fff0000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++60fa0fd85
++70fff0000
++70fff0000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++70fff0000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++60fa0fd85
++400000000
+ 400000000
  400000000
  400000000
 @@ -467,6 +573,15 @@
@@ -2164,7 +2288,7 @@ index 813f400..6947e7f 100644
  60257abeb
  60287f216
  6027b2954
-@@ -1187,7 +1410,153 @@
+@@ -1187,7 +1410,161 @@
  604249716
  60df6bd63
  60dbbfb97
@@ -2316,6 +2440,78 @@ index 813f400..6947e7f 100644
 +6043c1398
 +6027e78a0
 +6437e7a04
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
++400000000
+ 400000000
+ 400000000
+ 400000000
+@@ -1466,6 +1843,63 @@
+ 400000000
+ 400000000
+ 400000000
++60fa0fd85
++400000000
++400000000
++400000000
++400000000
++400000000
++70fff0000
++60fa0fd85
++000000000
++400000000
++400000000
++400000000
++400000000
++60fa0fd85
++400000000
++70fff0000
++400000000
++000000000
++400000000
++400000000
++400000000
++400000000
++60fa0fd85
++70fff0000
++400000000
++000000000
++400000000
++400000000
++400000000
++400000000
++60fa0fd85
++400000000
++400000000
++400000000
++400000000
++400000000
++70fff0000
++000000000
++400000000
++400000000
++400000000
++400000000
++60fa0fd85
++400000000
++70fff0000
++000000000
++400000000
++400000000
++400000000
++400000000
++60fa0fd85
++70fff0000
++000000000
++400000000
++400000000
++400000000
++400000000
  400000000
  400000000
  400000000
