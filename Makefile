@@ -495,7 +495,7 @@ $(TOP)/$(ECO_STAGE).odb: $(TOP)/stamps/$(ECO_STAGE)
 $(eval $(call top_route_report,$(ECO_STAGE)))
 
 # Extracted timing of the paths that the change made
-$(TOP)/reports/7_metal_eco/changed_paths.txt: $(TOP)/$(ECO_STAGE).spef flow/otemanu_det/eco_timing.tcl
+$(TOP)/reports/7_metal_eco/changed_paths.txt: $(TOP)/$(ECO_STAGE).spef $(TOP)/$(ECO_STAGE).odb flow/otemanu_det/eco_timing.tcl
 	$(call run_logged,otemanu_det,eco_timing,$(otemanu_det_ENV) SDC_FILE=$(otemanu_det_FLOW_SDC) \
 	    $(LAYOUT) flow/otemanu_det/eco_timing.tcl)
 

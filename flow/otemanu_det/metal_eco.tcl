@@ -326,6 +326,7 @@ close $channel
 set channel [open $build_dir/7_1_metal_eco_pins.txt w]
 puts $channel "[$err_reg getName]/D"
 puts $channel "[$flop getName]/D"
+puts $channel "[$flop getName]/SI"
 puts $channel "[$successor getName]/SI"
 close $channel
 
