@@ -515,8 +515,8 @@ otemanu_det-eco-views: otemanu_det-eco
 # and a picture of the change, for the run record
 .PHONY: otemanu_det-eco-masks
 otemanu_det-eco-masks: $(TOP)/reports/7_metal_eco/masks.txt
-$(TOP)/reports/7_metal_eco/masks.txt: $(TOP_FINAL)/otemanu_det.gds $(ECO_FINAL)/otemanu_det.gds scripts/mask_diff.py
-	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(TOP_FINAL)/otemanu_det.gds $(ECO_FINAL)/otemanu_det.gds \
+$(TOP)/reports/7_metal_eco/masks.txt: $(TOP)/final/otemanu_det.gds $(ECO_FINAL)/otemanu_det.gds scripts/mask_diff.py
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(TOP)/final/otemanu_det.gds $(ECO_FINAL)/otemanu_det.gds \
 	    $(call platform_value,layer_map) > $@.tmp
 	mv $@.tmp $@
 
