@@ -14,15 +14,21 @@ applies to each of them. The function, the ports and the protocol are given
 in the Otemanu-DET Block Specification and the Otemanu-DET Interface
 Specification.
 
-The layout figures come from run 36 of the block and tile run 6 of the tile,
-the layout of release 1.3. Release 1.3 is a new base of both levels, laid
+The block of release 1.4 is run 37, a change in metal alone on the spare
+cells of run 36, which keeps every refusal through an error-clear command
+(section 12). Every cell, the clock tree and every base layer are those of
+run 36, and the tile is tile run 6. The layout figures come from run 36 of
+the block and tile run 6 of the tile, the layout of release 1.3, and hold
+for run 37 wherever section 12 gives no other figure. Release 1.3 is a new base of both levels, laid
 out again from synthesis with the error-clear command of release 1.2 folded
 into the sources and with spare cells for changes in metal alone (sections
 10 and 11). No cell, clock tree or scan chain is kept from an earlier run.
 The figures are read from the routed views of run 36 and tile run 6, from
 the project's checks on those views and from the sign-off of each level.
 The drop of the three other bump fields comes from the release run of
-release 1.3, which rebuilt run 36 from a clean checkout (section 3.3).
+release 1.3, which rebuilt run 36 from a clean checkout (section 3.3), and
+the release run of release 1.4 gave the same worst drops on run 37 (1.33%
+on VDD, 1.34% on VSS).
 Every figure from another run names it.
 
 1 Outline and Pins
@@ -443,29 +449,36 @@ cfg_busy does not rise for it.
 5 Scan
 ======
 
-The block has 18 scan chains, which hold all 19,094 registers of both
-levels. The 112 spare flops of section 10 are in no chain. Chains 0 to 7
+The block has 18 scan chains, which hold all 19,095 registers of both
+levels in run 37. Of the 112 spare flops of section 10, the one that
+release 1.4 made the register refused_last is in chain 17, and the other
+111 are in no chain. Chains 0 to 7
 run through the north row of tiles and chains 8 to 15 through the south
 row, each from its scan_in pin on the west edge through the same chain of
 all eight tiles of its row to its scan_out pin on the east edge. Chains 16
 and 17 run through the top's own registers. The lengths below come from the
-project's scan check on the routed netlists of run 36 and tile run 6 (log
-check-scan-otemanu_det.log), which shifted a pattern through every chain
-without a mismatch or an unknown bit.
+project's scan check on the routed netlists of run 37 and tile run 6 (log
+check-scan-otemanu_det.log of make checks-eco), which shifted a pattern
+through every chain without a mismatch or an unknown bit. The chain
+description, otemanu_det_scan_chains.txt among the views, lists every
+chain's registers in shift order.
 
-.. table:: Scan chains, run 36
+.. table:: Scan chains, run 37
 
    =====================================  ==========  ==========
    Chains                                 Registers   Inversions
    =====================================  ==========  ==========
    0 to 2, 4 to 6, 8 to 10, 12 to 14      1,064       0
    3, 7, 11, 15                           1,072       0
-   16, 17                                 1,019       1
+   16                                     1,019       1
+   17                                     1,020       2
    =====================================  ==========  ==========
 
-A full load takes 1,072 shift cycles, or 10.72 us at 100 MHz. Chains 16 and
-17 each invert the data once between scan_in and scan_out, and the test
-patterns must allow for it.
+A full load takes 1,072 shift cycles, or 10.72 us at 100 MHz. Chain 16
+inverts the data once between scan_in and scan_out. Chain 17 inverts it at
+u_sample_port.refused and again at the spare flop after it, so its data
+leaves uninverted. In run 36 chain 17 held 1,019 registers and inverted
+once, so test patterns of release 1.3 do not fit run 37.
 
 scan_en is held at 1 for the whole shift and at 0 in functional operation.
 It is also the test enable of every clock gate, so every gate is open while
@@ -533,7 +546,11 @@ The block is handed over as a hard macro with the views listed below, each
 built by the make target given. ``make views`` builds every view of both
 levels from their routed databases, and ``make det_tile-views`` or ``make
 otemanu_det-views`` those of one level. CORNER stands for ss, tt or ff. The
-views in build/ are those of tile run 6 and of run 36 of the block.
+views in build/ are those of tile run 6 and of run 36 of the block. The
+block of release 1.4 (run 37) is handed over from build/otemanu_det/eco_final,
+made by ``make otemanu_det-eco-views``, with the same file names as the
+block's rows below and the scan chain description otemanu_det_scan_chains.txt
+beside them. Section 12 gives how its views differ from run 36's.
 
 .. table:: Hand-off views
 
@@ -674,6 +691,14 @@ its figure and the run that gave it.
 
 8.1 Sign-off Status
 -------------------
+
+Release 1.4 is signed off. Its release run, make signoff from a clean
+checkout of commit ac5d52f, rebuilt run 36 byte for byte in its DEF (check
+check-eco-base), made run 37 on it, and gave SIGNOFF PASS for the tile (27
+checks), the base (29) and the changed block (30, its frozen check and
+goals among them), and every one of the project's own checks passed on the
+views of both the base and the changed block (Run Record: Release 1.4). The
+worst slacks of run 37 equal those of run 36 given below to 0.01 ps.
 
 Release 1.3 is signed off. Its release run, make signoff from a clean
 checkout of commit 457d279, rebuilt run 36 and tile run 6 byte for byte in
@@ -871,9 +896,10 @@ The spare flops, 6 in each tile and 16 in the top (112 in the block), are
 on the ungated clock net, so the tree reaches and balances them like any
 register, and they are clocked in every cycle. The power of their clock
 pins is part of the sign-off power of section 3.3, and the clock latency
-check of section 2.1 times them with the registers. They are in no scan
-chain, so the chains of section 5 and their test program do not depend on
-them.
+check of section 2.1 times them with the registers. In run 36 they are in
+no scan chain, so the chains of section 5 and their test program do not
+depend on them. In run 37 one of them, spare_port_SDFHx1_1, is the register
+refused_last and stands in chain 17 (section 12).
 
 10.3 A Metal-Only Change
 ------------------------
@@ -958,3 +984,60 @@ The SoC that read release 1.2's models and constraints reads those of
 release 1.3 for both instances. The pins, the outline, the floorplan, the
 supply pins and the bump fields stay as they were, and the SoC balances its
 clock tree to the new mean arrival of section 2.1.
+
+12 Changes in Release 1.4
+=========================
+
+Release 1.4 keeps every refusal through an error-clear command. A command
+accepted in cycle W clears only the refusals that err_protocol had shown by
+cycle W. A word refused in cycle W-2 or W-1 still raises err_protocol in its
+own cycle plus 3, and the flag stays high (Otemanu-DET Interface
+Specification, section 5.1). Firmware no longer needs the read-then-clear
+sequence of release 1.3 to keep a refusal, and may send the command at any
+time (section 4.3).
+
+The change is made in metal alone on the spare cells of run 36 (Otemanu-DET
+Block Specification, section 17). Four spares of the port cluster became
+logic: spare_port_SDFHx1_1 (the register refused_last), spare_port_INVx1_3,
+spare_port_AO32x1_0 and spare_port_OR2x2_0. The flop was spliced into chain
+17 directly after u_sample_port.refused. Thirteen nets were routed again on
+M2 to M4 with vias to the M1 pins, and every other wire was held. No cell,
+fill cell or tap was added, removed, moved or resized, and the clock tree is
+that of run 36. The masks M1, V1, M2, V2, M3, V3 and M4 change. V0 and every
+layer below it, V4, M5 to M9 and V5 to V8 are those of run 36. The table
+below gives, for each view of the block, how run 37's differs from run 36's,
+measured on the release run's views. The tile and its views are unchanged.
+
+.. table:: Views in release 1.4
+
+   =============================  ==========  ===========================================================
+   View                           Release     Difference from release 1.3
+                                  1.4
+   =============================  ==========  ===========================================================
+   LEF, block and tile            kept        none, the files are equal byte for byte, since no net of
+                                              a port changed
+   GDS, DEF, netlist, block       renewed     4 spares connected, 13 nets rerouted, 4 nets added
+                                              (21,562 nets in the DEF), masks M1 to M4 and V1 to V3
+   SPEF, block                    renewed     parasitics of 185 nets differ, the 13 rerouted and
+                                              neighbours by their coupling, and the name map's numbers
+                                              move with the 4 new nets
+   Liberty, block, func and       renewed     every value within 0.41 ps of release 1.3's at SS, 0.29
+   shift                                      ps at TT and 0.23 ps at FF
+   SDC, block, func and shift     renewed     TT and FF files equal; at SS 158 of 747 values moved by
+                                              at most 0.008 ps
+   Scan chain description         new         chain 17 holds 1,020 registers, the new flop after
+                                              u_sample_port.refused, and inverts twice
+   Test patterns                  renewed     chain 17 is one bit longer and of the other polarity
+                                              after the new flop
+   Every view of the tile         kept        equal byte for byte, the GDS but for its time stamps
+   =============================  ==========  ===========================================================
+
+The paths that the change made meet timing with wide margins in the flow's
+extraction of run 37: into err_protocol +769.2 ps of setup at SS and +61.2
+ps of hold at FF, into the new flop's D +33.5 ps and its SI +19.0 ps of
+hold at FF, and into the next flop's SI +19.5 ps, so no spare buffer was
+needed for hold. The block's worst slacks, latency, skew, drop and power are
+those of run 36 (sections 2, 3.3 and 8.1). The SoC that read release 1.3's
+views of the block reads release 1.4's for both instances. The pins, the
+outline, the floorplan, the supply pins, the bump fields and the clock tree
+stay as they were.

@@ -13,8 +13,10 @@ Otemanu-DET is handed to chip integration as one hard macro, otemanu_det,
 which holds sixteen instances of the hard tile det_tile. Each release is the
 commit titled for it. Its release run was made from an earlier commit, from
 a clean checkout with build/ empty, and in every release run both levels
-gave SIGNOFF PASS in make signoff and again in make release. Layout runs are
-numbered as in runs/ (Otemanu-DET Runs).
+gave SIGNOFF PASS in make signoff and again in make release. From release
+1.4 on the changed block has a configuration of its own (otemanu_det_eco),
+whose checks follow the base's in the table. Layout runs are numbered as in
+runs/ (Otemanu-DET Runs).
 
 The releases are listed below in the order in which they were made, each
 with a section of its own in the same order. The checks are those that
@@ -34,6 +36,8 @@ passed at each level in make release.
                                                         on run 30
    1.3      72f3f8d   457d279   36     6      28, 30    new base of both levels with
                                                         spare cells
+   1.4      see 6.1   ac5d52f   37     6      28, 30,   kept refusals, a metal-only
+                                              31        change on run 36
    =======  ========  ========  =====  =====  ========  ==============================
 
 2 Release 1.0
@@ -401,3 +405,125 @@ of release 1.3.
   held at 0 in the condition of its own counter) was taken by the sign-off
   command as equivalent in an earlier draw, although by reasoning a later
   sector start would then be refused and the sectors run would see it.
+
+6 Release 1.4
+=============
+
+Release 1.4 keeps every refusal through an error-clear command, made in
+metal alone on four spare cells of the block of release 1.3, which is taken
+as taped out. The tile is that of release 1.3.
+
+6.1 Release Run
+---------------
+
+Release 1.4 is the commit titled for it, which adds documents, run records
+and fixes of two record targets (otemanu_det-eco-masks and the timing
+report of the change) to commit ac5d52f, the commit that the release run
+was made from. The release run took a clean checkout of ac5d52f with build/
+empty through ``make signoff SIGNOFF_FLAGS=--record`` (64.2 minutes), which
+rebuilt the base (block run 36 on tile run 6) byte for byte in its DEF,
+made the change (run 37) on it and added the changed block's rows to
+runs/signoff.csv, ``make views`` (20 s), ``make release`` (54.7 minutes) and
+``make otemanu_det-fields`` (20.1 minutes). Every project check passed on
+the base and on the changed block, and each of the 79 damaged-copy runs
+failed as it must. The three configurations passed in make signoff (27, 29
+and 30 checks, with --record) and again in make release, where the record
+check held the figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS det_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS otemanu_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS otemanu_det_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The power and ir checks of the three other bump fields passed on the
+changed block, with a worst drop of 1.33% on VDD and 1.34% on VSS, as in
+release 1.3. The DRC item passed on the changed block under each of four
+further seeds with no violation (60,728 to 61,864 stock markers in 14 rules
+on 85 of its 425 windows in each draw), and every used spare and every
+rerouted net lies in a window of each draw. These draws were run by their
+command lines after make drc-draws, started beside make release in the same
+build folder, had stopped on a content stamp that the other make was
+rewriting. CI (.ci/run with an empty HOME, on a clean clone) passed on the
+release commit. The run is recorded in Run Record: Release 1.4.
+
+6.2 Changes
+-----------
+
+The changes since release 1.3 are listed below, each with its row of the
+Otemanu-DET Design Review where it has one.
+
+* err_protocol keeps every refusal through an error-clear command (E1,
+  T1 to T6). The interface specification (section 5.1) and its case table
+  are renewed, and the block specification gives the plan of the change
+  (section 17).
+* The register refused_last and the new next state of err_protocol are an
+  RTL patch in eco/, and the model, the case generator and case clear a
+  second patch. rtl/, tb/, tests/ and model/ are those of release 1.3.
+* Stage 7_1_metal_eco makes the change on the rebuilt base with four spares
+  of the port cluster, splices the new flop into chain 17 and routes the 13
+  changed nets on M2 to M4 with every other wire held. The masks M1 to M4
+  and V1 to V3 change. No cell is added, removed, moved or resized.
+* The changed block has its own sign-off configuration with a [frozen]
+  table on the base and goals of no cell added, removed, moved or resized,
+  its own views in build/otemanu_det/eco_final with a scan chain
+  description, and its own run of every project check (make checks-eco).
+  CI runs its lock, design and bench items.
+* The block's LEF and every view of the tile are release 1.3's. The block's
+  Liberty models moved by at most 0.41 ps and its SS constraints by at most
+  0.008 ps (Otemanu-DET Integration Notes, section 12).
+* New checks, each with a damaged-copy run: the rebuilt base's DEF against
+  run 36's hash, the changed DEF against the base and the routed nets, the
+  change's case on the release 1.3 RTL, the spares against the change's
+  list, and the changed block's scan with the base's chain description.
+* The README is one page, and these release notes hold the notes of every
+  release.
+
+6.3 Closed Items
+----------------
+
+Release 1.4 closed the items below.
+
+* The error-clear command cleared refusals that had not yet shown, so a
+  word refused one cycle before it never raised err_protocol. A command now
+  clears only what err_protocol had shown by its own cycle, and the
+  read-then-clear sequence of the integration notes is gone.
+* No metal-only change had been made on the spare cells, so their use, the
+  splice of a spare flop into a chain and the routing of a small change
+  were untested. This release is such a change, and the sign-off's frozen
+  check holds it to the base.
+
+6.4 Targets and Results
+-----------------------
+
+Every target of section 5.2 has the same figure in release 1.4, measured on
+run 37 in place of run 36, except the flat shift setup slack (+1,536.9 ps
+against +1,537.1 ps). The change adds the targets of its own configuration:
+no cell added, removed, moved or resized (0, 0, 0 and 0) and the held layers
+V4 and M5 to M9 unchanged.
+
+6.5 Open Items and Limits
+-------------------------
+
+The items below are open or were not checked in full. They are the limits
+of release 1.4.
+
+* Every item of section 5.5 but the first still holds, with its figures.
+  The spare flop that release 1.4 uses is in chain 17, and 111 spare flops
+  remain outside the chains.
+* refused_last has no reset. Four hand-made mutants that give it one, or OR
+  the port's verdict into it, pass every test. They are shown to change no
+  output by reasoning from the RTL, not by a tool.
+* The rows of the case table for a command in cycle X-2 or X-1 of a reset
+  check the model's reset behaviour. No mutant of the new logic shows an
+  error only there.
+* The change's stage knows one form of the old next state, an OA211 gate
+  whose inputs it tells apart by tracing them, and stops with an error on
+  any other. The equivalence checks of the sign-off prove the result.
+* The sign-off's rtl check leaves 11 compare points of the changed block on
+  20,000 random cycles (8 at run 36), all of them path metric registers of
+  the add-compare-select array.
+* Two steps of the release run stopped on faults of the make file (the
+  mask comparison's prerequisite) and of the run script (two makes in one
+  build folder), and were run by their command lines in the same folder.
+  The make file is fixed; the run script is not part of the project.

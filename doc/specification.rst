@@ -695,7 +695,10 @@ reason from a report, a review or a failing test. Commit 6538af7 added the
 port register for finding F3 of the Otemanu-DET Design Review, and commit
 92863fd corrected two comments. The error-clear command, the SoC's request
 for an in-band clear of err_protocol, was an ECO patch in release 1.2 and is
-part of the RTL from release 1.3 on (section 15). The tile's die is 26.352 x
+part of the RTL from release 1.3 on (section 15). Release 1.4 keeps the
+refusals in flight through that command as an RTL patch made in metal on
+the spare cells of run 36, with the RTL of release 1.3 kept as it is
+(section 17). The tile's die is 26.352 x
 71.784 um (1,891.7 um2, within the specification's 1,900 um2), at 60.5% with
 its spares in tile run 6 (60.0% without). The block's die is 245.43 x 164.70
 um (40,422 um2, within the specification's 41,500 um2), and the routed top

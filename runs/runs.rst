@@ -17,13 +17,15 @@ named in the last column (Run Record: Sizing by Predictor Order, Tile
 Placement at Order 4, Tile Routing and Sign-off, Top Placement, Top Routing
 and Sign-off, SRAM Column and Routing from No Overflow, Equalizer Port
 Margin in Flat Timing, Sign-off in One Piece, Release 1.1, Release 1.2,
-Release 1.3) hold the paths, the diagnosis and the fix. From run 20 on the
+Release 1.3, Release 1.4) hold the paths, the diagnosis and the fix. From run 20 on the
 top has the SRAM column floorplan and the registered equalizer port, and
 from run 30 on the column's rows keep off the die's edges. Run 31 is the
 functional ECO of release 1.2 on run 30, with no global routing of its own.
 From tile run 5 and run 32 on both levels carry spare cells, and from run 34
 on each SRAM's clock tap is chosen by the arrival at its pin; run 35 is run
-36 with the old taps, built for comparison.
+36 with the old taps, built for comparison. Run 37 is the metal-only change
+of release 1.4 on run 36, routed on M2 to M4 with every other wire held, so
+it has no global routing of its own and the cell area of run 36.
 Generated pictures in this folder are written by flow/common/picture.tcl,
 flow/otemanu_det/picture.tcl, flow/otemanu_det/congestion_picture.py and
 scripts/spare_picture.py.
@@ -68,6 +70,7 @@ scripts/spare_picture.py.
    top     34   signed off, SRAM tap  +91.2      0         +9.5      0         0    2,523.8     release_1_3
    top     35   routed, old SRAM tap  +53.1      0         +5.8      0         0    n/a         release_1_3
    top     36   routed, released 1.3  +41.1      0         +7.3      0         0    2,514.5     release_1_3
+   top     37   metal ECO, rel. 1.4   +41.1      0         +7.3      n/a       0    2,514.5     release_1_4
    ======  ===  ====================  =========  ========  ========  ========  ===  ==========  ==================
 
 The sign-off command's figures of the signed-off runs are kept in

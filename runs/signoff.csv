@@ -29,3 +29,18 @@ otemanu_det,setup_slack_ns,0.051142
 otemanu_det,synth_cells,14820
 otemanu_det,timed_endpoints,13194
 otemanu_det,wire_length_um,158179
+otemanu_det_eco,bench_cycles,3777
+otemanu_det_eco,bench_decided_bits_per_cycle,2
+otemanu_det_eco,bench_latency_cycles,278
+otemanu_det_eco,cell_area_um2,2514.48
+otemanu_det_eco,core_area_um2,40289.8
+otemanu_det_eco,die_area_um2,40422.3
+otemanu_det_eco,excepted_endpoints,0
+otemanu_det_eco,exceptions,1
+otemanu_det_eco,hold_slack_ns,0.003974
+otemanu_det_eco,period_ns,1.25
+otemanu_det_eco,power_mw,60.6173
+otemanu_det_eco,setup_slack_ns,0.05114
+otemanu_det_eco,synth_cells,14625
+otemanu_det_eco,timed_endpoints,13199
+otemanu_det_eco,wire_length_um,158198
