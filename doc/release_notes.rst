@@ -416,10 +416,12 @@ as taped out. The tile is that of release 1.3.
 6.1 Release Run
 ---------------
 
-Release 1.4 is the commit titled for it, which adds documents, run records
-and fixes of two record targets (otemanu_det-eco-masks and the timing
-report of the change) to commit ac5d52f, the commit that the release run
-was made from. The release run took a clean checkout of ac5d52f with build/
+Release 1.4 is the commit titled for it. Since commit ac5d52f, the commit
+that the release run was made from, documents, run records, the GDS
+comparison script (scripts/gds_compare.py) and fixes of two record targets
+(otemanu_det-eco-masks and the timing report of the change, which gained
+the new flop's scan input) were added, and no layout, view or check result
+changed. The release run took a clean checkout of ac5d52f with build/
 empty through ``make signoff SIGNOFF_FLAGS=--record`` (64.2 minutes), which
 rebuilt the base (block run 36 on tile run 6) byte for byte in its DEF,
 made the change (run 37) on it and added the changed block's rows to
@@ -445,7 +447,7 @@ rerouted net lies in a window of each draw. These draws were run by their
 command lines after make drc-draws, started beside make release in the same
 build folder, had stopped on a content stamp that the other make was
 rewriting. CI (.ci/run with an empty HOME, on a clean clone) passed on the
-release commit. The run is recorded in Run Record: Release 1.4.
+release commit in 10.7 minutes. The run is recorded in Run Record: Release 1.4.
 
 6.2 Changes
 -----------

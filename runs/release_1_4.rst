@@ -222,7 +222,8 @@ check passed on the base and on the changed block (make checks and make
 checks-eco within make signoff), and each of the 79 damaged-copy runs
 failed as it must, 40 on the base's checks and 39 on the changed block's.
 The DRC draws were run beside make release and make otemanu_det-fields, and
-make drc-windows after the last of them.
+make drc-windows after the last of them. CI (.ci/run with an empty HOME, on
+a clean clone of the commit titled Release 1.4) passed in 10.7 minutes.
 
 .. table:: Steps of the release run
 
