@@ -386,3 +386,51 @@ specification: the old layers of the changed nets (section 17.5), the LEF
          flop's SI are short paths too, checked for             says that such a buffer adds one net and
          hold at FF in shift.                                   splits the one it sits on.
    ====  ===========================================  ========  =============================================  ===============================
+
+A reader who had only the requirements, the plan, the grade's limits and
+the released figures worked the budgets and mode changes of the 900 MHz
+speed grade (Otemanu-DET Block Specification, section 18) before its limits
+were locked, and reported the rows below.
+
+.. table:: Review of the 900 MHz speed grade
+
+   ====  ===========================================  ========  =============================================  ===============================
+   Row   Failing case                                 Severity  Fix                                            Covered by
+   ====  ===========================================  ========  =============================================  ===============================
+   V1    The plan took about 46 ps from the clock, a  medium    The loop's data path gives at least 84.2 ps    Run Record: Release 1.5 (the
+         figure of run 30's traceback path. On run              (7.3%) by cell choice and sizing, LVT first    loop's launch-capture skew and
+         36's worst loop path (+41.1 ps) the clock              and SLVT within 32%. A subtree for the loop's  worst slack before and after),
+         costs 13.7 ps (launch 296.5 ps, capture                registers, split low, is worth at most about   sign-off timing of
+         257.0 ps, credit 25.8 ps), and with no                 14 ps and is held in reserve (section 18.3).   otemanu_det_900
+         clock cost the path still misses 1.111 ns
+         by 84.2 ps. A subtree split high in the
+         tree loses credit on the paths from the
+         spine into the loop.
+   V2    The plan allowed retiming in the RTL within  high      No register stage is added to or removed from  the locked testbench's runs on
+         300 cycles. The locked testbench checks                a path from sample to decision or the reset    the grade's RTL and on the
+         each decision at 278 cycles, so one more               tree. Logic moves between existing stages      netlists of both grade levels,
+         stage on the crossing from tile to spine               only for a reason that a timing report shows,  sign-off equiv and rtl of
+         gives 279 and fails every run on its first             and a retiming by synthesis is listed for      det_tile_900 and
+         decision. A stage in the reset tree moves              equivalence (section 18.1).                    otemanu_det_900
+         the reset timing that the testbench checks.
+   V3    With 0.4% for the tile and 1.6% for the      medium    The drop is shared as 0.25% in the tile and    sign-off power and ir of
+         top, the top's 1.34% scales to 1.51% and               1.75% in the top, 2% in sum, which leaves      det_tile_900 and
+         the tile's 0.19% to about 0.22%. The tiles             room for 14% more current in the tile and 16%  otemanu_det_900 in every bump
+         draw about 48 of the block's 61 mW through             in the top (section 18.6).                     field
+         the top's grid, and 6.5% more current from
+         sizing and SLVT leakage takes the top to
+         1.61%, which fails, while the two levels
+         add to 1.83%.
+   V4    The area goals alone pass a block of 250.0   high      The grade's limits hold the block's die at     sign-off goals die_width_um and
+         x 166.0 um (41,500 um2), which does not fit            245.43 x 164.70 um within 0.001 um and the     die_height_um of both grade
+         the SoC's space, and a tile of 26.784 x                tile's at no more than 26.352 x 71.784 um, as  levels, check-grade-lef against
+         70.92 um (1,899.5 um2). Eight such tiles               width and height goals beside the area goals   the abstracts of release 1.4
+         with the channels, the strips and the SRAM             (section 18.7).
+         column need 248.886 um, 3.456 um more than
+         the die.
+   V5    Smaller points. The plan still held scan_en  low       The grade reads the released shift             the grade's shift timing in
+         at 1 in shift, which release 1.1 replaced              constraints, with scan_en free. Its            sign-off, and its power check
+         (row H5). The limit of 1.111 ns is the                 constraints give the period as 1.111 ns
+         longest period allowed.                                exactly, and the power workload runs with
+                                                                +period_ns=1.111 (sections 18.4 and 18.6).
+   ====  ===========================================  ========  =============================================  ===============================

@@ -703,7 +703,9 @@ the spare cells of run 36, with the RTL of release 1.3 kept as it is
 its spares in tile run 6 (60.0% without). The block's die is 245.43 x 164.70
 um (40,422 um2, within the specification's 41,500 um2), and the routed top
 of run 36 reaches 51.9% of its area outside the tiles, the channels and the
-strips with its spares (51.6% without).
+strips with its spares (51.6% without). Release 1.5 adds the 900 MHz speed
+grade of section 18, built from the patched sources of release 1.4. The
+levels of release 1.4 are built as released and do not change.
 
 17 Metal-Only Change of Release 1.4
 ===================================
@@ -897,3 +899,239 @@ renewed again.
                                         that of the scan_en port
    Tile views                           unchanged (tile run 6)
    ===================================  ==================================================
+
+18 Speed Grade at 900 MHz
+=========================
+
+Release 1.5 adds a faster speed grade of the block, for a drive that reads
+at 1.8 Gb/s. The grade closes the functional clock at 1.111 ns (900 MHz) at
+the SS corner (0.63 V, 100 C), with the uncertainty, OCV and corners of the
+800 MHz grade. Its function, ports and pipeline are those of release 1.4,
+and every other target of the specification holds for it unchanged. This
+section is the plan by which the grade is to close. The 800 MHz figures that
+it starts from are those of run 36 and tile run 6, and the grade's figures
+will stand in Run Record: Release 1.5.
+
+18.1 Grade and Build
+--------------------
+
+The grade is built by the make rules of release 1.4 with GRADE=900, and any
+rule of a level can be named after the grade's level (make det_tile_900-route,
+make otemanu_det_900-views). Its levels are built in folders of their own
+from the sources of the changed block, the copy of rtl/, tb/, tests/ and
+model/ to which make eco-sources applies the patches in eco/. The modules
+keep their names, and the grade's views carry the cell and file names of
+the 800 MHz views in other folders. The levels of both grades
+are listed below.
+
+.. table:: Levels of the two grades
+
+   ===============  ===========  ========  ============  ===================================
+   Level            Module       Period    Sources       Layout
+   ===============  ===========  ========  ============  ===================================
+   det_tile         det_tile     1.25 ns   rtl/          tile run 6
+   otemanu_det      otemanu_det  1.25 ns   rtl/          run 36
+   otemanu_det_eco  otemanu_det  1.25 ns   patched copy  run 37, metal-only change on run 36
+   det_tile_900     det_tile     1.111 ns  patched copy  new, from synthesis
+   otemanu_det_900  otemanu_det  1.111 ns  patched copy  new, from synthesis
+   ===============  ===========  ========  ============  ===================================
+
+Each grade level has separate settings (flow/det_tile_900/settings.tcl and
+flow/otemanu_det_900/settings.tcl), which start from those of the 800 MHz
+level and change only what the grade needs. It also has separate
+functional, flow and shift constraints, a design description and a sign-off
+configuration that includes the locked limits of its name. The shift constraints of the grade read
+those of the 800 MHz level, which are unchanged. Nothing that release 1.4
+reads is changed, and its three levels build as released.
+
+The testbench in tb/ is locked as it stands. It checks every decision at a
+latency of 278 cycles (section 6.4), so no register stage may be added to or
+removed from any path from sample to decision, or from the reset tree
+(section 9). Logic may move between existing stages only for a reason that a
+timing report shows, and a retiming by synthesis is listed for the
+equivalence checks. The ACS loop and the traceback pointer are one-cycle
+recursions, which no retiming shortens.
+
+18.2 Paths at 800 MHz by Class
+------------------------------
+
+The period is 139 ps shorter at 900 MHz, and a path with unchanged delays
+loses 139 ps of slack. The worst path of each class at 1.25 ns is given
+below, with the slack that it would have at 1.111 ns without any change.
+
+.. table:: Worst path of each class
+
+   ===================================  ==========  ============================  ==========  ==========
+   Class                                1.25 ns     Source                        1.111 ns    To find
+   ===================================  ==========  ============================  ==========  ==========
+   ACS loop                             +41.1 ps    run 36, flow's extraction     -97.9 ps    97.9 ps
+   Tile internal, branch-metric cones   +43.0 ps    tile run 6, sign-off          -96.0 ps    96.0 ps
+   Flat timing of both levels           +32.6 ps    run 36, check-flat-timing     -106.4 ps   106.4 ps
+   Tile outputs, tile's part            +208.7 ps   tile run 6, flow's timing     +69.7 ps    none
+   ===================================  ==========  ============================  ==========  ==========
+
+The loop's worst slack moves by tens of ps between layouts of equal quality
+(Run Record: Release 1.3). The ten worst paths of run 36, all in the ACS
+array, lie between +41.1 and +50.9 ps, and the sign-off of run 36 gives
++51.1 ps on the same class. The worst loop path of run 36 runs from
+u_acs_array.g_metric[1].metric_register[36] to
+u_acs_array.g_metric[3].metric_register[30]. Its launch clock arrives at
+296.5 ps (late) and its capture clock at 257.0 ps (early), with 25.8 ps of
+common-path credit, which leaves 13.7 ps of clock cost on the path. Its data
+path, with the capture register's setup, takes about 1,155 ps. The worst
+flat path of run 36 lies inside a tile's branch-metric unit (Otemanu-DET
+Integration Notes, section 8.1).
+
+18.3 Closing Plan by Class
+--------------------------
+
+ACS loop. With no clock cost at all, the worst loop path of run 36 would
+still be at 41.1 + 13.7 - 139 = -84.2 ps at 1.111 ns. The loop's data path
+must therefore become at least 84.2 ps shorter, 7.3% of its 1,155 ps, by
+cell choice and sizing. Synthesis and repair work against 1.111 ns and take
+LVT cells first (section 18.5). In the PDK's SS tables an LVT cell is about
+20% faster than the RVT cell of the same kind, and the logic of release 1.4
+is mostly RVT (section 14).
+
+A balanced clock subtree for the loop's path-metric registers can remove at
+most the 13.7 ps of clock cost, about 14 ps. The subtree must split low,
+close to the registers, because a split high in the tree shortens the common
+path and loses credit on the paths from the spine registers into the loop.
+This gain is held in reserve and is not counted in the plan.
+
+Placement is a further reserve. The ACS cluster stands in the middle of the
+spine (section 12.3), so that the four predecessor metrics of each unit
+arrive on short wires, and the tile's spine-facing registers can be drawn
+towards the spine edge to shorten the tile's part of each crossing. Either
+is taken only if a timing report of the grade shows a class that cell
+choice does not close.
+
+Tile internal. The branch-metric cones close by the same cell choice, LVT
+first, in the tile. The tile's sign-off needs 96.0 ps on them. The flat
+check of run 36 found the same class 10.4 ps worse than the tile's
+sign-off, and the tile is therefore sized until the flat check of the grade
+passes, which needs 106.4 ps.
+
+Crossings. The tile keeps 750 ps outside on every port (section 18.4), and
+its part of a crossing shrinks from 500 ps to 361 ps. Tile run 6's worst
+output path spends about 238 ps after its clock in the clock-to-output
+delay, an inverter and the port buffer, and keeps about +69.7 ps at 1.111
+ns without change. The top's part of a crossing stays at 750 ps (710 ps
+after uncertainty, as at 800 MHz), because it carries up to 200 um of wire
+across the spine, which does not shrink with the clock. A hop between tiles
+spends about 90 ps from pin to register (section 13), well within the
+tile's 361 ps.
+
+18.4 Budgets at 1.111 ns
+------------------------
+
+The port budgets of both grade levels are given below. Inside is the period
+less the time outside, before the 40 ps of setup uncertainty.
+
+.. table:: Port budgets of the grade
+
+   =====  ==============================  =====  ==========  ==================  =================
+   Level  Ports                           Mode   Outside     Inside at 1.111 ns  Inside at 1.25 ns
+   =====  ==============================  =====  ==========  ==================  =================
+   Tile   every port                      func   750 ps      361 ps              500 ps
+   Tile   every port                      shift  4,000 ps    6,000 ps            6,000 ps
+   Top    eq_*                            func   560 ps      551 ps              690 ps
+   Top    dec_*                           func   625 ps      486 ps              625 ps
+   Top    rst_n, scan_en, scan_in,        func   625 ps      486 ps              625 ps
+          cfg_busy, err_protocol,
+          scan_out
+   Top    every port                      shift  4,000 ps    6,000 ps            6,000 ps
+   =====  ==============================  =====  ==========  ==================  =================
+
+The equalizer's and the soft-output stage's delays are absolute times, which
+do not shrink with the clock. After uncertainty the wire from an eq_* pin to
+the port register has 511 ps (650 ps at 1.25 ns), and the path from an
+output register to a dec_* pin 446 ps. Port delays count from the mean
+clock arrival at the block's registers, as in release 1.4 (Otemanu-DET
+Design Review, row S4). The clock budgets of section 13 stand unchanged.
+Scan shift stays at 10 ns with the released shift constraints, in which
+scan_en is free and timed as data (section 10).
+
+18.5 Threshold Flavours
+-----------------------
+
+SLVT may take at most 32% of the cells of each tile and of the top, and LVT
+is unrestricted. Synthesis and repair map a path that misses 1.111 ns to LVT
+cells first and to SLVT only where LVT cannot close it. The tile's share is
+counted in the tile and the top's in the top's cells. At 1.25 ns tile run 6
+holds 3.9% SLVT and run 36 holds 4.3%, spares apart (check-slvt). LVT and
+SLVT cells leak more than RVT cells, which adds to the static current of
+section 18.6. Faster cells also shorten the short paths, and hold at FF
+with 8 ps of uncertainty is repaired after the cells are chosen.
+
+18.6 Static Drop and Power
+--------------------------
+
+Dynamic current grows with the clock, by 900/800 = 1.125. The tiles' current
+also flows through the top's grid, so the drops of the two levels grow
+together. The static drop of each rail is at most 2% of the supply, and the
+grade shares it out as given below. The drops at 800 MHz are of 0.70 V at
+TT, and the last column is the growth in current that each level can still
+take from sizing and leakage before it reaches its share.
+
+.. table:: Share of the static drop
+
+   =====  ==============  =======================================  =============  ==============  =====
+   Level  Share, 800 MHz  Worst drop, 800 MHz                      Scaled, 1.125  Share, 900 MHz  Room
+   =====  ==============  =======================================  =============  ==============  =====
+   Tile   0.5%            1.36 mV, 0.19% (tile run 6, VDD)         0.22%          0.25%           14%
+   Top    1.5%            9.37 mV, 1.34% (run 36, VSS, my_second)  1.51%          1.75%           16%
+   Sum    2.0%                                                                    2.0%
+   =====  ==============  =======================================  =============  ==============  =====
+
+The drop is judged in every bump field of section 13 (r0, my, r0_second
+and my_second), and each SRAM still counts 1.0 mW. The workload for power
+runs at the grade's period (+period_ns=1.111), which sign-off takes from
+the design description. From the clock alone, run 36's 60.62 mW at TT would
+grow to at most about 68 mW, before sizing and leakage.
+
+18.7 Outline, Floorplan and Pins
+--------------------------------
+
+The grade is a drop-in replacement for the block of release 1.4. The
+block's die stays 245.43 x 164.70 um, held as width and height goals within
+0.001 um besides the area goal, and the tile's die is at most 26.352 x
+71.784 um. A row of the top needs 8 x 26.352 + 7 x 2.016 + 2 x 5.04 +
+10.422 = 245.43 um for the tiles, the channels, the strips and the SRAM
+column, and a tile one site wider would take the row 3.456 um past the die.
+
+The utilization targets (60% in the tile, 53% in the top outside the tiles),
+channels of at most 12 um, the routing layers and the power grid of section
+13 stay. So do the tile orientations (R0 in the north row, MX in the south
+row), the bump fields, the pin sides and the pin order of release 1.4. A pin
+may move along its edge only for a reason that a timing report shows, and
+the Otemanu-DET Integration Notes list each such pin with its reason. The
+grade carries spare cells in the kinds and clusters of section 14.
+
+18.8 Verification of the Grade
+------------------------------
+
+The grade is verified as release 1.4 was, on the grade's builds. The
+checks are listed below.
+
+.. table:: Checks of the grade
+
+   =======================  ============================================================
+   Check                    Scope
+   =======================  ============================================================
+   Testbench                every run of the locked testbench (workload, config,
+                            sectors, refused, gaps, saturation, reset, random, ties,
+                            states, extremes and clear) on the grade's RTL and on the
+                            netlists of both levels, bit-exact with a latency of 278,
+                            and 2 decided bits per cycle in the workload
+   Sign-off of both levels  equiv and rtl with any retiming listed, coverage, mutants,
+                            setup at SS and hold at SS and FF in func and shift, power
+                            and ir in every bump field
+   Equivalence in the flow  the flow's checks after synthesis and scan stitching
+   Project's checks         those of release 1.4 on the grade's routed views (floorplan,
+                            pins, threshold flavours, scan, four-state reset, clock
+                            latency, flat timing, models, SDC, outline, spares)
+   Abstracts                check-grade-lef, each level's LEF against that of release
+                            1.4 (outline, pins, layers, sides, order and positions), and
+                            check-grade-lef-bad, which must fail on a damaged copy
+   =======================  ============================================================
