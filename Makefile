@@ -2,6 +2,24 @@
 # Makefile  Otemanu-DET implementation and sign-off
 # ==============================================================================
 
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# GRADE=900 builds the 900 MHz grade (levels det_tile_900 and otemanu_det_900)
+# with the same rules, in build folders of its own and from the changed
+# block's sources. Left empty, the rules build the 800 MHz levels.
+GRADE       ?=
+TILE_LEVEL  := det_tile$(if $(GRADE),_$(GRADE))
+TOP_LEVEL   := otemanu_det$(if $(GRADE),_$(GRADE))
+GRADES      := 900
+
+# The changed block's RTL, testbench, model and test cases: patches in eco/
+# applied to a copy of those trees
+ECO_SOURCES  := build/eco
+ECO_TREES    := rtl tb tests model
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+
 include tools/flow.mk
 include tools/checks.mk
 
@@ -62,12 +80,12 @@ stage_script = $(if $(filter common/%,$(2)),flow/$(2).tcl,flow/$(1)/$(2).tcl)
 # SDC: the first file of the list, the rest are what it sources; by default
 # the design's main one
 define layout_stage
-$(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$(4) $(call stage_script,$(1),$(3)) flow/$(1)/settings.tcl \
+$($(1)_DIR)/stamps/$(2): $($(1)_DIR)/$(4) $(call stage_script,$(1),$(3)) $($(1)_SETTINGS) \
         flow/common/stage.tcl flow/common/platform.tcl $(addprefix flow/common/,$(5)) \
         $(if $(6),$(6),$$($(1)_SDC)) FORCE
 	$$(content_stamp)
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2)
-	$$(call run_logged,$(1),$(2),DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(if $(6),$(firstword $(6)),$$($(1)_SDC)) \
+$($(1)_DIR)/$(2).odb: $($(1)_DIR)/stamps/$(2)
+	$$(call run_logged,$(1),$(2),DESIGN=$($(1)_LEVEL) BUILD_DIR=$($(1)_DIR) SDC_FILE=$(if $(6),$(firstword $(6)),$$($(1)_SDC)) \
 	    ROUTE_SETTINGS='$$($(1)_ROUTE_SETTINGS)' $$(LAYOUT) $(call stage_script,$(1),$(3)))
 endef
 
@@ -75,10 +93,15 @@ endef
 # det_tile
 # ------------------------------------------------------------------------------
 
-TILE         := $(BUILD)/det_tile
+TILE         := $(BUILD)/$(TILE_LEVEL)
 det_tile_DIR  = $(TILE)
-det_tile_RTL ?= $(shell python3 scripts/design_files.py designs/det_tile.json)
-det_tile_SDC := constraints/det_tile.func.sdc
+det_tile_LEVEL = $(TILE_LEVEL)
+
+# A grade's settings start from the 800 MHz tile's
+det_tile_SETTINGS := flow/$(TILE_LEVEL)/settings.tcl $(if $(GRADE),flow/det_tile/settings.tcl)
+GRADE_SOURCES     := $(if $(GRADE),$(ECO_SOURCES)/rtl.sha256)
+det_tile_RTL ?= $(shell python3 scripts/design_files.py designs/$(TILE_LEVEL).json)
+det_tile_SDC := constraints/$(TILE_LEVEL).func.sdc
 
 # Every tile output is made on the tile's own cores, with its own thread
 # count also when the top asks for it
@@ -101,11 +124,11 @@ det_tile-picture:     $(TILE)/det_tile.png
 
 # Synthesis
 $(TILE)/stamps/1_synth: $(det_tile_RTL) $(det_tile_SDC) tools/synthesize.tcl \
-        flow/common/platform.tcl flow/det_tile/settings.tcl FORCE
+        flow/common/platform.tcl $(det_tile_SETTINGS) $(GRADE_SOURCES) FORCE
 	$(content_stamp)
 $(TILE)/1_synth.v: $(TILE)/stamps/1_synth
 	@mkdir -p $(TILE)/reports/1_synth
-	$(call run_logged,det_tile,1_synth,DESIGN=det_tile RESULT_DIR=$(TILE) REPORT_DIR=$(TILE)/reports/1_synth \
+	$(call run_logged,det_tile,1_synth,DESIGN=$(TILE_LEVEL) RESULT_DIR=$(TILE) REPORT_DIR=$(TILE)/reports/1_synth \
 	    SDC_FILE=$(det_tile_SDC) RTL_FILES="$(det_tile_RTL)" $(SYNTHESIS))
 
 # Floorplan
@@ -122,7 +145,7 @@ $(eval $(call layout_stage,det_tile,3_4_detail_place,detail_place,3_3_resize.odb
 $(eval $(call layout_stage,det_tile,3_5_spares,common/spares,3_4_detail_place.odb))
 
 # Clock tree and repair, with the scan enable free
-det_tile_FLOW_SDC := constraints/det_tile.flow.sdc
+det_tile_FLOW_SDC := constraints/$(TILE_LEVEL).flow.sdc
 $(eval $(call layout_stage,det_tile,4_1_clock_tree,clock_tree,3_5_spares.odb,clock.tcl,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
 $(eval $(call layout_stage,det_tile,4_2_clock_repair,common/clock_repair,4_1_clock_tree.odb,clock.tcl,$(det_tile_FLOW_SDC) $(det_tile_SDC)))
 
@@ -134,11 +157,11 @@ $(eval $(call layout_stage,det_tile,5_3_fill,fill,5_2_detail_route.odb,,$(det_ti
 # Extracted timing of a routed stage, and its parasitics
 # $(call route_report,STAGE)
 define route_report
-$(TILE)/stamps/report_$(1): $(TILE)/$(1).odb flow/common/route_report.tcl flow/det_tile/settings.tcl flow/common/report.tcl \
+$(TILE)/stamps/report_$(1): $(TILE)/$(1).odb flow/common/route_report.tcl $(det_tile_SETTINGS) flow/common/report.tcl \
         flow/common/clock.tcl flow/common/stage.tcl $(det_tile_FLOW_SDC) $(det_tile_SDC) FORCE
 	$$(content_stamp)
 $(TILE)/$(1).spef: $(TILE)/stamps/report_$(1)
-	$$(call run_logged,det_tile,report_$(1),DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_FLOW_SDC) \
+	$$(call run_logged,det_tile,report_$(1),DESIGN=$(TILE_LEVEL) BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_FLOW_SDC) \
 	    REPORT_STAGE=$(1) $$(LAYOUT) flow/common/route_report.tcl)
 endef
 $(eval $(call route_report,5_3_fill))
@@ -157,30 +180,30 @@ det_tile_CORNERS    := ss tt ff
 det_tile_MODES      := func shift
 
 # Functional timing model and parasitics, one session for each corner
-$(TILE)/stamps/views_%: $(TILE)/$(det_tile_FINAL).odb flow/common/views.tcl flow/det_tile/settings.tcl flow/common/model.tcl \
+$(TILE)/stamps/views_%: $(TILE)/$(det_tile_FINAL).odb flow/common/views.tcl $(det_tile_SETTINGS) flow/common/model.tcl \
         flow/common/clock.tcl flow/common/stage.tcl flow/common/platform.tcl $(det_tile_SDC) FORCE
 	$(content_stamp)
 $(FINAL)/det_tile_%.lib: $(TILE)/stamps/views_%
-	$(call run_logged,det_tile,views_$*,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
+	$(call run_logged,det_tile,views_$*,DESIGN=$(TILE_LEVEL) BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
 	    VIEW_STAGE=$(det_tile_FINAL) VIEW_CORNER=$* VIEW_MODE=func $(LAYOUT) flow/common/views.tcl)
 
 # Scan shift timing model on the parasitics of the same corner, one session
 # for each corner
-det_tile_SHIFT_SDC := constraints/det_tile.shift.sdc
+det_tile_SHIFT_SDC := constraints/$(TILE_LEVEL).shift.sdc
 $(TILE)/stamps/views_shift_%: $(TILE)/$(det_tile_FINAL).odb $(FINAL)/det_tile_%.lib flow/common/views.tcl \
-        flow/det_tile/settings.tcl flow/common/model.tcl flow/common/clock.tcl flow/common/stage.tcl \
+        $(det_tile_SETTINGS) flow/common/model.tcl flow/common/clock.tcl flow/common/stage.tcl \
         flow/common/platform.tcl $(det_tile_SHIFT_SDC) FORCE
 	$(content_stamp)
 $(FINAL)/det_tile_shift_%.lib: $(TILE)/stamps/views_shift_%
-	$(call run_logged,det_tile,views_shift_$*,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SHIFT_SDC) \
+	$(call run_logged,det_tile,views_shift_$*,DESIGN=$(TILE_LEVEL) BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SHIFT_SDC) \
 	    VIEW_STAGE=$(det_tile_FINAL) VIEW_CORNER=$* VIEW_MODE=shift $(LAYOUT) flow/common/views.tcl)
 
 # Abstract
-$(TILE)/stamps/views_abstract: $(TILE)/$(det_tile_FINAL).odb flow/common/views_abstract.tcl flow/det_tile/settings.tcl \
+$(TILE)/stamps/views_abstract: $(TILE)/$(det_tile_FINAL).odb flow/common/views_abstract.tcl $(det_tile_SETTINGS) \
         flow/common/abstract.tcl flow/common/stage.tcl $(det_tile_SDC) FORCE
 	$(content_stamp)
 $(FINAL)/det_tile.lef: $(TILE)/stamps/views_abstract
-	$(call run_logged,det_tile,views_abstract,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
+	$(call run_logged,det_tile,views_abstract,DESIGN=$(TILE_LEVEL) BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
 	    VIEW_STAGE=$(det_tile_FINAL) $(LAYOUT) flow/common/views_abstract.tcl)
 
 # GDS, cells merged by KLayout
@@ -198,11 +221,11 @@ $(FINAL)/det_tile.gds: $(TILE)/stamps/views_gds
 # $(call tile_sdc_view,MODE,CORNER)
 define tile_sdc_view
 $(TILE)/stamps/sdc_$(1)_$(2): $(TILE)/$(det_tile_FINAL).odb $(FINAL)/det_tile_$(2).lib flow/common/views_sdc.tcl \
-        flow/common/model.tcl flow/det_tile/settings.tcl flow/common/stage.tcl flow/common/platform.tcl \
-        constraints/det_tile.$(1).sdc FORCE
+        flow/common/model.tcl $(det_tile_SETTINGS) flow/common/stage.tcl flow/common/platform.tcl \
+        constraints/$(TILE_LEVEL).$(1).sdc FORCE
 	$$(content_stamp)
 $(FINAL)/det_tile_$(1)_$(2).sdc: $(TILE)/stamps/sdc_$(1)_$(2)
-	$$(call run_logged,det_tile,views_sdc_$(1)_$(2),DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=constraints/det_tile.$(1).sdc \
+	$$(call run_logged,det_tile,views_sdc_$(1)_$(2),DESIGN=$(TILE_LEVEL) BUILD_DIR=$(TILE) SDC_FILE=constraints/$(TILE_LEVEL).$(1).sdc \
 	    VIEW_STAGE=$(det_tile_FINAL) VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(LAYOUT) flow/common/views_sdc.tcl)
 endef
 $(foreach mode,$(det_tile_MODES),$(foreach corner,$(det_tile_CORNERS),$(eval $(call tile_sdc_view,$(mode),$(corner)))))
@@ -218,7 +241,7 @@ $(FINAL)/det_tile.v: $(TILE)/$(det_tile_FINAL).odb
 # Picture of the routed tile
 $(FINAL)/det_tile.png: $(TILE)/$(det_tile_FINAL).odb flow/common/picture.tcl
 	@mkdir -p $(FINAL)
-	$(call run_logged,det_tile,picture_final,DESIGN=det_tile BUILD_DIR=$(TILE) PICTURE_STAGE=$(det_tile_FINAL) \
+	$(call run_logged,det_tile,picture_final,DESIGN=$(TILE_LEVEL) BUILD_DIR=$(TILE) PICTURE_STAGE=$(det_tile_FINAL) \
 	    PICTURE_FILE=$@ $(PICTURE) flow/common/picture.tcl)
 
 # The routed tile's cells with its spares marked
@@ -253,7 +276,7 @@ $(TILE)/stamps/report_place: $(TILE)/3_5_spares.odb flow/det_tile/report.tcl \
         flow/common/report.tcl flow/common/stage.tcl $(det_tile_SDC) FORCE
 	$(content_stamp)
 $(TILE)/reports/3_place/cells.txt: $(TILE)/stamps/report_place
-	$(call run_logged,det_tile,report_place,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
+	$(call run_logged,det_tile,report_place,DESIGN=$(TILE_LEVEL) BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
 	    $(LAYOUT) flow/det_tile/report.tcl)
 
 # Timing model at placement, for a top that starts before the tile is routed
@@ -261,19 +284,19 @@ $(TILE)/stamps/model_place: $(TILE)/3_4_detail_place.odb flow/det_tile/model.tcl
         flow/common/model.tcl flow/common/stage.tcl $(det_tile_SDC) FORCE
 	$(content_stamp)
 $(TILE)/det_tile_place_ss.lib: $(TILE)/stamps/model_place
-	$(call run_logged,det_tile,model_place,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
+	$(call run_logged,det_tile,model_place,DESIGN=$(TILE_LEVEL) BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
 	    $(LAYOUT) flow/det_tile/model.tcl)
 
 $(TILE)/det_tile.png: $(TILE)/3_5_spares.odb flow/common/picture.tcl
-	$(call run_logged,det_tile,picture,DESIGN=det_tile BUILD_DIR=$(TILE) PICTURE_STAGE=3_5_spares \
-	    $(PICTURE) flow/common/picture.tcl)
+	$(call run_logged,det_tile,picture,DESIGN=$(TILE_LEVEL) BUILD_DIR=$(TILE) PICTURE_STAGE=3_5_spares \
+	    PICTURE_FILE=$@ $(PICTURE) flow/common/picture.tcl)
 
 # CI: through global placement and scan stitching, then the checks
-$(TILE)/stamps/check: $(TILE)/3_2_scan_stitch.odb flow/common/check.tcl flow/det_tile/settings.tcl \
+$(TILE)/stamps/check: $(TILE)/3_2_scan_stitch.odb flow/common/check.tcl $(det_tile_SETTINGS) \
         flow/common/stage.tcl $(det_tile_SDC) FORCE
 	$(content_stamp)
 $(TILE)/reports/3_place/check.txt: $(TILE)/stamps/check
-	$(call run_logged,det_tile,check,DESIGN=det_tile BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
+	$(call run_logged,det_tile,check,DESIGN=$(TILE_LEVEL) BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
 	    $(LAYOUT) flow/common/check.tcl)
 	@cp $(TILE)/logs/check.log $@
 
@@ -284,36 +307,36 @@ det_tile-ci: det_tile-check det_tile-equivalence
 $(TILE)/stamps/equivalence_synth: $(TILE)/1_synth.v $(det_tile_RTL) tools/equivalence.sh FORCE
 	$(content_stamp)
 $(TILE)/equivalence/synth.pass: $(TILE)/stamps/equivalence_synth
-	$(call run_logged,det_tile,equivalence_synth,$(EQUIVALENCE) det_tile synth $(TILE)/1_synth.v "$(det_tile_RTL)")
+	$(call run_logged,det_tile,equivalence_synth,$(EQUIVALENCE) $(TILE_LEVEL) synth $(TILE)/1_synth.v "$(det_tile_RTL)")
 	@touch $@
 
 $(TILE)/stamps/equivalence_scan_stitch: $(TILE)/3_2_scan_stitch.odb $(det_tile_RTL) tools/equivalence.sh FORCE
 	$(content_stamp)
 $(TILE)/equivalence/scan_stitch.pass: $(TILE)/stamps/equivalence_scan_stitch
-	$(call run_logged,det_tile,equivalence_scan_stitch,$(EQUIVALENCE) det_tile scan_stitch $(TILE)/3_2_scan_stitch.v "$(det_tile_RTL)")
+	$(call run_logged,det_tile,equivalence_scan_stitch,$(EQUIVALENCE) $(TILE_LEVEL) scan_stitch $(TILE)/3_2_scan_stitch.v "$(det_tile_RTL)")
 	@touch $@
 
 $(TILE)/stamps/equivalence_detail_place: $(TILE)/3_4_detail_place.odb $(det_tile_RTL) tools/equivalence.sh FORCE
 	$(content_stamp)
 $(TILE)/equivalence/detail_place.pass: $(TILE)/stamps/equivalence_detail_place
-	$(call run_logged,det_tile,equivalence_detail_place,$(EQUIVALENCE) det_tile detail_place $(TILE)/3_4_detail_place.v "$(det_tile_RTL)")
+	$(call run_logged,det_tile,equivalence_detail_place,$(EQUIVALENCE) $(TILE_LEVEL) detail_place $(TILE)/3_4_detail_place.v "$(det_tile_RTL)")
 	@touch $@
 
 det_tile-equivalence: $(TILE)/equivalence/synth.pass $(TILE)/equivalence/scan_stitch.pass
 det_tile-equivalence-place: $(TILE)/equivalence/detail_place.pass
 
 # Early sign-off on the placed DEF
-det_tile_SIGNOFF ?= signoff/det_tile.toml
+det_tile_SIGNOFF ?= signoff/$(TILE_LEVEL).toml
 
 det_tile-early: $(TILE)/3_5_spares.odb
-	$(SIGNOFF) run $(det_tile_SIGNOFF) --early $(TILE)/3_5_spares.def --out $(BUILD)/signoff_early/det_tile
+	$(SIGNOFF) run $(det_tile_SIGNOFF) --early $(TILE)/3_5_spares.def --out $(BUILD)/signoff_early/$(TILE_LEVEL)
 
 # Full sign-off of the routed tile, one run on the machine at a time
 # (SIGNOFF_FLAGS=--record renews the tile's rows of runs/signoff.csv)
 det_tile_SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
 
 det_tile-signoff: det_tile-views
-	flock $(det_tile_SIGNOFF_LOCK) $(SIGNOFF) run $(det_tile_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/det_tile
+	flock $(det_tile_SIGNOFF_LOCK) $(SIGNOFF) run $(det_tile_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TILE_LEVEL)
 
 det_tile-clean:
 	rm -rf $(TILE)/stamps $(TILE)/logs $(TILE)/reports $(TILE)/stages $(TILE)/equivalence \
@@ -326,13 +349,14 @@ det_tile-clean:
 
 include tools/otemanu_det.mk
 
-TOP              := $(BUILD)/otemanu_det
+TOP              := $(BUILD)/$(TOP_LEVEL)
 otemanu_det_DIR   = $(TOP)
-otemanu_det_SDC  := constraints/otemanu_det.func.sdc
+otemanu_det_SDC  := constraints/$(TOP_LEVEL).func.sdc
+otemanu_det_SETTINGS := flow/$(TOP_LEVEL)/settings.tcl $(if $(GRADE),flow/otemanu_det/settings.tcl)
 
 # The top's own RTL. The tile is a hardened block read from its Liberty, so
 # its files stay out, except the modules that the top instantiates as well.
-otemanu_det_RTL ?= $(shell python3 scripts/design_files.py designs/otemanu_det.json --without designs/det_tile.json)
+otemanu_det_RTL ?= $(shell python3 scripts/design_files.py designs/$(TOP_LEVEL).json --without designs/$(TILE_LEVEL).json)
 
 # Tile views. The routed tile's are the default. Its placement views
 # (otemanu_det_TILE_LEF=$(TILE)/det_tile.lef, otemanu_det_TILE_LIB=
@@ -341,7 +365,7 @@ otemanu_det_TILE_LEF      ?= $(FINAL)/det_tile.lef
 otemanu_det_TILE_LIB      ?= $(FINAL)/det_tile_ss.lib
 otemanu_det_TILE_LIB_FAST ?= $(patsubst %_ss.lib,%_ff.lib,$(otemanu_det_TILE_LIB))
 otemanu_det_TILE_VIEWS     = $(otemanu_det_TILE_LEF) $(otemanu_det_TILE_LIB)
-otemanu_det_ENV            = DESIGN=otemanu_det BUILD_DIR=$(TOP) SDC_FILE=$(otemanu_det_SDC) \
+otemanu_det_ENV            = DESIGN=$(TOP_LEVEL) BUILD_DIR=$(TOP) SDC_FILE=$(otemanu_det_SDC) \
                              TILE_LEF=$(otemanu_det_TILE_LEF) TILE_LIB=$(otemanu_det_TILE_LIB) \
                              TILE_LIB_FAST=$(otemanu_det_TILE_LIB_FAST) \
                              ROUTE_SETTINGS='$(otemanu_det_ROUTE_SETTINGS)'
@@ -352,7 +376,7 @@ $(TOP)/%: THREADS = $(otemanu_det_THREADS)
 
 # $(call top_stage,STAGE,SCRIPT,INPUT,COMMON_SCRIPTS[,SDC])
 define top_stage
-$(TOP)/stamps/$(1): $(TOP)/$(3) $(call stage_script,otemanu_det,$(2)) flow/otemanu_det/settings.tcl \
+$(TOP)/stamps/$(1): $(TOP)/$(3) $(call stage_script,otemanu_det,$(2)) $(otemanu_det_SETTINGS) \
         flow/common/stage.tcl flow/common/platform.tcl $(addprefix flow/common/,$(4)) \
         $(otemanu_det_SDC) $(5) $(otemanu_det_TILE_VIEWS) $(otemanu_det_TILE_LIB_FAST) FORCE
 	$$(content_stamp)
@@ -372,7 +396,7 @@ otemanu_det-picture:    $(TOP)/otemanu_det.png
 
 # Synthesis
 $(TOP)/stamps/1_synth: $(otemanu_det_RTL) $(otemanu_det_SDC) $(otemanu_det_TILE_LIB) tools/synthesize.tcl \
-        flow/common/platform.tcl flow/otemanu_det/settings.tcl FORCE
+        flow/common/platform.tcl $(otemanu_det_SETTINGS) $(GRADE_SOURCES) FORCE
 	$(content_stamp)
 $(TOP)/1_synth.v: $(TOP)/stamps/1_synth
 	@mkdir -p $(TOP)/reports/1_synth
@@ -393,7 +417,7 @@ $(eval $(call top_stage,3_4_detail_place,detail_place,3_3_resize.odb))
 $(eval $(call top_stage,3_5_spares,common/spares,3_4_detail_place.odb))
 
 # Clock tree and repair at both corners, with the scan enable free
-otemanu_det_FLOW_SDC := constraints/otemanu_det.flow.sdc
+otemanu_det_FLOW_SDC := constraints/$(TOP_LEVEL).flow.sdc
 $(eval $(call top_stage,4_1_clock_tree,clock_tree,3_5_spares.odb,clock.tcl,$(otemanu_det_FLOW_SDC)))
 $(eval $(call top_stage,4_2_clock_repair,common/clock_repair,4_1_clock_tree.odb,clock.tcl,$(otemanu_det_FLOW_SDC)))
 
@@ -406,15 +430,15 @@ $(eval $(call top_stage,5_3_fill,fill,5_2_detail_route.odb,,$(otemanu_det_FLOW_S
 # each sign-off mode on them
 # $(call top_route_report,STAGE)
 define top_route_report
-$(TOP)/stamps/report_$(1): $(TOP)/$(1).odb flow/common/route_report.tcl flow/otemanu_det/settings.tcl flow/common/report.tcl \
+$(TOP)/stamps/report_$(1): $(TOP)/$(1).odb flow/common/route_report.tcl $(otemanu_det_SETTINGS) flow/common/report.tcl \
         flow/common/clock.tcl flow/common/stage.tcl $(otemanu_det_FLOW_SDC) $(otemanu_det_SDC) FORCE
 	$$(content_stamp)
 $(TOP)/$(1).spef: $(TOP)/stamps/report_$(1)
 	$$(call run_logged,otemanu_det,report_$(1),$$(otemanu_det_ENV) SDC_FILE=$(otemanu_det_FLOW_SDC) \
 	    REPORT_STAGE=$(1) $$(LAYOUT) flow/common/route_report.tcl)
-$(TOP)/reports/$(1)/%_slack.txt: $(TOP)/$(1).spef flow/otemanu_det/mode_timing.tcl flow/otemanu_det/settings.tcl \
-        flow/common/stage.tcl flow/common/report.tcl constraints/otemanu_det.%.sdc
-	$$(call run_logged,otemanu_det,timing_$(1)_$$*,$$(otemanu_det_ENV) SDC_FILE=constraints/otemanu_det.$$*.sdc \
+$(TOP)/reports/$(1)/%_slack.txt: $(TOP)/$(1).spef flow/otemanu_det/mode_timing.tcl $(otemanu_det_SETTINGS) \
+        flow/common/stage.tcl flow/common/report.tcl constraints/$(TOP_LEVEL).%.sdc
+	$$(call run_logged,otemanu_det,timing_$(1)_$$*,$$(otemanu_det_ENV) SDC_FILE=constraints/$(TOP_LEVEL).$$*.sdc \
 	    REPORT_STAGE=$(1) REPORT_MODE=$$* $$(LAYOUT) flow/otemanu_det/mode_timing.tcl)
 endef
 $(eval $(call top_route_report,5_3_fill))
@@ -433,11 +457,8 @@ otemanu_det-route:      $(TOP)/5_3_fill.spef $(TOP)/6_1_eco.spef \
 # ------------------------------------------------------------------------------
 
 # The routed block of release 1.3 (run 36) is the base, rebuilt from the
-# RTL and scripts as they are. The change's RTL, testbench, model and test
-# cases are patches in eco/, applied to a copy of those trees.
-ECO_SOURCES  := $(BUILD)/eco
-ECO_TREES    := rtl tb tests model
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+# RTL and scripts as they are. The change's sources are made at the top of
+# this file.
 
 # The model's byte code is left out, so that running it changes nothing here
 eco_files = $(sort $(shell find $(1) -type f -not -path '*/__pycache__/*'))
@@ -452,6 +473,9 @@ $(ECO_SOURCES)/sources.sha256 $(ECO_SOURCES)/rtl.sha256 &: $(BUILD)/stamps/eco_s
 	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCES) -i $(abspath $(patch)) &&) true
 	cd $(ECO_SOURCES) && find rtl -type f | sort | xargs sha256sum > rtl.sha256
 	cd $(ECO_SOURCES) && find $(ECO_TREES) -type f -not -path '*/__pycache__/*' | sort | xargs sha256sum > sources.sha256
+
+# Each copied file is made by the rule above
+$(ECO_SOURCES)/%: $(ECO_SOURCES)/sources.sha256 ;
 
 .PHONY: eco-sources otemanu_det-eco check-eco-base check-eco-base-bad check-eco-def-bad
 eco-sources: $(ECO_SOURCES)/sources.sha256
@@ -605,7 +629,7 @@ tile_model = $(patsubst %_ss.lib,%_$(if $(filter func,$(1)),,$(1)_)$(2).lib,$(ot
 
 # Functional timing model and parasitics, one session for each corner, with
 # the tile's model of the same corner
-$(VIEW_STAMPS)/views_%: $(TOP)/$(otemanu_det_FINAL).odb flow/common/views.tcl flow/otemanu_det/settings.tcl flow/common/model.tcl \
+$(VIEW_STAMPS)/views_%: $(TOP)/$(otemanu_det_FINAL).odb flow/common/views.tcl $(otemanu_det_SETTINGS) flow/common/model.tcl \
         flow/common/clock.tcl flow/common/stage.tcl flow/common/platform.tcl $(otemanu_det_SDC) \
         $(foreach corner,$(otemanu_det_CORNERS),$(call tile_model,func,$(corner))) FORCE
 	$(content_stamp)
@@ -615,10 +639,10 @@ $(TOP_FINAL)/otemanu_det_%.lib: $(VIEW_STAMPS)/views_%
 
 # Scan shift timing model on the parasitics of the same corner, with the
 # tile's shift model of that corner
-otemanu_det_SHIFT_SDC := constraints/otemanu_det.shift.sdc
+otemanu_det_SHIFT_SDC := constraints/$(TOP_LEVEL).shift.sdc
 define top_shift_model
 $(VIEW_STAMPS)/views_shift_$(1): $(TOP)/$(otemanu_det_FINAL).odb $(TOP_FINAL)/otemanu_det_$(1).lib flow/common/views.tcl \
-        flow/otemanu_det/settings.tcl flow/common/model.tcl flow/common/clock.tcl flow/common/stage.tcl \
+        $(otemanu_det_SETTINGS) flow/common/model.tcl flow/common/clock.tcl flow/common/stage.tcl \
         flow/common/platform.tcl $(otemanu_det_SHIFT_SDC) \
         $(call tile_model,shift,$(1)) FORCE
 	$$(content_stamp)
@@ -629,7 +653,7 @@ endef
 $(foreach corner,$(otemanu_det_CORNERS),$(eval $(call top_shift_model,$(corner))))
 
 # Abstract
-$(VIEW_STAMPS)/views_abstract: $(TOP)/$(otemanu_det_FINAL).odb flow/common/views_abstract.tcl flow/otemanu_det/settings.tcl \
+$(VIEW_STAMPS)/views_abstract: $(TOP)/$(otemanu_det_FINAL).odb flow/common/views_abstract.tcl $(otemanu_det_SETTINGS) \
         flow/common/abstract.tcl flow/common/stage.tcl FORCE
 	$(content_stamp)
 $(TOP_FINAL)/otemanu_det.lef: $(VIEW_STAMPS)/views_abstract
@@ -653,11 +677,11 @@ $(TOP_FINAL)/otemanu_det.gds: $(VIEW_STAMPS)/views_gds
 # $(call top_sdc_view,MODE,CORNER)
 define top_sdc_view
 $(VIEW_STAMPS)/sdc_$(1)_$(2): $(TOP)/$(otemanu_det_FINAL).odb $(TOP_FINAL)/otemanu_det_$(2).lib $(call tile_model,$(1),$(2)) \
-        flow/common/views_sdc.tcl flow/common/model.tcl flow/otemanu_det/settings.tcl flow/common/stage.tcl \
-        flow/common/platform.tcl constraints/otemanu_det.$(1).sdc FORCE
+        flow/common/views_sdc.tcl flow/common/model.tcl $(otemanu_det_SETTINGS) flow/common/stage.tcl \
+        flow/common/platform.tcl constraints/$(TOP_LEVEL).$(1).sdc FORCE
 	$$(content_stamp)
 $(TOP_FINAL)/otemanu_det_$(1)_$(2).sdc: $(VIEW_STAMPS)/sdc_$(1)_$(2)
-	$$(call run_logged,otemanu_det,views_sdc_$(1)_$(2),$$(otemanu_det_ENV) SDC_FILE=constraints/otemanu_det.$(1).sdc \
+	$$(call run_logged,otemanu_det,views_sdc_$(1)_$(2),$$(otemanu_det_ENV) SDC_FILE=constraints/$(TOP_LEVEL).$(1).sdc \
 	    VIEW_STAGE=$(otemanu_det_FINAL) VIEW_DIR=$(TOP_FINAL) VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(LAYOUT) flow/common/views_sdc.tcl)
 endef
 $(foreach mode,$(otemanu_det_MODES),$(foreach corner,$(otemanu_det_CORNERS),$(eval $(call top_sdc_view,$(mode),$(corner)))))
@@ -726,15 +750,18 @@ bump-fields: $(TOP)/2_3_power_grid.odb scripts/bump_field.py
 # checks alone with that field in place of r0
 otemanu_det_OTHER_FIELDS := my r0_second my_second
 
-# The block as handed off is the changed one, so its fields are judged
+# At 800 MHz the block as handed off is the changed one, so its fields are
+# judged. A grade's block is judged as it stands.
+otemanu_det_FIELD_SIGNOFF = $(if $(GRADE),$(otemanu_det_SIGNOFF),$(otemanu_det_ECO_SIGNOFF))
+
 .PHONY: otemanu_det-fields
-otemanu_det-fields: otemanu_det-eco-views $(otemanu_det_SIGNOFF_VIEWS) eco-sources
-	$(foreach field,$(otemanu_det_OTHER_FIELDS),$(SIGNOFF_FULL) run $(otemanu_det_ECO_SIGNOFF) -D field=$(field) \
-	    --only power,ir --out $(BUILD)/signoff_fields/$(field) &&) true
+otemanu_det-fields: $(if $(GRADE),otemanu_det-views,otemanu_det-eco-views) $(otemanu_det_SIGNOFF_VIEWS) eco-sources
+	$(foreach field,$(otemanu_det_OTHER_FIELDS),$(SIGNOFF_FULL) run $(otemanu_det_FIELD_SIGNOFF) -D field=$(field) \
+	    --only power,ir --out $(BUILD)/signoff_fields/$(if $(GRADE),$(TOP_LEVEL)_)$(field) &&) true
 
 # Full sign-off, one run on the machine at a time
 otemanu_det-signoff: otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS)
-	$(SIGNOFF_FULL) run $(otemanu_det_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/otemanu_det
+	$(SIGNOFF_FULL) run $(otemanu_det_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP_LEVEL)
 
 # Reports and picture at placement
 $(TOP)/stamps/report_place: $(TOP)/3_5_spares.odb flow/otemanu_det/report.tcl \
@@ -758,7 +785,7 @@ $(TOP)/otemanu_det.png: $(TOP)/3_5_spares.odb flow/otemanu_det/picture.tcl
 	    $(PICTURE) flow/otemanu_det/picture.tcl)
 
 # CI: through global placement and scan stitching, then the checks
-$(TOP)/stamps/check: $(TOP)/3_2_scan_stitch.odb flow/common/check.tcl flow/otemanu_det/settings.tcl \
+$(TOP)/stamps/check: $(TOP)/3_2_scan_stitch.odb flow/common/check.tcl $(otemanu_det_SETTINGS) \
         flow/common/stage.tcl $(otemanu_det_SDC) $(otemanu_det_TILE_VIEWS) FORCE
 	$(content_stamp)
 $(TOP)/reports/3_place/check.txt: $(TOP)/stamps/check
@@ -770,15 +797,34 @@ otemanu_det-ci: otemanu_det-synth otemanu_det-check otemanu_det-early
 
 # Early sign-off on the placed DEF. Before the tile is routed, a
 # TILE_VIEWS=DIR holding the tile's placement views stands in for its routed ones.
-otemanu_det_SIGNOFF ?= signoff/otemanu_det.toml
+otemanu_det_SIGNOFF ?= signoff/$(TOP_LEVEL).toml
 
 otemanu_det-early: $(TOP)/3_5_spares.odb $(if $(TILE_VIEWS),,det_tile-views) $(otemanu_det_SIGNOFF_VIEWS)
 	$(SIGNOFF) run $(otemanu_det_SIGNOFF) $(if $(TILE_VIEWS),-D tile_views=$(TILE_VIEWS)) \
-	    --early $(TOP)/3_5_spares.def --out $(BUILD)/signoff_early/otemanu_det
+	    --early $(TOP)/3_5_spares.def --out $(BUILD)/signoff_early/$(TOP_LEVEL)
 
 otemanu_det-clean:
 	rm -rf $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/stages \
 	    $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.spef $(TOP)/*.png $(TOP)/scan_chains.txt $(TOP_FINAL)
+
+# ------------------------------------------------------------------------------
+# 900 MHz grade
+# ------------------------------------------------------------------------------
+
+# Any level target of the grade by its level's name, such as
+# det_tile_900-route or otemanu_det_900-views
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=900
+
+det_tile_900-%:
+	$(GRADE_MAKE) det_tile-$*
+
+otemanu_det_900-%:
+	$(GRADE_MAKE) otemanu_det-$*
+
+# The project's checks on the grade's routed views
+.PHONY: checks-900
+checks-900:
+	$(GRADE_MAKE) -k checks CHECK_VIEWS=final
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -787,15 +833,20 @@ otemanu_det-clean:
 .PHONY: ci ci-function ci-flow signoff views
 
 # Testbench, coverage and mutants at both levels, from the sources alone,
-# and the testbench on the changed block's patched sources
+# the testbench on the changed block's patched sources, and the lock and
+# design of the grade's levels
 ci-function: $(otemanu_det_SIGNOFF_VIEWS) eco-sources
 	$(SIGNOFF) run signoff/det_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/det_tile
 	$(SIGNOFF) run signoff/otemanu_det.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/otemanu_det
 	$(SIGNOFF) run signoff/otemanu_det_eco.toml --only lock,design,bench --out $(BUILD)/ci/otemanu_det_eco
+	$(SIGNOFF) run signoff/det_tile_900.toml --only lock,design --out $(BUILD)/ci/det_tile_900
+	$(SIGNOFF) run signoff/otemanu_det_900.toml --only lock,design --out $(BUILD)/ci/otemanu_det_900
 
 # The tile through global placement with its checks, equivalence and early
-# sign-off; the top synthesized on the tile's views, placed and checked early
+# sign-off; the top synthesized on the tile's views, placed and checked early.
+# The grade's tile likewise, and both grade levels checked early.
 ci-flow: det_tile-ci det_tile-early otemanu_det-ci checks-ci
+	$(GRADE_MAKE) det_tile-ci det_tile-early otemanu_det-early
 
 ci: tools-present ci-function ci-flow
 
@@ -804,18 +855,21 @@ ci: tools-present ci-function ci-flow
 signoff: det_tile-signoff otemanu_det-signoff otemanu_det-eco-signoff
 	$(MAKE) -k checks check-eco-base check-eco-base-bad check-eco-def-bad CHECK_VIEWS=final
 	$(MAKE) -k checks-eco
+	$(GRADE_MAKE) det_tile-signoff otemanu_det-signoff
+	$(MAKE) checks-900
 
 # Hand-off views of both levels and of the changed block: GDS, LEF,
 # Liberty, netlist, SPEF, SDC and the scan chains
 views: det_tile-views otemanu_det-views otemanu_det-eco-views
+	$(GRADE_MAKE) det_tile-views otemanu_det-views
 
 # Four further draws of the sign-off's DRC windows, each in a folder of its
 # own, after make views. The block's DRC checks 85 of its 425 windows of
 # 10 um in one run, and the tile's every window. DRC_CONFIGURATIONS names
-# the configurations drawn; by default the changed block alone, since the
-# tile and the base are unchanged.
+# the configurations drawn; by default the grade's block, the one new
+# layout of release 1.5.
 DRC_SEEDS          := 1 2 3 4
-DRC_CONFIGURATIONS ?= otemanu_det_eco
+DRC_CONFIGURATIONS ?= otemanu_det_900
 
 .PHONY: drc-draws
 drc-draws: views $(otemanu_det_SIGNOFF_VIEWS) eco-sources
@@ -831,10 +885,12 @@ drc-windows: $(TOP)/$(ECO_STAGE).odb scripts/drc_windows.py
 	    $(wildcard $(BUILD)/drc_draws/otemanu_det_eco_seed*/drc) \
 	    --used $$(cat $(TOP)/$(ECO_STAGE)_spares.txt) --nets $(TOP)/$(ECO_STAGE)_nets.txt
 
-# The release bars of both levels, after make signoff and make views, with
-# nothing left open
+# The release bars of every level of both grades, after make signoff and
+# make views, with nothing left open
 .PHONY: release
 release: views $(otemanu_det_SIGNOFF_VIEWS) eco-sources
 	$(SIGNOFF_FULL) run signoff/det_tile.toml --release --out $(BUILD)/release/det_tile
 	$(SIGNOFF_FULL) run signoff/otemanu_det.toml --release --out $(BUILD)/release/otemanu_det
 	$(SIGNOFF_FULL) run signoff/otemanu_det_eco.toml --release --out $(BUILD)/release/otemanu_det_eco
+	$(SIGNOFF_FULL) run signoff/det_tile_900.toml --release --out $(BUILD)/release/det_tile_900
+	$(SIGNOFF_FULL) run signoff/otemanu_det_900.toml --release --out $(BUILD)/release/otemanu_det_900

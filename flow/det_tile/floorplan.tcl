@@ -59,6 +59,15 @@ set top_nm     [expr {$top_nm + (24 - $top_nm) % 48}]
 set die_w      [expr {$core_w + 2 * $core_margin_x}]
 set die_h      [expr {$top_nm / 1000.0}]
 
+# A speed grade keeps the released outline, and its core takes every row
+# that fits inside it
+if {[info exists released_outline]} {
+    lassign $released_outline die_w die_h
+    set core_w [expr {$die_w - 2 * $core_margin_x}]
+    set rows   [expr {int(floor(($die_h - $bottom_y - $core_margin_y) / $row_h + 1e-9))}]
+    set core_h [expr {$rows * $row_h}]
+}
+
 puts [format "Floorplan: cells %.1f um2, scan %.1f um2, core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
     $cell_area $scan_area $core_w $core_h $rows $die_w $die_h]
 

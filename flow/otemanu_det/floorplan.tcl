@@ -112,6 +112,24 @@ set spine_y1     [expr {$spine_y0 + $spine_h}]
 set north_y      [snap_up [expr {$spine_y1 + $tile_spine_gap}] $track_step]
 set die_h        [snap_up [expr {$north_y + $tile_h}] $row_h]
 
+# A speed grade keeps the released outline: the spine takes the most rows
+# whose die still fits it, and the die must then be that outline exactly
+if {[info exists released_outline]} {
+    lassign $released_outline outline_w outline_h
+    set spine_rows [expr {int(floor(($outline_h - 2 * $tile_h) / $row_h))}]
+    while {$spine_rows > 0} {
+        set spine_h  [expr {$spine_rows * $row_h}]
+        set spine_y1 [expr {$spine_y0 + $spine_h}]
+        set north_y  [snap_up [expr {$spine_y1 + $tile_spine_gap}] $track_step]
+        set die_h    [snap_up [expr {$north_y + $tile_h}] $row_h]
+        if {$die_h <= $outline_h + 1e-6} { break }
+        incr spine_rows -1
+    }
+    if {abs($die_h - $outline_h) > 1e-6 || abs($die_w - $outline_w) > 1e-6} {
+        error "no spine fits the released outline $outline_w x $outline_h um, die $die_w x $die_h um"
+    }
+}
+
 # Two SRAMs stacked beside each end of the spine, and rows between the outer
 # SRAM and the die's edge
 set north_sram_y [expr {$spine_y1 + $bay_spine_gap}]

@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# lef_compare.py  a grade's abstract against the released one
+# ==============================================================================
+
+import argparse
+import sys
+
+
+def nanometres(text):
+    return round(float(text) * 1000)
+
+
+# ------------------------------------------------------------------------------
+# LEF reading
+# ------------------------------------------------------------------------------
+
+def read_macro(path, macro_name, fail):
+    try:
+        with open(path) as lef:
+            lines = lef.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+    size = None
+    pins = {}
+    pin = None
+    layer = None
+    in_macro = False
+    in_port = False
+    for number, line in enumerate(lines, 1):
+        words = line.replace(";", " ").split()
+        if not words or words[0].startswith("#"):
+            continue
+        keyword = words[0]
+
+        if keyword == "MACRO":
+            in_macro = words[1] == macro_name
+            continue
+        if not in_macro:
+            continue
+
+        if keyword == "SIZE":
+            if len(words) != 4 or words[2] != "BY":
+                fail(f"{path}:{number}: unparsed SIZE line")
+            size = (nanometres(words[1]), nanometres(words[3]))
+        elif keyword == "PIN":
+            pin = {"name": words[1], "direction": None, "shapes": []}
+            pins[words[1]] = pin
+        elif keyword == "DIRECTION" and pin is not None:
+            pin["direction"] = words[1]
+        elif keyword == "PORT" and pin is not None:
+            in_port = True
+        elif keyword == "LAYER" and in_port:
+            layer = words[1]
+        elif keyword == "RECT" and in_port:
+            if len(words) != 5:
+                fail(f"{path}:{number}: unparsed RECT line")
+            box = tuple(nanometres(word) for word in words[1:])
+            pin["shapes"].append((layer, box))
+        elif keyword == "END":
+            if in_port:
+                in_port = False
+            elif pin is not None and len(words) > 1 and words[1] == pin["name"]:
+                pin = None
+            elif len(words) > 1 and words[1] == macro_name:
+                in_macro = False
+
+    if size is None:
+        fail(f"{path}: no macro {macro_name} with a SIZE")
+    if not pins:
+        fail(f"{path}: macro {macro_name} has no pins")
+    return size, pins
+
+
+# ------------------------------------------------------------------------------
+# Pin sides and order
+# ------------------------------------------------------------------------------
+
+def side_of(box, size):
+    left, bottom, right, top = box
+    width, height = size
+    if left == 0:
+        return "west"
+    if right == width:
+        return "east"
+    if bottom == 0:
+        return "south"
+    if top == height:
+        return "north"
+    return "inside"
+
+
+def describe(pins, size):
+    """Each signal pin's layer, side and position along that side."""
+    described = {}
+    for name, pin in pins.items():
+        if not pin["shapes"]:
+            continue
+        layer, box = pin["shapes"][0]
+        side = side_of(box, size)
+        along = (box[1] + box[3]) // 2 if side in ("west", "east") else (box[0] + box[2]) // 2
+        described[name] = {"layer": layer, "side": side, "along": along,
+                           "direction": pin["direction"], "shapes": sorted(pin["shapes"])}
+    return described
+
+
+def order_by_side(described):
+    sides = {}
+    for name, pin in described.items():
+        sides.setdefault(pin["side"], []).append((pin["along"], name))
+    return {side: [name for _, name in sorted(entries)] for side, entries in sides.items()}
+
+
+# ------------------------------------------------------------------------------
+# Comparison
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("released", help="abstract of the released grade")
+    parser.add_argument("grade", help="abstract of the new grade")
+    parser.add_argument("--macro", required=True)
+    parser.add_argument("--name", default="check-grade-lef")
+    parser.add_argument("--moved", nargs="*", default=[],
+                        help="pins that may move along their edge, each for a reason in the integration notes")
+    options = parser.parse_args()
+
+    def fail(message):
+        print(f"{options.name}: FAIL: {message}")
+        sys.exit(1)
+
+    faults = []
+
+    def fault(message):
+        faults.append(message)
+        print(f"{options.name}: FAULT: {message}")
+
+    released_size, released_pins = read_macro(options.released, options.macro, fail)
+    grade_size, grade_pins = read_macro(options.grade, options.macro, fail)
+
+    print(f"{options.name}: {options.macro} outline {released_size[0] / 1000:.3f} x {released_size[1] / 1000:.3f} um "
+          f"released, {grade_size[0] / 1000:.3f} x {grade_size[1] / 1000:.3f} um in the grade")
+    if grade_size != released_size:
+        fault("the outline differs")
+
+    missing = sorted(set(released_pins) - set(grade_pins))
+    added = sorted(set(grade_pins) - set(released_pins))
+    for name in missing:
+        fault(f"pin {name} is missing in the grade")
+    for name in added:
+        fault(f"pin {name} is new in the grade")
+
+    released = describe(released_pins, released_size)
+    grade = describe(grade_pins, grade_size)
+    moved = []
+    for name in sorted(set(released) & set(grade)):
+        before = released[name]
+        after = grade[name]
+        if after["direction"] != before["direction"]:
+            fault(f"pin {name} is {after['direction']}, released {before['direction']}")
+        if after["layer"] != before["layer"]:
+            fault(f"pin {name} is on {after['layer']}, released on {before['layer']}")
+        if after["side"] != before["side"]:
+            fault(f"pin {name} is on the {after['side']} side, released on the {before['side']} side")
+        elif after["shapes"] != before["shapes"]:
+            moved.append(name)
+            shift = (after["along"] - before["along"]) / 1000
+            if name in options.moved:
+                print(f"{options.name}: pin {name} moved {shift:+.3f} um along the {after['side']} edge, as listed")
+            else:
+                fault(f"pin {name} moved {shift:+.3f} um along the {after['side']} edge and is not listed")
+
+    released_order = order_by_side(released)
+    grade_order = order_by_side(grade)
+    for side in sorted(set(released_order) | set(grade_order)):
+        before = [name for name in released_order.get(side, []) if name in grade]
+        after = [name for name in grade_order.get(side, []) if name in released]
+        print(f"{options.name}: {side} side: {len(after)} pins")
+        if before != after:
+            first = next(index for index, pair in enumerate(zip(before + [None], after + [None])) if pair[0] != pair[1])
+            fault(f"pin order on the {side} side differs from position {first} on")
+
+    for name in options.moved:
+        if name not in moved:
+            fault(f"pin {name} is listed as moved but did not move")
+
+    print(f"{options.name}: {len(released)} pins compared, {len(moved)} moved")
+    if faults:
+        print(f"{options.name}: FAIL: {len(faults)} faults")
+        sys.exit(1)
+    print(f"{options.name}: PASS")
+
+
+if __name__ == "__main__":
+    main()
