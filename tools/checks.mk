@@ -2,7 +2,10 @@
 # checks.mk  project checks beside sign-off
 # ==============================================================================
 
-CHECK_DIR          := build/checks
+# A speed grade's checks (GRADE, TILE_LEVEL and TOP_LEVEL of the Makefile)
+# run in a folder of their own on that grade's build folders
+CHECK_GRADE        := $(if $(GRADE),_$(GRADE))
+CHECK_DIR          := build/checks$(CHECK_GRADE)
 CHECK_THREADS      ?= 3
 CHECK_LAYOUT        = laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
 CHECK_SIM           = poppy sim -nospecify --timescale 1ns/1ps
@@ -17,8 +20,8 @@ CHECK_RTL_SIM       = poppy sim --timescale 1ns/1ps
 # final: the routed views that the hand-off is made from
 CHECK_VIEWS        ?= place
 
-CHECK_TILE         := build/det_tile
-CHECK_TOP          := build/otemanu_det
+CHECK_TILE         := build/$(TILE_LEVEL)
+CHECK_TOP          := build/$(TOP_LEVEL)
 CHECK_TILE_FINAL   ?= $(CHECK_TILE)/final
 CHECK_TOP_FINAL    ?= $(CHECK_TOP)/final
 
@@ -74,7 +77,7 @@ CHECK_CELL_MODELS   = $(CHECK_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(CHECK_CELL
                       $(CHECK_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(CHECK_CELLS)/empty.v
 CHECK_NETLIST_CELLS = $(CHECK_CELL_MODELS) $(CHECK_DIR)/cells/flavour_cells.v
 CHECK_SRAM_MODEL   := tb/fakeregfile_64x64.sv
-CHECK_TOP_RTL       = $(shell python3 scripts/design_files.py designs/otemanu_det.json)
+CHECK_TOP_RTL       = $(shell python3 scripts/design_files.py designs/$(TOP_LEVEL).json)
 
 # $(call check_run,NAME,COMMAND): the command's figures on the terminal, the
 # whole output in the log, and a failure for a non-zero exit
@@ -118,16 +121,18 @@ endef
         check-sdc-endpoints check-sdc-endpoints-bad \
         check-spares check-spares-det_tile check-spares-otemanu_det \
         check-spares-bad check-spares-bad-det_tile check-spares-bad-otemanu_det check-spares-change-bad \
-        check-scan-change-bad check-clear-on-base-bad
+        check-scan-change-bad check-clear-on-base-bad \
+        check-grade-lef check-grade-lef-det_tile check-grade-lef-otemanu_det check-grade-lef-bad
 
 CHECKS_ALL = check-floorplan check-slvt check-pins check-scan check-reset check-latency check-flat-timing \
              check-tile-liberty check-block-liberty check-sdc \
              check-pins-bad check-sdc-bad check-tile-liberty-bad check-block-liberty-bad \
              check-tile-liberty-shift-bad check-block-liberty-shift-bad \
              check-outline check-outline-bad check-sdc-endpoints check-sdc-endpoints-bad \
-             check-spares check-spares-bad check-spares-change-bad check-clear-on-base-bad
+             check-spares check-spares-bad \
+             $(if $(GRADE),check-grade-lef check-grade-lef-bad,check-spares-change-bad check-clear-on-base-bad)
 CHECKS_CI  = check-floorplan-det_tile check-slvt check-pins check-pins-bad check-scan-det_tile check-reset-rtl \
-             check-spares check-spares-bad check-clear-on-base-bad
+             check-spares check-spares-bad $(if $(GRADE),,check-clear-on-base-bad)
 
 # Every check runs, and the target fails at the end if any of them failed
 checks:
@@ -142,12 +147,12 @@ checks-ci:
 
 check-floorplan: check-floorplan-det_tile check-floorplan-otemanu_det
 
-check-floorplan-det_tile: $(CHECK_TILE_DB) flow/det_tile/settings.tcl
-	$(call check_run,$@,DATABASE=$(CHECK_TILE_DB) SETTINGS=flow/det_tile/settings.tcl \
+check-floorplan-det_tile: $(CHECK_TILE_DB) flow/$(TILE_LEVEL)/settings.tcl
+	$(call check_run,$@,DATABASE=$(CHECK_TILE_DB) SETTINGS=flow/$(TILE_LEVEL)/settings.tcl \
 	    $(CHECK_LAYOUT) scripts/floorplan_det_tile.tcl)
 
-check-floorplan-otemanu_det: $(CHECK_TOP_DB) flow/otemanu_det/settings.tcl
-	$(call check_run,$@,DATABASE=$(CHECK_TOP_DB) SETTINGS=flow/otemanu_det/settings.tcl $(CHECK_TOP_ENV) \
+check-floorplan-otemanu_det: $(CHECK_TOP_DB) flow/$(TOP_LEVEL)/settings.tcl
+	$(call check_run,$@,DATABASE=$(CHECK_TOP_DB) SETTINGS=flow/$(TOP_LEVEL)/settings.tcl $(CHECK_TOP_ENV) \
 	    CHANGE=$(CHECK_CHANGE) $(CHECK_LAYOUT) scripts/floorplan_otemanu_det.tcl)
 
 check-slvt: check-slvt-det_tile check-slvt-otemanu_det
@@ -319,10 +324,10 @@ check-latency: check-latency-det_tile check-latency-otemanu_det
 
 check-latency-det_tile: $(CHECK_TILE_CLOCK)
 	$(call check_run,$@,LEVEL=det_tile THREADS=$(CHECK_THREADS) DATABASE=$(CHECK_TILE_CLOCK) \
-	    SPEF=$(CHECK_TILE_CLOCK_SPEF) SDC=constraints/det_tile.func.sdc $(CHECK_LAYOUT) scripts/clock_latency.tcl)
+	    SPEF=$(CHECK_TILE_CLOCK_SPEF) SDC=constraints/$(TILE_LEVEL).func.sdc $(CHECK_LAYOUT) scripts/clock_latency.tcl)
 
 check-latency-otemanu_det: $(call check_flat_inputs,ss)
-	$(call check_run,$@,LEVEL=otemanu_det $(call check_flat_env,ss) SDC=constraints/otemanu_det.func.sdc \
+	$(call check_run,$@,LEVEL=otemanu_det $(call check_flat_env,ss) SDC=constraints/$(TOP_LEVEL).func.sdc \
 	    $(CHECK_LAYOUT) scripts/clock_latency.tcl)
 
 CHECK_FLAT_RUNS = func-ss func-ff shift-ss shift-ff
@@ -336,7 +341,7 @@ define check_flat_rule
 $(CHECK_DIR)/flat_timing/$(1)-$(2).pass: $(call check_flat_inputs,$(2)) FORCE
 	@rm -f $$@
 	$$(call check_run,check-flat-timing-$(1)-$(2),MODE=$(1) CORNER=$(call check_corner,$(2)) \
-	    $$(call check_flat_env,$(2)) SDC=constraints/otemanu_det.$(1).sdc \
+	    $$(call check_flat_env,$(2)) SDC=constraints/$(TOP_LEVEL).$(1).sdc \
 	    REPORT=$(CHECK_DIR)/flat_timing/$(1)-$(2).txt $$(CHECK_LAYOUT) scripts/flat_timing.tcl)
 	@touch $$@
 endef
@@ -352,7 +357,7 @@ CHECK_MODES   = func shift
 
 # $(call check_model_sdc,LEVEL,MODE): the constraints that the mode's models
 # are written from
-check_model_sdc = constraints/$(1).$(2).sdc
+check_model_sdc = constraints/$(1)$(CHECK_GRADE).$(2).sdc
 
 # $(call check_model,LEVEL,FINAL,MODE,CORNER): the functional models are
 # named by their corner alone
@@ -431,10 +436,10 @@ check_sdc_env = LEVEL=$(1) MODE=$(2) CORNER=$(call check_corner,$(3)) THREADS=$(
 # level's own constraints on the routed database at the corner first, then
 # the hand-off copy of that corner in a fresh session
 define check_sdc_rule
-$(CHECK_DIR)/sdc/$(1)-$(2)-$(3).pass: $(4) $(5)/$(1)_$(2)_$(3).sdc $(5)/$(1)_$(3).lib constraints/$(1).$(2).sdc $(6) FORCE
+$(CHECK_DIR)/sdc/$(1)-$(2)-$(3).pass: $(4) $(5)/$(1)_$(2)_$(3).sdc $(5)/$(1)_$(3).lib $(call check_model_sdc,$(1),$(2)) $(6) FORCE
 	@rm -f $$@
 	$$(call check_run,check-sdc-$(1)-$(2)-$(3)-original,$$(call check_sdc_env,$(1),$(2),$(3),$(4),$(5),$(6)) VIEW=original \
-	    SDC=constraints/$(1).$(2).sdc $$(CHECK_LAYOUT) scripts/sdc_match.tcl)
+	    SDC=$(call check_model_sdc,$(1),$(2)) $$(CHECK_LAYOUT) scripts/sdc_match.tcl)
 	$$(call check_run,check-sdc-$(1)-$(2)-$(3)-handoff,$$(call check_sdc_env,$(1),$(2),$(3),$(4),$(5),$(6)) VIEW=handoff \
 	    SDC=$(5)/$(1)_$(2)_$(3).sdc $$(CHECK_LAYOUT) scripts/sdc_match.tcl)
 	@touch $$@
@@ -549,3 +554,32 @@ check-sdc-endpoints-bad: $(CHECK_DIR)/sdc_endpoints/otemanu_det-shift-ss.pass $(
 	$(call check_fails,$@-det_tile,FAULT: [0-9]+ endpoints are not timed,\
 	    $(call check_endpoints_env,det_tile,$(CHECK_TILE_FINAL),shift,ss,) \
 	    SDC=$(CHECK_DIR)/bad/det_tile_shift_ss.sdc $(CHECK_STA) scripts/sdc_endpoints.tcl)
+
+# ------------------------------------------------------------------------------
+# A speed grade's abstracts against release 1.4's
+# ------------------------------------------------------------------------------
+
+# The released abstracts: the 800 MHz tile's and the changed block's
+CHECK_RELEASED_TILE_LEF ?= build/det_tile/final/det_tile.lef
+CHECK_RELEASED_TOP_LEF  ?= build/otemanu_det/eco_final/otemanu_det.lef
+
+# Pins that moved along their edge, each for a reason that the integration
+# notes give
+CHECK_GRADE_MOVED ?=
+
+check-grade-lef: check-grade-lef-det_tile check-grade-lef-otemanu_det
+
+check-grade-lef-det_tile: $(CHECK_RELEASED_TILE_LEF) $(CHECK_TILE_FINAL)/det_tile.lef
+	$(call check_run,$@,python3 scripts/lef_compare.py $^ --macro det_tile --name $@ --moved $(CHECK_GRADE_MOVED))
+
+check-grade-lef-otemanu_det: $(CHECK_RELEASED_TOP_LEF) $(CHECK_TOP_FINAL)/otemanu_det.lef
+	$(call check_run,$@,python3 scripts/lef_compare.py $^ --macro otemanu_det --name $@ --moved $(CHECK_GRADE_MOVED))
+
+# The grade's block abstract with eq_valid one track along the west edge
+check-grade-lef-bad: $(CHECK_TOP_FINAL)/otemanu_det.lef
+	@mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/bad_input.py move-pin $(CHECK_TOP_FINAL)/otemanu_det.lef $(CHECK_DIR)/bad/otemanu_det_moved.lef \
+	    --pin eq_valid --tech $(call platform_value,tech_lef)
+	$(call check_fails,$@,FAULT: pin eq_valid moved .* not listed,\
+	    python3 scripts/lef_compare.py $(CHECK_RELEASED_TOP_LEF) $(CHECK_DIR)/bad/otemanu_det_moved.lef --macro otemanu_det \
+	    --name check-grade-lef-bad)

@@ -3,7 +3,7 @@
 # equivalence.sh  eqcheck of a netlist against the RTL
 # ==============================================================================
 #
-# Usage: tools/equivalence.sh DESIGN NAME NETLIST "RTL FILES"
+# Usage: tools/equivalence.sh LEVEL NAME NETLIST "RTL FILES"
 set -euo pipefail
 
 design=$1
@@ -21,6 +21,9 @@ mkdir -p "$work/in"
 libs=$(tclsh <<< 'source flow/common/platform.tcl; puts [join $slow_libs \n]')
 lib_list=$(printf "'%s', " $libs)
 lib_flags=$(printf -- "--lib %s " $libs)
+
+# The level's module, which a speed grade's settings name
+module=$(tclsh <<< "set design $design; source flow/$design/settings.tcl; puts \$design")
 
 # Parameters as synthesis sets them
 parameter_flags=$(tclsh <<< "source flow/$design/settings.tcl; foreach {name value} \$synth_parameters { puts -G\$name=\$value }")
@@ -44,7 +47,7 @@ else
     cp "$netlist" "$work/in/net.v"
 fi
 
-gatesyn ref --top "$design" $parameter_flags $lib_flags $scan_flags --threads 4 \
+gatesyn ref --top "$module" $parameter_flags $lib_flags $scan_flags --threads 4 \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" \
     $(for file in $rtl_files; do realpath "$file"; done)
 [ -d "$root/build/$design/stages" ] && cp -r "$root/build/$design/stages" "$work/in/stages"
@@ -55,8 +58,8 @@ cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v'$boxes]
   - ['in/net.v'$boxes]
-verilog_design1_top: '$design'
-verilog_design2_top: '$design'
+verilog_design1_top: '$module'
+verilog_design2_top: '$module'
 liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
