@@ -821,6 +821,23 @@ det_tile_900-%:
 otemanu_det_900-%:
 	$(GRADE_MAKE) otemanu_det-$*
 
+# Worst setup and hold of each path class of both levels, on the routed
+# databases and the flow's extraction, in the functional mode: make
+# class-timing for both grades, class-timing-level for one
+CLASS_TIMING := $(BUILD)/class_timing
+
+.PHONY: class-timing class-timing-level
+class-timing:
+	$(MAKE) --no-print-directory class-timing-level
+	$(GRADE_MAKE) class-timing-level
+
+class-timing-level: $(TILE)/6_1_eco.spef $(TOP)/6_1_eco.spef scripts/class_timing.tcl
+	@mkdir -p $(CLASS_TIMING)
+	$(call run_logged,det_tile,class_timing,DESIGN=$(TILE_LEVEL) BUILD_DIR=$(TILE) SDC_FILE=$(det_tile_SDC) \
+	    REPORT_STAGE=6_1_eco TABLE=$(CLASS_TIMING)/$(TILE_LEVEL).txt $(LAYOUT) scripts/class_timing.tcl)
+	$(call run_logged,otemanu_det,class_timing,$(otemanu_det_ENV) REPORT_STAGE=6_1_eco \
+	    TABLE=$(CLASS_TIMING)/$(TOP_LEVEL).txt $(LAYOUT) scripts/class_timing.tcl)
+
 # The project's checks on the grade's routed views
 .PHONY: checks-900
 checks-900:
