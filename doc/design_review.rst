@@ -397,11 +397,12 @@ were locked, and reported the rows below.
    ====  ===========================================  ========  =============================================  ===============================
    Row   Failing case                                 Severity  Fix                                            Covered by
    ====  ===========================================  ========  =============================================  ===============================
-   V1    The plan took about 46 ps from the clock, a  medium    The loop's data path gives at least 84.2 ps    Run Record: Release 1.5 (the
-         figure of run 30's traceback path. On run              (7.3%) by cell choice and sizing, LVT first    loop's launch-capture skew and
-         36's worst loop path (+41.1 ps) the clock              and SLVT within 32%. A subtree for the loop's  worst slack before and after),
-         costs 13.7 ps (launch 296.5 ps, capture                registers, split low, is worth at most about   sign-off timing of
-         257.0 ps, credit 25.8 ps), and with no                 14 ps and is held in reserve (section 18.3).   otemanu_det_900
+   V1    The plan took about 46 ps from the clock, a  medium    A subtree for the loop's registers, split      Run Record: Release 1.5 (the
+         figure of run 30's traceback path. On run              low, is worth at most about 14 ps and is held  loop's launch-capture skew and
+         36's worst loop path (+41.1 ps) the clock              in reserve. The loop's data path gives its     worst slack before and after),
+         costs 13.7 ps (launch 296.5 ps, capture                whole shortfall with a margin by cell choice   sign-off timing of
+         257.0 ps, credit 25.8 ps), and with no                 and sizing, LVT first and SLVT within 32%      otemanu_det_900
+                                                                (section 18.3).
          clock cost the path still misses 1.111 ns
          by 84.2 ps. A subtree split high in the
          tree loses credit on the paths from the
@@ -433,4 +434,65 @@ were locked, and reported the rows below.
          (row H5). The limit of 1.111 ns is the                 constraints give the period as 1.111 ns
          longest period allowed.                                exactly, and the power workload runs with
                                                                 +period_ns=1.111 (sections 18.4 and 18.6).
+   ====  ===========================================  ========  =============================================  ===============================
+
+A further review of section 18 by a reader with only the requirements and
+the specifications worked the cases below.
+
+.. table:: Further review of the 900 MHz speed grade
+
+   ====  ===========================================  ========  =============================================  ===============================
+   Row   Failing case                                 Severity  Fix                                            Covered by
+   ====  ===========================================  ========  =============================================  ===============================
+   W1    Section 18.2 gave the worst path of four     high      Every class is judged. The run record of       Run Record: Release 1.5 (class
+         classes only. Every endpoint below +139 ps             release 1.5 gives the worst setup slack of     table), sign-off slack of
+         at 1.25 ns fails at 1.111 ns unless it                 each class at both grades, from the same       det_tile_900 and
+         changes, and the traceback pointer                     routed databases and the flow's extraction     otemanu_det_900
+         recursion, the decision word into the                  (make class-timing). Sign-off timing of both
+         SRAMs, the clock-gate enables of the                   grade levels judges every endpoint (sections
+         path-metric registers, the best-state                  18.2 and 18.3).
+         search and the eq_* and dec_* port paths
+         (inside 650 to 511 ps and 585 to 446 ps
+         after uncertainty) had no figure.
+   W2    The target of 84.2 ps assumed no clock       medium    The loop's data path is to give 97.9 ps and    Run Record: Release 1.5 (loop
+         cost, while the subtree's 13.7 ps is held              a margin of 20 ps for layout variation, about  data path and clock cost before
+         in reserve. Without it the loop's data path            118 ps (10.2% of 1,155 ps). The subtree stays  and after)
+         must give 97.9 ps (8.5%), and the loop                 in reserve (section 18.3).
+         moves by tens of ps between layouts.
+   W3    Each level passing does not make the flat    medium    The tile closes with at least +10.4 ps of      check-flat-timing of the grade,
+         check pass. The flat check of run 36 read              setup at its own sign-off, and the top closes  the tile and block model checks
+         the tile class 10.4 ps worse than the                  its crossings with at least +10 ps on the
+         tile's own sign-off, and the tile's models             tile's models. The flat check then judges the
+         may differ by up to 10 ps from its timing.             result in both modes at SS and FF (section
+                                                                18.3).
+   W4    No area budget inside the fixed outline.     medium    Each level keeps its utilization within the    check-floorplan of both grade
+         The tile's core is 24.624 x 69.660 um                  floorplan check's band (57 to 63% in the       levels (utilization), sign-off
+         (1,715.3 um2), at 60.5% the cells take                 tile, 50 to 56% in the top) on the released    goals die_width_um and
+         1,037.8 um2, and the band's 63% leaves                 outline. LVT cells share the RVT footprint,    die_height_um
+         about 4% for upsizing and hold buffers.                so only sizing grows the cells, and the
+         One more site takes the row 3.456 um past              floorplan takes every row that the outline
+         the die.                                               holds (section 18.7).
+   W5    Section 18.7 let a pin move along its edge   medium    check-grade-lef passes a moved pin only when   check-grade-lef,
+         for a timing reason, but check-grade-lef               CHECK_GRADE_MOVED names it, and that list      check-grade-lef-bad (a pin
+         compares positions and would fail the                  equals the integration notes' list of moved    moved one track fails),
+         move. A west pin of the tile that moves                pins. A west pin of the tile moves only with   check-pins
+         also moves its east twin (Otemanu-DET                  its east twin, which check-pins holds
+         Interface Specification, section 8).                   (section 18.7).
+   W6    A hold miss that shows only in shift (QN     medium    The flow's constraints leave scan_en free      sign-off hold in shift at FF of
+         to SI, paths from scan_en) had no stated               from the clock tree on, so hold repair at      both grade levels, check-scan
+         repair step.                                           both corners times the shift paths with the    of every chain
+                                                                functional ones, as in release 1.4.
+                                                                Sign-off then holds each mode apart (section
+                                                                18.5).
+   W7    Section 13 judges four orientations at two   low       Field r0 stands for R0 and MX and field my     sign-off power and ir of
+         alignments, while section 18.6 named four              for MY and R180, since a mirror about the x    otemanu_det_900 in the four
+         fields.                                                axis leaves the bump columns where they are,   fields
+                                                                each at two alignments, as in release 1.4
+                                                                (section 18.6).
+   W8    Section 18.1 said that tb/ is locked, which  low       The testbench file is the same in tb/ and in   testbench runs of
+         read as if the grade ran the tests of                  the patched copy, where the patches change     otemanu_det_900 (gatesim and
+         release 1.3, whose clear case fails on the             only tb/README.rst. The grade runs it with     coverage too) and of
+         RTL of release 1.4.                                    the patched model and test cases of release    det_tile_900
+                                                                1.4, every case including clear (section
+                                                                18.1).
    ====  ===========================================  ========  =============================================  ===============================

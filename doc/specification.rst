@@ -944,22 +944,26 @@ configuration that includes the locked limits of its name. The shift constraints
 those of the 800 MHz level, which are unchanged. Nothing that release 1.4
 reads is changed, and its three levels build as released.
 
-The testbench in tb/ is locked as it stands. It checks every decision at a
-latency of 278 cycles (section 6.4), so no register stage may be added to or
-removed from any path from sample to decision, or from the reset tree
-(section 9). Logic may move between existing stages only for a reason that a
-timing report shows, and a retiming by synthesis is listed for the
-equivalence checks. The ACS loop and the traceback pointer are one-cycle
-recursions, which no retiming shortens.
+The testbench is locked as it stands. Its file is the same in tb/ and in
+the patched copy, because among the files of tb/ the patches change only
+tb/README.rst. The grade runs it with the patched model and test cases of
+release 1.4 (build/eco/tests/cases), every case including clear, whose
+stimulus and expected results the patches renew for the changed RTL. The
+testbench checks every decision at a latency of 278 cycles (section 6.4), so
+no register stage may be added to or removed from any path from sample to
+decision, or from the reset tree (section 9). Logic may move between
+existing stages only for a reason that a timing report shows, and a
+retiming by synthesis is listed for the equivalence checks. The ACS loop and
+the traceback pointer are one-cycle recursions, which no retiming shortens.
 
 18.2 Paths at 800 MHz by Class
 ------------------------------
 
 The period is 139 ps shorter at 900 MHz, and a path with unchanged delays
-loses 139 ps of slack. The worst path of each class at 1.25 ns is given
-below, with the slack that it would have at 1.111 ns without any change.
+loses 139 ps of slack. The worst paths of four classes at 1.25 ns are given
+below, with the slack that each would have at 1.111 ns without any change.
 
-.. table:: Worst path of each class
+.. table:: Worst paths of four classes
 
    ===================================  ==========  ============================  ==========  ==========
    Class                                1.25 ns     Source                        1.111 ns    To find
@@ -982,16 +986,34 @@ path, with the capture register's setup, takes about 1,155 ps. The worst
 flat path of run 36 lies inside a tile's branch-metric unit (Otemanu-DET
 Integration Notes, section 8.1).
 
+The table is not the whole of the grade's timing. Every endpoint with less
+than +139 ps of setup slack at 1.25 ns fails at 1.111 ns unless its path
+changes. The traceback pointer recursion, the decision word into the SRAMs,
+the clock-gate enables of the path-metric registers, the best-state search
+and the port paths of eq_* and dec_* have no figure in this table.
+
 18.3 Closing Plan by Class
 --------------------------
 
+Every class of path is judged, not only the three that fail in the table.
+The run record of release 1.5 gives the worst setup slack of each class at
+both grades, from the same routed databases and the flow's extraction, made
+by scripts/class_timing.tcl (make class-timing). The classes are the ACS
+loop, the traceback, the SRAM inputs and outputs, the best-state search, the
+clock-gate enables, the sample port with the eq_* inputs, the dec_* outputs,
+the tile's internal paths, the tile's ports and the flat crossings.
+Sign-off timing of both grade levels judges every endpoint.
+
 ACS loop. With no clock cost at all, the worst loop path of run 36 would
-still be at 41.1 + 13.7 - 139 = -84.2 ps at 1.111 ns. The loop's data path
-must therefore become at least 84.2 ps shorter, 7.3% of its 1,155 ps, by
-cell choice and sizing. Synthesis and repair work against 1.111 ns and take
-LVT cells first (section 18.5). In the PDK's SS tables an LVT cell is about
-20% faster than the RVT cell of the same kind, and the logic of release 1.4
-is mostly RVT (section 14).
+still be at 41.1 + 13.7 - 139 = -84.2 ps at 1.111 ns. The clock subtree
+below is held in reserve, and the loop's data path must therefore give the
+whole 97.9 ps, 8.5% of its 1,155 ps. Because the loop moves by tens of ps
+between layouts, the target adds a margin of 20 ps for layout variation.
+The loop's data path is to become about 118 ps shorter (10.2%), by cell
+choice and sizing. Synthesis and repair work against
+1.111 ns and take LVT cells first (section 18.5). In the PDK's SS tables an
+LVT cell is about 20% faster than the RVT cell of the same kind, and the
+logic of release 1.4 is mostly RVT (section 14).
 
 A balanced clock subtree for the loop's path-metric registers can remove at
 most the 13.7 ps of clock cost, about 14 ps. The subtree must split low,
@@ -1007,10 +1029,12 @@ is taken only if a timing report of the grade shows a class that cell
 choice does not close.
 
 Tile internal. The branch-metric cones close by the same cell choice, LVT
-first, in the tile. The tile's sign-off needs 96.0 ps on them. The flat
-check of run 36 found the same class 10.4 ps worse than the tile's
-sign-off, and the tile is therefore sized until the flat check of the grade
-passes, which needs 106.4 ps.
+first, in the tile. A level that passes alone does not make the flat check
+pass. The flat check of run 36 read this class 10.4 ps worse than the
+tile's own sign-off, and the tile's models may differ by up to 10 ps from
+the tile's timing. The tile therefore closes with at least +10.4 ps of
+setup at its own sign-off, which needs 96.0 + 10.4 = 106.4 ps on the
+branch-metric cones.
 
 Crossings. The tile keeps 750 ps outside on every port (section 18.4), and
 its part of a crossing shrinks from 500 ps to 361 ps. Tile run 6's worst
@@ -1020,7 +1044,12 @@ ns without change. The top's part of a crossing stays at 750 ps (710 ps
 after uncertainty, as at 800 MHz), because it carries up to 200 um of wire
 across the spine, which does not shrink with the clock. A hop between tiles
 spends about 90 ps from pin to register (section 13), well within the
-tile's 361 ps.
+tile's 361 ps. The top closes its crossings with at least +10 ps of setup
+on the tile's models.
+
+Flat timing. The flat check runs only after both levels meet their margins.
+It judges the result in both modes at SS and FF (make checks with
+GRADE=900).
 
 18.4 Budgets at 1.111 ns
 ------------------------
@@ -1046,11 +1075,11 @@ less the time outside, before the 40 ps of setup uncertainty.
 The equalizer's and the soft-output stage's delays are absolute times, which
 do not shrink with the clock. After uncertainty the wire from an eq_* pin to
 the port register has 511 ps (650 ps at 1.25 ns), and the path from an
-output register to a dec_* pin 446 ps. Port delays count from the mean
-clock arrival at the block's registers, as in release 1.4 (Otemanu-DET
-Design Review, row S4). The clock budgets of section 13 stand unchanged.
-Scan shift stays at 10 ns with the released shift constraints, in which
-scan_en is free and timed as data (section 10).
+output register to a dec_* pin 446 ps (585 ps at 1.25 ns). Port delays
+count from the mean clock arrival at the block's registers, as in release
+1.4 (Otemanu-DET Design Review, row S4). The clock budgets of section 13
+stand unchanged. Scan shift stays at 10 ns with the released shift
+constraints, in which scan_en is free and timed as data (section 10).
 
 18.5 Threshold Flavours
 -----------------------
@@ -1063,6 +1092,12 @@ holds 3.9% SLVT and run 36 holds 4.3%, spares apart (check-slvt). LVT and
 SLVT cells leak more than RVT cells, which adds to the static current of
 section 18.6. Faster cells also shorten the short paths, and hold at FF
 with 8 ps of uncertainty is repaired after the cells are chosen.
+
+The flow's constraints of both grade levels leave scan_en free from the
+clock tree on, as in release 1.4. Hold repair at both corners therefore
+times the shift paths (QN to SI, and the paths from scan_en) as well as the
+functional ones. Sign-off then holds scan_en constant in each mode and
+judges the two modes apart.
 
 18.6 Static Drop and Power
 --------------------------
@@ -1084,11 +1119,14 @@ take from sizing and leakage before it reaches its share.
    Sum    2.0%                                                                    2.0%
    =====  ==============  =======================================  =============  ==============  =====
 
-The drop is judged in every bump field of section 13 (r0, my, r0_second
-and my_second), and each SRAM still counts 1.0 mW. The workload for power
-runs at the grade's period (+period_ns=1.111), which sign-off takes from
-the design description. From the clock alone, run 36's 60.62 mW at TT would
-grow to at most about 68 mW, before sizing and leakage.
+Section 13 judges the bump field in four orientations at two alignments, and
+four fields cover them, as in release 1.4. Field r0 stands for R0 and MX,
+and field my for MY and R180, because a mirror about the x axis leaves the
+bump columns where they are. Each is judged at both alignments (r0,
+r0_second, my and my_second). Each SRAM still counts 1.0 mW. The workload
+for power runs at the grade's period (+period_ns=1.111), which sign-off
+takes from the design description. From the clock alone, run 36's 60.62 mW
+at TT would grow to at most about 68 mW, before sizing and leakage.
 
 18.7 Outline, Floorplan and Pins
 --------------------------------
@@ -1103,10 +1141,27 @@ column, and a tile one site wider would take the row 3.456 um past the die.
 The utilization targets (60% in the tile, 53% in the top outside the tiles),
 channels of at most 12 um, the routing layers and the power grid of section
 13 stay. So do the tile orientations (R0 in the north row, MX in the south
-row), the bump fields, the pin sides and the pin order of release 1.4. A pin
-may move along its edge only for a reason that a timing report shows, and
-the Otemanu-DET Integration Notes list each such pin with its reason. The
+row), the bump fields, the pin sides and the pin order of release 1.4. The
 grade carries spare cells in the kinds and clusters of section 14.
+
+The outline gives the grade no area to grow into. The tile's core is
+24.624 x 69.660 um (1,715.3 um2), and at the 60.5% of tile run 6 its cells
+take 1,037.8 um2. The floorplan check allows 3 points above the target, or
+63%, which leaves only about 4% more cell area for upsizing and hold
+buffers. Each grade level therefore keeps its utilization within the
+floorplan check's band (57 to 63% in the tile, 50 to 56% in the top) on the
+released outline. LVT cells share the footprint of the RVT cells, so the
+choice of flavour costs no area and only sizing grows the cells. The
+floorplan takes every row that the outline holds.
+
+A pin may move along its edge only for a reason that a timing report shows,
+and the Otemanu-DET Integration Notes list each such pin with its reason.
+The abstract check (check-grade-lef) compares pin positions and passes a
+moved pin only when it is named in CHECK_GRADE_MOVED, which must equal the
+integration notes' list of moved pins. The west and east pins of the tile
+match in layer, order and position (Otemanu-DET Interface Specification,
+section 8), so a west pin of the tile moves only together with its east
+twin, which check-pins holds.
 
 18.8 Verification of the Grade
 ------------------------------
@@ -1121,17 +1176,23 @@ checks are listed below.
    =======================  ============================================================
    Testbench                every run of the locked testbench (workload, config,
                             sectors, refused, gaps, saturation, reset, random, ties,
-                            states, extremes and clear) on the grade's RTL and on the
+                            states, extremes and clear) with the patched model and test
+                            cases of release 1.4, on the grade's RTL and on the
                             netlists of both levels, bit-exact with a latency of 278,
                             and 2 decided bits per cycle in the workload
    Sign-off of both levels  equiv and rtl with any retiming listed, coverage, mutants,
                             setup at SS and hold at SS and FF in func and shift, power
-                            and ir in every bump field
+                            and ir in the four bump fields
+   Timing by class          the worst setup slack of every class at both grades (make
+                            class-timing), given in Run Record: Release 1.5
    Equivalence in the flow  the flow's checks after synthesis and scan stitching
-   Project's checks         those of release 1.4 on the grade's routed views (floorplan,
-                            pins, threshold flavours, scan, four-state reset, clock
-                            latency, flat timing, models, SDC, outline, spares)
+   Project's checks         those of release 1.4 on the grade's routed views (floorplan
+                            with utilization, pins, threshold flavours, scan, four-state
+                            reset, clock latency, flat timing in both modes at SS and
+                            FF, models, SDC, outline, spares)
    Abstracts                check-grade-lef, each level's LEF against that of release
-                            1.4 (outline, pins, layers, sides, order and positions), and
-                            check-grade-lef-bad, which must fail on a damaged copy
+                            1.4 (outline, pins, layers, sides, order and positions,
+                            with the pins named in CHECK_GRADE_MOVED excepted from
+                            positions), and check-grade-lef-bad, which must fail on a
+                            copy with a pin moved one track
    =======================  ============================================================
