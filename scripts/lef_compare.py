@@ -45,10 +45,12 @@ def read_macro(path, macro_name, fail):
                 fail(f"{path}:{number}: unparsed SIZE line")
             size = (nanometres(words[1]), nanometres(words[3]))
         elif keyword == "PIN":
-            pin = {"name": words[1], "direction": None, "shapes": []}
+            pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": []}
             pins[words[1]] = pin
         elif keyword == "DIRECTION" and pin is not None:
             pin["direction"] = words[1]
+        elif keyword == "USE" and pin is not None:
+            pin["use"] = words[1]
         elif keyword == "PORT" and pin is not None:
             in_port = True
         elif keyword == "LAYER" and in_port:
@@ -77,6 +79,11 @@ def read_macro(path, macro_name, fail):
 # Pin sides and order
 # ------------------------------------------------------------------------------
 
+# Supply pins are the grid's straps, which a grade may set closer; they are
+# held to their layers, and their shapes are counted
+SUPPLY_USES = ("POWER", "GROUND")
+
+
 def side_of(box, size):
     left, bottom, right, top = box
     width, height = size
@@ -95,7 +102,7 @@ def describe(pins, size):
     """Each signal pin's layer, side and position along that side."""
     described = {}
     for name, pin in pins.items():
-        if not pin["shapes"]:
+        if not pin["shapes"] or pin["use"] in SUPPLY_USES:
             continue
         layer, box = pin["shapes"][0]
         side = side_of(box, size)
@@ -124,6 +131,8 @@ def main():
     parser.add_argument("--name", default="check-grade-lef")
     parser.add_argument("--moved", nargs="*", default=[],
                         help="pins that may move along their edge, each for a reason in the integration notes")
+    parser.add_argument("--same-supply", action="store_true",
+                        help="supply pins must keep every shape, as the block's bumps land on them")
     options = parser.parse_args()
 
     def fail(message):
@@ -150,6 +159,22 @@ def main():
         fault(f"pin {name} is missing in the grade")
     for name in added:
         fault(f"pin {name} is new in the grade")
+
+    for name in sorted(set(released_pins) & set(grade_pins)):
+        if released_pins[name]["use"] not in SUPPLY_USES and grade_pins[name]["use"] not in SUPPLY_USES:
+            continue
+        before = released_pins[name]
+        after = grade_pins[name]
+        before_layers = sorted({layer for layer, _ in before["shapes"]})
+        after_layers = sorted({layer for layer, _ in after["shapes"]})
+        print(f"{options.name}: supply pin {name}: {len(after['shapes'])} shapes on {' '.join(after_layers)}, "
+              f"released {len(before['shapes'])} on {' '.join(before_layers)}")
+        if after["use"] != before["use"]:
+            fault(f"pin {name} is of use {after['use']}, released {before['use']}")
+        if after_layers != before_layers:
+            fault(f"supply pin {name} lies on {' '.join(after_layers)}, released on {' '.join(before_layers)}")
+        elif options.same_supply and sorted(after["shapes"]) != sorted(before["shapes"]):
+            fault(f"supply pin {name} has other shapes than released")
 
     released = describe(released_pins, released_size)
     grade = describe(grade_pins, grade_size)
@@ -185,7 +210,7 @@ def main():
         if name not in moved:
             fault(f"pin {name} is listed as moved but did not move")
 
-    print(f"{options.name}: {len(released)} pins compared, {len(moved)} moved")
+    print(f"{options.name}: {len(released)} signal pins compared, {len(moved)} moved")
     if faults:
         print(f"{options.name}: FAIL: {len(faults)} faults")
         sys.exit(1)
