@@ -573,7 +573,8 @@ check-grade-lef-det_tile: $(CHECK_RELEASED_TILE_LEF) $(CHECK_TILE_FINAL)/det_til
 	$(call check_run,$@,python3 scripts/lef_compare.py $^ --macro det_tile --name $@ --moved $(CHECK_GRADE_MOVED))
 
 check-grade-lef-otemanu_det: $(CHECK_RELEASED_TOP_LEF) $(CHECK_TOP_FINAL)/otemanu_det.lef
-	$(call check_run,$@,python3 scripts/lef_compare.py $^ --macro otemanu_det --name $@ --moved $(CHECK_GRADE_MOVED))
+	$(call check_run,$@,python3 scripts/lef_compare.py $^ --macro otemanu_det --name $@ --same-supply \
+	    --moved $(CHECK_GRADE_MOVED))
 
 # The grade's block abstract with eq_valid one track along the west edge
 check-grade-lef-bad: $(CHECK_TOP_FINAL)/otemanu_det.lef
