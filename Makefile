@@ -853,6 +853,10 @@ checks-900:
 # the testbench on the changed block's patched sources, and the lock and
 # design of the grade's levels
 ci-function: $(otemanu_det_SIGNOFF_VIEWS) eco-sources
+	$(MAKE) --no-print-directory ci-function-runs
+
+.PHONY: ci-function-runs
+ci-function-runs:
 	$(SIGNOFF) run signoff/det_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/det_tile
 	$(SIGNOFF) run signoff/otemanu_det.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/otemanu_det
 	$(SIGNOFF) run signoff/otemanu_det_eco.toml --only lock,design,bench --out $(BUILD)/ci/otemanu_det_eco
@@ -865,7 +869,17 @@ ci-function: $(otemanu_det_SIGNOFF_VIEWS) eco-sources
 ci-flow: det_tile-ci det_tile-early otemanu_det-ci checks-ci
 	$(GRADE_MAKE) det_tile-ci det_tile-early otemanu_det-early
 
-ci: tools-present ci-function ci-flow
+# The register file's view and the changed block's sources first, then the
+# function checks and the flow side by side in two makes, which share no
+# target: the sign-off's runs write only under build/ci
+ci: tools-present $(otemanu_det_SIGNOFF_VIEWS) eco-sources
+	@mkdir -p $(BUILD)/ci
+	@$(MAKE) --no-print-directory ci-function-runs > $(BUILD)/ci/function.log 2>&1 & function=$$!; \
+	    $(MAKE) --no-print-directory ci-flow; flow_status=$$?; \
+	    wait $$function; function_status=$$?; \
+	    cat $(BUILD)/ci/function.log; \
+	    echo "ci: function checks exit $$function_status, flow exit $$flow_status"; \
+	    exit $$(( function_status != 0 || flow_status != 0 ))
 
 # Every level from a clean checkout to GDS, the sign-off of each, and the
 # project's own checks on the routed views
