@@ -14,6 +14,21 @@ det_tile,setup_slack_ns,0.04301
 det_tile,synth_cells,5953
 det_tile,timed_endpoints,5650
 det_tile,wire_length_um,28700.5
+det_tile_900,bench_cycles,3777
+det_tile_900,bench_decided_bits_per_cycle,2
+det_tile_900,bench_latency_cycles,278
+det_tile_900,cell_area_um2,1047.54
+det_tile_900,core_area_um2,1715.31
+det_tile_900,die_area_um2,1891.65
+det_tile_900,excepted_endpoints,0
+det_tile_900,exceptions,1
+det_tile_900,hold_slack_ns,0.008813
+det_tile_900,period_ns,1.111
+det_tile_900,power_mw,3.3947
+det_tile_900,setup_slack_ns,0.065522
+det_tile_900,synth_cells,6152
+det_tile_900,timed_endpoints,5650
+det_tile_900,wire_length_um,28777
 otemanu_det,bench_cycles,3777
 otemanu_det,bench_decided_bits_per_cycle,2
 otemanu_det,bench_latency_cycles,278
@@ -29,6 +44,21 @@ otemanu_det,setup_slack_ns,0.051142
 otemanu_det,synth_cells,14820
 otemanu_det,timed_endpoints,13194
 otemanu_det,wire_length_um,158179
+otemanu_det_900,bench_cycles,3777
+otemanu_det_900,bench_decided_bits_per_cycle,2
+otemanu_det_900,bench_latency_cycles,278
+otemanu_det_900,cell_area_um2,2732
+otemanu_det_900,core_area_um2,40289.8
+otemanu_det_900,die_area_um2,40422.3
+otemanu_det_900,excepted_endpoints,0
+otemanu_det_900,exceptions,1
+otemanu_det_900,hold_slack_ns,0.006587
+otemanu_det_900,period_ns,1.111
+otemanu_det_900,power_mw,68.7619
+otemanu_det_900,setup_slack_ns,0.049657
+otemanu_det_900,synth_cells,15458
+otemanu_det_900,timed_endpoints,13199
+otemanu_det_900,wire_length_um,165053
 otemanu_det_eco,bench_cycles,3777
 otemanu_det_eco,bench_decided_bits_per_cycle,2
 otemanu_det_eco,bench_latency_cycles,278
