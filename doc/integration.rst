@@ -30,6 +30,8 @@ release 1.3, which rebuilt run 36 from a clean checkout (section 3.3), and
 the release run of release 1.4 gave the same worst drops on run 37 (1.33%
 on VDD, 1.34% on VSS).
 Every figure from another run names it.
+Section 13 covers the 900 MHz speed grade that release 1.5 adds, with
+figures from its own runs.
 
 1 Outline and Pins
 ==================
@@ -1041,3 +1043,122 @@ those of run 36 (sections 2, 3.3 and 8.1). The SoC that read release 1.3's
 views of the block reads release 1.4's for both instances. The pins, the
 outline, the floorplan, the supply pins, the bump fields and the clock tree
 stay as they were.
+
+13 The 900 MHz Speed Grade
+==========================
+
+Release 1.5 adds a 900 MHz speed grade of the block for a drive that reads
+at 1.8 Gb/s. The grade closed at a period of 1.111 ns at SS (0.63 V,
+100 C), and every other target is that of release 1.4. Its function is
+that of release 1.4, the error-clear behaviour of section 12 included. The
+grade's levels are det_tile_900 (tile run 9) and otemanu_det_900 (run 40),
+laid out again from synthesis rather than changed in metal. The figures of
+this section are theirs, and the release run of release 1.5 repeats them.
+The SoC chooses one grade for each instance, and both grades can be placed
+in the same footprint.
+
+13.1 Views
+----------
+
+The modules keep their names det_tile and otemanu_det, so the grade's views
+carry the same cell and file names as the 800 MHz views and are told apart
+by their folders. ``make views`` builds them with the others into
+build/otemanu_det_900/final and build/det_tile_900/final, and ``make
+otemanu_det_900-views`` or ``make det_tile_900-views`` builds those of one
+level. The 800 MHz views of release 1.4 stay as they were, byte for byte,
+in build/otemanu_det/eco_final for the block and build/det_tile/final for
+the tile. The table below gives, for each view of the grade, how it differs
+from that of release 1.4.
+
+.. table:: Views of the 900 MHz grade
+
+   =============================  ==========  ===========================================================
+   View                           Grade 1.5   Difference from release 1.4
+   =============================  ==========  ===========================================================
+   LEF, block                     kept        none, the files are equal byte for byte
+   LEF, tile                      renewed     outline and 183 signal pins in place, 9 M5 supply straps
+                                              per net in place of 5
+   GDS, DEF, netlist, SPEF,       renewed     new placement, clock tree and routing from synthesis, so
+   both levels                                every layer and mask differs
+   Liberty, both levels           renewed     func and shift at SS, TT and FF, written at 1.111 ns
+   SDC, both levels               renewed     each mode and corner, written at 1.111 ns (section 2.2)
+   Scan chain description         new         chains stitched afresh (section 13.2)
+   Test patterns                  new         made by the SoC, the project provides none
+   =============================  ==========  ===========================================================
+
+13.2 Integration
+----------------
+
+For the SoC the grade replaces the block of release 1.4 in place. The outline
+stays 245.43 x 164.70 um, and every signal pin keeps the layer, side, order
+and position of section 1.3. The supply pins, 33 VDD and 36 VSS shapes on
+M9, are those of section 3.1 shape for shape. The abstract check
+(check-grade-lef) compares each level's abstract with that of release 1.4
+and finds no pin moved, so no pin is listed as moved for a timing reason. The bump fields and the
+orientations R0, MX, MY and R180 are those of section 3.2. Inside the block
+each tile keeps its outline of 26.352 x 71.784 um and its 183 signal pins.
+
+The port budgets outside the block are those of section 2.2 (560 ps for
+eq_*, 625 ps for dec_* and every other port, 4,000 ps in scan shift), so the
+shorter period is taken inside the block. The SoC balances its tree to the
+mean arrival that the grade's models report (section 2.1). Reset,
+configuration and the latency of 278 cycles at 2 bits per cycle stay as in
+section 4. The 18 scan chains of section 5 shift at 10 ns under the
+released shift constraints, which leave scan_en free. Chains 0 to 15 hold
+1,064 or 1,072 flops as in release 1.4, chain 16 holds 1,019 flops and
+inverts once, and chain 17 holds 1,020 flops and does not invert. The SoC
+takes the grade's own chain description and makes its test patterns.
+
+13.3 Figures of Both Grades
+---------------------------
+
+The slacks come from the sign-off command on each level, with extracted
+parasitics and 5% on-chip variation, and the flat slacks from the project's
+check on the netlists of both levels. The power is that of the workload at
+TT at each grade's period (+period_ns=1.111 for the grade), with 1.0 mW for
+each SRAM. At 800 MHz the sign-off slacks are those of run 37 and the other
+figures those of run 36, both with tile run 6 (sections 2.1, 3.3 and 8.1).
+The table below gives the main figures of both grades.
+
+.. table:: Main figures of both grades
+
+   ===========================================  ==========================  ==========================
+   Figure                                       800 MHz, release 1.4        900 MHz, release 1.5
+   ===========================================  ==========================  ==========================
+   Block setup slack, func, SS                  +51.1 ps                    +49.7 ps
+   Block hold slack, func, FF                   +4.0 ps                     +6.6 ps
+   Tile setup slack, SS                         +43.0 ps                    +65.5 ps
+   Tile hold slack, FF                          +5.6 ps                     +8.8 ps
+   Flat setup slack, func, SS                   +32.6 ps                    +41.1 ps
+   Flat hold slack, func, FF                    +9.2 ps                     +8.0 ps
+   clk pin to any register, SS                  248.0 to 284.7 ps           260.2 to 300.7 ps
+   Tile clock pin to its registers, SS          134.9 to 144.7 ps           139.9 to 154.2 ps
+   Skew across the block's registers            36.7 ps                     40.6 ps
+   Power of the block, TT                       60.62 mW                    68.76 mW
+   Power of a tile, TT                          3.007 mW                    3.395 mW
+   Share of the drop, tile and top              0.5% and 1.5%               0.25% and 1.75%
+   Worst drop of the tile                       0.19% (VDD, 1.36 mV)        0.189% (VSS, 1.322 mV)
+   Worst drop of the top, field r0              1.19% (VDD, 8.34 mV)        0.994% (6.957 mV)
+   Utilization, tile with spares and top        60.5% and 51.9%             61.9% and 55.1%
+   ===========================================  ==========================  ==========================
+
+In scan shift the block's worst setup slack at SS is +1,622.1 ps and its
+worst hold slack at FF +6.6 ps, and timed flat +1,579.9 ps and +8.0 ps. The
+clock figures keep the limits of section 2.1 (595 ps to any register, 110
+to 180 ps inside each tile, 100 ps of skew), and the block's sign-off gives
+a clock latency of 289.0 ps and a skew of 31.0 ps. The models agree with
+each level's own timing within 0.6 ps in the tile and 2.2 ps in the block,
+against the limit of 10 ps.
+
+Both levels stay within their shares of the drop in field r0. The other
+three fields are given in Run Record: Release 1.5. To hold the tile within
+its smaller share, its M5 supply straps stand every 2.7 um in place of
+5.4 um (9 straps per net in place of 5), which the SoC does not see inside
+the block. Two instances draw 137.5 mW at the workload.
+
+The grade closes with more low-threshold cells. SLVT cells make up 6.2% of
+the functional cells in the tile and 5.8% in the top, against the limit of
+32%. The LVT share of all cells rose from 8.3% to 18.4% in the tile and
+from 11.0% to 17.7% in the top, so a tile leaks 0.0105 mW at TT against
+0.0068 mW. The utilization of both levels stays within the floorplan
+check's 3 points on the fixed outline.

@@ -1119,6 +1119,14 @@ take from sizing and leakage before it reaches its share.
    Sum    2.0%                                                                    2.0%
    =====  ==============  =======================================  =============  ==============  =====
 
+The grade's tile carries its M5 supply straps every 2.7 um, half the pitch
+of the 800 MHz tile (section 12.2), with 9 straps a net in place of 5. At
+5.4 um the first tile of the grade dropped 0.268% on VSS where a clock gate
+and two leaf clock buffers share a row 1.4 um from a strap, over the tile's
+share (Run Record: Release 1.5). The straps keep their width, offset and
+layer, so the tile's signal pins and the top's mesh above stay as they
+are, and the top's M8 mesh meets twice as many tile straps.
+
 Section 13 judges the bump field in four orientations at two alignments, and
 four fields cover them, as in release 1.4. Field r0 stands for R0 and MX,
 and field my for MY and R180, because a mirror about the x axis leaves the

@@ -17,7 +17,7 @@ named in the last column (Run Record: Sizing by Predictor Order, Tile
 Placement at Order 4, Tile Routing and Sign-off, Top Placement, Top Routing
 and Sign-off, SRAM Column and Routing from No Overflow, Equalizer Port
 Margin in Flat Timing, Sign-off in One Piece, Release 1.1, Release 1.2,
-Release 1.3, Release 1.4) hold the paths, the diagnosis and the fix. From run 20 on the
+Release 1.3, Release 1.4, Release 1.5) hold the paths, the diagnosis and the fix. From run 20 on the
 top has the SRAM column floorplan and the registered equalizer port, and
 from run 30 on the column's rows keep off the die's edges. Run 31 is the
 functional ECO of release 1.2 on run 30, with no global routing of its own.
@@ -26,6 +26,10 @@ on each SRAM's clock tap is chosen by the arrival at its pin; run 35 is run
 36 with the old taps, built for comparison. Run 37 is the metal-only change
 of release 1.4 on run 36, routed on M2 to M4 with every other wire held, so
 it has no global routing of its own and the cell area of run 36.
+Tile runs 7 to 9 and runs 38 to 40 are the 900 MHz grade (levels
+det_tile_900 and otemanu_det_900) at 1.111 ns. Tile run 7 and run 38 were
+rebuilt in their folders before their overflow and router markers were
+read, so those stand as n/a.
 Generated pictures in this folder are written by flow/common/picture.tcl,
 flow/otemanu_det/picture.tcl, flow/otemanu_det/congestion_picture.py and
 scripts/spare_picture.py.
@@ -44,6 +48,10 @@ scripts/spare_picture.py.
    tile    5    signed off, 2 spare   +25.2      0         +10.6     0         0    1,022.5     release_1_3
                 clusters
    tile    6    signed off, rel. 1.3  +32.6      0         +7.3      0         0    1,022.8     release_1_3
+   tile    7    900 MHz, outline      +23.7      0         +9.6      n/a       n/a  n/a         release_1_5
+                grew, rejected
+   tile    8    900 MHz, ir fails     +29.3      0         +9.4      0         0    1,046.5     release_1_5
+   tile    9    signed off, 900 MHz   +56.7      0         +9.3      0         0    1,047.5     release_1_5
    top     1    detailed placement    +58.9      0         n/a       n/a       n/a  2,665.7     top_placement
    top     4    detailed placement    +63.8      0         +18.7     n/a       n/a  2,445.9     top_placement
    top     9    detailed placement    -22.2      -153.4    +18.7     n/a       n/a  2,484.9     top_placement
@@ -71,6 +79,10 @@ scripts/spare_picture.py.
    top     35   routed, old SRAM tap  +53.1      0         +5.8      0         0    n/a         release_1_3
    top     36   routed, released 1.3  +41.1      0         +7.3      0         0    2,514.5     release_1_3
    top     37   metal ECO, rel. 1.4   +41.1      0         +7.3      n/a       0    2,514.5     release_1_4
+   top     38   900 MHz, outline      +25.4      0         +6.7      n/a       n/a  n/a         release_1_5
+                grew, rejected
+   top     39   900 MHz, on tile 8    +45.6      0         +10.9     0         0    2,692.9     release_1_5
+   top     40   signed off, 900 MHz   +41.1      0         +8.0      0         0    2,732.0     release_1_5
    ======  ===  ====================  =========  ========  ========  ========  ===  ==========  ==================
 
 The sign-off command's figures of the signed-off runs are kept in
