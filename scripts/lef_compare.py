@@ -6,73 +6,8 @@
 import argparse
 import sys
 
-
-def nanometres(text):
-    return round(float(text) * 1000)
-
-
-# ------------------------------------------------------------------------------
-# LEF reading
-# ------------------------------------------------------------------------------
-
-def read_macro(path, macro_name, fail):
-    try:
-        with open(path) as lef:
-            lines = lef.read().splitlines()
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
-
-    size = None
-    pins = {}
-    pin = None
-    layer = None
-    in_macro = False
-    in_port = False
-    for number, line in enumerate(lines, 1):
-        words = line.replace(";", " ").split()
-        if not words or words[0].startswith("#"):
-            continue
-        keyword = words[0]
-
-        if keyword == "MACRO":
-            in_macro = words[1] == macro_name
-            continue
-        if not in_macro:
-            continue
-
-        if keyword == "SIZE":
-            if len(words) != 4 or words[2] != "BY":
-                fail(f"{path}:{number}: unparsed SIZE line")
-            size = (nanometres(words[1]), nanometres(words[3]))
-        elif keyword == "PIN":
-            pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": []}
-            pins[words[1]] = pin
-        elif keyword == "DIRECTION" and pin is not None:
-            pin["direction"] = words[1]
-        elif keyword == "USE" and pin is not None:
-            pin["use"] = words[1]
-        elif keyword == "PORT" and pin is not None:
-            in_port = True
-        elif keyword == "LAYER" and in_port:
-            layer = words[1]
-        elif keyword == "RECT" and in_port:
-            if len(words) != 5:
-                fail(f"{path}:{number}: unparsed RECT line")
-            box = tuple(nanometres(word) for word in words[1:])
-            pin["shapes"].append((layer, box))
-        elif keyword == "END":
-            if in_port:
-                in_port = False
-            elif pin is not None and len(words) > 1 and words[1] == pin["name"]:
-                pin = None
-            elif len(words) > 1 and words[1] == macro_name:
-                in_macro = False
-
-    if size is None:
-        fail(f"{path}: no macro {macro_name} with a SIZE")
-    if not pins:
-        fail(f"{path}: macro {macro_name} has no pins")
-    return size, pins
+# The tile's pin check reads the abstract the same way
+from pin_match import read_macro
 
 
 # ------------------------------------------------------------------------------
@@ -104,7 +39,7 @@ def describe(pins, size):
     for name, pin in pins.items():
         if not pin["shapes"] or pin["use"] in SUPPLY_USES:
             continue
-        layer, box = pin["shapes"][0]
+        layer, *box = pin["shapes"][0]
         side = side_of(box, size)
         along = (box[1] + box[3]) // 2 if side in ("west", "east") else (box[0] + box[2]) // 2
         described[name] = {"layer": layer, "side": side, "along": along,
@@ -165,8 +100,8 @@ def main():
             continue
         before = released_pins[name]
         after = grade_pins[name]
-        before_layers = sorted({layer for layer, _ in before["shapes"]})
-        after_layers = sorted({layer for layer, _ in after["shapes"]})
+        before_layers = sorted({shape[0] for shape in before["shapes"]})
+        after_layers = sorted({shape[0] for shape in after["shapes"]})
         print(f"{options.name}: supply pin {name}: {len(after['shapes'])} shapes on {' '.join(after_layers)}, "
               f"released {len(before['shapes'])} on {' '.join(before_layers)}")
         if after["use"] != before["use"]:

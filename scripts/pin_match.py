@@ -23,7 +23,7 @@ def nanometres(text):
 # LEF reading
 # ------------------------------------------------------------------------------
 
-def read_macro(path, macro_name):
+def read_macro(path, macro_name, fail=fail):
     try:
         with open(path) as lef:
             lines = lef.read().splitlines()
@@ -53,10 +53,12 @@ def read_macro(path, macro_name):
                 fail(f"{path}:{number}: unparsed SIZE line")
             size = (nanometres(words[1]), nanometres(words[3]))
         elif keyword == "PIN":
-            pin = {"name": words[1], "use": "SIGNAL", "shapes": []}
+            pin = {"name": words[1], "use": "SIGNAL", "direction": None, "shapes": []}
             pins[words[1]] = pin
         elif keyword == "USE" and pin is not None:
             pin["use"] = words[1]
+        elif keyword == "DIRECTION" and pin is not None:
+            pin["direction"] = words[1]
         elif keyword == "PORT" and pin is not None:
             in_port = True
         elif keyword == "LAYER" and in_port:
