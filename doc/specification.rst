@@ -705,7 +705,9 @@ um (40,422 um2, within the specification's 41,500 um2), and the routed top
 of run 36 reaches 51.9% of its area outside the tiles, the channels and the
 strips with its spares (51.6% without). Release 1.5 adds the 900 MHz speed
 grade of section 18, built from the patched sources of release 1.4. The
-levels of release 1.4 are built as released and do not change.
+levels of release 1.4 are built as released and do not change. The grade
+changes no RTL and retimes nothing, since it met 1.111 ns without moving
+logic between stages (tile run 9 and run 40).
 
 17 Metal-Only Change of Release 1.4
 ===================================
