@@ -1138,7 +1138,8 @@ The table below gives the main figures of both grades.
    Power of a tile, TT                          3.007 mW                    3.395 mW
    Share of the drop, tile and top              0.5% and 1.5%               0.25% and 1.75%
    Worst drop of the tile                       0.19% (VDD, 1.36 mV)        0.189% (VSS, 1.322 mV)
-   Worst drop of the top, field r0              1.19% (VDD, 8.34 mV)        0.994% (6.957 mV)
+   Worst drop of the top, field r0              1.19% (VDD, 8.34 mV)        0.994% (VDD, 6.957 mV)
+   Worst drop of the top, every field           1.33% VDD, 1.34% VSS        1.141% VDD, 1.177% VSS
    Utilization, tile with spares and top        60.5% and 51.9%             61.9% and 55.1%
    ===========================================  ==========================  ==========================
 
@@ -1150,8 +1151,9 @@ a clock latency of 289.0 ps and a skew of 31.0 ps. The models agree with
 each level's own timing within 0.6 ps in the tile and 2.2 ps in the block,
 against the limit of 10 ps.
 
-Both levels stay within their shares of the drop in field r0. The other
-three fields are given in Run Record: Release 1.5. To hold the tile within
+Both levels stay within their shares of the drop in field r0. In every
+field the worst drop is 1.141% on VDD and 1.177% on VSS (Run Record:
+Release 1.5). To hold the tile within
 its smaller share, its M5 supply straps stand every 2.7 um in place of
 5.4 um (9 straps per net in place of 5), which the SoC does not see inside
 the block. Two instances draw 137.5 mW at the workload.
