@@ -15,8 +15,10 @@ commit titled for it. Its release run was made from an earlier commit, from
 a clean checkout with build/ empty, and in every release run both levels
 gave SIGNOFF PASS in make signoff and again in make release. From release
 1.4 on the changed block has a configuration of its own (otemanu_det_eco),
-whose checks follow the base's in the table. Layout runs are numbered as in
-runs/ (Otemanu-DET Runs).
+whose checks follow the base's in the table. From release 1.5 on a 900 MHz
+grade of both levels (det_tile_900, otemanu_det_900) is released beside
+them, and its row gives the grade's runs and checks. Layout runs are
+numbered as in runs/ (Otemanu-DET Runs).
 
 The releases are listed below in the order in which they were made, each
 with a section of its own in the same order. The checks are those that
@@ -36,8 +38,10 @@ passed at each level in make release.
                                                         on run 30
    1.3      72f3f8d   457d279   36     6      28, 30    new base of both levels with
                                                         spare cells
-   1.4      see 6.1   ac5d52f   37     6      28, 30,   kept refusals, a metal-only
+   1.4      f3176b0   ac5d52f   37     6      28, 30,   kept refusals, a metal-only
                                               31        change on run 36
+   1.5      see 7.1   c3ead1e   40     9      28, 30    900 MHz grade, with the levels
+                                                        of 1.4 passing as released
    =======  ========  ========  =====  =====  ========  ==============================
 
 2 Release 1.0
@@ -529,3 +533,146 @@ of release 1.4.
   mask comparison's prerequisite) and of the run script (two makes in one
   build folder), and were run by their command lines in the same folder.
   The make file is fixed; the run script is not part of the project.
+
+7 Release 1.5
+=============
+
+Release 1.5 adds a 900 MHz speed grade of the block, det_tile_900 and
+otemanu_det_900, closed at 1.111 ns with the function of release 1.4, on
+release 1.4's outline and pins. Release 1.4's levels build and pass as
+released.
+
+7.1 Release Run
+---------------
+
+Release 1.5 is the commit titled for it. Since commit c3ead1e, the commit
+that the release run was made from, documents, run records, pictures, the
+abstract comparison's reader (scripts/lef_compare.py now imports the pin
+check's, with the same results on both grades' abstracts and on the damaged
+copy) and CI's side-by-side runs were added, and no layout, view or check
+result changed. The release run took three clean clones of c3ead1e with
+build/ empty, side by side. Clone A ran ``make signoff
+SIGNOFF_FLAGS=--record`` (195 minutes on a loaded machine), which rebuilt
+every level of both grades, rebuilt run 36 byte for byte in its DEF, made
+run 37 on it and gave SIGNOFF PASS at all five levels. Every project check
+passed on the base, the changed block and the grade, and each of the 116
+damaged-copy runs failed as it must. The release bars ran by make release's
+command lines, those of the 800 MHz levels in clone A and those of the
+grade in clone C, and all five passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS det_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS otemanu_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS otemanu_det_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS det_tile_900: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS otemanu_det_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Clone B ran ``make views``, ``make drc-draws``, ``make
+det_tile_900-signoff`` and ``make otemanu_det_900-fields``. The DRC item
+passed on the grade's block under each of four further seeds with no
+violation (67,968 to 69,579 stock markers in 14 rules on 85 of its 425
+windows in each draw). Power and ir passed in the other three bump fields,
+with a worst drop of 1.141% on VDD and 1.177% on VSS against 1.75%. Every
+DEF and view of the three clones equals the others'. CI (.ci/run with an
+empty HOME, on a clean clone) passed on commit a30693f in 13.9 minutes on
+the loaded machine. The run is recorded in Run Record: Release 1.5.
+
+7.2 Changes
+-----------
+
+The changes since release 1.4 are listed below, each with its row of the
+Otemanu-DET Design Review where it has one.
+
+* The block specification plans the grade in section 18 (V1 to V5, W1 to
+  W8). The integration notes give what the SoC keeps and takes anew
+  (section 13).
+* make builds the grade with the same rules and GRADE=900, from release
+  1.4's patched sources, in build folders of its own, with its own
+  settings, constraints at 1.111 ns, design descriptions and sign-off
+  configurations that include the locked limits. make signoff, views,
+  release and CI cover it, and make drc-draws draws the grade's block.
+* The floorplans take the released outline when the grade's settings give
+  one (V4, W4).
+* The grade's tile carries its M5 supply straps every 2.7 um (section
+  18.6), after the first grade tile dropped 0.268% on VSS against its share
+  of 0.25%.
+* New checks: check-grade-lef holds each level's abstract to release
+  1.4's (outline, signal pins' layer, side, order and position, supply
+  pins' layers, and the block's supply shapes), with a damaged copy that
+  must fail. make class-timing reports the worst setup and hold of every
+  path class of both grades (W1).
+* CI runs the sign-off's function checks and the flow side by side, and
+  covers the grade's lock, design, tile flow through global placement,
+  equivalence and early sign-off of both grade levels.
+* The testbench in tb/ is locked as it stands.
+
+7.3 Closed Items
+----------------
+
+Release 1.5 closed the item below.
+
+* A faster derivative for a drive reading at 1.8 Gb/s. The grade closes at
+  900 MHz with every other target of the specification, as a drop-in
+  replacement of the 800 MHz block.
+
+7.4 Targets and Results
+-----------------------
+
+The table below gives the targets whose figure differs at the grade, for
+tile run 9 and block run 40. Every other target of section 5.2 holds at the
+grade, with the figures of Run Record: Release 1.5.
+
+.. table:: Targets and results of the 900 MHz grade
+
+   ==============================  =========================  ================================  ==========  ===================
+   Target                          Specification              Measured                          Run         Check
+   ==============================  =========================  ================================  ==========  ===================
+   Functional clock, setup at SS   900 MHz, 40 ps, 5% OCV     +65.5 ps tile, +49.7 ps block     9, 40       sign-off
+   Hold at FF and SS               8 ps uncertainty           +8.8 ps tile, +6.6 ps block (FF)  9, 40       sign-off
+   Flat timing of the block        setup SS, hold SS and FF   setup +41.1 ps, hold +8.0 ps      40          check-flat-timing
+   Scan shift                      100 MHz                    setup +1,579.9 ps flat            40          check-flat-timing
+   Throughput and latency          2 bits, at most 300        2.000 and 278                     40          bench
+   Line and branch coverage        90%, sign-off's bar        100% at both levels               9, 40       sign-off
+   Mutants caught (sign-off bar)   85% of 30, 70% of 20       tile 30 and 19, block 29 and 19   9, 40       sign-off
+   Tile die                        26.352 x 71.784 um at      26.352 x 71.784 um                9           sign-off goal
+                                   most
+   Block die                       245.43 x 164.70 um         245.43 x 164.70 um                40          sign-off goal
+   Tile utilization                60%                        61.9% with the spares, 61.5%      9           check-floorplan
+                                                              without
+   Top utilization                 53% outside the tiles      55.1% with the spares, 54.8%      40          check-floorplan
+                                                              without
+   Tile clock pin to tile flops    110 to 180 ps              139.9 to 154.2 ps (flat, SS)      40          check-latency
+   Corner pin to any flop          at most 595 ps             260.2 to 300.7 ps                 40          check-latency
+   Skew across the block           at most 100 ps             40.6 ps                           40          check-latency
+   SLVT share                      at most 32%                6.2% tile, 5.8% top               9, 40       check-slvt
+   Static drop, each rail          0.25% tile, 1.75% top      0.189% tile; top 0.994% in field  9, 40       sign-off, power
+                                                              r0, worst of every field 1.141%               and ir per field
+                                                              and 1.177% (VDD and VSS)
+   Tile models against the tile    within 10 ps               0.6 ps                            9           check-tile-liberty
+   Block models against the block  within 10 ps               2.2 ps                            40          check-block-liberty
+   Abstracts against release 1.4   drop-in                    0 signal pins moved in 183 and    9, 40       check-grade-lef
+                                                              80, block supply shapes equal
+   Power, one block, workload      (reported)                 68.76 mW at TT, 900 MHz           40          sign-off
+   ==============================  =========================  ================================  ==========  ===================
+
+7.5 Open Items and Limits
+-------------------------
+
+The items below are open or were not checked in full. They are the limits
+of release 1.5.
+
+* Every item of section 6.5 holds for release 1.4's levels, with its
+  figures, and for the grade where it concerns the function, the spare
+  flops, the register file, DRC sampling, LVS and the bump rows.
+* The grade's hold at FF is +6.6 ps in the block and +8.8 ps in the tile,
+  margins of the same order as release 1.4's.
+* The sign-off's rtl check leaves 40 compare points of the grade's block
+  and 273 of its tile on 20,000 random cycles, all of them registers of
+  the add-compare-select array and of the branch-metric units.
+* The balanced clock subtree of the ACS loop (section 18.3) was not built,
+  since the loop met with its clock cost at 6.4 ps.
+* No test patterns are made for the grade's chains, which are stitched
+  afresh (Otemanu-DET Integration Notes, section 13.2).
+* The same three mutants survive in the grade's draws as in release 1.3's
+  (acs_unit.sv line 72, traceback.sv line 147, det_tile.sv line 186).
