@@ -352,4 +352,8 @@ while two release clones loaded the machine.
   as at 800 MHz, and at other heights of the bump array in y it was not
   computed.
 * No test patterns were made for the grade's scan chains.
+* The grade's tile shows more markers of the rules that stock blocks break
+  too (9,551 in 9 rules against 6,302 in 7 for tile run 6), from its denser
+  straps and its new layout. None lies in a class beyond a stock block's,
+  so the DRC item passes, but the two new rule classes were not studied.
 * CI's time was measured on a loaded machine only.
