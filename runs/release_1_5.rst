@@ -353,7 +353,10 @@ while two release clones loaded the machine.
   computed.
 * No test patterns were made for the grade's scan chains.
 * The grade's tile shows more markers of the rules that stock blocks break
-  too (9,551 in 9 rules against 6,302 in 7 for tile run 6), from its denser
-  straps and its new layout. None lies in a class beyond a stock block's,
-  so the DRC item passes, but the two new rule classes were not studied.
+  too: 9,551 in 9 rules against 6,302 in 7 for tile run 6. The growth is
+  mostly at the straps' via stacks, which double with the straps (V4.M5.AUX.2
+  2,590 to 4,662, V2.M3.AUX.2 1,295 to 2,331, M4.S.5 172 to 298), and two
+  M4 spacing classes are new (M4.S.3 with 14 markers, M4.S.4 with 2). None
+  lies in a class beyond a stock block's, so the DRC item passes. The places
+  of the new M4 markers were not studied.
 * CI's time was measured on a loaded machine only.
