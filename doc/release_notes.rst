@@ -677,6 +677,6 @@ of release 1.5.
 * The grade's tile shows 9,551 stock-rule markers in 9 rules (tile run 6:
   6,302 in 7), mostly at the doubled straps' via stacks, none in a class
   beyond a stock block's. The 16 markers of the two new M4 spacing classes
-  (M4.S.3, M4.S.4) were not studied in place.
+  (M4.S.3, M4.S.4) lie where a strap's via stack meets a signal wire on M4.
 * The same three mutants survive in the grade's draws as in release 1.3's
   (acs_unit.sv line 72, traceback.sv line 147, det_tile.sv line 186).

@@ -357,6 +357,9 @@ while two release clones loaded the machine.
   mostly at the straps' via stacks, which double with the straps (V4.M5.AUX.2
   2,590 to 4,662, V2.M3.AUX.2 1,295 to 2,331, M4.S.5 172 to 298), and two
   M4 spacing classes are new (M4.S.3 with 14 markers, M4.S.4 with 2). None
-  lies in a class beyond a stock block's, so the DRC item passes. The places
-  of the new M4 markers were not studied.
+  lies in a class beyond a stock block's, so the DRC item passes. Each of
+  the 16 new M4 markers lies at the edge of a VDD strap's via stack (x
+  5.18 to 5.32, 10.58 to 10.60, 15.98 to 16.00 and 21.51 to 21.52 um,
+  against straps at 5.196, 10.596, 15.996 and 21.396 to 21.516 um), where
+  the stack's M4 pad meets a signal wire.
 * CI's time was measured on a loaded machine only.
