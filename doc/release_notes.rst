@@ -576,7 +576,8 @@ windows in each draw). Power and ir passed in the other three bump fields,
 with a worst drop of 1.141% on VDD and 1.177% on VSS against 1.75%. Every
 DEF and view of the three clones equals the others'. CI (.ci/run with an
 empty HOME, on a clean clone) passed on commit a30693f in 13.9 minutes on
-the loaded machine. The run is recorded in Run Record: Release 1.5.
+the loaded machine, and on the release commit in 10.9 minutes with the
+machine otherwise idle. The run is recorded in Run Record: Release 1.5.
 
 7.2 Changes
 -----------

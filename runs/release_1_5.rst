@@ -330,7 +330,8 @@ field r0 from make signoff.
 The worst of every field is 1.141% on VDD and 1.177% on VSS against the
 grade's 1.75% (release 1.4: 1.33% and 1.34% against 1.5%). CI (.ci/run with
 an empty HOME on a clean clone) passed on commit a30693f in 13.9 minutes,
-while two release clones loaded the machine.
+while two release clones loaded the machine, and on the release commit in
+10.9 minutes (655 s) with the machine otherwise idle.
 
 10 Not Run or Open
 ==================
@@ -362,4 +363,3 @@ while two release clones loaded the machine.
   5.18 to 5.32, 10.58 to 10.60, 15.98 to 16.00 and 21.51 to 21.52 um,
   against straps at 5.196, 10.596, 15.996 and 21.396 to 21.516 um), where
   the stack's M4 pad meets a signal wire.
-* CI's time was measured on a loaded machine only.
