@@ -549,8 +549,7 @@ Release 1.5 is the commit titled for it. Since commit c3ead1e, the commit
 that the release run was made from, documents, run records, pictures, the
 abstract comparison's reader (scripts/lef_compare.py now imports the pin
 check's, with the same results on both grades' abstracts and on the damaged
-copy) and CI's side-by-side runs were added, and no layout, view or check
-result changed. The release run took three clean clones of c3ead1e with
+copy) were added, and no layout, view or check result changed. The release run took three clean clones of c3ead1e with
 build/ empty, side by side. Clone A ran ``make signoff
 SIGNOFF_FLAGS=--record`` (195 minutes on a loaded machine), which rebuilt
 every level of both grades, rebuilt run 36 byte for byte in its DEF, made
