@@ -496,3 +496,86 @@ the specifications worked the cases below.
                                                                 1.4, every case including clear (section
                                                                 18.1).
    ====  ===========================================  ========  =============================================  ===============================
+
+A reader who had only the requirements and the specifications worked
+cases through the plan of the low-power build (Otemanu-DET Block
+Specification, section 19). Rows P1 to P5 were found in the plan
+before that review, and rows P6 to P16 came from it.
+
+.. table:: Review of the low-power build
+
+   ====  ===========================================  ========  =============================================  ===============================
+   Row   Failing case                                 Severity  Fix                                            Covered by
+   ====  ===========================================  ========  =============================================  ===============================
+   P1    Nothing fixed how the power figure is        high      The limits of both lp levels fix the           lock check, sign-off goal
+         computed. A thinner workload, a window over            functional mode, the whole workload run of     workload_ns of det_tile_lp and
+         the drain, the shift mode or another corner            the locked testbench, TT and no window, with   otemanu_det_lp
+         lowers it with no design change.                       workload_ns held between 4,690 and 4,760 ns
+                                                                (section 19.2).
+   P2    The block counts every tile as column 0      high      The tile stays measured on u_tile_0. Every     make det_tile-power-columns and
+         (112 stage loads of the alignment line                 column-dependent measure is also judged with   det_tile_lp-power-columns, Run
+         where the real block has 56), so a                     each tile on its own activity, and no tile     Record: Release 1.6 (power by
+         column-dependent saving is over-credited,              may draw more than the released tile on the    column)
+         and a tile measured on another instance                same instance (section 19.2).
+         reads about 12% lower with no change.
+   P3    Area removed on a fixed outline lowers       medium    Removed area is bounded by each band, and      check-floorplan of both lp
+         utilization. The top at 51.9% has about 5%             measures that remove no area in the top come   levels (utilization)
+         of its cell area to give before the                    first. M1 adds area, M2 and M3 shrink only
+         floorplan check's band fails, the tile                 clock cells (section 19.5).
+         about 5.8%.
+   P4    Taking the 112 spare flops off the clock     medium    Spares stay as specified in section 14         check-spares of both lp levels
+         saves about 0.1 mW and breaks the                      (section 19.4).
+         metal-only method (a new leaf sink, a
+         frozen clock tree).
+   P5    Leakage is about 0.12 mW for the whole       low       Neither is a measure. Trials of LVT and RVT    Run Record: Release 1.6
+         block, so threshold swaps are worth                    clock trees and of power recovery by sizing    (trials)
+         nothing, and most tile registers are                   confirmed it (section 19.4).
+         already gated by valid, which is high in
+         90% of the workload's cycles.
+   P6    With the savings first claimed (0.20, 0.13   high      The plan gives the measured trials behind M1   sign-off power of det_tile_lp
+         and 0.25 mW) the tile came to 2.677 mW and             and M2 (2.759 and 2.800 mW on their own) and   and otemanu_det_lp
+         the block to 55.09 mW, over its goal, and a            the top's figure that the block's estimate
+         tile at exactly 2.70 mW needs 0.70 mW from             assumes (section 19.4).
+         the top.
+   P7    M1 was not defined for columns 6 and 7.      medium    Section 19.4 gives the line by column: column  check-alignment (every column
+         Column 6 needs stage 7 loaded from the hop             6 loads stage 7 from the hop register through  held from reset),
+         register, and column 7 must pass stage 7,              the multiplexer, column 7 takes the hop        check-alignment-bad (column 6
+         or its word comes a cycle late.                        register's word past stage 7, and the pointer  through the buffer, column 7
+                                                                stays at 0 in columns 5 to 7.                  through stage 7)
+   P8    With a fixed cost of multiplexer and         medium    The pointer and select are held in columns 5   make det_tile_lp-power-columns
+         pointer, M1 costs power from column 4 on,              to 7, and the block's power by column is       (every instance)
+         and the block's over-credit is larger than             given with the rule that no tile draws more
+         stated.                                                than the released tile on its instance
+                                                                (sections 19.2 and 19.4).
+   P9    The tile's margin rested on two estimates,   medium    The trials are routed builds judged by the     Run Record: Release 1.6 (trials
+         one of them from a scratch build of                    sign-off's power check, listed with their      and runs)
+         unstated conditions, and six added gates               insertion. The entry gates replace the stage
+         would take it.                                         gates, so the tile keeps 34 gates (section
+                                                                19.4).
+   P10   The clock-window claims had no figures,      medium    The trials give their insertion at SS.         check-latency of both lp levels
+         smaller buffers are slower per stage, and              Section 19.5 names all four budgets, and M3
+         the 415 ps budget from the corner pin to a             is built on the routed M2 tile's views.
+         tile pin was not named.
+   P11   M3 named the SRAMs' clock buffers, whose     medium    The SRAMs' clock buffers keep their size and   sign-off hold at FF of
+         early clock gives the register file its                placement rule (section 19.4).                 otemanu_det_lp
+         hold.
+   P12   One seeded fault (a line one stage short)    medium    The proof leaves reset, valid, sof and data    check-alignment,
+         does not show that the proof's environment             free in every cycle, and must fail on five     check-alignment-bad
+         holds bubbles, resets in flight and every              seeded faults (section 19.6). Equality of the
+         column. A pointer that moves only with                 whole tile at its ports rests on the module's
+         valid words would pass a proof driven with             proof, the unchanged rest of the RTL and the
+         valid in every cycle.                                  testbench.
+   P13   M2 and M3 move the mean insertion, so the    low       The integration notes give the change of the   Otemanu-DET Integration Notes,
+         block's port arcs move for an SoC that                 block's port arcs against release 1.4          low-power build
+         closed on release 1.4's Liberty.                       (section 19.5).
+   P14   The SRAM count was 4.00 mW in one place and  low       Section 19.2 gives the 0.07 mW of the SRAMs'   Run Record: Release 1.6
+         4.07 mW in another.                                    output nets and the 0.25 mW of the tiles'      (breakdown)
+                                                                output nets that neither figure holds.
+   P15   The pointer registers' reset was not         low       The pointer is cleared by the tile's reset     check-alignment, check-reset of
+         stated, and a scan load can leave the                  register with the valid line (section 19.4).   det_tile_lp
+         pointer at 6 or 7.
+   P16   M1 was said to move no other path, yet it    low       Section 19.5 lists the new paths and the       make class-timing,
+         adds enables of the entry gates and new                changed smp_out arcs.                          check-tile-liberty of
+         loads on the hop register, which also                                                                 det_tile_lp
+         drives smp_out.
+   ====  ===========================================  ========  =============================================  ===============================

@@ -1206,3 +1206,258 @@ checks are listed below.
                             positions), and check-grade-lef-bad, which must fail on a
                             copy with a pin moved one track
    =======================  ============================================================
+
+19 Power Recovery at 800 MHz
+============================
+
+Release 1.6 adds a low-power build of the 800 MHz block for an SoC that
+carries two detectors. The build keeps the function, ports, pipeline,
+latency, timing targets, pins and outline of release 1.4, and its sign-off
+power on the workload is to be at most 2.70 mW for the tile (3.007 mW in tile
+run 6) and 55.0 mW for the block (60.62 mW in run 36). This section is the
+plan by which the build is to reach those figures. The figures of the
+released levels come from tile run 6 and run 36, rebuilt by make with their
+DEFs byte for byte, and the build's figures will stand in Run Record:
+Release 1.6.
+
+19.1 Build
+----------
+
+The build is made by the make rules of release 1.4 with GRADE=lp, and any
+rule of a level can be named after the build's level (make det_tile_lp-route,
+make otemanu_det_lp-views). Its sources are those of the changed block (make
+eco-sources) with the patches in lp/ applied to a further copy (make
+lp-sources, build/lp). Each patch carries one change of the RTL for power,
+so the released levels and the 900 MHz grade never read it. The build's
+settings (flow/det_tile_lp/settings.tcl and flow/otemanu_det_lp/settings.tcl)
+start from those of the 800 MHz levels and change only the measures below,
+and its constraints read those of the 800 MHz levels unchanged.
+
+.. table:: Levels of release 1.6
+
+   ===============  ===========  ========  ==========================  =====================
+   Level            Module       Period    Sources                     Power goal
+   ===============  ===========  ========  ==========================  =====================
+   det_tile_lp      det_tile     1.25 ns   changed block's, with lp/   2.70 mW
+   otemanu_det_lp   otemanu_det  1.25 ns   changed block's, with lp/   55.0 mW
+   ===============  ===========  ========  ==========================  =====================
+
+19.2 Power Figure
+-----------------
+
+The power figure is sign-off's, in the functional mode at TT, on the whole
+workload run of the locked testbench (3,777 cycles at 1.25 ns, between 4,690
+and 4,760 ns), with no window and the design's own loads. The tile's figure
+is read on the activity of u_tile_0, the tile in column 0. The block counts
+each of its 16 tiles at the tile's own figure and each SRAM at 1.0 mW,
+besides the switching power of the nets that the SRAMs drive (0.07 mW for
+the four in run 36). The switching power of the nets that the tiles'
+outputs drive in the top (0.25 mW in run 36) is in neither level's figure,
+since the tile's own run loads its outputs with 4 fF and the block counts
+the tile's pins at nothing.
+
+A tile in column c delays its samples by 7 - c cycles (section 8), so a
+saving in the alignment line is largest in column 0 and absent in column 7.
+The block's figure counts every tile as column 0 and so credits such a
+saving about 2.7 times over. Every measure that depends on the column is
+therefore also judged with each tile on its own activity: the routed tile's
+power is read on the activity of each of the 16 instances (make
+det_tile-power-columns and det_tile_lp-power-columns), and the block's power
+by column is the sum of the 16 tiles, the top's logic and the SRAMs. No
+tile of the build may draw more on its own activity than the released tile
+on the same instance.
+
+19.3 Released Power
+-------------------
+
+The released power is broken down by unit and register group below (tile
+run 6 and run 36, scripts/power_breakdown.py). Logic cells are given to the
+unit whose registers their fan-out reaches. The full tables, with each
+group's internal, switching and leakage power, the enable duty of each
+register group and the nets of most switching power, are in Run Record:
+Release 1.6.
+
+.. table:: Released power by unit
+
+   =====  ================================  =========  ========  =====  =====
+   Level  Unit                              Registers  Power     Share  Duty
+   =====  ================================  =========  ========  =====  =====
+   Tile   column alignment, 7 stages        210        0.427 mW  14.2%  90%
+   Tile   predictor products                180        0.623 mW  20.7%  90%
+   Tile   four branch-metric units          216        0.580 mW  19.3%  90%
+   Tile   residuals and adjacent slicer     201        0.462 mW  15.4%  90%
+   Tile   clock tree buffers                           0.497 mW  16.5%  100%
+   Tile   hops, output, gates and repair    265        0.418 mW  13.9%
+   Top    ACS path metrics and decisions    256        3.431 mW  40.7%  90%
+   Top    ACS spine registers               672        1.181 mW  14.0%  90%
+   Top    clock tree and SRAM clocks                   1.135 mW  13.5%  100%
+   Top    repair buffers                               1.962 mW  23.3%
+   Top    other units                       1,126      0.725 mW  8.6%
+   =====  ================================  =========  ========  =====  =====
+
+The shares are of each level's own logic, 3.007 mW in the tile and 8.434 mW
+in the top, whose figure of 60.62 mW also holds the 16 tiles (48.11 mW) and
+the four SRAMs (4.07 mW). The clock figure of the tile is 0.643 mW: 0.497 mW in its 45 tree buffers
+and 0.146 mW in its 34 clock gates, of which the 16 strong gates
+(ICGx8DC) take 0.137 mW. Each strong gate has a 6.4 fF clock pin, against
+2.4 fF for the small sizes, and the tree's BUFx12f, BUFx16f and BUFx24 have
+2.5 fF inputs, against 0.9 to 1.3 fF for BUFx8 to BUFx12. The stage clocks
+of the tile run at 90% duty, the valid duty of the workload, and the
+configuration registers at 0.1%. Leakage is 0.007 mW in the tile and
+0.015 mW in the top.
+
+19.4 Measures
+-------------
+
+Three measures were chosen from the breakdown, each applied in its own run
+and judged by sign-off power on the routed level. The tile is built first,
+and the top on the tile's routed views.
+
+.. table:: Measures
+
+   ==  =========================================  =====  ==============  ====================
+   No  Measure                                    Level  Saving          Kind
+   ==  =========================================  =====  ==============  ====================
+   M1  Column alignment as an addressed buffer    tile   about 0.20 mW   RTL, patch in lp/
+   M2  Clock tree of smaller load                 tile   about 0.20 mW   settings
+   M3  Clock tree of smaller load                 top    about 0.30 mW   settings
+   ==  =========================================  =====  ==============  ====================
+
+M1 keeps the seven valid bits of the alignment line as a shift line and
+stage 7 as a register that loads only with a valid word, as released.
+Stages 1 to 6 become a buffer of six entries of 29 bits (the sof bit and
+the 28 data bits), each entry behind its own clock gate, of which column c
+uses 6 - c. A pointer of 3 bits, cleared by the tile's reset register,
+counts every cycle modulo 6 - c and selects both the entry written by a
+valid word and the entry read into stage 7, which is read before the write.
+A word is thus read 6 - c cycles after its write, and stage 7 holds it one
+cycle more. In column 5 the pointer stays at 0 and the one entry is written
+and read in turn. In column 6 the buffer is unused, the pointer stays at 0
+and stage 7 loads from the hop register through the same multiplexer. In
+column 7 the aligned word is the hop register's, past stage 7, as
+released. The entries' gates take the place of the six stage gates of
+stages 1 to 6, so the tile keeps 34 clock gates.
+
+.. table:: Alignment line by column
+
+   ======  =======  ============  ========================  ======================
+   Column  Entries  Pointer       Stage 7 loads from        Words loaded a cycle
+   ======  =======  ============  ========================  ======================
+   0 to 4  6 - c    modulo 6 - c  entry at the pointer      2 (7 - c released)
+   5       1        held at 0     entry 0                   2 (2 released)
+   6       none     held at 0     hop register              1 (1 released)
+   7       none     held at 0     none, stage 7 is passed   0 (0 released)
+   ======  =======  ============  ========================  ======================
+
+The tile's register stages and latency are unchanged. The tile gains the 3
+pointer registers, which reset clears with the valid line (section 9), and
+keeps the 7 x 29 data registers of the line. Each alignment stage costs
+0.061 mW in tile run 6, and in column 0 five of the seven loads go, less the
+read multiplexer and the pointer. The saving falls with the column and is
+about nil from column 4 on, where the multiplexer's select toggles with
+little to save. Column 4 may cost a little, and the block's power by column
+(section 19.2) shows it.
+
+M2 gives the tile's strong clock gates the size ICGx4 in place of ICGx8DC,
+builds the tree from BUFx8, BUFx10, BUFx12 and BUFx16f in place of BUFx12f,
+BUFx16f and BUFx24, and lets the tree builder aim at 25 ps of skew in place
+of 15 ps. The saving comes from smaller clock pins and buffer inputs on the
+free-running tree, from fewer buffers spent on balancing and from less
+internal power in the gates. Trials on the released RTL in scratch builds,
+made before this plan and listed below, show the parts.
+
+.. table:: Clock trials on the released RTL
+
+   ======================================================  ========  ===============
+   Tile trial                                              Power     Insertion, SS
+   ======================================================  ========  ===============
+   Tile run 6 as released                                  3.007 mW  127 to 161 ps
+   Strong gates ICGx4                                      2.937 mW  136 to 181 ps
+   Strong gates ICGx4, BUFx8 to BUFx16f                    2.878 mW  138 to 178 ps
+   Strong gates ICGx4, BUFx8 to BUFx16f, skew 25 ps        2.800 mW  115 to 164 ps
+   Strong gates ICGx4, BUFx5 to BUFx12 with a BUFx12 root  2.807 mW  147 to 189 ps
+   ======================================================  ========  ===============
+
+The insertion is the flow's, from the clock port with its driving cell, at
+SS. The last trial leaves the window and is not taken. M1 alone, in a build
+made the same way, gave 2.759 mW.
+
+M3 makes the same change of gates and tree buffers at the top, whose tree
+buffers take 1.018 mW besides the SRAMs' own clock buffers. The SRAMs'
+clock buffers keep their size, since their placement sets the SRAMs' hold
+(section 13), and the top's skew target of 30 ps stays.
+
+With M1 and M2 the tile is expected near 2.56 mW, and the block near
+16 x 2.56 + 8.43 - 0.30 + 4.07 = 53.2 mW, within both goals.
+
+The following were judged and not chosen.
+
+* Threshold flavours. Leakage is 0.007 and 0.015 mW, and a tree of LVT or
+  RVT buffers in scratch trials gave 3.023 and 3.008 mW, because the tree
+  builder made up the slower buffers with more of them and repair with
+  faster logic. The slower trees also left the tile's insertion window.
+* Power recovery by sizing (repair_timing -recover_power). A scratch trial
+  gave 3.007 mW, with 50 cells made smaller and 126 hold buffers added.
+* The spare flops off the clock (about 0.1 mW in the block), since the
+  metal-only method of section 14 needs them on the tree.
+* Further enable gating. The stage clocks already run at the valid duty, and
+  the registers that run every cycle are the few control registers.
+
+19.5 Costs
+----------
+
+Timing. M1 adds paths of register to register inside the alignment line,
+with about 1 ns of slack at 1.25 ns: entries and pointer through the 7 to 1
+multiplexer (six entries and the hop register) to stage 7, and pointer and
+valid to the six entry gates' enables. The hop register's data bits gain
+the six entries' D pins as loads, which also changes the tile's smp_out
+arcs in its timing models (held within 10 ps of flat timing, as for every
+level). M2 and M3 change the clock arrival at every register, so the
+block's port arcs move with the mean insertion (section 18.4), and the
+integration notes give the change. Every class of path is judged before and
+after (make class-timing), setup at SS and hold at FF in both modes, and the
+hold margin of 10 ps in the flow stays.
+
+Clock windows. The tile's insertion from its clock pin stays within 110 to
+180 ps, the insertion from the corner pin to any tile clock pin within
+415 ps and to any register within 595 ps, and the skew across the block's
+registers within 100 ps (section 13), as check-latency reads them at SS.
+The slower trees of threshold flavours left the tile's window, which is why
+M2 keeps the flavour and changes only sizes, and M3 is built on the routed
+views of the M2 tile, whose insertion it balances.
+
+Area. M1 adds 3 pointer registers and the multiplexer, and M2 and M3 make
+clock cells smaller. Each level keeps its utilization within the floorplan
+check's band (57 to 63% in the tile, 50 to 56% in the top) on the released
+outline, which no measure here can leave.
+
+Static drop. Less current lowers the drop of both levels. The tile's straps
+stay at the 5.4 um pitch of the 800 MHz tile, and every bump field of
+section 13 is judged again.
+
+19.6 Equality at the Ports
+--------------------------
+
+M1 is the one change of function in the build. Its module is proven equal to
+the released alignment line cycle for cycle from reset, on every output and
+in every column held from reset, by an unbounded proof (make
+check-alignment). The proof holds scan_en at 0 and the column from reset,
+and leaves reset, valid, sof and data free in every cycle. The same proof
+must fail on each of a set of seeded faults (make check-alignment-bad): a
+line one stage short, a pointer that moves only with valid words, column 7
+through stage 7, column 6 through the buffer, and the sof bit dropped. The
+rest of the tile's RTL is unchanged, which the patch shows, and the tile's
+equality at its ports rests on the module's proof and on the testbench. The locked testbench runs every case on the build's RTL
+and on the netlists of both levels, bit-exact with a latency of 278 cycles,
+and each lp netlist is proven equal to its own RTL by the sign-off's
+equivalence check and by the flow's checks after synthesis and scan
+stitching. Mutants and coverage of both lp levels meet their bars.
+
+19.7 Verification of the Build
+------------------------------
+
+The build is verified as release 1.5's grade was, on the build's levels:
+sign-off of both levels in full, the project's checks on the routed views,
+check-grade-lef against release 1.4's abstracts with no pin moved, the DRC
+draws of the block at seeds 1 to 4, the power and drop of the block in every
+bump field, and the block's power by column.
