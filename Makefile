@@ -7,18 +7,25 @@
 # ------------------------------------------------------------------------------
 
 # GRADE=900 builds the 900 MHz grade (levels det_tile_900 and otemanu_det_900)
-# with the same rules, in build folders of its own and from the changed
-# block's sources. Left empty, the rules build the 800 MHz levels.
+# and GRADE=lp the low-power build at 800 MHz (det_tile_lp, otemanu_det_lp)
+# with the same rules, in build folders of their own and from the changed
+# block's sources, those of lp with its own patches on top. Left empty, the
+# rules build the 800 MHz levels.
 GRADE       ?=
 TILE_LEVEL  := det_tile$(if $(GRADE),_$(GRADE))
 TOP_LEVEL   := otemanu_det$(if $(GRADE),_$(GRADE))
-GRADES      := 900
+GRADES      := 900 lp
 
 # The changed block's RTL, testbench, model and test cases: patches in eco/
 # applied to a copy of those trees
 ECO_SOURCES  := build/eco
 ECO_TREES    := rtl tb tests model
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+
+# The low-power build's sources: the patches in lp/ applied to a copy of
+# the changed block's
+LP_SOURCES   := build/lp
+LP_PATCHES   := $(sort $(wildcard lp/*.patch))
 
 include tools/flow.mk
 include tools/checks.mk
@@ -99,7 +106,7 @@ det_tile_LEVEL = $(TILE_LEVEL)
 
 # A grade's settings start from the 800 MHz tile's
 det_tile_SETTINGS := flow/$(TILE_LEVEL)/settings.tcl $(if $(GRADE),flow/det_tile/settings.tcl)
-GRADE_SOURCES     := $(if $(GRADE),$(ECO_SOURCES)/rtl.sha256)
+GRADE_SOURCES     := $(if $(GRADE),$(if $(filter lp,$(GRADE)),$(LP_SOURCES),$(ECO_SOURCES))/rtl.sha256)
 det_tile_RTL ?= $(shell python3 scripts/design_files.py designs/$(TILE_LEVEL).json)
 det_tile_SDC := constraints/$(TILE_LEVEL).func.sdc
 
@@ -477,6 +484,22 @@ $(ECO_SOURCES)/sources.sha256 $(ECO_SOURCES)/rtl.sha256 &: $(BUILD)/stamps/eco_s
 # Each copied file is made by the rule above
 $(ECO_SOURCES)/%: $(ECO_SOURCES)/sources.sha256 ;
 
+# The low-power build's copy
+$(BUILD)/stamps/lp_sources: $(ECO_SOURCES)/sources.sha256 $(LP_PATCHES) FORCE
+	$(content_stamp)
+$(LP_SOURCES)/sources.sha256 $(LP_SOURCES)/rtl.sha256 &: $(BUILD)/stamps/lp_sources
+	rm -rf $(LP_SOURCES)
+	mkdir -p $(LP_SOURCES)
+	cp -r $(addprefix $(ECO_SOURCES)/,$(ECO_TREES)) $(LP_SOURCES)/
+	$(foreach patch,$(LP_PATCHES),patch -p1 --no-backup-if-mismatch -s -d $(LP_SOURCES) -i $(abspath $(patch)) &&) true
+	cd $(LP_SOURCES) && find rtl -type f | sort | xargs sha256sum > rtl.sha256
+	cd $(LP_SOURCES) && find $(ECO_TREES) -type f -not -path '*/__pycache__/*' | sort | xargs sha256sum > sources.sha256
+
+$(LP_SOURCES)/%: $(LP_SOURCES)/sources.sha256 ;
+
+.PHONY: lp-sources
+lp-sources: $(LP_SOURCES)/sources.sha256
+
 .PHONY: eco-sources otemanu_det-eco check-eco-base check-eco-base-bad check-eco-def-bad
 eco-sources: $(ECO_SOURCES)/sources.sha256
 
@@ -808,18 +831,25 @@ otemanu_det-clean:
 	    $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.spef $(TOP)/*.png $(TOP)/scan_chains.txt $(TOP_FINAL)
 
 # ------------------------------------------------------------------------------
-# 900 MHz grade
+# 900 MHz grade and low-power build
 # ------------------------------------------------------------------------------
 
-# Any level target of the grade by its level's name, such as
-# det_tile_900-route or otemanu_det_900-views
+# Any level target of the grade or build by its level's name, such as
+# det_tile_900-route or otemanu_det_lp-views
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=900
+LP_MAKE    = $(MAKE) --no-print-directory GRADE=lp
 
 det_tile_900-%:
 	$(GRADE_MAKE) det_tile-$*
 
 otemanu_det_900-%:
 	$(GRADE_MAKE) otemanu_det-$*
+
+det_tile_lp-%:
+	$(LP_MAKE) det_tile-$*
+
+otemanu_det_lp-%:
+	$(LP_MAKE) otemanu_det-$*
 
 # Worst setup and hold of each path class of both levels, on the routed
 # databases and the flow's extraction, in the functional mode: make
@@ -830,6 +860,7 @@ CLASS_TIMING := $(BUILD)/class_timing
 class-timing:
 	$(MAKE) --no-print-directory class-timing-level
 	$(GRADE_MAKE) class-timing-level
+	$(LP_MAKE) class-timing-level
 
 class-timing-level: $(TILE)/6_1_eco.spef $(TOP)/6_1_eco.spef scripts/class_timing.tcl
 	@mkdir -p $(CLASS_TIMING)
@@ -838,10 +869,50 @@ class-timing-level: $(TILE)/6_1_eco.spef $(TOP)/6_1_eco.spef scripts/class_timin
 	$(call run_logged,otemanu_det,class_timing,$(otemanu_det_ENV) REPORT_STAGE=6_1_eco \
 	    TABLE=$(CLASS_TIMING)/$(TOP_LEVEL).txt $(LAYOUT) scripts/class_timing.tcl)
 
-# The project's checks on the grade's routed views
-.PHONY: checks-900
+# The low-power build's column alignment against the released delay line,
+# cycle for cycle from reset, by an unbounded proof; and the same proof on
+# a line one stage short, which must fail
+ALIGNMENT_PROOF := $(BUILD)/proof/alignment
+
+.PHONY: check-alignment check-alignment-bad
+check-alignment: $(LP_SOURCES)/sources.sha256
+	@mkdir -p $(ALIGNMENT_PROOF)
+	cd lp/proof && LP_SOURCES=$(abspath $(LP_SOURCES)) TMPDIR=/tmp sby -f -j 3 \
+	    --prefix $(abspath $(ALIGNMENT_PROOF))/alignment_equivalence alignment_equivalence.sby equal equal_start reach
+
+check-alignment-bad: $(LP_SOURCES)/sources.sha256
+	@mkdir -p $(ALIGNMENT_PROOF)
+	cd lp/proof && LP_SOURCES=$(abspath $(LP_SOURCES)) TMPDIR=/tmp sby -f \
+	    --prefix $(abspath $(ALIGNMENT_PROOF))/alignment_equivalence alignment_equivalence.sby short_line
+	grep -q "Assert failed in alignment_equivalence" $(ALIGNMENT_PROOF)/alignment_equivalence_short_line/logfile.txt
+
+# Power of the routed tile on the workload's activity of each of the 16
+# tile instances, by the sign-off's power check alone, and the block's power
+# with every tile on its own activity, after the level's tile and block
+# sign-off (make det_tile-power-columns, det_tile_lp-power-columns)
+POWER_COLUMNS := $(BUILD)/power_columns
+COLUMN_TILES  := $(addprefix u_tile_,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15)
+COLUMN_JOBS   ?= 4
+
+.PHONY: det_tile-power-columns
+det_tile-power-columns: det_tile-views scripts/column_design.py scripts/power_columns.py
+	@mkdir -p $(POWER_COLUMNS)
+	$(foreach tile,$(COLUMN_TILES),python3 scripts/column_design.py designs/$(TILE_LEVEL).json $(tile) \
+	    $(POWER_COLUMNS)/$(TILE_LEVEL)_$(tile).json &&) true
+	printf '%s\n' $(COLUMN_TILES) | xargs -P $(COLUMN_JOBS) -I '{}' sh -c '$(SIGNOFF) run signoff/$(TILE_LEVEL).column.toml \
+	    -D instance={} --only power --out $(POWER_COLUMNS)/$(TILE_LEVEL)_{} > $(POWER_COLUMNS)/$(TILE_LEVEL)_{}.log 2>&1'
+	python3 scripts/power_columns.py $(TILE_LEVEL) $(POWER_COLUMNS) $(BUILD)/signoff/$(TILE_LEVEL)/report.json \
+	    $(BUILD)/signoff/$(TOP_LEVEL)/report.json --run "$(TILE_LEVEL) and $(TOP_LEVEL) as built" > $(POWER_COLUMNS)/$(TILE_LEVEL).rst
+	cat $(POWER_COLUMNS)/$(TILE_LEVEL).rst
+
+# The project's checks on the routed views of the grade and the low-power
+# build
+.PHONY: checks-900 checks-lp
 checks-900:
 	$(GRADE_MAKE) -k checks CHECK_VIEWS=final
+
+checks-lp:
+	$(LP_MAKE) -k checks CHECK_VIEWS=final
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -850,9 +921,9 @@ checks-900:
 .PHONY: ci ci-function ci-flow signoff views
 
 # Testbench, coverage and mutants at both levels, from the sources alone,
-# the testbench on the changed block's patched sources, and the lock and
-# design of the grade's levels
-ci-function: $(otemanu_det_SIGNOFF_VIEWS) eco-sources
+# the testbench on the changed block's patched sources and on the low-power
+# build's, and the lock and design of the grade's and the build's levels
+ci-function: $(otemanu_det_SIGNOFF_VIEWS) eco-sources lp-sources
 	$(MAKE) --no-print-directory ci-function-runs
 
 .PHONY: ci-function-runs
@@ -862,24 +933,37 @@ ci-function-runs:
 	$(SIGNOFF) run signoff/otemanu_det_eco.toml --only lock,design,bench --out $(BUILD)/ci/otemanu_det_eco
 	$(SIGNOFF) run signoff/det_tile_900.toml --only lock,design --out $(BUILD)/ci/det_tile_900
 	$(SIGNOFF) run signoff/otemanu_det_900.toml --only lock,design --out $(BUILD)/ci/otemanu_det_900
+	$(SIGNOFF) run signoff/det_tile_lp.toml --only lock,design,bench --out $(BUILD)/ci/det_tile_lp
+	$(SIGNOFF) run signoff/otemanu_det_lp.toml --only lock,design --out $(BUILD)/ci/otemanu_det_lp
 
 # The tile through global placement with its checks, equivalence and early
 # sign-off; the top synthesized on the tile's views, placed and checked early.
-# The grade's tile likewise, and both grade levels checked early.
+# The grade's tile likewise, and both grade levels checked early; the
+# low-power build's the same way in a make of its own (ci-flow-lp).
 ci-flow: det_tile-ci det_tile-early otemanu_det-ci checks-ci
 	$(GRADE_MAKE) det_tile-ci det_tile-early otemanu_det-early
 
-# The register file's view and the changed block's sources first, then the
-# function checks and the flow side by side in two makes, which share no
-# target: the sign-off's runs write only under build/ci
-ci: tools-present $(otemanu_det_SIGNOFF_VIEWS) eco-sources
+.PHONY: ci-flow-lp
+ci-flow-lp: check-alignment check-alignment-bad
+	$(LP_MAKE) det_tile-ci det_tile-early otemanu_det-early
+
+# The register file's view and the sources of the changed block and the
+# low-power build first, then the function checks, the flow and the
+# low-power build's flow side by side in three makes, which share no target:
+# the sign-off's runs write only under build/ci, and the low-power build's
+# stages take cores of their own
+CI_LP_CPUS := det_tile_CPUS=0-3 otemanu_det_CPUS=0-3
+
+ci: tools-present $(otemanu_det_SIGNOFF_VIEWS) eco-sources lp-sources
 	@mkdir -p $(BUILD)/ci
 	@$(MAKE) --no-print-directory ci-function-runs > $(BUILD)/ci/function.log 2>&1 & function=$$!; \
+	    $(MAKE) --no-print-directory ci-flow-lp $(CI_LP_CPUS) > $(BUILD)/ci/flow_lp.log 2>&1 & flow_lp=$$!; \
 	    $(MAKE) --no-print-directory ci-flow; flow_status=$$?; \
 	    wait $$function; function_status=$$?; \
-	    cat $(BUILD)/ci/function.log; \
-	    echo "ci: function checks exit $$function_status, flow exit $$flow_status"; \
-	    exit $$(( function_status != 0 || flow_status != 0 ))
+	    wait $$flow_lp; flow_lp_status=$$?; \
+	    cat $(BUILD)/ci/function.log $(BUILD)/ci/flow_lp.log; \
+	    echo "ci: function checks exit $$function_status, flow exit $$flow_status, low-power flow exit $$flow_lp_status"; \
+	    exit $$(( function_status != 0 || flow_status != 0 || flow_lp_status != 0 ))
 
 # Every level from a clean checkout to GDS, the sign-off of each, and the
 # project's own checks on the routed views
@@ -888,19 +972,22 @@ signoff: det_tile-signoff otemanu_det-signoff otemanu_det-eco-signoff
 	$(MAKE) -k checks-eco
 	$(GRADE_MAKE) det_tile-signoff otemanu_det-signoff
 	$(MAKE) checks-900
+	$(LP_MAKE) det_tile-signoff otemanu_det-signoff
+	$(MAKE) -k checks-lp check-alignment check-alignment-bad
 
 # Hand-off views of both levels and of the changed block: GDS, LEF,
 # Liberty, netlist, SPEF, SDC and the scan chains
 views: det_tile-views otemanu_det-views otemanu_det-eco-views
 	$(GRADE_MAKE) det_tile-views otemanu_det-views
+	$(LP_MAKE) det_tile-views otemanu_det-views
 
 # Four further draws of the sign-off's DRC windows, each in a folder of its
 # own, after make views. The block's DRC checks 85 of its 425 windows of
 # 10 um in one run, and the tile's every window. DRC_CONFIGURATIONS names
-# the configurations drawn; by default the grade's block, the one new
-# layout of release 1.5.
+# the configurations drawn; by default the low-power build's block, the
+# one new layout of release 1.6.
 DRC_SEEDS          := 1 2 3 4
-DRC_CONFIGURATIONS ?= otemanu_det_900
+DRC_CONFIGURATIONS ?= otemanu_det_lp
 
 .PHONY: drc-draws
 drc-draws: views $(otemanu_det_SIGNOFF_VIEWS) eco-sources
@@ -916,12 +1003,14 @@ drc-windows: $(TOP)/$(ECO_STAGE).odb scripts/drc_windows.py
 	    $(wildcard $(BUILD)/drc_draws/otemanu_det_eco_seed*/drc) \
 	    --used $$(cat $(TOP)/$(ECO_STAGE)_spares.txt) --nets $(TOP)/$(ECO_STAGE)_nets.txt
 
-# The release bars of every level of both grades, after make signoff and
-# make views, with nothing left open
+# The release bars of every level of both grades and of the low-power build,
+# after make signoff and make views, with nothing left open
 .PHONY: release
-release: views $(otemanu_det_SIGNOFF_VIEWS) eco-sources
+release: views $(otemanu_det_SIGNOFF_VIEWS) eco-sources lp-sources
 	$(SIGNOFF_FULL) run signoff/det_tile.toml --release --out $(BUILD)/release/det_tile
 	$(SIGNOFF_FULL) run signoff/otemanu_det.toml --release --out $(BUILD)/release/otemanu_det
 	$(SIGNOFF_FULL) run signoff/otemanu_det_eco.toml --release --out $(BUILD)/release/otemanu_det_eco
 	$(SIGNOFF_FULL) run signoff/det_tile_900.toml --release --out $(BUILD)/release/det_tile_900
 	$(SIGNOFF_FULL) run signoff/otemanu_det_900.toml --release --out $(BUILD)/release/otemanu_det_900
+	$(SIGNOFF_FULL) run signoff/det_tile_lp.toml --release --out $(BUILD)/release/det_tile_lp
+	$(SIGNOFF_FULL) run signoff/otemanu_det_lp.toml --release --out $(BUILD)/release/otemanu_det_lp

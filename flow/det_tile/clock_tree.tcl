@@ -22,12 +22,14 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size
 set_propagated_clock [all_clocks]
 
-# Root delay
-insert_buffer \
-    -buffer_cell $clock_root_delay_cell \
-    -net         $spine_clock_port \
-    -buffer_name clock_root_delay \
-    -net_name    clock_root
+# Root delay, where the settings name a cell for it
+if {$clock_root_delay_cell ne ""} {
+    insert_buffer \
+        -buffer_cell $clock_root_delay_cell \
+        -net         $spine_clock_port \
+        -buffer_name clock_root_delay \
+        -net_name    clock_root
+}
 detailed_placement
 check_placement -verbose
 
