@@ -869,6 +869,22 @@ class-timing-level: $(TILE)/6_1_eco.spef $(TOP)/6_1_eco.spef scripts/class_timin
 	$(call run_logged,otemanu_det,class_timing,$(otemanu_det_ENV) REPORT_STAGE=6_1_eco \
 	    TABLE=$(CLASS_TIMING)/$(TOP_LEVEL).txt $(LAYOUT) scripts/class_timing.tcl)
 
+# Power by unit and register group of each level, from its sign-off run
+# (make det_tile-power-breakdown, otemanu_det_lp-power-breakdown and so on)
+POWER_BREAKDOWN := $(BUILD)/power_breakdown
+
+.PHONY: det_tile-power-breakdown otemanu_det-power-breakdown
+det_tile-power-breakdown: scripts/power_breakdown.py
+	@mkdir -p $(POWER_BREAKDOWN)
+	python3 scripts/power_breakdown.py tile --signoff $(BUILD)/signoff/$(TILE_LEVEL) --netlist $(FINAL)/det_tile.v \
+	    --run "$(TILE_LEVEL) as built" --output $(POWER_BREAKDOWN)/$(TILE_LEVEL).rst
+
+otemanu_det-power-breakdown: scripts/power_breakdown.py
+	@mkdir -p $(POWER_BREAKDOWN)
+	python3 scripts/power_breakdown.py top --signoff $(BUILD)/signoff/$(TOP_LEVEL) --netlist $(TOP_FINAL)/otemanu_det.v \
+	    --tile-report $(BUILD)/signoff/$(TILE_LEVEL)/report.json \
+	    --run "$(TOP_LEVEL) as built" --output $(POWER_BREAKDOWN)/$(TOP_LEVEL).rst
+
 # The low-power build's column alignment against the released delay line,
 # cycle for cycle from reset, by an unbounded proof; and the same proof on
 # a line one stage short, which must fail

@@ -458,6 +458,16 @@ def tile_rules():
     for stage in range(1, 8):
         rules.append((f"align_{stage}", f"Column alignment, stage {stage}", "Column alignment",
                       ("stage", stage)))
+
+    # The low-power build's alignment: entries, stage 7, valid line and pointer
+    rules += [
+        ("align_entries", "Column alignment, buffer entries", "Column alignment",
+         r"u_alignment\.(entry_word\[|g_entry\[)"),
+        ("align_last", "Column alignment, stage 7", "Column alignment",
+         r"u_alignment\.(last_word\[|u_last_gate\.)"),
+        ("align_control", "Column alignment, valid line and pointer", "Column alignment",
+         r"u_alignment\.(line_valid|pointer)\["),
+    ]
     rules += [
         ("residual", "Residuals (u_residual)", None, r"u_residual\."),
         ("products", "Predictor products (u_products)", None, r"u_products\."),
@@ -1093,6 +1103,9 @@ def write_fragment(values):
             sram_total = 4 * values["allowance"] + values["sram_table"]
             body.append([grouping.labels[key], "4", "", "", "", milliwatts(switching), "",
                          milliwatts(sram_total), "", percent(sram_total / report["power_mw"])])
+            continue
+        # Groups of the other build's alignment line hold nothing
+        if count == 0 and key.startswith("align_"):
             continue
         row = [grouping.labels[key], f"{count:,}", f"{registers:,}", f"{logic:,}",
                milliwatts(internal), milliwatts(switching), milliwatts(leakage),
