@@ -887,8 +887,9 @@ otemanu_det-power-breakdown: scripts/power_breakdown.py
 
 # The low-power build's column alignment against the released delay line,
 # cycle for cycle from reset, by an unbounded proof; and the same proof on
-# a line one stage short, which must fail
-ALIGNMENT_PROOF := $(BUILD)/proof/alignment
+# each seeded fault, which must fail
+ALIGNMENT_PROOF  := $(BUILD)/proof/alignment
+ALIGNMENT_FAULTS := short_line valid_pointer column7_staged sof_dropped column6_buffered pointer_unreset
 
 .PHONY: check-alignment check-alignment-bad
 check-alignment: $(LP_SOURCES)/sources.sha256
@@ -898,9 +899,10 @@ check-alignment: $(LP_SOURCES)/sources.sha256
 
 check-alignment-bad: $(LP_SOURCES)/sources.sha256
 	@mkdir -p $(ALIGNMENT_PROOF)
-	cd lp/proof && LP_SOURCES=$(abspath $(LP_SOURCES)) TMPDIR=/tmp sby -f \
-	    --prefix $(abspath $(ALIGNMENT_PROOF))/alignment_equivalence alignment_equivalence.sby short_line
-	grep -q "Assert failed in alignment_equivalence" $(ALIGNMENT_PROOF)/alignment_equivalence_short_line/logfile.txt
+	cd lp/proof && LP_SOURCES=$(abspath $(LP_SOURCES)) TMPDIR=/tmp sby -f -j 3 \
+	    --prefix $(abspath $(ALIGNMENT_PROOF))/alignment_equivalence alignment_equivalence.sby $(ALIGNMENT_FAULTS)
+	$(foreach fault,$(ALIGNMENT_FAULTS),grep -q "Assert failed in alignment_equivalence" \
+	    $(ALIGNMENT_PROOF)/alignment_equivalence_$(fault)/logfile.txt && echo "$(fault): the proof fails, as it must" &&) true
 
 # Power of the routed tile on the workload's activity of each of the 16
 # tile instances, by the sign-off's power check alone, and the block's power

@@ -1445,7 +1445,8 @@ check-alignment). The proof holds scan_en at 0 and the column from reset,
 and leaves reset, valid, sof and data free in every cycle. The same proof
 must fail on each of a set of seeded faults (make check-alignment-bad): a
 line one stage short, a pointer that moves only with valid words, column 7
-through stage 7, column 6 through the buffer, and the sof bit dropped. The
+through stage 7, column 6 through the buffer, the sof bit dropped, and a
+pointer that reset does not clear. The
 rest of the tile's RTL is unchanged, which the patch shows, and the tile's
 equality at its ports rests on the module's proof and on the testbench. The locked testbench runs every case on the build's RTL
 and on the netlists of both levels, bit-exact with a latency of 278 cycles,
