@@ -1448,7 +1448,9 @@ line one stage short, a pointer that moves only with valid words, column 7
 through stage 7, column 6 through the buffer, the sof bit dropped, and a
 pointer that reset does not clear. The
 rest of the tile's RTL is unchanged, which the patch shows, and the tile's
-equality at its ports rests on the module's proof and on the testbench. The locked testbench runs every case on the build's RTL
+equality at its ports rests on the module's proof and on the testbench. The
+branch-metric outputs have no reset in either build, so they are equal from
+their first load after reset, as the testbench reads them. The locked testbench runs every case on the build's RTL
 and on the netlists of both levels, bit-exact with a latency of 278 cycles,
 and each lp netlist is proven equal to its own RTL by the sign-off's
 equivalence check and by the flow's checks after synthesis and scan

@@ -29,6 +29,21 @@ det_tile_900,setup_slack_ns,0.065522
 det_tile_900,synth_cells,6152
 det_tile_900,timed_endpoints,5650
 det_tile_900,wire_length_um,28777
+det_tile_lp,bench_cycles,3777
+det_tile_lp,bench_decided_bits_per_cycle,2
+det_tile_lp,bench_latency_cycles,278
+det_tile_lp,cell_area_um2,1008.34
+det_tile_lp,core_area_um2,1715.31
+det_tile_lp,die_area_um2,1891.65
+det_tile_lp,excepted_endpoints,0
+det_tile_lp,exceptions,1
+det_tile_lp,hold_slack_ns,0.008096
+det_tile_lp,period_ns,1.25
+det_tile_lp,power_mw,2.61301
+det_tile_lp,setup_slack_ns,0.068419
+det_tile_lp,synth_cells,5782
+det_tile_lp,timed_endpoints,5665
+det_tile_lp,wire_length_um,27687.4
 otemanu_det,bench_cycles,3777
 otemanu_det,bench_decided_bits_per_cycle,2
 otemanu_det,bench_latency_cycles,278
@@ -74,3 +89,18 @@ otemanu_det_eco,setup_slack_ns,0.05114
 otemanu_det_eco,synth_cells,14625
 otemanu_det_eco,timed_endpoints,13199
 otemanu_det_eco,wire_length_um,158198
+otemanu_det_lp,bench_cycles,3777
+otemanu_det_lp,bench_decided_bits_per_cycle,2
+otemanu_det_lp,bench_latency_cycles,278
+otemanu_det_lp,cell_area_um2,2507.35
+otemanu_det_lp,core_area_um2,40289.8
+otemanu_det_lp,die_area_um2,40422.3
+otemanu_det_lp,excepted_endpoints,0
+otemanu_det_lp,exceptions,1
+otemanu_det_lp,hold_slack_ns,0.006679
+otemanu_det_lp,period_ns,1.25
+otemanu_det_lp,power_mw,54.1888
+otemanu_det_lp,setup_slack_ns,0.098848
+otemanu_det_lp,synth_cells,14659
+otemanu_det_lp,timed_endpoints,13199
+otemanu_det_lp,wire_length_um,158814
