@@ -885,6 +885,17 @@ otemanu_det-power-breakdown: scripts/power_breakdown.py
 	    --tile-report $(BUILD)/signoff/$(TILE_LEVEL)/report.json \
 	    --run "$(TOP_LEVEL) as built" --output $(POWER_BREAKDOWN)/$(TOP_LEVEL).rst
 
+# Port arcs of the low-power build's timing models against release 1.4's,
+# for the integration notes, after make views
+MODEL_CHANGES_CORNERS := ss ff shift_ss shift_ff
+
+.PHONY: lp-model-changes
+lp-model-changes: scripts/liberty_compare.py
+	$(foreach corner,$(MODEL_CHANGES_CORNERS),python3 scripts/liberty_compare.py \
+	    build/otemanu_det/eco_final/otemanu_det_$(corner).lib build/otemanu_det_lp/final/otemanu_det_$(corner).lib \
+	    --name otemanu_det_lp-$(corner) && python3 scripts/liberty_compare.py build/det_tile/final/det_tile_$(corner).lib \
+	    build/det_tile_lp/final/det_tile_$(corner).lib --name det_tile_lp-$(corner) &&) true
+
 # The low-power build's column alignment against the released delay line,
 # cycle for cycle from reset, by an unbounded proof; and the same proof on
 # each seeded fault, which must fail
@@ -962,26 +973,30 @@ ci-flow: det_tile-ci det_tile-early otemanu_det-ci checks-ci
 	$(GRADE_MAKE) det_tile-ci det_tile-early otemanu_det-early
 
 .PHONY: ci-flow-lp
-ci-flow-lp: check-alignment check-alignment-bad
+ci-flow-lp:
 	$(LP_MAKE) det_tile-ci det_tile-early otemanu_det-early
 
 # The register file's view and the sources of the changed block and the
-# low-power build first, then the function checks, the flow and the
-# low-power build's flow side by side in three makes, which share no target:
-# the sign-off's runs write only under build/ci, and the low-power build's
-# stages take cores of their own
+# low-power build first, then the function checks, the flow, the low-power
+# build's flow and the alignment proofs side by side in four makes, which
+# share no target: the sign-off's runs write only under build/ci, the
+# proofs only under build/proof, and the low-power build's stages take cores
+# of their own
 CI_LP_CPUS := det_tile_CPUS=0-3 otemanu_det_CPUS=0-3
 
 ci: tools-present $(otemanu_det_SIGNOFF_VIEWS) eco-sources lp-sources
 	@mkdir -p $(BUILD)/ci
 	@$(MAKE) --no-print-directory ci-function-runs > $(BUILD)/ci/function.log 2>&1 & function=$$!; \
 	    $(MAKE) --no-print-directory ci-flow-lp $(CI_LP_CPUS) > $(BUILD)/ci/flow_lp.log 2>&1 & flow_lp=$$!; \
+	    $(MAKE) --no-print-directory check-alignment check-alignment-bad > $(BUILD)/ci/proof.log 2>&1 & proof=$$!; \
 	    $(MAKE) --no-print-directory ci-flow; flow_status=$$?; \
 	    wait $$function; function_status=$$?; \
 	    wait $$flow_lp; flow_lp_status=$$?; \
-	    cat $(BUILD)/ci/function.log $(BUILD)/ci/flow_lp.log; \
-	    echo "ci: function checks exit $$function_status, flow exit $$flow_status, low-power flow exit $$flow_lp_status"; \
-	    exit $$(( function_status != 0 || flow_status != 0 || flow_lp_status != 0 ))
+	    wait $$proof; proof_status=$$?; \
+	    cat $(BUILD)/ci/function.log $(BUILD)/ci/flow_lp.log $(BUILD)/ci/proof.log; \
+	    echo "ci: function checks exit $$function_status, flow exit $$flow_status," \
+	        "low-power flow exit $$flow_lp_status, alignment proofs exit $$proof_status"; \
+	    exit $$(( function_status != 0 || flow_status != 0 || flow_lp_status != 0 || proof_status != 0 ))
 
 # Every level from a clean checkout to GDS, the sign-off of each, and the
 # project's own checks on the routed views

@@ -742,8 +742,10 @@ def main():
     except Failure as error:
         print(f"power-breakdown: FAIL: {error}", file=sys.stderr)
         return 1
+    rule = ".. " + "=" * 76
+    banner = f"{rule}\n.. {Path(arguments.output).name}  Power breakdown of {arguments.run}\n{rule}\n\n"
     Path(arguments.output).parent.mkdir(parents=True, exist_ok=True)
-    Path(arguments.output).write_text(text)
+    Path(arguments.output).write_text(banner + text)
     print(f"power-breakdown: wrote {arguments.output}")
     return 0
 
