@@ -900,7 +900,8 @@ lp-model-changes: scripts/liberty_compare.py
 # cycle for cycle from reset, by an unbounded proof; and the same proof on
 # each seeded fault, which must fail
 ALIGNMENT_PROOF  := $(BUILD)/proof/alignment
-ALIGNMENT_FAULTS := short_line valid_pointer column7_staged sof_dropped column6_buffered pointer_unreset
+ALIGNMENT_FAULTS := short_line valid_pointer column7_staged sof_dropped column6_buffered pointer_unreset \
+                    valid_unreset
 
 .PHONY: check-alignment check-alignment-bad
 check-alignment: $(LP_SOURCES)/sources.sha256

@@ -560,7 +560,7 @@ before that review, and rows P6 to P16 came from it.
          early clock gives the register file its                placement rule (section 19.4).                 otemanu_det_lp
          hold.
    P12   One seeded fault (a line one stage short)    medium    The proof leaves reset, valid, sof and data    check-alignment,
-         does not show that the proof's environment             free in every cycle, and must fail on six      check-alignment-bad
+         does not show that the proof's environment             free in every cycle, and must fail on seven    check-alignment-bad
          holds bubbles, resets in flight and every              seeded faults (section 19.6). Equality of the
          column. A pointer that moves only with                 whole tile at its ports rests on the module's
          valid words would pass a proof driven with             proof, the unchanged rest of the RTL and the

@@ -1446,7 +1446,7 @@ and leaves reset, valid, sof and data free in every cycle. The same proof
 must fail on each of a set of seeded faults (make check-alignment-bad): a
 line one stage short, a pointer that moves only with valid words, column 7
 through stage 7, column 6 through the buffer, the sof bit dropped, and a
-pointer that reset does not clear. The
+pointer or a valid line that reset does not clear. The
 rest of the tile's RTL is unchanged, which the patch shows, and the tile's
 equality at its ports rests on the module's proof and on the testbench. The
 branch-metric outputs have no reset in either build, so they are equal from

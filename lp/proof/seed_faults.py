@@ -27,6 +27,12 @@ FAULTS = [
                            "      pointer <= pointer + 3'd1;\n")],
     ),
     (
+        "    if (reset) begin\n"
+        "      line_valid <= '0;\n",
+        [("VALID_UNRESET", "    if (1'b0) begin\n"
+                           "      line_valid <= '0;\n")],
+    ),
+    (
         "  assign last_in_word = (column == 3'd6) ? sample_word : entry_read;\n",
         [("COLUMN6_BUFFERED", "  assign last_in_word = entry_read;\n"),
          ("COLUMN7_STAGED", "  assign last_in_word = (column >= 3'd6) ? sample_word : entry_read;\n")],
