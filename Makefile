@@ -463,6 +463,17 @@ otemanu_det-route:      $(TOP)/5_3_fill.spef $(TOP)/6_1_eco.spef \
 # otemanu_det metal-only change of release 1.4
 # ------------------------------------------------------------------------------
 
+# The register file's Liberty for sign-off, without the placeholder power
+# tables, since the specification counts 1.0 mW for each SRAM. It stands
+# ahead of every sign-off rule that names it, the changed block's included
+MACRO_VIEWS      := $(BUILD)/macros
+SRAM_LIB         := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+$(MACRO_VIEWS)/fakeregfile_64x64.lib: $(SRAM_LIB) scripts/macro_power_view.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_power_view.py $< $@
+
+otemanu_det_SIGNOFF_VIEWS := $(MACRO_VIEWS)/fakeregfile_64x64.lib
+
 # The routed block of release 1.3 (run 36) is the base, rebuilt from the
 # RTL and scripts as they are. The change's sources are made at the top of
 # this file.
@@ -745,16 +756,6 @@ otemanu_det-views: $(otemanu_det_VIEWS)
 
 .SECONDARY: $(addprefix $(VIEW_STAMPS)/views_,$(otemanu_det_CORNERS)) $(addprefix $(VIEW_STAMPS)/views_shift_,$(otemanu_det_CORNERS)) \
             $(foreach mode,$(otemanu_det_MODES),$(addprefix $(VIEW_STAMPS)/sdc_$(mode)_,$(otemanu_det_CORNERS)))
-
-# The register file's Liberty for sign-off, without the placeholder power
-# tables, since the specification counts 1.0 mW for each SRAM
-MACRO_VIEWS      := $(BUILD)/macros
-SRAM_LIB         := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
-$(MACRO_VIEWS)/fakeregfile_64x64.lib: $(SRAM_LIB) scripts/macro_power_view.py
-	@mkdir -p $(@D)
-	python3 scripts/macro_power_view.py $< $@
-
-otemanu_det_SIGNOFF_VIEWS := $(MACRO_VIEWS)/fakeregfile_64x64.lib
 
 # Bump fields of the sign-off configuration, from the power grid stage, in
 # each orientation and both alignments of the SoC's array
