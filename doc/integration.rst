@@ -1164,3 +1164,105 @@ the functional cells in the tile and 5.8% in the top, against the limit of
 from 11.0% to 17.7% in the top, so a tile leaks 0.0105 mW at TT against
 0.0068 mW. The utilization of both levels stays within the floorplan
 check's 3 points on the fixed outline.
+
+14 The Low-Power Build
+======================
+
+Release 1.6 adds a low-power build of the 800 MHz block for an SoC that
+carries two detectors. Its function, ports, pins, outline, latency of 278
+cycles and 800 MHz timing targets are those of release 1.4, the error-clear
+behaviour of section 12 included. Its levels are det_tile_lp (tile run 11)
+and otemanu_det_lp (run 42), laid out afresh from synthesis. The build
+draws 54.19 mW on the workload at TT by the sign-off's count, against
+60.62 mW for release 1.4, and a tile draws 2.613 mW against 3.007 mW. Two
+instances draw 108.4 mW. The figures of this section are those of the two
+runs, and the release run of release 1.6 repeats them.
+
+14.1 What Changed Inside
+------------------------
+
+Three changes give the saving. Inside each tile the column alignment line
+(section 4) keeps its valid bits as a shift line and its last stage as a
+register, and holds the other six stages as a buffer written and read by a
+pointer, so a tile in column 0 loads two words a cycle in place of seven.
+The line gives the same outputs in every cycle, which a proof of the line
+against the released one shows. The tile's and the top's clock trees are
+built from smaller clock gates and buffers of smaller input load. None of
+this changes what the SoC sees at the pins beyond the timing models.
+
+14.2 Power by Column
+--------------------
+
+The sign-off's figure counts each of the 16 tiles at the figure of the
+tile in column 0, where the alignment line saves most. The table below
+gives the block's power with each tile on the workload's activity of its
+own instance, which is the better figure for the SoC's power budget.
+
+.. table:: Power of the block on the workload at TT
+
+   =========================================  ===========  ===========  ==========
+   Figure                                     800 MHz,     900 MHz,     Low power,
+                                              release 1.4  release 1.5  release 1.6
+   =========================================  ===========  ===========  ==========
+   Block, sign-off (tiles at column 0)        60.62 mW     68.76 mW     54.19 mW
+   Block, each tile on its own activity       57.42 mW     not read     53.45 mW
+   One tile, column 0 (u_tile_0)              3.007 mW     3.395 mW     2.613 mW
+   One tile, column 7 (u_tile_7)              2.612 mW     not read     2.465 mW
+   Top logic without tiles and SRAMs          8.43 mW      10.37 mW     8.31 mW
+   =========================================  ===========  ===========  ==========
+
+The 900 MHz build was not read by column. Both figures leave out about
+0.25 mW that the tiles' outputs spend in the top's wires, since neither
+level's run counts it.
+
+14.3 Views and Timing
+---------------------
+
+The modules keep their names det_tile and otemanu_det, so the build's
+views carry the same cell and file names as the 800 MHz views and are told
+apart by their folders, build/otemanu_det_lp/final and
+build/det_tile_lp/final (make views, or make otemanu_det_lp-views). The
+block's LEF is equal to release 1.4's in outline, in every signal pin's
+layer, side, order and position and in every supply shape, and no pin moved
+(check-grade-lef). The GDS, DEF, netlist, SPEF, Liberty, SDC and scan
+chain description are new.
+
+The timing models change with the new clock trees. Against release 1.4's
+block (make lp-model-changes, tables compared at their smallest slew and
+load), the clock insertion from the clk pin is up to 33.1 ps later at SS
+and 21.6 ps at FF, clock-to-output arcs are up to 90.2 ps later at SS
+(dec_sof) and 48.3 ps at FF, and setup and hold constraints of the inputs
+move by up to 53.1 ps at SS and 24.3 ps at FF (scan_in[3]). The SoC must
+time the build on its own models and balance its tree to the mean arrival
+that they report (section 2.1); the port budgets outside the block are
+those of section 2.2.
+
+14.4 Figures
+------------
+
+The slacks come from the sign-off command on each level. The table below
+gives the main figures of the build beside release 1.4's.
+
+.. table:: Main figures of the low-power build
+
+   ===========================================  ==========================  ==========================
+   Figure                                       Release 1.4                 Low power, release 1.6
+   ===========================================  ==========================  ==========================
+   Block setup slack, func, SS                  +51.1 ps                    +98.8 ps
+   Block hold slack, func, FF                   +4.0 ps                     +10.2 ps
+   Block hold slack, shift, FF                  +4.0 ps                     +6.7 ps
+   Tile setup slack, SS                         +43.0 ps                    +68.4 ps
+   Tile hold slack, FF                          +5.6 ps                     +8.1 ps
+   Clock latency and skew of the block          274.3 ps, 28.7 ps           314.8 ps, 25.8 ps
+   Power of the block, TT                       60.62 mW                    54.19 mW
+   Power of a tile, TT                          3.007 mW                    2.613 mW
+   Worst drop of the tile                       0.19% (VDD)                 0.188% (VSS)
+   Worst drop of the top, field r0              1.19% (VDD)                 1.036% (VDD)
+   Worst drop of the top, every field           1.33% VDD, 1.34% VSS        1.155% VDD, 1.164% VSS
+   ===========================================  ==========================  ==========================
+
+The drop of the block in each bump field of section 3.2 is 1.036% on VDD
+and 0.830% on VSS in field r0, 1.036% and 0.833% in my, 1.155% and 1.054%
+in r0_second and 1.155% and 1.164% in my_second, against the top's share of
+1.5%. The clock figures keep the limits of section 2.1 (595 ps to any register,
+110 to 180 ps inside each tile, 100 ps of skew).

@@ -17,8 +17,10 @@ gave SIGNOFF PASS in make signoff and again in make release. From release
 1.4 on the changed block has a configuration of its own (otemanu_det_eco),
 whose checks follow the base's in the table. From release 1.5 on a 900 MHz
 grade of both levels (det_tile_900, otemanu_det_900) is released beside
-them, and its row gives the grade's runs and checks. Layout runs are
-numbered as in runs/ (Otemanu-DET Runs).
+them, and its row gives the grade's runs and checks. From release 1.6 on a
+low-power build of the 800 MHz block (det_tile_lp, otemanu_det_lp) is
+released beside them too. Layout runs are numbered as in runs/
+(Otemanu-DET Runs).
 
 The releases are listed below in the order in which they were made, each
 with a section of its own in the same order. The checks are those that
@@ -42,6 +44,9 @@ passed at each level in make release.
                                               31        change on run 36
    1.5      see 7.1   c3ead1e   40     9      28, 30    900 MHz grade, with the levels
                                                         of 1.4 passing as released
+   1.6      see 8.1   f7bc48d   42     11     28,       low-power build of the 800 MHz
+                                              running   block, with the levels of 1.4
+                                                        and 1.5 passing as released
    =======  ========  ========  =====  =====  ========  ==============================
 
 2 Release 1.0
@@ -680,3 +685,139 @@ of release 1.5.
   (M4.S.3, M4.S.4) lie where a strap's via stack meets a signal wire on M4.
 * The same three mutants survive in the grade's draws as in release 1.3's
   (acs_unit.sv line 72, traceback.sv line 147, det_tile.sv line 186).
+
+8 Release 1.6
+=============
+
+Release 1.6 adds a low-power build of the 800 MHz block, det_tile_lp and
+otemanu_det_lp, with release 1.4's function, timing targets, pins and
+outline, at 54.19 mW on the workload against 60.62 mW (goal 55.0 mW), and
+a tile at 2.613 mW against 3.007 mW (goal 2.70 mW). The levels of releases
+1.4 and 1.5 build and pass as released.
+
+8.1 Release Run
+---------------
+
+Release 1.6 is the commit titled for it. Its release run took five clean
+clones of commit f7bc48d with build/ empty, side by side, with make
+signoff's and make release's command lines split over them. Both
+low-power levels, the 800 MHz tile and base and both 900 MHz levels gave
+SIGNOFF PASS with --record, and the release bars passed at det_tile,
+det_tile_900 and det_tile_lp. Every project check of every build passed,
+and each of the 153 damaged-copy runs failed as it must (40, 39, 37 and
+37). The other three bump fields of the low-power block passed power and
+ir. The changed block's --record run and the release bars of the four
+blocks were still running when this was written, and the DRC draws of the
+low-power block were stopped to let them finish. The run is recorded in
+Run Record: Release 1.6.
+
+8.2 Changes
+-----------
+
+The changes since release 1.5 are listed below, each with its row of the
+Otemanu-DET Design Review where it has one.
+
+* The block specification plans the build in section 19 (P1 to P16), with
+  the released power by unit, three measures with their trials and costs,
+  and how the changed RTL is shown equal at the ports. The integration notes
+  give what the SoC takes anew (section 14).
+* make builds the build with the same rules and GRADE=lp, from the changed
+  block's sources with the patch set in lp/, in build folders of its own,
+  with its own settings, constraints that read the 800 MHz levels', design
+  descriptions and sign-off configurations that include the locked limits.
+  make signoff, views, release, class-timing and CI cover it, and make
+  drc-draws draws its block.
+* M1: the tile's column alignment as an addressed buffer (lp/), proven
+  equal to the released line by an unbounded proof (make check-alignment)
+  that fails on each of six seeded faults (make check-alignment-bad) (P7,
+  P12, P15).
+* M2 and M3: the tile's and the top's clock trees with strong gates of size
+  ICGx4 and buffers of small input load, and a skew target of 25 ps in the
+  tile (P10, P11).
+* The tile's clock-tree stage leaves out its root delay buffer when the
+  settings name no cell for it; the released tiles rebuild byte for byte.
+* New reports: the power breakdown by unit, register group and enable duty
+  (scripts/power_breakdown.py), the block's power with every tile on its own
+  activity (make det_tile-power-columns, P2, P8), and the build's timing
+  models against release 1.4's (make lp-model-changes, P13).
+* CI runs the function checks, both flows, the low-power flow and the
+  alignment proofs side by side.
+
+8.3 Closed Items
+----------------
+
+Release 1.6 closed the item below.
+
+* A block about 10% lower in power for an SoC with two detectors, with the
+  same function, timing, pins and outline: 10.6% lower by the sign-off's
+  figure and 6.9% lower with every tile on its own activity.
+
+8.4 Targets and Results
+-----------------------
+
+The table below gives the targets whose figure differs in the low-power
+build, for tile run 11 and block run 42. Every other target of section 5.2
+holds for the build, with the figures of Run Record: Release 1.6.
+
+.. table:: Targets and results of the low-power build
+
+   ==============================  =========================  ================================  ==========  ===================
+   Target                          Specification              Measured                          Run         Check
+   ==============================  =========================  ================================  ==========  ===================
+   Power, one tile, workload       at most 2.70 mW at TT      2.613 mW (3.007 released)         11          sign-off goal
+   Power, one block, workload      at most 55.0 mW at TT      54.19 mW (60.62 released); 53.45  42          sign-off goal,
+                                                              mW with each tile on its own                  power by column
+                                                              activity (57.42 released)
+   Workload of the power figure    4,690 to 4,760 ns          4,720.3 ns, func, TT, no window   11, 42      sign-off goal
+   Functional clock, setup at SS   800 MHz, 40 ps, 5% OCV     +68.4 ps tile, +98.8 ps block     11, 42      sign-off
+   Hold at FF and SS               8 ps uncertainty           +8.1 ps tile, +6.7 ps block (FF)  11, 42      sign-off
+   Flat timing of the block        setup SS, hold SS and FF   setup +60.9 ps, hold +9.5 ps      42          check-flat-timing
+   Scan shift                      100 MHz                    setup +1,528.1 ps flat            42          check-flat-timing
+   Throughput and latency          2 bits, at most 300        2.000 and 278                     42          bench
+   Line and branch coverage        90%, sign-off's bar        100% at both levels               11, 42      sign-off
+   Mutants caught (sign-off bar)   85% of 30, 70% of 20       tile 30 and 20, block 29 and 18   11, 42      sign-off
+   Tile and block die              release 1.4's outline      26.352 x 71.784 um, 245.43 x      11, 42      sign-off goals
+                                                              164.70 um
+   Tile utilization                60%                        59.7% with the spares             11          check-floorplan
+   Top utilization                 53% outside the tiles      51.8% with the spares             42          check-floorplan
+   Tile clock pin to tile flops    110 to 180 ps              121.6 to 149.3 ps (flat, SS)      42          check-latency
+   Corner pin to any flop          at most 595 ps             297.3 to 333.3 ps                 42          check-latency
+   Skew across the block           at most 100 ps             36.0 ps                           42          check-latency
+   SLVT share                      at most 32%                3.9% tile, 5.2% top               11, 42      check-slvt
+   Static drop, each rail          0.5% tile, 1.5% top        0.188% tile; top 1.036% in field  11, 42      sign-off, power
+                                                              r0, worst of every field 1.155%               and ir per field
+                                                              and 1.164% (VDD and VSS)
+   Models against each level       within 10 ps               0.5 ps tile, 2.2 ps block         11, 42      check-tile-liberty,
+                                                                                                            check-block-liberty
+   Abstracts against release 1.4   drop-in                    0 signal pins moved in 183 and    11, 42      check-grade-lef
+                                                              80; the block's LEF equal byte
+                                                              for byte
+   Alignment line                  equal to release 1.4's     proven, 7 seeded faults fail      11          check-alignment
+   ==============================  =========================  ================================  ==========  ===================
+
+8.5 Open Items and Limits
+-------------------------
+
+The items below are open or were not checked in full. They are the limits
+of release 1.6.
+
+* Every item of sections 6.5 and 7.5 holds for the levels of releases 1.4
+  and 1.5, and for the low-power build where it concerns the function, the
+  spare flops, the register file, DRC sampling, LVS and the bump rows.
+* The sign-off's figure of the block counts every tile as column 0 and
+  credits the build's saving 1.6 times over (6.43 mW against 3.97 mW with
+  every tile on its own activity).
+* The switching power of the tiles' output nets in the top (0.25 mW in run
+  36) is in neither level's power figure.
+* The whole low-power tile was not proven equal to release 1.4's at its
+  ports: a proof of both tiles stayed undecided on bm_metric and bm_adj,
+  so the equality rests on the alignment proof, the unchanged rest of the
+  RTL and the testbench.
+* A new mutant of the low-power block survives the locked testbench (tile
+  1's valid line with its reset stuck inactive); the alignment proof
+  catches it.
+* The sign-off's rtl check leaves 267 compare points of the low-power tile
+  on 20,000 random cycles.
+* No flat power run of the whole block was made; its power by column is
+  composed of 16 runs of the routed tile, one for each instance's
+  activity, and the top's own figure.

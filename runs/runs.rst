@@ -17,7 +17,7 @@ named in the last column (Run Record: Sizing by Predictor Order, Tile
 Placement at Order 4, Tile Routing and Sign-off, Top Placement, Top Routing
 and Sign-off, SRAM Column and Routing from No Overflow, Equalizer Port
 Margin in Flat Timing, Sign-off in One Piece, Release 1.1, Release 1.2,
-Release 1.3, Release 1.4, Release 1.5) hold the paths, the diagnosis and the fix. From run 20 on the
+Release 1.3, Release 1.4, Release 1.5, Release 1.6) hold the paths, the diagnosis and the fix. From run 20 on the
 top has the SRAM column floorplan and the registered equalizer port, and
 from run 30 on the column's rows keep off the die's edges. Run 31 is the
 functional ECO of release 1.2 on run 30, with no global routing of its own.
@@ -29,7 +29,11 @@ it has no global routing of its own and the cell area of run 36.
 Tile runs 7 to 9 and runs 38 to 40 are the 900 MHz grade (levels
 det_tile_900 and otemanu_det_900) at 1.111 ns. Tile run 7 and run 38 were
 rebuilt in their folders before their overflow and router markers were
-read, so those stand as n/a.
+read, so those stand as n/a. Tile runs 10 and 11 and runs 41 and 42 are
+the low-power build at 1.25 ns (levels det_tile_lp and otemanu_det_lp), each
+with one group of its power measures. Tile run 10 and run 41 were rebuilt in
+place by the next run and signed off for power alone, so their overflow,
+router markers and area stand as n/a.
 Generated pictures in this folder are written by flow/common/picture.tcl,
 flow/otemanu_det/picture.tcl, flow/otemanu_det/congestion_picture.py and
 scripts/spare_picture.py.
@@ -52,6 +56,9 @@ scripts/spare_picture.py.
                 grew, rejected
    tile    8    900 MHz, ir fails     +29.3      0         +9.4      0         0    1,046.5     release_1_5
    tile    9    signed off, 900 MHz   +56.7      0         +9.3      0         0    1,047.5     release_1_5
+   tile    10   low power, M1         +51.3      0         +10.7     n/a       n/a  n/a         release_1_6
+   tile    11   signed off, low       +60.9      0         +9.5      0         0    1,008.3     release_1_6
+                power, M1 and M2
    top     1    detailed placement    +58.9      0         n/a       n/a       n/a  2,665.7     top_placement
    top     4    detailed placement    +63.8      0         +18.7     n/a       n/a  2,445.9     top_placement
    top     9    detailed placement    -22.2      -153.4    +18.7     n/a       n/a  2,484.9     top_placement
@@ -83,6 +90,9 @@ scripts/spare_picture.py.
                 grew, rejected
    top     39   900 MHz, on tile 8    +45.6      0         +10.9     0         0    2,692.9     release_1_5
    top     40   signed off, 900 MHz   +41.1      0         +8.0      0         0    2,732.0     release_1_5
+   top     41   low power, tile 11    +53.8      0         +6.2      n/a       n/a  n/a         release_1_6
+   top     42   signed off, low       +83.9      0         +9.5      0         0    2,507.4     release_1_6
+                power, M3
    ======  ===  ====================  =========  ========  ========  ========  ===  ==========  ==================
 
 The sign-off command's figures of the signed-off runs are kept in
