@@ -44,8 +44,8 @@ passed at each level in make release.
                                               31        change on run 36
    1.5      see 7.1   c3ead1e   40     9      28, 30    900 MHz grade, with the levels
                                                         of 1.4 passing as released
-   1.6      see 8.1   f7bc48d   42     11     28,       low-power build of the 800 MHz
-                                              running   block, with the levels of 1.4
+   1.6      see 8.1   f7bc48d   42     11     28, 30    low-power build of the 800 MHz
+                                                        block, with the levels of 1.4
                                                         and 1.5 passing as released
    =======  ========  ========  =====  =====  ========  ==============================
 
@@ -700,16 +700,24 @@ a tile at 2.613 mW against 3.007 mW (goal 2.70 mW). The levels of releases
 
 Release 1.6 is the commit titled for it. Its release run took five clean
 clones of commit f7bc48d with build/ empty, side by side, with make
-signoff's and make release's command lines split over them. Both
-low-power levels, the 800 MHz tile and base and both 900 MHz levels gave
-SIGNOFF PASS with --record, and the release bars passed at det_tile,
-det_tile_900 and det_tile_lp. Every project check of every build passed,
-and each of the 153 damaged-copy runs failed as it must (40, 39, 37 and
-37). The other three bump fields of the low-power block passed power and
-ir. The changed block's --record run and the release bars of the four
-blocks were still running when this was written, and the DRC draws of the
-low-power block were stopped to let them finish. The run is recorded in
-Run Record: Release 1.6.
+signoff's and make release's command lines split over them. All seven
+levels gave SIGNOFF PASS with --record and again with the release bars.
+Every project check of every build passed, and each of the 153
+damaged-copy runs failed as it must (40 on the base, 39 on the changed
+block, 37 on the grade and 37 on the low-power build). The other three
+bump fields of the low-power block passed power and ir. The DRC draws of
+the low-power block were stopped to let the release bars finish. The run is
+recorded in Run Record: Release 1.6:
+
+.. code-block:: text
+
+   SIGNOFF PASS det_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS otemanu_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS otemanu_det_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS det_tile_900: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS otemanu_det_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS det_tile_lp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS otemanu_det_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 8.2 Changes
 -----------

@@ -399,15 +399,16 @@ finished --record runs rewrote no row of runs/signoff.csv.
    =====  ==========================================  ===================================================
    A1     det_tile, otemanu_det: make signoff's       SIGNOFF PASS both (27, 29); every check passed, 40
           command lines with --record, make checks    damaged copies failed; release bars: det_tile 28,
-          and the change's checks, release bars       otemanu_det running at landing
-   A2     otemanu_det_eco: the same                   running at landing (section 11)
+          and the change's checks, release bars       otemanu_det 30
+   A2     otemanu_det_eco: the same                   SIGNOFF PASS (30) at the second attempt (section
+                                                      11); checks-eco passed, 39 damaged copies failed;
+                                                      release bars 31
    B      det_tile_900, otemanu_det_900: make views,  SIGNOFF PASS both (27, 29); checks-900 passed;
-          --record, checks-900, release bars          release bars: det_tile_900 28, otemanu_det_900
-                                                      running at landing
+          --record, checks-900, release bars          release bars: det_tile_900 28, otemanu_det_900 30
    C      det_tile_lp, otemanu_det_lp: make views,    SIGNOFF PASS both (27, 29); checks-lp and the
           --record, checks-lp and the alignment       alignment proofs passed, 37 damaged copies and 6
           proofs, release bars                        seeded faults failed; release bars: det_tile_lp
-                                                      28, otemanu_det_lp running at landing
+                                                      28, otemanu_det_lp 30
    D      the low-power block's other bump fields     power and ir pass in my, r0_second, my_second
           and DRC draws                               (section 8); det_tile_lp sign-off 28 (its record
                                                       check held the figures to the committed rows);
@@ -427,11 +428,19 @@ The verdict lines follow.
    clone C:  SIGNOFF PASS det_tile_lp: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    clone C:  SIGNOFF PASS otemanu_det_lp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    clone C:  SIGNOFF PASS det_tile_lp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   clone A1: SIGNOFF PASS otemanu_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   clone A2: SIGNOFF PASS det_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   clone A2: SIGNOFF PASS otemanu_det_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   clone A2: SIGNOFF PASS otemanu_det_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   clone B:  SIGNOFF PASS otemanu_det_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   clone C:  SIGNOFF PASS otemanu_det_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    clone D:  SIGNOFF PASS det_tile_lp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The changed block's --record run (clone A2) and the release bars of the
-four blocks were still running when this record landed, at 19 to 62 of the
-85 windows of their DRC. CI (.ci/run with an empty HOME, on a clean clone)
+Every level gave SIGNOFF PASS with --record and again with the release
+bars: det_tile 27 and 28, otemanu_det 29 and 30, otemanu_det_eco 30 and
+31, det_tile_900 27 and 28, otemanu_det_900 29 and 30, det_tile_lp 27 and
+28, otemanu_det_lp 29 and 30. The release run ended at 11:25, four hours
+after it began, with the four blocks' DRC the last to finish. CI (.ci/run with an empty HOME, on a clean clone)
 passed on commit 6988cb4 in 21.4 minutes and on commit 79d224c, which runs
 its proofs beside the flows, in 35.2 minutes, both with the release clones
 loading the machine (load 30 to 50 for 15 cores). No CI run was made on an
