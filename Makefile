@@ -952,10 +952,12 @@ checks-lp:
 .PHONY: ci ci-function ci-flow signoff views
 
 # Testbench, coverage and mutants at both levels, from the sources alone,
-# the testbench on the changed block's patched sources and on the low-power
-# build's, and the lock and design of the grade's and the build's levels
+# the testbench on the changed block's patched sources, the lock and design
+# of the grade's levels, and testbench, coverage and mutants of the
+# low-power build's levels on its patched sources
 ci-function: $(otemanu_det_SIGNOFF_VIEWS) eco-sources lp-sources
 	$(MAKE) --no-print-directory ci-function-runs
+	$(MAKE) --no-print-directory ci-function-lp
 
 .PHONY: ci-function-runs
 ci-function-runs:
@@ -964,8 +966,13 @@ ci-function-runs:
 	$(SIGNOFF) run signoff/otemanu_det_eco.toml --only lock,design,bench --out $(BUILD)/ci/otemanu_det_eco
 	$(SIGNOFF) run signoff/det_tile_900.toml --only lock,design --out $(BUILD)/ci/det_tile_900
 	$(SIGNOFF) run signoff/otemanu_det_900.toml --only lock,design --out $(BUILD)/ci/otemanu_det_900
-	$(SIGNOFF) run signoff/det_tile_lp.toml --only lock,design,bench --out $(BUILD)/ci/det_tile_lp
-	$(SIGNOFF) run signoff/otemanu_det_lp.toml --only lock,design --out $(BUILD)/ci/otemanu_det_lp
+
+# The low-power build's own RTL: testbench, coverage and mutants at both of
+# its levels, in a make of its own beside the others
+.PHONY: ci-function-lp
+ci-function-lp:
+	$(SIGNOFF) run signoff/det_tile_lp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/det_tile_lp
+	$(SIGNOFF) run signoff/otemanu_det_lp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/otemanu_det_lp
 
 # The tile through global placement with its checks, equivalence and early
 # sign-off; the top synthesized on the tile's views, placed and checked early.
@@ -979,26 +986,28 @@ ci-flow-lp:
 	$(LP_MAKE) det_tile-ci det_tile-early otemanu_det-early
 
 # The register file's view and the sources of the changed block and the
-# low-power build first, then the function checks, the flow, the low-power
-# build's flow and the alignment proofs side by side in four makes, which
-# share no target: the sign-off's runs write only under build/ci, the
-# proofs only under build/proof, and the low-power build's stages take cores
-# of their own
+# low-power build first, then the function checks, the low-power build's
+# function checks, the flow, the low-power build's flow and the alignment
+# proofs side by side in five makes, which share no target: the sign-off's
+# runs write only under their own folders of build/ci, the proofs only under
+# build/proof, and the low-power build's stages take cores of their own
 CI_LP_CPUS := det_tile_CPUS=0-3 otemanu_det_CPUS=0-3
 
 ci: tools-present $(otemanu_det_SIGNOFF_VIEWS) eco-sources lp-sources
 	@mkdir -p $(BUILD)/ci
 	@$(MAKE) --no-print-directory ci-function-runs > $(BUILD)/ci/function.log 2>&1 & function=$$!; \
+	    $(MAKE) --no-print-directory ci-function-lp > $(BUILD)/ci/function_lp.log 2>&1 & function_lp=$$!; \
 	    $(MAKE) --no-print-directory ci-flow-lp $(CI_LP_CPUS) > $(BUILD)/ci/flow_lp.log 2>&1 & flow_lp=$$!; \
 	    $(MAKE) --no-print-directory check-alignment check-alignment-bad > $(BUILD)/ci/proof.log 2>&1 & proof=$$!; \
 	    $(MAKE) --no-print-directory ci-flow; flow_status=$$?; \
 	    wait $$function; function_status=$$?; \
+	    wait $$function_lp; function_lp_status=$$?; \
 	    wait $$flow_lp; flow_lp_status=$$?; \
 	    wait $$proof; proof_status=$$?; \
-	    cat $(BUILD)/ci/function.log $(BUILD)/ci/flow_lp.log $(BUILD)/ci/proof.log; \
-	    echo "ci: function checks exit $$function_status, flow exit $$flow_status," \
-	        "low-power flow exit $$flow_lp_status, alignment proofs exit $$proof_status"; \
-	    exit $$(( function_status != 0 || flow_status != 0 || flow_lp_status != 0 || proof_status != 0 ))
+	    cat $(BUILD)/ci/function.log $(BUILD)/ci/function_lp.log $(BUILD)/ci/flow_lp.log $(BUILD)/ci/proof.log; \
+	    echo "ci: function checks exit $$function_status, low-power function checks exit $$function_lp_status," \
+	        "flow exit $$flow_status, low-power flow exit $$flow_lp_status, alignment proofs exit $$proof_status"; \
+	    exit $$(( function_status != 0 || function_lp_status != 0 || flow_status != 0 || flow_lp_status != 0 || proof_status != 0 ))
 
 # Every level from a clean checkout to GDS, the sign-off of each, and the
 # project's own checks on the routed views

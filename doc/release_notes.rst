@@ -749,7 +749,8 @@ Otemanu-DET Design Review where it has one.
   activity (make det_tile-power-columns, P2, P8), and the build's timing
   models against release 1.4's (make lp-model-changes, P13).
 * CI runs the function checks, both flows, the low-power flow and the
-  alignment proofs side by side.
+  alignment proofs side by side, and since the release run, testbench,
+  coverage and mutants of both low-power levels in a make of their own.
 
 8.3 Closed Items
 ----------------
