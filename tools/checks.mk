@@ -11,6 +11,11 @@ CHECK_LAYOUT        = laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
 CHECK_SIM           = poppy sim -nospecify --timescale 1ns/1ps
 CHECK_RTL_SIM       = poppy sim --timescale 1ns/1ps
 
+# $(call check_dump_sim,VCD,CASE_DIR): the simulator on netlists, on one
+# thread so that a run repeats exactly, with the test cases of CASE_DIR and a
+# VCD of every net (make otemanu_det-power-flat)
+check_dump_sim      = $(CHECK_SIM) --threads 1 -vcd $(1) '+define+CASE_DIR="$(2)/tests/cases/"'
+
 # ------------------------------------------------------------------------------
 # Views under check
 # ------------------------------------------------------------------------------
