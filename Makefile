@@ -936,6 +936,51 @@ det_tile-power-columns: det_tile-views scripts/column_design.py scripts/power_co
 	    $(BUILD)/signoff/$(TOP_LEVEL)/report.json --run "$(TILE_LEVEL) and $(TOP_LEVEL) as built" > $(POWER_COLUMNS)/$(TILE_LEVEL).rst
 	cat $(POWER_COLUMNS)/$(TILE_LEVEL).rst
 
+# Power of the flat routed block on the workload, by tile instance: the
+# routed netlists of both levels simulated together on the workload with a
+# VCD of every net, then both levels' netlists with their typical
+# parasitics in one session (scripts/flat_power.tcl). Each tile runs on its
+# own activity with the top's wires on its outputs. A report beside the
+# sign-off's power check, after make views (make otemanu_det-power-flat,
+# otemanu_det_lp-power-flat). The VCD (about 4.5 GB) is deleted after use.
+POWER_FLAT         := $(BUILD)/power_flat/$(TOP_LEVEL)
+POWER_FLAT_SOURCES := $(if $(filter lp,$(GRADE)),$(LP_SOURCES),$(if $(GRADE),$(ECO_SOURCES),.))
+
+.PHONY: otemanu_det-power-flat otemanu_det-power-flat-bad
+otemanu_det-power-flat: det_tile-views otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS) \
+                        $(if $(GRADE),eco-sources) $(if $(filter lp,$(GRADE)),lp-sources) \
+                        $(CHECK_DIR)/cells/flavour_cells.v scripts/flat_power.tcl
+	@mkdir -p $(POWER_FLAT)
+	$(call check_dump_sim,$(POWER_FLAT)/workload.vcd,$(POWER_FLAT_SOURCES)) --top otemanu_det_tb \
+	    $(CHECK_CELL_MODELS) $(CHECK_DIR)/cells/flavour_cells.v $(TOP)/final/otemanu_det.v \
+	    $(TILE)/final/det_tile.v $(CHECK_SRAM_MODEL) $(POWER_FLAT_SOURCES)/tb/otemanu_det_tb.sv \
+	    +test=workload > $(POWER_FLAT)/bench.log 2>&1
+	grep -E '^(test workload|BENCH)' $(POWER_FLAT)/bench.log && grep -q '^BENCH PASS' $(POWER_FLAT)/bench.log
+	$(call check_run,check-flat-power-$(TOP_LEVEL),$(call power_flat_env,$(POWER_FLAT)/workload.vcd,otemanu_det_tb/dut) \
+	    REPORT=$(POWER_FLAT)/power.tsv $(CHECK_LAYOUT) scripts/flat_power.tcl)
+	rm -f $(POWER_FLAT)/workload.vcd
+
+# $(call power_flat_env,VCD,SCOPE): the flat power report's inputs
+power_flat_env = THREADS=$(CHECK_THREADS) TOP_NETLIST=$(TOP)/final/otemanu_det.v \
+    TOP_SPEF=$(TOP)/final/otemanu_det_tt.spef TILE_NETLIST=$(TILE)/final/det_tile.v \
+    TILE_SPEF=$(TILE)/final/det_tile_tt.spef MEMORY_LIB=$(otemanu_det_SIGNOFF_VIEWS) \
+    SDC=constraints/$(TOP_LEVEL).func.sdc VCD=$(1) SCOPE=$(2)
+
+# The report fails on activity read under a scope that is not the block's:
+# a short test's VCD read under the testbench's scope, whose nets do not
+# name the block's pins
+otemanu_det-power-flat-bad: det_tile-views otemanu_det-views $(otemanu_det_SIGNOFF_VIEWS) \
+                            $(if $(GRADE),eco-sources) $(if $(filter lp,$(GRADE)),lp-sources) \
+                            $(CHECK_DIR)/cells/flavour_cells.v scripts/flat_power.tcl
+	@mkdir -p $(CHECK_DIR)/bad
+	$(call check_dump_sim,$(CHECK_DIR)/bad/workload.vcd,$(POWER_FLAT_SOURCES)) --top otemanu_det_tb \
+	    $(CHECK_CELL_MODELS) $(CHECK_DIR)/cells/flavour_cells.v $(TOP)/final/otemanu_det.v \
+	    $(TILE)/final/det_tile.v $(CHECK_SRAM_MODEL) $(POWER_FLAT_SOURCES)/tb/otemanu_det_tb.sv \
+	    +test=config > $(CHECK_DIR)/bad/bench.log 2>&1
+	$(call check_fails,$@,output pins have no activity from the VCD or the clock,\
+	    env $(call power_flat_env,$(CHECK_DIR)/bad/workload.vcd,otemanu_det_tb) \
+	    REPORT=$(CHECK_DIR)/bad/power.tsv $(CHECK_LAYOUT) scripts/flat_power.tcl)
+
 # The project's checks on the routed views of the grade and the low-power
 # build
 .PHONY: checks-900 checks-lp
