@@ -513,11 +513,11 @@ before that review, and rows P6 to P16 came from it.
          lowers it with no design change.                       workload_ns held between 4,690 and 4,760 ns
                                                                 (section 19.2).
    P2    The block counts every tile as column 0      high      The tile stays measured on u_tile_0. Every     make det_tile-power-columns and
-         (112 stage loads of the alignment line                 column-dependent measure is also judged with   det_tile_lp-power-columns, Run
-         where the real block has 56), so a                     each tile on its own activity, and no tile     Record: Release 1.6 (power by
-         column-dependent saving is over-credited,              may draw more than the released tile on the    column)
-         and a tile measured on another instance                same instance (section 19.2).
-         reads about 12% lower with no change.
+         (112 stage loads of the alignment line                 column-dependent measure is also judged with   det_tile_lp-power-columns, make
+         where the real block has 56), so a                     each tile on its own activity, and no tile     otemanu_det-power-flat and
+         column-dependent saving is over-credited,              may draw more than the released tile on the    otemanu_det_lp-power-flat (flat
+         and a tile measured on another instance                same instance (section 19.2).                  block), Run Record: Release 1.6
+         reads about 12% lower with no change.                                                                 (power by column)
    P3    Area removed on a fixed outline lowers       medium    Removed area is bounded by each band, and      check-floorplan of both lp
          utilization. The top at 51.9% has about 5%             measures that remove no area in the top come   levels (utilization)
          of its cell area to give before the                    first. M1 adds area, M2 and M3 shrink only

@@ -1206,14 +1206,18 @@ own instance, which is the better figure for the SoC's power budget.
    =========================================  ===========  ===========  ==========
    Block, sign-off (tiles at column 0)        60.62 mW     68.76 mW     54.19 mW
    Block, each tile on its own activity       57.42 mW     not read     53.45 mW
+   Block, flat, tiles on own activity         57.77 mW     not read     53.79 mW
    One tile, column 0 (u_tile_0)              3.007 mW     3.395 mW     2.613 mW
    One tile, column 7 (u_tile_7)              2.612 mW     not read     2.465 mW
    Top logic without tiles and SRAMs          8.43 mW      10.37 mW     8.31 mW
    =========================================  ===========  ===========  ==========
 
-The 900 MHz build was not read by column. Both figures leave out about
-0.25 mW that the tiles' outputs spend in the top's wires, since neither
-level's run counts it.
+The 900 MHz build was not read by column. The sign-off's figure and the
+one composed from the tile's runs leave out about 0.25 mW that the tiles'
+outputs spend in the top's wires, since neither level's run counts it. The
+flat figure, from a simulation and power report of the whole routed block
+(make otemanu_det-power-flat and otemanu_det_lp-power-flat), counts them;
+it is the project's report, not the sign-off's.
 
 14.3 Views and Timing
 ---------------------

@@ -706,8 +706,13 @@ Every project check of every build passed, and each of the 153
 damaged-copy runs failed as it must (40 on the base, 39 on the changed
 block, 37 on the grade and 37 on the low-power build). The other three
 bump fields of the low-power block passed power and ir. The DRC draws of
-the low-power block were stopped to let the release bars finish. The run is
-recorded in Run Record: Release 1.6:
+the low-power block were stopped to let the release bars finish, and were
+run after the release run on the working build, rebuilt from committed
+files on a replaced machine: the DRC item passed in each of the four with
+no violation (60,243 to 61,339 stock markers in 14 rules on 85 of the 425
+windows; the sign-off's own draw 59,872). CI (.ci/run with an empty HOME,
+on a clean clone) passed on commit 181eb39 in 10.2 minutes on an otherwise
+idle machine. The run is recorded in Run Record: Release 1.6:
 
 .. code-block:: text
 
@@ -751,6 +756,9 @@ Otemanu-DET Design Review where it has one.
 * CI runs the function checks, both flows, the low-power flow and the
   alignment proofs side by side, and since the release run, testbench,
   coverage and mutants of both low-power levels in a make of their own.
+* After the release run: the flat block's power on the workload by tile
+  instance (make otemanu_det-power-flat and otemanu_det_lp-power-flat,
+  scripts/flat_power.tcl), with its failing case (P2).
 
 8.3 Closed Items
 ----------------
@@ -775,8 +783,9 @@ holds for the build, with the figures of Run Record: Release 1.6.
    ==============================  =========================  ================================  ==========  ===================
    Power, one tile, workload       at most 2.70 mW at TT      2.613 mW (3.007 released)         11          sign-off goal
    Power, one block, workload      at most 55.0 mW at TT      54.19 mW (60.62 released); 53.45  42          sign-off goal,
-                                                              mW with each tile on its own                  power by column
-                                                              activity (57.42 released)
+                                                              mW with each tile on its own                  power by column,
+                                                              activity (57.42 released),                    flat power
+                                                              53.79 mW flat (57.77 released)
    Workload of the power figure    4,690 to 4,760 ns          4,720.3 ns, func, TT, no window   11, 42      sign-off goal
    Functional clock, setup at SS   800 MHz, 40 ps, 5% OCV     +68.4 ps tile, +98.8 ps block     11, 42      sign-off
    Hold at FF and SS               8 ps uncertainty           +8.1 ps tile, +6.7 ps block (FF)  11, 42      sign-off
@@ -816,8 +825,8 @@ of release 1.6.
 * The sign-off's figure of the block counts every tile as column 0 and
   credits the build's saving 1.6 times over (6.43 mW against 3.97 mW with
   every tile on its own activity).
-* The switching power of the tiles' output nets in the top (0.25 mW in run
-  36) is in neither level's power figure.
+* The switching power of the tiles' output nets in the top (0.22 mW in run
+  42 by the flat report) is in neither level's sign-off figure.
 * The whole low-power tile was not proven equal to release 1.4's at its
   ports: a proof of both tiles stayed undecided on bm_metric and bm_adj,
   so the equality rests on the alignment proof, the unchanged rest of the
@@ -827,6 +836,6 @@ of release 1.6.
   catches it.
 * The sign-off's rtl check leaves 267 compare points of the low-power tile
   on 20,000 random cycles.
-* No flat power run of the whole block was made; its power by column is
-  composed of 16 runs of the routed tile, one for each instance's
-  activity, and the top's own figure.
+* The flat block's power is a report of the project, not the sign-off's,
+  on activity without cell delays. Its top logic reads 0.11 to 0.12 mW
+  more than the sign-off's block runs, which was not traced.

@@ -1263,9 +1263,11 @@ saving about 2.7 times over. Every measure that depends on the column is
 therefore also judged with each tile on its own activity: the routed tile's
 power is read on the activity of each of the 16 instances (make
 det_tile-power-columns and det_tile_lp-power-columns), and the block's power
-by column is the sum of the 16 tiles, the top's logic and the SRAMs. No
-tile of the build may draw more on its own activity than the released tile
-on the same instance.
+by column is the sum of the 16 tiles, the top's logic and the SRAMs. The
+flat routed block is read too, with every tile on its own activity and the
+top's wires on the tiles' outputs (make otemanu_det-power-flat and
+otemanu_det_lp-power-flat). No tile of the build may draw more on its own
+activity than the released tile on the same instance.
 
 19.3 Released Power
 -------------------

@@ -206,6 +206,60 @@ sign-off's figure credits 6.43 mW (10.6%), 1.6 times as much. The block's sign-o
 figure holds the goal of 55.0 mW, and so does its power on the tiles' own
 activity.
 
+The flat block was read as well, after the release run (section 12), by
+make otemanu_det-power-flat and otemanu_det_lp-power-flat (commit
+54e99d3) on the rebuilt runs 36 and 42: the routed netlists of both levels
+simulated together on the workload with a VCD of every net, and both
+levels' netlists with their typical parasitics in one session, so that
+each tile runs on its own activity with the top's wires on its outputs.
+
+.. table:: Block power, composed and flat (mW)
+
+   ==========================  ==========  ========  ==========  ========
+   Part                        Run 36,     Run 36,   Run 42,     Run 42,
+                               composed    flat      composed    flat
+   ==========================  ==========  ========  ==========  ========
+   16 tiles                    44.92       45.16     41.07       41.29
+   Top logic                   8.43        8.54      8.31        8.43
+   Register files              4.07        4.07      4.07        4.07
+   Block                       57.42       57.77     53.45       53.79
+   ==========================  ==========  ========  ==========  ========
+
+.. table:: Tile power by instance in the flat block (mW)
+
+   ==========  ======  ========  ========  ======
+   Instance    Column  Run 36    Run 42    Change
+   ==========  ======  ========  ========  ======
+   u_tile_0    0       3.021     2.628     -13.0%
+   u_tile_1    1       2.939     2.580     -12.2%
+   u_tile_2    2       2.891     2.591     -10.4%
+   u_tile_3    3       2.858     2.609     -8.7%
+   u_tile_4    4       2.796     2.601     -7.0%
+   u_tile_5    5       2.735     2.579     -5.7%
+   u_tile_6    6       2.683     2.553     -4.9%
+   u_tile_7    7       2.645     2.497     -5.6%
+   u_tile_8    0       3.063     2.669     -12.9%
+   u_tile_9    1       2.980     2.619     -12.1%
+   u_tile_10   2       2.917     2.615     -10.3%
+   u_tile_11   3       2.865     2.619     -8.6%
+   u_tile_12   4       2.769     2.580     -6.8%
+   u_tile_13   5       2.713     2.552     -5.9%
+   u_tile_14   6       2.660     2.525     -5.1%
+   u_tile_15   7       2.620     2.474     -5.6%
+   ==========  ======  ========  ========  ======
+
+The flat tiles draw 0.24 mW (run 36) and 0.22 mW (run 42) more than the
+composed ones, which is the switching of their outputs into the top's
+wires that neither level's own run counts (0.250 mW in run 36 by the
+breakdown). The top's logic reads 0.11 and 0.12 mW more flat than in the
+sign-off's block runs. That was not traced: flat, the top's nets into the
+tiles carry the tiles' wires and gates in place of the models' pin loads,
+and its activity comes from another simulation. The flat block saves
+3.98 mW (6.9%), as the composed figure does, and draws 53.79 mW against
+the goal of 55.0 mW. Every tile of run 42 draws less than the same
+instance of run 36, by 12.9% and 13.0% in column 0 and by 4.9% to 5.6% in
+columns 6 and 7.
+
 6 Paths by Class
 ================
 
@@ -412,7 +466,8 @@ finished --record runs rewrote no row of runs/signoff.csv.
    D      the low-power block's other bump fields     power and ir pass in my, r0_second, my_second
           and DRC draws                               (section 8); det_tile_lp sign-off 28 (its record
                                                       check held the figures to the committed rows);
-                                                      DRC draws stopped, see section 11
+                                                      DRC draws stopped, run after the release run
+                                                      (section 12)
    =====  ==========================================  ===================================================
 
 The verdict lines follow.
@@ -449,12 +504,13 @@ idle machine in this session.
 11 Not Run or Open
 ==================
 
-* No flat power run of the whole block, with all 16 tile netlists in one
-  analysis, was made. The block's power by column is the sum of 16 runs of
-  the routed tile, each on one instance's activity, and the top's own
-  figure. Like the sign-off's figure it leaves out the switching power of
-  the tiles' output nets in the top (0.250 mW in run 36), which neither
-  level's run counts.
+* The flat block's power (section 5) is a report of the project, not the
+  sign-off's. Its activity comes from a simulation of the routed netlists
+  without cell delays, so glitch power is left out, as in the sign-off's
+  runs. Its top logic reads 0.11 to 0.12 mW more than the sign-off's block
+  runs, which was not traced. The sign-off's figures leave out the
+  switching of the tiles' outputs into the top's wires (0.22 mW in run 42
+  by the flat report), which neither level's run counts.
 * The sign-off's figure of the block credits the build's saving 1.6 times
   over (6.43 mW against 3.97 mW with every tile on its own activity), since
   it counts every tile as column 0, where M1 saves most. The goal of
@@ -485,12 +541,11 @@ idle machine in this session.
 * duplicates flags two shape-only pairs: the proof's reference module
   restates the released delay line on purpose, and the miter's port list
   has the shape of the tile's. Both are left as they are.
-* The DRC draws of the low-power block under seeds 1 to 4 were not made.
-  Four draws ran in clone D beside the release bars. Seeds 3 and 4 were
-  stopped after about 30 minutes and seeds 1 and 2 after 70 (32 of 85
-  windows each), to free cores for the release bars. The block's own
-  sign-off DRC passed in its --record runs in the working build and in
-  clone C.
+* The DRC draws of the low-power block under seeds 1 to 4 were not made in
+  the release run. Four draws ran in clone D beside the release bars. Seeds
+  3 and 4 were stopped after about 30 minutes and seeds 1 and 2 after 70
+  (32 of 85 windows each), to free cores for the release bars. They were
+  run after the release run, on the rebuilt working build (section 12).
 * In clone A2 the first run of the changed block's sign-off failed: its make
   rule named the register file's view through a variable that was set
   further down, so the view was not made (fixed in commit 79d224c), and the
@@ -505,3 +560,49 @@ idle machine in this session.
 * Every open item of release 1.5 holds for its levels and, where it
   concerns the function, spares, register file, DRC sampling, LVS and bump
   rows, for the low-power build too.
+
+12 After the Release Run
+========================
+
+The machine of the release run was replaced after it, and build/ started
+empty. The working build was rebuilt by make: the low-power tile and block
+from commit 181eb39 (make otemanu_det_lp-views, 3 minutes), and the 800 MHz
+tile and base by make otemanu_det-power-flat of commit 54e99d3. No layout
+input changed after commit f7bc48d, and the layout pictures of the four
+rebuilt levels equal runs/det_tile_lp_routed.png,
+runs/otemanu_det_lp_routed.png, runs/det_tile_routed.png and
+runs/otemanu_det_routed.png byte for byte.
+
+The DRC draws of the low-power block ran there by the command lines of
+make drc-draws (signoff run signoff/otemanu_det_lp.toml --only drc --seed N,
+each with -j 7 and an --out of its own, two at a time). The DRC item passed
+in each draw with no violation. The sign-off's own draw ran again after
+them with -j 12.
+
+.. table:: DRC draws of the low-power block, run 42
+
+   ===========  ==========  ==============================  ==========
+   Draw         Violations  Stock markers in 14 rules,      DRC item,
+                            85 of 425 windows               seconds
+   ===========  ==========  ==============================  ==========
+   sign-off's   0           59,872                          749
+   seed 1       0           60,243                          1,050
+   seed 2       0           61,339                          1,084
+   seed 3       0           60,594                          1,056
+   seed 4       0           61,061                          1,102
+   ===========  ==========  ==============================  ==========
+
+make otemanu_det-power-flat and make otemanu_det_lp-power-flat each ran the
+workload on the routed block with the bench passing (3,777 cycles, 0
+mismatches) and took about 14 minutes, 4.4 of them in the simulation and 9
+in reading the VCD. Every output pin that drives a net took its activity
+from the VCD, but those of the ungated clock tree in the top, which take
+the clock's (223 of 138,172 pins in run 42, 407 of 141,189 in run 36).
+make otemanu_det_lp-power-flat-bad failed as it must, with 137,949 pins
+without activity under the testbench's scope. The figures are in section 5.
+
+CI (.ci/run with an empty HOME, on clean clones) passed on commit a93a3bf
+in 7.6 minutes and on commit 181eb39, which adds testbench, coverage and
+mutants of both low-power levels to it, in 10.2 minutes, each on an
+otherwise idle machine. In commit 181eb39's run the low-power tile caught
+all of its mutants and the block the same ones as in its sign-off.
