@@ -42,7 +42,7 @@ passed at each level in make release.
                                                         spare cells
    1.4      f3176b0   ac5d52f   37     6      28, 30,   kept refusals, a metal-only
                                               31        change on run 36
-   1.5      see 7.1   c3ead1e   40     9      28, 30    900 MHz grade, with the levels
+   1.5      5b40beb   c3ead1e   40     9      28, 30    900 MHz grade, with the levels
                                                         of 1.4 passing as released
    1.6      see 8.1   f7bc48d   42     11     28, 30    low-power build of the 800 MHz
                                                         block, with the levels of 1.4
@@ -698,8 +698,14 @@ a tile at 2.613 mW against 3.007 mW (goal 2.70 mW). The levels of releases
 8.1 Release Run
 ---------------
 
-Release 1.6 is the commit titled for it. Its release run took five clean
-clones of commit f7bc48d with build/ empty, side by side, with make
+Release 1.6 is the commit titled for it. Since commit f7bc48d, the commit
+that the release run was made from, the tools' list, the comparison of the
+timing models with release 1.4's (make lp-model-changes), a seventh seeded
+fault of the alignment proof, the register file's view as a prerequisite of
+the changed block's sign-off, the low-power levels' mutants in CI, the flat
+power report, documents and run records were added, and no layout input
+changed. Its release run took five clean clones of commit f7bc48d with
+build/ empty, side by side, with make
 signoff's and make release's command lines split over them. All seven
 levels gave SIGNOFF PASS with --record and again with the release bars.
 Every project check of every build passed, and each of the 153
