@@ -9,12 +9,21 @@
 # GRADE=900 builds the 900 MHz grade (levels det_tile_900 and otemanu_det_900)
 # and GRADE=lp the low-power build at 800 MHz (det_tile_lp, otemanu_det_lp)
 # with the same rules, in build folders of their own and from the changed
-# block's sources, those of lp with its own patches on top. Left empty, the
+# block's sources, those of lp with its own patches on top. GRADE=rf128
+# builds the derivative on two 128-word register files (otemanu_det_rf128)
+# from lp's sources with the patches of rf128/ on top, on the low-power
+# build's tile (det_tile_lp) as that level has made it. Left empty, the
 # rules build the 800 MHz levels.
 GRADE       ?=
-TILE_LEVEL  := det_tile$(if $(GRADE),_$(GRADE))
+TILE_GRADE  := $(if $(filter rf128,$(GRADE)),lp,$(GRADE))
+TILE_LEVEL  := det_tile$(if $(TILE_GRADE),_$(TILE_GRADE))
 TOP_LEVEL   := otemanu_det$(if $(GRADE),_$(GRADE))
-GRADES      := 900 lp
+GRADES      := 900 lp rf128
+
+# The traceback's register file: the 64-word one, or the 128-word one of
+# the derivative
+SRAM_MASTER := $(if $(filter rf128,$(GRADE)),fakeregfile_128x64,fakeregfile_64x64)
+SRAM_LEF     = $(FLOW_HOME)/platforms/asap7/lef/$(SRAM_MASTER).lef
 
 # The changed block's RTL, testbench, model and test cases: patches in eco/
 # applied to a copy of those trees
@@ -26,6 +35,14 @@ ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 # the changed block's
 LP_SOURCES   := build/lp
 LP_PATCHES   := $(sort $(wildcard lp/*.patch))
+
+# The derivative's sources: the patches in rf128/ applied to a copy of the
+# low-power build's
+RF128_SOURCES := build/rf128
+RF128_PATCHES := $(sort $(wildcard rf128/*.patch))
+
+# The patched sources of a build: its tile's, and its top's
+grade_sources = $(if $(1),$(if $(filter rf128,$(1)),$(RF128_SOURCES),$(if $(filter lp,$(1)),$(LP_SOURCES),$(ECO_SOURCES)))/rtl.sha256)
 
 include tools/flow.mk
 include tools/checks.mk
@@ -80,8 +97,9 @@ define run_logged
 endef
 
 # $(call stage_script,DESIGN,SCRIPT): a script named common/NAME is the one
-# that both levels share, any other is the level's own
-stage_script = $(if $(filter common/%,$(2)),flow/$(2).tcl,flow/$(1)/$(2).tcl)
+# that both levels share, any other is the design's own, or the level's
+# where the level has one of that name
+stage_script = $(if $(filter common/%,$(2)),flow/$(2).tcl,$(or $(wildcard flow/$($(1)_LEVEL)/$(2).tcl),flow/$(1)/$(2).tcl))
 
 # $(call layout_stage,DESIGN,STAGE,SCRIPT,INPUT,COMMON_SCRIPTS[,SDC])
 # SDC: the first file of the list, the rest are what it sources; by default
@@ -105,8 +123,9 @@ det_tile_DIR  = $(TILE)
 det_tile_LEVEL = $(TILE_LEVEL)
 
 # A grade's settings start from the 800 MHz tile's
-det_tile_SETTINGS := flow/$(TILE_LEVEL)/settings.tcl $(if $(GRADE),flow/det_tile/settings.tcl)
-GRADE_SOURCES     := $(if $(GRADE),$(if $(filter lp,$(GRADE)),$(LP_SOURCES),$(ECO_SOURCES))/rtl.sha256)
+det_tile_SETTINGS := flow/$(TILE_LEVEL)/settings.tcl $(if $(TILE_GRADE),flow/det_tile/settings.tcl)
+GRADE_SOURCES     := $(call grade_sources,$(TILE_GRADE))
+TOP_SOURCES       := $(call grade_sources,$(GRADE))
 det_tile_RTL ?= $(shell python3 scripts/design_files.py designs/$(TILE_LEVEL).json)
 det_tile_SDC := constraints/$(TILE_LEVEL).func.sdc
 
@@ -359,7 +378,9 @@ include tools/otemanu_det.mk
 TOP              := $(BUILD)/$(TOP_LEVEL)
 otemanu_det_DIR   = $(TOP)
 otemanu_det_SDC  := constraints/$(TOP_LEVEL).func.sdc
-otemanu_det_SETTINGS := flow/$(TOP_LEVEL)/settings.tcl $(if $(GRADE),flow/otemanu_det/settings.tcl)
+otemanu_det_LEVEL     = $(TOP_LEVEL)
+otemanu_det_SETTINGS := flow/$(TOP_LEVEL)/settings.tcl $(if $(filter rf128,$(GRADE)),flow/otemanu_det_lp/settings.tcl) \
+                        $(if $(GRADE),flow/otemanu_det/settings.tcl)
 
 # The top's own RTL. The tile is a hardened block read from its Liberty, so
 # its files stay out, except the modules that the top instantiates as well.
@@ -403,7 +424,7 @@ otemanu_det-picture:    $(TOP)/otemanu_det.png
 
 # Synthesis
 $(TOP)/stamps/1_synth: $(otemanu_det_RTL) $(otemanu_det_SDC) $(otemanu_det_TILE_LIB) tools/synthesize.tcl \
-        flow/common/platform.tcl $(otemanu_det_SETTINGS) $(GRADE_SOURCES) FORCE
+        flow/common/platform.tcl $(otemanu_det_SETTINGS) $(TOP_SOURCES) FORCE
 	$(content_stamp)
 $(TOP)/1_synth.v: $(TOP)/stamps/1_synth
 	@mkdir -p $(TOP)/reports/1_synth
@@ -467,12 +488,13 @@ otemanu_det-route:      $(TOP)/5_3_fill.spef $(TOP)/6_1_eco.spef \
 # tables, since the specification counts 1.0 mW for each SRAM. It stands
 # ahead of every sign-off rule that names it, the changed block's included
 MACRO_VIEWS      := $(BUILD)/macros
-SRAM_LIB         := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
-$(MACRO_VIEWS)/fakeregfile_64x64.lib: $(SRAM_LIB) scripts/macro_power_view.py
+$(MACRO_VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_power_view.py
 	@mkdir -p $(@D)
 	python3 scripts/macro_power_view.py $< $@
 
-otemanu_det_SIGNOFF_VIEWS := $(MACRO_VIEWS)/fakeregfile_64x64.lib
+# The build's own register file, and both for the runs that judge every build
+otemanu_det_SIGNOFF_VIEWS := $(MACRO_VIEWS)/$(SRAM_MASTER).lib
+ALL_SIGNOFF_VIEWS         := $(MACRO_VIEWS)/fakeregfile_64x64.lib $(MACRO_VIEWS)/fakeregfile_128x64.lib
 
 # The routed block of release 1.3 (run 36) is the base, rebuilt from the
 # RTL and scripts as they are. The change's sources are made at the top of
@@ -510,6 +532,22 @@ $(LP_SOURCES)/%: $(LP_SOURCES)/sources.sha256 ;
 
 .PHONY: lp-sources
 lp-sources: $(LP_SOURCES)/sources.sha256
+
+# The derivative's copy, on the low-power build's
+$(BUILD)/stamps/rf128_sources: $(LP_SOURCES)/sources.sha256 $(RF128_PATCHES) FORCE
+	$(content_stamp)
+$(RF128_SOURCES)/sources.sha256 $(RF128_SOURCES)/rtl.sha256 &: $(BUILD)/stamps/rf128_sources
+	rm -rf $(RF128_SOURCES)
+	mkdir -p $(RF128_SOURCES)
+	cp -r $(addprefix $(LP_SOURCES)/,$(ECO_TREES)) $(RF128_SOURCES)/
+	$(foreach patch,$(RF128_PATCHES),patch -p1 --no-backup-if-mismatch -s -d $(RF128_SOURCES) -i $(abspath $(patch)) &&) true
+	cd $(RF128_SOURCES) && find rtl -type f | sort | xargs sha256sum > rtl.sha256
+	cd $(RF128_SOURCES) && find $(ECO_TREES) -type f -not -path '*/__pycache__/*' | sort | xargs sha256sum > sources.sha256
+
+$(RF128_SOURCES)/%: $(RF128_SOURCES)/sources.sha256 ;
+
+.PHONY: rf128-sources
+rf128-sources: $(RF128_SOURCES)/sources.sha256
 
 .PHONY: eco-sources otemanu_det-eco check-eco-base check-eco-base-bad check-eco-def-bad
 eco-sources: $(ECO_SOURCES)/sources.sha256
@@ -583,7 +621,7 @@ $(TOP)/reports/7_metal_eco/masks.txt: $(TOP)/final/otemanu_det.gds $(ECO_FINAL)/
 $(TOP)/reports/7_metal_eco/change.png: $(TOP)/$(ECO_STAGE).odb scripts/spare_picture.py $(otemanu_det_TILE_LEF)
 	$(KLAYOUT_PYTHON) scripts/spare_picture.py $(TOP)/$(ECO_STAGE).def $@ --width 600 --window 0 76 12 88 \
 	    --used $$(cat $(TOP)/$(ECO_STAGE)_spares.txt) --nets $(TOP)/$(ECO_STAGE)_nets.txt \
-	    --lef $(call platform_value,cell_lefs) $(otemanu_det_TILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+	    --lef $(call platform_value,cell_lefs) $(otemanu_det_TILE_LEF) $(SRAM_LEF)
 
 otemanu_det-eco-masks: $(TOP)/reports/7_metal_eco/change.png
 
@@ -703,7 +741,7 @@ $(TOP_FINAL)/otemanu_det.gds: $(VIEW_STAMPS)/views_gds
 	$(call run_logged,otemanu_det,views_gds,$(GDS_STREAM) \
 	    -rd def_file=$(TOP)/$(otemanu_det_FINAL).def -rd gds_out=$@ -rd top_name=otemanu_det \
 	    -rd allow_empty='fakeregfile.*' -rd tech_file="$(call platform_value,layer_map)" \
-	    -rd lef_files="$(call platform_value,tech_lef cell_lefs) $(abspath $(otemanu_det_TILE_LEF)) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef" \
+	    -rd lef_files="$(call platform_value,tech_lef cell_lefs) $(abspath $(otemanu_det_TILE_LEF)) $(SRAM_LEF)" \
 	    -rd cell_gds="$(call platform_value,cell_gds) $(abspath $(FINAL)/det_tile.gds)")
 
 # Stand-alone constraints of each mode and corner, one session for each,
@@ -743,7 +781,7 @@ $(TOP_FINAL)/otemanu_det.png: $(TOP)/$(otemanu_det_FINAL).odb flow/otemanu_det/p
 $(TOP_FINAL)/otemanu_det_spares.png: $(TOP)/$(otemanu_det_FINAL).odb scripts/spare_picture.py $(otemanu_det_TILE_LEF)
 	@mkdir -p $(@D)
 	$(KLAYOUT_PYTHON) scripts/spare_picture.py $(TOP)/$(otemanu_det_FINAL).def $@ \
-	    --lef $(call platform_value,cell_lefs) $(otemanu_det_TILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+	    --lef $(call platform_value,cell_lefs) $(otemanu_det_TILE_LEF) $(SRAM_LEF)
 
 otemanu_det_VIEWS := $(addprefix $(TOP_FINAL)/,otemanu_det.def otemanu_det.v otemanu_det.gds otemanu_det.lef otemanu_det.png \
                      otemanu_det_spares.png otemanu_det_scan_chains.txt \
@@ -802,7 +840,7 @@ otemanu_det-congestion: $(TOP)/5_1_global_route.odb flow/otemanu_det/congestion_
 	@test -f $(TOP)/reports/5_route/congestion.rpt || { echo "no congestion report: no gcell edge overflowed"; exit 1; }
 	$(KLAYOUT_PYTHON) flow/otemanu_det/congestion_picture.py $(TOP)/5_1_global_route.def \
 	    $(TOP)/reports/5_route/congestion.rpt $(TOP)/otemanu_det_congestion.png \
-	    $(call platform_value,cell_lefs) $(otemanu_det_TILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+	    $(call platform_value,cell_lefs) $(otemanu_det_TILE_LEF) $(SRAM_LEF)
 
 $(TOP)/otemanu_det.png: $(TOP)/3_5_spares.odb flow/otemanu_det/picture.tcl
 	$(call run_logged,otemanu_det,picture,$(otemanu_det_ENV) PICTURE_STAGE=3_5_spares \
@@ -851,6 +889,12 @@ det_tile_lp-%:
 
 otemanu_det_lp-%:
 	$(LP_MAKE) otemanu_det-$*
+
+# The derivative's top; its tile is det_tile_lp's, made by that level's rules
+RF128_MAKE = $(MAKE) --no-print-directory GRADE=rf128
+
+otemanu_det_rf128-%:
+	$(RF128_MAKE) otemanu_det-$*
 
 # Worst setup and hold of each path class of both levels, on the routed
 # databases and the flow's extraction, in the functional mode: make

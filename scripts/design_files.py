@@ -20,9 +20,10 @@ def module_name(path):
 
 def own_files(top, tile):
     """The top's files without the tile, keeping the modules that the top's
-    own files instantiate as well"""
-    tile_files = set(tile["files"])
-    own = [name for name in top["files"] if name not in tile_files]
+    own files instantiate as well. A file is the tile's by its name, since a
+    derivative's top reads its own copy of the tile's sources."""
+    tile_files = {Path(name).name for name in tile["files"]}
+    own = [name for name in top["files"] if Path(name).name not in tile_files]
     text = "\n".join(Path(name).read_text() for name in own)
     files = []
     for name in top["files"]:

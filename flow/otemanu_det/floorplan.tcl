@@ -44,7 +44,11 @@ set tiles [lsort -command {apply {{a b} {
 }}} $tiles]
 set srams [lmap name [lsort -dictionary [lmap inst $srams { $inst getName }]] { $block findInst $name }]
 if {[llength $tiles] != 2 * $column_count} { error "Found [llength $tiles] tiles of $tile_master" }
-if {[llength $srams] != 4} { error "Found [llength $srams] SRAMs of $sram_master" }
+
+# SRAMs stand in two stacks, one beside each end of the spine: two in each
+# stack by default, one in each where the register file holds two banks
+if {![info exists sram_stack]} { set sram_stack 2 }
+if {[llength $srams] != 2 * $sram_stack} { error "Found [llength $srams] SRAMs of $sram_master" }
 
 # ------------------------------------------------------------------------------
 # Areas
@@ -101,6 +105,10 @@ set region_area  [expr {($cell_area * (1 + $repair_margin) + $sram_area) / $top_
 set plain_area   [expr {2 * $bay_x0 * $tile_h}]
 set die_h_needed [expr {($region_area + $plain_area) / $die_w}]
 set spine_rows   [expr {int(ceil(($die_h_needed - 2 * $tile_h - 2 * $tile_spine_gap) / $row_h))}]
+set rule_rows    $spine_rows
+
+# A derivative's outline may cap the spine below the rule's rows
+if {[info exists spine_rows_max] && $spine_rows > $spine_rows_max} { set spine_rows $spine_rows_max }
 set spine_h      [expr {$spine_rows * $row_h}]
 
 # South tiles from the die's bottom edge, the spine on the row grid above
@@ -130,11 +138,12 @@ if {[info exists released_outline]} {
     }
 }
 
-# Two SRAMs stacked beside each end of the spine, and rows between the outer
+# A stack of SRAMs beside each end of the spine, and rows between the outer
 # SRAM and the die's edge
+set stack_h      [expr {$sram_stack * $sram_h + ($sram_stack - 1) * $sram_stack_gap}]
 set north_sram_y [expr {$spine_y1 + $bay_spine_gap}]
-set south_sram_y [expr {$spine_y0 - $bay_spine_gap - 2 * $sram_h - $sram_stack_gap}]
-set north_rows_y0 [snap_up [expr {$north_sram_y + 2 * $sram_h + $sram_stack_gap + $bay_back_halo}] $row_h]
+set south_sram_y [expr {$spine_y0 - $bay_spine_gap - $sram_stack * $sram_h - ($sram_stack - 1) * $sram_stack_gap}]
+set north_rows_y0 [snap_up [expr {$north_sram_y + $sram_stack * $sram_h + ($sram_stack - 1) * $sram_stack_gap + $bay_back_halo}] $row_h]
 set south_rows_y1 [expr {$row_h * floor(($south_sram_y - $bay_back_halo) / $row_h + 1e-9)}]
 
 # ------------------------------------------------------------------------------
@@ -177,13 +186,16 @@ foreach inst $tiles {
 
 # Upright only, since the FinFET gates must keep their direction. Every pin
 # edge faces west, and each SRAM's data pins, at the bottom of its R0 view,
-# face the spine: the north pair stands R0, the south pair MX. The first
-# SRAM of each pair is the one beside the spine.
-set sram_places [list \
-    [list $sram_x $north_sram_y R0] \
-    [list $sram_x [expr {$north_sram_y + $sram_h + $sram_stack_gap}] R0] \
-    [list $sram_x [expr {$south_sram_y + $sram_h + $sram_stack_gap}] MX] \
-    [list $sram_x $south_sram_y MX]]
+# face the spine: the north stack stands R0, the south stack MX. The first
+# SRAM of each stack is the one beside the spine.
+set sram_places {}
+for {set index 0} {$index < $sram_stack} {incr index} {
+    lappend sram_places [list $sram_x [expr {$north_sram_y + $index * $sram_h + $index * $sram_stack_gap}] R0]
+}
+for {set index 0} {$index < $sram_stack} {incr index} {
+    set below [expr {$sram_stack - 1 - $index}]
+    lappend sram_places [list $sram_x [expr {$south_sram_y + $below * $sram_h + $below * $sram_stack_gap}] MX]
+}
 foreach inst $srams place $sram_places {
     lassign $place x y orientation
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
@@ -258,12 +270,12 @@ foreach {label value} [list \
     "east strip, um"                  [format "%.3f to %.3f" $tiles_x1 $bay_x0] \
     "tiles, channels, strips, um2"    [format %.1f $plain_area] \
     "SRAM column, x um"               [format "%.3f to %.3f (SRAMs at %.3f)" $bay_x0 $die_w $sram_x] \
-    "south SRAMs, y um"               [format "%.3f to %.3f" $south_sram_y [expr {$south_sram_y + 2 * $sram_h + $sram_stack_gap}]] \
-    "north SRAMs, y um"               [format "%.3f to %.3f" $north_sram_y [expr {$north_sram_y + 2 * $sram_h + $sram_stack_gap}]] \
+    "south SRAMs, y um"               [format "%.3f to %.3f" $south_sram_y [expr {$south_sram_y + $stack_h}]] \
+    "north SRAMs, y um"               [format "%.3f to %.3f" $north_sram_y [expr {$north_sram_y + $stack_h}]] \
     "column rows, y um"               [format "%.3f to %.3f and %.3f to %.3f" $row_h $south_rows_y1 $north_rows_y0 [expr {$die_h - $row_h}]] \
     "south tiles, y um"               [format "%.3f to %.3f" $south_y [expr {$south_y + $tile_h}]] \
     "spine, y um"                     [format "%.3f to %.3f" $spine_y0 $spine_y1] \
-    "spine rows"                      $spine_rows \
+    "spine rows"                      [format "%d (%d by the area rule)" $spine_rows $rule_rows] \
     "spine height, um"                [format %.3f $spine_h] \
     "north tiles, y um"               [format "%.3f to %.3f" $north_y $die_h] \
     "top area built, um2"             [format %.1f $region_built] \

@@ -1,0 +1,36 @@
+# ==============================================================================
+# settings.tcl  otemanu_det_rf128 settings, the derivative on two 128-word
+#               register files
+# ==============================================================================
+
+# The low-power block's settings, its clock tree's included
+source flow/otemanu_det_lp/settings.tcl
+
+# ------------------------------------------------------------------------------
+# Macro views
+# ------------------------------------------------------------------------------
+
+# The 128-word register file in place of the 64-word one, in every list of
+# views that the block's settings made
+set sram_master          fakeregfile_128x64
+set sram_lef             $platform_dir/lef/fakeregfile_128x64.lef
+set macro_lefs           [list $tile_lef $sram_lef]
+set released_sram_lib    $sram_lib
+set sram_lib             $lib_dir/fakeregfile_128x64.lib
+set slow_libs            [lmap lib $slow_libs { expr {$lib eq $released_sram_lib ? $sram_lib : $lib} }]
+if {[info exists fast_libs]} {
+    set fast_libs        [lmap lib $fast_libs { expr {$lib eq $released_sram_lib ? $sram_lib : $lib} }]
+}
+set view_macro_libs      [lmap lib $view_macro_libs { expr {$lib eq $released_sram_lib ? $sram_lib : $lib} }]
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# A shorter outline of the same width: the die height follows from the
+# flow's area rule, with one register file beside each end of the spine and
+# the spine capped at 66 rows (Otemanu-DET Block Specification, Derivative
+# with 128-word Register Files)
+unset released_outline
+set sram_stack           1
+set spine_rows_max       66
