@@ -797,16 +797,21 @@ otemanu_det-views: $(otemanu_det_VIEWS)
 
 # Bump fields of the sign-off configuration, from the power grid stage, in
 # each orientation and both alignments of the SoC's array
-.PHONY: bump-fields
+# (the released outline's fields, or the derivative's own for its height:
+# make otemanu_det_rf128-bump-fields)
+FIELD_PREFIX := $(if $(filter rf128,$(GRADE)),$(TOP_LEVEL),otemanu_det)
+
+.PHONY: bump-fields otemanu_det-bump-fields
+otemanu_det-bump-fields: bump-fields
 bump-fields: $(TOP)/2_3_power_grid.odb scripts/bump_field.py
 	python3 scripts/bump_field.py $(TOP)/2_3_power_grid.def --orientation R0 \
-	    --output-name otemanu_det.field_r0.toml > signoff/otemanu_det.field_r0.toml
+	    --output-name $(FIELD_PREFIX).field_r0.toml > signoff/$(FIELD_PREFIX).field_r0.toml
 	python3 scripts/bump_field.py $(TOP)/2_3_power_grid.def --orientation MY \
-	    --output-name otemanu_det.field_my.toml > signoff/otemanu_det.field_my.toml
+	    --output-name $(FIELD_PREFIX).field_my.toml > signoff/$(FIELD_PREFIX).field_my.toml
 	python3 scripts/bump_field.py $(TOP)/2_3_power_grid.def --orientation R0 --start 1 \
-	    --output-name otemanu_det.field_r0_second.toml > signoff/otemanu_det.field_r0_second.toml
+	    --output-name $(FIELD_PREFIX).field_r0_second.toml > signoff/$(FIELD_PREFIX).field_r0_second.toml
 	python3 scripts/bump_field.py $(TOP)/2_3_power_grid.def --orientation MY --start 1 \
-	    --output-name otemanu_det.field_my_second.toml > signoff/otemanu_det.field_my_second.toml
+	    --output-name $(FIELD_PREFIX).field_my_second.toml > signoff/$(FIELD_PREFIX).field_my_second.toml
 
 # Static drop of the other bump fields, each by the sign-off's power and ir
 # checks alone with that field in place of r0
