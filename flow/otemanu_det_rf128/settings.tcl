@@ -35,12 +35,3 @@ unset released_outline
 set sram_stack           1
 set spine_rows_max       66
 
-# ------------------------------------------------------------------------------
-# Placement
-# ------------------------------------------------------------------------------
-
-# The traceback's valid map and sector records, with the logic of their
-# input and output cones, are placed in the SRAM column's rows beyond each
-# register file, which the smaller files leave free, so that the shorter
-# spine keeps its area for the add-compare-select units
-set column_region_cells  {u_traceback.u_valid_map.* u_traceback.u_sector_records.*}
