@@ -35,3 +35,9 @@ unset released_outline
 set sram_stack           1
 set spine_rows_max       66
 
+
+# The north tile row stands one track higher than the 0.2 um gap gives. At
+# 0.2 um the M8 strap just above the spine's top row pulled the grid's M5
+# stacks to within 0.096 um of the north tiles' M5 pins, and 34 router
+# violations stayed there. The die's height is the same.
+set tile_spine_gap       0.25
