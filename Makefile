@@ -862,6 +862,29 @@ $(TOP)/reports/3_place/check.txt: $(TOP)/stamps/check
 otemanu_det-check: $(TOP)/reports/3_place/check.txt
 otemanu_det-ci: otemanu_det-synth otemanu_det-check otemanu_det-early
 
+# Equivalence of the top's synthesized and stitched netlists with its RTL,
+# the tiles and register files compared at their pins
+otemanu_det_EQUIVALENCE_ENV = TILE_LEF=$(otemanu_det_TILE_LEF) TILE_LIB=$(otemanu_det_TILE_LIB)
+
+$(TOP)/stamps/equivalence_synth: $(TOP)/1_synth.v $(otemanu_det_RTL) $(otemanu_det_TILE_LIB) $(otemanu_det_SETTINGS) \
+        tools/equivalence.sh FORCE
+	$(content_stamp)
+$(TOP)/equivalence/synth.pass: $(TOP)/stamps/equivalence_synth
+	$(call run_logged,otemanu_det,equivalence_synth,$(otemanu_det_EQUIVALENCE_ENV) \
+	    $(EQUIVALENCE) $(TOP_LEVEL) synth $(TOP)/1_synth.v "$(otemanu_det_RTL)")
+	@touch $@
+
+$(TOP)/stamps/equivalence_scan_stitch: $(TOP)/3_2_scan_stitch.odb $(otemanu_det_RTL) $(otemanu_det_TILE_LIB) \
+        $(otemanu_det_SETTINGS) tools/equivalence.sh FORCE
+	$(content_stamp)
+$(TOP)/equivalence/scan_stitch.pass: $(TOP)/stamps/equivalence_scan_stitch
+	$(call run_logged,otemanu_det,equivalence_scan_stitch,$(otemanu_det_EQUIVALENCE_ENV) \
+	    $(EQUIVALENCE) $(TOP_LEVEL) scan_stitch $(TOP)/3_2_scan_stitch.v "$(otemanu_det_RTL)")
+	@touch $@
+
+.PHONY: otemanu_det-equivalence
+otemanu_det-equivalence: $(TOP)/equivalence/synth.pass $(TOP)/equivalence/scan_stitch.pass
+
 # Early sign-off on the placed DEF. Before the tile is routed, a
 # TILE_VIEWS=DIR holding the tile's placement views stands in for its routed ones.
 otemanu_det_SIGNOFF ?= signoff/$(TOP_LEVEL).toml
@@ -1039,6 +1062,10 @@ checks-900:
 checks-lp:
 	$(LP_MAKE) -k checks CHECK_VIEWS=final
 
+.PHONY: checks-rf128
+checks-rf128:
+	$(RF128_MAKE) -k checks CHECK_VIEWS=final
+
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ------------------------------------------------------------------------------
@@ -1049,9 +1076,10 @@ checks-lp:
 # the testbench on the changed block's patched sources, the lock and design
 # of the grade's levels, and testbench, coverage and mutants of the
 # low-power build's levels on its patched sources
-ci-function: $(otemanu_det_SIGNOFF_VIEWS) eco-sources lp-sources
+ci-function: $(ALL_SIGNOFF_VIEWS) eco-sources lp-sources rf128-sources
 	$(MAKE) --no-print-directory ci-function-runs
 	$(MAKE) --no-print-directory ci-function-lp
+	$(MAKE) --no-print-directory ci-function-rf128
 
 .PHONY: ci-function-runs
 ci-function-runs:
@@ -1062,11 +1090,15 @@ ci-function-runs:
 	$(SIGNOFF) run signoff/otemanu_det_900.toml --only lock,design --out $(BUILD)/ci/otemanu_det_900
 
 # The low-power build's own RTL: testbench, coverage and mutants at both of
-# its levels, in a make of its own beside the others
-.PHONY: ci-function-lp
+# its levels, in a make of its own beside the others; the derivative's the
+# same way in one more
+.PHONY: ci-function-lp ci-function-rf128
 ci-function-lp:
 	$(SIGNOFF) run signoff/det_tile_lp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/det_tile_lp
 	$(SIGNOFF) run signoff/otemanu_det_lp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/otemanu_det_lp
+
+ci-function-rf128:
+	$(SIGNOFF) run signoff/otemanu_det_rf128.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/otemanu_det_rf128
 
 # The tile through global placement with its checks, equivalence and early
 # sign-off; the top synthesized on the tile's views, placed and checked early.
@@ -1078,30 +1110,37 @@ ci-flow: det_tile-ci det_tile-early otemanu_det-ci checks-ci
 .PHONY: ci-flow-lp
 ci-flow-lp:
 	$(LP_MAKE) det_tile-ci det_tile-early otemanu_det-early
+	$(RF128_MAKE) otemanu_det-equivalence otemanu_det-early
 
-# The register file's view and the sources of the changed block and the
-# low-power build first, then the function checks, the low-power build's
-# function checks, the flow, the low-power build's flow and the alignment
-# proofs side by side in five makes, which share no target: the sign-off's
-# runs write only under their own folders of build/ci, the proofs only under
+# The register files' views and the sources of the changed block, the
+# low-power build and the derivative first, then the function checks, the
+# low-power build's and the derivative's function checks, the flow, the
+# low-power build's flow with the derivative's top and the alignment proofs
+# side by side in six makes, which share no target: the sign-off's runs
+# write only under their own folders of build/ci, the proofs only under
 # build/proof, and the low-power build's stages take cores of their own
 CI_LP_CPUS := det_tile_CPUS=0-3 otemanu_det_CPUS=0-3
 
-ci: tools-present $(otemanu_det_SIGNOFF_VIEWS) eco-sources lp-sources
+ci: tools-present $(ALL_SIGNOFF_VIEWS) eco-sources lp-sources rf128-sources
 	@mkdir -p $(BUILD)/ci
 	@$(MAKE) --no-print-directory ci-function-runs > $(BUILD)/ci/function.log 2>&1 & function=$$!; \
 	    $(MAKE) --no-print-directory ci-function-lp > $(BUILD)/ci/function_lp.log 2>&1 & function_lp=$$!; \
+	    $(MAKE) --no-print-directory ci-function-rf128 > $(BUILD)/ci/function_rf128.log 2>&1 & function_rf128=$$!; \
 	    $(MAKE) --no-print-directory ci-flow-lp $(CI_LP_CPUS) > $(BUILD)/ci/flow_lp.log 2>&1 & flow_lp=$$!; \
 	    $(MAKE) --no-print-directory check-alignment check-alignment-bad > $(BUILD)/ci/proof.log 2>&1 & proof=$$!; \
 	    $(MAKE) --no-print-directory ci-flow; flow_status=$$?; \
 	    wait $$function; function_status=$$?; \
 	    wait $$function_lp; function_lp_status=$$?; \
+	    wait $$function_rf128; function_rf128_status=$$?; \
 	    wait $$flow_lp; flow_lp_status=$$?; \
 	    wait $$proof; proof_status=$$?; \
-	    cat $(BUILD)/ci/function.log $(BUILD)/ci/function_lp.log $(BUILD)/ci/flow_lp.log $(BUILD)/ci/proof.log; \
+	    cat $(BUILD)/ci/function.log $(BUILD)/ci/function_lp.log $(BUILD)/ci/function_rf128.log $(BUILD)/ci/flow_lp.log \
+	        $(BUILD)/ci/proof.log; \
 	    echo "ci: function checks exit $$function_status, low-power function checks exit $$function_lp_status," \
-	        "flow exit $$flow_status, low-power flow exit $$flow_lp_status, alignment proofs exit $$proof_status"; \
-	    exit $$(( function_status != 0 || function_lp_status != 0 || flow_status != 0 || flow_lp_status != 0 || proof_status != 0 ))
+	        "derivative function checks exit $$function_rf128_status, flow exit $$flow_status," \
+	        "low-power flow and derivative exit $$flow_lp_status, alignment proofs exit $$proof_status"; \
+	    exit $$(( function_status != 0 || function_lp_status != 0 || function_rf128_status != 0 || flow_status != 0 \
+	              || flow_lp_status != 0 || proof_status != 0 ))
 
 # Every level from a clean checkout to GDS, the sign-off of each, and the
 # project's own checks on the routed views
@@ -1112,23 +1151,26 @@ signoff: det_tile-signoff otemanu_det-signoff otemanu_det-eco-signoff
 	$(MAKE) checks-900
 	$(LP_MAKE) det_tile-signoff otemanu_det-signoff
 	$(MAKE) -k checks-lp check-alignment check-alignment-bad
+	$(RF128_MAKE) otemanu_det-signoff
+	$(MAKE) -k checks-rf128
 
-# Hand-off views of both levels and of the changed block: GDS, LEF,
+# Hand-off views of every level, of the changed block and of the derivative: GDS, LEF,
 # Liberty, netlist, SPEF, SDC and the scan chains
 views: det_tile-views otemanu_det-views otemanu_det-eco-views
 	$(GRADE_MAKE) det_tile-views otemanu_det-views
 	$(LP_MAKE) det_tile-views otemanu_det-views
+	$(RF128_MAKE) otemanu_det-views
 
 # Four further draws of the sign-off's DRC windows, each in a folder of its
 # own, after make views. The block's DRC checks 85 of its 425 windows of
 # 10 um in one run, and the tile's every window. DRC_CONFIGURATIONS names
-# the configurations drawn; by default the low-power build's block, the
-# one new layout of release 1.6.
+# the configurations drawn; by default the derivative's block, the one new
+# layout of release 1.7.
 DRC_SEEDS          := 1 2 3 4
-DRC_CONFIGURATIONS ?= otemanu_det_lp
+DRC_CONFIGURATIONS ?= otemanu_det_rf128
 
 .PHONY: drc-draws
-drc-draws: views $(otemanu_det_SIGNOFF_VIEWS) eco-sources
+drc-draws: views $(ALL_SIGNOFF_VIEWS) eco-sources lp-sources rf128-sources
 	$(foreach seed,$(DRC_SEEDS),$(foreach level,$(DRC_CONFIGURATIONS),$(SIGNOFF) run signoff/$(level).toml \
 	    --only drc --seed $(seed) --out $(BUILD)/drc_draws/$(level)_seed$(seed) &&)) true
 
@@ -1141,10 +1183,10 @@ drc-windows: $(TOP)/$(ECO_STAGE).odb scripts/drc_windows.py
 	    $(wildcard $(BUILD)/drc_draws/otemanu_det_eco_seed*/drc) \
 	    --used $$(cat $(TOP)/$(ECO_STAGE)_spares.txt) --nets $(TOP)/$(ECO_STAGE)_nets.txt
 
-# The release bars of every level of both grades and of the low-power build,
+# The release bars of every level of both grades, of the low-power build and of the derivative,
 # after make signoff and make views, with nothing left open
 .PHONY: release
-release: views $(otemanu_det_SIGNOFF_VIEWS) eco-sources lp-sources
+release: views $(ALL_SIGNOFF_VIEWS) eco-sources lp-sources rf128-sources
 	$(SIGNOFF_FULL) run signoff/det_tile.toml --release --out $(BUILD)/release/det_tile
 	$(SIGNOFF_FULL) run signoff/otemanu_det.toml --release --out $(BUILD)/release/otemanu_det
 	$(SIGNOFF_FULL) run signoff/otemanu_det_eco.toml --release --out $(BUILD)/release/otemanu_det_eco
@@ -1152,3 +1194,4 @@ release: views $(otemanu_det_SIGNOFF_VIEWS) eco-sources lp-sources
 	$(SIGNOFF_FULL) run signoff/otemanu_det_900.toml --release --out $(BUILD)/release/otemanu_det_900
 	$(SIGNOFF_FULL) run signoff/det_tile_lp.toml --release --out $(BUILD)/release/det_tile_lp
 	$(SIGNOFF_FULL) run signoff/otemanu_det_lp.toml --release --out $(BUILD)/release/otemanu_det_lp
+	$(SIGNOFF_FULL) run signoff/otemanu_det_rf128.toml --release --out $(BUILD)/release/otemanu_det_rf128

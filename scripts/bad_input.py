@@ -31,7 +31,7 @@ def write(path, text):
 
 
 # ------------------------------------------------------------------------------
-# LEF: one pin moved by one track
+# LEF: one pin moved by one track, or two pins swapped
 # ------------------------------------------------------------------------------
 
 def layer_track(tech_text, layer):
@@ -71,6 +71,21 @@ def move_pin(arguments):
         fail(f"pin {arguments.pin} has no RECT")
     write(arguments.output, text[:pin.start(2)] + body + text[pin.end(2):])
     print(f"bad-input: {arguments.pin} moved by one {layer} track ({pitch} um) in {arguments.output}")
+
+
+def swap_pins(arguments):
+    text = read(arguments.input)
+    ports = []
+    for name in (arguments.pin, arguments.other):
+        pin = re.search(rf"^\s*PIN {re.escape(name)}\s*\n.*?^(\s*PORT\s*\n.*?^\s*END\s*\n).*?^\s*END {re.escape(name)}\s*$",
+                        text, re.M | re.S)
+        if not pin:
+            fail(f"no pin {name} with a PORT in {arguments.input}")
+        ports.append((pin.start(1), pin.end(1), pin.group(1)))
+    (first_start, first_end, first_port), (second_start, second_end, second_port) = sorted(ports)
+    text = text[:first_start] + second_port + text[first_end:second_start] + first_port + text[second_end:]
+    write(arguments.output, text)
+    print(f"bad-input: the shapes of {arguments.pin} and {arguments.other} swapped in {arguments.output}")
 
 
 # ------------------------------------------------------------------------------
@@ -241,6 +256,10 @@ def main():
     command = add("move-pin", move_pin)
     command.add_argument("--pin", required=True)
     command.add_argument("--tech", required=True)
+
+    command = add("swap-pins", swap_pins)
+    command.add_argument("--pin", required=True)
+    command.add_argument("--other", required=True)
 
     command = add("slow-arc", slow_arc)
     command.add_argument("--pin", required=True)

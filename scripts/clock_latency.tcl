@@ -186,7 +186,7 @@ if {$latest - $earliest > $skew_limit} {
 }
 
 # SRAM clock pins, for the record
-set sram_arrivals [lmap pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64"] -filter "direction == input"] {
+set sram_arrivals [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile_*"] -filter "direction == input"] {
     expr {[get_property $pin is_clock] ? [rise_arrival $pin] : [continue]}
 }]
 if {[llength $sram_arrivals] > 0} {

@@ -9,7 +9,8 @@ source flow/common/platform.tcl
 # ------------------------------------------------------------------------------
 
 # The platform lists the slow corner. The other corners' files differ only
-# in the corner's name. The register file has a typical view only.
+# in the corner's name. The register files have a typical view only, and
+# both are read, since the derivative's block holds the 128-word one.
 proc corner_libraries {corner} {
     set libraries {}
     foreach slow $::slow_libs {
@@ -20,7 +21,7 @@ proc corner_libraries {corner} {
         }
         lappend libraries $library
     }
-    lappend libraries $::lib_dir/fakeregfile_64x64.lib
+    lappend libraries $::lib_dir/fakeregfile_64x64.lib $::lib_dir/fakeregfile_128x64.lib
     return $libraries
 }
 
@@ -74,7 +75,7 @@ proc register_clock_pins {} {
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell is_macro]} continue
-        if {[get_property $cell ref_name] eq "fakeregfile_64x64"} continue
+        if {[string match fakeregfile_* [get_property $cell ref_name]]} continue
         lappend pins $pin
     }
     return $pins

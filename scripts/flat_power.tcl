@@ -112,7 +112,7 @@ foreach inst [get_cells -hierarchical *] {
     set values [sta::instance_power $inst [sta::cmd_scene]]
     if {[regexp {^(u_tile_\d+)/} $name -> tile]} {
         add_power $tile $values
-    } elseif {[get_property $inst ref_name] eq "fakeregfile_64x64"} {
+    } elseif {[string match fakeregfile_* [get_property $inst ref_name]]} {
         add_power memories $values
     } else {
         add_power top $values

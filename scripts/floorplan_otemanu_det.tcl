@@ -53,8 +53,9 @@ foreach inst [$block getInsts] {
 }
 figure "tiles"  [llength $tiles]
 figure "SRAMs"  [llength $srams]
-if {[llength $tiles] != 2 * $columns || [llength $srams] != 4} {
-    puts "$::check_name: FAIL: expected [expr {2 * $columns}] tiles and 4 SRAMs"
+set sram_count [expr {2 * ([info exists ::sram_stack] ? $::sram_stack : 2)}]
+if {[llength $tiles] != 2 * $columns || [llength $srams] != $sram_count} {
+    puts "$::check_name: FAIL: expected [expr {2 * $columns}] tiles and $sram_count SRAMs"
     exit 1
 }
 

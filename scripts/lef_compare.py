@@ -68,6 +68,10 @@ def main():
                         help="pins that may move along their edge, each for a reason in the integration notes")
     parser.add_argument("--same-supply", action="store_true",
                         help="supply pins must keep every shape, as the block's bumps land on them")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the grade's own outline in um, where it is not the released one")
+    parser.add_argument("--moving-sides", nargs="*", default=[], metavar="SIDE",
+                        help="sides whose pins move with the outline, each pin's shift printed")
     options = parser.parse_args()
 
     def fail(message):
@@ -85,7 +89,11 @@ def main():
 
     print(f"{options.name}: {options.macro} outline {released_size[0] / 1000:.3f} x {released_size[1] / 1000:.3f} um "
           f"released, {grade_size[0] / 1000:.3f} x {grade_size[1] / 1000:.3f} um in the grade")
-    if grade_size != released_size:
+    if options.outline:
+        expected = tuple(round(value * 1000) for value in options.outline)
+        if tuple(grade_size) != expected:
+            fault(f"the outline is not {options.outline[0]:.3f} x {options.outline[1]:.3f} um")
+    elif grade_size != released_size:
         fault("the outline differs")
 
     missing = sorted(set(released_pins) - set(grade_pins))
@@ -128,6 +136,9 @@ def main():
             shift = (after["along"] - before["along"]) / 1000
             if name in options.moved:
                 print(f"{options.name}: pin {name} moved {shift:+.3f} um along the {after['side']} edge, as listed")
+            elif after["side"] in options.moving_sides:
+                print(f"{options.name}: pin {name} moved {shift:+.3f} um along the {after['side']} edge, "
+                      f"from {before['along'] / 1000:.3f} to {after['along'] / 1000:.3f} um")
             else:
                 fault(f"pin {name} moved {shift:+.3f} um along the {after['side']} edge and is not listed")
 
