@@ -81,7 +81,7 @@ CHECK_CELL_MODELS   = $(CHECK_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(CHECK_CELL
                       $(CHECK_CELLS)/asap7sc7p5t_OA_RVT_TT_201020.v $(CHECK_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                       $(CHECK_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(CHECK_CELLS)/empty.v
 CHECK_NETLIST_CELLS = $(CHECK_CELL_MODELS) $(CHECK_DIR)/cells/flavour_cells.v
-CHECK_SRAM_MODEL   := tb/fakeregfile_64x64.sv
+CHECK_SRAM_MODEL   := tb/$(SRAM_MASTER).sv
 CHECK_TOP_RTL       = $(shell python3 scripts/design_files.py designs/$(TOP_LEVEL).json)
 
 # $(call check_run,NAME,COMMAND): the command's figures on the terminal, the
@@ -362,7 +362,7 @@ CHECK_MODES   = func shift
 
 # $(call check_model_sdc,LEVEL,MODE): the constraints that the mode's models
 # are written from
-check_model_sdc = constraints/$(1)$(CHECK_GRADE).$(2).sdc
+check_model_sdc = constraints/$(if $(filter det_tile,$(1)),$(TILE_LEVEL),$(TOP_LEVEL)).$(2).sdc
 
 # $(call check_model,LEVEL,FINAL,MODE,CORNER): the functional models are
 # named by their corner alone
@@ -566,7 +566,12 @@ check-sdc-endpoints-bad: $(CHECK_DIR)/sdc_endpoints/otemanu_det-shift-ss.pass $(
 
 # The released abstracts: the 800 MHz tile's and the changed block's
 CHECK_RELEASED_TILE_LEF ?= build/det_tile/final/det_tile.lef
-CHECK_RELEASED_TOP_LEF  ?= build/otemanu_det/eco_final/otemanu_det.lef
+CHECK_RELEASED_TOP_LEF  ?= $(if $(filter rf128,$(GRADE)),build/otemanu_det_lp/final,build/otemanu_det/eco_final)/otemanu_det.lef
+
+# A grade keeps the released outline and supply shapes. The derivative is
+# held to release 1.6's low-power block on its own shorter outline, its west
+# and east pins moving with the spine, each shift printed.
+CHECK_GRADE_LEF_OPTIONS ?= $(if $(filter rf128,$(GRADE)),--outline 245.43 161.46 --moving-sides west east,--same-supply)
 
 # Pins that moved along their edge, each for a reason that the integration
 # notes give
@@ -578,8 +583,21 @@ check-grade-lef-det_tile: $(CHECK_RELEASED_TILE_LEF) $(CHECK_TILE_FINAL)/det_til
 	$(call check_run,$@,python3 scripts/lef_compare.py $^ --macro det_tile --name $@ --moved $(CHECK_GRADE_MOVED))
 
 check-grade-lef-otemanu_det: $(CHECK_RELEASED_TOP_LEF) $(CHECK_TOP_FINAL)/otemanu_det.lef
-	$(call check_run,$@,python3 scripts/lef_compare.py $^ --macro otemanu_det --name $@ --same-supply \
+	$(call check_run,$@,python3 scripts/lef_compare.py $^ --macro otemanu_det --name $@ $(CHECK_GRADE_LEF_OPTIONS) \
 	    --moved $(CHECK_GRADE_MOVED))
+
+ifeq ($(GRADE),rf128)
+
+# The derivative's abstract with eq_valid and eq_cfg swapped on the west edge
+check-grade-lef-bad: $(CHECK_TOP_FINAL)/otemanu_det.lef
+	@mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/bad_input.py swap-pins $(CHECK_TOP_FINAL)/otemanu_det.lef $(CHECK_DIR)/bad/otemanu_det_swapped.lef \
+	    --pin eq_valid --other eq_cfg
+	$(call check_fails,$@,FAULT: pin order on the west side differs,\
+	    python3 scripts/lef_compare.py $(CHECK_RELEASED_TOP_LEF) $(CHECK_DIR)/bad/otemanu_det_swapped.lef --macro otemanu_det \
+	    --name check-grade-lef-bad $(CHECK_GRADE_LEF_OPTIONS))
+
+else
 
 # The grade's block abstract with eq_valid one track along the west edge
 check-grade-lef-bad: $(CHECK_TOP_FINAL)/otemanu_det.lef
@@ -589,3 +607,5 @@ check-grade-lef-bad: $(CHECK_TOP_FINAL)/otemanu_det.lef
 	$(call check_fails,$@,FAULT: pin eq_valid moved .* not listed,\
 	    python3 scripts/lef_compare.py $(CHECK_RELEASED_TOP_LEF) $(CHECK_DIR)/bad/otemanu_det_moved.lef --macro otemanu_det \
 	    --name check-grade-lef-bad)
+
+endif

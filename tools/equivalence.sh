@@ -17,16 +17,17 @@ work=$(realpath -m build/$design/equivalence/$name)
 rm -rf "$work"
 mkdir -p "$work/in"
 
-# Libraries as the layout reads them
-libs=$(tclsh <<< 'source flow/common/platform.tcl; puts [join $slow_libs \n]')
+# Libraries as the layout reads them, the macros' among them at a top
+settings="set design $design; source flow/common/platform.tcl; source flow/$design/settings.tcl"
+libs=$(tclsh <<< "$settings; puts [join \$slow_libs \n]" | xargs realpath)
 lib_list=$(printf "'%s', " $libs)
 lib_flags=$(printf -- "--lib %s " $libs)
 
 # The level's module, which a speed grade's settings name
-module=$(tclsh <<< "set design $design; source flow/$design/settings.tcl; puts \$design")
+module=$(tclsh <<< "$settings; puts \$design")
 
 # Parameters as synthesis sets them
-parameter_flags=$(tclsh <<< "source flow/$design/settings.tcl; foreach {name value} \$synth_parameters { puts -G\$name=\$value }")
+parameter_flags=$(tclsh <<< "$settings; foreach {name value} \$synth_parameters { puts -G\$name=\$value }")
 
 # Scan is added after synthesis: its outputs leave both sides, and the
 # scan enable is held low
