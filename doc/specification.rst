@@ -1466,3 +1466,493 @@ sign-off of both levels in full, the project's checks on the routed views,
 check-grade-lef against release 1.4's abstracts with no pin moved, the DRC
 draws of the block at seeds 1 to 4, the power and drop of the block in every
 bump field, and the block's power by column.
+
+20 Derivative with 128-word Register Files
+==========================================
+
+Release 1.7 adds a derivative of the low-power block for an SoC whose memory
+library offers a 128-word register file in place of the 64-word one. The
+traceback keeps its four banks of 64 steps in two of these files in place of
+four, and the block gets a shorter outline of the same width. The function
+at the ports is that of release 1.6 exactly, with its latency of 278 cycles,
+and every register stage stays. This section is the plan by which the
+derivative is to be laid out. Its figures of the low-power block come from
+run 42, and the derivative's results will stand in Run Record: Release 1.7.
+
+20.1 Level and Build
+--------------------
+
+The derivative is the level otemanu_det_rf128, a block level only. Its 16
+tiles are the low-power tile det_tile_lp of release 1.6, taken from that
+level's routed views as released. The derivative is built by the make rules
+of release 1.6 with GRADE=rf128, and any rule of the top can be named after
+the level (make otemanu_det_rf128-route). Its sources are the low-power
+build's, with the patches in rf128/ applied to a further copy (make
+rf128-sources, build/rf128). One patch adds the wrapper sram_1r1w_128x64 and
+the other moves the traceback's banks into two files (section 20.2). The
+settings (flow/otemanu_det_rf128/settings.tcl) start from those of
+otemanu_det_lp and change only the macro views and the outline. The
+constraints are those of the low-power block, with the 10% derate on the
+128-word file. Releases 1.4, 1.5 and 1.6 build as released.
+
+.. table:: The derivative and the low-power block
+
+   =================  ===========  ========  ============================  ======================  ==========
+   Level              Module       Period    Sources                       Traceback memories      Power goal
+   =================  ===========  ========  ============================  ======================  ==========
+   otemanu_det_lp     otemanu_det  1.25 ns   changed block's, with lp/     4 x fakeregfile_64x64   55.0 mW
+   otemanu_det_rf128  otemanu_det  1.25 ns   changed block's, with lp/     2 x fakeregfile_128x64  53.0 mW
+                                             and rf128/
+   =================  ===========  ========  ============================  ======================  ==========
+
+The register file fakeregfile_128x64 of the PDK holds 128 words of 64 bits
+with 7-bit addresses. It is 8.36 x 33.6 um (the 64-word file is 8.36 x
+28.0 um), has every pin on one long edge on M4, blocks M1 to M4 and has a
+typical Liberty view only.
+
+20.2 Banks in Two Register Files
+--------------------------------
+
+Bank b is held in register file b div 2, at the addresses whose bit 6 is
+b mod 2. The six lower address bits are those of section 6.1, offset k in
+the even uses of the bank and 63 - k in the odd uses. Each file thus holds
+two banks, one in each half.
+
+.. table:: Banks in the register files
+
+   ====  ====  =====================  ===========  ===========
+   Bank  File  Instance               Addresses    Placed
+   ====  ====  =====================  ===========  ===========
+   0     0     u_traceback.u_sram_0   0 to 63      north
+   1     0     u_traceback.u_sram_0   64 to 127    north
+   2     1     u_traceback.u_sram_1   0 to 63      south
+   3     1     u_traceback.u_sram_1   64 to 127    south
+   ====  ====  =====================  ===========  ===========
+
+Both instances are of the wrapper sram_1r1w_128x64 (section 20.5). Both
+files see the same write address, the written bank's bit 0 above the six
+bits of section 6.1, and the write enable goes to the file that holds bank
+P. The valid map, the sector records, the reversal buffer and both pointers
+are those of release 1.6. The traceback select takes each pointer's word
+from the file of the bank that the pointer addressed in the cycle before.
+
+20.3 Access Schedule
+--------------------
+
+The step counter, the periods and the bank roles are those of section 6.
+From offset 1 to 63 of period P, bank P is written, the merge pointer reads
+bank P-1 and the decode pointer reads bank P-3, each at step 64 - k in the
+cycle at offset k. At offset 0 each pointer still reads step 0 of the bank
+that it traced in the period before, the merge pointer bank P-2 and the
+decode pointer bank P-4. Bank P-4 is bank P, which is written in the same
+cycle in its other use. The address direction of a use follows bit 2 of its
+period, so that periods P and P+4 use one bank in opposite directions.
+
+The table below gives every write and read by period P mod 8, worked from
+the RTL's expressions for the write address, the pointers' periods, the
+read offset and the address inversion by bit 2 of the period. Each access is
+given by its file, its bank and its 7-bit address, with k the offset in the
+period.
+
+.. table:: Writes and reads of the register files
+
+   ======  =======  ====  ====  =======  ====  ====  =======  ====  ====  =======
+   \                Write                Merge read           Decode read
+   ---------------  -------------------  -------------------  -------------------
+   Period  Offset   File  Bank  Address  File  Bank  Address  File  Bank  Address
+   ======  =======  ====  ====  =======  ====  ====  =======  ====  ====  =======
+   0       0        0     0     0        1     2     63       0     0     63
+   0       1 to 63  0     0     k        1     3     63 + k   0     1     63 + k
+   1       0        0     1     64       1     3     127      0     1     127
+   1       1 to 63  0     1     64 + k   0     0     64 - k   1     2     k - 1
+   2       0        1     2     0        0     0     0        1     2     63
+   2       1 to 63  1     2     k        0     1     128 - k  1     3     63 + k
+   3       0        1     3     64       0     1     64       1     3     127
+   3       1 to 63  1     3     64 + k   1     2     64 - k   0     0     64 - k
+   4       0        0     0     63       1     2     0        0     0     0
+   4       1 to 63  0     0     63 - k   1     3     128 - k  0     1     128 - k
+   5       0        0     1     127      1     3     64       0     1     64
+   5       1 to 63  0     1     127 - k  0     0     k - 1    1     2     64 - k
+   6       0        1     2     63       0     0     63       1     2     0
+   6       1 to 63  1     2     63 - k   0     1     63 + k   1     3     128 - k
+   7       0        1     3     127      0     1     127      1     3     64
+   7       1 to 63  1     3     127 - k  1     2     k - 1    0     0     k - 1
+   ======  =======  ====  ====  =======  ====  ====  =======  ====  ====  =======
+
+Two cases worked by hand show how the table is read. At offset 0 of period
+3 (step 192) bank 3 is written at address 64 of file 1, its step 0 in an
+even use. In the same cycle the merge pointer ends bank 1 at its step 0,
+address 64 of file 0, and the decode pointer ends bank 3 at its step 0 from
+the odd use of period 7 before, address 127 of file 1. In period 7 bank 3 is
+written in its odd use, at address 127 at offset 0 and 127 - k from offset
+1. From offset 1 the merge pointer reads bank 2 at address k - 1 of file 1,
+in the other half from the write, and the decode pointer reads bank 0 at
+address k - 1 of file 0.
+
+20.4 Read Ports
+---------------
+
+Each file's read port follows the pointer whose current bank lies in that
+file, offset 0 included. The two pointers' banks are always two apart, P-1
+and P-3 from offset 1 and P-2 and P-4 at offset 0. Two banks that are two
+apart differ in bit 1, which selects the file, so the two reads lie in
+different files in every cycle and each file has exactly one reader. Both
+read enables are therefore high in every cycle. A file changes reader at
+offset 1 of each odd period, when the merge pointer moves into the file in
+which the decode pointer has just finished its bank, and not at a period
+boundary.
+
+.. table:: Reader of each read port
+
+   =======  ================  ===================  ================  ===================
+   P mod 4  File 0, offset 0  File 0, offset 1-63  File 1, offset 0  File 1, offset 1-63
+   =======  ================  ===================  ================  ===================
+   0        decode            decode               merge             merge
+   1        decode            merge                merge             decode
+   2        merge             merge                decode            decode
+   3        merge             decode               decode            merge
+   =======  ================  ===================  ================  ===================
+
+A read select by period, which gives each port to the pointer whose bank of
+the period (P-1 or P-3) lies in its file, fails at offset 0 of every odd
+period (Otemanu-DET Design Review, row D3). At offset 0 of period 3 it gives
+file 1 to the merge pointer, whose address for bank 1 is 64, while bank 3 is
+written at address 64 of file 1. Period 7 meets in the same way at address
+127. In periods 1 and 5 both step-0 reads come from the wrong file, one of
+them the word from which the merge takes its final state.
+
+The write and a read never meet on one address of one file on one edge.
+From offset 1 the other bank of the written file is read by one pointer
+only, the decode pointer in even periods (bank P-3, which is P+1) and the
+merge pointer in odd periods (bank P-1), and always in the other half, so
+bit 6 of the two addresses differs. At offset 0 the written file is read by
+the decode pointer at step 0 of bank P in its other use, at the far end of
+the half (63 or 127 where the write has 0 or 64, and the reverse).
+
+Each address holds one bank, so the reads and writes of a word are those of
+the 64-word file, and the rule of section 6.2 (Otemanu-DET Design Review,
+row R3) still holds. The decode pointer reads step j of bank P-3 at offset
+64 - j of period P, or at offset 0 of period P+1 for step 0. The write of
+period P+1 runs in the other direction and reaches that address at offset
+63 - j. Every word is therefore read last 63 cycles before it is written
+again, which meets the 60 cycles or more that section 6.2 gives. The merge
+pointer reads step 63 of bank P-1 at offset 1 of period P, two cycles after
+its write at offset 63 of period P-1. The testbench's model of the 128-word
+file returns X for a read and a write of one address on one edge and
+reports the access, as the model of the 64-word file does.
+
+20.5 Register File and Wrapper
+------------------------------
+
+The wrapper sram_1r1w_128x64 holds one fakeregfile_128x64, with both clock
+pins on clk and the 64 write-mask pins tied high. Its ports are given
+below.
+
+.. table:: Ports of sram_1r1w_128x64
+
+   =============  ===  =====  ===============================
+   Port           Dir  Width  Macro pin
+   =============  ===  =====  ===============================
+   clk            in   1      wclk and rclk
+   write_enable   in   1      wen_in
+   write_address  in   7      waddr_in
+   write_data     in   64     wdata_in, with wmask_in tied high
+   read_enable    in   1      ren_in
+   read_address   in   7      raddr_in
+   read_data      out  64     rdata_out
+   =============  ===  =====  ===============================
+
+The file's Liberty view is typical only (0.70 V, 25 C), and its tables have
+one value at every input slew and load. The functional constraints derate
+its delays by 0.90 early and 1.10 late and its checks by 1.10, as for the
+64-word file. Every figure below rests on that typical view and is an
+estimate. The two files' views differ only in the address width and the
+area, so the estimated memory timing of the derivative is that of release
+1.6.
+
+.. table:: Timing of the register files (estimates)
+
+   ==========================================  =============  ===============  =============
+   Figure                                      128-word, TT   Derated by 10%   64-word, TT
+   ==========================================  =============  ===============  =============
+   Clock to read data (rclk to rdata_out)      218 ps         196.2 to         218 ps
+                                                              239.8 ps
+   Setup of addresses, data, masks, enables    50 ps          55 ps            50 ps
+   Hold of addresses, data, masks, enables     50 ps          55 ps            50 ps
+   Capacitance of those inputs                 5 fF                            5 fF
+   Capacitance of wclk and rclk                25 fF                           25 fF
+   Read data transition, 5 to 500 fF of load   9 to 227 ps                     9 to 227 ps
+   Largest load on read data                   500 fF                          500 fF
+   Shortest clock period                       157 ps                          157 ps
+   Address pins of each port                   7                               6
+   Area in the Liberty view                    275.188 um2                     229.324 um2
+   ==========================================  =============  ===============  =============
+
+The read path runs from the file's clock through the traceback select into
+the pointer's state register in one cycle. Each pointer now selects from two
+files in place of four. The file's data pins lie up to 19.8 um from the
+spine (section 20.7), where the inner 64-word files had theirs within 8 um.
+The files' clock pins keep the early clock of section 13, which is there
+for their hold of 50 ps, 55 ps derated.
+
+20.6 Outline
+------------
+
+The width stays 245.43 um, set by the tile rows, the channels, the two
+strips and the SRAM column, which keeps its 10.422 um (section 18.7). The
+tile rows fix 2 x 71.784 um of the height, and the smaller files free area
+only in the SRAM column, so only the spine can get shorter. The flow sizes
+the spine by its own rule. The top's area at 53% is (synthesized cells with
+scan x 1.17 + SRAM area) / 0.53, the die height is that area with the
+tiles, channels and strips over the die's width, and the spine takes the
+rows that remain above the two tile rows and their gaps. The outline is
+capped at 66 spine rows, 245.43 x 162.00 um (39,759.7 um2), within the
+specification's limit of 39,800 um2.
+
+On the derivative's synthesized netlist the rule gives 64 rows.
+
+   (2,161.4 x 1.17 + 561.8) / 0.53 = 5,831.4 um2
+
+   (5,831.4 + 33,739.6) / 245.43 = 161.23 um
+
+   (161.23 - 2 x 71.784 - 2 x 0.2) / 0.27 = 63.9, so 64 rows
+
+Here 33,739.6 um2 is the area of the tiles, channels and strips (2 x 235.008
+x 71.784 um), 0.2 um the gap between a tile row and the spine and 0.27 um
+the row height. With 64 rows the spine runs from y 72.09 to 89.37 um
+(17.28 um), the north tiles stand on the next 0.048 um track above the gap
+at y 89.616 um, and the die's top edge lies on the row grid at 161.46 um.
+The die is 245.43 x 161.46 um (39,627.1 um2), 3.24 um lower and 795.2 um2
+(2.0%) smaller than release 1.6's. The figures of both levels below come
+from the flow's floorplan reports.
+
+.. table:: Outline by the flow's rule
+
+   ==========================================  ========================  ========================
+   Item                                        Release 1.6               Derivative
+   ==========================================  ========================  ========================
+   Synthesized cells with scan                 2,186.2 um2               2,161.4 um2
+   SRAM area                                   936.3 um2 (4 files)       561.8 um2 (2 files)
+   Top area needed at 53%                      6,592.8 um2               5,831.4 um2
+   Spine rows                                  76                        64
+   Spine                                       y 72.09 to 92.61 um       y 72.09 to 89.37 um
+                                               (20.52 um)                (17.28 um)
+   North tiles                                 y 92.832 to 164.70 um     y 89.616 to 161.46 um
+   Die                                         245.43 x 164.70 um        245.43 x 161.46 um
+   Die area                                    40,422.3 um2              39,627.1 um2
+   Top area, outside tiles, channels, strips   6,682.7 um2               5,887.5 um2
+   Utilization by the rule's count             52.3%                     52.5%
+   Rows, spine and SRAM column                 5,036.2 + 258.9 um2       4,241.0 + 748.5 um2
+   ==========================================  ========================  ========================
+
+The derivative's netlist is 24.8 um2 smaller than that of release 1.6,
+because the read selects of two files replace those of four. The rule steps
+to 65 rows above 2,163.3 um2 of cells with scan, only 1.9 um2 above this
+netlist, and to 66 rows above 2,193.3 um2, so a later synthesis can give 65
+rows. Release 1.6's netlist with two 128-word files gives 65 rows. A first
+estimate of 63 rows came from the placed area of run 42, which already holds
+the growth from repair, while the rule starts from the synthesized cells and
+adds that growth itself (Otemanu-DET Design Review, row D2).
+
+All 12 rows removed come out of the spine, which loses 16% of its height
+while the ACS cluster keeps its cells and the 768 bits a cycle that converge
+on it. A 61-row spine under the old SRAM bay (run 19) went to detailed
+routing with 268 overflowed edges, all on horizontal layers in the spine
+(Otemanu-DET Design Review, row D1). The outline is therefore judged first
+by a global route with repair, reading the overflow by layer and the slack
+of the ACS loop, before any detailed routing, and the trials stand in the
+run record of the release. If three different, well-founded attempts cannot
+route the rule's outline, the best routed outline within the utilization
+band stands, and the area goal is listed with its figure and cause.
+
+20.7 Macro Placement and the Column's Rows
+------------------------------------------
+
+One file stands beside each end of the spine in the SRAM column east of the
+east strip, both upright. The north file stands R0 and the south file MX,
+so that every pin edge faces west into the east strip and the data pins, at
+the bottom of the R0 view, face the spine. The positions below are those of
+the floorplan stage.
+
+.. table:: Register files in the SRAM column
+
+   =====================  ===========  ===================  ==================  =============
+   Instance               Orientation  x                    y                   Data pins
+                                                                                from spine
+   =====================  ===========  ===================  ==================  =============
+   u_traceback.u_sram_0   R0           236.034 to 244.394   90.480 to 124.080   1.2 to 19.8
+   u_traceback.u_sram_1   MX           236.034 to 244.394   37.416 to 71.016    1.1 to 19.8
+   =====================  ===========  ===================  ==================  =============
+
+Positions are in um. Along the pin edge the read data lie nearest the
+spine, then the write data, which together take 18.65 um of the edge (13.37
+um on the 64-word file). The addresses follow at 20.3 to 22.5 um from the
+spine, then the write masks, and the enables and clocks lie at the outer
+end. The buses reach the spine through the east strip on M3, M5 and M7 and
+over the files on M5 to M7, as in release 1.6.
+
+The column's rows run between each file and the die's edge, except the row
+on the edge itself (Otemanu-DET Design Review, row H4). They lie at y 0.270
+to 36.180 um in the south and 125.280 to 161.190 um in the north, from x
+235.008 um to the die's east edge. Each end holds 133 rows, 35.91 um of the
+tile row's height and 10.422 um wide (374.3 um2), against 12.42 um (129.4
+um2) in release 1.6, so the column holds 748.5 um2 of rows. The files' clock
+pins lie about 3 um from these rows, which hold the files' clock buffers as
+released (Otemanu-DET Design Review, row G4).
+
+Traceback logic moves into these rows, so that the spine keeps its area for
+the add-compare-select units, where the branch metrics of all sixteen tiles
+converge. The traceback's valid map (u_traceback.u_valid_map) and sector
+records (u_traceback.u_sector_records), with the logic of their input and
+output cones, are held in a placement region made of the column's rows at
+both ends. In run 42 the two units held 1,269 instances, 372 of them
+registers (Run Record: Release 1.6). Their ports carry 91 bits in all,
+besides clock, reset and scan enable, and those wires cross between the
+column and the spine's east end through the east strip and over the files
+on M5 to M7. At the top's 53% the region holds about 397 um2 of cells. This
+is the fix of Otemanu-DET Design Review, row D1.
+
+20.8 Supply Grid and Bump Field
+-------------------------------
+
+The top's grid is that of section 13, and the files' grid follows the
+released rule on the taller file. The file's supply pins are M4 bars across
+its width, and the file's own M5 straps cross them, 0.12 um wide, one pair
+of VDD and VSS every 1.08 um from 1.5 um off the pin edge, which leaves M5
+to the wires that rise from the pins. Seven pairs cross each file, and via
+stacks of at most seven rows of cuts join them to the M8 straps of their
+rail above the file. Over the 33.6 um file each strap meets 10 or 11 M8
+straps of its rail (0.96 um every 3.24 um), against 8 or 9 over the 64-word
+file.
+
+The bars of the 128-word file stand at half the pitch of the 64-word file's
+and at other heights, so the M4 to M5 vias fall in other places. The bars
+of both files are given below, from their LEF views.
+
+.. table:: Supply bars of the register files (M4, 0.096 um wide)
+
+   ===========================  ==========================  ==========================
+   Figure                       128-word file               64-word file
+   ===========================  ==========================  ==========================
+   VDD bars                     44, y 0.384 to 33.408 um    18, y 0.816 to 26.928 um
+   VSS bars                     44, y 0 to 33.024 um        19, y 0.048 to 27.696 um
+   Pitch of each rail           0.768 um                    1.536 um
+   Extent in x                  0.048 to 8.312 um           0.096 to 8.264 um
+   ===========================  ==========================  ==========================
+
+Each M5 strap therefore meets 44 bars of its rail over the file, against 18
+or 19. The static drop stays shared as released, at most 1.5% in the top and
+0.5% in a tile.
+
+The bump field is derived again for the new height by the project's bump
+field script (make otemanu_det_rf128-bump-fields) from the grid stage's
+DEF, by the rule of section 13. Each rail's bumps stand 43.2 um apart, the
+VSS rows lie between the VDD rows, and the field is centred on the die. The
+field keeps its seven rows and its bump columns, and every row lies 1.62 um
+lower, half the height removed. Fields r0 and r0_second hold 24 and 20 VDD
+bumps and 18 and 15 VSS bumps, as released, and so do my and my_second.
+
+.. table:: Bump rows, y of the bump centres
+
+   ====  ============================  ============================
+   Rail  Release 1.6, die 164.70 um    Derivative, die 161.46 um
+   ====  ============================  ============================
+   VDD   17.55, 60.75, 103.95, 147.15  15.93, 59.13, 102.33, 145.53
+   VSS   39.15, 82.35, 125.55          37.53, 80.73, 123.93
+   ====  ============================  ============================
+
+The drop is judged in all four fields (r0, r0_second, my and my_second), as
+released.
+
+20.9 Pins
+---------
+
+Every pin keeps the edge, layer and order of release 1.6. The west and east
+spine pins are spread evenly over the M4 tracks of the shorter spine, the
+scan inputs of the row chains stay level with the pins of their column-0
+tile, and the clock pin stays at x 243.408 um on the north edge, which
+moves down with the die. The pin positions of both levels by group are
+given below, as the y range of the pin centres.
+
+.. table:: Pin positions by group
+
+   ============================  ======  ====  ===========================  ===========================
+   Group                         Edge    Pins  Release 1.6                  Derivative
+   ============================  ======  ====  ===========================  ===========================
+   scan_in[15:8], south row      west    8     6.636 to 65.100 um           unchanged
+   eq_valid, eq_cfg, eq_sof,     west    38    72.588 to 92.124 um,         72.732 to 88.716 um,
+   eq_eof, eq_data, rst_n,                     every 0.528 um               every 0.432 um
+   scan_en, scan_in[17:16],
+   cfg_busy, err_protocol
+   scan_in[7:0], north row       west    8     99.516 to 157.980 um         96.300 to 154.764 um,
+                                                                            each 3.216 um lower
+   scan_out[15:8], dec_valid,    east    25    73.164 to 91.596 um,         72.684 to 88.812 um,
+   dec_main, dec_adj, dec_sof,                 every 0.768 um               every 0.672 um
+   dec_eof, scan_out[17:16],
+   scan_out[7:0]
+   clk                           north   1     x 243.408 um, y 164.70 um    x 243.408 um, y 161.46 um
+   ============================  ======  ====  ===========================  ===========================
+
+The west and east pins are on M4 and the clock pin on M7, as released.
+Within a group the pins stand from south to north in the order listed, each
+bus from its lowest bit, except the south row's scan inputs, which run from
+scan_in[15] in the south to scan_in[8], level with the pins of the mirrored
+tiles. Every spine pin moves, by up to 3.408 um on the west edge
+(err_protocol) and 2.784 um on the east edge (scan_out[7]). The south row's
+scan inputs stay where they are, since the south tiles keep their place at
+the die's bottom edge.
+
+20.10 What the SoC Sees
+-----------------------
+
+The derivative replaces the low-power block in an SoC that has room for the
+shorter outline. Its differences from release 1.6 and what it keeps are
+given below.
+
+.. table:: The derivative against release 1.6
+
+   ========================  ==================================  ==================================
+   Item                      Release 1.6                         Derivative
+   ========================  ==================================  ==================================
+   Outline                   245.43 x 164.70 um, 40,422.3 um2    245.43 x 161.46 um, 39,627.1 um2,
+                                                                 at most 245.43 x 162.00 um
+   Pins                      as released                         same edges, layers and order,
+                                                                 positions of section 20.9
+   Bump field                as released                         rows 1.62 um lower (section 20.8)
+   Traceback memories        four fakeregfile_64x64              two fakeregfile_128x64
+   Memory timing, estimates  section 20.5                        the same
+   Macro area                31,202.7 um2                        30,828.2 um2
+   Power limit at TT         55.0 mW, 1.0 mW per SRAM            53.0 mW, 1.0 mW per SRAM
+   Function and latency      release 1.6's, 278 cycles           the same
+   Modes, clock pin, tile    func and shift, clk at the          the same
+                             northeast corner, det_tile_lp
+   ========================  ==================================  ==================================
+
+The power limit of 53.0 mW is on the locked power figure of release 1.6
+(the functional mode and the whole run of the locked workload), now with the
+typical corner locked as well. Each file counts 1.0 mW, so the block counts
+2.0 mW less for its memories than release 1.6. With the top's logic as in
+run 42 (54.19 mW) the derivative's figure would be about 52.2 mW, 0.8 mW
+below its limit. The power figure names the 128-word file as its macro,
+since the sign-off cannot run with an entry that names no macro of the
+layout, and the macro area is held at 30,800 to 30,900 um2 (sixteen tiles
+and two 128-word files), so that four 64-word files kept in the layout
+cannot pass (Otemanu-DET Design Review, row D4).
+
+Every timing, clock-latency, skew, SLVT, layer and scan target of the
+800 MHz block holds. The derivative has its own abstract, bump fields,
+sign-off configuration and integration notes.
+
+20.11 Verification of the Derivative
+------------------------------------
+
+The locked testbench runs every case on the derivative's RTL and netlists,
+bit-exact with a latency of 278 cycles. Three checks cover the banks in two
+files (Otemanu-DET Design Review, row D3). An assertion on every file read
+in simulation holds the read address to that of its pointer's bank and
+step in section 20.3. A damaged copy of the traceback with a read select by
+period must fail the testbench. The file model's check of a read and a
+write of one address on one edge must be seen to fire on a seeded case.
+The level is signed off in full, in all four bump fields, with the goals
+die_area_um2, die_width_um, macro_area_um2, workload_ns and power_mw, and
+the project's checks run on its routed views.
