@@ -1476,7 +1476,7 @@ traceback keeps its four banks of 64 steps in two of these files in place of
 four, and the block gets a shorter outline of the same width. The function
 at the ports is that of release 1.6 exactly, with its latency of 278 cycles,
 and every register stage stays. This section is the plan by which the
-derivative is to be laid out. Its figures of the low-power block come from
+derivative is to be laid out. The low-power block's figures here come from
 run 42, and the derivative's results will stand in Run Record: Release 1.7.
 
 20.1 Level and Build
@@ -1540,7 +1540,7 @@ from the file of the bank that the pointer addressed in the cycle before.
 --------------------
 
 The step counter, the periods and the bank roles are those of section 6.
-From offset 1 to 63 of period P, bank P is written, the merge pointer reads
+In period P bank P is written. From offset 1 to 63 the merge pointer reads
 bank P-1 and the decode pointer reads bank P-3, each at step 64 - k in the
 cycle at offset k. At offset 0 each pointer still reads step 0 of the bank
 that it traced in the period before, the merge pointer bank P-2 and the
@@ -1619,7 +1619,8 @@ period (Otemanu-DET Design Review, row D3). At offset 0 of period 3 it gives
 file 1 to the merge pointer, whose address for bank 1 is 64, while bank 3 is
 written at address 64 of file 1. Period 7 meets in the same way at address
 127. In periods 1 and 5 both step-0 reads come from the wrong file, one of
-them the word from which the merge takes its final state.
+them the word from which the merge takes its final state. The same holds in
+periods 3 and 7, besides the collision.
 
 The write and a read never meet on one address of one file on one edge.
 From offset 1 the other bank of the written file is read by one pointer
@@ -1662,8 +1663,8 @@ below.
    read_data      out  64     rdata_out
    =============  ===  =====  ===============================
 
-The file's Liberty view is typical only (0.70 V, 25 C), and its tables have
-one value at every input slew and load. The functional constraints derate
+The file's Liberty view is typical only (0.70 V, 25 C), and its tables give
+the same value at every input slew and load. The functional constraints derate
 its delays by 0.90 early and 1.10 late and its checks by 1.10, as for the
 64-word file. Every figure below rests on that typical view and is an
 estimate. The two files' views differ only in the address width and the
@@ -1768,8 +1769,9 @@ band stands, and the area goal is listed with its figure and cause.
 20.7 Macro Placement and the Column's Rows
 ------------------------------------------
 
-One file stands beside each end of the spine in the SRAM column east of the
-east strip, both upright. The north file stands R0 and the south file MX,
+The two files stand upright in the SRAM column east of the east strip, one
+beside the spine's north edge and one beside its south edge. The north file
+stands R0 and the south file MX,
 so that every pin edge faces west into the east strip and the data pins, at
 the bottom of the R0 view, face the spine. The positions below are those of
 the floorplan stage.
@@ -1794,9 +1796,10 @@ over the files on M5 to M7, as in release 1.6.
 The column's rows run between each file and the die's edge, except the row
 on the edge itself (Otemanu-DET Design Review, row H4). They lie at y 0.270
 to 36.180 um in the south and 125.280 to 161.190 um in the north, from x
-235.008 um to the die's east edge. Each end holds 133 rows, 35.91 um of the
-tile row's height and 10.422 um wide (374.3 um2), against 12.42 um (129.4
-um2) in release 1.6, so the column holds 748.5 um2 of rows. The files' clock
+235.008 um to the die's east edge. The file leaves about 38 um of each tile
+row's height free in the column, and 35.91 um of it hold rows, 133 rows
+10.422 um wide (374.3 um2) at each end, against 12.42 um (129.4 um2) in
+release 1.6. The column thus holds 748.5 um2 of rows. The files' clock
 pins lie about 3 um from these rows, which hold the files' clock buffers as
 released (Otemanu-DET Design Review, row G4).
 
