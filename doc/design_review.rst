@@ -579,3 +579,49 @@ before that review, and rows P6 to P16 came from it.
          loads on the hop register, which also                                                                 det_tile_lp
          drives smp_out.
    ====  ===========================================  ========  =============================================  ===============================
+
+A reader who had only the requirements, the plan, the released
+specification and the draft limits worked the bank map, the outline and the
+power figure of the derivative with 128-word register files (Otemanu-DET
+Block Specification, section 20) through concrete cases, and reported the
+rows below. The plan and the limits were fixed before the limits were
+locked.
+
+.. table:: Review of the derivative with 128-word register files
+
+   ====  ===========================================  ========  =============================================  ===============================
+   Row   Failing case                                 Severity  Fix                                            Covered by
+   ====  ===========================================  ========  =============================================  ===============================
+   D1    Only the spine can get shorter. The tile     high      Traceback logic moves into the SRAM column's   the trial table of Run Record:
+         rows fix 2 x 71.784 um of the height, and              freed rows (about 38 um of each tile row's     Release 1.7, sign-off goals
+         the smaller files free area only in the                height): the valid map and the sector records  die_area_um2 and die_width_um
+         SRAM column. A 61-row spine under the old              with their cones, by a placement region. The   of otemanu_det_rf128
+         SRAM bay (run 19) went to detailed routing             outline is judged first by a global route
+         with 268 overflowed edges, all on                      with repair, before detailed routing
+         horizontal layers in the spine, where the              (sections 20.6 and 20.7).
+         branch metrics converge on the ACS.
+   D2    The flow's rule, (synthesized cells with     medium    The spine takes the rows of the flow's rule,   sign-off goal die_area_um2, the
+         scan x 1.17 + SRAM area) / 0.53, gives 65              capped at 66 (245.43 x 162.00 um), and the     floorplan check's utilization
+         or 66 rows with 561.8 um2 of SRAMs on                  area limit admits no more (section 20.6).      band (check-floorplan)
+         release 1.6's netlist, not the 63 that run
+         42's placed area suggests, since that area
+         already holds the growth from repair. On
+         the derivative's own netlist, 24.8 um2
+         smaller because two read selects replace
+         four, it gives 64 rows.
+   D3    Both pointers finish their previous banks    medium    Each file's read port follows the pointer      an assertion on every file read
+         at offset 0 of the next period (merge on               whose current bank, offset 0 included, lies    in simulation (the address of
+         bank P-2, decode on bank P-4). A read                  in that file, so it changes reader at offset   its pointer's bank and step), a
+         select by period reads and writes file 1's             1 of odd periods (section 20.4).               damaged copy with the select by
+         address 64 at offset 0 of period 3 (step                                                              period that must fail the
+         192), and address 127 in period 7. In                                                                 testbench, the file model's
+         periods 1 and 5 both step-0 reads come from                                                           check of a read and a write of
+         the wrong file, one of them the merge's                                                               one address, seen to fire on a
+         final state.                                                                                          seeded case
+   D4    The power goal could be met by counting. An  medium    The limits lock the power corner at TT and     the lock check, sign-off goals
+         included configuration could set the SS                name the 128-word file alone in the power      macro_area_um2 and power_mw of
+         corner, where switching is about 19% lower,            figure's macro list, since the sign-off        otemanu_det_rf128
+         more than the goal's 0.8 mW margin, and                cannot run with an entry that names no macro
+         four 64-word files kept in the layout would            of the layout. A goal holds the macro area at
+         count only their pin switching.                        30,800 to 30,900 um2 (section 20.10).
+   ====  ===========================================  ========  =============================================  ===============================
