@@ -592,14 +592,16 @@ locked.
    ====  ===========================================  ========  =============================================  ===============================
    Row   Failing case                                 Severity  Fix                                            Covered by
    ====  ===========================================  ========  =============================================  ===============================
-   D1    Only the spine can get shorter. The tile     high      Traceback logic moves into the SRAM column's   the trial table of Run Record:
-         rows fix 2 x 71.784 um of the height, and              freed rows (about 38 um of each tile row's     Release 1.7, sign-off goals
-         the smaller files free area only in the                height): the valid map and the sector records  die_area_um2 and die_width_um
-         SRAM column. A 61-row spine under the old              with their cones, by a placement region. The   of otemanu_det_rf128
-         SRAM bay (run 19) went to detailed routing             outline is judged first by a global route
-         with 268 overflowed edges, all on                      with repair, before detailed routing
-         horizontal layers in the spine, where the              (sections 20.6 and 20.7).
-         branch metrics converge on the ACS.
+   D1    Only the spine can get shorter. The tile     high      The outline is judged first by a global route  the trial table of Run Record:
+         rows fix 2 x 71.784 um of the height, and              with repair, before detailed routing. Moving   Release 1.7, sign-off goals
+         the smaller files free area only in the                the valid map and the sector records with      die_area_um2 and die_width_um
+         SRAM column. A 61-row spine under the old              their cones into the column's freed rows       of otemanu_det_rf128
+         SRAM bay (run 19) went to detailed routing             (about 38 um of each tile row's height) by a
+         with 268 overflowed edges, all on                      placement region was tried and not kept: the
+         horizontal layers in the spine, where the              64-row spine left two overflowed edges
+         branch metrics converge on the ACS.                    without it, and the region stretched the
+                                                                clock tree and doubled the hold buffers
+                                                                (sections 20.6 and 20.7).
    D2    The flow's rule, (synthesized cells with     medium    The spine takes the rows of the flow's rule,   sign-off goal die_area_um2, the
          scan x 1.17 + SRAM area) / 0.53, gives 65              capped at 66 (245.43 x 162.00 um), and the     floorplan check's utilization
          or 66 rows with 561.8 um2 of SRAMs on                  area limit admits no more (section 20.6).      band (check-floorplan)

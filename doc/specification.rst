@@ -1716,13 +1716,18 @@ On the derivative's synthesized netlist the rule gives 64 rows.
 
    (5,831.4 + 33,739.6) / 245.43 = 161.23 um
 
-   (161.23 - 2 x 71.784 - 2 x 0.2) / 0.27 = 63.9, so 64 rows
+   (161.23 - 2 x 71.784 - 2 x 0.25) / 0.27 = 63.6, so 64 rows
 
 Here 33,739.6 um2 is the area of the tiles, channels and strips (2 x 235.008
-x 71.784 um), 0.2 um the gap between a tile row and the spine and 0.27 um
+x 71.784 um), 0.25 um the gap between a tile row and the spine and 0.27 um
 the row height. With 64 rows the spine runs from y 72.09 to 89.37 um
 (17.28 um), the north tiles stand on the next 0.048 um track above the gap
-at y 89.616 um, and the die's top edge lies on the row grid at 161.46 um.
+at y 89.664 um, and the die's top edge lies on the row grid at 161.46 um.
+The gap is 0.05 um wider than released. At 0.2 um the north tiles stood at
+y 89.616 um, where the grid's M5 stacks to the M8 strap just above the
+spine's top row ended 0.096 um below the tiles' M5 pins, and the router
+left 34 violations at those pins (Run Record: Release 1.7). One track
+higher the route closes, and the die keeps its height.
 The die is 245.43 x 161.46 um (39,627.1 um2), 3.24 um lower and 795.2 um2
 (2.0%) smaller than release 1.6's. The figures of both levels below come
 from the flow's floorplan reports.
@@ -1738,7 +1743,7 @@ from the flow's floorplan reports.
    Spine rows                                  76                        64
    Spine                                       y 72.09 to 92.61 um       y 72.09 to 89.37 um
                                                (20.52 um)                (17.28 um)
-   North tiles                                 y 92.832 to 164.70 um     y 89.616 to 161.46 um
+   North tiles                                 y 92.832 to 164.70 um     y 89.664 to 161.46 um
    Die                                         245.43 x 164.70 um        245.43 x 161.46 um
    Die area                                    40,422.3 um2              39,627.1 um2
    Top area, outside tiles, channels, strips   6,682.7 um2               5,887.5 um2
@@ -1748,8 +1753,8 @@ from the flow's floorplan reports.
 
 The derivative's netlist is 24.8 um2 smaller than that of release 1.6,
 because the read selects of two files replace those of four. The rule steps
-to 65 rows above 2,163.3 um2 of cells with scan, only 1.9 um2 above this
-netlist, and to 66 rows above 2,193.3 um2, so a later synthesis can give 65
+to 65 rows above 2,174.4 um2 of cells with scan, 13.0 um2 above this
+netlist, and to 66 rows above 2,204.4 um2, so a later synthesis can give 65
 rows. Release 1.6's netlist with two 128-word files gives 65 rows. A first
 estimate of 63 rows came from the placed area of run 42, which already holds
 the growth from repair, while the rule starts from the synthesized cells and
@@ -1803,17 +1808,20 @@ release 1.6. The column thus holds 748.5 um2 of rows. The files' clock
 pins lie about 3 um from these rows, which hold the files' clock buffers as
 released (Otemanu-DET Design Review, row G4).
 
-Traceback logic moves into these rows, so that the spine keeps its area for
-the add-compare-select units, where the branch metrics of all sixteen tiles
-converge. The traceback's valid map (u_traceback.u_valid_map) and sector
-records (u_traceback.u_sector_records), with the logic of their input and
-output cones, are held in a placement region made of the column's rows at
-both ends. In run 42 the two units held 1,269 instances, 372 of them
-registers (Run Record: Release 1.6). Their ports carry 91 bits in all,
-besides clock, reset and scan enable, and those wires cross between the
-column and the spine's east end through the east strip and over the files
-on M5 to M7. At the top's 53% the region holds about 397 um2 of cells. This
-is the fix of Otemanu-DET Design Review, row D1.
+The plan moved traceback logic into these rows, so that the spine keeps its
+area for the add-compare-select units, where the branch metrics of all
+sixteen tiles converge. The traceback's valid map (u_traceback.u_valid_map)
+and sector records (u_traceback.u_sector_records), with the logic of their
+input and output cones, were held in a placement region made of the
+column's rows at both ends (1,749 cells, 267.5 um2 in 748.5 um2 of rows).
+In the global route with repair that region cleared two overflowed M2
+edges, but its registers at the column's far ends stretched the clock tree
+by 85 ps at its late end and doubled the hold buffers, while the 64-row
+spine without it left only those two edges, fewer than run 42's six
+(Run Record: Release 1.7). The derivative therefore leaves the traceback's
+logic to the placer, which puts about 490 cells into the column's rows on
+its own, and judges the outline by the global route with repair, as
+Otemanu-DET Design Review, row D1 asks.
 
 20.8 Supply Grid and Bump Field
 -------------------------------
@@ -1887,8 +1895,8 @@ given below, as the y range of the pin centres.
    eq_eof, eq_data, rst_n,                     every 0.528 um               every 0.432 um
    scan_en, scan_in[17:16],
    cfg_busy, err_protocol
-   scan_in[7:0], north row       west    8     99.516 to 157.980 um         96.300 to 154.764 um,
-                                                                            each 3.216 um lower
+   scan_in[7:0], north row       west    8     99.516 to 157.980 um         96.348 to 154.812 um,
+                                                                            each 3.168 um lower
    scan_out[15:8], dec_valid,    east    25    73.164 to 91.596 um,         72.684 to 88.812 um,
    dec_main, dec_adj, dec_sof,                 every 0.768 um               every 0.672 um
    dec_eof, scan_out[17:16],
