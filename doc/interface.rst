@@ -330,8 +330,24 @@ The outcome wherever two requests meet on one resource is as follows.
                                                      earlier words stay applied
    reset in mid-traffic                              every word in flight is lost, outputs are 0 from
                                                      X+3, the next sector runs with reset values
-   SRAM read and write of one bank                   never on one address on one edge (block
-                                                     specification, section 6.1)
+   SRAM read and write of one bank                   never on one address on one edge, and a word is
+                                                     read last at least 60 cycles before it is
+                                                     rewritten (Otemanu-DET Block Specification,
+                                                     section 6.2)
+   two reads of one register file, derivative with   never. Each file's read port has exactly one
+   128-word register files                           reader in every cycle, the merge or the decode
+                                                     pointer (Otemanu-DET Block Specification, section
+                                                     20.4).
+   write and read of one register file, derivative   never on one word on one edge. From offset 1 the
+   with 128-word register files                      read is in the other half (address bit 6). At
+                                                     offset 0 it is at the far end of the written half
+                                                     (63 or 127 where the write has 0 or 64, and the
+                                                     reverse), Otemanu-DET Block Specification,
+                                                     section 20.4.
+   rewrite of a word, derivative with 128-word       at least 63 cycles after its last read, which
+   register files                                    meets the 60 cycles of the four-bank block
+                                                     (Otemanu-DET Block Specification, sections 6.2
+                                                     and 20.4)
    two sector ends in one bank                       both kept, in the two end records
    error-clear command and a refused word in flight  a command in cycle W clears the refusals of words
                                                      up to W-3, which have shown by W. The refusal of

@@ -190,20 +190,22 @@ state.
 6.1 Banks and periods
 ---------------------
 
-A free-running 8-bit step counter advances every cycle. Its value is 0 in cycle
+A free-running 9-bit step counter advances every cycle. Its value is 0 in cycle
 R+2, where R is the first cycle after reset (section 9), and the decision word
 of a sample word driven in cycle T is written in cycle T+18, at step
-(T - R + 16) mod 256. The step of a cycle gives the bank
-(the two upper bits) and the offset (the six lower bits). Period P is the 64
-cycles of one bank, so bank P mod 4 is written in period P. Banks advance on
-cycles, not on samples, and every cycle writes one decision word. A cycle
-without an accepted sample word is a bubble. Its word is written but marked
-invalid in a 256-bit valid map held in registers.
+(T - R + 16) mod 512. The six lower bits of the step are the offset, and the
+three upper bits are the period P mod 8. Of these, bits 7 and 6 give the bank
+(P mod 4) and bit 8 gives the direction of the bank's current use (bit 2 of
+P). Period P is the 64 cycles of one bank, so bank P mod 4 is written in
+period P. Banks advance on cycles, not on samples, and every cycle writes one
+decision word. A cycle without an accepted sample word is a bubble. Its word
+is written but marked invalid in a 256-bit valid map held in registers.
 
 Each of the four banks is one SRAM of 64 words of 64 bits. The address of the
 step with offset k is k in the even uses of the bank (periods P with (P div 4)
-even) and 63 - k in the odd uses, so a bank is rewritten in the order in which
-the decode pointer read it. The valid map is indexed by bank and address in the
+even, where step bit 8 is low) and 63 - k in the odd uses, so a bank is
+rewritten in the order in which the decode pointer read it. The valid map is
+indexed by bank and address in the
 same way.
 
 6.2 Schedule
@@ -332,9 +334,10 @@ the end of cycle X+2 and the tiles' at the end of cycle X+3. A pulse of one
 cycle is enough.
 
 Reset clears every valid bit, the sector state (with the times of the last
-accepted sector start and end), the path metrics, the sample
-history, the valid map, the sector records, the step counter, the
-configuration (the state index takes the tile's position) and err_protocol.
+accepted sector start and end), the path metrics, the sample history, the
+valid map, the sector records, all nine bits of the step counter (the
+direction bit included), the configuration (the state index takes the tile's
+position) and err_protocol.
 Pipeline data registers are not reset, and neither is the port register. The
 port register holds the port release of each cycle beside the word, so a word
 counts only when the port was released in the cycle in which it was driven. A
@@ -445,15 +448,14 @@ keeps one fin direction across the die, so the SRAMs stand upright. They fill
 a column one SRAM wide east of the east strip. Two SRAMs are stacked beside
 each end of the spine, with their pin edges facing west into the east strip.
 The north pair stands R0 and the south pair MX, so that the data pins of every
-SRAM are at its spine end, and the inner SRAM's data pins lie within 8 um of
-the spine. Two SRAMs with their halos take 59.1 um of the tile row's 71.8 um,
-and the 12.7 um between the outer SRAM and the die's edge hold rows, all
+SRAM are at its spine end, and the inner SRAM's read data pins lie within 8 um
+of the spine. Two SRAMs with their halos take 59.1 um of the tile row's
+71.8 um, and the 12.7 um between the outer SRAM and the die's edge hold rows, all
 but the row on the edge itself, whose rails and cells would reach past the
-outline. The
-64-bit write and read buses leave the pins into the east strip and reach the
-spine on M3, M5 and M7 there and on M5 to M7 over the SRAMs, since the
-register file blocks M1 to M4 only. The write masks are tied high, one tie
-cell at each pin.
+outline. The 64-bit write and read buses leave the pins into the east strip
+and reach the spine on M3, M5 and M7 there and on M5 to M7 over the SRAMs,
+since the register file blocks M1 to M4 only. The write masks are tied high,
+one tie cell at each pin.
 
 The top's area is all of the die outside the tiles, the channels and the two
 strips, and area that holds neither rows nor a macro counts as well. At the
@@ -1484,16 +1486,24 @@ run 42, and the derivative's results will stand in Run Record: Release 1.7.
 
 The derivative is the level otemanu_det_rf128, a block level only. Its 16
 tiles are the low-power tile det_tile_lp of release 1.6, taken from that
-level's routed views as released. The derivative is built by the make rules
-of release 1.6 with GRADE=rf128, and any rule of the top can be named after
-the level (make otemanu_det_rf128-route). Its sources are the low-power
-build's, with the patches in rf128/ applied to a further copy (make
-rf128-sources, build/rf128). One patch adds the wrapper sram_1r1w_128x64 and
-the other moves the traceback's banks into two files (section 20.2). The
-settings (flow/otemanu_det_rf128/settings.tcl) start from those of
-otemanu_det_lp and change only the macro views and the outline. The
-constraints are those of the low-power block, with the 10% derate on the
-128-word file. Releases 1.4, 1.5 and 1.6 build as released.
+level's routed views as released. The derivative is built by the make rules of
+release 1.6 with GRADE=rf128, and any rule of the top can be named after the
+level (make otemanu_det_rf128-route). Its sources are the low-power build's,
+with the patches in rf128/ applied to a further copy (make rf128-sources,
+build/rf128). One patch adds the wrapper sram_1r1w_128x64 and the other moves
+the traceback's banks into two files (section 20.2). The settings
+(flow/otemanu_det_rf128/settings.tcl) start from those of otemanu_det_lp and
+change four things. They name the 128-word file's views, stack one file beside
+each end of the spine in place of two, give the outline of section 20.6 and
+widen the gap between a tile row and the spine from 0.2 to 0.25 um (section
+20.6). The bump fields and the pin positions follow from the new outline by
+the released rules (sections 20.8 and 20.9). The level has constraints of its
+own for both modes and for the layout (constraints/otemanu_det_rf128.func.sdc,
+.shift.sdc and .flow.sdc). They are those of the low-power block except that
+the 10% derate of the typical-only register file names fakeregfile_128x64. The
+low-power block's derate names fakeregfile_64x64, which matches no cell of the
+derivative and would leave the 128-word file underated. Releases 1.4, 1.5 and
+1.6 build as released.
 
 .. table:: The derivative and the low-power block
 
@@ -1613,14 +1623,19 @@ boundary.
    3        merge             decode               decode            merge
    =======  ================  ===================  ================  ===================
 
-A read select by period, which gives each port to the pointer whose bank of
-the period (P-1 or P-3) lies in its file, fails at offset 0 of every odd
-period (Otemanu-DET Design Review, row D3). At offset 0 of period 3 it gives
-file 1 to the merge pointer, whose address for bank 1 is 64, while bank 3 is
-written at address 64 of file 1. Period 7 meets in the same way at address
-127. In periods 1 and 5 both step-0 reads come from the wrong file, one of
-them the word from which the merge takes its final state. The same holds in
-periods 3 and 7, besides the collision.
+A read select by period gives each port to the pointer whose bank of the
+period (P-1 or P-3) lies in its file. It swaps the two ports at offset 0 of
+every odd period, but with the data select of section 20.2 it returns wrong
+words only at offset 0 of periods 3 and 7 (Otemanu-DET Design Review, rows
+D3 and D7). At offset 0 of period 3 it gives file 1 the merge pointer's
+address for bank 1, which is 64, while bank 3 is written at address 64 of
+file 1. The decode pointer takes its word from file 1 and gets the X of that
+collision. The merge pointer takes its word from file 0 at the decode
+pointer's address 127, which holds step 63 of bank 1 in place of step 0.
+Period 7 fails in the same way at address 127 of file 1, and the merge
+pointer gets address 64 of file 0, again step 63 of bank 1. In periods 1
+and 5 the two step-0 addresses are equal (127 in period 1 and 64 in period
+5), so the swapped ports return the right words.
 
 The write and a read never meet on one address of one file on one edge.
 From offset 1 the other bank of the written file is read by one pointer
@@ -1663,13 +1678,14 @@ below.
    read_data      out  64     rdata_out
    =============  ===  =====  ===============================
 
-The file's Liberty view is typical only (0.70 V, 25 C), and its tables give
-the same value at every input slew and load. The functional constraints derate
-its delays by 0.90 early and 1.10 late and its checks by 1.10, as for the
-64-word file. Every figure below rests on that typical view and is an
-estimate. The two files' views differ only in the address width and the
-area, so the estimated memory timing of the derivative is that of release
-1.6.
+The file's Liberty view is typical only (0.70 V, 25 C). Its delay, setup and
+hold tables give the same value at every input slew and load, while the read
+data transition grows with the load, from 9 ps at 5 fF to 227 ps at 500 fF.
+The constraints of both modes derate its delays by 0.90 early and 1.10 late
+and its checks by 1.10, as for the 64-word file. Every figure below rests on
+that typical view and is an estimate. The two files' views differ only in the
+address width and the area, so the estimated memory timing of the derivative
+is that of release 1.6.
 
 .. table:: Timing of the register files (estimates)
 
@@ -1691,8 +1707,12 @@ area, so the estimated memory timing of the derivative is that of release
 
 The read path runs from the file's clock through the traceback select into
 the pointer's state register in one cycle. Each pointer now selects from two
-files in place of four. The file's data pins lie up to 19.8 um from the
-spine (section 20.7), where the inner 64-word files had theirs within 8 um.
+files in place of four. The file's read data pins lie 1.1 to 10.2 um from the
+spine (section 20.7). In release 1.6 the inner files had theirs 1.2 to 7.2 um
+and the outer files 30.2 to 36.3 um from the spine, so the derivative's
+longest read data wire is shorter than release 1.6's. These distances come
+from the floorplan positions of sections 12.3 and 20.7 and the files' LEF
+views.
 The files' clock pins keep the early clock of section 13, which is there
 for their hold of 50 ps, 55 ps derated.
 
@@ -1702,15 +1722,22 @@ for their hold of 50 ps, 55 ps derated.
 The width stays 245.43 um, set by the tile rows, the channels, the two
 strips and the SRAM column, which keeps its 10.422 um (section 18.7). The
 tile rows fix 2 x 71.784 um of the height, and the smaller files free area
-only in the SRAM column, so only the spine can get shorter. The flow sizes
-the spine by its own rule. The top's area at 53% is (synthesized cells with
-scan x 1.17 + SRAM area) / 0.53, the die height is that area with the
-tiles, channels and strips over the die's width, and the spine takes the
-rows that remain above the two tile rows and their gaps. The outline is
-capped at 66 spine rows, 245.43 x 162.00 um (39,759.7 um2), within the
-specification's limit of 39,800 um2.
+only in the SRAM column, so only the spine can get shorter.
 
-On the derivative's synthesized netlist the rule gives 64 rows.
+The derivative's outline is 245.43 x 161.46 um, fixed by the global-route
+trials of section 20.7. The settings give it as the block's outline, in the
+same way as the released speed grades keep theirs. The floorplan stage gives
+the spine the most rows whose die fits the outline, 64, and stops with an
+error if the die differs from it. Pins (section 20.9), bump rows (section
+20.8) and what the SoC sees (section 20.10) thus hold for every build.
+
+The flow's area rule is still worked on every build and reported beside the
+row count as a check ("spine rows 64 (64 by the area rule)" in the floorplan
+report). The top's area at 53% is (synthesized cells with scan x 1.17 + SRAM
+area) / 0.53, the die height is that area with the tiles, channels and
+strips over the die's width, and the spine takes the rows that remain above
+the two tile rows and their gaps. On the derivative's synthesized netlist
+the rule gives 64 rows, the count of the outline.
 
    (2,161.4 x 1.17 + 561.8) / 0.53 = 5,831.4 um2
 
@@ -1732,7 +1759,7 @@ The die is 245.43 x 161.46 um (39,627.1 um2), 3.24 um lower and 795.2 um2
 (2.0%) smaller than release 1.6's. The figures of both levels below come
 from the flow's floorplan reports.
 
-.. table:: Outline by the flow's rule
+.. table:: Outline and the flow's area rule
 
    ==========================================  ========================  ========================
    Item                                        Release 1.6               Derivative
@@ -1743,7 +1770,7 @@ from the flow's floorplan reports.
    Spine rows                                  76                        64
    Spine                                       y 72.09 to 92.61 um       y 72.09 to 89.37 um
                                                (20.52 um)                (17.28 um)
-   North tiles                                 y 92.832 to 164.70 um     y 89.664 to 161.46 um
+   North tiles                                 y 92.832 to 164.616 um    y 89.664 to 161.448 um
    Die                                         245.43 x 164.70 um        245.43 x 161.46 um
    Die area                                    40,422.3 um2              39,627.1 um2
    Top area, outside tiles, channels, strips   6,682.7 um2               5,887.5 um2
@@ -1754,22 +1781,29 @@ from the flow's floorplan reports.
 The derivative's netlist is 24.8 um2 smaller than that of release 1.6,
 because the read selects of two files replace those of four. The rule steps
 to 65 rows above 2,174.4 um2 of cells with scan, 13.0 um2 above this
-netlist, and to 66 rows above 2,204.4 um2, so a later synthesis can give 65
-rows. Release 1.6's netlist with two 128-word files gives 65 rows. A first
-estimate of 63 rows came from the placed area of run 42, which already holds
-the growth from repair, while the rule starts from the synthesized cells and
-adds that growth itself (Otemanu-DET Design Review, row D2).
+netlist, and to 66 rows above 2,204.4 um2. A later synthesis that the rule
+gives 65 rows keeps the 64-row outline. The report then shows the two
+counts apart, and the floorplan check's utilization band of 50 to 56% judges
+the fuller top. Release 1.6's netlist with two 128-word files gives 65 rows.
+A first estimate of 63 rows came from the placed area of run 42, which
+already holds the growth from repair, while the rule starts from the
+synthesized cells and adds that growth itself (Otemanu-DET Design Review,
+row D2).
 
-All 12 rows removed come out of the spine, which loses 16% of its height
-while the ACS cluster keeps its cells and the 768 bits a cycle that converge
-on it. A 61-row spine under the old SRAM bay (run 19) went to detailed
-routing with 268 overflowed edges, all on horizontal layers in the spine
-(Otemanu-DET Design Review, row D1). The outline is therefore judged first
-by a global route with repair, reading the overflow by layer and the slack
-of the ACS loop, before any detailed routing, and the trials stand in the
-run record of the release. If three different, well-founded attempts cannot
-route the rule's outline, the best routed outline within the utilization
-band stands, and the area goal is listed with its figure and cause.
+All 12 rows removed come out of the spine, which loses 16% of its height while
+the ACS cluster keeps its cells and the 672 bits a cycle that converge on it
+(40 bits of branch metrics and 2 adjacent bits from each of the 16 tiles). A
+61-row spine under the old SRAM bay (run 19) went to detailed routing with 268
+overflowed edges, all on horizontal layers in the spine (Otemanu-DET Design
+Review, row D1). The outline is therefore judged first by a global route with
+repair, reading the overflow by layer and the slack of the ACS loop, before
+any detailed routing, and the trials stand in the run record of the release.
+If three different, well-founded attempts cannot route the 64-row outline, the
+best routed outline of at most 66 spine rows stands, 245.43 x 162.00 um
+(39,759.7 um2) or less, within the specification's limit of 39,800 um2. The
+area goal is then listed with its figure and cause, and the outline in the
+settings, the pin and bump tables and the abstract are taken again from the
+signed-off run.
 
 20.7 Macro Placement and the Column's Rows
 ------------------------------------------
@@ -1791,12 +1825,13 @@ the floorplan stage.
    u_traceback.u_sram_1   MX           236.034 to 244.394   37.416 to 71.016    1.1 to 19.8
    =====================  ===========  ===================  ==================  =============
 
-Positions are in um. Along the pin edge the read data lie nearest the
-spine, then the write data, which together take 18.65 um of the edge (13.37
-um on the 64-word file). The addresses follow at 20.3 to 22.5 um from the
-spine, then the write masks, and the enables and clocks lie at the outer
-end. The buses reach the spine through the east strip on M3, M5 and M7 and
-over the files on M5 to M7, as in release 1.6.
+Positions are in um. Along the pin edge the read data lie nearest the spine,
+then the write data, which together take 18.65 um of the edge (13.37 um on the
+64-word file). The read data lie 1.1 to 10.2 um from the spine and the write
+data 10.7 to 19.8 um. The addresses follow at 20.3 to 22.5 um from the spine,
+then the write masks, and the enables and clocks lie at the outer end. The
+buses reach the spine through the east strip on M3, M5 and M7 and over the
+files on M5 to M7, as in release 1.6.
 
 The column's rows run between each file and the die's edge, except the row
 on the edge itself (Otemanu-DET Design Review, row H4). They lie at y 0.270
@@ -1826,15 +1861,17 @@ Otemanu-DET Design Review, row D1 asks.
 20.8 Supply Grid and Bump Field
 -------------------------------
 
-The top's grid is that of section 13, and the files' grid follows the
-released rule on the taller file. The file's supply pins are M4 bars across
-its width, and the file's own M5 straps cross them, 0.12 um wide, one pair
-of VDD and VSS every 1.08 um from 1.5 um off the pin edge, which leaves M5
-to the wires that rise from the pins. Seven pairs cross each file, and via
-stacks of at most seven rows of cuts join them to the M8 straps of their
-rail above the file. Over the 33.6 um file each strap meets 10 or 11 M8
-straps of its rail (0.96 um every 3.24 um), against 8 or 9 over the 64-word
-file.
+The top's grid is that of section 13, and the files' grid follows the released
+rule on the taller file. The file's supply pins are M4 bars across its width,
+and the file's own M5 straps cross them, 0.12 um wide, one pair of VDD and VSS
+every 1.08 um from 1.5 um off the pin edge, which leaves M5 to the wires that
+rise from the pins. Seven pairs cross each file, and via stacks of at most
+seven rows of cuts join them to the M8 straps of their rail above the file.
+Over the 33.6 um file each strap meets 10 or 11 M8 straps of its rail, against
+8 or 9 over the 64-word file. The top's M8 straps are 0.96 um wide, one pair
+of VDD and VSS every 3.24 um, the first a quarter pitch (0.81 um) above the
+die's bottom edge. Their heights are thus set from the south edge and do not
+move with the die's top edge.
 
 The bars of the 128-word file stand at half the pitch of the 64-word file's
 and at other heights, so the M4 to M5 vias fall in other places. The bars
@@ -1926,7 +1963,7 @@ given below.
    Item                      Release 1.6                         Derivative
    ========================  ==================================  ==================================
    Outline                   245.43 x 164.70 um, 40,422.3 um2    245.43 x 161.46 um, 39,627.1 um2,
-                                                                 at most 245.43 x 162.00 um
+                                                                 fixed in the settings
    Pins                      as released                         same edges, layers and order,
                                                                  positions of section 20.9
    Bump field                as released                         rows 1.62 um lower (section 20.8)
@@ -1959,11 +1996,22 @@ sign-off configuration and integration notes.
 
 The locked testbench runs every case on the derivative's RTL and netlists,
 bit-exact with a latency of 278 cycles. Three checks cover the banks in two
-files (Otemanu-DET Design Review, row D3). An assertion on every file read
-in simulation holds the read address to that of its pointer's bank and
-step in section 20.3. A damaged copy of the traceback with a read select by
-period must fail the testbench. The file model's check of a read and a
-write of one address on one edge must be seen to fire on a seeded case.
+files (Otemanu-DET Design Review, rows D3 and D7). An assertion on every
+file read in simulation holds the read address to that of its pointer's
+bank and step in section 20.3. A damaged copy of the traceback with a read
+select by period, its data select left by bank as in section 20.2, must
+fail the testbench. It returns wrong words only at offset 0 of periods 3
+and 7, once every 256 cycles, so the case must run through at least one of
+those periods after the pipeline has filled. The file model's check of a
+read and a write of one address on one edge must be seen to fire on a
+seeded case.
+
 The level is signed off in full, in all four bump fields, with the goals
-die_area_um2, die_width_um, macro_area_um2, workload_ns and power_mw, and
-the project's checks run on its routed views.
+die_area_um2, die_width_um, macro_area_um2, workload_ns and power_mw. The
+sign-off's constraint checks judge the level's own constraints and fail on
+a constraint that matches nothing. The floorplan stage stops on a die that
+differs from the outline of section 20.6. The derivative's abstract is
+compared with release 1.6's (check-grade-lef). Every pin must keep its
+edge, layer and order, the outline must be 245.43 x 161.46 um, and each
+west or east pin that moved is printed. The project's other checks run on
+the level's routed views.
