@@ -583,9 +583,12 @@ before that review, and rows P6 to P16 came from it.
 A reader who had only the requirements, the plan, the released
 specification and the draft limits worked the bank map, the outline and the
 power figure of the derivative with 128-word register files (Otemanu-DET
-Block Specification, section 20) through concrete cases, and reported the
-rows below. The plan and the limits were fixed before the limits were
-locked.
+Block Specification, section 20) through concrete cases, and reported rows D1
+to D4 below. The plan and the limits were fixed before the limits were
+locked. Rows D5 to D13 come from a second reading of that section with only
+the requirements and the specifications, each case checked against the
+derivative's RTL, flow settings and constraints before the documents were
+changed.
 
 .. table:: Review of the derivative with 128-word register files
 
@@ -626,4 +629,74 @@ locked.
          more than the goal's 0.8 mW margin, and                cannot run with an entry that names no macro
          four 64-word files kept in the layout would            of the layout. A goal holds the macro area at
          count only their pin switching.                        30,800 to 30,900 um2 (section 20.10).
+   D5    The spine's rows were derived again on       medium    The settings give 245.43 x 161.46 um as the    the floorplan stage's outline
+         every build. 13.0 um2 of cells above the               block's outline, as the speed grades keep      check, sign-off goals
+         2,161.4 um2 netlist give 65 rows, a die                theirs. The floorplan stage takes the most     die_area_um2 and die_width_um,
+         161.73 um high, bump rows 1.485 um lower in            rows whose die fits, 64, and stops if the die  check-grade-lef of
+         place of 1.62 um and scan_in[7:0] from y               differs, and the area rule is reported beside  otemanu_det_rf128 against
+         96.588 um in place of 96.348 um, so the                the count as a check. The fallback is limited  release 1.6 (edge, layer and
+         outline, pins and bumps given to the SoC               to 66 rows, 162.00 um (section 20.6).          order of every pin, outline
+         moved. The fallback admitted 67 rows                                                                  245.43 x 161.46 um, each moved
+         (162.27 um, 39,825.9 um2, 50.8%) and 68                                                               west and east pin printed)
+         rows (162.54 um, 39,892.2 um2, 50.2%), both
+         inside the utilization band and above
+         39,800 um2.
+   D6    Section 20.1 said the settings change only   medium    Section 20.1 lists every change of the         the sign-off's sdc and
+         the macro views and the outline, yet they              settings and names the level's own             constrained checks of
+         also stack one file at each spine end and              constraints for both modes and the layout,     otemanu_det_rf128, which fail
+         widen the tile-row gap from 0.2 to 0.25 um.            which derate fakeregfile_128x64.               on a constraint that matches
+         It gave the low-power block's constraints,                                                            nothing
+         whose 10% derate names fakeregfile_64x64.
+         That derate matches no cell of the
+         derivative and would leave the 128-word
+         file underated.
+   D7    Row D3 and section 20.4 said that a read     low       Section 20.4 gives the failing cases as        the damaged copy with the
+         select by period takes both step-0 reads of            worked from the RTL. Section 20.11 gives the   select by period, which must
+         periods 1 and 5 from the wrong file. With              damaged copy the data select of section 20.2,  fail the testbench, and the
+         the data select of section 20.2 the two                so it fails only at offset 0 of periods 3 and  file model's check of a read
+         step-0 addresses are equal there (127 in               7, once every 256 cycles.                      and a write of one address
+         period 1 and 64 in period 5), so the
+         swapped ports return the right words. Only
+         offset 0 of periods 3 and 7 fails. The
+         decode pointer gets X from the collision at
+         address 64 or 127 of file 1, and the merge
+         pointer gets step 63 of bank 1 from file 0
+         in place of step 0.
+   D8    Section 20.6 gave 768 bits a cycle           low       Section 20.6 gives 672 bits.                   Otemanu-DET Interface
+         converging on the ACS cluster. Each tile                                                              Specification, section 8
+         sends 40 bits on bm_metric and 2 on bm_adj,
+         and 16 x 42 is 672, the count of ACS spine
+         registers in section 19.3.
+   D9    The outline table gave the north tiles at y  low       The tiles end at 164.616 and 161.448 um        the floorplan report of each
+         92.832 to 164.70 um and 89.664 to 161.46               (section 20.6).                                level
+         um, spans of 71.868 and 71.796 um for a
+         tile 71.784 um tall. The upper figures were
+         the die's top edges.
+   D10   Section 20.5 said that the file's tables     low       Section 20.5 states that the delay, setup and  the Liberty view of
+         give the same value at every input slew and            hold tables are flat and that the transition   fakeregfile_128x64
+         load, while its own table gives a read data            grows with the load.
+         transition of 9 to 227 ps over 5 to 500 fF.
+   D11   Section 20.5 compared read and write data    low       Sections 12.3, 20.5 and 20.7 compare read      the floorplan positions of
+         up to 19.8 um from the spine with inner                data with read data. The derivative's longest  sections 12.3 and 20.7 and the
+         64-word files that had their data within 8             read data wire is shorter than release 1.6's.  files' LEF views
+         um, which holds for their read data alone
+         (the write data reach 14.5 um). Section
+         12.3 said the same. Measured alike, the
+         128-word file's read data lie 1.1 to 10.2
+         um from the spine, and release 1.6's outer
+         files had theirs at 30.2 to 36.3 um.
+   D12   The interface's table of requests that meet  low       Otemanu-DET Interface Specification, section   the assertion on every file
+         cited section 6.1 for the rule of section              9, cites section 6.2 and adds one reader per   read in simulation, the file
+         6.2 and had no rows for the derivative, in             file in every cycle, write and read in         model's check of a read and a
+         which two banks, two pointers and one write            different halves from offset 1 and at the far  write of one address
+         share each file's single read port.                    ends of one half at offset 0, and at least 63
+                                                                cycles from the last read of a word to its
+                                                                rewrite.
+   D13   Section 6.1 described an 8-bit step counter  low       Section 6.1 gives the 9-bit counter, with bit  check-reset (outputs known
+         whose bank field is P mod 4, with no bit 2             8 the direction of the bank's current use,     after a reset from an unknown
+         of P, which sets the address direction of              and section 9 states that reset clears all     start)
+         each use. Section 9 named no direction bit             nine bits.
+         among the registers that reset clears. The
+         RTL's counter has 9 bits, with step[8:6]
+         the period P mod 8.
    ====  ===========================================  ========  =============================================  ===============================
