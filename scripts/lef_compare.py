@@ -119,6 +119,13 @@ def main():
         elif options.same_supply and sorted(after["shapes"]) != sorted(before["shapes"]):
             fault(f"supply pin {name} has other shapes than released")
 
+    # A pin on the north or east edge moves with that edge where the grade's
+    # outline is another
+    def with_edge(shapes, side):
+        dx = grade_size[0] - released_size[0] if side == "east" else 0
+        dy = grade_size[1] - released_size[1] if side == "north" else 0
+        return sorted((layer, x0 + dx, y0 + dy, x1 + dx, y1 + dy) for layer, x0, y0, x1, y1 in shapes)
+
     released = describe(released_pins, released_size)
     grade = describe(grade_pins, grade_size)
     moved = []
@@ -131,6 +138,11 @@ def main():
             fault(f"pin {name} is on {after['layer']}, released on {before['layer']}")
         if after["side"] != before["side"]:
             fault(f"pin {name} is on the {after['side']} side, released on the {before['side']} side")
+        elif after["shapes"] == before["shapes"]:
+            pass
+        elif options.outline and after["side"] in ("north", "east") \
+                and after["shapes"] == with_edge(before["shapes"], after["side"]):
+            print(f"{options.name}: pin {name} keeps its place along the {after['side']} edge, which moves with the outline")
         elif after["shapes"] != before["shapes"]:
             moved.append(name)
             shift = (after["along"] - before["along"]) / 1000
