@@ -27,14 +27,14 @@ set view_macro_libs      [lmap lib $view_macro_libs { expr {$lib eq $released_sr
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# A shorter outline of the same width: the die height follows from the
-# flow's area rule, with one register file beside each end of the spine and
-# the spine capped at 66 rows (Otemanu-DET Block Specification, Derivative
-# with 128-word Register Files)
-unset released_outline
+# A shorter outline of the same width, with one register file beside each
+# end of the spine. The flow's area rule gave 64 spine rows, within the cap
+# of 66, and the global-route trials kept that outline, which is now held
+# as the block's: the floorplan stops if the die differs, and reports the
+# rule's rows beside it (Otemanu-DET Block Specification, section 20.6).
+set released_outline     {245.43 161.46}
 set sram_stack           1
 set spine_rows_max       66
-
 
 # The north tile row stands one track higher than the 0.2 um gap gives. At
 # 0.2 um the M8 strap just above the spine's top row pulled the grid's M5
