@@ -43,7 +43,8 @@
     "top": "otemanu_det_tb",
     "files": [
       "tb/fakeregfile_128x64.sv",
-      "tb/otemanu_det_tb.sv"
+      "tb/otemanu_det_tb.sv",
+      "tb/register_file_map_check.sv"
     ],
     "inc": [],
     "data": [
