@@ -43,8 +43,7 @@
     "top": "otemanu_det_tb",
     "files": [
       "tb/fakeregfile_128x64.sv",
-      "tb/otemanu_det_tb.sv",
-      "tb/register_file_map_check.sv"
+      "tb/otemanu_det_tb.sv"
     ],
     "inc": [],
     "data": [
