@@ -26,6 +26,7 @@ module register_file_map_check (
   // Counted here from the traceback's reset, not taken from its counter
   logic [8:0] step_count;
   logic       step_known = 1'b0;
+  int         checked_steps = 0;
 
   always @(posedge clk) begin
     if (reset_n === 1'b0) begin
@@ -134,10 +135,18 @@ module register_file_map_check (
                       step_count, decode_file_q);
       end
 
+      checked_steps++;
       merge_file_q  <= merge_location[7];
       decode_file_q <= decode_location[7];
       select_known  <= 1'b1;
     end
+  end
+
+  // A run in which the traceback never left reset checks nothing, which
+  // must not pass unnoticed
+  final begin
+    assert (checked_steps > 0)
+      else $error("register_file_map_check %m: no register file access checked, the traceback never saw a reset");
   end
 
 endmodule
