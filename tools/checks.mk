@@ -609,3 +609,76 @@ check-grade-lef-bad: $(CHECK_TOP_FINAL)/otemanu_det.lef
 	    --name check-grade-lef-bad)
 
 endif
+
+# ------------------------------------------------------------------------------
+# Register files of the derivative
+# ------------------------------------------------------------------------------
+
+# The locked testbench on the derivative's RTL or on a damaged copy of its
+# sources, with the 128-word model. The simulator's exit status does not
+# follow the bench, so its last line does, and an error of the model or of
+# the bank map checker fails the run too.
+RF128_CHECK_SOURCES := build/rf128
+RF128_CHECK_RTL      = $(shell python3 scripts/design_files.py designs/otemanu_det_rf128.json)
+RF128_CHECK_MODEL   := tb/fakeregfile_128x64.sv
+RF128_MAP_CHECKER   := tb/register_file_map_check.sv
+RF128_CHECK_CASES   := workload config sectors refused gaps saturation reset random ties states extremes clear
+RF128_FAULT_DIR     := $(CHECK_DIR)/bad/rf128
+comma               := ,
+
+# $(call rf128_bench,SOURCES,TEST,CHECKER): the testbench on the derivative's
+# RTL in the tree SOURCES, with CHECKER bound to its traceback if given
+rf128_bench = $(CHECK_RTL_SIM) --top otemanu_det_tb '+define+CASE_DIR="$(RF128_CHECK_SOURCES)/tests/cases/"' \
+    $(CHECK_BENCH_CELLS) $(patsubst $(RF128_CHECK_SOURCES)/%,$(1)/%,$(RF128_CHECK_RTL)) $(RF128_CHECK_MODEL) \
+    tb/otemanu_det_tb.sv $(3) +test=$(2) 2>&1 | awk '{ print } /^BENCH PASS/ { pass = 1 } END { exit !pass }'
+
+.PHONY: check-rf128-map check-rf128-map-bad check-rf128-select-bad check-rf128-model check-rf128-model-bad
+
+# Every case of the locked testbench with the bank map checker
+check-rf128-map: $(addprefix check-rf128-map-,$(RF128_CHECK_CASES))
+
+define rf128_map_rule
+check-rf128-map-$(1): $(RF128_CHECK_SOURCES)/sources.sha256
+	$$(call check_run,$$@,$$(call rf128_bench,$(RF128_CHECK_SOURCES),$(1),$(RF128_MAP_CHECKER)))
+endef
+
+$(foreach case,$(RF128_CHECK_CASES),$(eval $(call rf128_map_rule,$(case))))
+
+# A damaged copy of the derivative's sources: rf128/faults/NAME.patch on a
+# copy of build/rf128, which the build never applies
+$(RF128_FAULT_DIR)/%/sources.sha256: $(RF128_CHECK_SOURCES)/sources.sha256 rf128/faults/%.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(RF128_CHECK_SOURCES)/rtl $(@D)/
+	patch -p1 --no-backup-if-mismatch -s -d $(@D) -i $(abspath rf128/faults/$*.patch)
+	cd $(@D) && find rtl -type f | sort | xargs sha256sum > sources.sha256
+
+# The read ports selected by period (design review, finding D3): the
+# testbench alone fails on the model's collision of macro 1's address 64 at
+# offset 0 of period 3, and the checker on the decode pointer's read there
+check-rf128-select-bad: $(RF128_FAULT_DIR)/select_by_period/sources.sha256
+	$(call check_fails,$@,fakeregfile_128x64 .*u_sram_1\.u_macro: read and write of address 64 on one edge,\
+	    $(call rf128_bench,$(RF128_FAULT_DIR)/select_by_period,sectors,))
+	$(call check_fails,$@-map,step 192 \(period 3 offset 0\): register file 1 read enable 1 address 64$(comma) expected the decode pointer at address 127,\
+	    $(call rf128_bench,$(RF128_FAULT_DIR)/select_by_period,sectors,$(RF128_MAP_CHECKER)))
+
+# A merge pointer that finishes its bank at offset 0 in the wrong address
+# direction, which no read and write of one address shows, and pointer
+# words selected by period with the read ports right
+check-rf128-map-bad: $(RF128_FAULT_DIR)/merge_finish_direction/sources.sha256 \
+                     $(RF128_FAULT_DIR)/word_select_by_period/sources.sha256
+	$(call check_fails,$@,step 64 \(period 1 offset 0\): register file 1 read enable 1 address 64$(comma) expected the merge pointer at address 127,\
+	    $(call rf128_bench,$(RF128_FAULT_DIR)/merge_finish_direction,sectors,$(RF128_MAP_CHECKER)))
+	$(call check_fails,$@-select,merge word not taken from register file 1$(comma) which the merge pointer read,\
+	    $(call rf128_bench,$(RF128_FAULT_DIR)/word_select_by_period,sectors,$(RF128_MAP_CHECKER)))
+
+# The 128-word model alone: every word written and read back, X on unknown
+# addresses and enables; then a read and a write of address 100 on one edge
+check-rf128-model:
+	$(call check_run,$@,$(CHECK_RTL_SIM) --top fakeregfile_128x64_tb $(RF128_CHECK_MODEL) \
+	    tests/register_file/fakeregfile_128x64_tb.sv +case=clean 2>&1 | awk '{ print } /^BENCH PASS/ { pass = 1 } END { exit !pass }')
+
+check-rf128-model-bad:
+	$(call check_fails,$@,fakeregfile_128x64 fakeregfile_128x64_tb\.u_macro: read and write of address 100 on one edge,\
+	    $(CHECK_RTL_SIM) --top fakeregfile_128x64_tb $(RF128_CHECK_MODEL) tests/register_file/fakeregfile_128x64_tb.sv \
+	    +case=collision)
