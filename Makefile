@@ -989,6 +989,41 @@ check-alignment-bad: $(LP_SOURCES)/sources.sha256
 	$(foreach fault,$(ALIGNMENT_FAULTS),grep -q "Assert failed in alignment_equivalence" \
 	    $(ALIGNMENT_PROOF)/alignment_equivalence_$(fault)/logfile.txt && echo "$(fault): the proof fails, as it must" &&) true
 
+# The derivative's traceback against release 1.6's, from a zero start with
+# free inputs and resets, with its register files tied to the released
+# banks by the memory map: an unbounded proof of every register file access
+# and pointer word, one of the ports cycle for cycle (undecided after 30
+# minutes fails), a bounded run of the port checks, and bounded runs on
+# damaged copies of the traceback (rf128/faults/NAME.patch), each of which
+# must fail
+TRACEBACK_PROOF  := $(BUILD)/proof/traceback
+TRACEBACK_FAULTS := select_by_period merge_finish_direction word_select_by_period
+TRACEBACK_BAD    := $(TRACEBACK_FAULTS) $(addprefix words_,$(TRACEBACK_FAULTS))
+TRACEBACK_ENV     = LP_SOURCES=$(abspath $(LP_SOURCES)) RF128_SOURCES=$(abspath $(RF128_SOURCES)) \
+                    FAULT_SOURCES=$(abspath $(TRACEBACK_PROOF))/faults TMPDIR=/tmp
+TRACEBACK_SBY     = cd rf128/proof && $(TRACEBACK_ENV) sby -f --prefix $(abspath $(TRACEBACK_PROOF))/traceback_equivalence \
+                    traceback_equivalence.sby
+
+.PHONY: check-traceback check-traceback-bounded check-traceback-bad
+check-traceback: $(RF128_SOURCES)/sources.sha256
+	@mkdir -p $(TRACEBACK_PROOF)
+	$(TRACEBACK_SBY) -j 2 words equal
+
+check-traceback-bounded: $(RF128_SOURCES)/sources.sha256
+	@mkdir -p $(TRACEBACK_PROOF)
+	$(TRACEBACK_SBY) -j 1 bounded
+
+$(TRACEBACK_PROOF)/faults/%/rtl/traceback.sv: $(RF128_SOURCES)/sources.sha256 rf128/faults/%.patch
+	rm -rf $(TRACEBACK_PROOF)/faults/$*
+	mkdir -p $(@D)
+	cp $(RF128_SOURCES)/rtl/traceback.sv $@
+	patch -p1 --no-backup-if-mismatch -s -d $(TRACEBACK_PROOF)/faults/$* -i $(abspath rf128/faults/$*.patch)
+
+check-traceback-bad: $(foreach fault,$(TRACEBACK_FAULTS),$(TRACEBACK_PROOF)/faults/$(fault)/rtl/traceback.sv)
+	$(TRACEBACK_SBY) -j 3 $(TRACEBACK_BAD)
+	$(foreach task,$(TRACEBACK_BAD),grep -q "Assert failed in traceback_equivalence" \
+	    $(TRACEBACK_PROOF)/traceback_equivalence_$(task)/logfile.txt && echo "$(task): the proof fails, as it must" &&) true
+
 # Power of the routed tile on the workload's activity of each of the 16
 # tile instances, by the sign-off's power check alone, and the block's power
 # with every tile on its own activity, after the level's tile and block
