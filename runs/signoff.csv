@@ -104,3 +104,18 @@ otemanu_det_lp,setup_slack_ns,0.098848
 otemanu_det_lp,synth_cells,14659
 otemanu_det_lp,timed_endpoints,13199
 otemanu_det_lp,wire_length_um,158814
+otemanu_det_rf128,bench_cycles,3777
+otemanu_det_rf128,bench_decided_bits_per_cycle,2
+otemanu_det_rf128,bench_latency_cycles,278
+otemanu_det_rf128,cell_area_um2,2478.72
+otemanu_det_rf128,core_area_um2,39494.6
+otemanu_det_rf128,die_area_um2,39627.1
+otemanu_det_rf128,excepted_endpoints,0
+otemanu_det_rf128,exceptions,1
+otemanu_det_rf128,hold_slack_ns,0.010259
+otemanu_det_rf128,period_ns,1.25
+otemanu_det_rf128,power_mw,52.024
+otemanu_det_rf128,setup_slack_ns,0.119038
+otemanu_det_rf128,synth_cells,14507
+otemanu_det_rf128,timed_endpoints,12881
+otemanu_det_rf128,wire_length_um,146168
