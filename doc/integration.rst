@@ -30,8 +30,10 @@ release 1.3, which rebuilt run 36 from a clean checkout (section 3.3), and
 the release run of release 1.4 gave the same worst drops on run 37 (1.33%
 on VDD, 1.34% on VSS).
 Every figure from another run names it.
-Section 13 covers the 900 MHz speed grade that release 1.5 adds, with
-figures from its own runs.
+Section 13 covers the 900 MHz speed grade that release 1.5 adds, section
+14 the low-power build of release 1.6 and section 15 the derivative on two
+128-word register files of release 1.7, each with figures from its own
+runs.
 
 1 Outline and Pins
 ==================
@@ -1269,4 +1271,162 @@ The drop of the block in each bump field of section 3.2 is 1.036% on VDD
 and 0.830% on VSS in field r0, 1.036% and 0.833% in my, 1.155% and 1.054%
 in r0_second and 1.155% and 1.164% in my_second, against the top's share of
 1.5%. The clock figures keep the limits of section 2.1 (595 ps to any register,
+110 to 180 ps inside each tile, 100 ps of skew).
+
+15 The Derivative with 128-word Register Files
+==============================================
+
+Release 1.7 adds a derivative of the low-power block, otemanu_det_rf128,
+for an SoC whose memory library offers the 128-word 1R1W register file
+(fakeregfile_128x64, 128 words of 64 bits, 8.36 x 33.6 um) in place of the
+64-word one. Its function at the ports, latency of 278 cycles, modes,
+clock pin, pin edges, layers and order and its 800 MHz timing targets are
+those of the low-power block (section 14). Its tiles are the low-power
+build's det_tile_lp as released (tile run 11). The traceback keeps its four
+banks of 64 steps in two files in place of four, and the block gets an
+outline 3.24 um lower. The figures of this section come from run 45 of the
+derivative and its sign-off, beside run 42 of the low-power block.
+
+15.1 Outline and Pins
+---------------------
+
+The block is a rectangle of 245.43 x 161.46 um (39,627 um2), as wide as
+the released block and 3.24 um lower. Only the spine is shorter: it runs at
+y 72.09 to 89.37 um (64 rows in place of 76), the south tiles keep their
+place at the die's bottom edge and the north tiles stand at y 89.664 um.
+The register files fill the SRAM column along the east edge, one beside
+each end of the spine (Otemanu-DET Block Specification, sections 20.6 and
+20.7). The block's orientations are those of section 1.2.
+
+Every pin keeps its edge, layer and order. The spine's pins on the west and
+east edges are spread over the shorter spine and move along their edge, by
+up to 3.408 um on the west edge and 2.784 um on the east edge, the north
+row's scan inputs move down with the north tiles by 3.168 um, and the south
+row's scan inputs do not move. The clock pin keeps its x of 243.408 um on
+the north edge, which moves down with the die. The positions of the pin
+groups are given below, as the range of the pin centres in R0.
+
+.. table:: Pin positions of the derivative against the low-power block
+
+   ============================  ======  ====  ==========================  ==========================
+   Group                         Edge    Pins  Low-power block             Derivative
+   ============================  ======  ====  ==========================  ==========================
+   scan_in[15:8], south row      west    8     y 6.636 to 65.100 um        unchanged
+   eq_*, rst_n, scan_en,         west    38    y 72.588 to 92.124 um,      y 72.732 to 88.716 um,
+   scan_in[17:16], cfg_busy,                   every 0.528 um              every 0.432 um
+   err_protocol
+   scan_in[7:0], north row       west    8     y 99.516 to 157.980 um      y 96.348 to 154.812 um
+   dec_*, scan_out[17:0]         east    25    y 73.164 to 91.596 um,      y 72.684 to 88.812 um,
+                                               every 0.768 um              every 0.672 um
+   clk                           north   1     x 243.408 um                x 243.408 um
+   ============================  ======  ====  ==========================  ==========================
+
+The project's abstract comparison (check-grade-lef on the derivative)
+holds the derivative's LEF to the low-power block's: every signal pin on
+the same edge, layer and in the same order, the outline 245.43 x 161.46 um,
+and the supply pins on M9. It prints the shift of each of the 71 pins that
+moved. The SoC's routes to the block's west and east pins must follow them,
+and a bump field that lands on the block is that of section 15.4.
+
+15.2 Memories
+-------------
+
+The derivative holds two register files, u_traceback.u_sram_0 (R0, north of
+the spine) and u_traceback.u_sram_1 (MX, south of it), each behind the
+wrapper sram_1r1w_128x64. Bank b of the traceback is held in file b div 2,
+with address bit 6 equal to b mod 2. Each file is read in every cycle, by
+the pointer whose bank lies in it, and written in two of every four
+periods of 64 cycles. A read and a write of one file never address one
+word on one edge (Otemanu-DET Block Specification, section 20.4, and Otemanu-DET
+Interface Specification, section 9).
+
+The file has a typical view only. Its read data follow the clock by 218 ps
+in that view, and its inputs need 50 ps of setup and hold. The constraints
+derate the view by 10% in both modes, so the block's paths through the
+files, and the models' arcs that pass them, are estimates. The files' clock
+taps are chosen by the arrival that they give at the file's pins, as in
+release 1.3, and the files' clock pins are reached 114.1 to 114.8 ps after
+the corner pin at SS. The SoC's memory compiler view, where it has one at
+every corner, should replace the typical view in the SoC's own timing of
+the block's netlist.
+
+15.3 Power
+----------
+
+The derivative draws 52.02 mW on the workload at TT by the sign-off's
+count, which takes each of the 16 tiles at tile run 11's figure (2.613 mW)
+and each file at 1.0 mW, against 54.19 mW for the low-power block and a
+goal of 53.0 mW. Two files in place of four take 2.0 mW off, and the top's
+own logic draws 0.16 mW less, since its read selects serve two files. The
+figures are compared below.
+
+.. table:: Power on the workload at TT, sign-off's count
+
+   ==========================================  ===================  ===================
+   Figure                                      Low-power block      Derivative
+   ==========================================  ===================  ===================
+   Block                                       54.19 mW             52.02 mW
+   16 tiles at tile run 11's figure            41.81 mW             41.81 mW
+   Register files at 1.0 mW each               4.00 mW              2.00 mW
+   Top's own logic and the files' pins         8.38 mW              8.22 mW
+   ==========================================  ===================  ===================
+
+As for the low-power block, the sign-off's figure counts every tile at
+the figure of the tile in column 0 (section 14.2).
+
+15.4 Static Drop
+----------------
+
+The bump field is derived again for the derivative's height by the rule
+of section 3.2: the field keeps its seven rows and its bump columns, and
+every row lies 1.62 um lower. The drop of the block at 52.02 mW in each
+bump field is given below, against the top's share of 1.5%.
+
+.. table:: Static drop of the derivative in each bump field
+
+   ============  ===============  ===============
+   Field         VDD              VSS
+   ============  ===============  ===============
+   r0            1.027%           0.824%
+   my            1.027%           0.831%
+   r0_second     1.144%           0.964%
+   my_second     1.144%           1.170%
+   ============  ===============  ===============
+
+The worst drop of every field is 1.144% on VDD (r0_second and my_second)
+and 1.170% on VSS (my_second), against 1.155% and 1.164% for the
+low-power block. As in section 3.2, field r0 serves the block in R0 and
+MX and field my in MY and R180, and r0_second and my_second start their
+first VDD bump column on the westmost VDD strap but one.
+
+15.5 Views and Timing
+---------------------
+
+The module keeps its name otemanu_det, and the derivative's views carry the
+same cell and file names as the other builds' views and are told apart by
+their folder, build/otemanu_det_rf128/final (make views, or make
+otemanu_det_rf128-views). The GDS, LEF, DEF, netlist, SPEF, Liberty of each
+mode and corner, SDC of each mode and corner and scan chain description are
+all new. The block's models agree with its own timing within 2.2 ps
+(check-block-liberty), and the tile's views are those of section 14.
+
+.. table:: Main figures of the derivative
+
+   ===========================================  ==========================  ==========================
+   Figure                                       Low-power block, run 42     Derivative, run 45
+   ===========================================  ==========================  ==========================
+   Outline                                      245.43 x 164.70 um          245.43 x 161.46 um
+   Block setup slack, worst mode, SS            +98.8 ps                    +119.0 ps
+   Block hold slack, worst mode and corner      +6.7 ps                     +10.3 ps
+   Flat setup slack, func, SS                   +60.9 ps                    +60.9 ps
+   Flat hold slack, func, FF                    +9.5 ps                     +9.4 ps
+   Corner pin to any register                   297.3 to 333.3 ps           243.9 to 300.4 ps
+   Tile clock pin to its flops                  121.6 to 149.3 ps           120.0 to 149.4 ps
+   Skew across the block                        36.0 ps                     56.5 ps
+   SLVT share of the top                        5.2%                        4.5%
+   Utilization of the top, spares in            51.8%                       52.1%
+   Power of the block, TT                       54.19 mW                    52.02 mW
+   ===========================================  ==========================  ==========================
+
+The clock figures keep the limits of section 2.1 (595 ps to any register,
 110 to 180 ps inside each tile, 100 ps of skew).

@@ -17,7 +17,7 @@ named in the last column (Run Record: Sizing by Predictor Order, Tile
 Placement at Order 4, Tile Routing and Sign-off, Top Placement, Top Routing
 and Sign-off, SRAM Column and Routing from No Overflow, Equalizer Port
 Margin in Flat Timing, Sign-off in One Piece, Release 1.1, Release 1.2,
-Release 1.3, Release 1.4, Release 1.5, Release 1.6) hold the paths, the diagnosis and the fix. From run 20 on the
+Release 1.3, Release 1.4, Release 1.5, Release 1.6, Release 1.7) hold the paths, the diagnosis and the fix. From run 20 on the
 top has the SRAM column floorplan and the registered equalizer port, and
 from run 30 on the column's rows keep off the die's edges. Run 31 is the
 functional ECO of release 1.2 on run 30, with no global routing of its own.
@@ -34,6 +34,9 @@ the low-power build at 1.25 ns (levels det_tile_lp and otemanu_det_lp), each
 with one group of its power measures. Tile run 10 and run 41 were rebuilt in
 place by the next run and signed off for power alone, so their overflow,
 router markers and area stand as n/a.
+Runs 43 to 45 are the derivative on two 128-word register files (level
+otemanu_det_rf128) on tile run 11, each with 64 spine rows; run 44 reached
+global routing only, so its setup and hold are the global route's.
 Generated pictures in this folder are written by flow/common/picture.tcl,
 flow/otemanu_det/picture.tcl, flow/otemanu_det/congestion_picture.py and
 scripts/spare_picture.py.
@@ -93,6 +96,12 @@ scripts/spare_picture.py.
    top     41   low power, tile 11    +53.8      0         +6.2      n/a       n/a  n/a         release_1_6
    top     42   signed off, low       +83.9      0         +9.5      0         0    2,507.4     release_1_6
                 power, M3
+   top     43   derivative, 64 rows,  +49.6      0         +10.5     0         34   n/a         release_1_7
+                routed, rejected
+   top     44   derivative, column    +26.2      0         +10.8     0         n/a  n/a         release_1_7
+                region, rejected
+   top     45   signed off,           +107.5     0         +9.4      0         0    2,478.7     release_1_7
+                derivative
    ======  ===  ====================  =========  ========  ========  ========  ===  ==========  ==================
 
 The sign-off command's figures of the signed-off runs are kept in
