@@ -1996,15 +1996,20 @@ sign-off configuration and integration notes.
 
 The locked testbench runs every case on the derivative's RTL and netlists,
 bit-exact with a latency of 278 cycles. Three checks cover the banks in two
-files (Otemanu-DET Design Review, rows D3 and D7). An assertion on every
-file read in simulation holds the read address to that of its pointer's
-bank and step in section 20.3. A damaged copy of the traceback with a read
+files (Otemanu-DET Design Review, rows D3 and D7). A checker bound to the
+traceback holds every file access in simulation, read and write, to the
+address of its pointer's bank and step in section 20.3, on every case of
+the testbench (make check-rf128-map). The sign-off's bench runs cannot
+carry it, since its design check refuses a bench file that binds into the
+design. A damaged copy of the traceback with a read
 select by period, its data select left by bank as in section 20.2, must
 fail the testbench. It returns wrong words only at offset 0 of periods 3
 and 7, once every 256 cycles, so the case must run through at least one of
 those periods after the pipeline has filled. The file model's check of a
 read and a write of one address on one edge must be seen to fire on a
-seeded case.
+seeded case. The traceback is proven against release 1.6's for every file
+access and for the words that both pointers take (make check-traceback),
+from a zero start with free inputs and resets.
 
 The level is signed off in full, in all four bump fields, with the goals
 die_area_um2, die_width_um, macro_area_um2, workload_ns and power_mw. The
