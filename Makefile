@@ -384,7 +384,8 @@ otemanu_det_SETTINGS := flow/$(TOP_LEVEL)/settings.tcl $(if $(filter rf128,$(GRA
 
 # The top's own RTL. The tile is a hardened block read from its Liberty, so
 # its files stay out, except the modules that the top instantiates as well.
-otemanu_det_RTL ?= $(shell python3 scripts/design_files.py designs/$(TOP_LEVEL).json --without designs/$(TILE_LEVEL).json)
+otemanu_det_RTL ?= $(shell python3 scripts/design_files.py designs/$(TOP_LEVEL).json --without designs/$(TILE_LEVEL).json \
+                     $(if $(filter rf128,$(GRADE)),--by-name))
 
 # Tile views. The routed tile's are the default. Its placement views
 # (otemanu_det_TILE_LEF=$(TILE)/det_tile.lef, otemanu_det_TILE_LIB=
