@@ -30,9 +30,12 @@ count (goal 53.0 mW), against 54.19 mW for run 42, and its die is
 =================
 
 Section 20 of the block specification and the review table of the
-derivative (Otemanu-DET Design Review, rows D1 to D13) were written before
-the first global route of the level's outline. Rows D1 to D4 were found in
-the plan. A reader with only the requirements and the specifications then
+derivative (Otemanu-DET Design Review, rows D1 to D13) were not all
+written before the layout. The floorplan stage's figures fed the section,
+and the first global route (run 43) was made before the section landed
+(commit 40aeef0) to judge the outline that row D1 asks about; the
+reader's rows D5 to D13 landed after runs 43 to 45. Rows D1 to D4 were
+found in the plan. A reader with only the requirements and the specifications then
 worked concrete cases through section 20 and reported nine faults (two
 medium, seven low), now rows D5 to D13 with fix and cover. Among them: the
 flow re-derived the outline at every build, 13.0 um2 of cells below the
@@ -313,3 +316,188 @@ traceback was not proven equal to release 1.6's at its ports: the proof
 of the ports stayed undecided, and the equality rests on the proof of the
 file accesses and pointer words, the rest of the traceback's RTL, which is
 the same text in both, and the testbench.
+
+9 Project Checks
+================
+
+make checks-rf128 ran every project check of the builds on the
+derivative's routed views, with the traceback proof and the register file
+checks, in clone D1 of the release run (section 10), and the same checks
+passed on the working build before it. Every check passed, and each of
+the 42 damaged-copy runs failed as it must. The abstract comparison first
+failed in the clone, since its reference, the low-power block's LEF, was
+not built there; it passed when run again in the clone against clone C's
+LEF (section 11). The main figures follow.
+
+.. code-block:: text
+
+   check-floorplan-otemanu_det: utilization with spares, %            52.1 (target 53 +- 3)
+   check-slvt-otemanu_det: SLVT share of functional, %                4.5 (limit 32)
+   check-latency-otemanu_det: u_tile_* clock pin to flops, ps         120.0 to 149.4
+   check-latency-otemanu_det: corner pin to tile clock pins, ps       134.6 to 151.0 (limit 415)
+   check-latency-otemanu_det: corner pin to any register, ps          243.9 to 300.4 (limit 595)
+   check-latency-otemanu_det: skew across the block, ps               56.5 (limit 100)
+   check-latency-otemanu_det: SRAM clock pins, ps                     114.1 to 114.8
+   check-flat-timing-func-ss: setup worst slack, ps                   60.9
+   check-flat-timing-func-ff: hold worst slack, ps                    9.4
+   check-flat-timing-shift-ss: setup worst slack, ps                  1545.6
+   check-flat-timing-shift-ff: hold worst slack, ps                   9.4
+   check-block-liberty-func-ff-model: largest difference, ps          -2.2 at scan_in[15] max clock (limit 10)
+   scan shift: all 8 chains shift their pattern (tile), all 18 (block)
+   check-grade-lef-otemanu_det: 80 signal pins compared, 71 moved
+   check-rf128-map-workload: 3777 cycles, 3774 checked, 0 mismatches (and the 11 other cases)
+   traceback_equivalence_words: DONE (PASS), engine abc pdr
+
+The skew across the block grew from 36.0 ps in run 42 to 56.5 ps, within
+the 100 ps limit: the registers are reached earlier (243.9 ps against
+297.3 ps at the earliest) and the spread of the tree is wider.
+
+The top's scan shift test now runs with the block's assertions off
+(commit 14dd857). On the derivative it first stopped on the 128-word
+model's error for a read and a write of one address, at an unknown
+address: both files are read in every cycle, since each has one pointer in
+every period, and in shift their addresses follow the shifting step
+counter. The chains themselves shifted every pattern. The check of the
+files is a functional one, which the testbench, the bank map checker and
+the proof hold.
+
+10 Release Run
+==============
+
+The release run took six clean clones of commit 2346fad with build/
+empty, side by side on the same machine (its load stood between 17 and 46
+for 15 cores), with make signoff's and make release's command lines split
+over them and each clone's layout stages pinned to three cores of their
+own. The changed block's first clone failed its levels check, because it
+had not signed off the 800 MHz tile in the same clone, and showed that
+commit 2346fad had changed the changed block's synthesis list (14,888 in
+place of 14,625 cells, the layout unchanged). Commit c4cf258 restored that
+list, and clone A2b of c4cf258 ran the changed block again. Commit c4cf258
+differs from 2346fad in the file lists of no other level, each printed the
+same by both commits. Every DEF of the eight levels is the same in every
+clone that built it and in the working build, byte for byte, the changed
+block's in A1 and A2b too, and no passing --record run rewrote a row of
+runs/signoff.csv.
+
+.. table:: Release run by clone
+
+   =====  ==========================================  ===================================================
+   Clone  Levels and steps                            Result
+   =====  ==========================================  ===================================================
+   A1     det_tile, otemanu_det: make signoff's       SIGNOFF PASS both (27, 29); every check passed, 40
+          command lines with --record, make checks    damaged copies failed; release bars: det_tile 28,
+          and the change's checks, release bars       otemanu_det 30
+   A2     otemanu_det_eco: the changed block with     SIGNOFF FAIL on levels, no run of the tile in the
+          --record                                    clone; stopped, and run again as A2b
+   A2b    otemanu_det_eco (commit c4cf258): the tile  SIGNOFF PASS both (27, 30); checks-eco and the
+          and the changed block with --record,        base's two change checks passed, 41 damaged copies
+          checks-eco, release bars                    failed; release bars: otemanu_det_eco 31
+   B      det_tile_900, otemanu_det_900: --record,    SIGNOFF PASS both (27, 29); checks-900 passed, 37
+          checks-900, release bars                    damaged copies failed; release bars: det_tile_900
+                                                      28, otemanu_det_900 30
+   C      det_tile_lp, otemanu_det_lp: --record,      SIGNOFF PASS both (27, 29); checks-lp and the
+          checks-lp and the alignment proofs,         alignment proofs passed, 37 damaged copies and 7
+          release bars                                seeded faults failed; release bars: det_tile_lp 28,
+                                                      otemanu_det_lp 30
+   D1     det_tile_lp, otemanu_det_rf128: --record,   SIGNOFF PASS both (27, 29); checks-rf128, the proof
+          checks-rf128, check-traceback and the       and the register file checks passed, 42 damaged
+          register file checks, release bars, the     copies failed; release bars: otemanu_det_rf128 30;
+          other bump fields                           power and ir pass in my, r0_second and my_second
+   D2     otemanu_det_rf128's views, the other bump   DRC item passed under seeds 1 and 2 with no
+          fields, DRC draws                           violation (59,223 and 59,587 stock markers); its
+                                                      fields void and its later steps stopped (section
+                                                      11)
+   =====  ==========================================  ===================================================
+
+The abstract comparisons of clones B, C and D1 first failed, since their
+references (the changed block's LEF, the low-power block's LEF) are built
+by other clones. They passed when run again in each clone against clone
+A2b's and clone C's LEFs, with their damaged copies failing. The DRC draws
+under seeds 3 and 4 ran on the working build, whose DEF equals the clones'
+byte for byte and whose GDS differs from theirs only in its header's
+dates, since clone D2's sequence would not have ended in the session. Clone
+D2's drop in the other bump fields was void: with no sign-off run of the
+tile in that clone, the sign-off counted the tiles from their Liberty
+alone (10.22 mW in all), so the fields ran again in clone D1 after its
+release bars.
+
+The verdict lines follow.
+
+.. code-block:: text
+
+   clone A1:  SIGNOFF PASS det_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   clone A1:  SIGNOFF PASS otemanu_det: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   clone A2:  SIGNOFF FAIL otemanu_det_eco (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+   clone B:   SIGNOFF PASS det_tile_900: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   clone B:   SIGNOFF PASS otemanu_det_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   clone C:   SIGNOFF PASS det_tile_lp: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   clone C:   SIGNOFF PASS otemanu_det_lp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   clone D1:  SIGNOFF PASS det_tile_lp: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   clone D1:  SIGNOFF PASS otemanu_det_rf128: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   clone A2b: SIGNOFF PASS det_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   clone A2b: SIGNOFF PASS otemanu_det_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   clone A1:  SIGNOFF PASS det_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   clone A1:  SIGNOFF PASS otemanu_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   clone B:   SIGNOFF PASS det_tile_900: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   clone B:   SIGNOFF PASS otemanu_det_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   clone C:   SIGNOFF PASS det_tile_lp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   clone C:   SIGNOFF PASS otemanu_det_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   clone D1:  SIGNOFF PASS otemanu_det_rf128: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   clone A2b: SIGNOFF PASS otemanu_det_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every level gave SIGNOFF PASS with --record and again with the release
+bars: det_tile 27 and 28, otemanu_det 29 and 30, otemanu_det_eco 30 and
+31, det_tile_900 27 and 28, otemanu_det_900 29 and 30, det_tile_lp 27
+and 28, otemanu_det_lp 29 and 30, otemanu_det_rf128 29 and 30. The release
+run ended at 19:39, about three and a quarter hours after it began. The
+proof's damaged copies (make check-traceback-bad) ran on the working build
+beside the release run, and each of the six failed as it must. CI (.ci/run
+with an empty HOME, on a clean clone) passed on commit 9f28036 in 15.4
+minutes, with the release clones loading the machine (load about 20 for
+15 cores); no CI run was made on an idle machine in this session.
+
+11 Not Run or Open
+==================
+
+* The derivative's traceback was not proven equal to release 1.6's at its
+  ports. The comparison of the ports with both clock phases stayed
+  undecided after 30 minutes (PDR frame 165), and its bounded run reached
+  140 steps (70 clock cycles from a zero start) without a failure, so
+  make check-traceback-ports fails. The proof of every file access and of
+  the words that both pointers take passes (check-traceback), the rest of
+  the traceback's RTL is the same text in both, and the testbench passes;
+  the equality at the ports rests on these. check-traceback-ports ran
+  before the release run, in a build folder of its own on the same
+  sources, and check-traceback-bad on the working build beside it; both
+  were stopped in clone D2 to free cores for the release bars.
+* The bank map checker runs in the project's simulations only. The
+  sign-off's design check refuses a bench file that binds into the design
+  (bench/inside), and any other form would reach inside the design too.
+* The sign-off's rtl check leaves 13 path-metric registers of the
+  derivative on 20,000 random cycles. The routed netlist is proven equal
+  to the synthesized one (equiv) and that one to the RTL (make
+  otemanu_det_rf128-equivalence).
+* The top's scan shift test runs with the block's assertions off
+  (section 9), for the released builds too, whose result is unchanged.
+* The placement region of the traceback's logic that row D1 planned was
+  tried (run 44) and not kept.
+* VSS drops 1.170% in field my_second against 1.164% in run 42, at lower
+  power. It was not traced.
+* Run 43's 34 router violations at the north tiles' pins were cleared by
+  moving the tiles one track; why run 42's same stacks routed clean was
+  not traced further than the track phase (section 3).
+* The 128-word file's view is typical only, so the derivative's paths
+  through the files and the models' arcs that pass them are estimates.
+  The kit's Verilog model of the file has one port where its LEF and
+  Liberty have two, so the project's model (tb/fakeregfile_128x64.sv)
+  stands in for it.
+* The 128-word model restates the locked 64-word model with 128 words,
+  which duplicates flags as a copy; the locked model cannot take a
+  parameter. The two proof models of the register files and the proof's
+  own repeated checks are flagged too, and left as they are.
+* Two mutants survive in the derivative's block, those of the low-power
+  block (acs_unit.sv line 72 and column_alignment.sv line 44), neither in
+  the traceback, so neither the checker nor the proof sees them.
+* Every open item of release 1.6 holds for its levels, and for the
+  derivative where it concerns the tile, the function, the spare flops,
+  DRC sampling, LVS and the bump rows.
