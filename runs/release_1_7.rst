@@ -97,13 +97,10 @@ The region was not kept (commit cdb70e0), and the placer alone puts about
 Run 43 went on to detailed routing. The router left 34 violations after
 seven rounds (12 metal spacing, 22 shorts), every one at y 89.52 to
 89.71 um, between the spine's top row and the north tiles' spine-facing M5
-pins:
-
-.. code-block:: text
-
-   [WARNING DRT-9910] 34 violations are left after 7 rounds; this layout does not close.
-   violation type: Metal Spacing   srcs: net:_02285_ net:VDD      bbox = (37.4520, 89.5200) - (37.4640, 89.5890) on Layer M5
-   violation type: Short           srcs: net:_02210_ inst:u_tile_0  bbox = (28.7520, 89.6160) - (28.7760, 89.7070) on Layer M5
+pins: spacing between signal wires and the ends of VDD's M5 straps, and
+signal wires that reach 7 nm past the tiles' pins into the tiles. The
+router's message and two lines of its violation report are in
+Implementation Tools, section 4.
 
 With 64 rows the spine's top row ends at y 89.37 um, and the VDD strap of
 the M8 mesh just above it starts at 89.43 um. The grid joins each spine M5
