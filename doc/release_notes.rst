@@ -19,7 +19,8 @@ whose checks follow the base's in the table. From release 1.5 on a 900 MHz
 grade of both levels (det_tile_900, otemanu_det_900) is released beside
 them, and its row gives the grade's runs and checks. From release 1.6 on a
 low-power build of the 800 MHz block (det_tile_lp, otemanu_det_lp) is
-released beside them too. Layout runs are numbered as in runs/
+released beside them too, and from release 1.7 on its derivative on two
+128-word register files (otemanu_det_rf128, on det_tile_lp). Layout runs are numbered as in runs/
 (Otemanu-DET Runs).
 
 The releases are listed below in the order in which they were made, each
@@ -44,9 +45,13 @@ passed at each level in make release.
                                               31        change on run 36
    1.5      5b40beb   c3ead1e   40     9      28, 30    900 MHz grade, with the levels
                                                         of 1.4 passing as released
-   1.6      see 8.1   f7bc48d   42     11     28, 30    low-power build of the 800 MHz
+   1.6      500f0aa   f7bc48d   42     11     28, 30    low-power build of the 800 MHz
                                                         block, with the levels of 1.4
                                                         and 1.5 passing as released
+   1.7      see 9.1   2346fad   45     11     28, 30    derivative on two 128-word
+                                                        register files, with the levels
+                                                        of 1.4 to 1.6 passing as
+                                                        released
    =======  ========  ========  =====  =====  ========  ==============================
 
 2 Release 1.0
@@ -845,3 +850,169 @@ of release 1.6.
 * The flat block's power is a report of the project, not the sign-off's,
   on activity without cell delays. Its top logic reads 0.11 to 0.12 mW
   more than the sign-off's block runs, which was not traced.
+
+9 Release 1.7
+=============
+
+Release 1.7 adds a derivative of the low-power block on two 128-word
+register files, otemanu_det_rf128, on the low-power tile det_tile_lp, for
+an SoC whose memory library offers the 128-word file. It keeps release
+1.6's function, latency, modes, timing targets, pin edges, layers and
+order on an outline of the same width and 3.24 um lower, 245.43 x
+161.46 um (39,627 um2, goal at most 39,800 um2), at 52.02 mW on the
+workload (goal 53.0 mW). The levels of releases 1.4 to 1.6 build and pass
+as released.
+
+9.1 Release Run
+---------------
+
+Release 1.7 is the commit titled for it. Since commit 2346fad, the commit
+that the release run was made from, the changed block's synthesis list was
+restored (commit c4cf258, from which the changed block was run again),
+and the verification section of the specification, the run record, notes
+and README were completed; no layout input of any other level changed.
+Its release run took six clean clones of commit 2346fad and one of commit
+c4cf258 with build/ empty, side by side, with make signoff's and make
+release's command lines split over them. All eight levels gave SIGNOFF
+PASS with --record and again with the release bars. Every project check of
+every build passed, and each of the 197 damaged-copy runs failed as
+it must (40 on the base, 41 on the changed block, 37 on the grade, 37
+on the low-power build and 42 on the derivative), and so did the seven
+seeded faults of the alignment proof and the six of the traceback proof. The derivative's other
+three bump fields passed power and ir, and its DRC draws under seeds 1 to
+4 passed with no violation (58,665 to 59,587 stock markers on 85 of the
+425 windows; the sign-off's own draw 58,125), seeds 3 and 4 on the
+working build. CI (.ci/run with an empty HOME, on a clean clone) passed on
+commit 9f28036 in 15.4 minutes with the release clones loading the
+machine. The run is recorded in Run Record: Release 1.7:
+
+.. code-block:: text
+
+   SIGNOFF PASS det_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS otemanu_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS otemanu_det_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS det_tile_900: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS otemanu_det_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS det_tile_lp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS otemanu_det_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS otemanu_det_rf128: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+
+9.2 Changes
+-----------
+
+The changes since release 1.6 are listed below, each with its row of the
+Otemanu-DET Design Review where it has one.
+
+* The block specification plans the derivative in section 20 (D1 to D13):
+  the bank-to-file map, every file's write and read by period and offset,
+  the read-port select, the wrapper, the files' estimated timing, the
+  outline by the flow's rule, placement, grid, bump field, pins and what
+  the SoC sees. The interface specification gives the requests that meet
+  on each file, and the integration notes the derivative (section 15).
+* make builds the derivative with GRADE=rf128 from the low-power sources
+  with the patch set in rf128/ (the wrapper sram_1r1w_128x64 and the
+  traceback's map and read-port select), on det_tile_lp's routed views,
+  with its own settings, constraints, design description, sign-off
+  configuration with the locked limits, and bump fields of its height.
+  make signoff, views, release, class-timing and CI cover it, and make
+  drc-draws draws its block.
+* The floorplan takes one register file per spine end and a cap on the
+  spine's rows, and holds the derivative's outline (D1, D2, D5). The north
+  tiles stand 0.25 um above the spine in the derivative, one track higher
+  than released, which cleared 34 router violations at their pins.
+* tb/fakeregfile_128x64.sv models the 128-word file as the 64-word model
+  does. A checker bound to the traceback holds every file access to the
+  bank map on every testbench case, and damaged copies of the traceback
+  (rf128/faults/) and a seeded collision on the model each fail (D3, D7).
+* A proof of the derivative's traceback against release 1.6's covers every
+  file access and the words that both pointers take (make
+  check-traceback), with bounded runs on the damaged copies.
+* make otemanu_det_rf128-equivalence proves the top's synthesized and
+  stitched netlists equal to its RTL with the tiles and files at their
+  pins; CI runs it with the derivative's early sign-off, testbench,
+  coverage and mutants.
+* The project's abstract comparison takes a grade's own outline and prints
+  every pin that moves with it; the flat timing, latency, power and
+  floorplan checks read either register file. The top's scan shift test
+  runs with the block's assertions off, since the derivative's files are
+  read in every cycle and meet at the shifting addresses.
+
+9.3 Closed Items
+----------------
+
+Release 1.7 closed the item below.
+
+* A derivative of the low-power block on two 128-word register files, on a
+  shorter outline of the same width, with the function at the ports of
+  release 1.6 and every earlier release buildable as released.
+
+9.4 Targets and Results
+-----------------------
+
+The table below gives the targets whose figure differs in the derivative,
+for block run 45 on tile run 11. Every other target of section 8.4 holds
+for the derivative, with the figures of Run Record: Release 1.7.
+
+.. table:: Targets and results of the derivative
+
+   ==============================  =========================  ================================  ==========  ===================
+   Target                          Specification              Measured                          Run         Check
+   ==============================  =========================  ================================  ==========  ===================
+   Power, one block, workload      at most 53.0 mW at TT      52.02 mW (54.19 in run 42)        45          sign-off goal
+   Die area and width              at most 39,800 um2, width  39,627.1 um2, 245.43 x 161.46 um  45          sign-off goals
+                                   245.43 um
+   Macro area                      30,800 to 30,900 um2       30,828.2 um2 (16 tiles, 2 files)  45          sign-off goal
+   Functional clock, setup at SS   800 MHz, 40 ps, 5% OCV     +119.0 ps block                   45          sign-off
+   Hold at FF and SS               8 ps uncertainty           +10.3 ps block                    45          sign-off
+   Flat timing of the block        setup SS, hold SS and FF   setup +60.9 ps, hold +9.4 ps      45          check-flat-timing
+   Mutants caught (sign-off bar)   85% of 30, 70% of 20       29 and 19                         45          sign-off
+   Top utilization                 53% outside the tiles      52.1% with the spares             45          check-floorplan
+   Tile clock pin to tile flops    110 to 180 ps              120.0 to 149.4 ps (flat, SS)      45          check-latency
+   Corner pin to any flop          at most 595 ps             243.9 to 300.4 ps                 45          check-latency
+   Skew across the block           at most 100 ps             56.5 ps                           45          check-latency
+   SLVT share                      at most 32%                4.5% top                          45          check-slvt
+   Static drop, each rail          1.5% top                   1.027% in field r0, worst of      45          sign-off, power
+                                                              every field 1.144% and 1.170%                 and ir per field
+                                                              (VDD and VSS)
+   Models against the level        within 10 ps               2.2 ps block                      45          check-block-liberty
+   Abstract against release 1.6    same edge, layer, order    80 signal pins, 71 moved with     45          check-grade-lef
+                                                              the spine, none out of order
+   Traceback against release 1.6   equal at the ports         file accesses and pointer words   45          check-traceback
+                                                              proven; ports undecided
+   ==============================  =========================  ================================  ==========  ===================
+
+9.5 Open Items and Limits
+-------------------------
+
+The items below are open or were not checked in full. They are the limits
+of release 1.7.
+
+* Every item of sections 6.5, 7.5 and 8.5 holds for the levels of releases
+  1.4 to 1.6, and for the derivative where it concerns the tile, the
+  function, the spare flops, DRC sampling, LVS and the bump rows.
+* The derivative's traceback was not proven equal to release 1.6's at its
+  ports: the port comparison stayed undecided after 30 minutes (bounded to
+  70 clock cycles without a failure), so the equality rests on the proof
+  of every file access and pointer word, the rest of the traceback, which
+  is the same text in both, and the testbench.
+* The bank map checker runs in the project's simulations only, since the
+  sign-off's design check refuses a bench file that binds into the design.
+* The sign-off's rtl check leaves 13 path-metric registers of the
+  derivative's block on 20,000 random cycles; the netlists are proven
+  equal to the RTL by the project's equivalence and the sign-off's equiv
+  check.
+* The 128-word file has a typical view only, derated by 10%, so the
+  derivative's paths through the files are estimates, and the kit's
+  Verilog model of the file has one port where its LEF and Liberty have
+  two, so the project models it in tb/fakeregfile_128x64.sv.
+* The top's scan shift test runs with the block's assertions off. In
+  shift the derivative's files are read and written at the shifting step
+  counter's addresses, and a read and a write of one address can meet.
+* The placement region that row D1 planned for the traceback's logic was
+  tried and not kept (run 44). The skew across the derivative is 56.5 ps
+  against 36.0 ps in run 42, within the 100 ps limit.
+* VSS drops 1.170% in field my_second against 1.164% in run 42, at lower
+  power, which was not traced.
+* Two mutants survive in the derivative's block, those of the low-power
+  block (acs_unit.sv line 72, column_alignment.sv line 44).
