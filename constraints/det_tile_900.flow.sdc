@@ -5,5 +5,6 @@
 source constraints/det_tile_900.func.sdc
 
 # Layout leaves scan_en free, so that repair also times the shift paths and
-# their hold at the functional period. Sign-off holds it in each mode.
+# their hold at the functional period. Sign-off holds scan_en at 0 in func
+# and times it as data in shift.
 unset_case_analysis [get_ports scan_en]

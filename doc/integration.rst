@@ -997,8 +997,8 @@ accepted in cycle W clears only the refusals that err_protocol had shown by
 cycle W. A word refused in cycle W-2 or W-1 still raises err_protocol in its
 own cycle plus 3, and the flag stays high (Otemanu-DET Interface
 Specification, section 5.1). Firmware no longer needs the read-then-clear
-sequence of release 1.3 to keep a refusal, and may send the command at any
-time (section 4.3).
+sequence of release 1.3 to keep a refusal, and can send the command as soon
+as the rules of section 4.3 allow it.
 
 The change is made in metal alone on the spare cells of run 36 (Otemanu-DET
 Block Specification, section 17). Four spares of the port cluster became

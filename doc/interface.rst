@@ -15,7 +15,8 @@ cycle T, and an output "in cycle T" is the value that a receiver samples at the
 end of cycle T. Every equalizer input (eq_*) ends at a register, the port
 register, and every output of the top is driven by a register. Every output
 has a defined value in every cycle after reset, including cycles in which its
-valid bit is low.
+valid bit is low. clk may stop between any two edges, high or low, and the
+block then holds its state and goes on from it at the next edge.
 
 2 Top Ports
 ===========

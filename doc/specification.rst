@@ -151,7 +151,10 @@ it uses (section 2), each with the coefficients c1 to cL and the bias. A table
 write to pattern q is stored in every entry of the tile whose pattern, taken
 from the state index held at the time of the write, equals q. Coefficients with
 j greater than L are accepted and not stored. Changing the state index does not
-move stored entries, so a tile must be given its table after its state index.
+move stored entries: each entry keeps its values and its role (the second
+sample's pattern s, or the first sample's pattern (s >> 1) for even d and
+8 + (s >> 1) for odd d), which then serve that role's pattern under the new
+index. A tile must therefore be given its table after its state index.
 
 5 Add-Compare-Select and Best State
 ===================================
@@ -1100,8 +1103,8 @@ with 8 ps of uncertainty is repaired after the cells are chosen.
 The flow's constraints of both grade levels leave scan_en free from the
 clock tree on, as in release 1.4. Hold repair at both corners therefore
 times the shift paths (QN to SI, and the paths from scan_en) as well as the
-functional ones. Sign-off then holds scan_en constant in each mode and
-judges the two modes apart.
+functional ones. Sign-off holds scan_en at 0 in func, times it as data in
+shift, and judges the two modes apart.
 
 18.6 Static Drop and Power
 --------------------------
